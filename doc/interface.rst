@@ -1,0 +1,449 @@
+Interface of parakou_rru
+========================
+
+parakou_rru takes one feedline's complex baseband from the ADC capture block, integrates each of ``TONES`` tones against its kernel into one IQ point, labels every point, and plays conditional reset pulses on ``LINES = TONES/2`` drive lines. This document gives what is seen at the ports and registers. It is the reference for the testbench and the reference model. The figures assume the planned ``TONES = 8``.
+
+Qubit ``q`` is read on tone ``q`` and driven on line ``q/2`` (rounded down). The even qubit of a line is its first qubit.
+
+Ports
+-----
+
+Every port has a register next to its pin. Inputs are sampled on the rising edge of their clock, and outputs change only after a rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - meaning
+   * - ``rx_clk``
+     - 1
+     - in
+     - 
+     - sample clock, 112.5 MHz, forwarded with the ADC data
+   * - ``tx_clk``
+     - 1
+     - in
+     - 
+     - drive clock, 100 MHz
+   * - ``reg_clk``
+     - 1
+     - in
+     - 
+     - register and result clock, 50 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - chip reset, active low
+   * - ``adc_i``, ``adc_q``
+     - 12 each
+     - in
+     - rx_clk
+     - baseband sample, two's complement, one per cycle
+   * - ``seq_trig_valid``
+     - 1
+     - in
+     - rx_clk
+     - trigger request
+   * - ``seq_trig_ready``
+     - 1
+     - out
+     - rx_clk
+     - trigger can be accepted
+   * - ``seq_trig_tag``
+     - 8
+     - in
+     - rx_clk
+     - tag, returned in the record
+   * - ``seq_trig_set``
+     - 2
+     - in
+     - rx_clk
+     - calibration set used to classify
+   * - ``seq_trig_reset``
+     - 1
+     - in
+     - rx_clk
+     - start active reset of the enabled qubits with this readout
+   * - ``seq_meas_valid``
+     - 1
+     - out
+     - rx_clk
+     - re-measurement request, one cycle
+   * - ``seq_meas_qubits``
+     - ``TONES``
+     - out
+     - rx_clk
+     - qubits that await re-measurement, valid with ``seq_meas_valid``
+   * - ``drv_valid``
+     - ``LINES``
+     - out
+     - tx_clk
+     - line ``l`` carries pulse samples in this cycle
+   * - ``drv_data``
+     - ``64*LINES``
+     - out
+     - tx_clk
+     - two complex samples per line, zero while not valid
+   * - ``csr_req``
+     - 1
+     - in
+     - reg_clk
+     - register request
+   * - ``csr_we``
+     - 1
+     - in
+     - reg_clk
+     - write when 1, read when 0
+   * - ``csr_addr``
+     - 16
+     - in
+     - reg_clk
+     - word address
+   * - ``csr_wdata``
+     - 32
+     - in
+     - reg_clk
+     - write data
+   * - ``csr_ack``
+     - 1
+     - out
+     - reg_clk
+     - request done
+   * - ``csr_rdata``
+     - 32
+     - out
+     - reg_clk
+     - read data, valid while ``csr_ack`` is high
+   * - ``csr_err``
+     - 1
+     - out
+     - reg_clk
+     - the access failed, valid while ``csr_ack`` is high
+   * - ``res_valid``
+     - 1
+     - out
+     - reg_clk
+     - a record is offered
+   * - ``res_ready``
+     - 1
+     - in
+     - reg_clk
+     - the record is taken
+   * - ``res_data``
+     - 32
+     - out
+     - reg_clk
+     - record
+   * - ``scan_en``
+     - 1
+     - in
+     - async
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     - async
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - 16
+     - in
+     - shift clocks
+     - scan chain inputs
+   * - ``scan_out``
+     - 16
+     - out
+     - shift clocks
+     - scan chain outputs, driven low until the chains are stitched
+
+In line ``l``, ``drv_data[64*l+31 : 64*l]`` holds the even sample and ``drv_data[64*l+63 : 64*l+32]`` the odd one. Each complex sample or weight is a 32-bit word with I in bits 15 to 0 and Q in bits 31 to 16, both two's complement.
+
+Triggers
+--------
+
+A trigger is accepted at a rising edge of ``rx_clk`` at which ``seq_trig_valid`` and ``seq_trig_ready`` are both high at the pins. Tag, set and reset flag are taken with it. Sample 0 of the readout is the ADC sample at the pins at the same edge, and the readout integrates ``LEN`` consecutive samples, where ``LEN`` is the value of READOUT_LEN at the accepting edge.
+
+``seq_trig_ready`` is high exactly when all of the following hold: the rx domain is out of reset and not draining, no abort record is left to be written, the result FIFO's free entries exceed the readouts in flight, the descriptor queue has a free entry, and no readout integrates a sample at the accepting edge. A readout accepted at edge ``t`` integrates the samples at edges ``t`` to ``t+LEN-1``, so the next trigger can be accepted at edge ``t+LEN`` and back-to-back readouts take exactly ``LEN`` cycles each.
+
+Each accepted trigger yields exactly one record, in the order of acceptance: a result record, or an abort record if an rx domain reset cut the readout off. The holding registers take a readout's sums at the 12th rising edge after the edge at which its last sample was at the pins. This edge is the start of the feedback latency.
+
+The re-measurement request ``seq_meas_valid`` is high for one cycle when one or more qubits have completed a reset pulse and await re-measurement. ``seq_meas_qubits`` names them. The port has no ready: the chip sequencer answers with a later trigger. Only a readout that is accepted after the request counts as that qubit's re-measurement.
+
+Signal processing
+-----------------
+
+All arithmetic is two's complement and exact unless a shift is stated. ``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
+
+NCO. Tone ``t`` has a 32-bit phase ``p(n) = n * FREQ[t] mod 2^32`` for sample ``n`` of the readout, so the phase is 0 at sample 0. ``FREQ[t]`` is the register's value at the accepting edge. With ``k = p(n)[31:22]``, the NCO gives ``c = round(32767 * cos(2*pi*k/1024))`` and ``s = round(32767 * sin(2*pi*k/1024))``, as 16-bit values, with ``round`` taking halves away from zero.
+
+Mixer. With the sample ``x = (xi, xq)`` from ``adc_i`` and ``adc_q``:
+
+* ``mi = (xi*c + xq*s) >>> 13``
+* ``mq = (xq*c - xi*s) >>> 13``
+
+Both fit in 16 bits.
+
+Kernel. Word ``n`` of kernel memory ``t`` is the weight ``w = (wi, wq)`` of sample ``n``:
+
+* ``zi = mi*wi - mq*wq``
+* ``zq = mi*wq + mq*wi``
+
+Integration. The 40-bit accumulators sum ``zi`` and ``zq`` over samples 0 to ``LEN-1``, starting from 0 for each readout. Sums cannot overflow 40 bits. The point passed to the classifier is ``pi = sum_i >>> 16`` and ``pq = sum_q >>> 16``, each 24 bits.
+
+Classification. Qubit ``q`` in calibration set ``s`` has two lines, ``k = 0`` and ``k = 1``, with 16-bit coefficients ``a_k``, ``b_k`` and ``c_k``:
+
+* ``d_k = a_k*pi + b_k*pq + c_k * 65536``
+
+The label is leaked (2) if ``d_1 >= 0``, else excited (1) if ``d_0 >= 0``, else ground (0). The coefficients of qubit ``q`` in set ``s`` lie in three words of the boundary memory from ``base = 32*s + 3*q``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 31 to 16
+     - bits 15 to 0
+   * - ``base``
+     - ``b_0``
+     - ``a_0``
+   * - ``base + 1``
+     - ``a_1``
+     - ``c_0``
+   * - ``base + 2``
+     - ``c_1``
+     - ``b_1``
+
+Sets 0 to 2 are the calibration sets. Set 3 uses words 96 to 127 in the same way. Words 128 to 255 are free for the host and are never read by the classifier.
+
+Active reset
+------------
+
+The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) and a count of pulse rounds. RESET_ENABLE and RETRY_LIMIT are read when a readout's labels are decided.
+
+* A readout accepted with ``seq_trig_reset`` high starts active reset of each qubit that is enabled in RESET_ENABLE and idle. Ground leaves it idle. Excited requests a pi pulse, and leaked requests a 1-2 pulse followed by a pi pulse. Either request sets the count to 1 and the state to pulsing.
+* When the requested pulse has been played to its end, or has been cut off by a tx domain reset, the qubit moves to measuring and ``seq_meas_valid`` names it.
+* A readout marks the qubits that are measuring just before its accepting edge. The qubit becomes measuring at the edge that drives ``seq_meas_valid`` high, so the first readout marked for it is one accepted at the next edge or later, at which the strobe is sampled high. Only a marked readout advances a qubit that is measuring. Ground ends the reset (idle). Excited or leaked requests the pulse as above, if the count is below RETRY_LIMIT, and increments the count. At the limit the qubit returns to idle and its failed bit in RESET_STATUS is set.
+* When a pulse is requested for a qubit, that qubit's mark is cleared in every readout accepted so far, including one accepted in the same cycle. A readout that integrated while the pulse played can therefore never be taken as its re-measurement.
+* Other readouts leave the qubit's state alone. A marked readout of a qubit that is no longer measuring acts only through its reset flag, as an unmarked one.
+* A readout's labels take effect in the sequencer in the cycle in which its result record enters the result FIFO. A readout counts as recorded from that cycle on.
+* RESET_ENABLE only gates the start of a reset. A qubit that ends at the retry limit is not restarted by the same readout.
+* A leaked label makes one request, the 1-2 pulse followed by the pi pulse, with one completion and one count.
+
+A qubit has at most one request in flight. After an rx domain reset, a qubit whose previous request has not been completed on the tx side counts as pulsing until its completion is seen or tx is reset, and then returns to idle.
+
+Drive lines
+-----------
+
+Each qubit has two pulse entries in the tx configuration, pi and 1-2, each giving a start pair ``S`` (0 to 255) and a length of ``L`` pairs (1 to 256). A pulse plays pairs ``S`` to ``S+L-1`` modulo 256, one pair per ``tx_clk`` cycle, and pair ``j`` is made of words ``2j`` (even sample) and ``2j+1`` (odd sample) of the line's pulse memory. ``drv_valid[l]`` is high for exactly the ``L`` cycles of the pulse. A 1-2 pulse and the pi pulse that follows it are played back to back, with no idle cycle between them. The entries are read when the pulse starts.
+
+A line serves one request at a time, in the order in which the requests reach it. Requests of both qubits that reach an idle line in the same cycle are served even qubit first. A request that reaches a busy line waits. Between two pulses the line is idle for at least one cycle.
+
+The first sample of a pulse appears at the drive port at most 17 ``rx_clk`` plus 7 ``tx_clk`` cycles after the edge at which the holding registers took the readout that requested it, when the line is idle.
+
+Results
+-------
+
+Records leave on ``res_valid``, ``res_ready`` and ``res_data``. A record is transferred at a rising edge of ``reg_clk`` at which ``res_valid`` and ``res_ready`` are both high. While ``res_valid`` is high and ``res_ready`` low, ``res_data`` holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31 to 30
+     - kind
+     - 0 result, 1 abort, 2 and 3 not used
+   * - 29 to 28
+     - set
+     - calibration set of the trigger
+   * - 27 to 20
+     - tag
+     - tag of the trigger
+   * - 19 to 0
+     - labels
+     - two bits per qubit, qubit ``q`` in bits ``2q+1`` to ``2q``: 0 ground, 1 excited, 2 leaked, 3 no label
+
+An abort record carries the trigger's tag and set, and 3 in every label field. In a result record, the fields of qubits at and above ``TONES`` are 3.
+
+The result FIFO holds 16 records. While results are not taken, rx keeps accepting back-to-back triggers until the records of the readouts in flight would fill it, and then holds ``seq_trig_ready`` low. No record is ever dropped, and a record offered at the port when reg_clk stops or the reg domain resets is offered again after the reset.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block raises ``csr_ack`` with ``csr_rdata`` and ``csr_err`` when the access is done, and holds them until it sees ``csr_req`` low. It then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error.
+
+``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or no reply came within 1024 ``reg_clk`` cycles. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits until its line is idle, at most 1,024 ``tx_clk`` cycles (about 512 ``reg_clk`` cycles).
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - domain
+     - contents
+   * - 0x0000 to 0x0004
+     - reg
+     - identification, status, clock control, counters
+   * - 0x1000 to 0x1033
+     - rx
+     - readout configuration and points
+   * - 0x2000 to 0x2013
+     - tx
+     - pulse entries
+   * - 0x4000 + 0x100*t + w
+     - rx
+     - kernel memory of tone ``t``, word ``w`` (0 to 255)
+   * - 0x5000 + w
+     - rx
+     - boundary memory, word ``w`` (0 to 255)
+   * - 0x6000 + 0x200*l + w
+     - tx
+     - pulse memory of line ``l``, word ``w`` (0 to 511)
+
+Every other address, and a tone or line at or above ``TONES`` or ``LINES``, is not mapped.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ID
+     - R
+     - 0x7272_0408
+     - bits 31 to 16: 0x7272; 15 to 8: ``LINES``; 7 to 0: ``TONES``
+   * - 0x0001
+     - STATUS
+     - R
+     - 
+     - bit 0: rx clock running; 1: tx clock running; 2: rx serves accesses; 3: tx serves accesses; 4: rx stopped on request; 5: tx stopped on request; 12 to 8: records in the result FIFO as seen from reg
+   * - 0x0002
+     - CLOCK_CONTROL
+     - RW
+     - 0
+     - bit 0: stop rx_clk; bit 1: stop tx_clk. Writing 1 requests a stop, writing 0 a run
+   * - 0x0003
+     - RESET_COUNT
+     - R
+     - 0
+     - bits 7 to 0: rx domain resets; 15 to 8: tx domain resets; 23 to 16: reg domain resets after its own stop. Each counts modulo 256
+   * - 0x0004
+     - SCRATCH
+     - RW
+     - 0
+     - 32 bits kept for the host
+   * - 0x1000
+     - READOUT_LEN
+     - RW
+     - 256
+     - bits 8 to 0: samples per readout; a field value below 32 is stored as 32, above 256 as 256
+   * - 0x1001
+     - RESET_ENABLE
+     - RW
+     - 0
+     - bit ``q``: active reset of qubit ``q``
+   * - 0x1002
+     - RETRY_LIMIT
+     - RW
+     - 3
+     - bits 3 to 0: most pulse rounds per reset; 0 is stored as 1
+   * - 0x1003
+     - RESET_STATUS
+     - RW1C
+     - 0
+     - bit ``q``: qubit ``q`` not idle (read-only); bit ``16+q``: reset of qubit ``q`` ended at the retry limit, cleared by writing 1
+   * - 0x1010 + t
+     - FREQ
+     - RW
+     - 0
+     - NCO frequency word of tone ``t``
+   * - 0x1020 + 2t
+     - POINT_I
+     - R
+     - 0
+     - bits 39 to 8 of tone ``t``'s last I sum
+   * - 0x1021 + 2t
+     - POINT_Q
+     - R
+     - 0
+     - bits 39 to 8 of tone ``t``'s last Q sum
+   * - 0x2000 + 2q
+     - PI_PULSE
+     - RW
+     - 0
+     - bits 7 to 0: start pair; 15 to 8: length in pairs less one
+   * - 0x2001 + 2q
+     - EF_PULSE
+     - RW
+     - 0
+     - the 1-2 pulse, as PI_PULSE
+
+Bits that a register does not define read 0 and ignore writes. Memory words read back what was last written. A write to a kernel, boundary or pulse memory is a whole 32-bit word.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a kernel or boundary word is written while a readout reads that memory
+     - the write completes. Each word that the readout reads is the old or the new one, and the order is free. The write is delayed by one cycle where it would meet a read of the same word.
+   * - READOUT_LEN or FREQ is written during a readout
+     - the readout keeps the values taken at its accepting edge
+   * - a pulse-memory word is written while its line plays
+     - the word is posted into the line's write slot and acknowledged at once, and written in the first cycle in which the line leaves its port 0 idle. The playing pulse uses the old word. A second write while the slot is full waits until the slot is written.
+   * - a pulse memory is read while its line plays or has requests waiting
+     - the read waits until the line is idle, and returns the word as last written
+   * - both qubits of a line request a pulse
+     - served one after the other, as under Drive lines
+   * - a pulse entry is written while its pulse plays
+     - the playing pulse keeps the entry that it started with
+   * - an access reaches a domain that stops or resets before replying
+     - ``csr_err``. Whether a write in flight took effect is not defined.
+   * - a trigger meets a stop request for rx_clk
+     - a trigger accepted at or before the edge at which rx sees the request is drained like any other
+
+Clock stops and domain resets
+-----------------------------
+
+Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. STATUS shows the stop. Writing 0 opens the gate again.
+
+A domain that stops is held in reset and released when its clock runs again and the other domains have seen it run. It is then held for at least 16 of its own cycles before it accepts work. A stop that lasts under 100 ns is not a stop: the domain carries on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n``
+     - everything, the configuration and counters included
+     - memory contents
+   * - rx domain
+     - readouts in progress, classifier, reset sequencer state (the failed bits of RESET_STATUS are kept), re-measurement requests
+     - configuration, points, the descriptor queue and the trigger port register, the result FIFO, the pulse handshakes
+   * - tx domain
+     - pulses in progress and waiting
+     - pulse entries, posted writes, the pulse handshakes
+   * - reg domain
+     - an access in progress, the result port register
+     - CLOCK_CONTROL, SCRATCH, counters, the result FIFO's records
+
+After an rx reset, rx writes one abort record for each readout that it had accepted and not recorded, oldest first, before it accepts a trigger. A pulse is never replayed, and is cut short only when tx_clk stops during it or tx is reset. A posted pulse-memory write is never lost.
+
+``rst_n`` must be low for at least 100 ns, which covers four cycles of each clock. A domain reset lasts at least 16 cycles of its own clock after its clock returns, and at least until each running domain's monitor has seen the clock run.
+
+In the ``shift`` mode (``test_mode`` and ``scan_en`` high) every clock gate is open and every asynchronous reset follows ``rst_n``.
