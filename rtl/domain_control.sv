@@ -1,0 +1,293 @@
+module domain_control #(
+  parameter bit HAS_GATE = 1'b1,
+  parameter int STOP_CYCLES = 28,
+  parameter int PAUSE_CYCLES = 8,
+  parameter int JUMP_LIMIT_A = 11,
+  parameter int JUMP_LIMIT_B = 6,
+  parameter int HOLD_CYCLES = 16
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       test_mode,
+
+  output logic [7:0] heartbeat,
+  input  logic [7:0] partner_a_heartbeat,
+  input  logic [7:0] partner_b_heartbeat,
+
+  output logic       a_stopped,
+  output logic       a_verdict,
+  output logic       b_stopped,
+  output logic       b_verdict,
+  input  logic       a_finds_us_stopped,
+  input  logic       a_verdict_on_us,
+  input  logic       b_finds_us_stopped,
+  input  logic       b_verdict_on_us,
+
+  input  logic       stop_request,
+  input  logic       drained,
+  output logic       stop_req,
+  output logic       stopped_on_request,
+
+  output logic       gclk,
+  output logic       domain_rst_n,
+  output logic       keep_rst_n,
+  output logic       released,
+  output logic [7:0] reset_count_gray
+);
+
+  localparam int HOLD_BITS = $clog2(HOLD_CYCLES + 1);
+  localparam logic [HOLD_BITS-1:0] HOLD_FIRST = HOLD_BITS'(0);
+  localparam logic [HOLD_BITS-1:0] HOLD_LAST = HOLD_BITS'(HOLD_CYCLES);
+
+  logic                 monitor_rst_n;
+  logic                 a_jumped;
+  logic                 b_jumped;
+  logic                 a_paused;
+  logic                 b_paused;
+  logic [HOLD_BITS-1:0] a_settle;
+  logic [HOLD_BITS-1:0] b_settle;
+  logic [3:0]           partner_view;
+  logic                 a_stopped_seen;
+  logic                 a_verdict_seen;
+  logic                 b_stopped_seen;
+  logic                 b_verdict_seen;
+  logic                 ignore_a;
+  logic                 ignore_b;
+  logic                 own_stop;
+  logic                 verdict_on_us;
+  logic                 partners_see_us;
+  logic                 stop_hold;
+  logic                 hold_ok;
+  logic                 release_next;
+  logic [HOLD_BITS-1:0] hold_count;
+  logic                 first_release;
+  logic [7:0]           reset_count;
+  logic [7:0]           reset_count_next;
+
+  // chip reset on the ungated clock: monitors, release logic and counters
+  reset_synchronizer u_reset_monitor (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_pin_n (rst_n),
+    .rst_n_out (monitor_rst_n)
+  );
+
+  gray_counter #(
+    .WIDTH (8)
+  ) u_heartbeat (
+    .clk   (clk),
+    .rst_n (monitor_rst_n),
+    .gray  (heartbeat)
+  );
+
+  // monitors of both partners
+  clock_monitor #(
+    .STOP_CYCLES  (STOP_CYCLES),
+    .PAUSE_CYCLES (PAUSE_CYCLES),
+    .JUMP_LIMIT   (JUMP_LIMIT_A)
+  ) u_monitor_a (
+    .clk          (clk),
+    .rst_n        (monitor_rst_n),
+    .partner_gray (partner_a_heartbeat),
+    .released     (released),
+    .paused       (a_paused),
+    .stopped      (a_stopped),
+    .verdict      (a_verdict),
+    .jumped       (a_jumped)
+  );
+
+  clock_monitor #(
+    .STOP_CYCLES  (STOP_CYCLES),
+    .PAUSE_CYCLES (PAUSE_CYCLES),
+    .JUMP_LIMIT   (JUMP_LIMIT_B)
+  ) u_monitor_b (
+    .clk          (clk),
+    .rst_n        (monitor_rst_n),
+    .partner_gray (partner_b_heartbeat),
+    .released     (released),
+    .paused       (b_paused),
+    .stopped      (b_stopped),
+    .verdict      (b_verdict),
+    .jumped       (b_jumped)
+  );
+
+  // what the partners' monitors report about this clock
+  sync_2ff #(
+    .WIDTH (4)
+  ) u_sync_partner_view (
+    .clk   (clk),
+    .rst_n (monitor_rst_n),
+    .d     ({a_finds_us_stopped, a_verdict_on_us, b_finds_us_stopped, b_verdict_on_us}),
+    .q     (partner_view)
+  );
+
+  assign a_stopped_seen = partner_view[3];
+  assign a_verdict_seen = partner_view[2];
+  assign b_stopped_seen = partner_view[1];
+  assign b_verdict_seen = partner_view[0];
+
+  // a partner that paused can send verdicts from samples taken before its pause
+  // until its own-stop detection withholds them, and a stopped partner holds
+  // frozen ones, so its levels are ignored from the pause until it has run for
+  // HOLD_CYCLES of our cycles and both levels have cleared
+  always_ff @(posedge clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
+      ignore_a <= 1'b0;
+      ignore_b <= 1'b0;
+      a_settle <= HOLD_FIRST;
+      b_settle <= HOLD_FIRST;
+    end else begin
+      if (a_paused) begin
+        ignore_a <= 1'b1;
+        a_settle <= HOLD_LAST;
+      end else begin
+        ignore_a <= ignore_a && (a_settle != HOLD_FIRST || a_stopped_seen || a_verdict_seen);
+        if (a_settle != HOLD_FIRST) begin
+          a_settle <= a_settle - 1'b1;
+        end
+      end
+      if (b_paused) begin
+        ignore_b <= 1'b1;
+        b_settle <= HOLD_LAST;
+      end else begin
+        ignore_b <= ignore_b && (b_settle != HOLD_FIRST || b_stopped_seen || b_verdict_seen);
+        if (b_settle != HOLD_FIRST) begin
+          b_settle <= b_settle - 1'b1;
+        end
+      end
+    end
+  end
+
+  // release conditions
+  // verdicts act at our own edges, so a running domain is never reset at a random
+  // phase and a stopped one enters reset within three cycles of its return
+  assign own_stop = a_jumped || b_jumped;
+  assign verdict_on_us = (a_verdict_seen && !ignore_a) || (b_verdict_seen && !ignore_b);
+  assign partners_see_us = (ignore_a || !a_stopped_seen) && (ignore_b || !b_stopped_seen);
+  assign hold_ok = !own_stop && !verdict_on_us && partners_see_us && !stop_hold;
+  assign release_next = hold_ok && (released || hold_count == HOLD_LAST);
+
+  always_ff @(posedge clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
+      hold_count <= '0;
+      released <= 1'b0;
+    end else begin
+      released <= release_next;
+      if (!hold_ok) begin
+        hold_count <= '0;
+      end else if (hold_count != HOLD_LAST) begin
+        hold_count <= hold_count + 1'b1;
+      end
+    end
+  end
+
+  // domain resets, counted after the first release from rst_n
+  assign reset_count_next = reset_count + 8'd1;
+
+  always_ff @(posedge clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
+      first_release <= 1'b1;
+      reset_count <= '0;
+      reset_count_gray <= '0;
+    end else if (release_next && !released) begin
+      first_release <= 1'b0;
+      if (!first_release) begin
+        reset_count <= reset_count_next;
+        reset_count_gray <= reset_count_next ^ (reset_count_next >> 1);
+      end
+    end
+  end
+
+  // root gate and requested stops
+  if (HAS_GATE) begin : g_gate
+    typedef enum logic [1:0] {
+      RUN,
+      DRAIN,
+      CLOSING,
+      STOPPED
+    } stop_state_t;
+
+    stop_state_t stop_state;
+    logic        gate_enable;
+
+    sync_2ff #(
+      .WIDTH (1)
+    ) u_sync_stop_request (
+      .clk   (clk),
+      .rst_n (monitor_rst_n),
+      .d     (stop_request),
+      .q     (stop_req)
+    );
+
+    // the domain reset asserts only once the gate has closed, and is released
+    // only after the gate has opened again
+    always_ff @(posedge clk or negedge monitor_rst_n) begin
+      if (!monitor_rst_n) begin
+        stop_state <= RUN;
+        gate_enable <= 1'b1;
+        stopped_on_request <= 1'b0;
+      end else begin
+        case (stop_state)
+          RUN: begin
+            if (stop_req) begin
+              stop_state <= DRAIN;
+            end
+          end
+          DRAIN: begin
+            if (!stop_req) begin
+              stop_state <= RUN;
+            end else if (drained && released) begin
+              stop_state <= CLOSING;
+              gate_enable <= 1'b0;
+            end
+          end
+          CLOSING: begin
+            stop_state <= STOPPED;
+            stopped_on_request <= 1'b1;
+          end
+          default: begin
+            if (!stop_req) begin
+              stop_state <= RUN;
+              gate_enable <= 1'b1;
+              stopped_on_request <= 1'b0;
+            end
+          end
+        endcase
+      end
+    end
+
+    assign stop_hold = stop_state == CLOSING || stop_state == STOPPED;
+
+    clock_gate u_root_gate (
+      .clk         (clk),
+      .enable      (gate_enable),
+      .test_enable (test_mode),
+      .gclk        (gclk)
+    );
+
+    reset_synchronizer u_reset_keep (
+      .clk       (gclk),
+      .arst_n    (rst_n),
+      .test_mode (test_mode),
+      .rst_pin_n (rst_n),
+      .rst_n_out (keep_rst_n)
+    );
+  end else begin : g_no_gate
+    assign stop_req = 1'b0;
+    assign stopped_on_request = 1'b0;
+    assign stop_hold = 1'b0;
+    assign gclk = clk;
+    assign keep_rst_n = monitor_rst_n;
+  end
+
+  // domain reset on the gated clock
+  reset_synchronizer u_reset_domain (
+    .clk       (gclk),
+    .arst_n    (released),
+    .test_mode (test_mode),
+    .rst_pin_n (rst_n),
+    .rst_n_out (domain_rst_n)
+  );
+
+endmodule
