@@ -1,0 +1,97 @@
+module record_writer #(
+  parameter int TONES = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic keep_rst_n,
+
+  input  logic label_valid,
+  input  logic [3:0] label_qubit,
+  input  logic [1:0] label,
+  input  logic label_last,
+
+  input  logic head_valid,
+  input  logic [7:0] head_tag,
+  input  logic [1:0] head_set,
+  output logic pop,
+  output logic aborting,
+
+  input  logic [4:0] rec_free,
+  output logic rec_valid,
+  output logic [31:0] rec_data
+);
+
+  typedef enum logic [1:0] {
+    HELD,
+    ABORTING,
+    RUNNING
+  } mode_t;
+
+  mode_t mode;
+  logic [2*TONES-1:0] labels;
+  logic record_pending;
+  logic credit;
+  logic write_result;
+  logic write_abort;
+  logic [19:0] label_field;
+
+  // abort records
+  // the mode resets to HELD, so no record is written while the domain is in
+  // reset. every descriptor still queued at the release is then aborted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= HELD;
+    end else begin
+      case (mode)
+        HELD: mode <= ABORTING;
+        ABORTING: mode <= head_valid ? ABORTING : RUNNING;
+        default: mode <= RUNNING;
+      endcase
+    end
+  end
+
+  assign aborting = mode != RUNNING;
+
+  // label collection
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      labels <= '0;
+      record_pending <= 1'b0;
+    end else begin
+      for (int q = 0; q < TONES; q++) begin
+        if (label_valid && label_qubit == 4'(q)) begin
+          labels[2*q +: 2] <= label;
+        end
+      end
+      record_pending <= (record_pending && !write_result) || (label_valid && label_last);
+    end
+  end
+
+  // record output
+  // rec_free counts a record one cycle after rec_valid. the output registers
+  // are kept across a domain reset because the head has already been popped.
+  assign credit = rec_free != {4'd0, rec_valid};
+  assign write_result = mode == RUNNING && record_pending && credit;
+  assign write_abort = mode == ABORTING && head_valid && credit;
+  assign pop = write_result || write_abort;
+
+  always_comb begin
+    label_field = '1;
+    if (write_result) begin
+      label_field[2*TONES-1:0] = labels;
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      rec_valid <= 1'b0;
+      rec_data <= '0;
+    end else begin
+      rec_valid <= pop;
+      if (pop) begin
+        rec_data <= {1'b0, write_abort, head_set, head_tag, label_field};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,133 @@
+module reset_sequencer #(
+  parameter int TONES = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic keep_rst_n,
+
+  input  logic label_valid,
+  input  logic [3:0] label_qubit,
+  input  logic [1:0] label,
+  input  logic head_reset,
+  input  logic [TONES-1:0] head_marks,
+
+  input  logic [TONES-1:0] reset_enable,
+  input  logic [3:0] retry_limit,
+  input  logic [TONES-1:0] failed_clear,
+  output logic [TONES-1:0] not_idle,
+  output logic [TONES-1:0] failed,
+
+  output logic [TONES-1:0] pulse_req,
+  output logic [TONES-1:0] pulse_kind,
+  input  logic [TONES-1:0] pulse_busy,
+  input  logic [TONES-1:0] pulse_done,
+
+  output logic seq_meas_valid,
+  output logic [TONES-1:0] seq_meas_qubits,
+  output logic [TONES-1:0] mark_qubits,
+  output logic [TONES-1:0] clear_marks
+);
+
+  typedef enum logic [1:0] {
+    IDLE,
+    REQUEST,
+    PULSING,
+    MEASURING
+  } qubit_state_t;
+
+  qubit_state_t [TONES-1:0] state;
+  logic [TONES-1:0][3:0] rounds;
+  logic [TONES-1:0] leak;
+
+  logic [TONES-1:0] label_hit;
+  logic [TONES-1:0] start;
+  logic [TONES-1:0] advance;
+  logic [TONES-1:0] retry;
+  logic [TONES-1:0] give_up;
+  logic [TONES-1:0] send;
+  logic [TONES-1:0] measure;
+  logic [TONES-1:0] measuring;
+  logic excited;
+  logic leaked;
+
+  // decision
+  // a qubit whose channel is still busy after an rx domain reset is idle in
+  // state but is neither started nor reported idle until the channel clears.
+  assign excited = label != 2'd0;
+  assign leaked = label == 2'd2;
+
+  always_comb begin
+    for (int q = 0; q < TONES; q++) begin
+      label_hit[q] = label_valid && label_qubit == 4'(q);
+      start[q] = label_hit[q] && state[q] == IDLE && head_reset && reset_enable[q] && !pulse_busy[q] && excited;
+      advance[q] = label_hit[q] && state[q] == MEASURING && head_marks[q];
+      retry[q] = advance[q] && excited && rounds[q] < retry_limit;
+      give_up[q] = advance[q] && excited && rounds[q] >= retry_limit;
+      send[q] = state[q] == REQUEST && !pulse_busy[q];
+      measure[q] = state[q] == PULSING && pulse_done[q];
+      measuring[q] = state[q] == MEASURING;
+    end
+  end
+
+  // descriptor marks
+  // a qubit that turned measuring at the accepting edge was named only after
+  // that edge, so the readout is not marked for it.
+  assign clear_marks = start | retry;
+  assign mark_qubits = measuring & ~(seq_meas_qubits & {TONES{seq_meas_valid}});
+
+  // qubit state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= {TONES{IDLE}};
+      rounds <= '0;
+      leak <= '0;
+    end else begin
+      for (int q = 0; q < TONES; q++) begin
+        if (start[q] || retry[q]) begin
+          state[q] <= REQUEST;
+          leak[q] <= leaked;
+          rounds[q] <= start[q] ? 4'd1 : rounds[q] + 4'd1;
+        end else if (advance[q]) begin
+          state[q] <= IDLE;
+        end else if (send[q]) begin
+          state[q] <= PULSING;
+        end else if (measure[q]) begin
+          state[q] <= MEASURING;
+        end
+      end
+    end
+  end
+
+  // failed bits are status for the host and outlive a domain reset
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      failed <= '0;
+    end else begin
+      for (int q = 0; q < TONES; q++) begin
+        failed[q] <= give_up[q] || (failed[q] && !failed_clear[q]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < TONES; q++) begin
+      not_idle[q] = state[q] != IDLE || pulse_busy[q];
+    end
+  end
+
+  // request and re-measurement registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_req <= '0;
+      pulse_kind <= '0;
+      seq_meas_valid <= 1'b0;
+      seq_meas_qubits <= '0;
+    end else begin
+      pulse_req <= send;
+      pulse_kind <= leak;
+      seq_meas_valid <= measure != '0;
+      seq_meas_qubits <= measure;
+    end
+  end
+
+endmodule
