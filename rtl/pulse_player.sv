@@ -1,0 +1,185 @@
+module pulse_player (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             keep_rst_n,
+
+  input  logic [1:0]       pulse_start,
+  input  logic [1:0]       pulse_kind,
+  input  logic [1:0][15:0] pi_entry,
+  input  logic [1:0][15:0] ef_entry,
+  output logic [1:0]       pulse_finish,
+
+  input  logic             load_request,
+  output logic             load_accept,
+  input  logic             read_request,
+  output logic             read_done,
+  input  logic [8:0]       memory_address,
+  input  logic [31:0]      memory_wdata,
+  output logic [31:0]      read_data,
+  output logic             idle,
+  output logic             slot_valid,
+
+  output logic             p0_en,
+  output logic             p0_we,
+  output logic [8:0]       p0_addr,
+  output logic [31:0]      p0_wdata,
+  input  logic [31:0]      p0_rdata,
+  output logic             p1_en,
+  output logic [8:0]       p1_addr,
+  input  logic [31:0]      p1_rdata,
+
+  output logic             drv_valid,
+  output logic [63:0]      drv_data
+);
+
+  logic [1:0]  pending;
+  logic [1:0]  pending_kind;
+  logic [1:0]  request;
+  logic [1:0]  request_kind;
+  logic        grant_odd;
+  logic        start_kind;
+  logic [15:0] start_entry;
+  logic        start;
+
+  logic        active;
+  logic        owner;
+  logic        chained;
+  logic [7:0]  pair;
+  logic [7:0]  remaining;
+  logic [15:0] chain_entry;
+  logic        segment_end;
+  logic        sequence_end;
+  logic        active_next;
+
+  logic        read_valid;
+  logic        capture_valid;
+  logic [1:0]  read_finish;
+  logic [1:0]  capture_finish;
+
+  logic        write_issue;
+  logic        read_issue;
+  logic        read_wait;
+  logic [8:0]  slot_address;
+  logic [31:0] slot_data;
+
+  // arbitration
+  // Requests that arrive together go even first. No other order is kept, because a
+  // request waits only while the other qubit plays and starts before its finish.
+  assign request = pending | pulse_start;
+  assign request_kind = (pulse_start & pulse_kind) | (~pulse_start & pending_kind);
+  assign grant_odd = request[1] & ~request[0];
+  assign start = ~active & (|request);
+  assign start_kind = grant_odd ? request_kind[1] : request_kind[0];
+  assign start_entry = start_kind ? ef_entry[grant_odd] : pi_entry[grant_odd];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 2'b00;
+      pending_kind <= 2'b00;
+    end else begin
+      pending[0] <= request[0] & ~(start & ~grant_odd);
+      pending[1] <= request[1] & ~(start & grant_odd);
+      pending_kind <= request_kind;
+    end
+  end
+
+  // address generator
+  assign segment_end = active & (remaining == 8'd0);
+  assign sequence_end = segment_end & ~chained;
+  assign active_next = start | (active & ~sequence_end);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      owner <= 1'b0;
+      chained <= 1'b0;
+      pair <= 8'd0;
+      remaining <= 8'd0;
+      chain_entry <= 16'd0;
+    end else if (start) begin
+      active <= 1'b1;
+      owner <= grant_odd;
+      chained <= start_kind;
+      pair <= start_entry[7:0];
+      remaining <= start_entry[15:8];
+      chain_entry <= pi_entry[grant_odd];
+    end else if (segment_end & chained) begin
+      chained <= 1'b0;
+      pair <= chain_entry[7:0];
+      remaining <= chain_entry[15:8];
+    end else if (segment_end) begin
+      active <= 1'b0;
+    end else if (active) begin
+      pair <= pair + 8'd1;
+      remaining <= remaining - 8'd1;
+    end
+  end
+
+  // read and output pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      capture_valid <= 1'b0;
+      drv_valid <= 1'b0;
+      read_finish <= 2'b00;
+      capture_finish <= 2'b00;
+      pulse_finish <= 2'b00;
+      drv_data <= 64'd0;
+    end else begin
+      read_valid <= active;
+      capture_valid <= read_valid;
+      drv_valid <= capture_valid;
+      read_finish <= {sequence_end & owner, sequence_end & ~owner};
+      capture_finish <= read_finish;
+      pulse_finish <= capture_finish;
+      drv_data <= capture_valid ? {p1_rdata, p0_rdata} : 64'd0;
+    end
+  end
+
+  assign idle = ~(active | read_valid | capture_valid | drv_valid | pending[0] | pending[1]);
+
+  // posted write slot
+  // The slot is cleared at the edge at which the macro takes the write, not
+  // when the write is issued, so a domain reset between the two cannot lose it.
+  assign load_accept = load_request & (~slot_valid | write_issue);
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      slot_valid <= 1'b0;
+      slot_address <= 9'd0;
+      slot_data <= 32'd0;
+    end else if (load_accept) begin
+      slot_valid <= 1'b1;
+      slot_address <= memory_address;
+      slot_data <= memory_wdata;
+    end else if (write_issue) begin
+      slot_valid <= 1'b0;
+    end
+  end
+
+  // port 0 accesses between pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_issue <= 1'b0;
+      read_issue <= 1'b0;
+      read_wait <= 1'b0;
+      read_done <= 1'b0;
+    end else begin
+      write_issue <= slot_valid & ~write_issue & ~active_next;
+      read_issue <= read_request & idle & ~(|pulse_start) & ~slot_valid & ~read_issue & ~read_wait & ~read_done;
+      read_wait <= read_issue;
+      read_done <= read_wait;
+    end
+  end
+
+  assign read_data = p0_rdata;
+
+  // memory ports
+  assign p0_en = active | write_issue | read_issue;
+  assign p0_we = write_issue;
+  assign p0_addr = active ? {pair, 1'b0} : write_issue ? slot_address : memory_address;
+  assign p0_wdata = slot_data;
+  assign p1_en = active;
+  assign p1_addr = {pair, 1'b1};
+
+endmodule

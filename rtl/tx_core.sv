@@ -1,0 +1,144 @@
+module tx_core #(
+  parameter int TONES = 8,
+  localparam int LINES = TONES / 2,
+  localparam int ENTRIES = 2 * TONES,
+  localparam int INDEX_BITS = $clog2(ENTRIES)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  keep_rst_n,
+
+  input  logic [TONES-1:0]      pulse_start,
+  input  logic [TONES-1:0]      pulse_kind,
+  output logic [TONES-1:0]      pulse_finish,
+
+  output logic [LINES-1:0]      drv_valid,
+  output logic [64*LINES-1:0]   drv_data,
+
+  input  logic                  bus_valid,
+  input  logic                  bus_we,
+  input  logic [15:0]           bus_addr,
+  input  logic [31:0]           bus_wdata,
+  output logic                  bus_done,
+  output logic [31:0]           bus_rdata,
+  output logic                  bus_err,
+
+  input  logic                  stop_req,
+  output logic                  drained
+);
+
+  logic                         entry_write;
+  logic [INDEX_BITS-1:0]        entry_index;
+  logic [15:0]                  entry_wdata;
+  logic [ENTRIES-1:0][15:0]     entries;
+
+  logic [LINES-1:0]             load_request;
+  logic [LINES-1:0]             load_accept;
+  logic [LINES-1:0]             read_request;
+  logic [LINES-1:0]             read_done;
+  logic [LINES-1:0][31:0]       read_data;
+  logic [8:0]                   memory_address;
+  logic [31:0]                  memory_wdata;
+  logic [LINES-1:0]             line_idle;
+  logic [LINES-1:0]             slot_valid;
+
+  tx_bridge #(
+    .TONES (TONES)
+  ) u_bridge (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .bus_valid      (bus_valid),
+    .bus_we         (bus_we),
+    .bus_addr       (bus_addr),
+    .bus_wdata      (bus_wdata),
+    .bus_done       (bus_done),
+    .bus_rdata      (bus_rdata),
+    .bus_err        (bus_err),
+    .entry_write    (entry_write),
+    .entry_index    (entry_index),
+    .entry_wdata    (entry_wdata),
+    .entries        (entries),
+    .load_request   (load_request),
+    .load_accept    (load_accept),
+    .read_request   (read_request),
+    .read_done      (read_done),
+    .read_data      (read_data),
+    .memory_address (memory_address),
+    .memory_wdata   (memory_wdata)
+  );
+
+  pulse_table #(
+    .ENTRIES    (ENTRIES),
+    .INDEX_BITS (INDEX_BITS)
+  ) u_table (
+    .clk        (clk),
+    .keep_rst_n (keep_rst_n),
+    .write      (entry_write),
+    .index      (entry_index),
+    .wdata      (entry_wdata),
+    .entries    (entries)
+  );
+
+  for (genvar l = 0; l < LINES; l++) begin : gen_line
+    logic        p0_en;
+    logic        p0_we;
+    logic [8:0]  p0_addr;
+    logic [31:0] p0_wdata;
+    logic [31:0] p0_rdata;
+    logic        p1_en;
+    logic [8:0]  p1_addr;
+    logic [31:0] p1_rdata;
+
+    pulse_player u_player (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .keep_rst_n     (keep_rst_n),
+      .pulse_start    (pulse_start[2*l +: 2]),
+      .pulse_kind     (pulse_kind[2*l +: 2]),
+      .pi_entry       ({entries[4*l+2], entries[4*l]}),
+      .ef_entry       ({entries[4*l+3], entries[4*l+1]}),
+      .pulse_finish   (pulse_finish[2*l +: 2]),
+      .load_request   (load_request[l]),
+      .load_accept    (load_accept[l]),
+      .read_request   (read_request[l]),
+      .read_done      (read_done[l]),
+      .memory_address (memory_address),
+      .memory_wdata   (memory_wdata),
+      .read_data      (read_data[l]),
+      .idle           (line_idle[l]),
+      .slot_valid     (slot_valid[l]),
+      .p0_en          (p0_en),
+      .p0_we          (p0_we),
+      .p0_addr        (p0_addr),
+      .p0_wdata       (p0_wdata),
+      .p0_rdata       (p0_rdata),
+      .p1_en          (p1_en),
+      .p1_addr        (p1_addr),
+      .p1_rdata       (p1_rdata),
+      .drv_valid      (drv_valid[l]),
+      .drv_data       (drv_data[64*l +: 64])
+    );
+
+    sram_512x32 u_memory (
+      .clk      (clk),
+      .p0_en    (p0_en),
+      .p0_we    (p0_we),
+      .p0_addr  (p0_addr),
+      .p0_wdata (p0_wdata),
+      .p0_rdata (p0_rdata),
+      .p1_en    (p1_en),
+      .p1_addr  (p1_addr),
+      .p1_rdata (p1_rdata)
+    );
+  end
+
+  // drain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= stop_req & (&line_idle) & ~(|slot_valid) & ~(|load_request);
+    end
+  end
+
+endmodule
