@@ -28,7 +28,7 @@ module tone_channel (
   end
 
   // readout flags, bit s for the sample in stage s, stage 0 being the local copy
-  logic [7:0] first_stage;
+  logic [6:0] first_stage;
   logic [8:0] last_stage;
   logic [1:0] valid_stage;
 
@@ -38,7 +38,7 @@ module tone_channel (
       last_stage <= '0;
       valid_stage <= '0;
     end else begin
-      first_stage <= {first_stage[6:0], sample_first};
+      first_stage <= {first_stage[5:0], sample_first};
       last_stage <= {last_stage[7:0], sample_last};
       valid_stage[0] <= sample_first || (valid_stage[0] && !last_stage[0]);
       valid_stage[1] <= valid_stage[0];
@@ -281,17 +281,28 @@ module tone_channel (
   );
 
   // accumulators
+  // the first-sample flag is registered in four copies, one for each half of
+  // each sum, since a single flag needed 2 ns of buffering to reach 80 bits.
+  logic [3:0] restart;
   logic signed [39:0] sum_i;
   logic signed [39:0] sum_q;
+  logic signed [39:0] feedback_i;
+  logic signed [39:0] feedback_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= '0;
+    end else begin
+      restart <= {4{first_stage[6]}};
+    end
+  end
+
+  assign feedback_i = sum_i & {{20{!restart[1]}}, {20{!restart[0]}}};
+  assign feedback_q = sum_q & {{20{!restart[3]}}, {20{!restart[2]}}};
 
   always_ff @(posedge clk) begin
-    if (first_stage[7]) begin
-      sum_i <= 40'(weighted_i);
-      sum_q <= 40'(weighted_q);
-    end else begin
-      sum_i <= sum_i + 40'(weighted_i);
-      sum_q <= sum_q + 40'(weighted_q);
-    end
+    sum_i <= feedback_i + 40'(weighted_i);
+    sum_q <= feedback_q + 40'(weighted_q);
   end
 
   // holding registers, kept through the domain reset
