@@ -238,7 +238,7 @@ Drive lines
 
 Each qubit has two pulse entries in the tx configuration, pi and 1-2, each giving a start pair ``S`` (0 to 255) and a length of ``L`` pairs (1 to 256). A pulse plays pairs ``S`` to ``S+L-1`` modulo 256, one pair per ``tx_clk`` cycle, and pair ``j`` is made of words ``2j`` (even sample) and ``2j+1`` (odd sample) of the line's pulse memory. ``drv_valid[l]`` is high for exactly the ``L`` cycles of the pulse. A 1-2 pulse and the pi pulse that follows it are played back to back, with no idle cycle between them. The entries are read when the pulse starts.
 
-A line serves one request at a time, in the order in which the requests reach it. Requests of both qubits that reach an idle line in the same cycle are served even qubit first. A request that reaches a busy line waits. Between two pulses the line is idle for at least one cycle.
+A pulse request that reaches tx while a stop of tx_clk is requested waits, and ends as cut off if tx is then reset. A line serves one request at a time, in the order in which the requests reach it. Requests of both qubits that reach an idle line in the same cycle are served even qubit first. A request that reaches a busy line waits. Between two pulses the line is idle for at least one cycle.
 
 The first sample of a pulse appears at the drive port at most 17 ``rx_clk`` plus 7 ``tx_clk`` cycles after the edge at which the holding registers took the readout that requested it, when the line is idle.
 
@@ -289,10 +289,10 @@ Address map
    * - 0x0000 to 0x0004
      - reg
      - identification, status, clock control, counters
-   * - 0x1000 to 0x1033
+   * - 0x1000 to 0x1003, 0x1010 to 0x1010 + TONES - 1, 0x1020 to 0x1020 + 2*TONES - 1
      - rx
      - readout configuration and points
-   * - 0x2000 to 0x2013
+   * - 0x2000 to 0x2000 + 2*TONES - 1
      - tx
      - pulse entries
    * - 0x4000 + 0x100*t + w
@@ -404,7 +404,7 @@ Where requests meet
    * - READOUT_LEN or FREQ is written during a readout
      - the readout keeps the values taken at its accepting edge
    * - a pulse-memory word is written while its line plays
-     - the word is posted into the line's write slot and acknowledged at once, and written in the first cycle in which the line leaves its port 0 idle. The playing pulse uses the old word. A second write while the slot is full waits until the slot is written.
+     - the word is posted into the line's write slot and acknowledged at once, and written in the first cycle in which the line leaves its port 0 idle. The playing pulse uses the old word. A pulse that waits behind the playing one uses the old or the new word, and the order is free. A second write while the slot is full waits until the slot is written.
    * - a pulse memory is read while its line plays or has requests waiting
      - the read waits until the line is idle, and returns the word as last written
    * - both qubits of a line request a pulse
@@ -421,7 +421,7 @@ Clock stops and domain resets
 
 Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. STATUS shows the stop. Writing 0 opens the gate again.
 
-A domain that stops is held in reset and released when its clock runs again and the other domains have seen it run. It is then held for at least 16 of its own cycles before it accepts work. A stop that lasts under 100 ns is not a stop: the domain carries on.
+A domain whose clock stops for more than about 150 ns enters its domain reset at the third edge after the clock returns, and is released when the other domains have seen it run. While the clock is stopped the domain's outputs keep their last values. A pause under 100 ns is not a stop, and the domain carries on. Between 100 and 150 ns either can happen.
 
 .. list-table::
    :header-rows: 1
@@ -444,6 +444,6 @@ A domain that stops is held in reset and released when its clock runs again and 
 
 After an rx reset, rx writes one abort record for each readout that it had accepted and not recorded, oldest first, before it accepts a trigger. A pulse is never replayed, and is cut short only when tx_clk stops during it or tx is reset. A posted pulse-memory write is never lost.
 
-``rst_n`` must be low for at least 100 ns, which covers four cycles of each clock. A domain reset lasts at least 16 cycles of its own clock after its clock returns, and at least until each running domain's monitor has seen the clock run.
+``rst_n`` must be low for at least 100 ns. It clears every flip-flop asynchronously and needs no clock edge, so this length only covers the spread of the reset trees. After ``rst_n`` rises, each domain leaves reset after 21 cycles of its own clock. A domain reset lasts at least 19 cycles of its own clock, and at least until each running domain's monitor has seen the clock run.
 
 In the ``shift`` mode (``test_mode`` and ``scan_en`` high) every clock gate is open and every asynchronous reset follows ``rst_n``.

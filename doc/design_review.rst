@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again by reading the plan and the requirements for cases that break it. Each finding below was fixed in the plan before its unit was written. The covering test is a run of the top-level testbench (``+test=NAME``), a Murphi model of the chapter Crossing protocols under domain resets, or a layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Trigger T1 (tag 5, set 0) is classified while T2 (tag 6, set 1), accepted back to back, has overwritten the single tag and set registers and its prefetch the single coefficient file, so T1 is labelled against set 1 and recorded with tag 6.
+     - high
+     - A descriptor (tag, set, marks) travels with each readout in a queue of two entries. The coefficient file has two banks, and the prefetch goes into the idle one. The shortest readout is 32 samples.
+     - ``readouts``: back-to-back readouts at 256 and 32 samples with alternating tags and sets
+   * - R2
+     - rx_clk stops in the cycles between readout n's last sample and its record after n+1 was accepted. The single abort tag was operating state and was cleared, so no abort record can be written.
+     - high
+     - The descriptor queue is crossing state, cleared only by ``rst_n``. After an rx reset one abort record is written per entry, oldest first, before any trigger is accepted.
+     - ``rx_stop_window``: an rx stop in each cycle of the window, records counted against triggers
+   * - R3
+     - With results stopped the 17th readout is still accepted and its record lost. A record in the port register is lost when reg resets.
+     - high
+     - ``seq_trig_ready`` needs a result credit. The FIFO's read pointer moves only on a completed transfer, and the port register is reloaded after a reg reset.
+     - ``backpressure``: ``res_ready`` low for 20 readouts, then a reg_clk stop with a record waiting
+   * - R4
+     - tx_clk stops for 215 ns. rx's monitor expires after the clock has returned and resets tx asynchronously in the middle of a pulse.
+     - high
+     - Each domain finds its own stop from a partner's count advancing by more than 100 ns between two of its samples, and resets itself within three cycles of the return. A late verdict lands in a reset already held.
+     - ``late_verdict``: stops swept between the two thresholds with a pulse pending; Murphi model of the messages
+   * - R5
+     - The outline as first planned could not reach 56% utilization.
+     - high
+     - Balanced macro rows, a band of about 340 um, the band height set from the first synthesis.
+     - utilization from the floorplan check at the first placement
+   * - R6
+     - A load into a pulse memory during a 256-cycle pulse corrupts even samples or times out as an error from a running domain.
+     - medium
+     - The player owns both ports while it plays. Loads are posted, readback waits for the line to be idle, and the stopped-domain error comes from the monitor status, not the timeout.
+     - ``memories``: load and readback during a full-length pulse, with the wait measured
+   * - R7
+     - A readout already integrating while the pi pulse played is taken as the re-measurement, and a second pi pulse re-excites the qubit.
+     - medium
+     - Each descriptor marks the qubits that awaited re-measurement at its acceptance, and only a marked readout advances a qubit.
+     - ``active_reset``: back-to-back triggers while a pulse plays
+   * - R8
+     - rx and tx stop and reg reports both, then reg stops. rx and tx return but are held by reg's frozen verdicts.
+     - medium
+     - Monitors run on the ungated clock, are cleared only by ``rst_n``, keep counting in their domain's reset, and their verdicts are withheld while their own domain is in reset.
+     - ``frozen_monitors``; Murphi model of the messages
+   * - R9
+     - After a reg reset, a read of B finds its kept request and rx's kept acknowledge for A high and returns A's data.
+     - medium
+     - After its own reset a sender keeps its old request until the acknowledge rises or the receiver resets, discards the reply, and returns to zero before its next request.
+     - ``domain_resets``; Murphi model of the messages
+   * - S1
+     - Back-to-back 32-sample readouts R1 and R2 are both marked for a qubit whose first pulse has completed. R1 reads excited and requests pulse 2. R2, integrated mostly before that pulse, reads excited and advances the qubit, so pulse 3 drives it back to excited.
+     - medium
+     - A pulse request for a qubit clears that qubit's mark in every readout accepted so far, including one accepted in the same cycle.
+     - ``active_reset``; Murphi model of the pipeline
+   * - S2
+     - rx stops, then reg, then tx with both its verdicts frozen active. rx returns and is held by tx's frozen verdict, while its own verdict on tx is withheld because rx is in reset.
+     - medium
+     - A domain's release logic ignores a partner's verdict once its own monitor has found that partner stopped since its clock returned.
+     - ``frozen_monitors``; Murphi model of the messages
+   * - S3
+     - A trigger is accepted at one edge and rx_clk stops before the next, so the trigger never reaches the descriptor queue, and the domain reset clears the port register. No record is written.
+     - high
+     - The trigger port register is crossing state, and an accepted trigger enters the queue at the next edge even under reset.
+     - ``rx_stop_window``
+   * - S4
+     - After an rx reset the old pulse request's acknowledge completes a new request whose pulse never plays. The same holds for a readback in flight when reg stops.
+     - high
+     - As R9: the sender keeps the old request until it is answered and discards the answer.
+     - ``domain_resets``; Murphi model of the messages
+   * - S5
+     - A late monitor verdict resets a running domain asynchronously, spread along the strip, and can move the FIFO pointer without removing its descriptor.
+     - high
+     - A verdict closes the domain's root gate first, and the asynchronous reset follows only once the gate is closed.
+     - ``late_verdict``
+   * - S6
+     - An acknowledged pulse-memory load waits in the write slot while a pulse plays, and tx_clk stops. The slot is cleared and the load is lost without an error.
+     - medium
+     - The write slot is kept through a tx reset and written after release, and the tx drain waits for it.
+     - ``memories``, ``domain_resets``

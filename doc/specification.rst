@@ -1,0 +1,279 @@
+parakou_rru specification
+=========================
+
+parakou_rru is the readout and active-reset block of one feedline of a 32-qubit control chip. It takes the feedline's complex baseband from the ADC capture block, one 12-bit I and Q sample per ``rx_clk`` cycle, separates ``TONES`` multiplexed tones in parallel channels, integrates each tone against its kernel into one IQ point, labels every point ground, excited or leaked, and drives conditional reset pulses on ``LINES = TONES/2`` drive lines until each qubit reads ground or its retry limit is reached. The chip holds four of these blocks.
+
+The block is laid out flat in sky130hd as one level, ``parakou_rru``, with 13 SRAM macros. It has three asynchronous clock domains, and any of them can stop while the other two run on. What is seen at the ports and registers is given in the interface document. The protocols between the domains under clock stops are given in the chapter Crossing protocols under domain resets.
+
+Size
+----
+
+The tone count ``TONES`` sets the size. It is planned at 8 and may lie between 4 and 10. The qubit count equals ``TONES``. At 8 tones the block has eight kernel memories, one boundary memory and four pulse memories. The value used for layout is set from the first synthesis, as the value whose cell count comes nearest 85,000, and is recorded in the run records.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - domain
+     - modules
+     - contents
+   * - ADC capture
+     - rx
+     - ``adc_capture``
+     - port registers, a pipelined broadcast of I and Q along the strip, first and last sample flags
+   * - tone channel, one per tone
+     - rx
+     - ``tone_channel``
+     - 32-bit NCO with its phase reset at the trigger, complex mixer, complex kernel multiply, two 40-bit accumulators with holding registers, kernel memory
+   * - readout controller
+     - rx
+     - ``readout_controller``
+     - trigger handshake with result credits, sample count, queue of readout descriptors (tag, set, reset flag, re-measurement marks), abort records
+   * - classifier
+     - rx
+     - ``classifier``
+     - two coefficient banks, one in use and one prefetched for the next readout's set, one shared discriminator in four stages, boundary memory
+   * - reset sequencer
+     - rx
+     - ``reset_sequencer``
+     - per-qubit state, retry counts, pulse requests, re-measurement requests
+   * - rx bridge
+     - rx
+     - ``rx_bridge``
+     - configuration registers, points, kernel and boundary memory load and readback
+   * - result path
+     - rx, reg
+     - ``record_writer``, ``result_fifo``, ``result_port``
+     - record formatting, asynchronous FIFO of 16 records, result port
+   * - pulse player, one per line
+     - tx
+     - ``pulse_player``
+     - arbitration of two qubits' requests, dual-port address generator, posted-write slot, drive output registers
+   * - tx bridge
+     - tx
+     - ``tx_bridge``
+     - pulse entries, pulse memory load and readback
+   * - register port
+     - reg
+     - ``register_port``
+     - request decode, status and clock control registers, access timeout
+   * - clock and reset control
+     - all
+     - ``clock_reset_control``
+     - Gray counts, clock monitors, own-stop detection, root gates, reset synchronizers
+
+Every multiplier and adder chain is pipelined for the rx period at the slow corner, where a sky130hd full adder takes about 1.2 ns. A 16 by 16 product therefore takes three stages.
+
+Data flow
+---------
+
+Two readouts can be in flight at once, one integrating and one being classified and recorded. All that belongs to a readout travels with it in its descriptor: tag, calibration set, reset flag and the qubits that awaited re-measurement when it was accepted. The descriptor queue holds two entries and is kept through an rx domain reset, so a readout that was cut off still gets its abort record.
+
+The holding registers take each accumulator's sum in the cycle after the readout's last sample has been integrated, so the next trigger is accepted without a gap. The classifier prefetches the next readout's coefficients into its idle bank from the trigger onward and swaps banks when the previous readout's last point has entered. Two coefficients share a word, so the set of eight qubits takes 24 words and the prefetch takes under 32 cycles, which is the shortest readout.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - port 0 (read and write)
+     - port 1 (read)
+   * - kernel, one per tone
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``TONES``
+     - load and readback
+     - one complex weight per sample
+   * - boundary
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - load and readback
+     - prefetch of the selected set
+   * - pulse library, one per line
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``LINES``
+     - load, and reads of even samples
+     - reads of odd samples
+
+Both ports of a memory run on its domain's clock. Read data leaves the macro after the falling edge, so a read has half a cycle for the macro and the wire to its capture register, which is placed at the macro's pins. Every macro sits behind a wrapper (``sram_256x32``, ``sram_512x32``).
+
+A playing pulse owns both ports of its memory. A load into a pulse memory is posted into the player's write slot, acknowledged, and written in the first cycle in which port 0 is idle. A readback waits until the line is idle, at most the line's longest sequence of four pulses of 256 cycles each, 1,024 ``tx_clk`` cycles or about 512 ``reg_clk`` cycles. The register port's timeout of 1,024 ``reg_clk`` cycles lies above that wait.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - edge
+     - root gate
+   * - ``rx_clk``
+     - 8.888 ns
+     - forwarded with the ADC data
+     - west
+     - yes
+   * - ``tx_clk``
+     - 10.0 ns
+     - drive block's PLL
+     - east
+     - yes
+   * - ``reg_clk``
+     - 20.0 ns
+     - chip control
+     - south
+     - no
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 40 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate is open and every asynchronous reset follows ``rst_n``. In ``func`` both test inputs are 0.
+
+The root gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, placed beside the clock pins, with their enable registers on the ungated clock. rx_clk enters mid-height on the west edge and its tree is fed from a trunk to the centre of the rx sinks. tx_clk enters on the east edge and reg_clk in the south gap.
+
+Clock monitors
+~~~~~~~~~~~~~~
+
+Each domain runs a free-running 8-bit Gray count on its ungated clock, and the other two domains sample it through two-flop synchronizers. A monitor counts its own cycles since the partner's count last changed. Past about 250 ns it finds the partner stopped, and its verdict holds the partner's domain reset until the partner's clock has run again for 16 of its own cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - monitor in
+     - stop threshold (cycles)
+     - stop threshold (ns)
+     - own-stop threshold (partner counts)
+   * - rx
+     - 28
+     - 249
+     - 13
+   * - tx
+     - 25
+     - 250
+     - 11
+   * - reg
+     - 12
+     - 240
+     - 6
+
+The Gray count of a partner advances at most one code per sample of a faster domain, so a monitor never sees a running partner as stopped. A verdict can come up to two synchronizer cycles plus one partner cycle after the threshold, about 290 ns after the last edge.
+
+Monitors run on the ungated clock, are cleared only by ``rst_n`` and keep counting while their own domain is in reset. Their verdicts are withheld while their own domain is in reset, so a monitor frozen by its own stopped clock holds no other domain once it has itself been found stopped. A domain also ignores a partner's levels once that partner's count has not moved for about 70 ns (8 rx, 7 tx or 3 reg samples), until the partner has run again for 16 of its own cycles. A frozen or stale verdict therefore never holds a domain whose clock runs, and the first clock to return after all three have stopped runs on alone.
+
+Verdicts reach the stopped domain through a synchronizer on its ungated clock and assert its domain reset synchronously, at the third edge after its clock returns. A stopped domain sees no edge, so its flip-flops and outputs keep their values while it is stopped, and a reset never asserts at a random phase of a running clock. Each domain also finds its own stop: when a partner's count has advanced by more than the own-stop threshold between two of its own samples, its own clock was paused, and the domain asserts its own reset at the same third edge. A pause under 100 ns never resets a domain, and one over about 150 ns always does. A late verdict therefore lands inside a reset that is already held.
+
+This differs from the first plan, in which a verdict asserted the partner's reset asynchronously. That left a verdict that arrives after the clock has returned free to clear flip-flops along the strip at a random phase of the running clock, spread over a cycle, which neither recovery and removal checks nor RTL simulation show. With synchronous assertion the only asynchronous assertion of a reset is ``rst_n``.
+
+Resets
+------
+
+``rst_n`` is the chip reset. It clears every flip-flop, the configuration included, through one reset synchronizer per domain. Each domain also has its own domain reset, asserted when ``rst_n`` is low, when a monitor in another domain finds the domain's clock stopped, when the domain finds its own stop, or when it has been stopped on request. The reset flip-flops have asynchronous reset pins, driven by a reset synchronizer on the domain's gated clock. The domain reset is released once the clock runs, no monitor reports it stopped, and every running monitor has seen it run again, and these conditions must hold for 16 of the domain's own cycles first, so that every partner domain sees the reset. A domain reset therefore lasts at least 19 of its own cycles.
+
+A domain reset clears all operating state. It keeps the configuration registers, the clock monitors and the state of every crossing (FIFO pointers and storage, handshake levels, the readout descriptor queue, the trigger port register and the posted-write slots), which only ``rst_n`` clears. The interface document lists what each reset clears and keeps, and their minimum lengths.
+
+Each domain's reset synchronizer sits at the centre of its sinks, and its reset tree reaches every asynchronous reset pin within one cycle.
+
+Requested stops
+~~~~~~~~~~~~~~~
+
+A stop request for rx_clk or tx_clk is written in CLOCK_CONTROL. The domain refuses new work, finishes what it holds (its open readouts and their records, or its pulses and posted writes), reports drained, and only then closes its root gate and asserts its domain reset. A run request opens the gate, and the domain reset is released as above.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - what
+     - scheme
+   * - rx
+     - reg
+     - result records
+     - asynchronous FIFO, 16 entries, Gray pointers
+   * - reg
+     - rx, tx
+     - register requests and responses
+     - four-phase request and acknowledge, data held stable
+   * - rx
+     - tx
+     - pulse requests, one channel per qubit, and their completions
+     - four-phase request and acknowledge
+   * - each
+     - each other
+     - Gray counts, domain reset status, monitor verdicts, stop and drained levels
+     - two-flop synchronizer
+   * - monitors
+     - partner domains
+     - stop verdicts
+     - two-flop synchronizer, reset asserted on the domain's own clock
+   * - ``rst_n``
+     - all
+     - chip reset
+     - reset synchronizer per domain
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 8.888 ns, the shortest period, with a hold false path.
+
+Feedback latency
+----------------
+
+Classify-to-pulse feedback runs the length of the strip and through the rx to tx crossing. The limit is 20 ``rx_clk`` plus 8 ``tx_clk`` cycles (257.76 ns) without contention, from the register holding the last integrated sample to the first pulse sample at the drive port. The plan spends it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - holding register, collection to the classifier
+     - 3 rx
+   * - classifier, 8 points in sequence through 4 stages
+     - 12 rx
+   * - sequencer decision and request register
+     - 2 rx
+   * - request synchronizer, worst phase
+     - 3 tx
+   * - arbitration and address register
+     - 1 tx
+   * - memory read and capture
+     - 2 tx
+   * - output register
+     - 1 tx
+   * - total
+     - 17 rx + 7 tx = 221.1 ns
+
+The margin is 3 rx and 1 tx cycles, 36.7 ns.
+
+Floorplan
+---------
+
+The macros cover 2.855 mm2 and fix the strip's length, so the two macro rows are balanced and the height of the logic band between them is the one free dimension.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - orientation
+     - macros from west
+   * - north
+     - MX, port 1 facing the band
+     - K0 to K5, then the trigger pin gap, P0
+   * - south
+     - R0, port 1 facing the band
+     - K6, K7, B, then the register pin gap, P1, P2, P3
+
+The north row is 6 x 479.78 + 683.1 um of macros with six 60 um spaces, 3,921.8 um, and the south row 3 x 479.78 + 3 x 683.1 um with five spaces, 3,788.6 um. With a 60 um strip at the east end the core is about 3,982 um wide, and the south row leaves about 190 um for the register pins. The core is 416.54 + 416.54 um of macros, a band of about 340 um and two 40 um edge strips high, about 1,253 um. The macros with their 10 um halos take 3.106 mm2 of the 4.99 mm2 core, so 1.88 mm2 is left for cells and 56% utilization takes about 1.05 mm2 of cell area, 84,000 cells at 12.5 um2 each. The band height is then set from the first synthesis's cell area, and the outline is frozen with the RTL.
+
+The data flow runs west to east. The ADC pins and capture registers lie at the west end of the band, and each tone channel is placed along the band from its kernel's port 1. Each memory's capture registers stay at its pins. The classifier and sequencer lie in the band near B, the register port and result path in the south gap, and the pulse players along the south half of the band from P1 to P3 and beside P0, with the drive output registers in the east strip. Port 0 of each macro faces an edge strip, which holds its write registers and, for the pulse macros, the port 0 capture registers.
+
+Signals route on met1 to met4. met5 carries only power, as horizontal straps over the whole core and the macros, fed at the strap ends on the west and east edges. The straps are about 4 mm long and fed only at their ends, so each rail needs at least 42 um of met5 in total across the strip's height to stay within 3% at about 0.15 A.
+
+Scan
+----
+
+Full scan with 16 chains, 12 on rx_clk, 2 on tx_clk and 2 on reg_clk, none crossing domains and none ending on a synchronizer's first stage. Flip-flops are swapped to scan types after the floorplan and stitched by location after global placement.
