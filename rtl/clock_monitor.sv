@@ -10,6 +10,7 @@ module clock_monitor #(
   output logic       paused,
   output logic       stopped,
   output logic       verdict,
+  output logic       verdict_late,
   output logic       jumped
 );
 
@@ -24,6 +25,7 @@ module clock_monitor #(
   logic                 changed;
   logic [IDLE_BITS-1:0] idle;
   logic                 found;
+  logic                 verdict_delay;
 
   sync_2ff #(
     .WIDTH (8)
@@ -67,6 +69,17 @@ module clock_monitor #(
       paused <= !changed && idle >= IDLE_PAUSE;
       stopped <= found;
       verdict <= found && released;
+    end
+  end
+
+  // the late copy resets the partner two cycles after the verdict has closed its gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verdict_delay <= 1'b0;
+      verdict_late <= 1'b0;
+    end else begin
+      verdict_delay <= verdict;
+      verdict_late <= verdict_delay;
     end
   end
 

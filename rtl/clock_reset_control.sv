@@ -17,6 +17,7 @@ module clock_reset_control (
   output logic       tx_rst_n,
   output logic       tx_keep_rst_n,
   output logic       tx_stop_req,
+  output logic       reg_gclk,
   output logic       reg_rst_n,
   output logic       reg_keep_rst_n,
 
@@ -39,16 +40,22 @@ module clock_reset_control (
   // monitor findings, named observer then observed
   logic rx_tx_stopped;
   logic rx_tx_verdict;
+  logic rx_tx_verdict_late;
   logic rx_reg_stopped;
   logic rx_reg_verdict;
+  logic rx_reg_verdict_late;
   logic tx_rx_stopped;
   logic tx_rx_verdict;
+  logic tx_rx_verdict_late;
   logic tx_reg_stopped;
   logic tx_reg_verdict;
+  logic tx_reg_verdict_late;
   logic reg_rx_stopped;
   logic reg_rx_verdict;
+  logic reg_rx_verdict_late;
   logic reg_tx_stopped;
   logic reg_tx_verdict;
+  logic reg_tx_verdict_late;
 
   // domain status
   logic       rx_released;
@@ -74,101 +81,113 @@ module clock_reset_control (
 
   // rx: 28 cycles to a verdict, tx counts above 11 and reg counts above 6 are a pause
   domain_control #(
-    .HAS_GATE     (1'b1),
-    .STOP_CYCLES  (28),
-    .PAUSE_CYCLES (8),
-    .JUMP_LIMIT_A (11),
-    .JUMP_LIMIT_B (6)
+    .HAS_STOP_REQUEST (1'b1),
+    .STOP_CYCLES      (28),
+    .PAUSE_CYCLES     (8),
+    .JUMP_LIMIT_A     (11),
+    .JUMP_LIMIT_B     (6)
   ) u_rx (
-    .clk                 (rx_clk),
-    .rst_n               (rst_n),
-    .test_mode           (test_mode),
-    .heartbeat           (rx_heartbeat),
-    .partner_a_heartbeat (tx_heartbeat),
-    .partner_b_heartbeat (reg_heartbeat),
-    .a_stopped           (rx_tx_stopped),
-    .a_verdict           (rx_tx_verdict),
-    .b_stopped           (rx_reg_stopped),
-    .b_verdict           (rx_reg_verdict),
-    .a_finds_us_stopped  (tx_rx_stopped),
-    .a_verdict_on_us     (tx_rx_verdict),
-    .b_finds_us_stopped  (reg_rx_stopped),
-    .b_verdict_on_us     (reg_rx_verdict),
-    .stop_request        (clock_control[0]),
-    .drained             (rx_drained),
-    .stop_req            (rx_stop_req),
-    .stopped_on_request  (rx_stop_done),
-    .gclk                (rx_gclk),
-    .domain_rst_n        (rx_rst_n),
-    .keep_rst_n          (rx_keep_rst_n),
-    .released            (rx_released),
-    .reset_count_gray    (rx_reset_count_gray)
+    .clk                  (rx_clk),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .heartbeat            (rx_heartbeat),
+    .partner_a_heartbeat  (tx_heartbeat),
+    .partner_b_heartbeat  (reg_heartbeat),
+    .a_stopped            (rx_tx_stopped),
+    .a_verdict            (rx_tx_verdict),
+    .a_verdict_late       (rx_tx_verdict_late),
+    .b_stopped            (rx_reg_stopped),
+    .b_verdict            (rx_reg_verdict),
+    .b_verdict_late       (rx_reg_verdict_late),
+    .a_finds_us_stopped   (tx_rx_stopped),
+    .a_verdict_on_us      (tx_rx_verdict),
+    .a_verdict_late_on_us (tx_rx_verdict_late),
+    .b_finds_us_stopped   (reg_rx_stopped),
+    .b_verdict_on_us      (reg_rx_verdict),
+    .b_verdict_late_on_us (reg_rx_verdict_late),
+    .stop_request         (clock_control[0]),
+    .drained              (rx_drained),
+    .stop_req             (rx_stop_req),
+    .stopped_on_request   (rx_stop_done),
+    .gclk                 (rx_gclk),
+    .domain_rst_n         (rx_rst_n),
+    .keep_rst_n           (rx_keep_rst_n),
+    .released             (rx_released),
+    .reset_count_gray     (rx_reset_count_gray)
   );
 
   // tx: 25 cycles to a verdict, rx counts above 13 and reg counts above 6 are a pause
   domain_control #(
-    .HAS_GATE     (1'b1),
-    .STOP_CYCLES  (25),
-    .PAUSE_CYCLES (7),
-    .JUMP_LIMIT_A (13),
-    .JUMP_LIMIT_B (6)
+    .HAS_STOP_REQUEST (1'b1),
+    .STOP_CYCLES      (25),
+    .PAUSE_CYCLES     (7),
+    .JUMP_LIMIT_A     (13),
+    .JUMP_LIMIT_B     (6)
   ) u_tx (
-    .clk                 (tx_clk),
-    .rst_n               (rst_n),
-    .test_mode           (test_mode),
-    .heartbeat           (tx_heartbeat),
-    .partner_a_heartbeat (rx_heartbeat),
-    .partner_b_heartbeat (reg_heartbeat),
-    .a_stopped           (tx_rx_stopped),
-    .a_verdict           (tx_rx_verdict),
-    .b_stopped           (tx_reg_stopped),
-    .b_verdict           (tx_reg_verdict),
-    .a_finds_us_stopped  (rx_tx_stopped),
-    .a_verdict_on_us     (rx_tx_verdict),
-    .b_finds_us_stopped  (reg_tx_stopped),
-    .b_verdict_on_us     (reg_tx_verdict),
-    .stop_request        (clock_control[1]),
-    .drained             (tx_drained),
-    .stop_req            (tx_stop_req),
-    .stopped_on_request  (tx_stop_done),
-    .gclk                (tx_gclk),
-    .domain_rst_n        (tx_rst_n),
-    .keep_rst_n          (tx_keep_rst_n),
-    .released            (tx_released),
-    .reset_count_gray    (tx_reset_count_gray)
+    .clk                  (tx_clk),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .heartbeat            (tx_heartbeat),
+    .partner_a_heartbeat  (rx_heartbeat),
+    .partner_b_heartbeat  (reg_heartbeat),
+    .a_stopped            (tx_rx_stopped),
+    .a_verdict            (tx_rx_verdict),
+    .a_verdict_late       (tx_rx_verdict_late),
+    .b_stopped            (tx_reg_stopped),
+    .b_verdict            (tx_reg_verdict),
+    .b_verdict_late       (tx_reg_verdict_late),
+    .a_finds_us_stopped   (rx_tx_stopped),
+    .a_verdict_on_us      (rx_tx_verdict),
+    .a_verdict_late_on_us (rx_tx_verdict_late),
+    .b_finds_us_stopped   (reg_tx_stopped),
+    .b_verdict_on_us      (reg_tx_verdict),
+    .b_verdict_late_on_us (reg_tx_verdict_late),
+    .stop_request         (clock_control[1]),
+    .drained              (tx_drained),
+    .stop_req             (tx_stop_req),
+    .stopped_on_request   (tx_stop_done),
+    .gclk                 (tx_gclk),
+    .domain_rst_n         (tx_rst_n),
+    .keep_rst_n           (tx_keep_rst_n),
+    .released             (tx_released),
+    .reset_count_gray     (tx_reset_count_gray)
   );
 
   // reg: 12 cycles to a verdict, rx counts above 13 and tx counts above 11 are a pause
   domain_control #(
-    .HAS_GATE     (1'b0),
-    .STOP_CYCLES  (12),
-    .PAUSE_CYCLES (3),
-    .JUMP_LIMIT_A (13),
-    .JUMP_LIMIT_B (11)
+    .HAS_STOP_REQUEST (1'b0),
+    .STOP_CYCLES      (12),
+    .PAUSE_CYCLES     (3),
+    .JUMP_LIMIT_A     (13),
+    .JUMP_LIMIT_B     (11)
   ) u_reg (
-    .clk                 (reg_clk),
-    .rst_n               (rst_n),
-    .test_mode           (test_mode),
-    .heartbeat           (reg_heartbeat),
-    .partner_a_heartbeat (rx_heartbeat),
-    .partner_b_heartbeat (tx_heartbeat),
-    .a_stopped           (reg_rx_stopped),
-    .a_verdict           (reg_rx_verdict),
-    .b_stopped           (reg_tx_stopped),
-    .b_verdict           (reg_tx_verdict),
-    .a_finds_us_stopped  (rx_reg_stopped),
-    .a_verdict_on_us     (rx_reg_verdict),
-    .b_finds_us_stopped  (tx_reg_stopped),
-    .b_verdict_on_us     (tx_reg_verdict),
-    .stop_request        (1'b0),
-    .drained             (1'b0),
-    .stop_req            (),
-    .stopped_on_request  (),
-    .gclk                (),
-    .domain_rst_n        (reg_rst_n),
-    .keep_rst_n          (reg_keep_rst_n),
-    .released            (),
-    .reset_count_gray    (reg_reset_count_gray)
+    .clk                  (reg_clk),
+    .rst_n                (rst_n),
+    .test_mode            (test_mode),
+    .heartbeat            (reg_heartbeat),
+    .partner_a_heartbeat  (rx_heartbeat),
+    .partner_b_heartbeat  (tx_heartbeat),
+    .a_stopped            (reg_rx_stopped),
+    .a_verdict            (reg_rx_verdict),
+    .a_verdict_late       (reg_rx_verdict_late),
+    .b_stopped            (reg_tx_stopped),
+    .b_verdict            (reg_tx_verdict),
+    .b_verdict_late       (reg_tx_verdict_late),
+    .a_finds_us_stopped   (rx_reg_stopped),
+    .a_verdict_on_us      (rx_reg_verdict),
+    .a_verdict_late_on_us (rx_reg_verdict_late),
+    .b_finds_us_stopped   (tx_reg_stopped),
+    .b_verdict_on_us      (tx_reg_verdict),
+    .b_verdict_late_on_us (tx_reg_verdict_late),
+    .stop_request         (1'b0),
+    .drained              (1'b0),
+    .stop_req             (),
+    .stopped_on_request   (),
+    .gclk                 (reg_gclk),
+    .domain_rst_n         (reg_rst_n),
+    .keep_rst_n           (reg_keep_rst_n),
+    .released             (),
+    .reset_count_gray     (reg_reset_count_gray)
   );
 
   // status seen from reg

@@ -1,5 +1,5 @@
 module domain_control #(
-  parameter bit HAS_GATE = 1'b1,
+  parameter bit HAS_STOP_REQUEST = 1'b1,
   parameter int STOP_CYCLES = 28,
   parameter int PAUSE_CYCLES = 8,
   parameter int JUMP_LIMIT_A = 11,
@@ -16,12 +16,16 @@ module domain_control #(
 
   output logic       a_stopped,
   output logic       a_verdict,
+  output logic       a_verdict_late,
   output logic       b_stopped,
   output logic       b_verdict,
+  output logic       b_verdict_late,
   input  logic       a_finds_us_stopped,
   input  logic       a_verdict_on_us,
+  input  logic       a_verdict_late_on_us,
   input  logic       b_finds_us_stopped,
   input  logic       b_verdict_on_us,
+  input  logic       b_verdict_late_on_us,
 
   input  logic       stop_request,
   input  logic       drained,
@@ -53,6 +57,16 @@ module domain_control #(
   logic                 b_verdict_seen;
   logic                 ignore_a;
   logic                 ignore_b;
+  logic                 gate_clear_n;
+  logic                 gate_rst_n;
+  logic                 late_verdict_on_us;
+  logic                 domain_arst_n;
+  logic                 gate_enable;
+  logic                 gate_open_seen;
+  logic                 gate_open_last;
+  logic                 gate_shut;
+  logic                 gate_close;
+  logic                 gate_reopen;
   logic                 own_stop;
   logic                 verdict_on_us;
   logic                 partners_see_us;
@@ -94,6 +108,7 @@ module domain_control #(
     .paused       (a_paused),
     .stopped      (a_stopped),
     .verdict      (a_verdict),
+    .verdict_late (a_verdict_late),
     .jumped       (a_jumped)
   );
 
@@ -109,6 +124,7 @@ module domain_control #(
     .paused       (b_paused),
     .stopped      (b_stopped),
     .verdict      (b_verdict),
+    .verdict_late (b_verdict_late),
     .jumped       (b_jumped)
   );
 
@@ -159,13 +175,51 @@ module domain_control #(
     end
   end
 
+  // verdicts on this clock
+  // a verdict clears the gate enable at once and its late copy asserts the domain
+  // reset two partner cycles later, into the closed gate. each reaches a reset
+  // synchronizer through an AND of register outputs that switch at our own edges
+  // or while our clock is stopped or returning, so its inputs can switch together
+  // only at a return, where own-stop detection resets the domain anyway
+  assign gate_clear_n = monitor_rst_n
+                        && !(a_verdict_on_us && !ignore_a)
+                        && !(b_verdict_on_us && !ignore_b);
+  assign late_verdict_on_us = (a_verdict_late_on_us && !ignore_a) || (b_verdict_late_on_us && !ignore_b);
+  assign domain_arst_n = released && !(late_verdict_on_us && !gate_enable);
+
+  reset_synchronizer u_reset_gate (
+    .clk       (clk),
+    .arst_n    (gate_clear_n),
+    .test_mode (test_mode),
+    .rst_pin_n (rst_n),
+    .rst_n_out (gate_rst_n)
+  );
+
+  // a gate closed while the domain was out of reset restarts the hold
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_gate (
+    .clk   (clk),
+    .rst_n (monitor_rst_n),
+    .d     (gate_enable),
+    .q     (gate_open_seen)
+  );
+
+  always_ff @(posedge clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
+      gate_open_last <= 1'b0;
+    end else begin
+      gate_open_last <= gate_open_seen;
+    end
+  end
+
+  assign gate_shut = gate_open_last && !gate_open_seen;
+
   // release conditions
-  // verdicts act at our own edges, so a running domain is never reset at a random
-  // phase and a stopped one enters reset within three cycles of its return
   assign own_stop = a_jumped || b_jumped;
   assign verdict_on_us = (a_verdict_seen && !ignore_a) || (b_verdict_seen && !ignore_b);
   assign partners_see_us = (ignore_a || !a_stopped_seen) && (ignore_b || !b_stopped_seen);
-  assign hold_ok = !own_stop && !verdict_on_us && partners_see_us && !stop_hold;
+  assign hold_ok = !own_stop && !verdict_on_us && partners_see_us && !stop_hold && !gate_shut;
   assign release_next = hold_ok && (released || hold_count == HOLD_LAST);
 
   always_ff @(posedge clk or negedge monitor_rst_n) begin
@@ -199,8 +253,8 @@ module domain_control #(
     end
   end
 
-  // root gate and requested stops
-  if (HAS_GATE) begin : g_gate
+  // requested stops
+  if (HAS_STOP_REQUEST) begin : g_stop_request
     typedef enum logic [1:0] {
       RUN,
       DRAIN,
@@ -209,7 +263,6 @@ module domain_control #(
     } stop_state_t;
 
     stop_state_t stop_state;
-    logic        gate_enable;
 
     sync_2ff #(
       .WIDTH (1)
@@ -220,12 +273,14 @@ module domain_control #(
       .q     (stop_req)
     );
 
-    // the domain reset asserts only once the gate has closed, and is released
-    // only after the gate has opened again
+    // the gate closes one cycle before the domain reset asserts, and opens again
+    // while the reset is still held
+    assign gate_close = stop_state == DRAIN && stop_req && drained && released;
+    assign gate_reopen = stop_state == STOPPED && !stop_req;
+
     always_ff @(posedge clk or negedge monitor_rst_n) begin
       if (!monitor_rst_n) begin
         stop_state <= RUN;
-        gate_enable <= 1'b1;
         stopped_on_request <= 1'b0;
       end else begin
         case (stop_state)
@@ -237,9 +292,8 @@ module domain_control #(
           DRAIN: begin
             if (!stop_req) begin
               stop_state <= RUN;
-            end else if (drained && released) begin
+            end else if (gate_close) begin
               stop_state <= CLOSING;
-              gate_enable <= 1'b0;
             end
           end
           CLOSING: begin
@@ -247,9 +301,8 @@ module domain_control #(
             stopped_on_request <= 1'b1;
           end
           default: begin
-            if (!stop_req) begin
+            if (gate_reopen) begin
               stop_state <= RUN;
-              gate_enable <= 1'b1;
               stopped_on_request <= 1'b0;
             end
           end
@@ -258,33 +311,46 @@ module domain_control #(
     end
 
     assign stop_hold = stop_state == CLOSING || stop_state == STOPPED;
-
-    clock_gate u_root_gate (
-      .clk         (clk),
-      .enable      (gate_enable),
-      .test_enable (test_mode),
-      .gclk        (gclk)
-    );
-
-    reset_synchronizer u_reset_keep (
-      .clk       (gclk),
-      .arst_n    (rst_n),
-      .test_mode (test_mode),
-      .rst_pin_n (rst_n),
-      .rst_n_out (keep_rst_n)
-    );
-  end else begin : g_no_gate
+  end else begin : g_no_stop_request
     assign stop_req = 1'b0;
     assign stopped_on_request = 1'b0;
     assign stop_hold = 1'b0;
-    assign gclk = clk;
-    assign keep_rst_n = monitor_rst_n;
+    assign gate_close = 1'b0;
+    assign gate_reopen = 1'b0;
   end
 
-  // domain reset on the gated clock
+  // root gate, opened by the release and closed by verdicts or a requested stop
+  // it also runs through the first reset after rst_n, so that kept state and the
+  // status synchronizers leave reset long before the operating logic
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
+      gate_enable <= 1'b0;
+    end else if (gate_close) begin
+      gate_enable <= 1'b0;
+    end else if ((release_next && !released) || gate_reopen || first_release) begin
+      gate_enable <= 1'b1;
+    end
+  end
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gclk        (gclk)
+  );
+
+  // kept state and domain resets on the gated clock
+  reset_synchronizer u_reset_keep (
+    .clk       (gclk),
+    .arst_n    (rst_n),
+    .test_mode (test_mode),
+    .rst_pin_n (rst_n),
+    .rst_n_out (keep_rst_n)
+  );
+
   reset_synchronizer u_reset_domain (
     .clk       (gclk),
-    .arst_n    (released),
+    .arst_n    (domain_arst_n),
     .test_mode (test_mode),
     .rst_pin_n (rst_n),
     .rst_n_out (domain_rst_n)

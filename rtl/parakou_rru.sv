@@ -46,6 +46,7 @@ module parakou_rru #(
   logic tx_gclk;
   logic tx_rst_n;
   logic tx_keep_rst_n;
+  logic reg_gclk;
   logic reg_rst_n;
   logic reg_keep_rst_n;
 
@@ -135,6 +136,7 @@ module parakou_rru #(
     .tx_rst_n              (tx_rst_n),
     .tx_keep_rst_n         (tx_keep_rst_n),
     .tx_stop_req           (tx_stop_req),
+    .reg_gclk              (reg_gclk),
     .reg_rst_n             (reg_rst_n),
     .reg_keep_rst_n        (reg_keep_rst_n),
     .rx_running            (rx_running),
@@ -151,7 +153,7 @@ module parakou_rru #(
   register_port #(
     .TONES (TONES)
   ) u_register_port (
-    .clk                   (reg_clk),
+    .clk                   (reg_gclk),
     .rst_n                 (reg_rst_n),
     .keep_rst_n            (reg_keep_rst_n),
     .csr_req               (csr_req),
@@ -188,7 +190,7 @@ module parakou_rru #(
   );
 
   register_crossing u_rx_register_crossing (
-    .send_clk           (reg_clk),
+    .send_clk           (reg_gclk),
     .send_rst_n         (reg_rst_n),
     .send_keep_rst_n    (reg_keep_rst_n),
     .start              (rx_request_start),
@@ -212,7 +214,7 @@ module parakou_rru #(
   );
 
   register_crossing u_tx_register_crossing (
-    .send_clk           (reg_clk),
+    .send_clk           (reg_gclk),
     .send_rst_n         (reg_rst_n),
     .send_keep_rst_n    (reg_keep_rst_n),
     .start              (tx_request_start),
@@ -261,7 +263,7 @@ module parakou_rru #(
     .rec_valid   (rec_valid),
     .rec_data    (rec_data),
     .rec_free    (rec_free),
-    .read_clk    (reg_clk),
+    .read_clk    (reg_gclk),
     .read_rst_n  (reg_keep_rst_n),
     .pop         (result_pop),
     .head_data   (result_head),
@@ -270,7 +272,7 @@ module parakou_rru #(
   );
 
   result_port u_result_port (
-    .clk        (reg_clk),
+    .clk        (reg_gclk),
     .rst_n      (reg_rst_n),
     .fifo_count (result_count),
     .head_data  (result_head),
