@@ -38,6 +38,7 @@ module reset_sequencer #(
   qubit_state_t [TONES-1:0] state;
   logic [TONES-1:0][3:0] rounds;
   logic [TONES-1:0] leak;
+  logic [TONES-1:0] request_open;
 
   logic [TONES-1:0] label_hit;
   logic [TONES-1:0] start;
@@ -51,15 +52,17 @@ module reset_sequencer #(
   logic leaked;
 
   // decision
-  // a qubit whose channel is still busy after an rx domain reset is idle in
+  // a qubit whose request is still open after an rx domain reset is idle in
   // state but is neither started nor reported idle until the channel clears.
+  // a busy channel alone does not hold back a start, because the acknowledge of
+  // a completed request stays high for as long as tx is stopped.
   assign excited = label != 2'd0;
   assign leaked = label == 2'd2;
 
   always_comb begin
     for (int q = 0; q < TONES; q++) begin
       label_hit[q] = label_valid && label_qubit == 4'(q);
-      start[q] = label_hit[q] && state[q] == IDLE && head_reset && reset_enable[q] && !pulse_busy[q] && excited;
+      start[q] = label_hit[q] && state[q] == IDLE && head_reset && reset_enable[q] && !request_open[q] && excited;
       advance[q] = label_hit[q] && state[q] == MEASURING && head_marks[q];
       retry[q] = advance[q] && excited && rounds[q] < retry_limit;
       give_up[q] = advance[q] && excited && rounds[q] >= retry_limit;
@@ -109,9 +112,20 @@ module reset_sequencer #(
     end
   end
 
+  // open requests, kept like the channel
+  // the completion is lost in an rx domain reset, so the channel going idle also
+  // ends a request. the strobe covers the cycle before the channel turns busy.
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      request_open <= '0;
+    end else begin
+      request_open <= send | (request_open & ~pulse_done & (pulse_busy | pulse_req));
+    end
+  end
+
   always_comb begin
     for (int q = 0; q < TONES; q++) begin
-      not_idle[q] = state[q] != IDLE || pulse_busy[q];
+      not_idle[q] = state[q] != IDLE || request_open[q];
     end
   end
 
