@@ -231,7 +231,7 @@ The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) 
 * RESET_ENABLE only gates the start of a reset. A qubit that ends at the retry limit is not restarted by the same readout.
 * A leaked label makes one request, the 1-2 pulse followed by the pi pulse, with one completion and one count.
 
-A qubit has at most one request in flight. After an rx domain reset, a qubit whose previous request has not been completed on the tx side counts as pulsing until its completion is seen or tx is reset, and then returns to idle.
+A qubit has at most one request in flight. After an rx domain reset, a qubit whose previous request has not been completed on the tx side counts as pulsing until its completion is seen or tx is reset, and then returns to idle without a re-measurement request.
 
 Drive lines
 -----------
@@ -337,7 +337,7 @@ Registers
      - RESET_COUNT
      - R
      - 0
-     - bits 7 to 0: rx domain resets; 15 to 8: tx domain resets; 23 to 16: reg domain resets after its own stop. Each counts modulo 256
+     - bits 7 to 0: rx domain resets; 15 to 8: tx domain resets; 23 to 16: reg domain resets after its own stop. Each counts modulo 256, and the release from ``rst_n`` is not counted
    * - 0x0004
      - SCRATCH
      - RW
@@ -372,7 +372,7 @@ Registers
      - POINT_I
      - R
      - 0
-     - bits 39 to 8 of tone ``t``'s last I sum
+     - bits 39 to 8 of tone ``t``'s last I sum, from the last readout that reached the holding registers, which can be one that was then aborted
    * - 0x1021 + 2t
      - POINT_Q
      - R
@@ -421,7 +421,7 @@ Clock stops and domain resets
 
 Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. STATUS shows the stop. Writing 0 opens the gate again.
 
-A domain whose clock stops for more than about 150 ns enters its domain reset at the third edge after the clock returns, and is released when the other domains have seen it run. While the clock is stopped the domain's outputs keep their last values. A pause under 100 ns is not a stop, and the domain carries on. Between 100 and 150 ns either can happen.
+A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for about 100 ns, it closes that domain's root gate, and the domain goes through its domain reset before it works again. About 250 ns after the last edge the partner asserts the domain reset, and the domain's outputs take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` are low and the data outputs are 0. The reset asserts at most 350 ns after the last edge. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain whose partners are both stopped is not reset, since nothing sees its stop, and the first clock to return after all three have stopped runs on alone.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,1261 @@
+  // stops that start right after a rising edge and leave the clock low for the pause beyond its period
+
+  task automatic stop_rx_for(input real pause);
+    @(posedge rx_clk);
+    #0.5;
+    rx_hold = 1'b1;
+    snapshot_rx();
+    #(pause + rx_period - 1.5);
+    check_rx_kept(pause);
+    #1;
+    rx_hold = 1'b0;
+  endtask
+
+  task automatic stop_tx_for(input real pause);
+    @(posedge tx_clk);
+    #0.5;
+    tx_hold = 1'b1;
+    snapshot_tx();
+    #(pause + TX_PERIOD - 1.5);
+    check_tx_kept(pause);
+    #1;
+    tx_hold = 1'b0;
+  endtask
+
+  // the host shares reg_clk, so it drops an access in flight when the clock stops, and raises
+  // the next one only once the domain has entered its reset after the return
+  task automatic stop_reg_for(input real pause);
+    @(posedge reg_clk);
+    #0.5;
+    reg_stop_begin();
+    #(pause + REG_PERIOD - 1.5);
+    check_reg_kept(pause);
+    #1;
+    reg_stop_end();
+  endtask
+
+  task automatic reg_stop_begin();
+    reg_hold = 1'b1;
+    csr_hold_off = 1'b1;
+    host_reset();
+    snapshot_reg();
+  endtask
+
+  task automatic reg_stop_end();
+    reg_hold = 1'b0;
+    csr_abandon = 1'b0;
+    fork
+      begin
+        repeat (RESET_ENTRY_EDGES + 2) @(posedge reg_clk);
+        csr_hold_off = 1'b0;
+      end
+    join_none
+  endtask
+
+  // outputs of a stopped domain keep their last values
+  logic rx_kept [3];
+  logic [TONES-1:0] rx_kept_qubits;
+  logic [LINES-1:0] tx_kept_valid;
+  logic [64*LINES-1:0] tx_kept_data;
+  logic [67:0] reg_kept;
+
+  int kept_resets [3];
+
+  function automatic void snapshot_rx();
+    kept_resets[0] = chip_resets;
+    rx_kept[0] = seq_trig_ready;
+    rx_kept[1] = seq_meas_valid;
+    rx_kept_qubits = seq_meas_qubits;
+  endfunction
+
+  function automatic void check_rx_kept(input real pause);
+    if (!rst_n || kept_resets[0] != chip_resets) return;
+    if (seq_trig_ready !== rx_kept[0] || seq_meas_valid !== rx_kept[1] || seq_meas_qubits !== rx_kept_qubits)
+      fail($sformatf("rx outputs changed during a %0.0f ns rx_clk stop: ready %b meas %b 0x%02h, were %b %b 0x%02h",
+                     pause, seq_trig_ready, seq_meas_valid, seq_meas_qubits, rx_kept[0], rx_kept[1], rx_kept_qubits));
+  endfunction
+
+  function automatic void snapshot_tx();
+    kept_resets[1] = chip_resets;
+    tx_kept_valid = drv_valid;
+    tx_kept_data = drv_data;
+  endfunction
+
+  function automatic void check_tx_kept(input real pause);
+    if (!rst_n || kept_resets[1] != chip_resets) return;
+    if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
+      fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop: drv_valid 0x%h, was 0x%h", pause,
+                     drv_valid, tx_kept_valid));
+  endfunction
+
+  function automatic void snapshot_reg();
+    kept_resets[2] = chip_resets;
+    reg_kept = {res_valid, res_data, csr_ack, csr_err, csr_rdata};
+  endfunction
+
+  function automatic void check_reg_kept(input real pause);
+    if (!rst_n || kept_resets[2] != chip_resets) return;
+    if (res_valid !== reg_kept[67] || csr_ack !== reg_kept[34] || (reg_kept[67] && res_data !== reg_kept[66:35])
+        || (reg_kept[34] && {csr_err, csr_rdata} !== reg_kept[33:0]))
+      fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop: res_valid %b csr_ack %b, were %b %b",
+                     pause, res_valid, csr_ack, reg_kept[67], reg_kept[34]));
+  endfunction
+
+  // held until the clock returns, so an access waiting in a delay still sees it
+  task automatic host_reset();
+    csr_abandon = 1'b1;
+  endtask
+
+  task automatic csr_write_retry(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
+    done = 1'b0;
+    while (!done) csr_access(1'b1, address, data, rdata, err, cycles, done);
+    if (err) fail($sformatf("write of 0x%08h to 0x%04h failed", data, address));
+    else shadow_write(address, data);
+  endtask
+
+  // reads until the domain serves again, and checks the first answer
+  task automatic read_when_served(input logic [15:0] address, input real limit_ns, input string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit err;
+    int cycles;
+    bit done;
+    realtime start;
+    start = $realtime;
+    void'(expected_read(address, expected));
+    forever begin
+      csr_access(1'b0, address, '0, data, err, cycles, done);
+      if (done && !err) begin
+        if (data !== expected)
+          fail($sformatf("%s: first read of 0x%04h gave 0x%08h, expected 0x%08h", what, address, data, expected));
+        return;
+      end
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: 0x%04h still answers csr_err after %0.0f ns", what, address, limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_reset_count(output logic [31:0] data);
+    csr_read(ADDR_RESET_COUNT, data);
+  endtask
+
+  task automatic expect_count_step(input logic [31:0] count_before, input logic [31:0] count_after, input int field,
+                                   input string what);
+    int step;
+    step = int'(8'(count_after[8*field +: 8] - count_before[8*field +: 8]));
+    if (step != 1)
+      fail($sformatf("%s: RESET_COUNT field %0d moved by %0d, expected 1 (0x%08h to 0x%08h)", what, field, step,
+                     count_before, count_after));
+  endtask
+
+  // background triggers
+
+  bit traffic_on = 1'b0;
+  int traffic_depth = 2;
+  int traffic_ground = 2;
+  bit traffic_reset = 1'b1;
+
+  task automatic traffic();
+    while (traffic_on) begin
+      @(posedge rx_clk);
+      #2;
+      if (trigger_queue.size() < traffic_depth)
+        trigger(2'(random_range(0, 3)), traffic_reset, random_labels(traffic_ground));
+    end
+  endtask
+
+  task automatic start_traffic(input int depth, input int ground_weight, input bit reset_flag);
+    traffic_depth = depth;
+    traffic_ground = ground_weight;
+    traffic_reset = reset_flag;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    @(posedge rx_clk);
+    #3;
+    trigger_queue.delete();
+  endtask
+
+  task automatic wait_edge_at(input longint target);
+    while (rx_edge < target) @(posedge rx_clk);
+    #0.5;
+  endtask
+
+  // waits for line l to play qubit q (any qubit for -1) past the given pair, and gives up after 20 us
+  task automatic wait_pulse(input int l, input int q, input int position, input string what);
+    realtime start;
+    start = $realtime;
+    while (!(run_active[l] && (q < 0 || run_qubit[l] == q) && run_position[l] > position)) begin
+      @(posedge tx_clk);
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("%s: line %0d plays no pulse of qubit %0d within 20 us", what, l, q));
+        return;
+      end
+    end
+  endtask
+
+  // one ground readout after everything is quiet leaves every qubit idle
+  task automatic settle_all(input string what);
+    wait_quiet(20000.0, what);
+    trigger(2'd0, 1'b0, '0);
+    wait_quiet(20000.0, what);
+  endtask
+
+  // snapshot of what each qubit has seen, for the expectations of directed cases
+  int pulses_before [TONES];
+  int meas_before [TONES];
+
+  function automatic void mark_counts();
+    foreach (pulses_before[q]) begin
+      pulses_before[q] = pulses_played[q];
+      meas_before[q] = meas_seen[q];
+    end
+  endfunction
+
+  function automatic void expect_pulses(input int q, input int pulses, input int meas, input string what);
+    if (pulses_played[q] - pulses_before[q] != pulses)
+      fail($sformatf("%s: qubit %0d played %0d pulses, expected %0d", what, q, pulses_played[q] - pulses_before[q],
+                     pulses));
+    if (meas >= 0 && meas_seen[q] - meas_before[q] != meas)
+      fail($sformatf("%s: qubit %0d named %0d times for re-measurement, expected %0d", what, q,
+                     meas_seen[q] - meas_before[q], meas));
+  endfunction
+
+  task automatic settle(input int q, input string what);
+    trigger(2'd0, 1'b0, '0);
+    wait_quiet(20000.0, what);
+  endtask
+
+  // readouts: back-to-back 256 and 32 samples with alternating tags and sets
+
+  task automatic test_readouts();
+    logic [31:0] data;
+    int first;
+    watchdog_ns = 2000000.0;
+    start_block();
+    keep_samples = 1'b1;
+    load_random_config(32, 8);
+    throughput_check = 1'b1;
+
+    for (int n = 0; n < 4; n++) trigger(2'(n), 1'b0, '1);
+    wait_quiet(20000.0, "256-sample readouts");
+    check_points();
+
+    csr_write(ADDR_READOUT_LEN, 32'd32);
+    for (int n = 0; n < 10; n++) trigger(2'(n % 4), 1'b0, '1);
+    wait_quiet(20000.0, "32-sample readouts");
+    check_points();
+
+    // length and frequency written while a readout integrates
+    csr_write(ADDR_READOUT_LEN, 32'd256);
+    first = accepted_count;
+    trigger(2'd3, 1'b0, '1);
+    wait_accepted(first + 1, 5000.0);
+    csr_write(ADDR_READOUT_LEN, 32'd32);
+    csr_write(ADDR_FREQ + 16'd5, random_word());
+    trigger(2'd2, 1'b0, '1);
+    trigger(2'd1, 1'b0, '1);
+    wait_quiet(20000.0, "length changes");
+    check_points();
+    csr_write(ADDR_READOUT_LEN, 32'd200);
+    trigger(2'd0, 1'b0, '1);
+    wait_quiet(20000.0, "200 samples");
+
+    // part of each kernel reloaded
+    for (int t = 0; t < TONES; t++)
+      for (int w = 0; w < 8; w++)
+        csr_write(ADDR_KERNEL + 16'(256 * t + 8 * random_range(0, 31)), random_word());
+    csr_write(ADDR_READOUT_LEN, 32'd256);
+    for (int n = 0; n < 3; n++) trigger(2'(n + 1), 1'b0, '1);
+    wait_quiet(20000.0, "256-sample readouts, new kernels");
+    check_points();
+    csr_write(ADDR_READOUT_LEN, 32'd32);
+    for (int n = 0; n < 6; n++) trigger(2'(n % 4), 1'b0, '1);
+    wait_quiet(20000.0, "32-sample readouts, new kernels");
+    check_points();
+    csr_read(ADDR_READOUT_LEN, data);
+    if (data != 32'd32) fail($sformatf("READOUT_LEN reads %0d, expected 32", data));
+
+    for (int label = 0; label < 3; label++)
+      if (label_counts[label] == 0) fail($sformatf("bench: no label %0d in the readouts, vary the data", label));
+    finish_run(20000.0);
+  endtask
+
+  // active reset: pulses, retries, re-measurement marks
+
+  task automatic test_active_reset();
+    int first;
+    watchdog_ns = 600000.0;
+    start_block();
+    load_controlled(32);
+    load_pulses(3, 2);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+    csr_write(ADDR_RETRY_LIMIT, 32'd3);
+    throughput_check = 1'b1;
+
+    // pi pulse, then ground
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+    wait_quiet(20000.0, "pi pulse");
+    check_reset_status();
+    settle(0, "pi pulse, ground");
+    expect_pulses(0, 1, 1, "pi pulse");
+    check_reset_status();
+
+    // 1-2 and pi pulse back to back
+    mark_counts();
+    trigger(2'd1, 1'b1, labels_with(3, LEAKED));
+    wait_quiet(20000.0, "1-2 pulse");
+    settle(3, "1-2 pulse, ground");
+    expect_pulses(3, 1, 1, "1-2 pulse");
+
+    // both qubits of one line in one readout
+    mark_counts();
+    trigger(2'd2, 1'b1, labels_with(4, EXCITED, 5, LEAKED));
+    wait_quiet(20000.0, "both qubits of line 2");
+    settle(4, "line 2, ground");
+    expect_pulses(4, 1, 1, "line 2 even qubit");
+    expect_pulses(5, 1, 1, "line 2 odd qubit");
+
+    // retry limit
+    csr_write(ADDR_RETRY_LIMIT, 32'd2);
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(6, EXCITED));
+    wait_quiet(20000.0, "retry, first round");
+    trigger(2'd0, 1'b0, labels_with(6, LEAKED));
+    wait_quiet(20000.0, "retry, second round");
+    trigger(2'd0, 1'b0, labels_with(6, EXCITED));
+    wait_quiet(20000.0, "retry, at the limit");
+    expect_pulses(6, 2, 2, "retry limit");
+    if (!seq.failed[6]) fail("bench: qubit 6 should have failed at the retry limit");
+    check_reset_status();
+    csr_write(ADDR_RESET_STATUS, 32'(1) << 22);
+    check_reset_status();
+
+    // a readout that integrates while the pulse plays is not the re-measurement
+    csr_write(ADDR_RETRY_LIMIT, 32'd3);
+    set_pulse(1, 64, 96, 96 + 64, 2);
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(1, EXCITED));
+    wait_pulse(0, 1, 0, "long pulse of qubit 1");
+    while (run_active[0] && run_position[0] < run_pairs[0].size() - 40) begin
+      if (trigger_queue.size() == 0) trigger(2'd1, 1'b1, labels_with(1, EXCITED));
+      @(posedge tx_clk);
+    end
+    wait_quiet(20000.0, "readouts during a pulse");
+    settle(1, "long pulse, ground");
+    expect_pulses(1, 1, 1, "readouts during a pulse");
+    load_pulses(3, 2);
+
+    // two marked readouts back to back: the first requests a pulse and clears the second's mark
+    csr_write(ADDR_RETRY_LIMIT, 32'd5);
+    set_pulse(2, 0, 1, 32, 2);
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(2, EXCITED));
+    wait_quiet(20000.0, "first pulse of qubit 2");
+    trigger(2'd0, 1'b0, labels_with(2, EXCITED));
+    trigger(2'd0, 1'b0, labels_with(2, EXCITED));
+    wait_quiet(20000.0, "two marked readouts");
+    settle(2, "qubit 2, ground");
+    expect_pulses(2, 2, 2, "mark cleared by a request");
+    load_pulses(3, 2);
+
+    // every qubit, random labels, back to back until all are idle
+    mark_counts();
+    for (int n = 0; n < 16; n++) trigger(2'(n % 4), 1'b1, random_labels(2));
+    wait_quiet(40000.0, "random labels");
+    for (int n = 0; n < 4; n++) trigger(2'd0, 1'b0, random_labels(3));
+    wait_quiet(40000.0, "random labels, retries");
+    trigger(2'd0, 1'b0, '0);
+    wait_quiet(20000.0, "random labels, ground");
+    check_reset_status();
+    for (int q = 0; q < TONES; q++)
+      if (seq.state[q] != QUBIT_IDLE) fail($sformatf("bench: qubit %0d not idle after the ground readout", q));
+    finish_run(20000.0);
+  endtask
+
+  // memories and registers
+
+  task automatic check_reset_values();
+    logic [31:0] data;
+    csr_check(ADDR_ID);
+    csr_check(ADDR_CLOCK_CONTROL);
+    csr_check(ADDR_SCRATCH);
+    csr_check(ADDR_READOUT_LEN);
+    csr_check(ADDR_RESET_ENABLE);
+    csr_check(ADDR_RETRY_LIMIT);
+    for (int t = 0; t < TONES; t++) csr_check(ADDR_FREQ + 16'(t));
+    for (int q = 0; q < 2 * TONES; q++) csr_check(ADDR_PULSE + 16'(q));
+    csr_read(ADDR_RESET_STATUS, data);
+    if (data !== '0) fail($sformatf("RESET_STATUS is 0x%08h after reset", data));
+    csr_read(ADDR_RESET_COUNT, data);
+    if (data !== '0) fail($sformatf("RESET_COUNT is 0x%08h after reset", data));
+    csr_read(ADDR_STATUS, data);
+    if (data[5:0] !== 6'b001111 || data[12:8] !== 5'd0 || data[31:13] !== '0 || data[7:6] !== '0)
+      fail($sformatf("STATUS is 0x%08h with every clock running, expected 0x0000000f", data));
+  endtask
+
+  task automatic test_memories();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    bit err;
+    int cycles;
+    bit done;
+    int first;
+    int word;
+    int lengths [7] = '{0, 31, 32, 100, 256, 257, 511};
+    logic [15:0] unmapped [14] = '{16'h0005, 16'h0fff, 16'h1004, 16'h100f, 16'h1018, 16'h101f, 16'h1030,
+                                   16'h1033, 16'h2010, 16'h3000, 16'h4800, 16'h5100, 16'h6800, 16'hffff};
+    watchdog_ns = 2000000.0;
+    start_block();
+
+    // reset values and read-write registers
+    for (int t = 0; t < TONES; t++) csr_check(ADDR_POINT + 16'(2 * t));
+    check_reset_values();
+    for (int n = 0; n < 3; n++) begin
+      csr_write(ADDR_SCRATCH, random_word());
+      csr_check(ADDR_SCRATCH);
+    end
+    foreach (lengths[index]) begin
+      csr_write(ADDR_READOUT_LEN, 32'(lengths[index]) | (random_word() & 32'hffff_fe00));
+      csr_check(ADDR_READOUT_LEN);
+    end
+    for (int value = 0; value < 16; value += 5) begin
+      csr_write(ADDR_RETRY_LIMIT, 32'(value) | (random_word() & 32'hffff_fff0));
+      csr_check(ADDR_RETRY_LIMIT);
+    end
+    csr_write(ADDR_RESET_ENABLE, random_word());
+    csr_check(ADDR_RESET_ENABLE);
+    for (int t = 0; t < TONES; t++) begin
+      csr_write(ADDR_FREQ + 16'(t), random_word());
+      csr_check(ADDR_FREQ + 16'(t));
+    end
+    for (int q = 0; q < 2 * TONES; q++) begin
+      csr_write(ADDR_PULSE + 16'(q), random_word());
+      csr_check(ADDR_PULSE + 16'(q));
+    end
+    csr_write(ADDR_CLOCK_CONTROL, 32'hffff_fffc);
+    csr_check(ADDR_CLOCK_CONTROL);
+    csr_write(ADDR_RESET_STATUS, 32'hffff_ffff);
+    csr_read(ADDR_RESET_STATUS, data);
+    if (data !== '0) fail($sformatf("RESET_STATUS is 0x%08h with no reset run", data));
+
+    // failed accesses
+    csr_expect_error(1'b1, ADDR_ID, random_word(), "read-only");
+    csr_expect_error(1'b1, ADDR_STATUS, random_word(), "read-only");
+    csr_expect_error(1'b1, ADDR_RESET_COUNT, random_word(), "read-only");
+    csr_expect_error(1'b1, ADDR_POINT, random_word(), "read-only");
+    csr_expect_error(1'b1, ADDR_POINT + 16'(2 * TONES - 1), random_word(), "read-only");
+    foreach (unmapped[index]) begin
+      if (address_mapped(unmapped[index])) fail("bench: address list");
+      csr_expect_error(1'b0, unmapped[index], '0, "not mapped");
+      csr_expect_error(1'b1, unmapped[index], random_word(), "not mapped");
+    end
+    csr_check(ADDR_ID);
+    for (int t = 0; t < TONES; t++) csr_check(ADDR_FREQ + 16'(t));
+    for (int q = 0; q < 2 * TONES; q++) csr_check(ADDR_PULSE + 16'(q));
+    for (int t = 0; t < TONES; t++) csr_check(ADDR_POINT + 16'(2 * t + 1));
+    csr_check(ADDR_SCRATCH);
+
+    // every memory: the first and last words and one between, each word holding its own address
+    for (int t = 0; t < TONES; t++)
+      for (int w = 0; w < 256; w += (w < 2 || w > 253) ? 1 : 126)
+        csr_write(ADDR_KERNEL + 16'(256 * t + w), {16'(256 * t + w), random_word() & 32'hffff});
+    for (int w = 0; w < 256; w += (w < 4 || w > 251) ? 1 : 31)
+      csr_write(ADDR_BOUNDARY + 16'(w), {16'(w), random_word() & 32'hffff});
+    for (int l = 0; l < LINES; l++)
+      for (int w = 0; w < 512; w += (w < 2 || w > 509) ? 1 : 254)
+        csr_write(ADDR_PULSE_MEMORY + 16'(512 * l + w), {16'(512 * l + w), random_word() & 32'hffff});
+    for (int t = 0; t < TONES; t++)
+      for (int w = 0; w < 256; w += (w < 2 || w > 253) ? 1 : 126)
+        csr_check(ADDR_KERNEL + 16'(256 * t + w));
+    for (int w = 0; w < 256; w += (w < 4 || w > 251) ? 1 : 31)
+      csr_check(ADDR_BOUNDARY + 16'(w));
+    for (int l = 0; l < LINES; l++)
+      for (int w = 0; w < 512; w += (w < 2 || w > 509) ? 1 : 254)
+        csr_check(ADDR_PULSE_MEMORY + 16'(512 * l + w));
+
+    // pulse memory loaded and read back while a 256-pair pulse plays on its line
+    shadow_chip_reset();
+    chip_reset(100.0);
+    wait_ready(5000.0);
+    load_controlled(32);
+    for (int j = 0; j < 256; j += (j < 4 || (j >= 198 && j < 202)) ? 1 : 16) load_pair(0, j);
+    csr_write(ADDR_PULSE + 16'd0, 32'hff00);
+    csr_write(ADDR_RESET_ENABLE, 32'h1);
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+    wait_pulse(0, 0, 20, "256-pair pulse");
+    word = 2 * 200;
+    old_word = pulse_shadow[0][word];
+    new_word = ~old_word;
+    first = int'($realtime);
+    csr_access(1'b1, ADDR_PULSE_MEMORY + 16'(word), new_word, rdata, err, cycles, done);
+    if (!done || err) fail("posted pulse-memory write failed while its line played");
+    else shadow_write(ADDR_PULSE_MEMORY + 16'(word), new_word);
+    note($sformatf("posted pulse-memory write acknowledged after %0d reg_clk cycles", cycles));
+    if (!run_active[0]) fail("bench: the pulse ended before the posted write was acknowledged");
+    csr_access(1'b0, ADDR_PULSE_MEMORY + 16'(word), '0, rdata, err, cycles, done);
+    if (!done || err) fail("pulse-memory read failed while its line played");
+    else begin
+      if (rdata !== new_word)
+        fail($sformatf("pulse-memory read after a posted write gave 0x%08h, expected 0x%08h", rdata, new_word));
+      if (csr_ack_time < line_idle_since[0] || run_active[0])
+        fail("pulse-memory read answered while its line played");
+    end
+    $display("FIGURE pulse_read_wait_cycles %0d", cycles);
+    wait_quiet(20000.0, "256-pair pulse");
+    expect_pulses(0, 1, 1, "256-pair pulse");
+    for (int w = 0; w < 512; w += 32)
+      if (pulse_known[0][w]) csr_check(ADDR_PULSE_MEMORY + 16'(w));
+    csr_check(ADDR_PULSE_MEMORY + 16'(word));
+    settle(0, "256-pair pulse, ground");
+
+    // two writes while the line plays: the second waits for the write slot
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+    wait_pulse(0, 0, 20, "256-pair pulse");
+    csr_write(ADDR_PULSE_MEMORY + 16'd10, 32'h1234_5679);
+    csr_write(ADDR_PULSE_MEMORY + 16'd11, 32'h89ab_cdef);
+    wait_quiet(20000.0, "second posted write");
+    csr_check(ADDR_PULSE_MEMORY + 16'd10);
+    csr_check(ADDR_PULSE_MEMORY + 16'd11);
+    settle(0, "second posted write, ground");
+
+    // kernel words written while a readout reads them
+    load_random_config(16, 4, 64);
+    csr_write(ADDR_READOUT_LEN, 32'd64);
+    keep_samples = 1'b1;
+    for (int n = 0; n < 2; n++) begin
+      first = accepted_count;
+      trigger(2'(n), 1'b0, '1);
+      wait_accepted(first + 1, 5000.0);
+      for (int k = 0; k < 3; k++)
+        csr_write(ADDR_KERNEL + 16'(256 * (2 * k + n % 2) + 8 + 16 * k + 4 * n), random_word());
+      wait_quiet(20000.0, "kernel written during a readout");
+      check_points();
+    end
+    finish_run(20000.0);
+  endtask
+
+  // result backpressure
+
+  task automatic test_backpressure();
+    logic [31:0] data;
+    logic [31:0] offered;
+    int first;
+    watchdog_ns = 600000.0;
+    start_block();
+    load_controlled(32);
+
+    // 20 triggers with results held: the 17th waits
+    res_ready_low = 1'b1;
+    first = accepted_count;
+    for (int n = 0; n < 20; n++) trigger(2'(n % 4), 1'b0, '1);
+    wait_accepted(first + 16, 20000.0);
+    #3000;
+    if (accepted_count != first + 16)
+      fail($sformatf("%0d triggers accepted with results held, the FIFO holds 16", accepted_count - first));
+    if (seq_trig_ready !== 1'b0) fail("seq_trig_ready high with the result FIFO full");
+    csr_read(ADDR_STATUS, data);
+    if (data[12:8] != 5'd16) fail($sformatf("STATUS shows %0d records in the FIFO, expected 16", data[12:8]));
+    res_ready_low = 1'b0;
+    wait_quiet(20000.0, "FIFO full");
+
+    // a record waiting at the port when reg_clk stops is offered again
+    for (int k = 0; k < 3; k++) begin
+      res_ready_low = 1'b1;
+      first = records_taken;
+      for (int n = 0; n < 3; n++) trigger(2'(n), 1'b0, '1);
+      while (res_valid !== 1'b1) @(posedge reg_clk);
+      wait_reg(4 + 3 * k);
+      offered = res_data;
+      stop_reg_for(300.0 + 150.0 * k);
+      repeat (60) begin
+        @(posedge reg_clk);
+        if (res_valid === 1'b1) break;
+      end
+      if (res_valid !== 1'b1) fail("no record offered after a reg_clk stop");
+      else if (res_data !== offered)
+        fail($sformatf("record 0x%08h at the port before a reg_clk stop, 0x%08h after", offered, res_data));
+      res_ready_low = 1'b0;
+      wait_quiet(20000.0, "reg_clk stop with a record waiting");
+      if (records_taken - first != 3) fail($sformatf("%0d records after a reg_clk stop, expected 3", records_taken - first));
+    end
+
+    // ready in random cycles, with active reset running
+    load_pulses(3, 2);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+    res_ready_random = 1'b1;
+    for (int n = 0; n < 30; n++) trigger(2'(n % 4), 1'b1, random_labels(2));
+    wait_quiet(40000.0, "random res_ready");
+
+    // full FIFO again, then reg_clk stops while it is full
+    res_ready_random = 1'b0;
+    res_ready_low = 1'b1;
+    first = accepted_count;
+    for (int n = 0; n < 18; n++) trigger(2'(n % 4), 1'b0, '1);
+    wait_accepted(first + 16, 20000.0);
+    stop_reg_for(600.0);
+    #2000;
+    if (accepted_count != first + 16)
+      fail($sformatf("%0d triggers accepted across a reg_clk stop with the FIFO full", accepted_count - first));
+    res_ready_low = 1'b0;
+    finish_run(20000.0);
+  endtask
+
+  // each domain reset alone in mid-traffic
+
+  task automatic test_domain_resets();
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
+    watchdog_ns = 800000.0;
+    start_block();
+    load_controlled(32);
+    load_pulses(3, 2);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+    for (int t = 0; t < TONES; t++) csr_write(ADDR_FREQ + 16'(t), 32'h0);
+    csr_write(ADDR_SCRATCH, random_word());
+    res_ready_random = 1'b1;
+    start_traffic(2, 2, 1'b1);
+    #3000;
+
+    // rx
+    for (int k = 0; k < 3; k++) begin
+      phase($sformatf("rx reset %0d", k));
+      read_reset_count(count_before);
+      fork
+        stop_rx_for(500.0 + 200.0 * k);
+        begin
+          #350;
+          csr_read(ADDR_STATUS, status);
+          if (status[0] !== 1'b0 || status[2] !== 1'b0)
+            fail($sformatf("STATUS 0x%08h during an rx_clk stop, bits 0 and 2 should be low", status));
+          stopped_access(ADDR_READOUT_LEN, "rx_clk stopped");
+        end
+      join
+      read_when_served(ADDR_READOUT_LEN, 5000.0, "after rx reset");
+      #1500;
+      read_reset_count(count_after);
+      expect_count_step(count_before, count_after, 0, "rx reset");
+    end
+
+    // tx, with a pulse playing
+    for (int k = 0; k < 3; k++) begin
+      phase($sformatf("tx reset %0d", k));
+      read_reset_count(count_before);
+      wait_pulse(k % LINES, -1, 0, "tx reset in traffic");
+      fork
+        stop_tx_for(400.0 + 150.0 * k);
+        begin
+          #350;
+          csr_read(ADDR_STATUS, status);
+          if (status[1] !== 1'b0 || status[3] !== 1'b0)
+            fail($sformatf("STATUS 0x%08h during a tx_clk stop, bits 1 and 3 should be low", status));
+          stopped_access(ADDR_PULSE + 16'd3, "tx_clk stopped");
+        end
+      join
+      read_when_served(ADDR_PULSE + 16'd3, 5000.0, "after tx reset");
+      #1500;
+      read_reset_count(count_after);
+      expect_count_step(count_before, count_after, 1, "tx reset");
+    end
+
+    // reg, with an access raised while its clock is stopped
+    for (int k = 0; k < 3; k++) begin
+      phase($sformatf("reg reset %0d", k));
+      read_reset_count(count_before);
+      fork
+        stop_reg_for(400.0 + 150.0 * k);
+        begin
+          #200;
+          csr_check(ADDR_SCRATCH);
+        end
+      join
+      #1500;
+      read_reset_count(count_after);
+      expect_count_step(count_before, count_after, 2, "reg reset");
+    end
+    stop_traffic();
+    wait_quiet(20000.0, "domain resets in traffic");
+
+    // stale acknowledge: reg_clk stops while a read crosses into rx, and the next read must get its own data
+    phase("stale acknowledge");
+    for (int t = 0; t < TONES; t++) csr_write(ADDR_FREQ + 16'(t), random_word());
+    for (int k = 0; k < 12; k++) begin
+      phase($sformatf("stale acknowledge, stop %0d cycles into the read", k));
+      fork
+        csr_access(1'b0, ADDR_FREQ + 16'd1, '0, rdata, err, cycles, done);
+        begin
+          while (csr_req !== 1'b1) @(posedge reg_clk);
+          @(posedge reg_clk);
+          repeat (k) @(posedge reg_clk);
+          #0.5;
+          reg_stop_begin();
+          #400;
+          check_reg_kept(400.0);
+          reg_stop_end();
+        end
+      join
+      if (done && (err || rdata !== freq_shadow[1])) fail("read of FREQ 1 before a reg_clk stop gave wrong data");
+      read_after_reg_reset(ADDR_FREQ + 16'(2 + k % 6), k);
+    end
+
+    // pulse request after an rx reset while the old pulse still plays
+    phase("request after an rx reset");
+    settle_all("before the request after an rx reset");
+    for (int t = 0; t < TONES; t++) csr_write(ADDR_FREQ + 16'(t), 32'h0);
+    set_pulse(0, 0, 250, 250, 2);
+    res_ready_random = 1'b0;
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+    wait_pulse(0, 0, 0, "old pulse of qubit 0");
+    stop_rx_for(350.0);
+    #800;
+    wait_ready(5000.0);
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED, 1, EXCITED));
+    wait_quiet(20000.0, "requests after an rx reset");
+    expect_pulses(0, 1, 0, "old pulse across an rx reset");
+    expect_pulses(1, 1, 1, "other qubit of the line after an rx reset");
+    settle(1, "qubit 1, ground");
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+    wait_quiet(20000.0, "new request after the old pulse");
+    settle(0, "qubit 0, ground");
+    expect_pulses(0, 1, 1, "new request after the old pulse");
+    finish_run(20000.0);
+  endtask
+
+  // raised once the reg domain has entered its reset, so it is served in the first cycle after the reset
+  task automatic read_after_reg_reset(input logic [15:0] address, input int k);
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
+    csr_access(1'b0, address, '0, rdata, err, cycles, done);
+    if (!done) return;
+    if (err) fail($sformatf("read of 0x%04h after a reg reset (stop %0d) failed", address, k));
+    else if (rdata !== freq_shadow[address - ADDR_FREQ])
+      fail($sformatf("read of 0x%04h after a reg reset (stop %0d cycles into the previous read) gave 0x%08h, expected 0x%08h; the previous read was of 0x1011, which holds 0x%08h",
+                     address, k, rdata, freq_shadow[address - ADDR_FREQ], freq_shadow[1]));
+  endtask
+
+  // chip reset at its shortest, alone and with stops, and stops in each cycle of a crossing
+
+  task automatic configure_after_reset();
+    csr_write(ADDR_READOUT_LEN, 32'd32);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+    for (int q = 0; q < TONES; q++) begin
+      csr_write(ADDR_PULSE + 16'(2 * q), {16'd0, 8'd2, 8'(64 * (q % 2))});
+      csr_write(ADDR_PULSE + 16'(2 * q + 1), {16'd0, 8'd1, 8'(64 * (q % 2) + 32)});
+    end
+  endtask
+
+  task automatic test_min_resets();
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
+    readout_entry r;
+    int first;
+    watchdog_ns = 800000.0;
+    start_block();
+    load_controlled(32);
+    load_pulses(3, 2);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+
+    for (int k = 0; k < 6; k++) begin
+      phase($sformatf("chip reset %0d", k));
+      res_ready_random = 1'b1;
+      start_traffic(2, 2, 1'b1);
+      #(random_range(300, 2500));
+      fork
+        begin
+          case (k)
+            1: stop_rx_for(400.0);
+            2: stop_tx_for(400.0);
+            3: stop_reg_for(400.0);
+            4: fork
+                 stop_rx_for(500.0);
+                 stop_tx_for(450.0);
+                 stop_reg_for(420.0);
+               join
+            default: ;
+          endcase
+        end
+        begin
+          #(k == 0 || k == 5 ? 0 : 150);
+          traffic_on = 1'b0;
+          host_reset();
+          chip_reset(100.0);
+          if (!reg_hold) csr_abandon = 1'b0;
+        end
+      join
+      res_ready_random = 1'b0;
+      wait_ready(5000.0);
+      check_reset_values();
+      configure_after_reset();
+      for (int n = 0; n < 4; n++) trigger(2'(n), 1'b1, random_labels(2));
+      wait_quiet(20000.0, $sformatf("after chip reset %0d", k));
+      trigger(2'd0, 1'b0, '0);
+      wait_quiet(20000.0, $sformatf("after chip reset %0d, ground", k));
+    end
+
+    // a register access in each cycle of its crossing into rx and into tx
+    phase("stops in register crossings");
+    for (int t = 0; t < TONES; t++) csr_write(ADDR_FREQ + 16'(t), random_word());
+    for (int k = 0; k < 8; k++) begin
+      fork
+        csr_access(1'b0, ADDR_FREQ + 16'(k % TONES), '0, rdata, err, cycles, done);
+        begin
+          while (csr_req !== 1'b1) @(posedge reg_clk);
+          @(posedge reg_clk);
+          repeat (k) @(posedge rx_clk);
+          stop_rx_for(350.0);
+        end
+      join
+      if (done && !err && rdata !== freq_shadow[k % TONES])
+        fail($sformatf("read of FREQ %0d across an rx stop gave 0x%08h", k % TONES, rdata));
+      read_when_served(ADDR_FREQ + 16'((k + 1) % TONES), 5000.0, "after a stop in a crossing into rx");
+    end
+    for (int k = 0; k < 8; k++) begin
+      fork
+        csr_access(1'b0, ADDR_PULSE + 16'(k), '0, rdata, err, cycles, done);
+        begin
+          while (csr_req !== 1'b1) @(posedge reg_clk);
+          @(posedge reg_clk);
+          repeat (k) @(posedge tx_clk);
+          stop_tx_for(350.0);
+        end
+      join
+      if (done && !err && rdata !== 32'(pi_entry[k / 2]) && !(k % 2 == 1 && rdata === 32'(ef_entry[k / 2])))
+        fail($sformatf("read of a pulse entry across a tx stop gave 0x%08h", rdata));
+      read_when_served(ADDR_PULSE + 16'(k + 1), 5000.0, "after a stop in a crossing into tx");
+    end
+
+    // a reg stop in each cycle of a record's crossing
+    phase("reg stops in record crossings");
+    for (int t = 0; t < TONES; t++) csr_write(ADDR_FREQ + 16'(t), 32'h0);
+    for (int k = 0; k < 8; k++) begin
+      first = accepted_count;
+      trigger(2'(k % 4), 1'b0, '1);
+      wait_accepted(first + 1, 5000.0);
+      r = unrecorded[$];
+      wait_edge_at(r.last_edge + HOLD_EDGES);
+      repeat (k) @(posedge reg_clk);
+      stop_reg_for(350.0);
+      wait_quiet(20000.0, $sformatf("reg stop %0d cycles into a record crossing", k));
+    end
+
+    // a tx stop in each cycle of a pulse request's crossing
+    phase("tx stops in request crossings");
+    for (int k = 0; k < 12; k++) begin
+      first = accepted_count;
+      trigger(2'd0, 1'b1, labels_with(2, EXCITED));
+      wait_accepted(first + 1, 5000.0);
+      r = unrecorded[$];
+      wait_edge_at(r.last_edge + HOLD_EDGES + 14);
+      repeat (k) @(posedge tx_clk);
+      stop_tx_for(350.0);
+      wait_quiet(20000.0, $sformatf("tx stop %0d cycles into a request crossing", k));
+      settle(2, "request crossing, ground");
+    end
+
+    // an rx stop in each cycle of a pulse completion's crossing
+    phase("rx stops in completion crossings");
+    for (int k = 0; k < 8; k++) begin
+      trigger(2'd0, 1'b1, labels_with(3, EXCITED));
+      wait_pulse(1, 3, 0, "completion crossing");
+      while (run_active[1]) @(posedge tx_clk);
+      repeat (k) @(posedge rx_clk);
+      stop_rx_for(350.0);
+      wait_ready(5000.0);
+      wait_quiet(20000.0, $sformatf("rx stop %0d cycles into a completion crossing", k));
+      settle(3, "completion crossing, ground");
+    end
+    finish_run(20000.0);
+  endtask
+
+  // rx stops between a readout's last sample and its record
+
+  task automatic test_rx_stop_window();
+    readout_entry r;
+    int first;
+    watchdog_ns = 600000.0;
+    start_block();
+    load_controlled(32);
+    load_pulses(3, 2);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+
+    for (int k = 0; k < 24; k++) begin
+      first = accepted_count;
+      for (int n = 0; n < 3; n++) trigger(2'(n), k % 2, random_labels(2));
+      wait_accepted(first + 1, 5000.0);
+      r = unrecorded[$];
+      wait_edge_at(r.last_edge + k);
+      rx_hold = 1'b1;
+      snapshot_rx();
+      #(350.0 + rx_period - 1.0);
+      check_rx_kept(350.0);
+      #1;
+      rx_hold = 1'b0;
+      wait_quiet(20000.0, $sformatf("rx stop %0d cycles after the last sample", k));
+      trigger(2'd0, 1'b0, '0);
+      wait_quiet(20000.0, "rx stop window, ground");
+    end
+
+    // stop right after the accepting edge
+    for (int k = 0; k < 4; k++) begin
+      first = accepted_count;
+      trigger(2'(k), 1'b1, random_labels(2));
+      trigger(2'(k), 1'b1, random_labels(2));
+      while (accepted_count < first + 1 + k % 2) begin
+        @(posedge rx_clk);
+        #0.5;
+      end
+      rx_hold = 1'b1;
+      snapshot_rx();
+      #(350.0 + rx_period - 1.0);
+      check_rx_kept(350.0);
+      #1;
+      rx_hold = 1'b0;
+      wait_quiet(20000.0, "rx stop after an accepting edge");
+      trigger(2'd0, 1'b0, '0);
+      wait_quiet(20000.0, "accepting edge, ground");
+    end
+    finish_run(20000.0);
+  endtask
+
+  // stops between the own-stop threshold and the monitor threshold, with a pulse request pending
+
+  task automatic test_late_verdict();
+    readout_entry r;
+    int first;
+    real pause;
+    watchdog_ns = 1000000.0;
+    start_block();
+    load_controlled(32);
+    load_pulses(12, 2);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+
+    for (int clock = 0; clock < 3; clock++)
+      for (int step = 0; step < 7; step++) begin
+        pause = 100.0 + 25.0 * step;
+        first = accepted_count;
+        trigger(2'(step % 4), 1'b1, labels_with(2 * (step % 4), EXCITED));
+        for (int n = 0; n < 4; n++) trigger(2'(n), 1'b0, random_labels(3));
+        wait_accepted(first + 1, 5000.0);
+        r = unrecorded[unrecorded.size() - 1];
+        for (int index = 0; index < unrecorded.size(); index++)
+          if (unrecorded[index].index == first) r = unrecorded[index];
+        case (clock)
+          0: begin
+            wait_edge_at(r.last_edge + HOLD_EDGES + 3 * (step % 6));
+            stop_tx_for(pause);
+          end
+          1: begin
+            wait_pulse(step % 4, 2 * (step % 4), 0, "late verdict");
+            stop_rx_for(pause);
+          end
+          default: begin
+            wait_edge_at(r.last_edge + HOLD_EDGES);
+            fork
+              stop_reg_for(pause);
+              begin
+                #(pause / 2.0);
+                csr_check(ADDR_SCRATCH);
+              end
+            join
+            csr_check(ADDR_SCRATCH);
+          end
+        endcase
+        for (int n = 0; n < 3; n++) trigger(2'(n), 1'b0, random_labels(3));
+        wait_quiet(20000.0, $sformatf("stop of clock %0d for %0.0f ns", clock, pause));
+        trigger(2'd0, 1'b0, '0);
+        trigger(2'd0, 1'b0, '0);
+        wait_quiet(20000.0, "late verdict, ground");
+      end
+    finish_run(20000.0);
+  endtask
+
+  // monitors frozen by their own stopped clock must not hold returning domains
+
+  task automatic test_frozen_monitors();
+    int first;
+    watchdog_ns = 600000.0;
+    start_block();
+    load_controlled(32);
+    load_pulses(3, 2);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+    csr_write(ADDR_SCRATCH, 32'h5a5a_0001);
+
+    // rx and tx stop, then reg, then rx and tx return alone
+    mark_counts();
+    rx_hold = 1'b1;
+    tx_hold = 1'b1;
+    snapshot_rx();
+    snapshot_tx();
+    #400;
+    reg_stop_begin();
+    #400;
+    check_rx_kept(800.0);
+    check_tx_kept(800.0);
+    check_reg_kept(400.0);
+    rx_hold = 1'b0;
+    tx_hold = 1'b0;
+    wait_rx(200);
+    first = accepted_count;
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+    trigger(2'd1, 1'b0, '1);
+    wait_rx(1000);
+    if (accepted_count != first + 2) fail("rx does not accept triggers while reg_clk stays stopped");
+    wait_tx(600);
+    expect_pulses(0, 1, 1, "pulse with reg_clk stopped");
+    reg_stop_end();
+    wait_quiet(20000.0, "reg returns after rx and tx");
+    settle(0, "frozen monitors, ground");
+    csr_check(ADDR_SCRATCH);
+
+    // rx, reg and tx stop in turn, then rx returns alone and runs on
+    rx_hold = 1'b1;
+    snapshot_rx();
+    #400;
+    reg_stop_begin();
+    #400;
+    tx_hold = 1'b1;
+    snapshot_tx();
+    #400;
+    check_rx_kept(1200.0);
+    check_reg_kept(800.0);
+    check_tx_kept(400.0);
+    rx_hold = 1'b0;
+    wait_rx(200);
+    first = accepted_count;
+    trigger(2'd2, 1'b0, '1);
+    trigger(2'd3, 1'b1, labels_with(4, EXCITED));
+    trigger(2'd0, 1'b0, '1);
+    wait_rx(1000);
+    if (accepted_count != first + 3) fail("rx does not run alone with reg_clk and tx_clk stopped");
+    #500;
+    reg_stop_end();
+    csr_check(ADDR_SCRATCH);
+    csr_check(ADDR_READOUT_LEN);
+    stopped_access(ADDR_PULSE + 16'd1, "tx_clk stopped, reg returned");
+    #1000;
+    tx_hold = 1'b0;
+    read_when_served(ADDR_PULSE + 16'd1, 5000.0, "tx after the other two");
+    wait_quiet(20000.0, "all clocks back");
+    trigger(2'd0, 1'b0, '0);
+    wait_quiet(20000.0, "all clocks back, ground");
+    finish_run(20000.0);
+  endtask
+
+  // sustained workload, then random stops
+
+  int rx_stop_target = 22;
+  int tx_stop_target = 22;
+  int reg_stop_target = 22;
+  bit stopper_done [3];
+
+  task automatic rx_stopper(input real span);
+    realtime finish;
+    finish = $realtime + span;
+    while (rx_stops < rx_stop_target || $realtime < finish) begin
+      #(random_range(1500, 5000));
+      if (random_range(0, 3) == 0) begin
+        request_rx_stop();
+        #(random_range(200, 1500));
+        stopped_access(ADDR_FREQ + 16'd2, "rx_clk stopped on request");
+        request_rx_run();
+      end else begin
+        fork
+          stop_rx_for(real'(random_range(300, 2000)));
+          begin
+            #200;
+            if (!reg_hold) stopped_access_while(ADDR_READOUT_LEN, 0);
+          end
+        join
+      end
+      if (rx_stops >= rx_stop_target && $realtime >= finish) break;
+    end
+    stopper_done[0] = 1'b1;
+  endtask
+
+  task automatic tx_stopper(input real span);
+    realtime finish;
+    finish = $realtime + span;
+    while (tx_stops < tx_stop_target || $realtime < finish) begin
+      #(random_range(1500, 5000));
+      if (random_range(0, 3) == 0) begin
+        request_tx_stop();
+        #(random_range(200, 1500));
+        stopped_access(ADDR_PULSE + 16'd5, "tx_clk stopped on request");
+        request_tx_run();
+      end else begin
+        fork
+          stop_tx_for(real'(random_range(300, 2000)));
+          begin
+            #200;
+            if (!reg_hold) stopped_access_while(ADDR_PULSE + 16'd4, 1);
+          end
+        join
+      end
+      if (tx_stops >= tx_stop_target && $realtime >= finish) break;
+    end
+    stopper_done[1] = 1'b1;
+  endtask
+
+  task automatic reg_stopper(input real span);
+    realtime finish;
+    finish = $realtime + span;
+    while (reg_stops < reg_stop_target || $realtime < finish) begin
+      #(random_range(1500, 5000));
+      stop_reg_for(real'(random_range(300, 2000)));
+    end
+    stopper_done[2] = 1'b1;
+  endtask
+
+  // an error is required only while the clock is still held at the acknowledge
+  task automatic stopped_access_while(input logic [15:0] address, input int domain);
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
+    csr_access(1'b0, address, '0, rdata, err, cycles, done);
+    if (!done) return;
+    if ((domain == 0 ? rx_hold : tx_hold) && !err)
+      fail($sformatf("read of 0x%04h with its clock stopped returned no csr_err", address));
+    if (err && cycles > 64) fail($sformatf("read of 0x%04h with its clock stopped took %0d reg_clk cycles", address, cycles));
+    if (err && cycles > longest_stopped_access) longest_stopped_access = cycles;
+  endtask
+
+  task automatic test_workload();
+    int first;
+    realtime window_start;
+    watchdog_ns = 3000000.0;
+    start_block();
+    load_random_config(0, 4);
+    for (int q = 0; q < TONES; q++)
+      set_pulse(q, 64 * (q % 2) + 4 * (q / 2), 4, 64 * (q % 2) + 32 + 4 * (q / 2), 3);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+    csr_write(ADDR_RETRY_LIMIT, 32'd3);
+    throughput_check = 1'b1;
+
+    // back-to-back 256-sample readouts with active reset
+    start_traffic(2, 1, 1'b1);
+    wait_accepted(accepted_count + 2, 10000.0);
+    window_start = $realtime;
+    $display("FIGURE power_from_ns %0d", int'(window_start));
+    feedback_figure_window = 1'b1;
+    first = accepted_count;
+    spacing_count = 0;
+    longest_spacing = 0;
+    wait_accepted(first + 16, 100000.0);
+    feedback_figure_window = 1'b0;
+    $display("FIGURE power_to_ns %0d", int'($realtime));
+    if (spacing_count == 0) fail("no back-to-back readouts measured");
+    $display("FIGURE readout_cycles %0d", longest_spacing);
+    if (feedback_count == 0) fail("no uncontended pulse measured for the feedback latency");
+    $display("FIGURE feedback_ns %0.1f", longest_feedback);
+    note($sformatf("%0d readouts, %0d uncontended pulses measured", spacing_count, feedback_count));
+
+    // random stops of every clock, unannounced and on request
+    phase("random stops");
+    res_ready_random = 1'b1;
+    rx_stops = 0;
+    tx_stops = 0;
+    reg_stops = 0;
+    fork
+      rx_stopper(90000.0);
+      tx_stopper(90000.0);
+      reg_stopper(90000.0);
+    join
+    stop_traffic();
+    res_ready_random = 1'b0;
+    wait_quiet(40000.0, "after the stops");
+    trigger(2'd0, 1'b0, '1);
+    wait_quiet(20000.0, "after the stops, last readout");
+    $display("FIGURE stopped_access_cycles %0d", longest_stopped_access);
+    $display("FIGURE clock_stops_min %0d", rx_stops < tx_stops ? (rx_stops < reg_stops ? rx_stops : reg_stops)
+                                                                : (tx_stops < reg_stops ? tx_stops : reg_stops));
+    note($sformatf("stops: rx %0d, tx %0d, reg %0d", rx_stops, tx_stops, reg_stops));
+    finish_run(40000.0);
+  endtask
+
+  // stops on request with work to drain
+
+  task automatic test_stop_requests();
+    int first;
+    watchdog_ns = 600000.0;
+    start_block();
+    load_controlled(32);
+    load_pulses(30, 20);
+    csr_write(ADDR_RESET_ENABLE, 32'hff);
+    csr_write(ADDR_RETRY_LIMIT, 32'd5);
+    throughput_check = 1'b1;
+
+    // a retry asked while tx is stopped on request, the stop having been asked during the first pulse
+    for (int k = 0; k < 2; k++) begin
+      phase($sformatf("retry across a tx stop request %0d", k));
+      mark_counts();
+      trigger(2'd0, 1'b1, labels_with(2, LEAKED, 5, EXCITED));
+      wait_pulse(1, 2, 5 * k + 2, "retry across a tx stop request");
+      request_tx_stop();
+      while (meas_seen[2] == meas_before[2]) @(posedge rx_clk);
+      trigger(2'd0, 1'b0, labels_with(2, k == 0 ? EXCITED : LEAKED, 5, k == 0 ? LEAKED : EXCITED));
+      while (unrecorded.size() > 0 || trigger_queue.size() > 0) @(posedge reg_clk);
+      #(random_range(300, 900));
+      request_tx_run();
+      if (k == 1) begin
+        request_rx_stop();
+        request_rx_run();
+      end
+      #3000;
+      trigger(2'd0, 1'b0, '0);
+      wait_quiet(20000.0, "retry across a tx stop request, ground");
+      trigger(2'd0, 1'b0, '0);
+      wait_quiet(20000.0, "retry across a tx stop request, ground again");
+    end
+    csr_write(ADDR_RETRY_LIMIT, 32'd3);
+
+    for (int k = 0; k < 3; k++) begin
+      start_traffic(2, 2, 1'b1);
+      #(random_range(500, 2000));
+      request_rx_stop();
+      stopped_access(ADDR_FREQ, "rx_clk stopped on request");
+      #(random_range(100, 800));
+      request_rx_run();
+      #(random_range(500, 2000));
+      request_tx_stop();
+      stopped_access(ADDR_PULSE, "tx_clk stopped on request");
+      #(random_range(100, 800));
+      request_tx_run();
+      request_rx_stop();
+      request_tx_stop();
+      request_rx_run();
+      request_tx_run();
+      stop_traffic();
+      wait_quiet(20000.0, "stop requests");
+      trigger(2'd0, 1'b0, '0);
+      wait_quiet(20000.0, "stop requests, ground");
+    end
+    finish_run(20000.0);
+  endtask
