@@ -1,0 +1,12 @@
+# synthesis, place and route, simulation and equivalence
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+
+SYNTH := gatesyn tools/synth.tcl
+PNR := laypnr -exit -threads $(PNR_THREADS)
+SIM := poppy
+EQUIV := eqcheck
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit
+
+# one placement or synthesis job at a time holds the 8 threads
+.NOTPARALLEL:
