@@ -1,0 +1,47 @@
+read_db $::env(FLOW_BUILD)/scan_swap.odb
+source flow/setup.tcl
+read_constraints
+keep_synchronizers
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# channels between SRAMs
+# The placer fills the narrow channels between neighbouring macros of a row,
+# and global routing then overflows at their mouths. A soft blockage keeps
+# them for wires and buffers. The wide register gap stays open for logic.
+set channel [expr {round(120 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set channels 0
+foreach left $macros {
+    set a [$left getBBox]
+    foreach right $macros {
+        set b [$right getBBox]
+        set gap [expr {[$b xMin] - [$a xMax]}]
+        set bottom [expr {max([$a yMin], [$b yMin])}]
+        set top [expr {min([$a yMax], [$b yMax])}]
+        if {$gap <= 0 || $gap > $channel || $top <= $bottom} {
+            continue
+        }
+        set blockage [odb::dbBlockage_create $block [$a xMax] $bottom [$b xMin] $top]
+        $blockage setSoft
+        incr channels
+    }
+}
+puts "global place: $channels soft blockages in SRAM channels"
+
+# conb_1 beside some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The band holds most of the logic, and a density near its own fill keeps a
+# tone channel together there. At 0.65 the placer spread multiplier cells
+# through the channels into the north strip, and rx lost 0.8 ns on the way.
+global_placement -timing_driven -density 0.85
+
+write_db $build/global_place.odb
+write_def $build/global_place.def
