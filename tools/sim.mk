@@ -1,0 +1,60 @@
+# gate-level simulation of the netlists
+SCAN_NETLIST ?= build/scan/placed.v
+SCAN_REPORT ?= build/flow/scan_stitch.log
+XCHECK_NETLIST ?= build/flow/synth.v
+
+SIM_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_MODELS = $(SIM_CELLS)/primitives.v $(SIM_CELLS)/sky130_fd_sc_hd.v $(SRAMS:%=$(SRAM_DIR)/verilog/%.v)
+
+# The kit models run without their specify blocks. A unit delay on each
+# register output keeps zero-delay clock trees free of races.
+SIM_OPTIONS = -DFUNCTIONAL '-DUNIT_DELAY=\#1' -nospecify
+
+SCAN_OUT = build/scan/$(basename $(notdir $(SCAN_NETLIST)))
+XCHECK_OUT = build/scan/xcheck_$(basename $(notdir $(XCHECK_NETLIST)))
+
+.PHONY: scan-sim scan-sim-case xcheck-sim xcheck-sim-case
+
+# netlist of a layout, without taps, fill and decaps
+build/scan/%.v: build/flow/%.def scripts/scan_shift_sim.tcl
+	mkdir -p $(@D)
+	NETLIST_DEF=$< NETLIST_VERILOG=$@ $(PNR) -log build/scan/$*_netlist.log scripts/scan_shift_sim.tcl > /dev/null
+
+SCAN_SIM = $(SIM) sim $(SIM_OPTIONS) $(SIM_MODELS) scripts/scan_shift_sim.sv --top scan_shift_tb
+XCHECK_SIM = $(SIM) sim $(SIM_OPTIONS) $(SIM_MODELS) scripts/xcheck_sim.sv --top xcheck_tb
+
+# scan chains flushed in shift mode
+scan-sim: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_shift_sim.py scripts/scan_shift_sim.sv
+	python3 scripts/scan_shift_sim.py prepare --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(SCAN_OUT)
+	$(SCAN_SIM) $(SCAN_NETLIST) +scan_dir=$(SCAN_OUT) > $(SCAN_OUT)/sim.log 2>&1 || (tail -20 $(SCAN_OUT)/sim.log; exit 1)
+	python3 scripts/scan_shift_sim.py check --out $(SCAN_OUT) > $(SCAN_OUT)/result.txt; \
+	    status=$$?; cat $(SCAN_OUT)/result.txt; exit $$status
+
+# the flush must fail on a chain whose 500th flip-flop has its scan input open
+scan-sim-case: build/scan/placed.v $(SCAN_REPORT) scripts/scan_shift_sim.py scripts/scan_shift_sim.sv
+	python3 tests/cases/chain_cut/cut_chain.py build/scan/placed.v build/scan/chain_cut.v --chain 5 --position 500
+	python3 scripts/scan_shift_sim.py prepare --netlist build/scan/chain_cut.v --report $(SCAN_REPORT) --out build/scan/chain_cut
+	$(SCAN_SIM) build/scan/chain_cut.v +scan_dir=build/scan/chain_cut > build/scan/chain_cut/sim.log 2>&1
+	! python3 scripts/scan_shift_sim.py check --out build/scan/chain_cut > build/scan/chain_cut/result.txt
+	cat build/scan/chain_cut/result.txt
+	grep -q "^FAIL chain 5 " build/scan/chain_cut/result.txt
+	grep -q "^scan shift: 15 passed, 1 failed" build/scan/chain_cut/result.txt
+
+# control outputs after reset, from registers that start at X
+xcheck-sim: $(XCHECK_NETLIST) scripts/xcheck_sim.sv
+	mkdir -p $(XCHECK_OUT)
+	$(XCHECK_SIM) $(XCHECK_NETLIST) > $(XCHECK_OUT)/sim.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|note|xcheck:)" $(XCHECK_OUT)/sim.log > $(XCHECK_OUT)/result.txt; \
+	    cat $(XCHECK_OUT)/result.txt; \
+	    grep -q "^xcheck: [0-9]* passed, 0 failed" $(XCHECK_OUT)/result.txt || (tail -5 $(XCHECK_OUT)/sim.log; exit 1); \
+	    exit $$status
+
+# the check must fail when csr_ack's flip-flop never sees the reset
+xcheck-sim-case: build/flow/synth.v scripts/xcheck_sim.sv
+	mkdir -p build/scan/xcheck_reset_tied
+	python3 tests/cases/reset_tied/tie_reset.py build/flow/synth.v build/scan/reset_tied.v --instance u_register_port.csr_ack
+	! $(XCHECK_SIM) build/scan/reset_tied.v > build/scan/xcheck_reset_tied/sim.log 2>&1
+	grep -E "^(PASS|FAIL|note|xcheck:)" build/scan/xcheck_reset_tied/sim.log > build/scan/xcheck_reset_tied/result.txt
+	cat build/scan/xcheck_reset_tied/result.txt
+	grep -q "^FAIL csr_ack: X" build/scan/xcheck_reset_tied/result.txt
+	grep -q "^xcheck: 8 passed, 1 failed" build/scan/xcheck_reset_tied/result.txt
