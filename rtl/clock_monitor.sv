@@ -1,5 +1,6 @@
 module clock_monitor #(
   parameter int STOP_CYCLES = 28,
+  parameter int ABSENT_CYCLES = 12,
   parameter int PAUSE_CYCLES = 8,
   parameter int JUMP_LIMIT = 13
 ) (
@@ -8,14 +9,14 @@ module clock_monitor #(
   input  logic [7:0] partner_gray,
   input  logic       released,
   output logic       paused,
+  output logic       absent,
   output logic       stopped,
-  output logic       verdict,
-  output logic       verdict_late,
   output logic       jumped
 );
 
   localparam int IDLE_BITS = $clog2(STOP_CYCLES);
   localparam logic [IDLE_BITS-1:0] IDLE_LAST = IDLE_BITS'(STOP_CYCLES - 1);
+  localparam logic [IDLE_BITS-1:0] IDLE_ABSENT = IDLE_BITS'(ABSENT_CYCLES - 1);
   localparam logic [IDLE_BITS-1:0] IDLE_PAUSE = IDLE_BITS'(PAUSE_CYCLES - 1);
 
   logic [7:0]           gray_synced;
@@ -24,8 +25,8 @@ module clock_monitor #(
   logic [7:0]           advance;
   logic                 changed;
   logic [IDLE_BITS-1:0] idle;
+  logic                 missing;
   logic                 found;
-  logic                 verdict_delay;
 
   sync_2ff #(
     .WIDTH (8)
@@ -48,8 +49,10 @@ module clock_monitor #(
   // a pause of our own clock shows as a large step of the partner count
   assign jumped = advance > 8'(JUMP_LIMIT);
 
-  // the two stale samples after a pause of our own clock can complete a verdict
-  // only if the partner was already idle for STOP_CYCLES - 2 samples before it
+  // every sample behind a finding was taken at one of our edges, so a finding
+  // completed by the stale samples after our own pause still means the partner
+  // had no edge for the whole threshold
+  assign missing = !changed && idle >= IDLE_ABSENT;
   assign found = !changed && idle == IDLE_LAST;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,8 +60,8 @@ module clock_monitor #(
       last_count <= '0;
       idle <= '0;
       paused <= 1'b0;
+      absent <= 1'b0;
       stopped <= 1'b0;
-      verdict <= 1'b0;
     end else begin
       last_count <= count;
       if (changed) begin
@@ -67,19 +70,8 @@ module clock_monitor #(
         idle <= idle + 1'b1;
       end
       paused <= !changed && idle >= IDLE_PAUSE;
+      absent <= missing && released;
       stopped <= found;
-      verdict <= found && released;
-    end
-  end
-
-  // the late copy resets the partner two cycles after the verdict has closed its gate
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      verdict_delay <= 1'b0;
-      verdict_late <= 1'b0;
-    end else begin
-      verdict_delay <= verdict;
-      verdict_late <= verdict_delay;
     end
   end
 

@@ -38,24 +38,18 @@ module clock_reset_control (
   logic [7:0] reg_heartbeat;
 
   // monitor findings, named observer then observed
+  logic rx_tx_absent;
   logic rx_tx_stopped;
-  logic rx_tx_verdict;
-  logic rx_tx_verdict_late;
+  logic rx_reg_absent;
   logic rx_reg_stopped;
-  logic rx_reg_verdict;
-  logic rx_reg_verdict_late;
+  logic tx_rx_absent;
   logic tx_rx_stopped;
-  logic tx_rx_verdict;
-  logic tx_rx_verdict_late;
+  logic tx_reg_absent;
   logic tx_reg_stopped;
-  logic tx_reg_verdict;
-  logic tx_reg_verdict_late;
+  logic reg_rx_absent;
   logic reg_rx_stopped;
-  logic reg_rx_verdict;
-  logic reg_rx_verdict_late;
+  logic reg_tx_absent;
   logic reg_tx_stopped;
-  logic reg_tx_verdict;
-  logic reg_tx_verdict_late;
 
   // domain status
   logic       rx_released;
@@ -79,10 +73,11 @@ module clock_reset_control (
     return binary;
   endfunction
 
-  // rx: 28 cycles to a verdict, tx counts above 11 and reg counts above 6 are a pause
+  // rx: 12 cycles to absent, 28 to stopped, tx counts above 11 and reg counts above 6 are a pause
   domain_control #(
     .HAS_STOP_REQUEST (1'b1),
     .STOP_CYCLES      (28),
+    .ABSENT_CYCLES    (12),
     .PAUSE_CYCLES     (8),
     .JUMP_LIMIT_A     (11),
     .JUMP_LIMIT_B     (6)
@@ -93,18 +88,14 @@ module clock_reset_control (
     .heartbeat            (rx_heartbeat),
     .partner_a_heartbeat  (tx_heartbeat),
     .partner_b_heartbeat  (reg_heartbeat),
+    .a_absent             (rx_tx_absent),
     .a_stopped            (rx_tx_stopped),
-    .a_verdict            (rx_tx_verdict),
-    .a_verdict_late       (rx_tx_verdict_late),
+    .b_absent             (rx_reg_absent),
     .b_stopped            (rx_reg_stopped),
-    .b_verdict            (rx_reg_verdict),
-    .b_verdict_late       (rx_reg_verdict_late),
+    .a_finds_us_absent    (tx_rx_absent),
     .a_finds_us_stopped   (tx_rx_stopped),
-    .a_verdict_on_us      (tx_rx_verdict),
-    .a_verdict_late_on_us (tx_rx_verdict_late),
+    .b_finds_us_absent    (reg_rx_absent),
     .b_finds_us_stopped   (reg_rx_stopped),
-    .b_verdict_on_us      (reg_rx_verdict),
-    .b_verdict_late_on_us (reg_rx_verdict_late),
     .stop_request         (clock_control[0]),
     .drained              (rx_drained),
     .stop_req             (rx_stop_req),
@@ -116,10 +107,11 @@ module clock_reset_control (
     .reset_count_gray     (rx_reset_count_gray)
   );
 
-  // tx: 25 cycles to a verdict, rx counts above 13 and reg counts above 6 are a pause
+  // tx: 11 cycles to absent, 25 to stopped, rx counts above 13 and reg counts above 6 are a pause
   domain_control #(
     .HAS_STOP_REQUEST (1'b1),
     .STOP_CYCLES      (25),
+    .ABSENT_CYCLES    (11),
     .PAUSE_CYCLES     (7),
     .JUMP_LIMIT_A     (13),
     .JUMP_LIMIT_B     (6)
@@ -130,18 +122,14 @@ module clock_reset_control (
     .heartbeat            (tx_heartbeat),
     .partner_a_heartbeat  (rx_heartbeat),
     .partner_b_heartbeat  (reg_heartbeat),
+    .a_absent             (tx_rx_absent),
     .a_stopped            (tx_rx_stopped),
-    .a_verdict            (tx_rx_verdict),
-    .a_verdict_late       (tx_rx_verdict_late),
+    .b_absent             (tx_reg_absent),
     .b_stopped            (tx_reg_stopped),
-    .b_verdict            (tx_reg_verdict),
-    .b_verdict_late       (tx_reg_verdict_late),
+    .a_finds_us_absent    (rx_tx_absent),
     .a_finds_us_stopped   (rx_tx_stopped),
-    .a_verdict_on_us      (rx_tx_verdict),
-    .a_verdict_late_on_us (rx_tx_verdict_late),
+    .b_finds_us_absent    (reg_tx_absent),
     .b_finds_us_stopped   (reg_tx_stopped),
-    .b_verdict_on_us      (reg_tx_verdict),
-    .b_verdict_late_on_us (reg_tx_verdict_late),
     .stop_request         (clock_control[1]),
     .drained              (tx_drained),
     .stop_req             (tx_stop_req),
@@ -153,10 +141,11 @@ module clock_reset_control (
     .reset_count_gray     (tx_reset_count_gray)
   );
 
-  // reg: 12 cycles to a verdict, rx counts above 13 and tx counts above 11 are a pause
+  // reg: 6 cycles to absent, 12 to stopped, rx counts above 13 and tx counts above 11 are a pause
   domain_control #(
     .HAS_STOP_REQUEST (1'b0),
     .STOP_CYCLES      (12),
+    .ABSENT_CYCLES    (6),
     .PAUSE_CYCLES     (3),
     .JUMP_LIMIT_A     (13),
     .JUMP_LIMIT_B     (11)
@@ -167,18 +156,14 @@ module clock_reset_control (
     .heartbeat            (reg_heartbeat),
     .partner_a_heartbeat  (rx_heartbeat),
     .partner_b_heartbeat  (tx_heartbeat),
+    .a_absent             (reg_rx_absent),
     .a_stopped            (reg_rx_stopped),
-    .a_verdict            (reg_rx_verdict),
-    .a_verdict_late       (reg_rx_verdict_late),
+    .b_absent             (reg_tx_absent),
     .b_stopped            (reg_tx_stopped),
-    .b_verdict            (reg_tx_verdict),
-    .b_verdict_late       (reg_tx_verdict_late),
+    .a_finds_us_absent    (rx_reg_absent),
     .a_finds_us_stopped   (rx_reg_stopped),
-    .a_verdict_on_us      (rx_reg_verdict),
-    .a_verdict_late_on_us (rx_reg_verdict_late),
+    .b_finds_us_absent    (tx_reg_absent),
     .b_finds_us_stopped   (tx_reg_stopped),
-    .b_verdict_on_us      (tx_reg_verdict),
-    .b_verdict_late_on_us (tx_reg_verdict_late),
     .stop_request         (1'b0),
     .drained              (1'b0),
     .stop_req             (),

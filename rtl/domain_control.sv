@@ -1,6 +1,7 @@
 module domain_control #(
   parameter bit HAS_STOP_REQUEST = 1'b1,
   parameter int STOP_CYCLES = 28,
+  parameter int ABSENT_CYCLES = 12,
   parameter int PAUSE_CYCLES = 8,
   parameter int JUMP_LIMIT_A = 11,
   parameter int JUMP_LIMIT_B = 6,
@@ -14,18 +15,14 @@ module domain_control #(
   input  logic [7:0] partner_a_heartbeat,
   input  logic [7:0] partner_b_heartbeat,
 
+  output logic       a_absent,
   output logic       a_stopped,
-  output logic       a_verdict,
-  output logic       a_verdict_late,
+  output logic       b_absent,
   output logic       b_stopped,
-  output logic       b_verdict,
-  output logic       b_verdict_late,
+  input  logic       a_finds_us_absent,
   input  logic       a_finds_us_stopped,
-  input  logic       a_verdict_on_us,
-  input  logic       a_verdict_late_on_us,
+  input  logic       b_finds_us_absent,
   input  logic       b_finds_us_stopped,
-  input  logic       b_verdict_on_us,
-  input  logic       b_verdict_late_on_us,
 
   input  logic       stop_request,
   input  logic       drained,
@@ -51,15 +48,14 @@ module domain_control #(
   logic [HOLD_BITS-1:0] a_settle;
   logic [HOLD_BITS-1:0] b_settle;
   logic [3:0]           partner_view;
+  logic                 a_absent_seen;
   logic                 a_stopped_seen;
-  logic                 a_verdict_seen;
+  logic                 b_absent_seen;
   logic                 b_stopped_seen;
-  logic                 b_verdict_seen;
   logic                 ignore_a;
   logic                 ignore_b;
   logic                 gate_clear_n;
   logic                 gate_rst_n;
-  logic                 late_verdict_on_us;
   logic                 domain_arst_n;
   logic                 gate_enable;
   logic                 gate_open_seen;
@@ -68,7 +64,7 @@ module domain_control #(
   logic                 gate_close;
   logic                 gate_reopen;
   logic                 own_stop;
-  logic                 verdict_on_us;
+  logic                 absent_on_us;
   logic                 partners_see_us;
   logic                 stop_hold;
   logic                 hold_ok;
@@ -97,34 +93,34 @@ module domain_control #(
 
   // monitors of both partners
   clock_monitor #(
-    .STOP_CYCLES  (STOP_CYCLES),
-    .PAUSE_CYCLES (PAUSE_CYCLES),
-    .JUMP_LIMIT   (JUMP_LIMIT_A)
+    .STOP_CYCLES   (STOP_CYCLES),
+    .ABSENT_CYCLES (ABSENT_CYCLES),
+    .PAUSE_CYCLES  (PAUSE_CYCLES),
+    .JUMP_LIMIT    (JUMP_LIMIT_A)
   ) u_monitor_a (
     .clk          (clk),
     .rst_n        (monitor_rst_n),
     .partner_gray (partner_a_heartbeat),
     .released     (released),
     .paused       (a_paused),
+    .absent       (a_absent),
     .stopped      (a_stopped),
-    .verdict      (a_verdict),
-    .verdict_late (a_verdict_late),
     .jumped       (a_jumped)
   );
 
   clock_monitor #(
-    .STOP_CYCLES  (STOP_CYCLES),
-    .PAUSE_CYCLES (PAUSE_CYCLES),
-    .JUMP_LIMIT   (JUMP_LIMIT_B)
+    .STOP_CYCLES   (STOP_CYCLES),
+    .ABSENT_CYCLES (ABSENT_CYCLES),
+    .PAUSE_CYCLES  (PAUSE_CYCLES),
+    .JUMP_LIMIT    (JUMP_LIMIT_B)
   ) u_monitor_b (
     .clk          (clk),
     .rst_n        (monitor_rst_n),
     .partner_gray (partner_b_heartbeat),
     .released     (released),
     .paused       (b_paused),
+    .absent       (b_absent),
     .stopped      (b_stopped),
-    .verdict      (b_verdict),
-    .verdict_late (b_verdict_late),
     .jumped       (b_jumped)
   );
 
@@ -134,16 +130,16 @@ module domain_control #(
   ) u_sync_partner_view (
     .clk   (clk),
     .rst_n (monitor_rst_n),
-    .d     ({a_finds_us_stopped, a_verdict_on_us, b_finds_us_stopped, b_verdict_on_us}),
+    .d     ({a_finds_us_stopped, a_finds_us_absent, b_finds_us_stopped, b_finds_us_absent}),
     .q     (partner_view)
   );
 
   assign a_stopped_seen = partner_view[3];
-  assign a_verdict_seen = partner_view[2];
+  assign a_absent_seen = partner_view[2];
   assign b_stopped_seen = partner_view[1];
-  assign b_verdict_seen = partner_view[0];
+  assign b_absent_seen = partner_view[0];
 
-  // a partner that paused can send verdicts from samples taken before its pause
+  // a partner that paused can send findings from samples taken before its pause
   // until its own-stop detection withholds them, and a stopped partner holds
   // frozen ones, so its levels are ignored from the pause until it has run for
   // HOLD_CYCLES of our cycles and both levels have cleared
@@ -158,7 +154,7 @@ module domain_control #(
         ignore_a <= 1'b1;
         a_settle <= HOLD_LAST;
       end else begin
-        ignore_a <= ignore_a && (a_settle != HOLD_FIRST || a_stopped_seen || a_verdict_seen);
+        ignore_a <= ignore_a && (a_settle != HOLD_FIRST || a_stopped_seen || a_absent_seen);
         if (a_settle != HOLD_FIRST) begin
           a_settle <= a_settle - 1'b1;
         end
@@ -167,7 +163,7 @@ module domain_control #(
         ignore_b <= 1'b1;
         b_settle <= HOLD_LAST;
       end else begin
-        ignore_b <= ignore_b && (b_settle != HOLD_FIRST || b_stopped_seen || b_verdict_seen);
+        ignore_b <= ignore_b && (b_settle != HOLD_FIRST || b_stopped_seen || b_absent_seen);
         if (b_settle != HOLD_FIRST) begin
           b_settle <= b_settle - 1'b1;
         end
@@ -175,17 +171,17 @@ module domain_control #(
     end
   end
 
-  // verdicts on this clock
-  // a verdict clears the gate enable at once and its late copy asserts the domain
-  // reset two partner cycles later, into the closed gate. each reaches a reset
-  // synchronizer through an AND of register outputs that switch at our own edges
-  // or while our clock is stopped or returning, so its inputs can switch together
-  // only at a return, where own-stop detection resets the domain anyway
+  // findings on this clock
+  // absent clears the gate enable, and the cleared enable asserts the domain reset.
+  // the outputs must take their reset values before the clock returns, because a
+  // closed gate behind old outputs lets partners complete handshakes that the logic
+  // never sees. both clears reach a reset synchronizer through an AND of register
+  // outputs that switch at our own edges or while our clock is stopped or
+  // returning, so its inputs can switch together only at a return
   assign gate_clear_n = monitor_rst_n
-                        && !(a_verdict_on_us && !ignore_a)
-                        && !(b_verdict_on_us && !ignore_b);
-  assign late_verdict_on_us = (a_verdict_late_on_us && !ignore_a) || (b_verdict_late_on_us && !ignore_b);
-  assign domain_arst_n = released && !(late_verdict_on_us && !gate_enable);
+                        && !(a_finds_us_absent && !ignore_a)
+                        && !(b_finds_us_absent && !ignore_b);
+  assign domain_arst_n = released && (gate_clear_n || gate_enable);
 
   reset_synchronizer u_reset_gate (
     .clk       (clk),
@@ -195,7 +191,8 @@ module domain_control #(
     .rst_n_out (gate_rst_n)
   );
 
-  // a gate closed while the domain was out of reset restarts the hold
+  // a gate closed by absent restarts the hold, so that the domain is reset
+  // before the gate opens again even when its own-stop detection stays quiet
   sync_2ff #(
     .WIDTH (1)
   ) u_sync_gate (
@@ -217,9 +214,9 @@ module domain_control #(
 
   // release conditions
   assign own_stop = a_jumped || b_jumped;
-  assign verdict_on_us = (a_verdict_seen && !ignore_a) || (b_verdict_seen && !ignore_b);
+  assign absent_on_us = (a_absent_seen && !ignore_a) || (b_absent_seen && !ignore_b);
   assign partners_see_us = (ignore_a || !a_stopped_seen) && (ignore_b || !b_stopped_seen);
-  assign hold_ok = !own_stop && !verdict_on_us && partners_see_us && !stop_hold && !gate_shut;
+  assign hold_ok = !own_stop && !absent_on_us && partners_see_us && !stop_hold && !gate_shut;
   assign release_next = hold_ok && (released || hold_count == HOLD_LAST);
 
   always_ff @(posedge clk or negedge monitor_rst_n) begin
@@ -319,7 +316,7 @@ module domain_control #(
     assign gate_reopen = 1'b0;
   end
 
-  // root gate, opened by the release and closed by verdicts or a requested stop
+  // root gate, opened by the release and closed by absent or a requested stop
   // it also runs through the first reset after rst_n, so that kept state and the
   // status synchronizers leave reset long before the operating logic
   always_ff @(posedge clk or negedge gate_rst_n) begin
