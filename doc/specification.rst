@@ -139,35 +139,39 @@ The root gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` 
 Clock monitors
 ~~~~~~~~~~~~~~
 
-Each domain runs a free-running 8-bit Gray count on its ungated clock, and the other two domains sample it through two-flop synchronizers. A monitor counts its own cycles since the partner's count last changed. Past about 250 ns it finds the partner stopped, and its verdict holds the partner's domain reset until the partner's clock has run again for 16 of its own cycles.
+Each domain runs a free-running 8-bit Gray count on its ungated clock, and the other two domains sample it through two-flop synchronizers. A monitor counts its own cycles since the partner's count last changed. It has two findings.
 
 .. list-table::
    :header-rows: 1
 
    * - monitor in
-     - stop threshold (cycles)
-     - stop threshold (ns)
-     - own-stop threshold (partner counts)
+     - absent (cycles)
+     - absent (ns)
+     - stopped (cycles)
+     - stopped (ns)
    * - rx
+     - 12
+     - 107
      - 28
      - 249
-     - 13
    * - tx
+     - 11
+     - 110
      - 25
      - 250
-     - 11
    * - reg
+     - 6
+     - 120
      - 12
      - 240
-     - 6
 
-The Gray count of a partner advances at most one code per sample of a faster domain, so a monitor never sees a running partner as stopped. A verdict can come up to two synchronizer cycles plus one partner cycle after the threshold, about 290 ns after the last edge.
+The absent finding closes the partner's root gate and asserts its domain reset. The gate enable is cleared through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the asynchronous reset meets a closed gated clock. A monitor fires only when the gap between two edges of the partner exceeds its threshold, so a pause under 100 ns never gates or resets a domain, and a stop of 120 ns or more always does. A stop of about 140 ns or more is found before the clock returns, and the domain then takes no step after its return until it has been reset. The stopped finding reports a clock as not running in STATUS and takes part in the release conditions.
 
-Monitors run on the ungated clock, are cleared only by ``rst_n`` and keep counting while their own domain is in reset. Their verdicts are withheld while their own domain is in reset, so a monitor frozen by its own stopped clock holds no other domain once it has itself been found stopped. A domain also ignores a partner's levels once that partner's count has not moved for about 70 ns (8 rx, 7 tx or 3 reg samples), until the partner has run again for 16 of its own cycles. A frozen or stale verdict therefore never holds a domain whose clock runs, and the first clock to return after all three have stopped runs on alone.
+Monitors run on the ungated clock, are cleared only by ``rst_n`` and keep counting while their own domain is in reset. Their findings are withheld while their own domain is in reset, so a monitor frozen by its own stopped clock holds no other domain once it has itself been found stopped. A domain also ignores a partner's findings once that partner's count has not moved for about 70 ns (8 rx, 7 tx or 3 reg samples), until the partner has run again for 16 of its own cycles and both its findings have cleared. A frozen or stale finding therefore does not hold a domain whose clock runs, and the first clock to return after all three have stopped runs on alone.
 
-Verdicts reach the stopped domain through a synchronizer on its ungated clock and assert its domain reset synchronously, at the third edge after its clock returns. A stopped domain sees no edge, so its flip-flops and outputs keep their values while it is stopped, and a reset never asserts at a random phase of a running clock. Each domain also finds its own stop: when a partner's count has advanced by more than the own-stop threshold between two of its own samples, its own clock was paused, and the domain asserts its own reset at the same third edge. A pause under 100 ns never resets a domain, and one over about 150 ns always does. A late verdict therefore lands inside a reset that is already held.
+Each domain also finds its own stop: when a partner's count has advanced by more than 13 rx, 11 tx or 6 reg samples' worth between two of its own samples, its own clock was paused, and the domain asserts its own reset synchronously within three cycles of the return. This catches a stop that no partner saw, for example one that fell inside a partner's own stop.
 
-This differs from the first plan, in which a verdict asserted the partner's reset asynchronously. That left a verdict that arrives after the clock has returned free to clear flip-flops along the strip at a random phase of the running clock, spread over a cycle, which neither recovery and removal checks nor RTL simulation show. With synchronous assertion the only asynchronous assertion of a reset is ``rst_n``.
+Two cases remain in which a domain can take a step before its reset. A stop whose gap lies between the absent threshold and about three observer cycles more (tx about 107 to 133 ns, rx 110 to 140 ns) is found up to two observer cycles after the return, so the domain can take one or two steps before its gate closes, and a pulse that starts at the second edge back can then be cut. A partner that itself paused can deliver a late but true absent finding after its return, which resets the domain 5 to 9 edges after the domain's own return. Random soaks of the clock and reset control showed the second case in 5 of 2,500 runs.
 
 Resets
 ------
@@ -211,8 +215,8 @@ Crossings
      - two-flop synchronizer
    * - monitors
      - partner domains
-     - stop verdicts
-     - two-flop synchronizer, reset asserted on the domain's own clock
+     - absent findings
+     - asynchronous clear of the gate enable and the domain reset, through reset synchronizers
    * - ``rst_n``
      - all
      - chip reset
