@@ -80,8 +80,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S5
      - A late monitor verdict resets a running domain asynchronously, spread along the strip, and can move the FIFO pointer without removing its descriptor.
      - high
-     - A verdict closes the domain's root gate first, and the asynchronous reset follows only once the gate is closed.
-     - ``late_verdict``
+     - A monitor finds a partner absent after about 110 ns without an edge. The finding clears the partner's gate enable through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the reset meets a closed gate. A stop of 140 ns or more is found before the clock returns. Between the threshold and about 140 ns the domain can still take one or two steps, as the specification's Clock monitors section states.
+     - ``late_verdict``; Murphi model of the messages; random soaks of the clock and reset control
    * - S6
      - An acknowledged pulse-memory load waits in the write slot while a pulse plays, and tx_clk stops. The slot is cleared and the load is lost without an error.
      - medium
