@@ -79,7 +79,8 @@
       "+test=late_verdict",
       "+test=frozen_monitors",
       "+test=stop_requests",
-      "+test=workload"
+      "+test=workload",
+      "+test=posted_write_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,14 +10,16 @@ module parakou_rru_tb;
   localparam real TX_PERIOD = 10.0;
   localparam real REG_PERIOD = 20.0;
 
-  // a pause shorter than this is not a stop, and one of this length or more always resets
+  // a gap under 100 ns without an edge never resets a domain, and one of 120 ns or more always does.
+  // the reset comes at most 220 ns after the last edge and lasts at least 19 cycles of the domain's clock
   localparam real CARRY_ON_NS = 100.0;
-  localparam real CERTAIN_STOP_NS = 200.0;
-
-  // a stopped domain enters its reset at the third edge after the return and stays there 19 cycles
-  localparam int RESET_ENTRY_EDGES = 2;
+  localparam real CERTAIN_STOP_NS = 120.0;
+  localparam real RESET_DEADLINE_NS = 220.0;
   localparam int RESET_EDGES = 19;
   localparam int CHIP_RESET_EDGES = 21;
+
+  // a partner that stopped this recently may still be in its own reset, so it is not counted as running
+  localparam real PARTNER_SETTLE_NS = 1000.0;
 
   // rx edges from a readout's last sample past its decision, with margin
   localparam int DECISION_EDGES = 40;
@@ -281,9 +283,10 @@ module parakou_rru_tb;
     else if (address == ADDR_RETRY_LIMIT) value = 32'(retry_limit_field);
     else if (address >= ADDR_FREQ && address < ADDR_FREQ + TONES) value = freq_shadow[address - ADDR_FREQ];
     else if (address >= ADDR_POINT && address < ADDR_POINT + 2 * TONES) begin
-      if (last_complete != null)
-        value = point_register(address[0] ? last_complete.outcomes[0].sum_q[(address - ADDR_POINT) / 2]
-                                          : last_complete.outcomes[0].sum_i[(address - ADDR_POINT) / 2]);
+      if (!points_known) return 1'b0;
+      if (held_readout != null)
+        value = point_register(address[0] ? held_readout.outcomes[0].sum_q[(address - ADDR_POINT) / 2]
+                                          : held_readout.outcomes[0].sum_i[(address - ADDR_POINT) / 2]);
     end else if (address >= ADDR_PULSE && address < ADDR_PULSE + 2 * TONES)
       value = 32'(address[0] ? ef_entry[(address - ADDR_PULSE) / 2] : pi_entry[(address - ADDR_PULSE) / 2]);
     else if (address >= ADDR_KERNEL && address < ADDR_KERNEL + 16'h100 * TONES) begin
@@ -502,13 +505,103 @@ module parakou_rru_tb;
   bit rx_stopped_on_request = 1'b0;
   longint rx_disturb_edge = -100000;
   longint rx_return_edge = -100000;
+  longint rx_stop_edge = -100000;
   bit rx_reset_due = 1'b0;
   bit rx_reset_certain = 1'b0;
+  bit rx_reset_exact = 1'b0;
   longint rx_release_edge = -100000;
   longint tx_return_edge = -100000;
+  realtime tx_cut_until = -1.0e9;
   longint reg_disturb_edge = -100000;
   realtime tx_gap_time = -1.0e9;
   real longest_tx_gap = 0.0;
+  realtime chip_reset_time = -1.0e9;
+
+  // stops of 100 ns or more and stops on request, 0 rx, 1 tx, 2 reg
+  realtime stop_begin [3][$];
+  realtime stop_end [3][$];
+  realtime requested_since [2];
+
+  // window after a stop in which the domain's outputs must hold their reset values
+  bit reset_required [3];
+  realtime reset_deadline [3];
+  longint reset_check_last [3];
+  real reset_gap [3];
+  bit early_noted [3];
+  int early_steps [3];
+  int reset_windows [3];
+  int kept_windows [3];
+
+  function automatic void record_stop(input int clock, input realtime last_edge);
+    stop_begin[clock].push_back(last_edge);
+    stop_end[clock].push_back($realtime);
+    if (stop_begin[clock].size() > 4) begin
+      void'(stop_begin[clock].pop_front());
+      void'(stop_end[clock].pop_front());
+    end
+  endfunction
+
+  function automatic bit clock_held(input int clock);
+    return clock == 0 ? rx_hold : clock == 1 ? tx_hold : reg_hold;
+  endfunction
+
+  function automatic realtime clock_last_edge(input int clock);
+    return clock == 0 ? rx_last_time : clock == 1 ? tx_last_time : reg_last_time;
+  endfunction
+
+  function automatic bit clock_ran(input int clock, input realtime from, input realtime to);
+    if (clock_held(clock) && clock_last_edge(clock) < to) return 1'b0;
+    if (clock == 0 && rx_stopped_on_request && requested_since[0] < to) return 1'b0;
+    if (clock == 1 && tx_stopped_on_request && requested_since[1] < to) return 1'b0;
+    foreach (stop_begin[clock][index])
+      if (stop_begin[clock][index] < to && stop_end[clock][index] > from) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // a running partner resets a stopped domain, but one just back from its own stop may still be in reset
+  function automatic bit reset_expected(input int clock, input realtime last_edge, input realtime up_to);
+    if (chip_reset_time > last_edge - PARTNER_SETTLE_NS) return 1'b0;
+    for (int partner = 0; partner < 3; partner++)
+      if (partner != clock && clock_ran(partner, last_edge - PARTNER_SETTLE_NS, up_to)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // both partners were stopped when the domain stopped and still are, so nothing resets it
+  function automatic bit partners_stopped(input int clock, input realtime last_edge);
+    for (int partner = 0; partner < 3; partner++)
+      if (partner != clock && !(clock_held(partner) && clock_last_edge(partner) <= last_edge + 50.0)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void arm_reset_check(input int clock, input realtime last_edge, input real gap,
+                                          input longint return_edge);
+    reset_required[clock] = gap >= CERTAIN_STOP_NS
+                            && reset_expected(clock, last_edge, last_edge + (gap < RESET_DEADLINE_NS ? gap : RESET_DEADLINE_NS));
+    reset_deadline[clock] = last_edge + RESET_DEADLINE_NS;
+    reset_check_last[clock] = return_edge + RESET_EDGES - 1;
+    reset_gap[clock] = gap;
+    early_noted[clock] = 1'b0;
+    if (reset_required[clock]) reset_windows[clock]++;
+  endfunction
+
+  // from the deadline to the 19th edge back the outputs are at reset, and a step before it is only noted
+  function automatic void reset_outputs_check(input int clock, input longint edge_index, input bit at_reset,
+                                              input string outputs);
+    string name;
+    if (!reset_required[clock] || edge_index > reset_check_last[clock] || !rst_n) return;
+    name = clock == 0 ? "rx" : clock == 1 ? "tx" : "reg";
+    if ($realtime >= reset_deadline[clock]) begin
+      if (!at_reset)
+        fail($sformatf("%s outputs not at reset %0.1f ns after the last edge of a %0.1f ns %s_clk stop, edge %0d back: %s",
+                       name, $realtime - reset_deadline[clock] + RESET_DEADLINE_NS, reset_gap[clock], name,
+                       edge_index - reset_check_last[clock] + RESET_EDGES, outputs));
+    end else if (!at_reset && !early_noted[clock]) begin
+      early_noted[clock] = 1'b1;
+      early_steps[clock]++;
+      note($sformatf("%s steps before its reset: edge %0d back from a %0.1f ns %s_clk stop, %s", name,
+                     edge_index - reset_check_last[clock] + RESET_EDGES, reset_gap[clock], name, outputs));
+    end
+  endfunction
 
   function automatic realtime rx_time_of(input longint target);
     if (target > rx_edge || rx_edge - target >= 1000 || target <= 0) return -1.0;
@@ -571,7 +664,10 @@ module parakou_rru_tb;
   trigger_item trigger_queue [$];
   readout_entry integrating [$];
   readout_entry unrecorded [$];
-  readout_entry last_complete;
+  // readouts past their last sample, and the last one that reached the holding registers
+  readout_entry holding [$];
+  readout_entry held_readout;
+  bit points_known = 1'b1;
   int accepted_count = 0;
   int records_taken = 0;
   int results_taken = 0;
@@ -692,7 +788,7 @@ module parakou_rru_tb;
     if (r.changes.size() > 0) add_alternatives(r);
     for (int q = 0; q < TONES; q++)
       label_counts[r.labels[q]]++;
-    last_complete = r;
+    holding.push_back(r);
     decide(r);
   endfunction
 
@@ -722,8 +818,8 @@ module parakou_rru_tb;
     if (accepted_count - records_taken > 16)
       fail($sformatf("trigger %0d accepted with %0d records not yet taken, the result FIFO holds 16",
                      r.index, accepted_count - 1 - records_taken));
-    if (rx_edge - rx_return_edge <= RESET_ENTRY_EDGES) r.abort_allowed = 1'b1;
-    else if (rx_reset_certain && rx_edge - rx_return_edge <= RESET_ENTRY_EDGES + RESET_EDGES)
+    if (rx_reset_due) r.abort_allowed = 1'b1;
+    else if (reset_required[0] && rx_edge <= reset_check_last[0] && $realtime >= reset_deadline[0])
       fail($sformatf("trigger accepted %0d rx_clk cycles after rx_clk returned, inside the domain reset",
                      rx_edge - rx_return_edge));
     if (rx_edge - rx_release_edge < CHIP_RESET_EDGES)
@@ -780,12 +876,19 @@ module parakou_rru_tb;
     end
   endfunction
 
-  // rx_edge is the last edge before the stop here
-  function automatic void rx_reset_model(input bit certain, input bit aborts);
+  // reference is the last edge before the stop; exact when no edge has run since
+  function automatic void rx_reset_model(input bit certain, input bit aborts, input longint reference,
+                                         input bit exact);
     id_queue_t removed;
     pulse_request request;
+    for (int index = holding.size() - 1; index >= 0; index--)
+      if (holding[index].last_edge + HOLD_EDGES > reference) begin
+        if (!exact) points_known = 1'b0;
+        holding.delete(index);
+      end
+    if (held_readout != null && held_readout.last_edge + HOLD_EDGES > reference) points_known = 1'b0;
     foreach (unrecorded[index]) begin
-      if (!unrecorded[index].complete || unrecorded[index].last_edge + DECISION_EDGES >= rx_edge) begin
+      if (!unrecorded[index].complete || unrecorded[index].last_edge + DECISION_EDGES >= reference) begin
         if (aborts) unrecorded[index].abort_allowed = 1'b1;
         if (certain && !unrecorded[index].complete) unrecorded[index].result_forbidden = 1'b1;
       end
@@ -825,7 +928,7 @@ module parakou_rru_tb;
         void'(seq.pulse_done(q, request.cut));
         qubit_request[q] = null;
       end else if (!request.started
-                   && (request.droppable || rx_edge - (request.hold_edge - HOLD_EDGES) <= DECISION_EDGES)) begin
+                   && (request.droppable || reference - (request.hold_edge - HOLD_EDGES) <= DECISION_EDGES)) begin
         drop_from_line(request);
         qubit_request[q] = null;
         make_exact_idle(q);
@@ -837,31 +940,40 @@ module parakou_rru_tb;
     end
   endfunction
 
-  // the domain runs two more edges after the return, so the reset is taken at the third
-  function automatic void rx_gap(input real pause);
-    if (pause < CARRY_ON_NS) return;
-    note($sformatf("rx_clk back after %0.1f ns", pause));
+  // gap is the time without an edge, and the rx model takes the reset at the first edge past the deadline
+  function automatic void rx_gap(input real gap);
+    if (gap < CARRY_ON_NS) return;
+    note($sformatf("rx_clk back after %0.1f ns without an edge", gap));
     rx_stops++;
+    record_stop(0, rx_last_time);
+    arm_reset_check(0, rx_last_time, gap, rx_edge + 1);
     rx_disturb_edge = rx_edge;
+    rx_stop_edge = rx_edge;
     rx_return_edge = rx_edge + 1;
-    rx_reset_due = 1'b1;
-    rx_reset_certain = pause >= CERTAIN_STOP_NS;
+    rx_reset_due = chip_reset_time < rx_last_time;
+    rx_reset_certain = reset_required[0];
+    rx_reset_exact = reset_required[0] && gap >= RESET_DEADLINE_NS;
   endfunction
 
-  function automatic void tx_gap(input real pause);
-    if (pause < CARRY_ON_NS) return;
-    note($sformatf("tx_clk back after %0.1f ns", pause));
+  function automatic void tx_gap(input real gap);
+    if (gap < CARRY_ON_NS) return;
+    note($sformatf("tx_clk back after %0.1f ns without an edge", gap));
     tx_stops++;
+    record_stop(1, tx_last_time);
+    arm_reset_check(1, tx_last_time, gap, tx_edge + 1);
     tx_gap_time = $realtime;
     tx_return_edge = tx_edge + 1;
+    tx_cut_until = (gap < RESET_DEADLINE_NS ? tx_last_time + RESET_DEADLINE_NS : $realtime) + TX_PERIOD + 0.5;
     tx_down_until = $realtime + 1000.0;
     mark_droppable();
   endfunction
 
-  function automatic void reg_gap(input real pause);
-    if (pause < CARRY_ON_NS) return;
-    note($sformatf("reg_clk back after %0.1f ns", pause));
+  function automatic void reg_gap(input real gap);
+    if (gap < CARRY_ON_NS) return;
+    note($sformatf("reg_clk back after %0.1f ns without an edge", gap));
     reg_stops++;
+    record_stop(2, reg_last_time);
+    arm_reset_check(2, reg_last_time, gap, reg_edge + 1);
     reg_disturb_edge = reg_edge;
   endfunction
 
@@ -1022,7 +1134,7 @@ module parakou_rru_tb;
     request = run_request[l];
     q = run_qubit[l];
     if (!run_failed[l] && run_position[l] < run_pairs[l].size()) begin
-      if (run_cut_allowed[l] || !rst_n || tx_edge - tx_return_edge <= RESET_ENTRY_EDGES + 2) begin
+      if (run_cut_allowed[l] || !rst_n || $realtime <= tx_cut_until) begin
         if (request != null) request.cut = 1'b1;
       end else
         fail($sformatf("pulse of qubit %0d on line %0d cut after %0d of %0d pairs while tx_clk ran",
@@ -1092,11 +1204,15 @@ module parakou_rru_tb;
     realtime now;
     now = $realtime;
     if (reg_edge > 0 && now - reg_last_time > 1.5 * REG_PERIOD) begin
-      reg_gap(now - reg_last_time - REG_PERIOD);
+      reg_gap(now - reg_last_time);
       held_valid = 1'b0;
     end
     reg_edge++;
     reg_last_time = now;
+    reset_outputs_check(2, reg_edge, res_valid === 1'b0 && res_data === '0 && csr_ack === 1'b0 && csr_rdata === '0
+                                     && csr_err === 1'b0,
+                        $sformatf("res_valid %b res_data 0x%08h csr_ack %b csr_rdata 0x%08h csr_err %b", res_valid,
+                                  res_data, csr_ack, csr_rdata, csr_err));
 
     if (!rst_n) begin
       if (res_valid === 1'b1) fail("res_valid high in chip reset");
@@ -1239,14 +1355,21 @@ module parakou_rru_tb;
   always @(posedge rx_clk) begin : rx_side
     realtime now;
     now = $realtime;
-    if (rx_edge > 0 && now - rx_last_time > 1.5 * rx_period) rx_gap(now - rx_last_time - rx_period);
+    if (rx_edge > 0 && now - rx_last_time > 1.5 * rx_period) rx_gap(now - rx_last_time);
     rx_edge++;
     rx_last_time = now;
     rx_edge_time[rx_edge % 1024] = now;
-    rx_monitor();
-    if (rx_reset_due && rx_edge == rx_return_edge + RESET_ENTRY_EDGES) begin
+    reset_outputs_check(0, rx_edge, seq_trig_ready === 1'b0 && seq_meas_valid === 1'b0 && seq_meas_qubits === '0,
+                        $sformatf("seq_trig_ready %b seq_meas_valid %b seq_meas_qubits 0x%02h", seq_trig_ready,
+                                  seq_meas_valid, seq_meas_qubits));
+    if (rx_reset_due && now >= reset_deadline[0]) begin
       rx_reset_due = 1'b0;
-      rx_reset_model(rx_reset_certain, 1'b1);
+      rx_reset_model(rx_reset_certain, 1'b1, rx_stop_edge, rx_reset_exact);
+    end
+    rx_monitor();
+    while (holding.size() > 0 && holding[0].last_edge + HOLD_EDGES <= rx_edge) begin
+      held_readout = holding.pop_front();
+      points_known = 1'b1;
     end
     #1;
     rx_drive();
@@ -1258,9 +1381,11 @@ module parakou_rru_tb;
     now = $realtime;
     if (tx_edge > 0 && now - tx_last_time > 1.5 * TX_PERIOD) begin
       if (now - tx_last_time - TX_PERIOD > longest_tx_gap) longest_tx_gap = now - tx_last_time - TX_PERIOD;
-      tx_gap(now - tx_last_time - TX_PERIOD);
+      tx_gap(now - tx_last_time);
     end
     tx_edge++;
+    reset_outputs_check(1, tx_edge, drv_valid === '0 && drv_data === '0,
+                        $sformatf("drv_valid 0x%h", drv_valid));
 
     for (int l = 0; l < LINES; l++) begin
       pair = drv_data[64*l +: 64];
@@ -1301,6 +1426,7 @@ module parakou_rru_tb;
     inputs_random = 1'b1;
     csr_random_idle = 1'b1;
     rst_n = 1'b0;
+    chip_reset_time = $realtime;
     model_chip_reset();
     #(length);
     csr_req = 1'b0;
@@ -1334,7 +1460,11 @@ module parakou_rru_tb;
     tx_down_until = $realtime + 1000.0;
     tx_stopped_on_request = 1'b0;
     rx_stopped_on_request = 1'b0;
-    last_complete = null;
+    holding.delete();
+    held_readout = null;
+    points_known = 1'b1;
+    rx_reset_due = 1'b0;
+    foreach (reset_required[clock]) reset_required[clock] = 1'b0;
     shadow_chip_reset();
   endfunction
 
@@ -1550,25 +1680,32 @@ module parakou_rru_tb;
   endtask
 
   task automatic check_points();
+    if (held_readout == null) return;
+    for (int t = 0; t < TONES; t++) check_point(t, "");
+  endtask
+
+  task automatic check_point(input int t, input string what);
     logic [31:0] data;
     bit matched;
-    if (last_complete == null) return;
-    for (int t = 0; t < TONES; t++) begin
-      csr_read(ADDR_POINT + 16'(2 * t), data);
-      matched = 1'b0;
-      foreach (last_complete.outcomes[index])
-        if (data === point_register(last_complete.outcomes[index].sum_i[t])) matched = 1'b1;
-      if (!matched)
-        fail($sformatf("POINT_I of tone %0d is 0x%08h, expected 0x%08h", t, data,
-                       point_register(last_complete.outcomes[0].sum_i[t])));
-      csr_read(ADDR_POINT + 16'(2 * t + 1), data);
-      matched = 1'b0;
-      foreach (last_complete.outcomes[index])
-        if (data === point_register(last_complete.outcomes[index].sum_q[t])) matched = 1'b1;
-      if (!matched)
-        fail($sformatf("POINT_Q of tone %0d is 0x%08h, expected 0x%08h", t, data,
-                       point_register(last_complete.outcomes[0].sum_q[t])));
-    end
+    readout_entry r;
+    r = held_readout;
+    if (!points_known) return;
+    csr_read(ADDR_POINT + 16'(2 * t), data);
+    matched = r == null && data === '0;
+    if (r != null)
+      foreach (r.outcomes[index])
+        if (data === point_register(r.outcomes[index].sum_i[t])) matched = 1'b1;
+    if (!matched)
+      fail($sformatf("%sPOINT_I of tone %0d is 0x%08h, expected 0x%08h from trigger %0d", what, t, data,
+                     r == null ? 32'd0 : point_register(r.outcomes[0].sum_i[t]), r == null ? -1 : r.index));
+    csr_read(ADDR_POINT + 16'(2 * t + 1), data);
+    matched = r == null && data === '0;
+    if (r != null)
+      foreach (r.outcomes[index])
+        if (data === point_register(r.outcomes[index].sum_q[t])) matched = 1'b1;
+    if (!matched)
+      fail($sformatf("%sPOINT_Q of tone %0d is 0x%08h, expected 0x%08h from trigger %0d", what, t, data,
+                     r == null ? 32'd0 : point_register(r.outcomes[0].sum_q[t]), r == null ? -1 : r.index));
   endtask
 
   task automatic check_reset_status();
@@ -1610,6 +1747,7 @@ module parakou_rru_tb;
     logic [31:0] status;
     realtime start;
     rx_stopped_on_request = 1'b1;
+    requested_since[0] = $realtime;
     note("rx stop requested");
     write_clock_control(0, 1'b1);
     start = $realtime;
@@ -1624,7 +1762,7 @@ module parakou_rru_tb;
     note("rx stopped on request");
     if (integrating.size() > 0) fail($sformatf("rx stopped on request with trigger %0d not drained", integrating[0].index));
     rx_disturb_edge = rx_edge;
-    rx_reset_model(1'b1, 1'b0);
+    rx_reset_model(1'b1, 1'b0, rx_edge, 1'b1);
   endtask
 
   task automatic request_rx_run();
@@ -1632,6 +1770,7 @@ module parakou_rru_tb;
     note("rx run requested");
     rx_disturb_edge = rx_edge;
     rx_stopped_on_request = 1'b0;
+    record_stop(0, requested_since[0]);
     rx_stops++;
   endtask
 
@@ -1639,6 +1778,7 @@ module parakou_rru_tb;
     logic [31:0] status;
     realtime start;
     tx_stopped_on_request = 1'b1;
+    requested_since[1] = $realtime;
     note("tx stop requested");
     for (int l = 0; l < LINES; l++)
       foreach (line_queue[l][index]) line_queue[l][index].droppable = 1'b1;
@@ -1663,6 +1803,7 @@ module parakou_rru_tb;
     note("tx run requested");
     tx_down_until = $realtime + 1000.0;
     tx_stopped_on_request = 1'b0;
+    record_stop(1, requested_since[1]);
     tx_stops++;
   endtask
 
@@ -1703,6 +1844,7 @@ module parakou_rru_tb;
   endtask
 
   `include "parakou_rru_tb_tests.svh"
+  `include "parakou_rru_tb_cases.svh"
 
   // run control
 
@@ -1721,6 +1863,11 @@ module parakou_rru_tb;
     note($sformatf("%0d triggers accepted, %0d results, %0d aborts, labels %0d/%0d/%0d, %0d register accesses",
                    accepted_count, results_taken, aborts_taken, label_counts[0], label_counts[1], label_counts[2],
                    csr_accesses));
+    note($sformatf("stops checked at reset: rx %0d, tx %0d, reg %0d; kept with both partners stopped: rx %0d, tx %0d, reg %0d",
+                   reset_windows[0], reset_windows[1], reset_windows[2], kept_windows[0], kept_windows[1],
+                   kept_windows[2]));
+    note($sformatf("stops with a step before the reset: rx %0d, tx %0d, reg %0d", early_steps[0], early_steps[1],
+                   early_steps[2]));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
     $finish;
@@ -1757,6 +1904,21 @@ module parakou_rru_tb;
       qubit_request[q] = null;
     end
     foreach (label_counts[index]) label_counts[index] = 0;
+    for (int clock = 0; clock < 3; clock++) begin
+      reset_required[clock] = 1'b0;
+      reset_deadline[clock] = -1.0e9;
+      reset_check_last[clock] = -1;
+      reset_gap[clock] = 0.0;
+      early_noted[clock] = 1'b0;
+      early_steps[clock] = 0;
+      reset_windows[clock] = 0;
+      kept_windows[clock] = 0;
+      stop_begin[clock].delete();
+      stop_end[clock].delete();
+    end
+    holding.delete();
+    held_readout = null;
+    points_known = 1'b1;
   endfunction
 
   initial begin
@@ -1783,6 +1945,7 @@ module parakou_rru_tb;
       "frozen_monitors": test_frozen_monitors();
       "workload": test_workload();
       "stop_requests": test_stop_requests();
+      "posted_write_reset": test_posted_write_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

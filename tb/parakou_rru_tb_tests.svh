@@ -6,7 +6,7 @@
     rx_hold = 1'b1;
     snapshot_rx();
     #(pause + rx_period - 1.5);
-    check_rx_kept(pause);
+    check_rx_stopped();
     #1;
     rx_hold = 1'b0;
   endtask
@@ -17,19 +17,19 @@
     tx_hold = 1'b1;
     snapshot_tx();
     #(pause + TX_PERIOD - 1.5);
-    check_tx_kept(pause);
+    check_tx_stopped();
     #1;
     tx_hold = 1'b0;
   endtask
 
   // the host shares reg_clk, so it drops an access in flight when the clock stops, and raises
-  // the next one only once the domain has entered its reset after the return
+  // the next one a few edges after the return
   task automatic stop_reg_for(input real pause);
     @(posedge reg_clk);
     #0.5;
     reg_stop_begin();
     #(pause + REG_PERIOD - 1.5);
-    check_reg_kept(pause);
+    check_reg_stopped();
     #1;
     reg_stop_end();
   endtask
@@ -46,18 +46,19 @@
     csr_abandon = 1'b0;
     fork
       begin
-        repeat (RESET_ENTRY_EDGES + 2) @(posedge reg_clk);
+        repeat (4) @(posedge reg_clk);
         csr_hold_off = 1'b0;
       end
     join_none
   endtask
 
-  // outputs of a stopped domain keep their last values
+  // a stopped domain seen by a running partner is at reset from the deadline on; one whose partners
+  // were both stopped already keeps its outputs
   logic rx_kept [3];
   logic [TONES-1:0] rx_kept_qubits;
   logic [LINES-1:0] tx_kept_valid;
   logic [64*LINES-1:0] tx_kept_data;
-  logic [67:0] reg_kept;
+  logic [66:0] reg_kept;
 
   int kept_resets [3];
 
@@ -68,11 +69,20 @@
     rx_kept_qubits = seq_meas_qubits;
   endfunction
 
-  function automatic void check_rx_kept(input real pause);
+  function automatic void check_rx_stopped();
+    string outputs;
     if (!rst_n || kept_resets[0] != chip_resets) return;
-    if (seq_trig_ready !== rx_kept[0] || seq_meas_valid !== rx_kept[1] || seq_meas_qubits !== rx_kept_qubits)
-      fail($sformatf("rx outputs changed during a %0.0f ns rx_clk stop: ready %b meas %b 0x%02h, were %b %b 0x%02h",
-                     pause, seq_trig_ready, seq_meas_valid, seq_meas_qubits, rx_kept[0], rx_kept[1], rx_kept_qubits));
+    outputs = $sformatf("ready %b meas %b 0x%02h, were %b %b 0x%02h", seq_trig_ready, seq_meas_valid, seq_meas_qubits,
+                        rx_kept[0], rx_kept[1], rx_kept_qubits);
+    if (stop_must_reset(0, rx_last_time)) begin
+      if (seq_trig_ready !== 1'b0 || seq_meas_valid !== 1'b0 || seq_meas_qubits !== '0)
+        fail($sformatf("rx outputs not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs));
+    end else if (partners_stopped(0, rx_last_time)) begin
+      kept_windows[0]++;
+      if (seq_trig_ready !== rx_kept[0] || seq_meas_valid !== rx_kept[1] || seq_meas_qubits !== rx_kept_qubits)
+        fail($sformatf("rx outputs changed during a %0.0f ns rx_clk stop with both partners stopped: %s",
+                       $realtime - rx_last_time, outputs));
+    end
   endfunction
 
   function automatic void snapshot_tx();
@@ -81,11 +91,18 @@
     tx_kept_data = drv_data;
   endfunction
 
-  function automatic void check_tx_kept(input real pause);
+  function automatic void check_tx_stopped();
     if (!rst_n || kept_resets[1] != chip_resets) return;
-    if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
-      fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop: drv_valid 0x%h, was 0x%h", pause,
-                     drv_valid, tx_kept_valid));
+    if (stop_must_reset(1, tx_last_time)) begin
+      if (drv_valid !== '0 || drv_data !== '0)
+        fail($sformatf("drive outputs not at reset %0.0f ns into a tx_clk stop: drv_valid 0x%h, was 0x%h",
+                       $realtime - tx_last_time, drv_valid, tx_kept_valid));
+    end else if (partners_stopped(1, tx_last_time)) begin
+      kept_windows[1]++;
+      if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
+        fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop with both partners stopped: drv_valid 0x%h, was 0x%h",
+                       $realtime - tx_last_time, drv_valid, tx_kept_valid));
+    end
   endfunction
 
   function automatic void snapshot_reg();
@@ -93,12 +110,26 @@
     reg_kept = {res_valid, res_data, csr_ack, csr_err, csr_rdata};
   endfunction
 
-  function automatic void check_reg_kept(input real pause);
+  function automatic void check_reg_stopped();
+    string outputs;
     if (!rst_n || kept_resets[2] != chip_resets) return;
-    if (res_valid !== reg_kept[67] || csr_ack !== reg_kept[34] || (reg_kept[67] && res_data !== reg_kept[66:35])
-        || (reg_kept[34] && {csr_err, csr_rdata} !== reg_kept[33:0]))
-      fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop: res_valid %b csr_ack %b, were %b %b",
-                     pause, res_valid, csr_ack, reg_kept[67], reg_kept[34]));
+    outputs = $sformatf("res_valid %b csr_ack %b, were %b %b", res_valid, csr_ack, reg_kept[66], reg_kept[33]);
+    if (stop_must_reset(2, reg_last_time)) begin
+      if (res_valid !== 1'b0 || res_data !== '0 || csr_ack !== 1'b0 || csr_err !== 1'b0 || csr_rdata !== '0)
+        fail($sformatf("result and register outputs not at reset %0.0f ns into a reg_clk stop: %s",
+                       $realtime - reg_last_time, outputs));
+    end else if (partners_stopped(2, reg_last_time)) begin
+      kept_windows[2]++;
+      if (res_valid !== reg_kept[66] || csr_ack !== reg_kept[33] || (reg_kept[66] && res_data !== reg_kept[65:34])
+          || (reg_kept[33] && {csr_err, csr_rdata} !== reg_kept[32:0]))
+        fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop with both partners stopped: %s",
+                       $realtime - reg_last_time, outputs));
+    end
+  endfunction
+
+  function automatic bit stop_must_reset(input int clock, input realtime last_edge);
+    return $realtime >= last_edge + RESET_DEADLINE_NS
+           && reset_expected(clock, last_edge, last_edge + RESET_DEADLINE_NS);
   endfunction
 
   // held until the clock returns, so an access waiting in a delay still sees it
@@ -153,6 +184,16 @@
       fail($sformatf("%s: RESET_COUNT field %0d moved by %0d, expected 1 (0x%08h to 0x%08h)", what, field, step,
                      count_before, count_after));
   endtask
+
+  // under 100 ns without an edge no reset, from 120 ns exactly one, between them at most one
+  function automatic void expect_band(input logic [31:0] count_before, input logic [31:0] count_after, input int field,
+                                      input real gap, input string what);
+    int step;
+    step = int'(8'(count_after[8*field +: 8] - count_before[8*field +: 8]));
+    if ((gap < CARRY_ON_NS && step != 0) || (gap >= CERTAIN_STOP_NS && step != 1) || step > 1)
+      fail($sformatf("%s: RESET_COUNT field %0d moved by %0d after %0.1f ns without an edge (0x%08h to 0x%08h)", what,
+                     field, step, gap, count_before, count_after));
+  endfunction
 
   // background triggers
 
@@ -710,7 +751,7 @@
           #0.5;
           reg_stop_begin();
           #400;
-          check_reg_kept(400.0);
+          check_reg_stopped();
           reg_stop_end();
         end
       join
@@ -899,6 +940,7 @@
   task automatic test_rx_stop_window();
     readout_entry r;
     int first;
+    longint stop_edge;
     watchdog_ns = 600000.0;
     start_block();
     load_controlled(32);
@@ -912,11 +954,22 @@
       r = unrecorded[$];
       wait_edge_at(r.last_edge + k);
       rx_hold = 1'b1;
+      hold_triggers = 1'b1;
+      stop_edge = rx_edge;
       snapshot_rx();
       #(350.0 + rx_period - 1.0);
-      check_rx_kept(350.0);
+      check_rx_stopped();
       #1;
       rx_hold = 1'b0;
+
+      // the points keep the last readout that reached the holding registers, aborted or not
+      read_when_served(ADDR_READOUT_LEN, 5000.0, "after an rx stop");
+      if ((stop_edge - r.last_edge >= HOLD_EDGES) != (held_readout == r))
+        fail($sformatf("bench: trigger %0d taken as held after a stop %0d cycles past its last sample", r.index,
+                       stop_edge - r.last_edge));
+      check_point(k % TONES, $sformatf("rx stop %0d cycles after the last sample of trigger %0d: ",
+                                       stop_edge - r.last_edge, r.index));
+      hold_triggers = 1'b0;
       wait_quiet(20000.0, $sformatf("rx stop %0d cycles after the last sample", k));
       trigger(2'd0, 1'b0, '0);
       wait_quiet(20000.0, "rx stop window, ground");
@@ -934,7 +987,7 @@
       rx_hold = 1'b1;
       snapshot_rx();
       #(350.0 + rx_period - 1.0);
-      check_rx_kept(350.0);
+      check_rx_stopped();
       #1;
       rx_hold = 1'b0;
       wait_quiet(20000.0, "rx stop after an accepting edge");
@@ -950,15 +1003,49 @@
     readout_entry r;
     int first;
     real pause;
+    real gap;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
     watchdog_ns = 1000000.0;
     start_block();
     load_controlled(32);
     load_pulses(12, 2);
     csr_write(ADDR_RESET_ENABLE, 32'hff);
 
+    // pauses under 100 ns in a pulse, a readout and a record crossing: nothing is reset or lost
+    for (int clock = 0; clock < 3; clock++)
+      for (int step = 0; step < 3; step++) begin
+        gap = 50.0 + 24.5 * step;
+        read_reset_count(count_before);
+        first = accepted_count;
+        trigger(2'(step), 1'b1, labels_with(2 * step, EXCITED));
+        trigger(2'(step), 1'b0, random_labels(3));
+        case (clock)
+          0: begin
+            wait_pulse(step, 2 * step, 1, "pause under 100 ns");
+            stop_tx_for(gap - TX_PERIOD);
+          end
+          1: begin
+            wait_accepted(first + 1, 5000.0);
+            wait_rx(10);
+            stop_rx_for(gap - rx_period);
+          end
+          default: begin
+            wait_accepted(first + 2, 5000.0);
+            stop_reg_for(gap - REG_PERIOD);
+          end
+        endcase
+        wait_quiet(20000.0, $sformatf("pause of clock %0d for %0.1f ns", clock, gap));
+        read_reset_count(count_after);
+        expect_band(count_before, count_after, clock == 0 ? 1 : clock == 1 ? 0 : 2, gap, "pause under 100 ns");
+      end
+    settle_all("pauses under 100 ns");
+
     for (int clock = 0; clock < 3; clock++)
       for (int step = 0; step < 7; step++) begin
         pause = 100.0 + 25.0 * step;
+        gap = pause + (clock == 0 ? TX_PERIOD : clock == 1 ? rx_period : REG_PERIOD);
+        read_reset_count(count_before);
         first = accepted_count;
         trigger(2'(step % 4), 1'b1, labels_with(2 * (step % 4), EXCITED));
         for (int n = 0; n < 4; n++) trigger(2'(n), 1'b0, random_labels(3));
@@ -989,6 +1076,8 @@
         endcase
         for (int n = 0; n < 3; n++) trigger(2'(n), 1'b0, random_labels(3));
         wait_quiet(20000.0, $sformatf("stop of clock %0d for %0.0f ns", clock, pause));
+        read_reset_count(count_after);
+        expect_band(count_before, count_after, clock == 0 ? 1 : clock == 1 ? 0 : 2, gap, "late verdict");
         trigger(2'd0, 1'b0, '0);
         trigger(2'd0, 1'b0, '0);
         wait_quiet(20000.0, "late verdict, ground");
@@ -1016,9 +1105,9 @@
     #400;
     reg_stop_begin();
     #400;
-    check_rx_kept(800.0);
-    check_tx_kept(800.0);
-    check_reg_kept(400.0);
+    check_rx_stopped();
+    check_tx_stopped();
+    check_reg_stopped();
     rx_hold = 1'b0;
     tx_hold = 1'b0;
     wait_rx(200);
@@ -1043,9 +1132,9 @@
     tx_hold = 1'b1;
     snapshot_tx();
     #400;
-    check_rx_kept(1200.0);
-    check_reg_kept(800.0);
-    check_tx_kept(400.0);
+    check_rx_stopped();
+    check_reg_stopped();
+    check_tx_stopped();
     rx_hold = 1'b0;
     wait_rx(200);
     first = accepted_count;
