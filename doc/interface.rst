@@ -421,7 +421,7 @@ Clock stops and domain resets
 
 Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. STATUS shows the stop. Writing 0 opens the gate again.
 
-A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for about 110 ns, it closes that domain's root gate and asserts its domain reset, and the domain's outputs take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` are low and the data outputs are 0. This happens at most 220 ns after the last edge. A stop of 120 ns or more always resets the domain, and one between 100 and 120 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain whose partners are both stopped is not reset, since nothing sees its stop, and the first clock to return after all three have stopped runs on alone.
+A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for about 110 ns, it closes that domain's root gate and asserts its domain reset, and the domain's outputs take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` are low and the data outputs are 0. This happens at most 220 ns after the last edge. A stop of 120 ns or more always resets the domain, and one between 100 and 120 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain whose partners are both stopped, or stopped on request, when it stops is not reset during its stop, since no running monitor may judge it. It is reset within three edges of its return if a partner runs by then, and can take up to two steps before that. The first clock to return after all three have stopped runs on alone.
 
 .. list-table::
    :header-rows: 1

@@ -171,7 +171,7 @@ Monitors run on the ungated clock, are cleared only by ``rst_n`` and keep counti
 
 Each domain also finds its own stop: when a partner's count has advanced by more than 13 rx, 11 tx or 6 reg samples' worth between two of its own samples, its own clock was paused, and the domain asserts its own reset synchronously within three cycles of the return. This catches a stop that no partner saw, for example one that fell inside a partner's own stop.
 
-Two cases remain in which a domain can take a step before its reset. A stop whose gap lies between the absent threshold and about three observer cycles more (tx about 107 to 133 ns, rx 110 to 140 ns) is found up to two observer cycles after the return, so the domain can take one or two steps before its gate closes, and a pulse that starts at the second edge back can then be cut. A partner that itself paused can deliver a late but true absent finding after its return, which resets the domain 5 to 9 edges after the domain's own return. Random soaks of the clock and reset control showed the second case in 5 of 2,500 runs.
+Two cases remain in which a domain can take a step before its reset. A stop whose gap lies between the absent threshold and about three observer cycles more (tx about 107 to 133 ns, rx 110 to 140 ns) is found up to two observer cycles after the return, so the domain can take one or two steps before its gate closes, and a pulse that starts at the second edge back can then be cut. A partner that itself paused can deliver a late but true absent finding after its return, which resets the domain 5 to 9 edges after the domain's own return. Random soaks of the clock and reset control showed the second case in 5 of 2,500 runs. A third case follows from the ignore rule: a domain that stops while its partners are stopped, or ignored by it because they paused, is not reset during its stop, and own-stop detection resets it at the third edge after its return. The workload run of the testbench reached this once, when reg_clk stopped while tx_clk was stopped and rx was stopped on request, and the register port raised ``csr_ack`` for the dropped access two edges after reg_clk returned.
 
 Resets
 ------
