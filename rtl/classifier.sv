@@ -191,7 +191,11 @@ module classifier #(
 
   always_ff @(posedge clk) begin
     if (fill_valid) begin
-      bank[fill_bank][fill_qubit][32*fill_part +: 32] <= p1_rdata;
+      case (fill_part)
+        2'd0: bank[fill_bank][fill_qubit][31:0] <= p1_rdata;
+        2'd1: bank[fill_bank][fill_qubit][63:32] <= p1_rdata;
+        2'd2: bank[fill_bank][fill_qubit][95:64] <= p1_rdata;
+      endcase
     end
   end
 
