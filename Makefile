@@ -19,13 +19,18 @@ export SYNTH_THREADS PNR_THREADS
 export RTL_FILES := $(RTL)
 export DONT_USE := flow/dont_use.txt
 export SRAM_LIBS := $(SRAMS:%=$(KIT)/%.lib)
+export SRAM_FAST_LIBS := $(SRAMS:%=$(KIT)/%.fast.lib)
 export SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-case power-sources placement-image clean
+.PHONY: synth floorplan place clock-tree route gds early check-floorplan check-floorplan-case check-clocks check-clocks-case \
+	check-utilization check-utilization-case ci-flow signoff power-sources placement-image layout-image clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.def
+clock-tree: $(BUILD)/clock_tree.def
+route: $(BUILD)/final.def
+gds: $(BUILD)/$(TOP).gds
 
 # run-time copies of the SRAM views
 # The Liberty copy drops the 0.04 ns pin slew limit, which the SDC replaces.
@@ -33,6 +38,10 @@ place: $(BUILD)/placed.def
 $(KIT)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# the same typical view for the fast corner, under its own library name
+$(KIT)/%.fast.lib: $(KIT)/%.lib
+	sed '1,/^ *library *(/s/^\( *library *(\)\([^)]*\))/\1\2_fast)/' $< > $@
 
 $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 	mkdir -p $(@D)
@@ -63,6 +72,23 @@ $(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl flow/se
 $(BUILD)/placed.def: $(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/setup.tcl $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/detail_place.log flow/detail_place.tcl
 
+$(BUILD)/clock_tree.def: $(BUILD)/placed.def flow/clock_tree.tcl flow/setup.tcl $(FUNC_SDC) $(SRAM_FAST_LIBS)
+	$(PNR) -log $(BUILD)/clock_tree.log flow/clock_tree.tcl
+
+$(BUILD)/global_route.def: $(BUILD)/clock_tree.def flow/global_route.tcl flow/setup.tcl $(FUNC_SDC)
+	$(PNR) -log $(BUILD)/global_route.log flow/global_route.tcl
+
+$(BUILD)/detail_route.def: $(BUILD)/global_route.def flow/detail_route.tcl flow/setup.tcl $(FUNC_SDC)
+	$(PNR) -log $(BUILD)/detail_route.log flow/detail_route.tcl
+
+$(BUILD)/final.def: $(BUILD)/detail_route.def flow/final.tcl flow/setup.tcl $(FUNC_SDC)
+	$(PNR) -log $(BUILD)/final.log flow/final.tcl
+
+# layout of the cells and macros merged into the routed design
+$(BUILD)/$(TOP).gds: $(BUILD)/final.def scripts/def_to_gds.py $(SRAM_LEFS)
+	GDS_DEF=$< GDS_OUT=$@ GDS_LEFS="$(SRAM_LEFS)" GDS_CELLS="$(SRAMS:%=$(SRAM_DIR)/gds/%.gds)" \
+	    klayout -zz -r scripts/def_to_gds.py > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; exit 1)
+
 # checks
 early: $(BUILD)/placed.def
 	signoff run signoff/parakou_rru.toml --early $(BUILD)/placed.def --out build/signoff_early
@@ -75,6 +101,55 @@ check-floorplan-case: $(BUILD)/placed.def
 	! CHECK_DEF=$(BUILD)/placed.def CHECK_PINS=tests/cases/pins_swapped $(PNR) -log $(BUILD)/check_floorplan_case.log scripts/check_floorplan.tcl
 	grep -q "^FAIL pin sides" $(BUILD)/check_floorplan_case.log
 
+# clock trees of the routed layout at each mode and corner
+CLOCK_INSERTION := rx_clk 4.5 tx_clk 4.0 reg_clk 4.0
+CLOCK_SKEW := 0.6
+CLOCK_RUNS := func.slow func.fast shift.slow shift.fast
+
+check-clocks: $(BUILD)/final.def
+	status=0; \
+	for run in $(CLOCK_RUNS); do \
+	    mode=$${run%.*}; corner=$${run#*.}; \
+	    CLOCK_DEF=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$(TOP)_$$mode.sdc \
+	    CLOCK_INSERTION="$(CLOCK_INSERTION)" CLOCK_SKEW=$(CLOCK_SKEW) \
+	        $(PNR) -log $(BUILD)/check_clocks.$$run.log scripts/check_clocks.tcl > /dev/null 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|    |func|shift)" $(BUILD)/check_clocks.$$run.log; \
+	done; \
+	exit $$status
+
+# the check must fail on an rx insertion limit of 2 ns
+check-clocks-case: $(BUILD)/final.def
+	! CLOCK_DEF=$< CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=$(FUNC_SDC) \
+	    CLOCK_INSERTION="rx_clk 2.0 tx_clk 4.0 reg_clk 4.0" CLOCK_SKEW=$(CLOCK_SKEW) \
+	    $(PNR) -log $(BUILD)/check_clocks_case.log scripts/check_clocks.tcl > /dev/null 2>&1
+	grep "^FAIL func slow rx_clk insertion" $(BUILD)/check_clocks_case.log
+
+check-utilization: $(BUILD)/final.def
+	PNR="$(PNR)" scripts/check_utilization $<
+
+# the check must fail against a target of 50% +-1
+check-utilization-case: $(BUILD)/final.def
+	! PNR="$(PNR)" scripts/check_utilization $< 50 1
+
+# flow through detailed routing for CI
+# The router's and the timer's results are judged by the sign-off checks that
+# read the routed DEF, which take signoff/pending into account.
+ci-flow: $(BUILD)/final.def
+	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing --out build/signoff_ci
+	$(MAKE) equivalence
+
+# whole sign-off from a clean build
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/$(TOP).toml --out build/signoff_full || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-utilization || status=1; \
+	$(MAKE) scan-sim SCAN_NETLIST=build/scan/final.v || status=1; \
+	$(MAKE) xcheck-sim XCHECK_NETLIST=build/scan/final.v || status=1; \
+	exit $$status
+
 # feed points of the grid for sign-off, renewed when the outline changes
 power-sources: $(BUILD)/power.odb
 	cp $(BUILD)/parakou_rru.power.toml signoff/parakou_rru.power.toml
@@ -83,5 +158,32 @@ power-sources: $(BUILD)/power.odb
 placement-image: $(BUILD)/placed.def
 	IMAGE_DEF=$(BUILD)/placed.def IMAGE_FILE=runs/placement.png $(PICTURE) scripts/layout_image.tcl
 
+# picture of the routed design
+layout-image: $(BUILD)/final.def
+	IMAGE_DEF=$< IMAGE_FILE=runs/layout.png $(PICTURE) scripts/layout_image.tcl
+
 clean:
-	rm -rf $(BUILD) build/signoff_early
+	rm -rf $(BUILD) build/signoff_early build/signoff_ci build/signoff_full build/equivalence
+
+include tools/equivalence.mk
+include tools/sim.mk
+include murphi/model.mk
+
+# continuous integration
+# The functional checks come first, then the flow at full size with the
+# early sign-off checks, the floorplan check and the gate-level simulations.
+.PHONY: ci ci-function ci-place
+
+ci: ci-function ci-place ci-route
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+
+ci-place: $(BUILD)/placed.def
+	$(MAKE) early check-floorplan check-floorplan-case
+	$(MAKE) scan-sim scan-sim-case xcheck-sim xcheck-sim-case
+
+# flow through detailed routing, judged by the sign-off checks that read the
+# routed layout and take signoff/pending into account
+ci-route: $(BUILD)/final.def
+	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing --out build/signoff_ci

@@ -61,7 +61,7 @@ output_ns = [0.0, 9.0]
 # crossings
 [[crossing]]
 scheme = "reset"
-from = ["*.u_monitor_a.verdict", "*.u_monitor_b.verdict", "*.u_monitor_a.absent", "*.u_monitor_b.absent"]
+from = ["*.u_monitor_a.absent", "*.u_monitor_b.absent"]
 to = ["*.u_reset_gate.first_stage", "*.u_reset_gate.second_stage", "*.u_reset_domain.first_stage", "*.u_reset_domain.second_stage"]
 modes = ["func"]
 reason = "a partner's clock monitor asserts the gate and domain reset synchronizers of a domain whose clock it finds stopped, and each synchronizer releases on its own clock"

@@ -1,0 +1,96 @@
+set corners {slow fast}
+read_db $::env(FLOW_BUILD)/placed.odb
+source flow/setup.tcl
+read_constraints
+keep_synchronizers
+pad_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+proc root_gate {domain} {
+    return [[ord::get_db_block] findInst u_clock_reset_control.u_$domain.u_root_gate.u_cell]
+}
+
+proc move_to {inst x y} {
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc pin_centre {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+# root gates beside their clock pins
+# Placement pulled all three gates to their enable registers in the south
+# strip. Each goes back beside its pin, so that every tree starts at its edge.
+lassign [pin_centre rx_clk] x y
+move_to [root_gate rx] [expr {$x + 20}] $y
+lassign [pin_centre tx_clk] x y
+move_to [root_gate tx] [expr {$x - 30}] $y
+lassign [pin_centre reg_clk] x y
+move_to [root_gate reg] $x [expr {$y + 20}]
+
+detailed_placement
+
+# rx trunk
+# rx_clk enters at the west end, but its sinks spread along the band. One
+# buffer at the centre of the gated sinks takes the clock there, and the tree
+# is built below it.
+set gated [[[root_gate rx] findITerm GCLK] getNet]
+set count 0
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+}
+set centre [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+puts "clock tree: rx trunk to [format {%.1f %.1f} {*}$centre] for $count sinks"
+set trunk [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$gated getName] \
+    -location $centre -buffer_name rx_clock_trunk -net_name rx_clock_trunk]
+set_dont_touch $trunk
+detailed_placement
+
+# trees
+# The library's own clock buffers and slew aim gave the shortest trees. Only
+# clock buffers of 8 and 16 raised rx insertion from 3.9 to 5.7 ns, and a
+# sink slew of 0.2 ns to 6.5 ns. The skew aim of 0.4 ns leaves the rest of
+# the 0.6 ns limit for routing.
+set_cts_config -apply_ndr half
+clock_tree_synthesis -max_skew 0.4
+detailed_placement
+
+# timing repair on the built tree
+read_constraints 1
+keep_synchronizers
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+# reports at both corners
+estimate_parasitics -placement
+set reports $build/clock_tree
+report_clock_latency -digits 3 > $reports.latency.txt
+report_clock_skew -digits 3 >> $reports.latency.txt
+report_clock_skew -hold -digits 3 >> $reports.latency.txt
+report_worst_slack -max > $reports.slack.txt
+report_worst_slack -min >> $reports.slack.txt
+report_tns >> $reports.slack.txt
+foreach clock {rx_clk tx_clk reg_clk} {
+    report_checks -path_delay max -path_group $clock -group_path_count 10 -format end >> $reports.slack.txt
+    report_checks -path_delay min -path_group $clock -group_path_count 10 -format end >> $reports.slack.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
+
+write_db $build/clock_tree.odb
+write_def $build/clock_tree.def

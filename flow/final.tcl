@@ -1,0 +1,76 @@
+set corners {slow fast}
+read_db $::env(FLOW_BUILD)/detail_route.odb
+source flow/setup.tcl
+read_constraints 1 {func shift}
+
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set reports $build/final
+
+# layout checks
+check_placement
+set opens [check_wiring]
+set antennas [check_antennas -report_file $reports.antenna.rpt]
+puts "final: $opens wiring faults, $antennas antenna violations"
+
+# hand-off views
+# The DEF and netlist are written before extraction, which drops the router's
+# patches. The netlist leaves out fill and taps, which have no logic.
+write_def $build/final.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*} $build/final.v
+write_sdc $build/final.sdc
+
+# timing at both corners on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $build/final.spef
+report_clock_latency -digits 3 > $reports.latency.txt
+foreach corner {slow fast} {
+    report_clock_latency -corner $corner -digits 3 >> $reports.latency.txt
+}
+report_worst_slack -max > $reports.slack.txt
+report_worst_slack -min >> $reports.slack.txt
+report_tns >> $reports.slack.txt
+foreach corner {slow fast} {
+    foreach clock {rx_clk tx_clk reg_clk} {
+        report_checks -corner $corner -path_delay max -path_group $clock -group_path_count 10 -format end >> $reports.slack.txt
+        report_checks -corner $corner -path_delay min -path_group $clock -group_path_count 10 -format end >> $reports.slack.txt
+    }
+}
+
+# worst and total negative slack per path group and scene
+# Setup and hold of the asynchronous group are recovery and removal.
+set summary [open $reports.summary.txt w]
+puts $summary "scene group setup_wns setup_tns failing hold_wns hold_tns"
+foreach corner {slow fast shift_slow shift_fast} {
+    foreach clock {rx_clk tx_clk reg_clk asynchronous} {
+        set row [list $corner $clock]
+        foreach delay {max min} {
+            set worst ""
+            set total 0.0
+            set failing 0
+            foreach path [find_timing_paths -corner $corner -path_delay $delay -path_group $clock -group_path_count 100000 -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            if {$worst eq ""} {
+                lappend row - -
+            } else {
+                lappend row [format %.3f $worst] [format %.3f $total]
+            }
+            if {$delay eq "max"} {
+                lappend row $failing
+            }
+        }
+        puts $summary [join $row " "]
+    }
+}
+close $summary
+
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports.paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt
+check_setup -verbose > $reports.constrained.txt
