@@ -325,7 +325,8 @@ Not checked
 -----------
 
 ``make ci-flow`` and ``make signoff`` were written but not run end to end.
-``make equivalence`` on ``final.v`` ended without an answer (exit 2) after
-its search budget, with 272 registers of the reference unpaired. The
-sign-off equivalence check passed. The scan shift and four-state simulations
-do not exist yet, and ``make signoff`` fails on their absence.
+``make equivalence`` on ``final.v`` ended without an answer (exit 2) twice,
+after 1,689 s and, with the unset registers free to start as the reset
+chooses, after 1,483 s. Both times 272 registers of the reference
+(``_7838_`` and ``_8311_``, 128 bits each) found no partner. The sign-off
+equivalence check passed on the same netlist. The scan flush and the four-state check were run on the placed netlist only (``make scan-sim``, ``make xcheck-sim``), not yet on the routed one.
