@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The outline as first planned could not reach 56% utilization.
      - high
      - Balanced macro rows, a band of about 340 um, the band height set from the first synthesis.
-     - utilization from the floorplan check at the first placement
+     - utilization from the floorplan check at the first placement (56.8%)
    * - R6
      - A load into a pulse memory during a 256-cycle pulse corrupts even samples or times out as an error from a running domain.
      - medium
@@ -86,4 +86,4 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - An acknowledged pulse-memory load waits in the write slot while a pulse plays, and tx_clk stops. The slot is cleared and the load is lost without an error.
      - medium
      - The write slot is kept through a tx reset and written after release, and the tx drain waits for it.
-     - ``memories``, ``domain_resets``
+     - ``posted_write_reset``; Murphi model of the messages

@@ -271,7 +271,7 @@ The macros cover 2.855 mm2 and fix the strip's length, so the two macro rows are
      - R0, port 1 facing the band
      - K6, K7, B, then the register pin gap, P1, P2, P3
 
-The north row is 6 x 479.78 + 683.1 um of macros with six 60 um spaces, 3,921.8 um, and the south row 3 x 479.78 + 3 x 683.1 um with five spaces, 3,788.6 um. With a 60 um strip at the east end the core is about 3,982 um wide, and the south row leaves about 190 um for the register pins. The core is 416.54 + 416.54 um of macros, a band of about 340 um and two 40 um edge strips high, about 1,253 um. The macros with their 10 um halos take 3.106 mm2 of the 4.99 mm2 core, so 1.88 mm2 is left for cells and 56% utilization takes about 1.05 mm2 of cell area, 84,000 cells at 12.5 um2 each. The band height is then set from the first synthesis's cell area, and the outline is frozen with the RTL.
+The north row is 6 x 479.78 + 683.1 um of macros with six 60 um spaces, 3,921.8 um, and the south row 3 x 479.78 + 3 x 683.1 um with five spaces, 3,788.6 um. With a 60 um strip at the east end the core is about 3,982 um wide, and the south row leaves about 190 um for the register pins. The core is 416.54 + 416.54 um of macros, a band of about 340 um and two 40 um edge strips high, about 1,253 um. The macros with their 10 um halos take 3.106 mm2 of the 4.99 mm2 core, so 1.88 mm2 is left for cells and 56% utilization takes about 1.05 mm2 of cell area, 84,000 cells at 12.5 um2 each. The band height is then set from the first synthesis's cell area, and the outline is frozen with the RTL. The first synthesis at 8 tones gave 95,304 cells and about 0.92 mm2 of cell area after the scan swap, and timing-driven placement adds about 10%, so the band is 308.7 um high and the die 4,002.0 by 1,283.8 um (5.14 mm2), where placement reads 56.8%. The routed layout reads 60.5%, since clock, hold and repair buffers add about 4 points.
 
 The data flow runs west to east. The ADC pins and capture registers lie at the west end of the band, and each tone channel is placed along the band from its kernel's port 1. Each memory's capture registers stay at its pins. The classifier and sequencer lie in the band near B, the register port and result path in the south gap, and the pulse players along the south half of the band from P1 to P3 and beside P0, with the drive output registers in the east strip. Port 0 of each macro faces an edge strip, which holds its write registers and, for the pulse macros, the port 0 capture registers.
 
