@@ -34,7 +34,8 @@ The design is **not signed off**. It is routed on its designed floorplan and a w
 
 ```
 make ci               # the test command: functional sign-off checks, the flow
-                      # through routing, and the placed and routed checks
+                      # through placement and the placed checks and simulations
+make ci-route         # the routed timing and routing checks (not yet in CI)
 make gds              # RTL to GDS, about seven minutes on 8 threads
 make signoff          # clean rebuild, the whole sign-off and the own checks
 make model            # Murphi models of the crossing protocols (outside CI)
