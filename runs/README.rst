@@ -72,3 +72,12 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``mutants.rst``
+   * - clean rebuild, then congestion allowed (5414c45)
+     - global route; detailed route stopped
+     - not timed
+     - 
+     - 
+     - 82, then 420 gcell edges short
+     - 452 router violations after 24 passes
+     - 57.1% placed
+     - ``route_rebuild.rst``
