@@ -52,6 +52,11 @@ set south [concat [lrange $kernels end-1 end] $boundary gap [lrange $pulses 1 en
 set halo 10.0
 set spacing 60.0
 set edge_strip 40.0
+
+# The south strip takes port 0 of K6, K7, the boundary memory and P1 to P3
+# to the register gap, beside the register port's own nets. At 40 um it ran
+# out of tracks under P2 (441 nets across 362 tracks).
+set south_strip 70.0
 set east_strip 60.0
 set sram_grid 6.9
 set sram_top 0.8
@@ -114,10 +119,11 @@ set west_macros [list [lindex $north 0] [lindex $south 0]]
 foreach inst $west_macros {
     set keep_out [expr {$keep_out - $halo * ([um [[$inst getMaster] getHeight]] + 2 * $halo)}]
 }
-# Timing-driven placement and its repairs add cells and sizes, about 8% of
-# the area where synthesis nearly meets the clock, so the band is sized for
-# the placed area.
-set placement_growth 1.08
+# Placement, the clock tree, hold and antenna repair add cells and sizes.
+# The first routed layout grew 16% over the synthesized area with scan and
+# taps. A growth of 14% puts the placed design near 54% and the routed one
+# near 57%, both within the target's 3 points.
+set placement_growth 1.14
 set free_area [expr {$cell_area * $placement_growth / ($utilization - $tap_share)}]
 set row_height 2.72
 set site_width 0.46
@@ -168,7 +174,7 @@ proc place_row {row gap orientation} {
         if {$orientation eq "MX"} {
             set top [top_on_grid [expr {$::core_top - $::edge_strip - $::halo}] -1]
         } else {
-            set top [top_on_grid [expr {$::core_bottom + $::edge_strip + $::halo + $height}] 1]
+            set top [top_on_grid [expr {$::core_bottom + $::south_strip + $::halo + $height}] 1]
         }
         place_macro -macro_name [$item getName] -location [list $x [expr {$top - $height}]] -orientation $orientation -exact
         $item setPlacementStatus FIRM
