@@ -148,11 +148,11 @@ set_max_delay 8.888 -ignore_clock_latency -from $reg_held -to [get_clocks {rx_cl
 set_false_path -hold -from $reg_held -to [get_clocks {rx_clk tx_clk}]
 
 # chip reset
-# rst_n is asynchronous. It stays high while the chains shift and reaches
-# every reset pin through the test muxes, with one rx period as its bound
-# and no hold check.
-set_max_delay 8.888 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# In test mode rst_n reaches every reset pin through the test muxes, and the
+# tester drives it like a scan input. It gets the scan inputs' budget, so
+# recovery and removal are timed against the shift clocks.
+set_input_delay {*}$rx_registers -max 20.0 [get_ports rst_n]
+set_input_delay {*}$rx_registers -min 0.0 [get_ports rst_n]
 
 # slew
 # The SRAMs' Liberty asks for 0.04 ns at their address and mask pins, which no

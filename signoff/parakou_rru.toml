@@ -58,6 +58,12 @@ modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
+# In test mode the tester drives the chip reset like a scan input.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
 # crossings
 [[crossing]]
 scheme = "reset"
@@ -115,7 +121,7 @@ reason = "chip reset, asserted asynchronously and released by a reset synchroniz
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "in shift mode every asynchronous reset follows rst_n through the test muxes, and rst_n stays high while the chains shift"
+reason = "in shift mode every asynchronous reset follows rst_n through the test muxes, and the tester drives rst_n against the shift clocks with the scan inputs' budget"
 
 [[inserted]]
 hold = { scan_en = 0 }
