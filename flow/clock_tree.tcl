@@ -71,7 +71,7 @@ detailed_placement
 read_constraints 1
 keep_synchronizers
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -3,12 +3,18 @@ source flow/setup.tcl
 read_constraints
 keep_synchronizers
 
-# repair of slew, load and fanout, then legal places
-estimate_parasitics -placement
-repair_design
+# output buffers
+# Every output that switches is driven by a buffer, so that the port's load
+# stays off the register that drives it.
+buffer_ports -outputs
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# repair of slew, load and fanout, then legal places
+# The margins cover the sign-off extraction, which read 1.03 ns at four pins
+# where the flow's own read less than 0.75 ns.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+
+pad_cells
 detailed_placement
 check_placement
 

@@ -35,8 +35,7 @@ foreach left $macros {
 }
 puts "global place: $channels soft blockages in SRAM channels"
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+pad_cells
 
 # The band holds most of the logic, and a density near its own fill keeps a
 # tone channel together there. At 0.65 the placer spread multiplier cells

@@ -19,14 +19,15 @@ global_route
 # Setup is left to the second pass. Repairing it here added about 7,800
 # buffers and the second route then overflowed.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
 
 # antennas
 # Nets into the SRAMs need diodes, since the run-time LEF gives the macro
-# inputs a gate area. The margin of 30% keeps the nets clear after detailed
-# routing moves them.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# inputs a gate area. The router's check leaves out the side area of the
+# wires, which doubled the ratio of long met4 nets into SRAM address pins,
+# so the repair keeps half the limit free and takes several rounds.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50
 detailed_placement
 check_placement
 
@@ -36,8 +37,17 @@ global_route -congestion_report_file $build/global_route.congestion.rpt
 
 # setup, then slew and hold on the detours of the second route
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -few_cells
+repair_timing -hold -hold_margin 0.1
+
+# hold in shift mode
+# Scan inputs and chain links are timed only in shift mode, so hold is
+# repaired once more with both modes loaded. Setup repair stays with the
+# functional mode alone.
+read_constraints 1 {func shift}
+keep_synchronizers
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
