@@ -2,6 +2,8 @@
 # spans the die, where the top level feeds the grid.
 [power]
 sources.VDD = [
+    ["met5", 1.0, 1311.04],
+    ["met5", 4001.0, 1311.04],
     ["met5", 1.0, 1256.64],
     ["met5", 4001.0, 1256.64],
     ["met5", 1.0, 1202.24],
@@ -50,6 +52,8 @@ sources.VDD = [
     ["met5", 4001.0, 59.84],
 ]
 sources.VSS = [
+    ["met5", 1.0, 1283.84],
+    ["met5", 4001.0, 1283.84],
     ["met5", 1.0, 1229.44],
     ["met5", 4001.0, 1229.44],
     ["met5", 1.0, 1175.04],
