@@ -16,33 +16,147 @@ a case on the part, which behaves the same for every part value, and the
 bench passes all 12 runs on the RTL as Yosys reads it.
 
 The next run (``signoff run ... --only mutants``, 403 s) caught enough
-mutants in both draws. Seven survived and are open, each to be answered by
-a better test:
+mutants in both draws, and seven survived. Each of them now has a test in
+the testbench, and the last run below catches six of them. The seventh
+(92) was proved equivalent by the mutant check itself.
+
+Tests for the survivors
+-----------------------
+
+Sign-off allows a bench twelve runs, and the bench already had twelve, so
+each test is a phase of the run that shares its subject. Every test is taken
+from the interface document and the specification and looks only at the
+ports.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - place
-     - what a test must show
+     - test (run, phase)
+     - what the mutant's run shows
    * - 3
-     - ``classifier.sv:106``, a Booth digit of ``in_coef[25]`` stuck at 1
-     - a coefficient ``b`` whose digit pattern reaches that row with a point that makes the product matter to the label
+     - ``classifier.sv:106``, a Booth digit of ``in_coef[25]`` (``b_0``
+       bit 9) stuck at 1
+     - ``readouts``, points next to the decision lines. Set 2 holds
+       ``b = 0x0c00`` on both lines, whose Booth rows 4 and 5 take the
+       digits 0 and -1, so a wrong +1 in either row moves ``d`` by 256 or
+       1024. Only sample 0 is driven, and word 0 of each kernel puts the
+       tone's point 32 or 64 from one of the lines, with ``pq`` at 0 or 1.
+     - qubit 0 at ``d_0 = -64`` reads excited (labels 0xf9595, expected
+       0xf9494)
    * - 23
-     - ``reset_synchronizer.sv:26``, ``rst_pin_n`` inverted under ``test_mode``
-     - the shift mode, which no run of the bench enters
+     - ``reset_synchronizer.sv:26``, ``rst_pin_n`` inverted under
+       ``test_mode`` in the rx reset of kept state
+     - ``min_resets``, chip reset into test mode. With ``test_mode`` high
+       and ``scan_en`` low the block is configured, runs five readouts with
+       a pi pulse and a 1-2 and pi pulse, and reads its registers and
+       memories back. A tx stop is then requested, and a pulse request made
+       during it plays after the run, because in test mode the stop resets
+       nothing. A chip reset returns the block to the functional mode.
+     - the first read of READOUT_LEN in test mode fails
    * - 25
-     - ``clock_gate.sv:8``, ``test_mode`` inverted at SCE
-     - the shift mode
+     - ``clock_gate.sv:8``, ``test_mode`` inverted at SCE of the tx root
+       gate, which opens the gate in the functional mode
+     - ``stop_requests``. A pulse request that reaches tx while it is
+       stopped on request waits (interface document, Drive lines), so its
+       qubit must not be named for re-measurement before the run is
+       requested. The retries of this run are requested while tx is
+       stopped.
+     - qubits 2 and 5 are named during the stop, since the open gate lets
+       the receiver answer the request as cut off at once
    * - 92
-     - ``reset_sequencer.sv:64``, ``label_valid`` stuck at 1
-     - a label that is not valid while a qubit waits, which the bench never reaches
+     - ``reset_sequencer.sv:64``, ``label_valid`` stuck at 1 for qubit 7
+     - none
+     - proved equivalent in the last run and replaced by mutant 112,
+       which is caught. The classifier's ``label_qubit`` is 7 only while
+       ``label_valid`` is high.
    * - 97
-     - ``pulse_player.sv:169``, ``~(|pulse_start)`` stuck at 1
-     - a readback issued in the same cycle as a pulse start
+     - ``pulse_player.sv:169``, ``~(|pulse_start)`` stuck at 1 on line 1
+     - ``memories``, readback at a pulse start. A readback waits behind a
+       long pulse of qubit 3, and the pulse of qubit 2 is to reach line 1
+       in the first cycle in which the line is idle again. A start in that
+       cycle shows as 4 idle cycles at the drive port, so the first pulse
+       is lengthened or shortened until the gap reads 4.
+     - the readback returns a word of the starting pulse (read of 0x6390
+       gave 0xd6e594e9, expected 0x5a5a0f0f)
    * - 102
-     - ``domain_control.sv:166``, a partner's stopped level stuck at 1 in the ignore release
-     - a partner that pauses and returns while its stopped level is seen
+     - ``domain_control.sv:166``, reg's absent level stuck at 1 in rx's
+       release of the ignore
+     - ``frozen_monitors``, rx stop inside a tx stop after a reg_clk pause.
+       reg_clk pauses for 90 ns and runs on. After 2 us tx_clk stops, and
+       400 ns later rx_clk stops for 400 ns, so only reg can find rx.
+       The rx outputs must be at reset 220 ns after rx's last edge.
+     - rx is never reset during the stop (``seq_trig_ready`` stays high
+       408 ns into it)
    * - 107
-     - ``domain_control.sv:213``, ``gate_open_last`` stuck at 0
-     - a gate closed by a partner's finding while the domain runs
+     - ``domain_control.sv:213``, ``gate_open_last`` stuck at 0 in reg
+     - ``late_verdict``, reg_clk stops around the absent threshold. 24
+       stops of 113 to 124 ns, each stretched so that reg_clk returns 0.3
+       to 2.1 ns before an rx_clk edge. rx's absent finding can then rise
+       and fall between two reg_clk edges, and only the closed gate tells
+       reg to restart its hold.
+     - reg's gate stays closed, and the read of SCRATCH gets no
+       ``csr_ack``
+
+Two of these tests read the interface document in a way the bench had not
+checked before. For 25 the bench takes "waits" to mean that the request is
+neither played nor completed until the run is requested, which the RTL
+does, since its gate is closed while tx is stopped on request. For 23 the
+bench takes "every asynchronous reset follows ``rst_n``" in test mode to
+mean that a requested stop resets nothing there, so the waiting request
+plays after the run.
+
+A first run with these tests left mutant 106 (``register_port.sv:155``,
+``tx_start`` inverted) as a new survivor. It had been caught before only by
+chance, when the random values that the bench drives on the idle register
+pins hit a pulse-memory word that a later pulse played. The ``memories`` run
+now holds a write on the pins with ``csr_req`` low for 40 cycles, for one
+register or word of each domain, and reads it back. The mutant then starts
+the write in tx (read of 0x2003 gave 0x0000bd70, expected 0x00007253).
+
+The simulator had failed two runs of the committed bench, both on unknown
+values that Verilator reads as 0. ``memories`` never loaded pair 200 of line
+0, which its posted write inverts, and in ``min_resets`` the traffic task
+queued one more trigger after the traffic was stopped for a chip reset, and
+that readout read kernel words beyond the 32 loaded at the reset length of
+256. The pair is now loaded, and the traffic task checks its flag before it
+queues a trigger.
+
+Run
+---
+
+``signoff run signoff/parakou_rru.toml --only design,bench,coverage,mutants``
+with the default draw (no ``--seed``) and the bench's own seed
+(``+verilator+seed+1 +verilator+rand+reset+1``), on four cores::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  coverage     3 of 3 items passed, 149 s
+    PASS  bench        17 of 17 items passed, 151 s
+    PASS  mutants      2 of 2 items passed, 530 s
+    all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control  100 % (at least 70), 20 of 20 caught (3 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - all draw
+     - 27 of 30 caught, survivors 3, 23, 25
+     - 30 of 30 caught
+   * - control draw
+     - 16 of 20 caught, survivors 92, 97, 102, 107
+     - 20 of 20 caught, 92 proved equivalent
+   * - simulated time of the 12 runs
+     - 2,404 us
+     - 2,524 us
+   * - coverage, lines and branches
+     - 99.3%, 98.9%
+     - 99.3%, 99.5%
+
+All 12 runs pass in Verilator, on the RTL as Yosys reads it, and in the
+simulator. The gate-level runs of sign-off were not repeated for these
+changes, and test mode was run only with ``scan_en`` low, since the RTL has
+no scan chains.

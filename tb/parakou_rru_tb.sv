@@ -16,6 +16,7 @@ module parakou_rru_tb;
   localparam real CERTAIN_STOP_NS = 120.0;
   localparam real RESET_DEADLINE_NS = 220.0;
   localparam int RESET_EDGES = 19;
+  // in test mode every reset follows rst_n, so the 21 edges after rst_n do not apply there
   localparam int CHIP_RESET_EDGES = 21;
 
   // a partner that stopped this recently may still be in its own reset, so it is not counted as running
@@ -502,6 +503,8 @@ module parakou_rru_tb;
   realtime rx_edge_time [1024];
   realtime tx_down_until = 0.0;
   bit tx_stopped_on_request = 1'b0;
+  // from STATUS showing the stop to the run request
+  bit tx_stop_seen = 1'b0;
   bit rx_stopped_on_request = 1'b0;
   longint rx_disturb_edge = -100000;
   longint rx_return_edge = -100000;
@@ -734,6 +737,7 @@ module parakou_rru_tb;
     request.hold_edge = r.last_edge + HOLD_EDGES;
     request.made_time = $realtime;
     request.droppable = $realtime < tx_down_until || tx_stopped_on_request || tx_hold;
+    request.held_by_stop = tx_stop_seen;
     qubit_request[q] = request;
     line_queue[q / 2].push_back(request);
   endfunction
@@ -807,7 +811,7 @@ module parakou_rru_tb;
     r.kernels = kernel_shadow;
     r.integrator = new(TONES, r.freq, r.kernels, r.length);
     r.seq_id = seq.accept(r.tag, r.set, r.reset_flag);
-    if (adc_mode == 1 && adc_pattern_edge == rx_edge) begin
+    if ((adc_mode == 1 || adc_mode == 3) && adc_pattern_edge == rx_edge) begin
       r.has_intended = 1'b1;
       r.intended = '1;
       for (int q = 0; q < TONES; q++) r.intended[2*q +: 2] = 2'(adc_pattern[q]);
@@ -822,7 +826,7 @@ module parakou_rru_tb;
     else if (reset_required[0] && rx_edge <= reset_check_last[0] && $realtime >= reset_deadline[0])
       fail($sformatf("trigger accepted %0d rx_clk cycles after rx_clk returned, inside the domain reset",
                      rx_edge - rx_return_edge));
-    if (rx_edge - rx_release_edge < CHIP_RESET_EDGES)
+    if (!test_mode && rx_edge - rx_release_edge < CHIP_RESET_EDGES)
       fail($sformatf("trigger accepted %0d rx_clk cycles after rst_n rose", rx_edge - rx_release_edge));
     if (rx_edge - last_accept_edge > 0 && rx_edge - last_accept_edge < last_accept_length)
       fail($sformatf("trigger accepted %0d cycles after the previous one of %0d samples",
@@ -868,6 +872,8 @@ module parakou_rru_tb;
         fail($sformatf("seq_meas_qubits names qubit %0d, whose pulse was requested before an rx reset", q));
         continue;
       end
+      if (request.held_by_stop && tx_stop_seen)
+        fail($sformatf("qubit %0d named for re-measurement while tx is stopped on request, its request must wait", q));
       if (!request.played && !request.cut && !request.droppable && !tx_hold)
         fail($sformatf("qubit %0d named for re-measurement before its pulse was played", q));
       if (!request.started) drop_from_line(request);
@@ -988,6 +994,8 @@ module parakou_rru_tb;
   pulse_request run_request [LINES];
   int run_qubit [LINES];
   realtime line_idle_since [LINES];
+  longint line_idle_edge [LINES];
+  int line_gap [LINES];
   real longest_feedback = 0.0;
   int feedback_count = 0;
   bit feedback_figure_window = 1'b0;
@@ -1057,7 +1065,8 @@ module parakou_rru_tb;
     real latency;
     int q;
 
-    note($sformatf("line %0d starts a pulse", l));
+    line_gap[l] = int'(tx_edge - line_idle_edge[l]);
+    note($sformatf("line %0d starts a pulse after %0d idle cycles", l, line_gap[l]));
     run_active[l] = 1'b1;
     run_failed[l] = 1'b0;
     run_cut_allowed[l] = 1'b0;
@@ -1147,6 +1156,7 @@ module parakou_rru_tb;
       if ($realtime - blocked_time[q] < 600.0) make_loose(q, 1'b1, blocked_kind[q]);
     end
     line_idle_since[l] = $realtime;
+    line_idle_edge[l] = tx_edge;
     run_active[l] = 1'b0;
     run_request[l] = null;
   endfunction
@@ -1239,10 +1249,13 @@ module parakou_rru_tb;
 
   // trigger and adc drivers, rx monitor
 
+  // 0 random, 1 label patterns, 2 random over the loaded kernel words, 3 exact points
   int adc_mode = 0;
   int adc_dense = 256;
   int adc_step = 1;
   int adc_pattern [TONES];
+  logic [11:0] exact_i [TONES];
+  logic [11:0] exact_q [TONES];
   int adc_position = -1;
   longint adc_pattern_edge = -1;
   bit inputs_random = 1'b0;
@@ -1273,7 +1286,7 @@ module parakou_rru_tb;
       fail($sformatf("seq_trig_ready high while trigger %0d integrates sample %0d",
                      integrating[$].index, rx_edge - integrating[$].accept_edge));
     if (seq_trig_ready !== 1'b0 && seq_trig_ready !== 1'b1) fail("seq_trig_ready unknown");
-    if (seq_trig_ready === 1'b1 && rx_edge - rx_release_edge < CHIP_RESET_EDGES)
+    if (seq_trig_ready === 1'b1 && !test_mode && rx_edge - rx_release_edge < CHIP_RESET_EDGES)
       fail($sformatf("seq_trig_ready high %0d rx_clk cycles after rst_n rose", rx_edge - rx_release_edge));
 
     if (throughput_check && seq_trig_valid && valid_continuous && seq_trig_ready !== 1'b1
@@ -1326,7 +1339,8 @@ module parakou_rru_tb;
     next_accept = seq_trig_valid && seq_trig_ready === 1'b1;
     if (next_accept) begin
       for (int q = 0; q < TONES; q++)
-        adc_pattern[q] = item.labels[2*q +: 2] == 2'd3 ? random_range(0, 2) : int'(item.labels[2*q +: 2]);
+        adc_pattern[q] = item.labels[2*q +: 2] == 2'd3 && adc_mode != 3 ? random_range(0, 2)
+                                                                       : int'(item.labels[2*q +: 2]);
       adc_position = 0;
       adc_pattern_edge = rx_edge + 1;
     end else if (adc_position >= 0)
@@ -1339,6 +1353,14 @@ module parakou_rru_tb;
       if (adc_position >= 0 && adc_position < 256 && (adc_position < adc_dense || adc_position % adc_step == 0)) begin
         adc_i = random_word();
         adc_q = random_word();
+      end else begin
+        adc_i = '0;
+        adc_q = '0;
+      end
+    end else if (adc_mode == 3) begin
+      if (adc_position >= 0 && adc_position < TONES) begin
+        adc_i = exact_i[adc_position];
+        adc_q = exact_q[adc_position];
       end else begin
         adc_i = '0;
         adc_q = '0;
@@ -1459,6 +1481,7 @@ module parakou_rru_tb;
     reg_disturb_edge = reg_edge;
     tx_down_until = $realtime + 1000.0;
     tx_stopped_on_request = 1'b0;
+    tx_stop_seen = 1'b0;
     rx_stopped_on_request = 1'b0;
     holding.delete();
     held_readout = null;
@@ -1793,12 +1816,14 @@ module parakou_rru_tb;
       end
     end
     note("tx stopped on request");
+    tx_stop_seen = 1'b1;
     for (int l = 0; l < LINES; l++)
       if (run_active[l]) fail($sformatf("tx stopped on request while line %0d plays", l));
     mark_droppable();
   endtask
 
   task automatic request_tx_run();
+    tx_stop_seen = 1'b0;
     write_clock_control(1, 1'b0);
     note("tx run requested");
     tx_down_until = $realtime + 1000.0;
@@ -1890,6 +1915,8 @@ module parakou_rru_tb;
       run_qubit[l] = -1;
       run_request[l] = null;
       line_idle_since[l] = 0.0;
+      line_idle_edge[l] = 0;
+      line_gap[l] = 0;
       for (int w = 0; w < 512; w++) pulse_known[l][w] = 1'b0;
     end
     for (int q = 0; q < TONES; q++) begin

@@ -67,6 +67,7 @@ package parakou_rru_tb_pkg;
     longint hold_edge;
     realtime made_time;
     bit droppable;
+    bit held_by_stop;
     bit started;
     bit played;
     bit cut;

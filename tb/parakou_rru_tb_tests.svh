@@ -34,6 +34,23 @@
     reg_stop_end();
   endtask
 
+  // the gap is stretched by up to one rx_clk period so that reg_clk returns 'lead' ns before an rx_clk edge
+  task automatic stop_reg_before_rx_edge(input real shortest, input real lead, output real gap);
+    real since;
+    real extra;
+    @(posedge reg_clk);
+    since = $realtime + shortest - rx_last_time;
+    extra = rx_period - (since - rx_period * $floor(since / rx_period)) - lead;
+    if (extra < 0.0) extra += rx_period;
+    gap = shortest + extra;
+    #0.5;
+    reg_stop_begin();
+    #(gap - 1.5);
+    check_reg_stopped();
+    #1;
+    reg_stop_end();
+  endtask
+
   task automatic reg_stop_begin();
     reg_hold = 1'b1;
     csr_hold_off = 1'b1;
@@ -206,7 +223,7 @@
     while (traffic_on) begin
       @(posedge rx_clk);
       #2;
-      if (trigger_queue.size() < traffic_depth)
+      if (traffic_on && trigger_queue.size() < traffic_depth)
         trigger(2'(random_range(0, 3)), traffic_reset, random_labels(traffic_ground));
     end
   endtask
@@ -330,7 +347,39 @@
 
     for (int label = 0; label < 3; label++)
       if (label_counts[label] == 0) fail($sformatf("bench: no label %0d in the readouts, vary the data", label));
+    readouts_near_lines();
     finish_run(20000.0);
+  endtask
+
+  // b = 0x0c00 takes Booth digit 0 in row 4 and -1 in row 5, so a wrong +1 in either row moves d by 256
+  // or 1024. only sample 0, (2047, 0) at phase 0, is driven, and word 0 of each kernel puts its point 32
+  // or 64 from one of the two lines, with pq 0 or 1
+  task automatic readouts_near_lines();
+    logic [31:0] weight [TONES] = '{32'h0000_1ffd, 32'h0000_200e, 32'h0000_4003, 32'h0000_4013,
+                                    32'h0009_1e7d, 32'h0009_1e8d, 32'h0009_3d02, 32'h0009_3d12};
+    int near_label [TONES] = '{GROUND, EXCITED, EXCITED, LEAKED, GROUND, EXCITED, EXCITED, LEAKED};
+    logic [2*TONES-1:0] labels;
+    int q;
+    phase("points next to the decision lines");
+    for (int k = 0; k < TONES; k++) begin
+      csr_write(ADDR_BOUNDARY + 16'(64 + 3 * k), {16'h0c00, 16'sd64});
+      csr_write(ADDR_BOUNDARY + 16'(64 + 3 * k + 1), {16'sd32, -16'sd1});
+      csr_write(ADDR_BOUNDARY + 16'(64 + 3 * k + 2), {-16'sd1, 16'h0c00});
+      exact_i[k] = '0;
+      exact_q[k] = '0;
+    end
+    exact_i[0] = 12'sd2047;
+    adc_mode = 3;
+    for (int order = 0; order < 2; order++) begin
+      for (int k = 0; k < TONES; k++) begin
+        q = order == 0 ? k : TONES - 1 - k;
+        csr_write(ADDR_KERNEL + 16'(256 * q), weight[k]);
+        labels[2*q +: 2] = 2'(near_label[k]);
+      end
+      trigger(2'd2, 1'b0, labels);
+      wait_quiet(20000.0, "points next to the decision lines");
+    end
+    check_points();
   endtask
 
   // active reset: pulses, retries, re-measurement marks
@@ -510,6 +559,7 @@
     for (int q = 0; q < 2 * TONES; q++) csr_check(ADDR_PULSE + 16'(q));
     for (int t = 0; t < TONES; t++) csr_check(ADDR_POINT + 16'(2 * t + 1));
     csr_check(ADDR_SCRATCH);
+    idle_pins_ignored();
 
     // every memory: the first and last words and one between, each word holding its own address
     for (int t = 0; t < TONES; t++)
@@ -534,7 +584,7 @@
     chip_reset(100.0);
     wait_ready(5000.0);
     load_controlled(32);
-    for (int j = 0; j < 256; j += (j < 4 || (j >= 198 && j < 202)) ? 1 : 16) load_pair(0, j);
+    for (int j = 0; j < 256; j += (j < 4 || (j >= 196 && j < 202)) ? 1 : 16) load_pair(0, j);
     csr_write(ADDR_PULSE + 16'd0, 32'hff00);
     csr_write(ADDR_RESET_ENABLE, 32'h1);
     mark_counts();
@@ -575,6 +625,8 @@
     csr_check(ADDR_PULSE_MEMORY + 16'd11);
     settle(0, "second posted write, ground");
 
+    readback_at_pulse_start();
+
     // kernel words written while a readout reads them
     load_random_config(16, 4, 64);
     csr_write(ADDR_READOUT_LEN, 32'd64);
@@ -589,6 +641,62 @@
       check_points();
     end
     finish_run(20000.0);
+  endtask
+
+  // a write held on the pins with csr_req low, one register or word of each domain
+  task automatic idle_pins_ignored();
+    logic [15:0] targets [5] = '{ADDR_SCRATCH, ADDR_RESET_ENABLE, ADDR_KERNEL + 16'h305, ADDR_PULSE + 16'd3,
+                                 ADDR_PULSE_MEMORY + 16'h2c1};
+    phase("register pins between accesses");
+    foreach (targets[index]) begin
+      csr_write(targets[index], random_word() | 32'h1);
+      csr_hold_off = 1'b1;
+      wait (!csr_busy);
+      @(posedge reg_clk);
+      #1;
+      csr_we = 1'b1;
+      csr_addr = targets[index];
+      csr_wdata = random_word() & 32'hfffe;
+      wait_reg(40);
+      csr_hold_off = 1'b0;
+      csr_check(targets[index]);
+    end
+  endtask
+
+  // a readback waits behind a long pulse of qubit 3, and the pulse of qubit 2 is to reach the line in the
+  // first cycle in which it is idle again. a start in that cycle shows as 4 idle cycles at the drive port,
+  // so the first pulse is lengthened or shortened until the gap reads 4
+  task automatic readback_at_pulse_start();
+    int length;
+    int first;
+    bit met;
+    logic [15:0] address;
+    phase("readback at a pulse start");
+    address = ADDR_PULSE_MEMORY + 16'(512 + 2 * 200);
+    csr_write(address, 32'h5a5a_0f0f);
+    set_pulse(2, 8, 2, 40, 1);
+    set_pulse(3, 72, 48, 160, 1);
+    csr_write(ADDR_RESET_ENABLE, 32'h0c);
+    length = 46;
+    met = 1'b0;
+    for (int attempt = 0; attempt < 16 && !met; attempt++) begin
+      csr_write(ADDR_PULSE + 16'd6, {16'd0, 8'(length - 1), 8'd72});
+      first = accepted_count;
+      trigger(2'd0, 1'b1, labels_with(3, EXCITED));
+      wait_accepted(first + 1, 5000.0);
+      wait_edge_at(unrecorded[$].accept_edge + 56);
+      trigger(2'd0, 1'b1, labels_with(2, EXCITED));
+      wait_pulse(1, 3, 0, "pulse ahead of the readback");
+      csr_check(address);
+      wait_quiet(20000.0, "readback at a pulse start");
+      note($sformatf("pulse of %0d pairs, next pulse after %0d idle cycles", length, line_gap[1]));
+      met = line_gap[1] == 4;
+      if (line_gap[1] == 1) length -= 3;
+      else length += line_gap[1] - 4;
+      settle(2, "readback at a pulse start, ground");
+    end
+    if (!met) fail("bench: no pulse of qubit 2 started in the first idle cycle of line 1");
+    csr_write(ADDR_RESET_ENABLE, 32'h1);
   endtask
 
   // result backpressure
@@ -932,7 +1040,69 @@
       wait_quiet(20000.0, $sformatf("rx stop %0d cycles into a completion crossing", k));
       settle(3, "completion crossing, ground");
     end
+
+    test_mode_sequence();
     finish_run(20000.0);
+  endtask
+
+  // test mode: every clock gate is open and every reset follows rst_n
+
+  task automatic chip_reset_in_mode(input bit mode);
+    shadow_chip_reset();
+    fork
+      chip_reset(200.0);
+      begin
+        #50;
+        test_mode = mode;
+      end
+    join
+    wait_ready(5000.0);
+  endtask
+
+  task automatic test_mode_sequence();
+    int first;
+    phase("chip reset into test mode");
+    chip_reset_in_mode(1'b1);
+    #1000;
+    check_reset_values();
+    configure_after_reset();
+    csr_write(ADDR_SCRATCH, 32'h7e57_0001);
+    throughput_check = 1'b1;
+    mark_counts();
+    for (int n = 0; n < 4; n++) trigger(2'(n), 1'b0, '1);
+    trigger(2'd0, 1'b1, labels_with(1, EXCITED, 6, LEAKED));
+    wait_quiet(20000.0, "readouts in test mode");
+    settle(1, "test mode, ground");
+    expect_pulses(1, 1, 1, "pi pulse in test mode");
+    expect_pulses(6, 1, 1, "1-2 and pi pulse in test mode");
+    check_points();
+    check_reset_status();
+    csr_check(ADDR_SCRATCH);
+    csr_check(ADDR_PULSE + 16'd2);
+    csr_check(ADDR_PULSE_MEMORY + 16'd2);
+
+    // a requested stop leaves the gate open and tx out of reset, so a request that waited plays after the run
+    phase("tx stop requested in test mode");
+    request_tx_stop();
+    mark_counts();
+    first = accepted_count;
+    trigger(2'd0, 1'b1, labels_with(4, EXCITED));
+    wait_accepted(first + 1, 5000.0);
+    while (unrecorded.size() > 0) @(posedge reg_clk);
+    #500;
+    request_tx_run();
+    wait_quiet(20000.0, "tx stop requested in test mode");
+    expect_pulses(4, 1, 1, "request across a tx stop in test mode");
+    settle(4, "tx stop in test mode, ground");
+
+    phase("chip reset back to functional mode");
+    throughput_check = 1'b0;
+    chip_reset_in_mode(1'b0);
+    check_reset_values();
+    configure_after_reset();
+    trigger(2'd0, 1'b1, labels_with(5, EXCITED));
+    wait_quiet(20000.0, "functional mode after test mode");
+    settle(5, "functional mode after test mode, ground");
   endtask
 
   // rx stops between a readout's last sample and its record
@@ -1082,6 +1252,17 @@
         trigger(2'd0, 1'b0, '0);
         wait_quiet(20000.0, "late verdict, ground");
       end
+
+    // reg_clk stops across the partners' absent thresholds, each returning just before an rx_clk edge, so
+    // that rx's finding can rise and fall between two reg_clk edges
+    phase("reg_clk stops around the absent threshold");
+    for (int step = 0; step < 24; step++) begin
+      read_reset_count(count_before);
+      stop_reg_before_rx_edge(113.0 + real'(step % 3), 0.3 + 0.3 * real'(step % 7), gap);
+      csr_check(ADDR_SCRATCH);
+      read_reset_count(count_after);
+      expect_band(count_before, count_after, 2, gap, "reg_clk stop around the absent threshold");
+    end
     finish_run(20000.0);
   endtask
 
@@ -1154,6 +1335,23 @@
     wait_quiet(20000.0, "all clocks back");
     trigger(2'd0, 1'b0, '0);
     wait_quiet(20000.0, "all clocks back, ground");
+
+    // rx ignores reg only until reg has run again after its pause, so reg must still reset rx when rx
+    // stops inside a tx stop
+    phase("rx stop inside a tx stop, after a reg_clk pause");
+    stop_reg_for(70.0);
+    #2000;
+    tx_hold = 1'b1;
+    snapshot_tx();
+    #400;
+    stop_rx_for(400.0);
+    #1000;
+    check_tx_stopped();
+    tx_hold = 1'b0;
+    read_when_served(ADDR_PULSE + 16'd1, 5000.0, "tx after an rx stop inside its own");
+    trigger(2'd1, 1'b1, labels_with(2, EXCITED));
+    wait_quiet(20000.0, "rx stop inside a tx stop");
+    settle(2, "rx stop inside a tx stop, ground");
     finish_run(20000.0);
   endtask
 
