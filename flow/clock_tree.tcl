@@ -61,10 +61,12 @@ detailed_placement
 # trees
 # The library's own clock buffers and slew aim gave the shortest trees. Only
 # clock buffers of 8 and 16 raised rx insertion from 3.9 to 5.7 ns, and a
-# sink slew of 0.2 ns to 6.5 ns. The skew aim of 0.4 ns leaves the rest of
-# the 0.6 ns limit for routing.
+# sink slew of 0.2 ns to 6.5 ns. Clusters of 30 sinks within 100 um took the
+# rx tree from 16 levels to 12 and its latency from 4.1 to 3.5 ns, where the
+# routed tree had read 4.79 ns against the 4.5 ns limit. The skew aim of
+# 0.4 ns leaves the rest of the 0.6 ns limit for routing.
 set_cts_config -apply_ndr half
-clock_tree_synthesis -max_skew 0.4
+clock_tree_synthesis -max_skew 0.4 -sink_clustering_size 30 -sink_clustering_max_diameter 100
 detailed_placement
 
 # timing repair on the built tree
@@ -72,7 +74,7 @@ read_constraints 1
 keep_synchronizers
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

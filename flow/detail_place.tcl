@@ -3,16 +3,80 @@ source flow/setup.tcl
 read_constraints
 keep_synchronizers
 
-# output buffers
-# Every output that switches is driven by a buffer, so that the port's load
-# stays off the register that drives it.
-buffer_ports -outputs
+# port buffers
+# Every port that switches gets a buffer, so that the outside load and drive
+# stay off the registers and gates behind it. buf_6 has 2.5 times the gate
+# area of buf_1, which keeps the long wires from the drive registers to the
+# east edge within the side-area antenna rule (seven outputs broke it with
+# buf_1).
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_6
+
+# SRAM input buffers
+# The macro inputs have a small gate area (0.06 um2 in the run-time LEF), so a
+# long wire into one breaks the side-area antenna rule on met4, from about
+# 110 um of met4 with one diode. The router's antenna check counts its diodes
+# as gate area and so passes such nets. A buffer beside each input whose net
+# spans more than 120 um keeps the long wire on a cell input instead.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set reach [expr {120 * $dbu}]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [string match clk* $pin]} {
+            continue
+        }
+        set x_min 1e12
+        set y_min 1e12
+        set x_max -1e12
+        set y_max -1e12
+        foreach other [$net getITerms] {
+            set box [[$other getInst] getBBox]
+            if {[$other getInst] eq $inst} {
+                set box [$other getBBox]
+            }
+            set x_min [expr {min($x_min, [$box xMin])}]
+            set y_min [expr {min($y_min, [$box yMin])}]
+            set x_max [expr {max($x_max, [$box xMax])}]
+            set y_max [expr {max($y_max, [$box yMax])}]
+        }
+        if {$x_max - $x_min + $y_max - $y_min <= $reach} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set clearance [expr {12 * $dbu}]
+        if {$y - [$macro_box yMin] < 2 * $clearance} {
+            set y [expr {[$macro_box yMin] - $clearance}]
+        } elseif {[$macro_box yMax] - $y < 2 * $clearance} {
+            set y [expr {[$macro_box yMax] + $clearance}]
+        } elseif {$x - [$macro_box xMin] < 2 * $clearance} {
+            set x [expr {[$macro_box xMin] - $clearance}]
+        } else {
+            set x [expr {[$macro_box xMax] + $clearance}]
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list [$inst getName]/$pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_input -net_name sram_input
+        incr sram_buffers
+    }
+}
+puts "detail place: $sram_buffers SRAM input buffers"
 
 # repair of slew, load and fanout, then legal places
 # The margins cover the sign-off extraction, which read 1.03 ns at four pins
-# where the flow's own read less than 0.75 ns.
+# where the flow's own read less than 0.75 ns, and up to 1.05 ns at the end of
+# a 1.4 mm net from one buf_8, so long wires are cut at 800 um. The nets of
+# test_mode and scan_en, which case analysis holds, are buffered too.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 800 -case_ports
 
 pad_cells
 detailed_placement

@@ -11,9 +11,32 @@ set reports $build/detail_route
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $reports.drc.rpt -verbose 1
 
+# slew on the held test nets
+# Case analysis holds test_mode and scan_en, so the timer gives their nets no
+# edges and the repairs leave them alone. Sign-off reads their slew
+# all the same, 1.84 ns at the test_mode pins of the reset muxes and root
+# gates. They are repaired once with the case analysis lifted, and the new
+# buffers are routed incrementally ahead of the timing repair, which lost
+# 0.4 ns on rx when it came after them.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
+extract_parasitics -ext_model_file $rules -for_timing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+set_case_analysis 0 $held
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports.drc.rpt
+
 # timing on the extracted routes
-set platform $::env(FLOW_HOME)/platforms/sky130hd
-repair_routed_timing -hold_margin 0.05 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+# The kit's rules for maximum RC are the ones that sign-off reads at the slow
+# corner. With the platform's rules the flow read slews under 0.75 ns at 18
+# pins that sign-off read up to 0.94 ns, and met setup and recovery that
+# sign-off missed by 33 and 83 ps. The fast corner gets the same wires, so
+# hold keeps a 0.1 ns margin.
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.1 -extract_args [list -ext_model_file $rules] \
+    -design_args {-slew_margin 10 -cap_margin 10}
 
 # antennas left after the router's own repair
 # A repair here reads the global routes again and finds hundreds that the

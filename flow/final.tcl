@@ -3,7 +3,6 @@ read_db $::env(FLOW_BUILD)/detail_route.odb
 source flow/setup.tcl
 read_constraints 1 {func shift}
 
-set platform $::env(FLOW_HOME)/platforms/sky130hd
 set reports $build/final
 
 # layout checks
@@ -19,8 +18,8 @@ write_def $build/final.def
 write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*} $build/final.v
 write_sdc $build/final.sdc
 
-# timing at both corners on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# timing at both corners on wires extracted with the maximum RC rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre -for_timing
 write_spef $build/final.spef
 report_clock_latency -digits 3 > $reports.latency.txt
 foreach corner {slow fast} {

@@ -35,7 +35,10 @@ foreach left $macros {
 }
 puts "global place: $channels soft blockages in SRAM channels"
 
-pad_cells
+# Global placement pads conb_1 and o21ai_0 alone. and2_0 is padded from
+# detailed placement on, so that the global placement stays the one whose
+# routed timing was measured.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
 
 # The band holds most of the logic, and a density near its own fill keeps a
 # tone channel together there. At 0.65 the placer spread multiplier cells

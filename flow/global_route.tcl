@@ -24,10 +24,11 @@ repair_timing -hold -hold_margin 0.1
 
 # antennas
 # Nets into the SRAMs need diodes, since the run-time LEF gives the macro
-# inputs a gate area. The router's check leaves out the side area of the
-# wires, which doubled the ratio of long met4 nets into SRAM address pins,
-# so the repair keeps half the limit free and takes several rounds.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50
+# inputs a gate area. The router's check adds a diode's area to the gate
+# area, so it reads the ratio of a repaired net too low. A margin of 70% to
+# make up for it added 534 diodes and cost rx 0.2 ns, so the repair keeps
+# half the limit free, and long SRAM inputs get buffers at placement.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
 detailed_placement
 check_placement
 
@@ -38,7 +39,7 @@ global_route -congestion_report_file $build/global_route.congestion.rpt
 # setup, then slew and hold on the detours of the second route
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_pin_swap -few_cells
+repair_timing -setup -skip_pin_swap -few_cells -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 
 # hold in shift mode

@@ -48,8 +48,10 @@ set_dont_use $barred
 # tree stands, the SDC is read again with clock_tree_built set, so that the
 # budgets count from the mean arrival at the registers, and the clocks it
 # creates are made propagated. The final reports also give shift mode
-# scenes of its own. Repairs see only the functional mode, because repairing
-# both cost rx 0.7 ns of setup and still left shift recovery 5.7 ns short.
+# scenes of its own. Setup repairs see only the functional mode, because
+# repairing both cost rx 0.7 ns of setup. Hold is repaired in both modes
+# once after the second global route.
+#
 proc read_constraints {{tree_built 0} {modes func}} {
     set_routing_layers -signal met1-met4 -clock met3-met4
     set ::clock_tree_built $tree_built
@@ -91,9 +93,10 @@ proc keep_synchronizers {} {
 }
 
 # cell padding
-# conb_1 and o21ai_0 break npc.2 beside some cells (and2_0 among them), so
-# both keep a site clear on each side whenever cells are legalized. The
+# conb_1 and o21ai_0 break npc.2 beside some cells, and and2_0 beside
+# o21ai_1 (21 markers in the first whole run with the other two padded), so
+# all three keep a site clear on each side whenever cells are legalized. The
 # setting lives in the session, so every stage calls this first.
 proc pad_cells {} {
-    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0} -left 1 -right 1
+    set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 }
