@@ -23,7 +23,7 @@ export SRAM_FAST_LIBS := $(SRAMS:%=$(KIT)/%.fast.lib)
 export SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
 
 .PHONY: synth floorplan place clock-tree route gds early check-floorplan check-floorplan-case check-clocks check-clocks-case \
-	check-utilization check-utilization-case ci-flow signoff power-sources placement-image layout-image clean
+	check-utilization check-utilization-case signoff power-sources placement-image layout-image clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -131,13 +131,6 @@ check-utilization: $(BUILD)/final.def
 check-utilization-case: $(BUILD)/final.def
 	! PNR="$(PNR)" scripts/check_utilization $< 50 1
 
-# flow through detailed routing for CI
-# The router's and the timer's results are judged by the sign-off checks that
-# read the routed DEF, which take signoff/pending into account.
-ci-flow: $(BUILD)/final.def
-	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing --out build/signoff_ci
-	$(MAKE) equivalence
-
 # whole sign-off from a clean build
 signoff:
 	$(MAKE) clean
@@ -148,6 +141,7 @@ signoff:
 	$(MAKE) check-utilization || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=build/scan/final.v || status=1; \
 	$(MAKE) xcheck-sim XCHECK_NETLIST=build/scan/final.v || status=1; \
+	$(MAKE) equivalence || status=1; \
 	exit $$status
 
 # feed points of the grid for sign-off, renewed when the outline changes
@@ -163,7 +157,7 @@ layout-image: $(BUILD)/final.def
 	IMAGE_DEF=$< IMAGE_FILE=runs/layout.png $(PICTURE) scripts/layout_image.tcl
 
 clean:
-	rm -rf $(BUILD) build/signoff_early build/signoff_ci build/signoff_full build/equivalence
+	rm -rf $(BUILD) build/signoff_early build/signoff_ci build/signoff_full build/signoff_function build/scan
 
 include tools/equivalence.mk
 include tools/sim.mk
@@ -172,12 +166,11 @@ include murphi/model.mk
 # continuous integration
 # The functional checks come first, then the flow at full size through
 # detailed placement with the early sign-off checks, the floorplan check and
-# the gate-level simulations. Routing joins once its global route closes on
-# every netlist: on the RTL of commit 7b74644 the second route stops with
-# congestion under P2 (GRT-0116).
-.PHONY: ci ci-function ci-place
+# the gate-level simulations, and then the flow through detailed routing with
+# the sign-off checks that read the routed layout.
+.PHONY: ci ci-function ci-place ci-route
 
-ci: ci-function ci-place
+ci: ci-function ci-place ci-route
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
@@ -187,6 +180,8 @@ ci-place: $(BUILD)/placed.def
 	$(MAKE) scan-sim scan-sim-case xcheck-sim xcheck-sim-case
 
 # flow through detailed routing, judged by the sign-off checks that read the
-# routed layout and take signoff/pending into account
+# routed layout and take signoff/pending into account, and the routed netlist
+# proved equal to the RTL
 ci-route: $(BUILD)/final.def
 	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing --out build/signoff_ci
+	$(MAKE) equivalence equivalence-case
