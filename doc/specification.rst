@@ -65,7 +65,7 @@ Units
      - ``clock_reset_control``
      - Gray counts, clock monitors, own-stop detection, root gates, reset synchronizers
 
-Every multiplier and adder chain is pipelined for the rx period at the slow corner, where a sky130hd full adder takes about 1.2 ns. A 16 by 16 product therefore takes three stages.
+Every multiplier and adder chain is pipelined for the rx period at the slow corner, where a sky130hd full adder takes about 1.2 ns. A sum of two 16 by 16 products therefore takes three stages. The first multiplies each operand by three slices of the other (5, 5 and 6 bits, at most three Booth rows each), the second adds the two products of each slice, and the third adds the three shifted sums. Slices of 8 bits missed the rx period by 0.225 ns at the slow corner after routing.
 
 Data flow
 ---------
@@ -130,11 +130,11 @@ Clocks
      - 20.0 ns
      - chip control
      - south
-     - no
+     - yes
 
-The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 40 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate is open and every asynchronous reset follows ``rst_n``. In ``func`` both test inputs are 0.
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 40 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate is open and every asynchronous reset follows ``rst_n``. In ``func`` both test inputs are 0. In ``shift`` the tester drives ``rst_n`` like a scan input, so it has the scan inputs' 20 ns budget and its recovery and removal are timed against the shift clocks.
 
-The root gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, placed beside the clock pins, with their enable registers on the ungated clock. rx_clk enters mid-height on the west edge and its tree is fed from a trunk to the centre of the rx sinks. tx_clk enters on the east edge and reg_clk in the south gap.
+The root gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, placed beside the clock pins, with their enable registers on the ungated clock. rx_clk enters mid-height on the west edge and its tree is fed from a trunk to the centre of the rx sinks. tx_clk enters on the east edge and reg_clk in the south gap. The trees are built with the library's clock buffers, clusters of up to 30 sinks within 100 um and a skew aim of 0.4 ns, which leaves the rest of the 0.6 ns limit to routing. Clusters of the default size gave the rx tree 16 levels and 4.79 ns of insertion at the slow corner after routing, over the 4.5 ns limit.
 
 Clock monitors
 ~~~~~~~~~~~~~~
@@ -271,7 +271,7 @@ The macros cover 2.855 mm2 and fix the strip's length, so the two macro rows are
      - R0, port 1 facing the band
      - K6, K7, B, then the register pin gap, P1, P2, P3
 
-The north row is 6 x 479.78 + 683.1 um of macros with six 60 um spaces, 3,921.8 um, and the south row 3 x 479.78 + 3 x 683.1 um with five spaces, 3,788.6 um. With a 60 um strip at the east end the core is about 3,982 um wide, and the south row leaves about 190 um for the register pins. The core is 416.54 + 416.54 um of macros, a band of about 340 um and two 40 um edge strips high, about 1,253 um. The macros with their 10 um halos take 3.106 mm2 of the 4.99 mm2 core, so 1.88 mm2 is left for cells and 56% utilization takes about 1.05 mm2 of cell area, 84,000 cells at 12.5 um2 each. The band height is then set from the first synthesis's cell area, and the outline is frozen with the RTL. The first synthesis at 8 tones gave 95,304 cells and about 0.92 mm2 of cell area after the scan swap, and timing-driven placement adds about 10%, so the band is 308.7 um high and the die 4,002.0 by 1,283.8 um (5.14 mm2), where placement reads 56.8%. The routed layout reads 60.5%, since clock, hold and repair buffers add about 4 points.
+The north row is 6 x 479.78 + 683.1 um of macros with six 60 um spaces, 3,921.8 um, and the south row 3 x 479.78 + 3 x 683.1 um with five spaces, 3,788.6 um. With a 60 um strip at the east end the core is about 3,982 um wide, and the south row leaves about 190 um for the register pins. The core is 416.54 + 416.54 um of macros, a band of about 340 um, a 40 um north strip and a 70 um south strip high. The south strip is wider because it carries port 0 of K6, K7, B and P1 to P3 to the register gap beside the register port's own nets, and at 40 um the global route ran out of tracks under P2 (441 nets across 362 tracks). The macros with their 10 um halos take 3.106 mm2 of the core, and 56% utilization of the rest sets the band height from the synthesized cell area after the scan swap. Placement, the clock trees and hold and antenna repair add about 14% to that area, so the band is sized for the routed design. Synthesis at 8 tones gives 97,556 cells and 1.04 mm2 after the scan swap, so the band is 336.3 um high and the die 4,002.0 by 1,335.5 um (5.34 mm2). Placement reads 54.0% and the routed layout 56.1% (cells and taps over the core less macros and halos). The outline is frozen with the RTL.
 
 The data flow runs west to east. The ADC pins and capture registers lie at the west end of the band, and each tone channel is placed along the band from its kernel's port 1. Each memory's capture registers stay at its pins. The classifier and sequencer lie in the band near B, the register port and result path in the south gap, and the pulse players along the south half of the band from P1 to P3 and beside P0, with the drive output registers in the east strip. Port 0 of each macro faces an edge strip, which holds its write registers and, for the pulse macros, the port 0 capture registers.
 
