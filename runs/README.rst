@@ -81,3 +81,48 @@ paths, the causes and the figures before and after.
      - 452 router violations after 24 passes
      - 57.1% placed
      - ``route_rebuild.rst``
+   * - south strip 70 um, three-slice multipliers (1b1d696)
+     - GDS, whole sign-off
+     - rx -0.033; recovery -0.083
+     - -0.10
+     - ff +0.095; shift met
+     - 25 gcell edges short
+     - 0 router; 21 npc.2 in the kit deck
+     - 56.1%
+     - ``closure.rst``
+   * - rx clock control region (trial, not kept)
+     - first global route stopped
+     - rx +0.17 after the tree
+     - 
+     - 
+     - GRT-0116 under P0
+     - not run
+     - 
+     - ``closure.rst``
+   * - tree clusters, port and SRAM buffers, maximum RC extraction
+     - GDS, sign-off slack, electrical, antenna
+     - rx +0.058
+     - 0
+     - +0.041
+     - 1 gcell edge short
+     - 0 router
+     - 
+     - ``closure.rst``
+   * - slew aim 0.6 ns from placement on (trial, not kept)
+     - GDS
+     - rx -1.06, tx -1.04 (flow)
+     - -94.7
+     - 
+     - 62 gcell edges short
+     - 0 router
+     - 
+     - ``closure.rst``
+   * - held test nets repaired for slew, layout of 1e4c469
+     - GDS
+     - rx +0.045 (sign-off)
+     - 0
+     - +0.082
+     - 
+     - 0 router
+     - 
+     - ``closure.rst``
