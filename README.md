@@ -4,39 +4,49 @@ parakou-rru is the readout and active-reset block of one feedline of a 32-qubit 
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. It is routed on its designed floorplan and a whole sign-off run has been made on it (`runs/signoff_full.txt`); its misses stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the outline with it (4002.0 x 1335.5 um). The routed layout of commit 1e4c469 meets setup, hold, recovery and removal in both modes at the slow and fast corners in the whole sign-off run (`runs/signoff_full.txt`); two slew pins and twelve antenna nets are still open and stand in `signoff/pending`.
 
 ## Targets and results
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| cells | about 85,000 (ceiling 170,000) | 95,304 at `TONES = 8` | synthesis, `runs/cell_count.rst` | b07ee8a |
-| die | strip about 3 : 1, under 7 mm2 | 4002.0 x 1283.8 um, 5.14 mm2 | floorplan | b07ee8a |
-| utilization | 56% | 56.8% placed, 60.5% routed (open) | floorplan check, `runs/route.rst` | c282483 |
-| rx_clk setup, ss, placed | within about 5% (-0.44 ns) | -0.32 ns | `runs/placement.rst` | b07ee8a |
-| rx_clk setup, ss, routed | 0 | -0.225 ns (open) | whole sign-off run | c282483 |
-| tx_clk / reg_clk setup, ss, routed | 0 | met | whole sign-off run | c282483 |
-| hold, func, all corners | 0 | met (+0.090 ns at ff) | whole sign-off run | c282483 |
-| shift mode recovery and hold | 0 | -4.765 ns and -0.247 ns (open) | whole sign-off run | c282483 |
-| insertion delay | 4.5 ns rx, 4.0 ns tx and reg | 4.17, 2.76, 2.75 ns | `make check-clocks` | c282483 |
-| skew per domain | 0.6 ns | 0.447, 0.170, 0.103 ns | `make check-clocks` | c282483 |
-| routing | met1 to met4, no violation | 0 router violations; LVS pass; 23 npc.2 in DRC (open) | whole sign-off run | c282483 |
-| back-to-back 256-sample readout | 256 rx_clk cycles | 256 | bench run `workload` | e0e766f |
-| classify-to-pulse feedback | 257.76 ns | 209.9 ns | bench run `workload` | e0e766f |
-| access to a stopped domain | 64 reg_clk cycles | 12 | bench run `workload` | e0e766f |
-| stop-restarts of each clock | at least 20 | 23 | bench run `workload` | e0e766f |
-| bench, coverage | every run, 90% | 12 of 12 runs; 99.3% lines, 98.9% branches | `make ci` | e0e766f |
-| mutants | 26 of 30, 14 of 20 | met, 7 survivors listed in `runs/mutants.rst` | `make ci` | 7b74644 |
-| scan chains | 16, by domain | 16 of 16 flushed | `make scan-sim` | 72cecf0 |
-| static IR drop | 3% per rail | not measured yet (open) | | |
+| cells | about 85,000 (ceiling 170,000) | 97,556 at `TONES = 8` | synthesis, `runs/cell_count.rst` | 2d7f5d0 |
+| die | strip about 3 : 1, under 7 mm2 | 4002.0 x 1335.5 um, 5.34 mm2 | floorplan | 9f41002 |
+| utilization | 56% | 54.3% placed, 56.7% routed | floorplan check, `make check-utilization` | 1e4c469 |
+| setup, func, ss | 0 | rx +0.045 ns, tx and reg met | whole sign-off run | 1e4c469 |
+| hold, all modes and corners | 0 | met (+0.082 ns at ff) | whole sign-off run | 1e4c469 |
+| recovery and removal | 0, no exception on deassertion | met in both modes at every corner | whole sign-off run | 1e4c469 |
+| insertion delay, ss | 4.5 ns rx, 4.0 ns tx and reg | 4.47, 2.89, 2.93 ns | `make check-clocks` | 1e4c469 |
+| skew per domain | 0.6 ns | 0.33, 0.27, 0.19 ns | `make check-clocks` | 1e4c469 |
+| routing | met1 to met4, no violation | 0 router violations, LVS pass | whole sign-off run | 1e4c469 |
+| slew | 0.75 ns | 0.891 ns at 2 pins (open) | whole sign-off run | 1e4c469 |
+| antennas | kit rules | 12 nets over by up to 66% (open) | whole sign-off run | 1e4c469 |
+| static IR drop | 3% per rail | 1.72% on VDD (layout of 1b1d696) | whole sign-off run | 1b1d696 |
+| back-to-back 256-sample readout | 256 rx_clk cycles | 256 | bench run `workload` | 57311ee |
+| classify-to-pulse feedback | 257.76 ns | 209.9 ns | bench run `workload` | 57311ee |
+| access to a stopped domain | 64 reg_clk cycles | 12 | bench run `workload` | 57311ee |
+| stop-restarts of each clock | at least 20 | 23 | bench run `workload` | 57311ee |
+| bench, coverage | every run, 90% | 12 of 12 runs; 99.31% lines, 99.45% branches | `make ci` | 57311ee |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make ci`, `runs/mutants.rst` | 57311ee |
+| equivalence | routed netlist equal to the RTL | proved | `make equivalence` | 06fa35b |
+| scan chains | 16, by domain | 16 of 16 flushed on the routed netlist | `make scan-sim` | 1e4c469 |
+
+## Open items
+
+- Twelve nets break the side-area antenna rule on met4, most by under 5%. The router's own antenna check adds a diode's area to the gate area, so it passes them and its repair leaves them (`runs/closure.rst`).
+- One net reads 0.891 ns of slew in sign-off, against 0.75 ns, where the flow's own extraction reads it under the limit.
+- The rx datapath has little margin: the worst setup slack is +0.045 ns, and tone 7's logic is placed in the south strip, since the band at the west end holds four tone channels (K0, K1, K6 and K7 face it).
+- The classifier reads `group_point` and `bank` with a 4-bit qubit index, which can name entries past the ends of those arrays (2 and 8 entries at 8 tones). The index stays below `TONES`, but simulation gives x there and synthesis any value, so the equivalence job treats the reference's x as don't-care (`tools/README.rst`).
+- The SRAMs are not deselected in shift mode, so scan shifting disturbs their contents.
+- The stop behaviour's known limits stand in the specification (Clock monitors).
 
 ## Using it
 
 ```
-make ci               # the test command: functional sign-off checks, the flow
-                      # through placement and the placed checks and simulations
-make ci-route         # the routed timing and routing checks (not yet in CI)
-make gds              # RTL to GDS, about seven minutes on 8 threads
+make ci               # the test command: functional sign-off checks, the flow at
+                      # full size through detailed routing with the placed and
+                      # routed checks, the simulations and the equivalence job
+make gds              # RTL to GDS, about twelve minutes on 8 threads
 make signoff          # clean rebuild, the whole sign-off and the own checks
 make model            # Murphi models of the crossing protocols (outside CI)
 ```
