@@ -62,7 +62,7 @@ paths, the causes and the figures before and after.
      - 0 after detailed routing
      - 0 router; 23 npc.2 in the kit deck
      - 60.5%
-     - ``route.rst``, ``signoff_full.txt``
+     - ``route.rst``, ``signoff_first.txt``
    * - mutants after the classifier fix (7b74644)
      - function
      - 
@@ -118,11 +118,11 @@ paths, the causes and the figures before and after.
      - 
      - ``closure.rst``
    * - held test nets repaired for slew, layout of 1e4c469
-     - GDS
-     - rx +0.045 (sign-off)
+     - GDS, whole sign-off
+     - rx +0.045
      - 0
      - +0.082
-     - 
-     - 0 router
-     - 
-     - ``closure.rst``
+     - 3 gcell edges short
+     - 0 router; 0 in the kit deck
+     - 56.7%
+     - ``closure.rst``, ``signoff_full.txt``

@@ -74,3 +74,85 @@ registers of P1 were spread, and missed rx and tx by 1.06 and 1.04 ns. With
 0.6 ns from the tree on and SRAM input buffers on every net over 60 um, the
 second global route stopped under P2 (593 nets across 528 tracks). Neither
 was kept.
+
+Held test nets and the whole run (commit 1e4c469)
+-------------------------------------------------
+
+Case analysis holds ``test_mode`` and ``scan_en``, so the timer gives their
+nets no edges and no repair saw them, while sign-off read 1.84 ns at the
+``test_mode`` pins of the reset muxes and root gates. After the first
+detailed route they are now repaired for slew with the case analysis lifted
+(34 violations, 59 buffers) and routed incrementally, ahead of the timing
+repair. With that repair after the timing repair instead, rx lost 0.4 ns on
+one kernel multiply of tone 3 and sign-off read -0.320 ns.
+
+A clean build of commit 1e4c469 (11 min 45 s on 8 threads) gave the same
+routed DEF and netlist, byte for byte, as the run that had been judged. The
+whole sign-off run with ``--record`` on it (``signoff_full.txt``) ended
+SIGNOFF OPEN with 27 checks passed, DRC and LVS among them, and two open::
+
+    OPEN  antenna      fail nets: 12 nets break an antenna rule: net19522 on met4 at _156624_/A1 (ratio 3623.50, at most 3486.68), ...
+    OPEN  electrical   fail slew/func/ss_100C_1v60: 2 pins over; worst load_slew34690/A 0.8912 ns (at most 0.75), load_slew34689/X 0.8294 ns (at most 0.75)
+    PASS  slack        48 of 48 items passed
+
+The antenna nets are nine cell inputs over by 0.2 to 5%, two SRAM address
+pins whose nets spanned less than 120 um at placement (addr0[8] of P0 at
+5205 against 3130) and one scan input of the register port (4741 against
+3410). The router's check passes all of them, so they need an ECO on the
+routed database that adds diodes or buffers on these nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed layout (c282483)
+     - 1b1d696
+     - 1e4c469
+   * - setup, func, ss
+     - -0.225 ns
+     - -0.033 ns
+     - +0.045 ns
+   * - recovery, func, ss
+     - met
+     - -0.083 ns
+     - met
+   * - recovery, shift, ss
+     - -4.765 ns
+     - met
+     - met
+   * - hold, worst
+     - -0.247 ns (shift)
+     - +0.095 ns
+     - +0.082 ns
+   * - rx insertion and skew, ss (``make check-clocks``)
+     - 4.17 and 0.447 ns
+     - 4.79 and 0.573 ns
+     - 4.47 and 0.329 ns
+   * - slew over 0.75 ns
+     - 4 pins
+     - 18 pins
+     - 2 pins
+   * - outputs without a buffer
+     - 21
+     - 2 inputs
+     - 0
+   * - antenna nets
+     - 8
+     - 13
+     - 12
+   * - npc.2 markers
+     - 23
+     - 21
+     - 0
+   * - utilization, routed
+     - 60.5%
+     - 56.1%
+     - 56.7%
+   * - static IR drop, VDD
+     - not run
+     - 1.72%
+     - 1.72%
+   * - power over the workload's window
+     - not run
+     - 335.2 mW
+     - 336.5 mW

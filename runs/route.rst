@@ -286,7 +286,7 @@ Sign-off
 --------
 
 The whole sign-off ran in about 46 minutes and ended ``SIGNOFF FAIL``.
-``runs/signoff_full.txt`` holds its lines. The layout checks passed for
+``runs/signoff_first.txt`` holds its lines. The layout checks passed for
 placement, grid, macros, routing (0 router violations, no opens or shorts),
 LVS, clocks, sdc, constrained and exceptions. The misses of the layout are:
 

@@ -4,7 +4,7 @@ parakou-rru is the readout and active-reset block of one feedline of a 32-qubit 
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the outline with it (4002.0 x 1335.5 um). The routed layout of commit 1e4c469 meets setup, hold, recovery and removal in both modes at the slow and fast corners in the whole sign-off run (`runs/signoff_full.txt`); two slew pins and twelve antenna nets are still open and stand in `signoff/pending`.
+The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the outline with it (4002.0 x 1335.5 um). The routed layout of commit 1e4c469 meets setup, hold, recovery and removal in both modes at the slow and fast corners in the whole sign-off run (`runs/signoff_full.txt`, SIGNOFF OPEN with 27 checks passed); two slew pins and twelve antenna nets are still open and stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,10 +18,10 @@ The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the ou
 | recovery and removal | 0, no exception on deassertion | met in both modes at every corner | whole sign-off run | 1e4c469 |
 | insertion delay, ss | 4.5 ns rx, 4.0 ns tx and reg | 4.47, 2.89, 2.93 ns | `make check-clocks` | 1e4c469 |
 | skew per domain | 0.6 ns | 0.33, 0.27, 0.19 ns | `make check-clocks` | 1e4c469 |
-| routing | met1 to met4, no violation | 0 router violations, LVS pass | whole sign-off run | 1e4c469 |
+| routing, DRC, LVS | met1 to met4, no violation | 0 router violations, DRC and LVS pass | whole sign-off run | 1e4c469 |
 | slew | 0.75 ns | 0.891 ns at 2 pins (open) | whole sign-off run | 1e4c469 |
 | antennas | kit rules | 12 nets over by up to 66% (open) | whole sign-off run | 1e4c469 |
-| static IR drop | 3% per rail | 1.72% on VDD (layout of 1b1d696) | whole sign-off run | 1b1d696 |
+| static IR drop | 3% per rail | 1.72% on VDD, 1.66% on VSS (336.5 mW over the workload's window) | whole sign-off run | 1e4c469 |
 | back-to-back 256-sample readout | 256 rx_clk cycles | 256 | bench run `workload` | 57311ee |
 | classify-to-pulse feedback | 257.76 ns | 209.9 ns | bench run `workload` | 57311ee |
 | access to a stopped domain | 64 reg_clk cycles | 12 | bench run `workload` | 57311ee |
