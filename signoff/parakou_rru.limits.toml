@@ -103,3 +103,8 @@ max = 64
 [[goal]]
 figure = "bench_clock_stops_min"
 min = 20
+
+# outline frozen with the RTL: 4002.0 x 1335.5 um, sized for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5345000
