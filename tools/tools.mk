@@ -4,6 +4,7 @@ PNR_THREADS := 8
 
 SYNTH := gatesyn tools/synth.tcl
 PNR := laypnr -exit -threads $(PNR_THREADS)
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 SIM := poppy
 EQUIV := eqcheck
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit
