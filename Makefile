@@ -21,6 +21,7 @@ export DONT_USE := flow/dont_use.txt
 export SRAM_LIBS := $(SRAMS:%=$(KIT)/%.lib)
 export SRAM_FAST_LIBS := $(SRAMS:%=$(KIT)/%.fast.lib)
 export SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
+export CELL_LEF := $(KIT)/sky130_fd_sc_hd.lef
 
 .PHONY: synth floorplan place clock-tree route gds early check-floorplan check-floorplan-case check-clocks check-clocks-case \
 	check-utilization check-utilization-case signoff power-sources placement-image layout-image clean
@@ -47,6 +48,14 @@ $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 	mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
+# The cell LEF copy drops the gate area of the antenna diode's pin, which the
+# router's antenna check would add to the gate area of a net that it protects.
+# Sign-off counts the diode as diffusion alone.
+$(CELL_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	mkdir -p $(@D)
+	awk '/^MACRO sky130_fd_sc_hd__diode_2$$/ { diode = 1 } diode && /ANTENNAGATEAREA/ { next } /^END sky130_fd_sc_hd__diode_2$$/ { diode = 0 } { print }' $< > $@
+	test $$(grep -c ANTENNAGATEAREA $<) -eq $$(( $$(grep -c ANTENNAGATEAREA $@) + 1 ))
+
 # synthesis
 $(BUILD)/synth.v: $(RTL) $(FUNC_SDC) tools/synth.tcl flow/dont_use.txt $(SRAM_LIBS) $(SRAM_LEFS)
 	mkdir -p $(@D)
@@ -54,34 +63,37 @@ $(BUILD)/synth.v: $(RTL) $(FUNC_SDC) tools/synth.tcl flow/dont_use.txt $(SRAM_LI
 	grep -E "FLOW-040|PROOF-001" $(BUILD)/synth.log
 
 # layout stages, each from the database of the one before
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/setup.tcl flow/dont_use.txt $(FUNC_SDC) $(PINS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(CELL_LEF) flow/floorplan.tcl flow/setup.tcl $(LAYOUT_HOOKS) flow/dont_use.txt $(FUNC_SDC) $(PINS)
 	$(PNR) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
 $(BUILD)/power.odb: $(BUILD)/floorplan.odb flow/power.tcl
 	$(PNR) -log $(BUILD)/power.log flow/power.tcl
 
-$(BUILD)/scan_swap.odb: $(BUILD)/power.odb flow/scan_swap.tcl flow/setup.tcl
+$(BUILD)/scan_swap.odb: $(BUILD)/power.odb flow/scan_swap.tcl flow/setup.tcl $(LAYOUT_HOOKS)
 	$(PNR) -log $(BUILD)/scan_swap.log flow/scan_swap.tcl
 
-$(BUILD)/global_place.odb: $(BUILD)/scan_swap.odb flow/global_place.tcl flow/setup.tcl $(FUNC_SDC)
+$(BUILD)/global_place.odb: $(BUILD)/scan_swap.odb flow/global_place.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/global_place.log flow/global_place.tcl
 
-$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl flow/setup.tcl
+$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl flow/setup.tcl $(LAYOUT_HOOKS)
 	$(PNR) -log $(BUILD)/scan_stitch.log flow/scan_stitch.tcl
 
-$(BUILD)/placed.def: $(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/setup.tcl $(FUNC_SDC)
+$(BUILD)/placed.def: $(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/detail_place.log flow/detail_place.tcl
 
-$(BUILD)/clock_tree.def: $(BUILD)/placed.def flow/clock_tree.tcl flow/setup.tcl $(FUNC_SDC) $(SRAM_FAST_LIBS)
+$(BUILD)/clock_tree.def: $(BUILD)/placed.def flow/clock_tree.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(SRAM_FAST_LIBS)
 	$(PNR) -log $(BUILD)/clock_tree.log flow/clock_tree.tcl
 
-$(BUILD)/global_route.def: $(BUILD)/clock_tree.def flow/global_route.tcl flow/setup.tcl $(FUNC_SDC)
+$(BUILD)/global_route.def: $(BUILD)/clock_tree.def flow/global_route.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/global_route.log flow/global_route.tcl
 
-$(BUILD)/detail_route.def: $(BUILD)/global_route.def flow/detail_route.tcl flow/setup.tcl $(FUNC_SDC)
+$(BUILD)/detail_route.def: $(BUILD)/global_route.def flow/detail_route.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/detail_route.log flow/detail_route.tcl
 
-$(BUILD)/final.def: $(BUILD)/detail_route.def flow/final.tcl flow/setup.tcl $(FUNC_SDC)
+$(BUILD)/eco.def: $(BUILD)/detail_route.def flow/eco.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+	$(PNR) -log $(BUILD)/eco.log flow/eco.tcl
+
+$(BUILD)/final.def: $(BUILD)/eco.def flow/final.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/final.log flow/final.tcl
 
 # layout of the cells and macros merged into the routed design

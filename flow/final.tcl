@@ -1,13 +1,14 @@
 set corners {slow fast}
-read_db $::env(FLOW_BUILD)/detail_route.odb
+read_db $::env(FLOW_BUILD)/eco.odb
 source flow/setup.tcl
 read_constraints 1 {func shift}
+use_kit_via_resistance
 
 set reports $build/final
 
 # layout checks
 check_placement
-set opens [check_wiring]
+set opens [count_wiring_faults]
 set antennas [check_antennas -report_file $reports.antenna.rpt]
 puts "final: $opens wiring faults, $antennas antenna violations"
 
@@ -69,6 +70,27 @@ foreach corner {slow fast shift_slow shift_fast} {
     }
 }
 close $summary
+
+# ADC capture paths
+# The ADC budget counts from rx_clk at its pin, so hold at the capture
+# registers is met against the whole tree, and the hold repair builds a delay
+# on each bit. Setup at the slow corner, hold at the fast corner and the
+# buffers and delay cells on each bit's path.
+set adc [open $reports.adc.txt w]
+puts $adc "port setup_slow hold_fast cells_on_path"
+foreach port [lsort -dictionary [lmap port [get_ports {adc_i[*] adc_q[*]}] {get_full_name $port}]] {
+    set setup [find_timing_paths -from [get_ports $port] -corner slow -path_delay max]
+    set hold [find_timing_paths -from [get_ports $port] -corner fast -path_delay min]
+    set cells {}
+    foreach point [get_property $hold points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+            lappend cells [string map {sky130_fd_sc_hd__ {}} [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]]
+        }
+    }
+    puts $adc [format "%s %.3f %.3f %s" $port [get_property $setup slack] [get_property $hold slack] [join $cells ,]]
+}
+close $adc
 
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 3 > $reports.paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.electrical.txt

@@ -1,6 +1,6 @@
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
-read_lef $cells/lef/sky130_fd_sc_hd.lef
+read_lef $::env(CELL_LEF)
 foreach view $::env(SRAM_LEFS) {
     read_lef $view
 }

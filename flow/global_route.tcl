@@ -23,12 +23,10 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
 
 # antennas
-# Nets into the SRAMs need diodes, since the run-time LEF gives the macro
-# inputs a gate area. The router's check adds a diode's area to the gate
-# area, so it reads the ratio of a repaired net too low. A margin of 70% to
-# make up for it added 534 diodes and cost rx 0.2 ns, so the repair keeps
-# half the limit free, and long SRAM inputs get buffers at placement.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 50
+# The margin covers the detours of detailed routing. Nets into the SRAMs
+# need the repair too, since the run-time LEF gives the macro inputs a gate
+# area, and long SRAM inputs get buffers at placement.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 detailed_placement
 check_placement
 
@@ -37,9 +35,13 @@ check_placement
 global_route -congestion_report_file $build/global_route.congestion.rpt
 
 # setup, then slew and hold on the detours of the second route
+# The estimates take the platform's via resistances, which lie under the
+# kit's that the routed stages extract with. On the same placement the first
+# extraction after detailed routing read rx 0.22 ns worse than this stage's
+# last estimate, so the margin here is 0.2 ns.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_pin_swap -few_cells -setup_margin 0.05
+repair_timing -setup -few_cells -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 
 # hold in shift mode
