@@ -2,6 +2,7 @@ set corners {slow fast}
 read_db $::env(FLOW_BUILD)/global_route.odb
 source flow/setup.tcl
 read_constraints 1
+use_kit_via_resistance
 keep_synchronizers
 pad_cells
 
@@ -33,10 +34,10 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $r
 # The kit's rules for maximum RC are the ones that sign-off reads at the slow
 # corner. With the platform's rules the flow read slews under 0.75 ns at 18
 # pins that sign-off read up to 0.94 ns, and met setup and recovery that
-# sign-off missed by 33 and 83 ps. The fast corner gets the same wires, so
-# hold keeps a 0.1 ns margin.
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.1 -extract_args [list -ext_model_file $rules] \
-    -design_args {-slew_margin 10 -cap_margin 10}
+# sign-off missed by 33 and 83 ps. Setup aims at 0.15 ns so that sign-off
+# reads at least 0.1 ns. The fast corner gets the same wires, so hold keeps
+# a 0.1 ns margin.
+repair_extracted_timing 0.15 0.1 $rules {-slew_margin 10 -cap_margin 10}
 
 # antennas left after the router's own repair
 # A repair here reads the global routes again and finds hundreds that the
