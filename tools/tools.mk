@@ -7,6 +7,7 @@ PNR := laypnr -exit -threads $(PNR_THREADS)
 SIM := poppy
 EQUIV := eqcheck
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit
+TIMER := sta -no_splash -exit -threads 4
 
 # one placement or synthesis job at a time holds the 8 threads
 .NOTPARALLEL:
