@@ -23,7 +23,8 @@ export SRAM_FAST_LIBS := $(SRAMS:%=$(KIT)/%.fast.lib)
 export SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
 
 .PHONY: synth floorplan place clock-tree route gds early check-floorplan check-floorplan-case check-clocks check-clocks-case \
-	check-utilization check-utilization-case signoff power-sources placement-image layout-image clean
+	check-utilization check-utilization-case signoff power-sources placement-image layout-image clean \
+	handoff handoff-check handoff-check-case
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -156,8 +157,92 @@ placement-image: $(BUILD)/placed.def
 layout-image: $(BUILD)/final.def
 	IMAGE_DEF=$< IMAGE_FILE=runs/layout.png $(PICTURE) scripts/layout_image.tcl
 
+# hand-off views of the routed design
+HANDOFF := build/handoff
+HANDOFF_RUNS := func_ss func_ff shift_ss shift_ff
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pwr.v $(HANDOFF)/$(TOP).ss.spef $(HANDOFF)/$(TOP).ff.spef
+HANDOFF_MODELS := $(HANDOFF_RUNS:%=$(HANDOFF)/$(TOP)_%.lib)
+HANDOFF_SDCS := $(HANDOFF)/$(TOP)_func.sdc $(HANDOFF)/$(TOP)_shift.sdc
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+
+$(HANDOFF_VIEWS) &: $(BUILD)/final.def flow/handoff.tcl $(SRAM_LEFS)
+	mkdir -p $(HANDOFF)/check
+	HANDOFF_DIR=$(HANDOFF) $(PNR) -log $(HANDOFF)/views.log flow/handoff.tcl
+
+# each mode's SDC without its drivers, for the timing models
+$(HANDOFF)/check/%.model.sdc: constraints/$(TOP)_%.sdc
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+# timing models, one mode and one corner in each session
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_VIEWS) flow/handoff_model.tcl $(HANDOFF)/check/func.model.sdc $(HANDOFF)/check/shift.model.sdc $(SRAM_LIBS)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/check/$$mode.model.sdc \
+	    $(PNR) -log $(HANDOFF)/model_$*.log flow/handoff_model.tcl
+
+# constraints at the block's boundary, written around the model
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF)/$(TOP)_%_ss.lib constraints/$(TOP)_%.sdc scripts/boundary_sdc.tcl scripts/model_wrapper.tcl
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* HANDOFF_SDC=constraints/$(TOP)_$*.sdc \
+	    $(TIMER) scripts/boundary_sdc.tcl > $(HANDOFF)/check/boundary_$*.log 2>&1 || (tail -20 $(HANDOFF)/check/boundary_$*.log; exit 1)
+
+# each view read back once, and the models' port timing against the flat
+# design's at the same mode and corner
+# In the functional mode rst_n and the scan ports are bounded by
+# set_max_delay -ignore_clock_latency. The model's checks and arcs hold the
+# clock tree's latency, which that bound leaves out, so these ports differ by
+# about the latency and are exempt there.
+HANDOFF_TOLERANCE := 20
+HANDOFF_EXEMPT := func:rst_n func:scan_in func:scan_out
+
+handoff-check: handoff $(BUILD)/$(TOP).gds
+	status=0; \
+	CHECK_LEF=$(HANDOFF)/$(TOP).lef CHECK_DEF=$(BUILD)/final.def \
+	    $(PNR) -log $(HANDOFF)/check/abstract.log scripts/check_abstract.tcl > /dev/null 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|    |abstract)" $(HANDOFF)/check/abstract.log; \
+	CHECK_NETLIST=$(HANDOFF)/$(TOP).pwr.v \
+	    $(PNR) -log $(HANDOFF)/check/power_netlist.log scripts/check_power_netlist.tcl > /dev/null 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|    |netlist)" $(HANDOFF)/check/power_netlist.log; \
+	CHECK_LEF=$(HANDOFF)/$(TOP).lef CHECK_GDS=$(BUILD)/$(TOP).gds \
+	    klayout -zz -r scripts/check_gds.py > $(HANDOFF)/check/gds.log 2>&1 || status=1; \
+	cat $(HANDOFF)/check/gds.log; \
+	for corner in ss ff; do \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	        $(TIMER) scripts/check_netlist.tcl > $(HANDOFF)/check/netlist_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(netlist|worst|tns|Found)" $(HANDOFF)/check/netlist_$$corner.log | sed "s/^/$$corner /"; \
+	done; \
+	for run in $(HANDOFF_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF)/check/$$mode.model.sdc \
+	        $(TIMER) scripts/check_model.tcl > $(HANDOFF)/check/model_$$run.log 2>&1 || status=1; \
+	done; \
+	python3 scripts/compare_ports.py $(HANDOFF)/check "$(HANDOFF_RUNS)" $(HANDOFF_TOLERANCE) "$(HANDOFF_EXEMPT)" \
+	    > $(HANDOFF)/check/ports.txt || status=1; \
+	cat $(HANDOFF)/check/ports.txt; \
+	exit $$status
+
+# The checks must fail on an abstract with adc_i[0] on met2, on the netlist
+# without supplies in place of the one with them, and on the ss model held
+# against the flat design at ff.
+handoff-check-case: handoff $(BUILD)/$(TOP).gds
+	mkdir -p $(HANDOFF)/case
+	sed '/^  PIN adc_i\[0\]$$/,/^  END adc_i\[0\]$$/s/^      LAYER met3 ;/      LAYER met2 ;/' $(HANDOFF)/$(TOP).lef > $(HANDOFF)/case/$(TOP).lef
+	! CHECK_LEF=$(HANDOFF)/case/$(TOP).lef CHECK_DEF=$(BUILD)/final.def \
+	    $(PNR) -log $(HANDOFF)/case/abstract.log scripts/check_abstract.tcl > /dev/null 2>&1
+	grep "^FAIL signal pins" $(HANDOFF)/case/abstract.log
+	! CHECK_LEF=$(HANDOFF)/case/$(TOP).lef CHECK_GDS=$(BUILD)/$(TOP).gds \
+	    klayout -zz -r scripts/check_gds.py > $(HANDOFF)/case/gds.log 2>&1
+	grep "^FAIL pin labels" $(HANDOFF)/case/gds.log
+	! CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
+	    $(PNR) -log $(HANDOFF)/case/power_netlist.log scripts/check_power_netlist.tcl > /dev/null 2>&1
+	grep "^FAIL supply pins" $(HANDOFF)/case/power_netlist.log
+	cp $(HANDOFF)/check/model_func_ss.txt $(HANDOFF)/case/model_func_ss.txt
+	cp $(HANDOFF)/check/flat_func_ff.txt $(HANDOFF)/case/flat_func_ss.txt
+	! python3 scripts/compare_ports.py $(HANDOFF)/case func_ss $(HANDOFF_TOLERANCE) "$(HANDOFF_EXEMPT)" > $(HANDOFF)/case/ports.txt
+	grep "^FAIL port timing" $(HANDOFF)/case/ports.txt
+
 clean:
-	rm -rf $(BUILD) build/signoff_early build/signoff_ci build/signoff_full build/signoff_function build/scan
+	rm -rf $(BUILD) build/handoff build/signoff_early build/signoff_ci build/signoff_full build/signoff_function build/scan
 
 include tools/equivalence.mk
 include tools/sim.mk
