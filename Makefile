@@ -24,7 +24,7 @@ export SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
 
 .PHONY: synth floorplan place clock-tree route gds early check-floorplan check-floorplan-case check-clocks check-clocks-case \
 	check-utilization check-utilization-case signoff power-sources placement-image layout-image clean \
-	handoff handoff-check handoff-check-case
+	handoff handoff-check handoff-check-case pin-orders
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -95,12 +95,19 @@ early: $(BUILD)/placed.def
 	signoff run signoff/parakou_rru.toml --early $(BUILD)/placed.def --out build/signoff_early
 
 check-floorplan: $(BUILD)/placed.def
-	CHECK_DEF=$(BUILD)/placed.def CHECK_PINS=flow/pins $(PNR) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/placed.def CHECK_PINS=flow/pins CHECK_ORDERS=doc/pins \
+	    $(PNR) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
-# the check must fail on pin files whose west and east edges are swapped
+# the check must fail on pin files whose west and east edges are swapped, and
+# on pin orders with two ADC pins swapped
 check-floorplan-case: $(BUILD)/placed.def
-	! CHECK_DEF=$(BUILD)/placed.def CHECK_PINS=tests/cases/pins_swapped $(PNR) -log $(BUILD)/check_floorplan_case.log scripts/check_floorplan.tcl
+	! CHECK_DEF=$(BUILD)/placed.def CHECK_PINS=tests/cases/pins_swapped CHECK_ORDERS=doc/pins \
+	    $(PNR) -log $(BUILD)/check_floorplan_case.log scripts/check_floorplan.tcl
 	grep -q "^FAIL pin sides" $(BUILD)/check_floorplan_case.log
+	! CHECK_DEF=$(BUILD)/placed.def CHECK_PINS=flow/pins CHECK_ORDERS=tests/cases/pin_orders_swapped \
+	    $(PNR) -log $(BUILD)/check_floorplan_orders_case.log scripts/check_floorplan.tcl
+	grep -q "^FAIL pin orders" $(BUILD)/check_floorplan_orders_case.log
+
 
 # clock trees of the routed layout at each mode and corner
 CLOCK_INSERTION := rx_clk 4.5 tx_clk 4.0 reg_clk 4.0
@@ -240,6 +247,10 @@ handoff-check-case: handoff $(BUILD)/$(TOP).gds
 	cp $(HANDOFF)/check/flat_func_ff.txt $(HANDOFF)/case/flat_func_ss.txt
 	! python3 scripts/compare_ports.py $(HANDOFF)/case func_ss $(HANDOFF_TOLERANCE) "$(HANDOFF_EXEMPT)" > $(HANDOFF)/case/ports.txt
 	grep "^FAIL port timing" $(HANDOFF)/case/ports.txt
+
+# pin orders for the neighbouring blocks, from the routed layout
+pin-orders: $(BUILD)/final.def scripts/pin_order.tcl
+	PIN_DEF=$< PIN_ORDERS=doc/pins $(PNR) -log $(BUILD)/pin_order.log scripts/pin_order.tcl
 
 clean:
 	rm -rf $(BUILD) build/handoff build/signoff_early build/signoff_ci build/signoff_full build/signoff_function build/scan

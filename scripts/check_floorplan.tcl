@@ -1,5 +1,6 @@
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set pins_dir $::env(CHECK_PINS)
+set orders_dir $::env(CHECK_ORDERS)
 read_lef $cells/techlef/sky130_fd_sc_hd__nom.tlef
 read_lef $cells/lef/sky130_fd_sc_hd.lef
 foreach view $::env(SRAM_LEFS) {
@@ -190,6 +191,58 @@ foreach bterm [$block getBTerms] {
     }
 }
 verdict "pin sides" $problems
+
+# pin orders of the neighbours
+# Each edge holds exactly the pins of its committed order, in that order, on
+# the same layer and centred within 1 nm of the same position.
+set problems {}
+set layout_edges {west {} east {} south {} north {}}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    foreach edge {west east south north} {
+        switch $edge {
+            west { set on [expr {[$box xMin] == [$die xMin]}] }
+            east { set on [expr {[$box xMax] == [$die xMax]}] }
+            south { set on [expr {[$box yMin] == [$die yMin]}] }
+            north { set on [expr {[$box yMax] == [$die yMax]}] }
+        }
+        if {$on} {
+            if {$edge in {west east}} {
+                set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            } else {
+                set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            }
+            dict lappend layout_edges $edge [list [$bterm getName] $layer $centre]
+            break
+        }
+    }
+}
+foreach edge {west east south north} {
+    set committed {}
+    set channel [open $orders_dir/$edge.txt r]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne "" && ![string match #* $line]} {
+            lappend committed $line
+        }
+    }
+    close $channel
+    set layout [lsort -real -index 2 [dict get $layout_edges $edge]]
+    if {[llength $layout] != [llength $committed]} {
+        lappend problems "$edge edge has [llength $layout] pins, $edge.txt [llength $committed]"
+    }
+    foreach pin $layout wanted $committed {
+        lassign $pin name layer centre
+        lassign $wanted wanted_name wanted_layer wanted_centre
+        if {$name ne $wanted_name || $layer ne $wanted_layer || $wanted_centre eq "" || abs($centre - $wanted_centre) > 0.001} {
+            lappend problems "$edge: $name $layer [format %.3f $centre] where $edge.txt has $wanted"
+        }
+    }
+}
+verdict "pin orders" $problems
 
 # routing layers: signals on met1 to met4, met5 for power only
 set problems {}
