@@ -126,3 +126,12 @@ paths, the causes and the figures before and after.
      - 0 router; 0 in the kit deck
      - 56.7%
      - ``closure.rst``, ``signoff_full.txt``
+   * - hand-off views of the layout of 1e4c469, scripts of 31fdf13
+     - abstract, netlists, SPEF, timing models, read back
+     - rx -0.077 (timer, ss SPEF)
+     - -0.328
+     - +0.097 at ff, minimum RC
+     - 
+     - 
+     - 
+     - ``handoff.rst``

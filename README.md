@@ -49,6 +49,11 @@ make ci               # the test command: functional sign-off checks, the flow a
 make gds              # RTL to GDS, about twelve minutes on 8 threads
 make signoff          # clean rebuild, the whole sign-off and the own checks
 make model            # Murphi models of the crossing protocols (outside CI)
+make handoff          # abstract, netlists, SPEF, timing models and boundary SDC
+                      # of the routed layout in build/handoff
+make handoff-check    # each hand-off view read back, the models' port timing
+                      # against the flat design's (outside CI)
+make pin-orders       # doc/pins from the routed layout
 ```
 
 The sign-off command `signoff` is installed on the machine and is the project's sign-off; `signoff/parakou_rru.toml` configures it. The synthesis, layout, simulation and equivalence tools are named only in `tools/`, whose README gives their versions and the step each runs.
@@ -59,4 +64,5 @@ The sign-off command `signoff` is installed on the machine and is the project's 
 - `doc/interface.rst`: ports, registers, records and the outcome where requests meet.
 - `doc/protocols.rst`: the crossing protocols under domain resets, as model-checked.
 - `doc/design_review.rst`: the review findings with their fixes and covering tests.
+- `doc/pins/`: the pin order of each edge for the neighbouring blocks, generated from the routed layout and held by the floorplan check.
 - `runs/`: the run records.
