@@ -1,0 +1,292 @@
+Chip integration of parakou_rru
+===============================
+
+parakou_rru is delivered as a hard block of 4,002.0 by 1,335.5 um in sky130hd with its 13 SRAM macros inside. The chip holds four identical instances, one per readout feedline. Each instance takes its feedline's ADC samples at the west edge, drives its four drive lines at the east edge, exchanges triggers with the chip sequencer at the north edge and is served by the host interface at the south edge. No input, strap or view differs between instances, so the host tells them apart by its own address decoding (ID reads 0x7272_0408 in each).
+
+The block is not signed off. The figures below come from runs on the routed layout of commit 1e4c469, which are named as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - name used here
+     - run
+   * - sign-off run
+     - the whole sign-off run on the layout of commit 1e4c469 (``signoff run --record`` on a clean build), SIGNOFF OPEN with 27 checks passed and the antenna and electrical checks open
+   * - clock check
+     - ``make check-clocks`` on the layout of commit 1e4c469, at the slow and fast corners in both modes
+   * - routed netlist
+     - the netlist of the layout of commit 1e4c469 (``final.v`` of ``make route``), read for the scan chains
+
+Placement
+---------
+
+The outline is 4,002.0 by 1,335.52 um (5.34 mm2). The core lies 5.06 um inside the west and east edges and 5.44 um inside the south and north edges, and the block's cells and macros stay within it. Every instance is placed unrotated and unmirrored (R0), because each edge faces one neighbor. The north edge lies against the flux-bias block and the south edge against the host interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - neighbor
+     - ports
+     - pins, layer
+     - pin span (um)
+   * - west
+     - ADC capture block
+     - ``adc_i``, ``rx_clk``, ``adc_q``
+     - 25, met3
+     - y 666.06 to 698.70, ``rx_clk`` at y 682.38
+   * - east
+     - drive block
+     - ``drv_valid``, ``drv_data``, ``tx_clk``
+     - 261, met3
+     - y 505.58 to 859.18, ``tx_clk`` at y 682.38
+   * - north
+     - flux-bias block, with the chip sequencer's trigger lines
+     - ``seq_trig_*``, ``seq_meas_*``
+     - 22, met2
+     - x 3,204.13 to 3,223.45
+   * - south
+     - host interface
+     - ``csr_*``, ``res_*``, ``reg_clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 154, met2
+     - x 1,590.45 to 1,731.21, ``reg_clk`` at x 1,668.65
+
+Pins sit on the outline at a pitch of 1.36 um on met3 and 0.92 um on met2, in the order of the pin order files (Hand-off views). The north pins lie in the 60 um gap between kernel memory K5 and pulse memory P0, and the south pins in the 193.1 um gap between the boundary memory and P1. The chip must leave room outside each pin span for its wires to reach the pins on their own layer.
+
+Signals route on met1 to met4 and the grid uses met5 for its straps only. The sign-off run found no net above met4 and no signal wire on met5. The chip places no cell inside the outline and routes nothing on met1 to met4 over it. Above the block only met5 is free for the chip, in the 24.0 um gaps between the block's straps. met5 is the kit's top metal, so nothing else is left above it.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Each rail has 24 horizontal met5 straps, 3.2 um wide, which span the full width of the outline from x 0 to 4,002.0 um. ``VDD`` straps are centred at y = 59.84 + 54.4k um and ``VSS`` straps at y = 32.64 + 54.4k um (k = 0 to 23), so the rails alternate every 27.2 um and each has 76.8 um of met5 across the height. Below them lie met4 straps of 1.6 um every 27.2 um and the met1 rails, and the SRAM rings are joined from the met5 straps.
+
+The grid is fed only at the west and east ends of its straps, 48 points per rail, listed in the power settings of the sign-off configuration (``signoff/parakou_rru.power.toml``, x = 1.0 and 4,001.0 um at each strap's height). The chip connects its grid to every strap at both ends, for example by continuing its own met5 straps at the same heights across the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off run)
+     - VDD
+     - VSS
+   * - current over the workload's window
+     - 186.9 mA
+     - 186.9 mA
+   * - fed at the west ends, at the east ends
+     - 95.9 mA, 91.1 mA
+     - 93.7 mA, 93.3 mA
+   * - largest current at one feed point
+     - 11.7 mA (west end, y 277.44)
+     - 9.8 mA (west end, y 1,066.24)
+   * - worst static IR drop
+     - 1.72% (30.9 mV)
+     - 1.66% (29.9 mV)
+   * - average static IR drop
+     - 19.3 mV
+     - 18.4 mV
+
+The current is the sign-off run's power of 336.5 mW at the typical corner (tt, 25 C, 1.80 V) divided by 1.80 V. The power is averaged over the window of sustained traffic in the testbench's ``workload`` run (234,165 to 270,585 ns), and the IR drop is solved with ideal supplies at the 48 feed points of each rail. The SRAMs take 134.5 mW of the total, as their typical Liberty view and the assumed 5 mW per 256x32 and 7 mW per 512x32 macro give it, and the activity comes from a simulation without cell delays, so power, current and IR drop are estimates. Four instances draw 747.8 mA per rail. The current at the slow corner (1.60 V) has not been measured.
+
+The specification's limit of 3% static drop per rail is shared between the chip and the block, since their drops add. The block takes 1.72% of VDD and 1.66% of VSS, so the chip's grid must hold its own static drop to the strap ends within 1.28% on VDD and 1.34% on VSS (23.1 and 24.1 mV at 1.80 V).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - entry
+     - root gate (location in um)
+     - stop request
+   * - ``rx_clk``
+     - 8.888 ns
+     - forwarded by the ADC capture block with its data
+     - west, mid-height
+     - ``u_clock_reset_control.u_rx.u_root_gate.u_cell`` (1,788.94, 628.32)
+     - CLOCK_CONTROL bit 0
+   * - ``tx_clk``
+     - 10.0 ns
+     - the drive block's PLL
+     - east, mid-height
+     - ``u_clock_reset_control.u_tx.u_root_gate.u_cell`` (3,977.62, 680.00)
+     - CLOCK_CONTROL bit 1
+   * - ``reg_clk``
+     - 20.0 ns
+     - chip control
+     - south, in the register pin gap
+     - ``u_clock_reset_control.u_reg.u_root_gate.u_cell`` (1,726.84, 391.68)
+     - none
+
+The three clocks are asynchronous to each other and to the other instances. Each root gate is a ``sky130_fd_sc_hd__sdlclkp_4`` whose enable register runs on the ungated clock, so the pin keeps its load while the gate is closed. The Gray counts and clock monitors also run on the ungated clock.
+
+The block's trees are built inside it, so the chip balances its neighbors against the block's insertion delay. Every port budget except the ADC's counts from the mean clock arrival at the block's port registers, and the neighbor's registers on that interface should see their clock at that time. The table gives the sign-off run's arrivals at the block's 16,699 flip-flop clock pins and their mean over the port registers.
+
+=========  ====================  ==========  ====================  ==========
+clock      ss, flip-flops (ns)   ss, mean    ff, flip-flops (ns)   ff, mean
+=========  ====================  ==========  ====================  ==========
+rx_clk     4.300 to 4.566        4.433       1.507 to 1.680        1.627
+tx_clk     2.596 to 2.877        2.785       0.938 to 1.052        1.015
+reg_clk    2.863 to 3.009        2.941       1.050 to 1.102        1.076
+=========  ====================  ==========  ====================  ==========
+
+At ss the port registers lie within 0.112, 0.058 and 0.079 ns of their mean (sign-off run). The clock check, which adds the 26 macro clock pins and uses the flow's own extraction, reads rx_clk 4.136 to 4.465 ns, tx_clk 2.623 to 2.890 ns and reg_clk 2.739 to 2.931 ns at ss, and 1.659 to 1.848, 0.999 to 1.156 and 1.099 to 1.188 ns at ff. The arrivals are the same in the shift mode.
+
+``rx_clk`` is source-synchronous with ``adc_i`` and ``adc_q``. Their budget counts from the rising edge of ``rx_clk`` at its pin. The samples must be valid at the pins within 4.0 ns of that edge and stay valid until the next one. The chip routes ``rx_clk`` and the 24 data bits from the ADC capture block as one matched group to hold that relation at the block's pins. Inside, the capture registers' hold is met against the tree's own insertion delay.
+
+A stop of ``rx_clk`` or ``tx_clk`` is requested by writing 1 to its bit of CLOCK_CONTROL (0x0002) and a run by writing 0. STATUS (0x0001) shows whether each clock runs, whether its domain serves accesses and whether it is stopped on request. ``reg_clk`` cannot be stopped on request. The clock monitors also close a root gate, ``reg_clk``'s included, when they find its clock stopped (The stop contract).
+
+Reset and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - functional mode
+     - shift mode
+   * - ``rst_n``
+     - chip reset, asynchronous, active low, bounded by 8.888 ns to every reset synchronizer
+     - driven by the tester like a scan input, 20 ns budget, reaches every asynchronous reset directly
+   * - ``scan_en``
+     - held at 0
+     - 1, scan flip-flops take ``SCD`` and every SRAM is deselected
+   * - ``test_mode``
+     - held at 0
+     - 1, every clock gate is open and every asynchronous reset follows ``rst_n``
+
+``rst_n`` must be low for at least 100 ns. It clears every flip-flop, the configuration included, and keeps the memory contents. After it rises, each domain leaves reset after 21 cycles of its own clock (186.6 ns on ``rx_clk``, 210 ns on ``tx_clk``, 420 ns on ``reg_clk``). A domain reset that follows a clock stop lasts at least 19 cycles of its own clock (168.9, 190 and 380 ns) and at least until every running domain's monitor has seen the clock run again. The sign-off run met recovery and removal on every asynchronous reset pin in both modes at every corner.
+
+The block has 16 scan chains. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, stays within one clock domain and shifts on that domain's clock pin. The lengths below were counted in the routed netlist. Each scan flip-flop's ``SCD`` input was traced back through buffers and inverters to the flip-flop or port that drives it, each chain was followed from its ``scan_in`` port to its ``scan_out`` port, and each flip-flop's clock was traced back to its clock pin. The counts cover all 16,699 flip-flops and agree with the flow's stitching report, and ``make scan-sim`` on the routed netlist shifted a pattern through all 16 chains.
+
+=========  =========  ===========================
+chains     clock      flip-flops per chain
+=========  =========  ===========================
+0 to 7     rx_clk     1,217 each
+8 to 11    rx_clk     1,223, 1,218, 1,228, 1,240
+12, 13     tx_clk     753, 764
+14, 15     reg_clk    248, 289
+=========  =========  ===========================
+
+In shift every clock runs at 40 ns (25 MHz), so a full load of the longest chain takes 1,240 cycles, 49.6 us. The chains do not cross domains, and the three shift clocks need no phase relation. ``scan_in`` and ``scan_out`` have 20 ns each way, counted from the mean arrival at the port registers of the chain's clock, the functional ports keep their functional budgets (the ADC's then counts from the mean arrival too), and setup uncertainty is 1.2 ns. In the functional mode ``scan_in`` must be held still and ``scan_out`` is not read, so both are bounded only by 8.888 ns.
+
+While ``scan_en`` is 1 every SRAM is deselected, with ``csb0``, ``csb1`` and ``web0`` held high by the memory wrappers, so no memory is read or written and the kernel, boundary and pulse memories keep their contents through a shift. A capture cycle (``scan_en`` 0, ``test_mode`` 1) can still access them.
+
+Interfaces
+----------
+
+Each input is driven by a ``sky130_fd_sc_hd__buf_2`` and each output loaded with 15 fF in both modes, and the chip's real drivers and loads are timed with the hand-off models. Every port has a buffer at its pin and a register beside it. A budget is the time given to the neighbor outside the block, with a minimum of 0 ns each way, and the slacks show what remains inside the block (sign-off run, functional mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+     - register beside the pins
+     - setup slack at ss, hold slack at ff
+   * - ``adc_i``, ``adc_q``
+     - rx_clk
+     - in 4.0 ns, from ``rx_clk`` at its pin
+     - ``u_rx_core.u_adc_capture.port_i``, ``port_q``
+     - 0.740, 0.456 ns
+   * - ``seq_trig_*`` in, ``seq_trig_ready``, ``seq_meas_*`` out
+     - rx_clk
+     - 4.4 ns each way
+     - ``u_rx_core.u_readout_controller`` (trigger registers, ``seq_trig_ready``), ``u_rx_core.u_reset_sequencer`` (``seq_meas_*``)
+     - 0.852 in and 0.928 out, 0.218 ns
+   * - ``drv_valid``, ``drv_data``
+     - tx_clk
+     - out 4.5 ns
+     - ``u_tx_core.gen_line[l].u_player.drv_valid``, ``drv_data``
+     - 3.178, 0.245 ns
+   * - ``csr_*``
+     - reg_clk
+     - 9 ns each way
+     - ``u_register_port`` (``req_q``, ``we_q``, ``addr_q``, ``wdata_q``, ``csr_ack``, ``csr_err``, ``csr_rdata``)
+     - 6.646, 0.082 ns
+   * - ``res_valid``, ``res_data`` out, ``res_ready`` in
+     - reg_clk
+     - 9 ns each way
+     - ``u_result_port`` (``res_valid``, ``res_data``), ``u_result_fifo`` read pointer for ``res_ready``
+     - 4.404, 0.477 ns
+
+The handshakes are given in full in the interface document (Interface of parakou_rru, sections Triggers, Drive lines, Results and Register port).
+
+* Trigger (north). A trigger is accepted at a rising edge of ``rx_clk`` at which ``seq_trig_valid`` and ``seq_trig_ready`` are both high, and tag, set and reset flag are taken with it. Among other conditions, ``seq_trig_ready`` is low while rx is in reset, draining, writing abort records or out of result credits.
+* Re-measurement (north). ``seq_meas_valid`` is high for one cycle with ``seq_meas_qubits`` and has no ready. The chip sequencer answers with a later trigger.
+* Drive samples (east). ``drv_valid[l]`` is high for exactly the cycles of a pulse on line ``l``, and ``drv_data[64*l+63 : 64*l]`` carries two complex samples, zero while not valid. There is no back-pressure.
+* Register port (south). An access is a four-phase handshake on ``reg_clk``. The host holds ``csr_req`` and its fields until ``csr_ack`` rises with ``csr_rdata`` and ``csr_err``, and the block holds those until ``csr_req`` falls.
+* Results (south). A record moves at a rising edge of ``reg_clk`` at which ``res_valid`` and ``res_ready`` are both high, and ``res_data`` holds while it waits.
+
+The stop contract
+-----------------
+
+Any clock can stop at any time while the others run, for example during an ADC recalibration or a relock of the drive PLL. The behaviour below is that of the parakou_rru specification (Clock monitors, Resets) and the interface document (Clock stops and domain resets). A pause under 100 ns is not a stop and the domain carries on. A stop of 120 ns or more always resets the domain, and one between 100 and 120 ns may. A running partner finds the stop after about 110 ns without an edge (107 ns for the monitors in rx, 110 ns in tx and 120 ns in reg), closes the domain's root gate and asserts its domain reset, and the domain's outputs then take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` low and the data outputs 0. This happens at most 220 ns after the last edge. When the clock returns, the domain leaves reset after the lengths under Reset and test and then serves as after any domain reset. A stop requested through CLOCK_CONTROL first drains the domain and then closes its gate. The ADC capture block drives only inputs and sees no change, and its samples are ignored while rx is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - north (chip sequencer)
+     - east (drive block)
+     - south (host)
+   * - ``rx_clk`` stops
+     - triggers and re-measurement requests stop. Each readout accepted and not yet recorded gets one abort record, oldest first, when rx leaves reset, and ``seq_trig_ready`` stays low until they are written
+     - pulses already playing run to their end. No pulse is replayed
+     - records already in the result FIFO are still offered. An access to an rx register or memory returns ``csr_err`` within 64 ``reg_clk`` cycles
+   * - ``rx_clk`` stop requested
+     - ``seq_trig_ready`` falls, the open readouts finish and their result records are written, then rx stops without abort records
+     - as above
+     - as above once stopped, and STATUS shows rx stopped on request
+   * - ``tx_clk`` stops
+     - triggers and results continue at full rate. A qubit whose pulse was cut off is named by ``seq_meas_valid``
+     - a playing pulse is cut short and ``drv_valid`` falls. No pulse is replayed
+     - an access to a pulse entry or pulse memory returns ``csr_err`` within 64 ``reg_clk`` cycles. A posted pulse-memory write is kept
+   * - ``tx_clk`` stop requested
+     - a pulse request that reaches tx after the request ends as cut off and its qubit is named by ``seq_meas_valid``
+     - the pulses in progress and the posted writes finish, then tx stops
+     - as above once stopped, and STATUS shows tx stopped on request
+   * - ``reg_clk`` stops
+     - triggers continue at full rate until the 16 records of the result FIFO are spoken for, then ``seq_trig_ready`` stays low
+     - unaffected
+     - ``csr_ack`` and ``res_valid`` are low and an access in progress is cleared. No record is dropped, and one that was offered is offered again
+
+The sign-off run's testbench stopped and restarted each clock at least 23 times in its ``workload`` run, and an access to a stopped domain ended in 12 ``reg_clk`` cycles against the limit of 64.
+
+Known limits
+------------
+
+* The sign-off run leaves 12 nets over the side-area antenna rule on met4, by up to 66%, and 0.891 ns of slew at 2 pins of one net against 0.75 ns. Both stand open.
+* With sign-off parasitics the latest ``rx_clk`` flip-flop clock pin arrives at 4.566 ns at ss, over the specification's insertion limit of 4.5 ns, while the clock check reads 4.465 ns.
+* The worst setup slack at ss is +0.045 ns, in the rx datapath of tone 7 (sign-off run).
+* The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
+* A stop whose gap lies just above a monitor's threshold can let the domain take one or two steps before its gate closes, and a pulse that starts at the second edge back can then be cut. A partner that itself paused can reset a domain 5 to 9 edges after the domain's own return. A domain that stops while its partners are stopped is reset only at the third edge after its return (parakou_rru specification, Clock monitors).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed layout under ``build/handoff/``, and ``make gds`` writes the layout itself. The pin order files are generated from the routed layout and kept in ``doc/pins/``, one per edge, giving each pin's name, layer and centre in the order of the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``build/flow/parakou_rru.gds``, with the SRAM layouts merged
+   * - abstract
+     - ``parakou_rru.lef``, met1 to met4 blocked over the outline and the met5 straps as the ``VDD`` and ``VSS`` pins
+   * - timing models
+     - ``parakou_rru_func_ss.lib``, ``parakou_rru_func_ff.lib``, ``parakou_rru_shift_ss.lib``, ``parakou_rru_shift_ff.lib``
+   * - netlists
+     - ``parakou_rru.v`` without power pins, ``parakou_rru.pwr.v`` with them
+   * - parasitics
+     - ``parakou_rru.ss.spef`` (maximum RC), ``parakou_rru.ff.spef`` (minimum RC)
+   * - constraints
+     - ``parakou_rru_func.sdc``, ``parakou_rru_shift.sdc``, at the block's boundary
+   * - pin orders
+     - ``doc/pins/west.txt``, ``east.txt``, ``north.txt``, ``south.txt``
+   * - routed database
+     - ``build/flow/final.def`` and ``detail_route.odb``, written by ``make route``

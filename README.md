@@ -58,5 +58,6 @@ The sign-off command `signoff` is installed on the machine and is the project's 
 - `doc/specification.rst`: the design, its clocking, floorplan and derived sizes.
 - `doc/interface.rst`: ports, registers, records and the outcome where requests meet.
 - `doc/protocols.rst`: the crossing protocols under domain resets, as model-checked.
+- `doc/integration.rst`: placement, power, clocks, reset, test, interfaces and hand-off views for chip integration.
 - `doc/design_review.rst`: the review findings with their fixes and covering tests.
 - `runs/`: the run records.
