@@ -3,6 +3,7 @@ module classifier #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic point_valid,
   input  logic [TONES-1:0][23:0] point_i,
@@ -129,6 +130,7 @@ module classifier #(
 
   sram_256x32 u_boundary (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(p0_en),
     .p0_we(p0_we),
     .p0_addr(p0_addr),

@@ -4,6 +4,7 @@ module rx_core #(
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
+  input  logic scan_en,
 
   input  logic [11:0] adc_i,
   input  logic [11:0] adc_q,
@@ -122,6 +123,7 @@ module rx_core #(
       .clk(clk),
       .rst_n(rst_n),
       .keep_rst_n(keep_rst_n),
+      .scan_en(scan_en),
       .sample_i(sample_i),
       .sample_q(sample_q),
       .sample_first(sample_first),
@@ -183,6 +185,7 @@ module rx_core #(
   ) u_classifier (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .point_valid(point_valid[0]),
     .point_i(class_point_i),
     .point_q(class_point_q),

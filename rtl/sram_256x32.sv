@@ -1,5 +1,6 @@
 module sram_256x32 (
   input  logic clk,
+  input  logic scan_en,
   input  logic p0_en,
   input  logic p0_we,
   input  logic [7:0] p0_addr,
@@ -15,16 +16,17 @@ module sram_256x32 (
   logic p0_reading;
   logic p1_reading;
 
+  // deselected while the chains shift, so that scan data never writes
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0(clk),
-    .csb0(!p0_en),
-    .web0(!p0_we),
+    .csb0(!p0_en || scan_en),
+    .web0(!p0_we || scan_en),
     .wmask0(4'hF),
     .addr0(p0_addr),
     .din0(p0_wdata),
     .dout0(macro_dout0),
     .clk1(clk),
-    .csb1(!p1_en),
+    .csb1(!p1_en || scan_en),
     .addr1(p1_addr),
     .dout1(macro_dout1)
   );

@@ -1,5 +1,6 @@
 module sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        p0_en,
   input  logic        p0_we,
@@ -15,16 +16,17 @@ module sram_512x32 (
   logic [31:0] p0_dout;
   logic [31:0] p1_dout;
 
+  // deselected while the chains shift, so that scan data never writes
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
-    .csb0   (~p0_en),
-    .web0   (~p0_we),
+    .csb0   (~p0_en | scan_en),
+    .web0   (~p0_we | scan_en),
     .wmask0 (4'hf),
     .addr0  (p0_addr),
     .din0   (p0_wdata),
     .dout0  (p0_dout),
     .clk1   (clk),
-    .csb1   (~p1_en),
+    .csb1   (~p1_en | scan_en),
     .addr1  (p1_addr),
     .dout1  (p1_dout)
   );

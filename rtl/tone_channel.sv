@@ -2,6 +2,7 @@ module tone_channel (
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
+  input  logic scan_en,
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,
   input  logic sample_first,
@@ -235,6 +236,7 @@ module tone_channel (
 
   sram_256x32 u_kernel_memory (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(port0_enable),
     .p0_we(access_write),
     .p0_addr(access_address),

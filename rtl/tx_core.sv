@@ -7,6 +7,7 @@ module tx_core #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  keep_rst_n,
+  input  logic                  scan_en,
 
   input  logic [TONES-1:0]      pulse_start,
   input  logic [TONES-1:0]      pulse_kind,
@@ -121,6 +122,7 @@ module tx_core #(
 
     sram_512x32 u_memory (
       .clk      (clk),
+      .scan_en  (scan_en),
       .p0_en    (p0_en),
       .p0_we    (p0_we),
       .p0_addr  (p0_addr),
