@@ -35,14 +35,23 @@ def read_chains(report):
     return chains
 
 
-def count_scan_flops(netlist):
+def read_netlist(netlist):
     try:
         text = Path(netlist).read_text()
     except OSError as error:
         fail(f"netlist: {error}")
     if not re.search(r"^\s*module\s+parakou_rru\b", text, re.M):
         fail(f"netlist: {netlist} has no module parakou_rru")
-    return len(re.findall(r"^\s*sky130_fd_sc_hd__se?df\w+\s", text, re.M))
+    flops = len(re.findall(r"^\s*sky130_fd_sc_hd__se?df\w+\s", text, re.M))
+    macros = sorted(name.lstrip("\\") for name in re.findall(r"^\s*sky130_sram_\w+\s+(\\\S+|\S+)", text, re.M))
+    return flops, macros
+
+
+# instance of the macro that a monitor sits in
+def macro_of(monitor):
+    name = monitor.strip()
+    name = name.removeprefix("scan_shift_tb.dut.").removesuffix(".u_shift_monitor")
+    return name.strip().lstrip("\\").rstrip()
 
 
 # the signature names the chain, so a swapped or crossed pair shows up
@@ -56,7 +65,7 @@ def chain_stream(index, shifts):
 
 def prepare(args):
     chains = read_chains(args.report)
-    flops = count_scan_flops(args.netlist)
+    flops, macros = read_netlist(args.netlist)
     total = sum(length for _, length in chains.values())
     longest = max(length for _, length in chains.values())
 
@@ -74,12 +83,13 @@ def prepare(args):
         for index in range(CHAINS):
             setup.write(f"{DOMAINS.index(chains[index][0]):x}\n")
     (out / "observed.txt").unlink(missing_ok=True)
+    (out / "macros.txt").unlink(missing_ok=True)
     state = {"netlist": args.netlist, "flops": flops, "shifts": shifts,
-             "chains": {str(index): chains[index] for index in range(CHAINS)}}
+             "chains": {str(index): chains[index] for index in range(CHAINS)}, "macros": macros}
     (out / "chains.json").write_text(json.dumps(state, indent=1) + "\n")
 
     print(f"scan shift: {CHAINS} chains, {total} flip-flops in the stitch report, "
-          f"{flops} scan flip-flops in {args.netlist}, {shifts} shifts")
+          f"{flops} scan flip-flops and {len(macros)} macros in {args.netlist}, {shifts} shifts")
     if flops != total:
         fail(f"scan coverage: the chains hold {total} flip-flops and the netlist has {flops}")
 
@@ -135,7 +145,49 @@ def check(args):
         print(f"FAIL {label}: {', '.join(problems)}")
 
     print(f"scan shift: {CHAINS - failed} passed, {failed} failed")
-    if failed:
+
+    # macro selects and write enable while the chains shift
+    try:
+        records = (out / "macros.txt").read_text().splitlines()
+    except OSError as error:
+        fail(f"macro pins: {error}")
+    if not records or records[-1] != "end":
+        fail("macro pins: macros.txt has no end mark")
+    monitored = {}
+    for record in records[:-1]:
+        fields = record.split(maxsplit=6)
+        if len(fields) != 7:
+            fail(f"macro pins: malformed line '{record}'")
+        monitored[macro_of(fields[6])] = [int(field) for field in fields[:5]] + [float(fields[5])]
+
+    macros = state["macros"]
+    if not macros:
+        fail("macro pins: the netlist has no macros")
+    macros_failed = 0
+    for macro in macros:
+        if macro not in monitored:
+            macros_failed += 1
+            print(f"FAIL macro {macro}: not monitored")
+            continue
+        clk0_edges, clk1_edges, csb0_low, web0_low, csb1_low, first = monitored[macro]
+        problems = [f"{pin} active at {count} of {edges} edges"
+                    for pin, count, edges in (("csb0", csb0_low, clk0_edges), ("web0", web0_low, clk0_edges),
+                                              ("csb1", csb1_low, clk1_edges)) if count]
+        if not clk0_edges or not clk1_edges:
+            problems.append(f"{clk0_edges} clk0 and {clk1_edges} clk1 edges")
+        if not problems:
+            print(f"PASS macro {macro}: deselected at {clk0_edges} clk0 and {clk1_edges} clk1 edges")
+            continue
+        macros_failed += 1
+        if first >= 0:
+            problems.append(f"first at {first:.0f} ns")
+        print(f"FAIL macro {macro}: {', '.join(problems)}")
+    for monitor in sorted(set(monitored) - set(macros)):
+        macros_failed += 1
+        print(f"FAIL macro {monitor}: monitored but not in the netlist")
+
+    print(f"macro pins: {len(macros) - macros_failed} passed, {macros_failed} failed")
+    if failed or macros_failed:
         sys.exit(1)
 
 

@@ -1,5 +1,63 @@
 `timescale 1ns / 1ps
 
+// macro pin samples in shift, by monitor instance
+package scan_shift_pkg;
+  int clk0_edges[string];
+  int clk1_edges[string];
+  int csb0_low[string];
+  int web0_low[string];
+  int csb1_low[string];
+  realtime first_low[string];
+endpackage
+
+// A select or write enable that is low or unknown at a rising edge counts as
+// active, because the macro latches its control pins there.
+module macro_shift_monitor (
+  input logic scan_en,
+  input logic clk0,
+  input logic clk1,
+  input logic csb0,
+  input logic web0,
+  input logic csb1
+);
+  import scan_shift_pkg::*;
+
+  string macro = $sformatf("%m");
+
+  initial begin
+    clk0_edges[macro] = 0;
+    clk1_edges[macro] = 0;
+    csb0_low[macro] = 0;
+    web0_low[macro] = 0;
+    csb1_low[macro] = 0;
+  end
+
+  always @(posedge clk0)
+    if (scan_en === 1'b1) begin
+      clk0_edges[macro]++;
+      if (csb0 !== 1'b1)
+        csb0_low[macro]++;
+      if (web0 !== 1'b1)
+        web0_low[macro]++;
+      if ((csb0 !== 1'b1 || web0 !== 1'b1) && !first_low.exists(macro))
+        first_low[macro] = $realtime;
+    end
+
+  always @(posedge clk1)
+    if (scan_en === 1'b1) begin
+      clk1_edges[macro]++;
+      if (csb1 !== 1'b1)
+        csb1_low[macro]++;
+      if (csb1 !== 1'b1 && !first_low.exists(macro))
+        first_low[macro] = $realtime;
+    end
+endmodule
+
+bind sky130_sram_1kbyte_1rw1r_32x256_8 macro_shift_monitor u_shift_monitor (
+  .scan_en(scan_shift_tb.scan_en), .clk0(clk0), .clk1(clk1), .csb0(csb0), .web0(web0), .csb1(csb1));
+bind sky130_sram_2kbyte_1rw1r_32x512_8 macro_shift_monitor u_shift_monitor (
+  .scan_en(scan_shift_tb.scan_en), .clk0(clk0), .clk1(clk1), .csb0(csb0), .web0(web0), .csb1(csb1));
+
 module scan_shift_tb;
   localparam int CHAINS = 16;
   localparam int MOST_SHIFTS = 8192;
@@ -14,6 +72,7 @@ module scan_shift_tb;
   initial #7 forever #(HALF_PERIOD) tx_clk = ~tx_clk;
   initial #13 forever #(HALF_PERIOD) reg_clk = ~reg_clk;
 
+  logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
@@ -43,7 +102,7 @@ module scan_shift_tb;
     .res_valid(),
     .res_ready(1'b0),
     .res_data(),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .test_mode(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -95,6 +154,18 @@ module scan_shift_tb;
     file = $fopen({folder, "/observed.txt"}, "w");
     for (int shift = 0; shift < shifts; shift++)
       $fdisplay(file, "%b", observed[shift]);
+    $fdisplay(file, "end");
+    $fclose(file);
+
+    // clk0 and clk1 edges, active csb0, web0 and csb1, first time, monitor
+    file = $fopen({folder, "/macros.txt"}, "w");
+    foreach (scan_shift_pkg::clk0_edges[macro])
+      $fdisplay(file, "%0d %0d %0d %0d %0d %0.3f %s",
+                scan_shift_pkg::clk0_edges[macro], scan_shift_pkg::clk1_edges[macro],
+                scan_shift_pkg::csb0_low[macro], scan_shift_pkg::web0_low[macro],
+                scan_shift_pkg::csb1_low[macro],
+                scan_shift_pkg::first_low.exists(macro) ? scan_shift_pkg::first_low[macro] : -1.0,
+                macro);
     $fdisplay(file, "end");
     $fclose(file);
     $finish;
