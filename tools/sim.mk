@@ -13,7 +13,7 @@ SIM_OPTIONS = -DFUNCTIONAL '-DUNIT_DELAY=\#1' -nospecify
 SCAN_OUT = build/scan/$(basename $(notdir $(SCAN_NETLIST)))
 XCHECK_OUT = build/scan/xcheck_$(basename $(notdir $(XCHECK_NETLIST)))
 
-.PHONY: scan-sim scan-sim-case xcheck-sim xcheck-sim-case
+.PHONY: scan-sim scan-sim-case scan-sim-macro-case xcheck-sim xcheck-sim-case
 
 # netlist of a layout, without taps, fill and decaps
 build/scan/%.v: build/flow/%.def scripts/scan_shift_sim.tcl
@@ -23,7 +23,7 @@ build/scan/%.v: build/flow/%.def scripts/scan_shift_sim.tcl
 SCAN_SIM = $(SIM) sim $(SIM_OPTIONS) $(SIM_MODELS) scripts/scan_shift_sim.sv --top scan_shift_tb
 XCHECK_SIM = $(SIM) sim $(SIM_OPTIONS) $(SIM_MODELS) scripts/xcheck_sim.sv --top xcheck_tb
 
-# scan chains flushed in shift mode
+# scan chains flushed in shift mode, with every macro deselected
 scan-sim: $(SCAN_NETLIST) $(SCAN_REPORT) scripts/scan_shift_sim.py scripts/scan_shift_sim.sv
 	python3 scripts/scan_shift_sim.py prepare --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) --out $(SCAN_OUT)
 	$(SCAN_SIM) $(SCAN_NETLIST) +scan_dir=$(SCAN_OUT) > $(SCAN_OUT)/sim.log 2>&1 || (tail -20 $(SCAN_OUT)/sim.log; exit 1)
@@ -39,6 +39,18 @@ scan-sim-case: build/scan/placed.v $(SCAN_REPORT) scripts/scan_shift_sim.py scri
 	cat build/scan/chain_cut/result.txt
 	grep -q "^FAIL chain 5 " build/scan/chain_cut/result.txt
 	grep -q "^scan shift: 15 passed, 1 failed" build/scan/chain_cut/result.txt
+
+# the macro check must fail on the boundary memory with its port 1 select tied low
+scan-sim-macro-case: build/scan/placed.v $(SCAN_REPORT) scripts/scan_shift_sim.py scripts/scan_shift_sim.sv
+	python3 tests/cases/select_tied/tie_select.py build/scan/placed.v build/scan/select_tied.v \
+	    --instance u_rx_core.u_classifier.u_boundary.u_macro --pin csb1
+	python3 scripts/scan_shift_sim.py prepare --netlist build/scan/select_tied.v --report $(SCAN_REPORT) --out build/scan/select_tied
+	$(SCAN_SIM) build/scan/select_tied.v +scan_dir=build/scan/select_tied > build/scan/select_tied/sim.log 2>&1
+	! python3 scripts/scan_shift_sim.py check --out build/scan/select_tied > build/scan/select_tied/result.txt
+	cat build/scan/select_tied/result.txt
+	grep -q "^FAIL macro u_rx_core.u_classifier.u_boundary.u_macro: csb1 active" build/scan/select_tied/result.txt
+	grep -q "^scan shift: 16 passed, 0 failed" build/scan/select_tied/result.txt
+	grep -q "^macro pins: 12 passed, 1 failed" build/scan/select_tied/result.txt
 
 # control outputs after reset, from registers that start at X
 xcheck-sim: $(XCHECK_NETLIST) scripts/xcheck_sim.sv
