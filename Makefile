@@ -177,7 +177,7 @@ ci-function:
 
 ci-place: $(BUILD)/placed.def
 	$(MAKE) early check-floorplan check-floorplan-case
-	$(MAKE) scan-sim scan-sim-case xcheck-sim xcheck-sim-case
+	$(MAKE) scan-sim scan-sim-case scan-sim-macro-case xcheck-sim xcheck-sim-case
 
 # flow through detailed routing, judged by the sign-off checks that read the
 # routed layout and take signoff/pending into account, and the routed netlist
