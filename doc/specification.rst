@@ -281,3 +281,5 @@ Scan
 ----
 
 Full scan with 16 chains, 12 on rx_clk, 2 on tx_clk and 2 on reg_clk, none crossing domains and none ending on a synchronizer's first stage. Flip-flops are swapped to scan types after the floorplan and stitched by location after global placement.
+
+While ``scan_en`` is 1, every SRAM is deselected and no port reads or writes (``csb0``, ``csb1`` and ``web0`` high). The memory wrappers force this at the macro pins from the ``scan_en`` port, because the shifting flip-flops would otherwise drive random selects and write data into the macros. Their contents therefore survive a shift. In ``func`` case analysis holds ``scan_en`` at 0, so the gate only adds its own delay to the select and write enable paths. The scan shift simulation checks the three pins of every macro at each rising edge of its clocks while the chains shift.
