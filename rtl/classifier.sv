@@ -26,6 +26,8 @@ module classifier #(
 );
 
   localparam int GROUPS = (TONES + 3) / 4;
+  localparam int QUBIT_BITS = $clog2(TONES);
+  localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int WORDS = 3 * TONES;
   localparam int WIDTH = 42;
 
@@ -43,15 +45,15 @@ module classifier #(
   logic fetch_active;
   logic [1:0] fetch_set;
   logic [4:0] fetch_word;
-  logic [3:0] fetch_qubit;
+  logic [QUBIT_BITS-1:0] fetch_qubit;
   logic [1:0] fetch_part;
   logic fetch_bank;
   logic read_valid;
-  logic [3:0] read_qubit;
+  logic [QUBIT_BITS-1:0] read_qubit;
   logic [1:0] read_part;
   logic read_bank;
   logic fill_valid;
-  logic [3:0] fill_qubit;
+  logic [QUBIT_BITS-1:0] fill_qubit;
   logic [1:0] fill_part;
   logic fill_bank;
   logic [1:0][TONES-1:0][95:0] bank;
@@ -164,7 +166,7 @@ module classifier #(
     end else if (fetch_active) begin
       fetch_word <= fetch_word + 5'd1;
       fetch_part <= fetch_part == 2'd2 ? 2'd0 : fetch_part + 2'd1;
-      fetch_qubit <= fetch_part == 2'd2 ? fetch_qubit + 4'd1 : fetch_qubit;
+      fetch_qubit <= fetch_part == 2'd2 ? fetch_qubit + 1'b1 : fetch_qubit;
       if (fetch_word == 5'(WORDS - 1)) begin
         fetch_active <= 1'b0;
         fetch_bank <= !fetch_bank;
@@ -277,8 +279,8 @@ module classifier #(
   end
 
   always_ff @(posedge clk) begin
-    {in_point_q, in_point_i} <= group_point[select_qubit[3:2]];
-    in_coef <= bank[class_bank][select_qubit];
+    {in_point_q, in_point_i} <= group_point[select_qubit[2 +: GROUP_BITS]];
+    in_coef <= bank[class_bank][select_qubit[QUBIT_BITS-1:0]];
   end
 
   // stage 1: Booth rows and three carry-save levels
