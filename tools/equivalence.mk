@@ -17,12 +17,8 @@ EQUIV_LIB_LIST := $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),
 # job in folder $(1) on netlist $(2)
 # The scan outputs are tied low in the RTL and taken off both designs, and
 # scan_en is held low, so the chains are not compared. test_mode stays free.
-# The reference holds x at two reads past the end of classifier arrays,
-# where synthesis picks any value, so golden_x is dont_care. Under free no
-# register relation holds and the search runs out of time. Undriven nets, z
-# and case pragmas would also pass under dont_care, so the job stops if the
-# reference names them. The stages must come from the synthesis run of the
-# netlist. With the stages of another run the search runs out of time too.
+# The stages must come from the synthesis run of the netlist. With the
+# stages of another run the search runs out of time.
 define equivalence_job
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -31,7 +27,6 @@ define equivalence_job
 	gatesyn ref --threads $(EQUIV_THREADS) --top $(TOP) -G TONES=$(TONES) $(EQUIV_LIBS:%=--lib %) --remove-port scan_out \
 	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1 \
 	    || (tail -20 $(1)/ref.log; exit 1)
-	! grep -E "^(undriven|z|full_case|parallel_case) " $(1)/in/ref.findings
 	python3 tools/remove_ports.py $(2) $(1)/in/net.v scan_out
 	printf '%s\n' \
 	    "input_paths:" \
@@ -41,7 +36,6 @@ define equivalence_job
 	    "verilog_design2_top: '$(TOP)'" \
 	    "liberty_files: [$(EQUIV_LIB_LIST)]" \
 	    "mode: replace" \
-	    "golden_x: dont_care" \
 	    "coarse_cells: true" \
 	    "clock: ['rx_clk', 'tx_clk', 'reg_clk']" \
 	    "control_rule: off" \
