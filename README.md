@@ -36,7 +36,7 @@ The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the ou
 - Twelve nets break the side-area antenna rule on met4, most by under 5%. The router's own antenna check adds a diode's area to the gate area, so it passes them and its repair leaves them (`runs/closure.rst`).
 - One net reads 0.891 ns of slew in sign-off, against 0.75 ns, where the flow's own extraction reads it under the limit.
 - The rx datapath has little margin: the worst setup slack is +0.045 ns, and tone 7's logic is placed in the south strip, since the band at the west end holds four tone channels (K0, K1, K6 and K7 face it).
-- The classifier reads `group_point` and `bank` with a 4-bit qubit index, which can name entries past the ends of those arrays (2 and 8 entries at 8 tones). The index stays below `TONES`, but simulation gives x there and synthesis any value, so the equivalence job treats the reference's x as don't-care (`tools/README.rst`).
+- The routed layout of commit 1e4c469 predates two RTL fixes, the SRAMs deselected while the scan chains shift and the classifier's indexes kept inside their arrays, so the flow has to run again on the current RTL.
 - The stop behaviour's known limits stand in the specification (Clock monitors).
 
 ## Using it
