@@ -27,7 +27,6 @@ module classifier #(
 
   localparam int GROUPS = (TONES + 3) / 4;
   localparam int QUBIT_BITS = $clog2(TONES);
-  localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int WORDS = 3 * TONES;
   localparam int WIDTH = 42;
 
@@ -193,12 +192,14 @@ module classifier #(
     fill_bank <= read_bank;
   end
 
+  // Each index is taken modulo its array's size, so that no value can pass
+  // the end. At a power of two this is a plain slice.
   always_ff @(posedge clk) begin
     if (fill_valid) begin
       case (fill_part)
-        2'd0: bank[fill_bank][fill_qubit][31:0] <= p1_rdata;
-        2'd1: bank[fill_bank][fill_qubit][63:32] <= p1_rdata;
-        2'd2: bank[fill_bank][fill_qubit][95:64] <= p1_rdata;
+        2'd0: bank[fill_bank][fill_qubit % TONES][31:0] <= p1_rdata;
+        2'd1: bank[fill_bank][fill_qubit % TONES][63:32] <= p1_rdata;
+        2'd2: bank[fill_bank][fill_qubit % TONES][95:64] <= p1_rdata;
       endcase
     end
   end
@@ -279,8 +280,8 @@ module classifier #(
   end
 
   always_ff @(posedge clk) begin
-    {in_point_q, in_point_i} <= group_point[select_qubit[2 +: GROUP_BITS]];
-    in_coef <= bank[class_bank][select_qubit[QUBIT_BITS-1:0]];
+    {in_point_q, in_point_i} <= group_point[select_qubit[3:2] % GROUPS];
+    in_coef <= bank[class_bank][select_qubit % TONES];
   end
 
   // stage 1: Booth rows and three carry-save levels
