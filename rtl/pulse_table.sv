@@ -16,7 +16,7 @@ module pulse_table #(
     if (!keep_rst_n) begin
       entries <= '0;
     end else if (write) begin
-      entries[index] <= wdata;
+      entries[index % ENTRIES] <= wdata;
     end
   end
 

@@ -80,11 +80,11 @@ module tx_bridge #(
   always_comb begin
     load_request = '0;
     read_request = '0;
-    load_request[line] = memory_access & write;
-    read_request[line] = memory_access & ~write;
+    load_request[line % LINES] = memory_access & write;
+    read_request[line % LINES] = memory_access & ~write;
   end
 
-  assign memory_answer = memory_access & (write ? load_accept[line] : read_done[line]);
+  assign memory_answer = memory_access & (write ? load_accept[line % LINES] : read_done[line % LINES]);
 
   // reply
   assign miss = busy & ~entry_hit & ~memory_hit;
@@ -101,9 +101,9 @@ module tx_bridge #(
       bus_done <= answer;
       bus_err <= miss;
       if (entry_access & ~write) begin
-        bus_rdata <= {16'd0, entries[entry_index]};
+        bus_rdata <= {16'd0, entries[entry_index % ENTRIES]};
       end else if (memory_answer & ~write) begin
-        bus_rdata <= read_data[line];
+        bus_rdata <= read_data[line % LINES];
       end else begin
         bus_rdata <= 32'd0;
       end
