@@ -126,3 +126,12 @@ paths, the causes and the figures before and after.
      - 0 router; 0 in the kit deck
      - 56.7%
      - ``closure.rst``, ``signoff_full.txt``
+   * - mutants after the SRAM gating in shift and the index changes (cc2d849)
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``

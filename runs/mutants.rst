@@ -160,3 +160,55 @@ All 12 runs pass in Verilator, on the RTL as Yosys reads it, and in the
 simulator. The gate-level runs of sign-off were not repeated for these
 changes, and test mode was run only with ``scan_en`` low, since the RTL has
 no scan chains.
+
+SRAM gating in shift and array indexes
+--------------------------------------
+
+The same command, with the same draw and seed, ran on commit cc2d849, which
+deselects the SRAMs while ``scan_en`` is high and keeps every array index
+inside its array::
+
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        17 of 17 items passed, 53 s
+    PASS  coverage     3 of 3 items passed, 57 s
+    PASS  mutants      2 of 2 items passed, 246 s
+    all      100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+    control  95 % (at least 70), 19 of 20 caught (2 others proved equivalent, 1 set aside)
+
+The draw is the one above, but for one new mutant on the gating
+(``sram_256x32.sv:22``, ``scan_en`` stuck at 0), which the check sets aside
+as a change seen only in scan mode and replaces. The bench holds ``scan_en``
+low, so the gating is checked by the scan shift simulation instead.
+
+Mutant 92 (``reset_sequencer.sv:64``, ``label_valid`` stuck at 1 for qubit
+7) survived. It is the mutant that the earlier run proved equivalent, and the
+check's own proof now runs out of its time limit. The proof still finished
+in 9 s on the RTL of commit 8413e62, and ran out of time with only the SRAM
+gating of commit 2a69680 added, so the gating is what makes it harder. The
+mutant changes ``label_hit`` only while ``label_qubit`` is 7 and
+``label_valid`` is low, which never happens after reset, so no test can
+catch it and the bench was left as it is. A property check of the
+classifier alone (SymbiYosys with ABC's PDR, from reset) proved that
+``label_qubit`` is 7 only while ``label_valid`` is high, and failed at step
+15 when asked the opposite. That check is not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - all draw
+     - control draw
+   * - commit 8413e62
+     - 30 of 30 caught
+     - 20 of 20 caught, 92 proved equivalent
+   * - commit 2a69680 (SRAM gating alone)
+     - 30 of 30 caught
+     - 19 of 20 caught, 92 survived
+   * - commit cc2d849
+     - 30 of 30 caught
+     - 19 of 20 caught, 92 survived
+
+The rows of commits 8413e62 and 2a69680 come from runs of the mutant check
+alone (``--only design,mutants``). Coverage on commit cc2d849 is 1005 of 1012
+lines and 364 of 366 branches, as before.
+
