@@ -3,6 +3,7 @@ module classifier #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic point_valid,
   input  logic [TONES-1:0][23:0] point_i,
@@ -25,6 +26,7 @@ module classifier #(
 );
 
   localparam int GROUPS = (TONES + 3) / 4;
+  localparam int QUBIT_BITS = $clog2(TONES);
   localparam int WORDS = 3 * TONES;
   localparam int WIDTH = 42;
 
@@ -42,15 +44,15 @@ module classifier #(
   logic fetch_active;
   logic [1:0] fetch_set;
   logic [4:0] fetch_word;
-  logic [3:0] fetch_qubit;
+  logic [QUBIT_BITS-1:0] fetch_qubit;
   logic [1:0] fetch_part;
   logic fetch_bank;
   logic read_valid;
-  logic [3:0] read_qubit;
+  logic [QUBIT_BITS-1:0] read_qubit;
   logic [1:0] read_part;
   logic read_bank;
   logic fill_valid;
-  logic [3:0] fill_qubit;
+  logic [QUBIT_BITS-1:0] fill_qubit;
   logic [1:0] fill_part;
   logic fill_bank;
   logic [1:0][TONES-1:0][95:0] bank;
@@ -129,6 +131,7 @@ module classifier #(
 
   sram_256x32 u_boundary (
     .clk(clk),
+    .scan_en(scan_en),
     .p0_en(p0_en),
     .p0_we(p0_we),
     .p0_addr(p0_addr),
@@ -162,7 +165,7 @@ module classifier #(
     end else if (fetch_active) begin
       fetch_word <= fetch_word + 5'd1;
       fetch_part <= fetch_part == 2'd2 ? 2'd0 : fetch_part + 2'd1;
-      fetch_qubit <= fetch_part == 2'd2 ? fetch_qubit + 4'd1 : fetch_qubit;
+      fetch_qubit <= fetch_part == 2'd2 ? fetch_qubit + 1'b1 : fetch_qubit;
       if (fetch_word == 5'(WORDS - 1)) begin
         fetch_active <= 1'b0;
         fetch_bank <= !fetch_bank;
@@ -189,12 +192,14 @@ module classifier #(
     fill_bank <= read_bank;
   end
 
+  // Each index is taken modulo its array's size, so that no value can pass
+  // the end. At a power of two this is a plain slice.
   always_ff @(posedge clk) begin
     if (fill_valid) begin
       case (fill_part)
-        2'd0: bank[fill_bank][fill_qubit][31:0] <= p1_rdata;
-        2'd1: bank[fill_bank][fill_qubit][63:32] <= p1_rdata;
-        2'd2: bank[fill_bank][fill_qubit][95:64] <= p1_rdata;
+        2'd0: bank[fill_bank][fill_qubit % TONES][31:0] <= p1_rdata;
+        2'd1: bank[fill_bank][fill_qubit % TONES][63:32] <= p1_rdata;
+        2'd2: bank[fill_bank][fill_qubit % TONES][95:64] <= p1_rdata;
       endcase
     end
   end
@@ -275,8 +280,8 @@ module classifier #(
   end
 
   always_ff @(posedge clk) begin
-    {in_point_q, in_point_i} <= group_point[select_qubit[3:2]];
-    in_coef <= bank[class_bank][select_qubit];
+    {in_point_q, in_point_i} <= group_point[select_qubit[3:2] % GROUPS];
+    in_coef <= bank[class_bank][select_qubit % TONES];
   end
 
   // stage 1: Booth rows and three carry-save levels

@@ -135,3 +135,12 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``handoff.rst``
+   * - mutants after the SRAM gating in shift and the index changes (cc2d849)
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``
