@@ -1,13 +1,5 @@
 # steps of the place-and-route tool's own, which the stages call by these names
 
-# repair price
-# The tool ends a timing repair once a step costs more area than it gains in
-# period (RSZ-9933, which read 1% of the period worth 3.1% of area with 69%
-# of the cell area still free). A price of 20 lets it spend more area.
-proc set_repair_price {} {
-    set_opt_config -area_per_period 20
-}
-
 # timing repair on extracted routes, with its own incremental routing
 # More rounds and repairs of small gains closed a miss of 0.17 ns at the slow
 # corner that three rounds left.
