@@ -74,7 +74,7 @@ read_constraints 1
 keep_synchronizers
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -skip_pin_swap -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

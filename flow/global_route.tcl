@@ -41,7 +41,7 @@ global_route -congestion_report_file $build/global_route.congestion.rpt
 # last estimate, so the margin here is 0.2 ns.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -few_cells -setup_margin 0.2
+repair_timing -setup -skip_pin_swap -few_cells -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
 
 # hold in shift mode

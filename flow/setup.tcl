@@ -45,9 +45,6 @@ proc use_kit_via_resistance {} {
 
 # steps of the place-and-route tool's own
 source $::env(LAYOUT_HOOKS)
-if {[ord::get_db_block] ne "NULL"} {
-    set_repair_price
-}
 
 # cells
 set barred {}
