@@ -11,15 +11,75 @@ keep_synchronizers
 # buf_1).
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_6
 
-# SRAM input buffers
-# The macro inputs have a small gate area (0.06 um2 in the run-time LEF), so a
-# long wire into one breaks the side-area antenna rule on met4, from about
-# 110 um of met4 with one diode. The router's antenna check counts its diodes
-# as gate area and so passes such nets. A buffer beside each input whose net
-# spans more than 120 um keeps the long wire on a cell input instead.
+# SRAM read capture at the data pins
+# Read data leaves a macro after the falling edge, so its capture registers
+# have half a cycle and stand at the data pins. The placer pulled some port 0
+# capture registers of the pulse memories towards the bridge, and a read of
+# P1 missed by 0.044 ns at sign-off through seven buffers. Each register
+# behind a data output, and the gates on the way there, move beside the pin.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set reach [expr {120 * $dbu}]
+proc beside_macro {macro_box pin_box} {
+    set clearance [expr {12 * $::dbu}]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {$y - [$macro_box yMin] < 2 * $clearance} {
+        set y [expr {[$macro_box yMin] - $clearance}]
+    } elseif {[$macro_box yMax] - $y < 2 * $clearance} {
+        set y [expr {[$macro_box yMax] + $clearance}]
+    } elseif {$x - [$macro_box xMin] < 2 * $clearance} {
+        set x [expr {[$macro_box xMin] - $clearance}]
+    } else {
+        set x [expr {[$macro_box xMax] + $clearance}]
+    }
+    return [list $x $y]
+}
+set captures 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [beside_macro $macro_box [$iterm getBBox]] x y
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {![$load isInputSignal] || [[$cell getMaster] isBlock]} {
+                        continue
+                    }
+                    $cell setLocation $x $y
+                    if {[[$cell getMaster] isSequential]} {
+                        incr captures
+                        continue
+                    }
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] <= 3} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+}
+puts "detail place: $captures SRAM capture registers beside their data pins"
+
+# SRAM input buffers
+# The macro inputs have a small gate area (0.06 um2 in the run-time LEF), so a
+# long wire into one breaks the side-area antenna rule on met4. The antenna
+# repair at global route protects most of them. A buffer beside each input
+# whose net spans more than 300 um keeps the longest wires on a cell input.
+# At 120 um, 390 such buffers stood in the strips under the macros and the
+# first global route stopped under P2 and P3 (871 nets across 669 tracks).
+set reach [expr {300 * $dbu}]
 set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -49,19 +109,7 @@ foreach inst [$block getInsts] {
         if {$x_max - $x_min + $y_max - $y_min <= $reach} {
             continue
         }
-        set pin_box [$iterm getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        set clearance [expr {12 * $dbu}]
-        if {$y - [$macro_box yMin] < 2 * $clearance} {
-            set y [expr {[$macro_box yMin] - $clearance}]
-        } elseif {[$macro_box yMax] - $y < 2 * $clearance} {
-            set y [expr {[$macro_box yMax] + $clearance}]
-        } elseif {$x - [$macro_box xMin] < 2 * $clearance} {
-            set x [expr {[$macro_box xMin] - $clearance}]
-        } else {
-            set x [expr {[$macro_box xMax] + $clearance}]
-        }
+        lassign [beside_macro $macro_box [$iterm getBBox]] x y
         insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list [$inst getName]/$pin] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name sram_input -net_name sram_input

@@ -35,6 +35,26 @@ foreach left $macros {
 }
 puts "global place: $channels soft blockages in SRAM channels"
 
+# north strip over the east end
+# The strip above K5 and P0 carries the port 0 wires of both macros and the
+# trigger pins between them. On the RTL of commit cc2d849 the placer put
+# about 1,800 cells of tone 5 and line 0 into it, and the first global route
+# stopped there (725 nets across 596 tracks). A soft blockage keeps the
+# strip for wires and buffers from the west edge of K5 to the core's end.
+set core [$block getCoreArea]
+set north_east {}
+foreach inst $macros {
+    if {[[$inst getBBox] yMax] > [$core yMax] - 60 * $dbu} {
+        lappend north_east $inst
+    }
+}
+set north_east [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $north_east] end-1 end]
+set strip_bottom [tcl::mathfunc::max {*}[lmap inst $north_east {[$inst getBBox] yMax}]]
+set strip_start [[[lindex $north_east 0] getBBox] xMin]
+set blockage [odb::dbBlockage_create $block $strip_start $strip_bottom [$core xMax] [$core yMax]]
+$blockage setSoft
+puts [format "global place: north strip kept free from %.1f um" [expr {double($strip_start) / $dbu}]]
+
 # Global placement pads conb_1 and o21ai_0 alone. and2_0 is padded from
 # detailed placement on, so that the global placement stays the one whose
 # routed timing was measured.
