@@ -73,11 +73,16 @@ module clock_reset_control (
     return binary;
   endfunction
 
-  // rx: 12 cycles to absent, 28 to stopped, tx counts above 11 and reg counts above 6 are a pause
+  // a partner runs at least ABSENT_CYCLES of its own cycles inside any stop that it
+  // reports, more than the jump limit that the stopped domain allows for a pause, so
+  // every domain found absent also finds its own stop within three edges of its return
+  // and a late finding lands in a reset that is already held
+
+  // rx: 15 cycles to absent, 28 to stopped, tx counts above 11 and reg counts above 6 are a pause
   domain_control #(
     .HAS_STOP_REQUEST (1'b1),
     .STOP_CYCLES      (28),
-    .ABSENT_CYCLES    (12),
+    .ABSENT_CYCLES    (15),
     .PAUSE_CYCLES     (8),
     .JUMP_LIMIT_A     (11),
     .JUMP_LIMIT_B     (6)
@@ -107,11 +112,11 @@ module clock_reset_control (
     .reset_count_gray     (rx_reset_count_gray)
   );
 
-  // tx: 11 cycles to absent, 25 to stopped, rx counts above 13 and reg counts above 6 are a pause
+  // tx: 13 cycles to absent, 25 to stopped, rx counts above 13 and reg counts above 6 are a pause
   domain_control #(
     .HAS_STOP_REQUEST (1'b1),
     .STOP_CYCLES      (25),
-    .ABSENT_CYCLES    (11),
+    .ABSENT_CYCLES    (13),
     .PAUSE_CYCLES     (7),
     .JUMP_LIMIT_A     (13),
     .JUMP_LIMIT_B     (6)
@@ -141,11 +146,11 @@ module clock_reset_control (
     .reset_count_gray     (tx_reset_count_gray)
   );
 
-  // reg: 6 cycles to absent, 12 to stopped, rx counts above 13 and tx counts above 11 are a pause
+  // reg: 8 cycles to absent, 12 to stopped, rx counts above 13 and tx counts above 11 are a pause
   domain_control #(
     .HAS_STOP_REQUEST (1'b0),
     .STOP_CYCLES      (12),
-    .ABSENT_CYCLES    (6),
+    .ABSENT_CYCLES    (8),
     .PAUSE_CYCLES     (3),
     .JUMP_LIMIT_A     (13),
     .JUMP_LIMIT_B     (11)

@@ -10,11 +10,13 @@ module parakou_rru_tb;
   localparam real TX_PERIOD = 10.0;
   localparam real REG_PERIOD = 20.0;
 
-  // a gap under 100 ns without an edge never resets a domain, and one of 120 ns or more always does.
-  // the reset comes at most 220 ns after the last edge and lasts at least 19 cycles of the domain's clock
+  // a gap under 100 ns without an edge never resets a domain, and one of 165 ns or more always does.
+  // the reset comes at most 250 ns after the last edge, or after the third edge back if the clock returned
+  // earlier, and lasts at least 19 cycles of the domain's clock
   localparam real CARRY_ON_NS = 100.0;
-  localparam real CERTAIN_STOP_NS = 120.0;
-  localparam real RESET_DEADLINE_NS = 220.0;
+  localparam real CERTAIN_STOP_NS = 165.0;
+  localparam real RESET_DEADLINE_NS = 250.0;
+  localparam int STEPS_BACK = 2;
   localparam int RESET_EDGES = 19;
   // in test mode every reset follows rst_n, so the 21 edges after rst_n do not apply there
   localparam int CHIP_RESET_EDGES = 21;
@@ -587,13 +589,16 @@ module parakou_rru_tb;
     if (reset_required[clock]) reset_windows[clock]++;
   endfunction
 
-  // from the deadline to the 19th edge back the outputs are at reset, and a step before it is only noted
+  // from the deadline, or from the third edge back, to the 19th edge back the outputs are at reset, and a
+  // step before it is only noted
   function automatic void reset_outputs_check(input int clock, input longint edge_index, input bit at_reset,
                                               input string outputs);
     string name;
+    longint steps;
     if (!reset_required[clock] || edge_index > reset_check_last[clock] || !rst_n) return;
     name = clock == 0 ? "rx" : clock == 1 ? "tx" : "reg";
-    if ($realtime >= reset_deadline[clock]) begin
+    steps = edge_index - reset_check_last[clock] + RESET_EDGES - 1;
+    if ($realtime >= reset_deadline[clock] || steps > STEPS_BACK) begin
       if (!at_reset)
         fail($sformatf("%s outputs not at reset %0.1f ns after the last edge of a %0.1f ns %s_clk stop, edge %0d back: %s",
                        name, $realtime - reset_deadline[clock] + RESET_DEADLINE_NS, reset_gap[clock], name,
@@ -969,7 +974,8 @@ module parakou_rru_tb;
     arm_reset_check(1, tx_last_time, gap, tx_edge + 1);
     tx_gap_time = $realtime;
     tx_return_edge = tx_edge + 1;
-    tx_cut_until = (gap < RESET_DEADLINE_NS ? tx_last_time + RESET_DEADLINE_NS : $realtime) + TX_PERIOD + 0.5;
+    tx_cut_until = (gap < RESET_DEADLINE_NS && tx_last_time + RESET_DEADLINE_NS < $realtime + STEPS_BACK * TX_PERIOD
+                    ? tx_last_time + RESET_DEADLINE_NS : $realtime + STEPS_BACK * TX_PERIOD) + TX_PERIOD + 0.5;
     tx_down_until = $realtime + 1000.0;
     mark_droppable();
   endfunction

@@ -1258,7 +1258,7 @@
     phase("reg_clk stops around the absent threshold");
     for (int step = 0; step < 24; step++) begin
       read_reset_count(count_before);
-      stop_reg_before_rx_edge(113.0 + real'(step % 3), 0.3 + 0.3 * real'(step % 7), gap);
+      stop_reg_before_rx_edge(140.0 + real'(step % 3), 0.3 + 0.3 * real'(step % 7), gap);
       csr_check(ADDR_SCRATCH);
       read_reset_count(count_after);
       expect_band(count_before, count_after, 2, gap, "reg_clk stop around the absent threshold");
