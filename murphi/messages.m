@@ -121,9 +121,10 @@ begin
   return clock[d] & gate[d] = OPEN;
 end;
 
+-- a domain stopped on request keeps its clock, so its monitors report
 function verdict(o : Domain; d : Domain) : boolean;
 begin
-  return o != d & monitor[o][d] = FOUND & !domain_reset[o];
+  return o != d & monitor[o][d] = FOUND & (!domain_reset[o] | gate[o] = SHUT_REQUEST);
 end;
 
 function holds(o : Domain; d : Domain) : boolean;

@@ -1,13 +1,13 @@
 module clock_monitor #(
   parameter int STOP_CYCLES = 28,
-  parameter int ABSENT_CYCLES = 12,
+  parameter int ABSENT_CYCLES = 15,
   parameter int PAUSE_CYCLES = 8,
   parameter int JUMP_LIMIT = 13
 ) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [7:0] partner_gray,
-  input  logic       released,
+  input  logic       watching,
   output logic       paused,
   output logic       absent,
   output logic       stopped,
@@ -70,7 +70,7 @@ module clock_monitor #(
         idle <= idle + 1'b1;
       end
       paused <= !changed && idle >= IDLE_PAUSE;
-      absent <= missing && released;
+      absent <= missing && watching;
       stopped <= found;
     end
   end

@@ -1,7 +1,7 @@
 module domain_control #(
   parameter bit HAS_STOP_REQUEST = 1'b1,
   parameter int STOP_CYCLES = 28,
-  parameter int ABSENT_CYCLES = 12,
+  parameter int ABSENT_CYCLES = 15,
   parameter int PAUSE_CYCLES = 8,
   parameter int JUMP_LIMIT_A = 11,
   parameter int JUMP_LIMIT_B = 6,
@@ -41,6 +41,7 @@ module domain_control #(
   localparam logic [HOLD_BITS-1:0] HOLD_LAST = HOLD_BITS'(HOLD_CYCLES);
 
   logic                 monitor_rst_n;
+  logic                 watching;
   logic                 a_jumped;
   logic                 b_jumped;
   logic                 a_paused;
@@ -92,6 +93,9 @@ module domain_control #(
   );
 
   // monitors of both partners
+  // a domain stopped on request keeps its clock, so its findings stay fresh
+  assign watching = released || stop_hold;
+
   clock_monitor #(
     .STOP_CYCLES   (STOP_CYCLES),
     .ABSENT_CYCLES (ABSENT_CYCLES),
@@ -101,7 +105,7 @@ module domain_control #(
     .clk          (clk),
     .rst_n        (monitor_rst_n),
     .partner_gray (partner_a_heartbeat),
-    .released     (released),
+    .watching     (watching),
     .paused       (a_paused),
     .absent       (a_absent),
     .stopped      (a_stopped),
@@ -117,7 +121,7 @@ module domain_control #(
     .clk          (clk),
     .rst_n        (monitor_rst_n),
     .partner_gray (partner_b_heartbeat),
-    .released     (released),
+    .watching     (watching),
     .paused       (b_paused),
     .absent       (b_absent),
     .stopped      (b_stopped),

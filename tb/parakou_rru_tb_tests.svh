@@ -1523,6 +1523,32 @@
     end
     csr_write(ADDR_RETRY_LIMIT, 32'd3);
 
+    // rx keeps its clock while stopped on request, so its monitors still find a reg_clk stop with tx_clk
+    // stopped, and reg drops the record that it offers before its clock returns
+    phase("reg_clk stop seen from rx stopped on request");
+    res_ready_low = 1'b1;
+    trigger(2'd0, 1'b0, '0);
+    wait_rx(600);
+    if (res_valid !== 1'b1) fail("no record offered before the rx stop request");
+    request_rx_stop();
+    fork
+      stop_tx_for(900.0);
+      begin
+        #200.0;
+        @(posedge reg_clk);
+        #0.5;
+        reg_stop_begin();
+        #(300.0 + REG_PERIOD - 1.5);
+        if (res_valid !== 1'b0 || csr_ack !== 1'b0)
+          fail("reg outputs not at reset in a 300 ns reg_clk stop seen only by rx stopped on request");
+        #1;
+        reg_stop_end();
+      end
+    join
+    res_ready_low = 1'b0;
+    request_rx_run();
+    wait_quiet(20000.0, "reg_clk stop seen from rx stopped on request");
+
     for (int k = 0; k < 3; k++) begin
       start_traffic(2, 2, 1'b1);
       #(random_range(500, 2000));
