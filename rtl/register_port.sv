@@ -158,6 +158,8 @@ module register_port #(
   assign bus_wdata = wdata_q;
 
   // access sequence
+  // a request that falls before its answer was dropped by a host reset, so it is
+  // withdrawn without csr_ack, and a reply still in its channel is discarded there
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -189,7 +191,9 @@ module register_port #(
         end
         WAIT_READY: begin
           wait_count <= wait_count + 10'd1;
-          if (!target_serving || timed_out) begin
+          if (!req_q) begin
+            state <= IDLE;
+          end else if (!target_serving || timed_out) begin
             state <= ACK;
             csr_ack <= 1'b1;
             csr_err <= 1'b1;
@@ -200,7 +204,9 @@ module register_port #(
         end
         WAIT_REPLY: begin
           wait_count <= wait_count + 10'd1;
-          if (target_done) begin
+          if (!req_q) begin
+            state <= IDLE;
+          end else if (target_done) begin
             state <= ACK;
             csr_ack <= 1'b1;
             csr_err <= target_err;

@@ -1216,6 +1216,10 @@ module parakou_rru_tb;
       fail($sformatf("record 0x%08h has kind %0d", word, word[31:30]));
   endfunction
 
+  // csr_req at the last two reg_clk edges, and csr_ack at the last one
+  bit [1:0] csr_req_before = '0;
+  bit csr_ack_before = 1'b0;
+
   always @(posedge reg_clk) begin : reg_side
     realtime now;
     now = $realtime;
@@ -1244,7 +1248,13 @@ module parakou_rru_tb;
       else if (res_valid !== 1'b0 && res_valid !== 1'b1) fail("res_valid unknown");
       held_valid = res_valid === 1'b1 && res_ready !== 1'b1;
       held_data = res_data;
+      // csr_ack rises only at the edge after the port register saw csr_req high, so after a host reset
+      // in a reg_clk stop it can still rise at the first edge back
+      if (!test_mode && csr_ack === 1'b1 && !csr_ack_before && !csr_req_before[1])
+        fail($sformatf("csr_ack rose for a request that fell before it was answered, csr_addr 0x%04h", csr_addr));
     end
+    csr_ack_before = csr_ack === 1'b1;
+    csr_req_before = {csr_req_before[0], csr_req === 1'b1};
 
     #1;
     if (!rst_n) res_ready = random_word() % 2;

@@ -1211,6 +1211,29 @@
       end
     settle_all("pauses under 100 ns");
 
+    // the host drops its access when reg_clk stops, and a pause does not reset reg, so the port must
+    // withdraw the access instead of answering it after the first edge back
+    phase("access withdrawn across a reg_clk pause");
+    for (int step = 0; step < 6; step++) begin
+      logic [31:0] rdata;
+      bit err;
+      int cycles;
+      bit done;
+      gap = 60.0 + 6.0 * step;
+      read_reset_count(count_before);
+      fork
+        csr_access(1'b0, step % 2 ? ADDR_PULSE : ADDR_READOUT_LEN, '0, rdata, err, cycles, done);
+        begin
+          wait (csr_req === 1'b1);
+          repeat (1 + step / 2) @(posedge reg_clk);
+          stop_reg_for(gap - REG_PERIOD);
+        end
+      join
+      csr_check(ADDR_SCRATCH);
+      read_reset_count(count_after);
+      expect_band(count_before, count_after, 2, gap, "access withdrawn across a reg_clk pause");
+    end
+
     for (int clock = 0; clock < 3; clock++)
       for (int step = 0; step < 7; step++) begin
         pause = 100.0 + 25.0 * step;
