@@ -80,10 +80,25 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S5
      - A late monitor verdict resets a running domain asynchronously, spread along the strip, and can move the FIFO pointer without removing its descriptor.
      - high
-     - A monitor finds a partner absent after about 110 ns without an edge. The finding clears the partner's gate enable through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the reset meets a closed gate. A stop of 140 ns or more is found before the clock returns. Between the threshold and about 140 ns the domain can still take one or two steps, as the specification's Clock monitors section states.
+     - A monitor finds a partner absent after about 110 ns without an edge. The finding clears the partner's gate enable through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the reset meets a closed gate. A stop of 165 ns or more is found before the clock returns while rx or tx runs. A shorter stop can still let the domain take steps at the first and second edges back, as the interface document states.
      - ``late_verdict``; Murphi model of the messages; random soaks of the clock and reset control
    * - S6
      - An acknowledged pulse-memory load waits in the write slot while a pulse plays, and tx_clk stops. The slot is cleared and the load is lost without an error.
      - medium
      - The write slot is kept through a tx reset and written after release, and the tx drain waits for it.
      - ``posted_write_reset``; Murphi model of the messages
+   * - S7
+     - tx_clk stops for 115 ns. rx finds tx absent (12 samples) just after the return, while tx's own-stop detection stays quiet (more than 13 rx counts needed). Nothing else resets tx, so the late report cuts a pulse that tx started after the return, and with reg as the only partner the report lands up to six tx edges late.
+     - high
+     - The absent counts are two above the own-stop limits (15 rx, 13 tx, 8 reg cycles), so every stop that a partner can report is also found by the domain, whose reset then asserts after the third edge back at the latest. The first and second edges back stay possible steps, with the outcomes that the interface document gives.
+     - every run checks the outputs at reset from the third edge back after each stop of 165 ns or more with a partner running; ``late_verdict``
+   * - S8
+     - rx_clk stops for 135 ns while tx counts it. tx pauses one sample short of its absent count and rx returns during the pause. tx completes the finding from samples taken before its pause and resets rx several edges after rx resumed.
+     - high
+     - As S7. The finder counted inside the stop for all of its samples, so the domain has found its own stop and the report lands in its reset, or comes from a partner that paused and is ignored.
+     - the third-edge check of S7
+   * - S9
+     - rx is stopped on request, tx_clk is stopped, and reg_clk stops with a read in flight. rx's monitors run but are withheld by its reset, so nobody reports reg, and reg answers the read that the host dropped at the second edge back.
+     - medium
+     - A domain stopped on request reports its partners' stops. The register port withdraws an access whose ``csr_req`` falls before its answer, so ``csr_ack`` can rise only at the first edge back.
+     - ``stop_requests`` (reg_clk stop seen from rx stopped on request); ``late_verdict`` (access withdrawn across a reg_clk pause); the testbench's check that ``csr_ack`` rises only after ``csr_req`` was seen high

@@ -273,7 +273,7 @@ The result FIFO holds 16 records. While results are not taken, rx keeps acceptin
 Register port
 -------------
 
-An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block raises ``csr_ack`` with ``csr_rdata`` and ``csr_err`` when the access is done, and holds them until it sees ``csr_req`` low. It then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error.
+An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block raises ``csr_ack`` with ``csr_rdata`` and ``csr_err`` when the access is done, and holds them until it sees ``csr_req`` low. It then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn: ``csr_ack`` does not rise for it after the edge at which the port register has taken ``csr_req`` low, and whether a withdrawn write took effect is not defined.
 
 ``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or no reply came within 1024 ``reg_clk`` cycles. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits until its line is idle, at most 1,024 ``tx_clk`` cycles (about 512 ``reg_clk`` cycles).
 
@@ -421,7 +421,25 @@ Clock stops and domain resets
 
 Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. STATUS shows the stop. Writing 0 opens the gate again.
 
-A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for about 110 ns, it closes that domain's root gate and asserts its domain reset, and the domain's outputs take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` are low and the data outputs are 0. This happens at most 220 ns after the last edge. A stop of 120 ns or more always resets the domain, and one between 100 and 120 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain whose partners are both stopped, or stopped on request, when it stops is not reset during its stop, since no running monitor may judge it. It is reset within three edges of its return if a partner runs by then, and can take up to two steps before that. The first clock to return after all three have stopped runs on alone.
+A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for 133 ns (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), it closes that domain's root gate and asserts its domain reset, and the domain's outputs take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` are low and the data outputs are 0. This happens at most 250 ns after the last edge. A stop of 165 ns or more always resets the domain when a partner runs through it, and one between 100 and 165 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain stopped on request keeps its clock, and its monitors report a partner's stop as a running domain's do. The first clock to return after all three have stopped runs on alone.
+
+The edges after a return are counted from 1. A domain that is reset for a stop has its outputs at their reset values after its third edge back at the latest. The reset is already in place at the return, and the domain takes no step, when a partner that ran through the stop reported it first. That is always the case for a stop of 165 ns or more while rx or tx runs, and of 225 ns or more while only reg runs. When the reset comes later, because the report came after the return or no partner watched the domain during its stop (its partners were stopped, in their own reset after a stop, or paused shortly before), the first and second edges back can be steps, with these outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - outcome at the first and second edges back
+   * - ``seq_trig_ready``
+     - a trigger accepted at the first, second or third edge back yields an abort record
+   * - ``seq_meas_valid``
+     - can be high for one cycle. The rx reset then returns the named qubits to idle.
+   * - ``drv_valid``, ``drv_data``
+     - a pulse that its line took before the stop can show one or two more pairs, or its first one or two pairs, and then ends. It counts as cut off by the stop. A request that a line takes at or after the first edge back never plays, and completes as cut off.
+   * - ``csr_ack``
+     - can rise at the first edge back only, for the access that was in flight when ``reg_clk`` stopped, and falls at the next edge if ``csr_req`` is low. An access whose request fell during the stop is withdrawn. A host that was reset during the stop raises its next request only after it has seen ``csr_ack`` low at the second edge back.
+   * - ``res_valid``, ``res_data``
+     - a record can be offered. One taken at the second or third edge back counts as transferred and is not offered again. One not taken is offered again after the reset.
 
 .. list-table::
    :header-rows: 1

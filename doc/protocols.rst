@@ -6,16 +6,16 @@ The rx, tx and reg domains exchange register requests, pulse requests, result re
 Clock and reset control
 -----------------------
 
-Each domain counts its ungated clock in an 8-bit Gray count, and each partner samples it through a two-flop synchronizer. A monitor in domain ``o`` that sees domain ``d``'s count unchanged for about 250 ns reports ``d`` stopped. This report, the verdict, asserts ``d``'s domain reset asynchronously. Monitors run on the ungated clock and keep counting while their own domain is in reset. A domain that finds on its return that a partner's count advanced by more than about 100 ns across its own stop asserts its own reset synchronously within three cycles (own-stop detection).
+Each domain counts its ungated clock in an 8-bit Gray count, and each partner samples it through a two-flop synchronizer. A monitor in domain ``o`` that sees domain ``d``'s count unchanged for about 250 ns reports ``d`` stopped. This report, the verdict, asserts ``d``'s domain reset asynchronously. Monitors run on the ungated clock and keep counting while their own domain is in reset. A domain that finds on its return that a partner's count advanced by more than about 100 ns across its own stop asserts its own reset synchronously within three cycles (own-stop detection). The absent counts lie above the own-stop limits, so every stop that a monitor can count is also found by the stopped domain on its return. The models take this as given: a monitor that counts a stop sets the stopped domain's own-stop flag.
 
 The rules below were needed for the models to pass. Each is a rule of the design.
 
-1. A monitor's verdicts are withheld while its own domain is in reset.
+1. A monitor's verdicts are withheld while its own domain is in reset, except while it is stopped on request, when its clock and monitors run. The models pass with and without the exception. It lets a domain stopped on request report a partner's stop, which would otherwise go unreported until the stopped domain returns when its other partner is stopped too.
 2. A domain ignores the verdict of a partner that its own monitor has found stopped. The ignore is set when the monitor finds the partner stopped, whether or not the domain is in reset, and it is cleared only when that partner's verdict is seen low. It masks the verdict both at the asynchronous assertion and in the release condition. Without it, a partner that stops with its verdicts asserted holds a returning domain in reset until that partner returns.
 3. A verdict is qualified. It asserts only when the stop condition has held on samples taken after the monitor's own clock returned, for more cycles than the synchronizer and own-stop detection take (four cycles). A monitor whose own clock stopped near its threshold otherwise fires on samples from before its stop and resets a partner that has already been released.
 4. A verdict first closes the domain's root gate and only then asserts the domain reset, so that the asynchronous reset never meets a running gated clock. In the design the verdict is the absent finding at about 110 ns, which clears the gate enable through a reset synchronizer, and the domain reset asserts only while the gate enable is clear. reg_clk has a root gate of the same kind for this purpose. The gate is opened again by the release.
 5. A domain reset is released only when all of the following hold: the domain's clock runs, own-stop detection has ended, no verdict that is not ignored is asserted, every running partner's monitor has seen the domain run again, the domain's own monitors have resampled every partner since its clock returned, and every stopped partner has been counted for at least 100 ns. The minimum length of 16 own cycles covers the last three conditions.
-6. Operating logic takes no step between the return of its clock and the end of own-stop detection. The kept logic of the crossings may run.
+6. Operating logic takes no step between the return of its clock and the end of own-stop detection. The kept logic of the crossings may run. The design meets this rule when a monitor reported the stop before the clock returned. Otherwise the operating logic can take steps at the first and second edges back, because its own samples reveal the stop only after the second edge, and the models do not cover those steps.
 7. A requested stop waits for the domain's drain (rx: no readout open, every record and abort record written; tx: no pulse playing, posted-write slot empty) and then closes the gate and asserts the reset. A pulse request that rx left open completes after rx runs again and is discarded as a request kept over a reset.
 
 Four-phase channels
@@ -98,15 +98,15 @@ The 16-entry FIFO is modelled with 2 entries, the descriptor queue with 2, and t
    * - clocks
      - messages: up to 3 clock stops of any domains, no traffic, no requested stop
      - 567,586
-     - 18 s
+     - 17 s
    * - pulses
      - messages: 1 clock stop, 1 requested stop, 2 pulse requests, 2 pulse-memory accesses
-     - 4,838,792
+     - 4,924,760
      - 132 s
    * - records
      - messages: 1 clock stop, 1 requested stop, 3 triggers, 2 register reads of rx
-     - 6,198,396
-     - 173 s
+     - 6,303,588
+     - 164 s
    * - pipeline
      - pipeline: unbounded triggers, 1 rx domain reset
      - 245,892
@@ -114,6 +114,8 @@ The 16-entry FIFO is modelled with 2 entries, the descriptor queue with 2, and t
 
 What the models leave out
 -------------------------
+
+The steps that rule 6 leaves at the first and second edges after an unreported stop are not modelled. Their outcomes at the ports are given in the interface document. The testbench checks that the outputs are at reset from the third edge back, that a pulse is cut only up to that edge, and that ``csr_ack`` rises only for a request seen high.
 
 Time is reduced to order. A stop shorter than 100 ns is not modelled, and a monitor's 100 ns and 250 ns marks are events that can fall at any point after the stop began. Synchronizer latency is the freedom of interleaving, and the minimum reset length appears only through rule 5.
 

@@ -150,28 +150,35 @@ Each domain runs a free-running 8-bit Gray count on its ungated clock, and the o
      - stopped (cycles)
      - stopped (ns)
    * - rx
-     - 12
-     - 107
+     - 15
+     - 133
      - 28
      - 249
    * - tx
-     - 11
-     - 110
+     - 13
+     - 130
      - 25
      - 250
    * - reg
-     - 6
-     - 120
+     - 8
+     - 160
      - 12
      - 240
 
-The absent finding closes the partner's root gate and asserts its domain reset. The gate enable is cleared through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the asynchronous reset meets a closed gated clock. A monitor fires only when the gap between two edges of the partner exceeds its threshold, so a pause under 100 ns never gates or resets a domain, and a stop of 120 ns or more always does. A stop of about 140 ns or more is found before the clock returns, and the domain then takes no step after its return until it has been reset. The stopped finding reports a clock as not running in STATUS and takes part in the release conditions.
+The absent finding closes the partner's root gate and asserts its domain reset. The gate enable is cleared through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the asynchronous reset meets a closed gated clock. The finding needs one more unchanged sample than its cycle count, so it lands between A + 2 and A + 3 monitor cycles after the partner's last edge, where A is the count in the table: 150 to 160 ns from rx or tx and 200 to 220 ns from reg. The stopped finding reports a clock as not running in STATUS and takes part in the release conditions.
 
-Monitors run on the ungated clock, are cleared only by ``rst_n`` and keep counting while their own domain is in reset. Their findings are withheld while their own domain is in reset, so a monitor frozen by its own stopped clock holds no other domain once it has itself been found stopped. A domain also ignores a partner's findings once that partner's count has not moved for about 70 ns (8 rx, 7 tx or 3 reg samples), until the partner has run again for 16 of its own cycles and both its findings have cleared. A frozen or stale finding therefore does not hold a domain whose clock runs, and the first clock to return after all three have stopped runs on alone.
+Monitors run on the ungated clock, are cleared only by ``rst_n`` and keep counting while their own domain is in reset. Their findings are withheld while their own domain is in reset, except while it is stopped on request, when its clock still runs. A domain also ignores a partner's findings once that partner's count has not moved for about 70 ns (8 rx, 7 tx or 3 reg samples), until the partner has run again for 16 of its own cycles and both its findings have cleared. A frozen or stale finding therefore does not hold a domain whose clock runs, and the first clock to return after all three have stopped runs on alone.
 
-Each domain also finds its own stop: when a partner's count has advanced by more than 13 rx, 11 tx or 6 reg samples' worth between two of its own samples, its own clock was paused, and the domain asserts its own reset synchronously within three cycles of the return. This catches a stop that no partner saw, for example one that fell inside a partner's own stop.
+Own-stop detection
+~~~~~~~~~~~~~~~~~~
 
-Two cases remain in which a domain can take a step before its reset. A stop whose gap lies between the absent threshold and about three observer cycles more (tx about 107 to 133 ns, rx 110 to 140 ns) is found up to two observer cycles after the return, so the domain can take one or two steps before its gate closes, and a pulse that starts at the second edge back can then be cut. A partner that itself paused can deliver a late but true absent finding after its return, which resets the domain 5 to 9 edges after the domain's own return. Random soaks of the clock and reset control showed the second case in 5 of 2,500 runs. A third case follows from the ignore rule: a domain that stops while its partners are stopped, or ignored by it because they paused, is not reset during its stop, and own-stop detection resets it at the third edge after its return. The workload run of the testbench reached this once, when reg_clk stopped while tx_clk was stopped and rx was stopped on request, and the register port raised ``csr_ack`` for the dropped access two edges after reg_clk returned.
+Each domain also finds its own stop. When a partner's count has advanced by more than J between two of its own samples, its own clock was paused. The advance across a stop is seen after the second edge back (the edges after a return are counted from 1), the release condition falls at the third edge, and the domain reset asserts right after it. J is 13 rx, 11 tx or 6 reg counts, the smallest limits that a pause under 100 ns never exceeds. Own-stop detection catches a stop that no partner reported during the stop, for example one that fell inside a partner's own stop.
+
+The absent counts are set to A = J + 2 of the partner's counts. A partner that finds a domain absent has taken A + 1 equal samples of its count, so it made at least A + 1 edges while that count stood still. The domain's own samples before and after its stop can each miss one of these edges, so it sees an advance of at least A - 1 = J + 1 and finds its own stop. Every stop that a partner can report, including a late report and one completed from samples that the partner took before a pause of its own, is therefore also found by the domain. Its reset asserts at the third edge back at the latest, and a report that lands later falls inside that reset, which lasts at least 19 cycles, or comes from a partner that paused and is ignored.
+
+The first and second edges back can still be steps, when the stop was not reported before the clock returned. What the domain shows after these edges was decided at or before them, while its own samples reveal the stop only after the second edge, so no register can hold these steps back. The interface document gives what each port shows at them.
+
+A pause under 100 ns never gates or resets a domain. A stop of 165 ns or more always resets it when a partner runs through the stop, because the domain then sees an advance of at least J + 1 (J + 2 partner periods are at most 160 ns). The reset is in place before the clock returns when a running partner reports the stop first, which is the case for every stop of 165 ns or more with rx or tx running and of 225 ns or more with reg running alone. A domain that stops while no partner watches it (its partners stopped, in their own reset after a stop, or ignored by it because they paused) is not reset during the stop, and is reset at the third edge back when a partner ran long enough to report the stop.
 
 Resets
 ------
@@ -185,7 +192,7 @@ Each domain's reset synchronizer sits at the centre of its sinks, and its reset 
 Requested stops
 ~~~~~~~~~~~~~~~
 
-A stop request for rx_clk or tx_clk is written in CLOCK_CONTROL. The domain refuses new work, finishes what it holds (its open readouts and their records, or its pulses and posted writes), reports drained, and only then closes its root gate and asserts its domain reset. A run request opens the gate, and the domain reset is released as above.
+A stop request for rx_clk or tx_clk is written in CLOCK_CONTROL. The domain refuses new work, finishes what it holds (its open readouts and their records, or its pulses and posted writes), reports drained, and only then closes its root gate and asserts its domain reset. Its clock and monitors keep running, and it reports its partners' stops while it is stopped. A run request opens the gate, and the domain reset is released as above.
 
 Crossings
 ---------
