@@ -73,10 +73,9 @@ module clock_reset_control (
     return binary;
   endfunction
 
-  // a partner runs at least ABSENT_CYCLES of its own cycles inside any stop that it
-  // reports, more than the jump limit that the stopped domain allows for a pause, so
-  // every domain found absent also finds its own stop within three edges of its return
-  // and a late finding lands in a reset that is already held
+  // each absent count is two above the jump limit that the partners apply to this
+  // domain's count, so a domain found absent always finds its own stop by the third
+  // edge of its return, and a finding that lands later meets a reset already held
 
   // rx: 15 cycles to absent, 28 to stopped, tx counts above 11 and reg counts above 6 are a pause
   domain_control #(

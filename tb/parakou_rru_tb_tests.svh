@@ -1234,6 +1234,33 @@
       expect_band(count_before, count_after, 2, gap, "access withdrawn across a reg_clk pause");
     end
 
+    // a readback waits behind a 256-pair pulse, so the next access to tx waits for the channel: the first
+    // is withdrawn while it waits for its reply, the second while it waits for the channel, and the third
+    // ends with csr_err when tx_clk stops
+    phase("accesses withdrawn and refused behind a busy channel");
+    set_pulse(0, 0, 256, 32, 2);
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+    wait_pulse(0, 0, 4, "long pulse ahead of the readbacks");
+    for (int step = 0; step < 3; step++) begin
+      logic [31:0] rdata;
+      bit err;
+      int cycles;
+      bit done;
+      fork
+        csr_access(1'b0, step == 0 ? ADDR_PULSE_MEMORY + 16'd3 : ADDR_PULSE + 16'd1, '0, rdata, err, cycles, done);
+        begin
+          wait (csr_req === 1'b1);
+          repeat (4) @(posedge reg_clk);
+          if (step < 2) stop_reg_for(60.0 - REG_PERIOD);
+          else stop_tx_for(400.0);
+        end
+      join
+      if (step == 2 && !(done && err)) fail("access waiting for a busy channel did not end with csr_err when tx_clk stopped");
+    end
+    read_when_served(ADDR_PULSE, 5000.0, "tx after its stop behind a busy channel");
+    set_pulse(0, 0, 12, 32, 2);
+    settle_all("accesses behind a busy channel");
+
     for (int clock = 0; clock < 3; clock++)
       for (int step = 0; step < 7; step++) begin
         pause = 100.0 + 25.0 * step;
