@@ -80,7 +80,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S5
      - A late monitor verdict resets a running domain asynchronously, spread along the strip, and can move the FIFO pointer without removing its descriptor.
      - high
-     - A monitor finds a partner absent after about 110 ns without an edge. The finding clears the partner's gate enable through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the reset meets a closed gate. A stop of 165 ns or more is found before the clock returns while rx or tx runs. A shorter stop can still let the domain take steps at the first and second edges back, as the interface document states.
+     - A monitor finds a partner absent after 130 to 160 ns without an edge. The finding clears the partner's gate enable through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the reset meets a closed gate. A stop of 165 ns or more is found before the clock returns while rx or tx runs. A shorter stop can still let the domain take steps at the first and second edges back, as the interface document states.
      - ``late_verdict``; Murphi model of the messages; random soaks of the clock and reset control
    * - S6
      - An acknowledged pulse-memory load waits in the write slot while a pulse plays, and tx_clk stops. The slot is cleared and the load is lost without an error.
