@@ -1303,6 +1303,31 @@
         wait_quiet(20000.0, "late verdict, ground");
       end
 
+    // tx_clk stops for 120 to 135 ns while a pulse request reaches it, and rx_clk stops 60 ns later, so that
+    // only reg can find tx. A pulse that tx takes after its return must play whole or not at all
+    phase("tx_clk stops seen by reg alone");
+    for (int step = 0; step < 16; step++) begin
+      pause = 110.0 + real'(step);
+      first = accepted_count;
+      trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+      trigger(2'd1, 1'b0, random_labels(3));
+      wait_accepted(first + 1, 5000.0);
+      r = unrecorded[unrecorded.size() - 1];
+      for (int index = 0; index < unrecorded.size(); index++)
+        if (unrecorded[index].index == first) r = unrecorded[index];
+      wait_edge_at(r.last_edge + HOLD_EDGES + 9 + step % 2);
+      fork
+        stop_tx_for(pause);
+        begin
+          #60.0;
+          stop_rx_for(700.0);
+        end
+      join
+      wait_quiet(20000.0, $sformatf("tx_clk stop of %0.0f ns seen by reg alone", pause + TX_PERIOD));
+      trigger(2'd0, 1'b0, '0);
+      wait_quiet(20000.0, "tx_clk stop seen by reg alone, ground");
+    end
+
     // reg_clk stops across the partners' absent thresholds, each returning just before an rx_clk edge, so
     // that rx's finding can rise and fall between two reg_clk edges
     phase("reg_clk stops around the absent threshold");
