@@ -72,6 +72,15 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``mutants.rst``
+   * - steps after a clock stop (fbb54c3 and after)
+     - function, synthesis (97,388 cells)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``stop_handling.rst``
    * - clean rebuild, then congestion allowed (5414c45)
      - global route; detailed route stopped
      - not timed
