@@ -46,10 +46,11 @@ module register_port #(
   localparam logic [31:0] ID_VALUE = {16'h7272, 8'(LINES), 8'(TONES)};
   localparam logic [9:0] TIMEOUT_LAST = 10'd1023;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT_READY,
     WAIT_REPLY,
+    ANSWER,
     ACK
   } state_t;
 
@@ -62,6 +63,8 @@ module register_port #(
   logic        target_tx;
   logic [9:0]  wait_count;
   logic [31:0] scratch;
+  logic        answer_err;
+  logic [31:0] answer_rdata;
 
   logic        to_local;
   logic        to_rx;
@@ -69,7 +72,9 @@ module register_port #(
   logic        local_hit;
   logic        local_writable;
   logic [31:0] local_rdata;
+  logic        held;
   logic        new_access;
+  logic        launch;
   logic        target_serving;
   logic        target_ready;
   logic        target_done;
@@ -126,7 +131,9 @@ module register_port #(
     endcase
   end
 
-  assign new_access = state == IDLE && req_q;
+  // a request counts only while it is high at this edge and was at the one before
+  assign held = req_q && csr_req;
+  assign new_access = state == IDLE && held;
   assign local_write = new_access && to_local && local_hit && local_writable && we_q;
 
   // local registers keep their value through a reg domain reset
@@ -151,20 +158,26 @@ module register_port #(
   assign target_err = target_tx ? tx_err : rx_err;
   assign timed_out = wait_count == TIMEOUT_LAST;
 
-  assign rx_start = state == WAIT_READY && !target_tx && target_serving && rx_ready && !timed_out;
-  assign tx_start = state == WAIT_READY && target_tx && target_serving && tx_ready && !timed_out;
+  assign launch = state == WAIT_READY && held && target_serving && target_ready && !timed_out;
+  assign rx_start = launch && !target_tx;
+  assign tx_start = launch && target_tx;
   assign bus_we = we_q;
   assign bus_addr = addr_q;
   assign bus_wdata = wdata_q;
 
   // access sequence
-  // a request that falls before its answer was dropped by a host reset, so it is
-  // withdrawn without csr_ack, and a reply still in its channel is discarded there
+  // The outcome is kept for one edge and csr_ack rises only if csr_req is still
+  // high at that edge. A host that dropped its request during a reg_clk stop is
+  // then never answered, also at the first edge back, when req_q still holds the
+  // sample from before the stop. A withdrawn remote access completes in its
+  // channel, and its reply is discarded there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       target_tx <= 1'b0;
       wait_count <= '0;
+      answer_err <= 1'b0;
+      answer_rdata <= '0;
       csr_ack <= 1'b0;
       csr_rdata <= '0;
       csr_err <= 1'b0;
@@ -175,47 +188,54 @@ module register_port #(
           if (new_access) begin
             target_tx <= to_tx;
             if (to_local) begin
-              state <= ACK;
-              csr_ack <= 1'b1;
-              csr_err <= !local_hit || (we_q && !local_writable);
-              csr_rdata <= we_q ? '0 : local_rdata;
+              state <= ANSWER;
+              answer_err <= !local_hit || (we_q && !local_writable);
+              answer_rdata <= we_q ? '0 : local_rdata;
             end else if ((to_rx && rx_serving) || (to_tx && tx_serving)) begin
               state <= WAIT_READY;
             end else begin
-              state <= ACK;
-              csr_ack <= 1'b1;
-              csr_err <= 1'b1;
-              csr_rdata <= '0;
+              state <= ANSWER;
+              answer_err <= 1'b1;
+              answer_rdata <= '0;
             end
           end
         end
         WAIT_READY: begin
-          wait_count <= wait_count + 10'd1;
-          if (!req_q) begin
+          if (!held) begin
             state <= IDLE;
           end else if (!target_serving || timed_out) begin
-            state <= ACK;
-            csr_ack <= 1'b1;
-            csr_err <= 1'b1;
-            csr_rdata <= '0;
+            state <= ANSWER;
+            answer_err <= 1'b1;
+            answer_rdata <= '0;
           end else if (target_ready) begin
             state <= WAIT_REPLY;
+            wait_count <= '0;
+          end else begin
+            wait_count <= wait_count + 10'd1;
           end
         end
         WAIT_REPLY: begin
           wait_count <= wait_count + 10'd1;
-          if (!req_q) begin
+          if (!held) begin
             state <= IDLE;
           end else if (target_done) begin
-            state <= ACK;
-            csr_ack <= 1'b1;
-            csr_err <= target_err;
-            csr_rdata <= (target_err || we_q) ? '0 : target_rdata;
+            state <= ANSWER;
+            answer_err <= target_err;
+            answer_rdata <= (target_err || we_q) ? '0 : target_rdata;
           end else if (!target_serving || timed_out) begin
+            state <= ANSWER;
+            answer_err <= 1'b1;
+            answer_rdata <= '0;
+          end
+        end
+        ANSWER: begin
+          if (held) begin
             state <= ACK;
             csr_ack <= 1'b1;
-            csr_err <= 1'b1;
-            csr_rdata <= '0;
+            csr_err <= answer_err;
+            csr_rdata <= answer_rdata;
+          end else begin
+            state <= IDLE;
           end
         end
         ACK: begin

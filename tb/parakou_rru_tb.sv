@@ -1248,9 +1248,9 @@ module parakou_rru_tb;
       else if (res_valid !== 1'b0 && res_valid !== 1'b1) fail("res_valid unknown");
       held_valid = res_valid === 1'b1 && res_ready !== 1'b1;
       held_data = res_data;
-      // csr_ack rises only at the edge after the port register saw csr_req high, so after a host reset
-      // in a reg_clk stop it can still rise at the first edge back
-      if (!test_mode && csr_ack === 1'b1 && !csr_ack_before && !csr_req_before[1])
+      // csr_ack rises only at an edge that samples csr_req high, after two more edges that did,
+      // also at the first edge after a reg_clk stop
+      if (!test_mode && csr_ack === 1'b1 && !csr_ack_before && csr_req_before != 2'b11)
         fail($sformatf("csr_ack rose for a request that fell before it was answered, csr_addr 0x%04h", csr_addr));
     end
     csr_ack_before = csr_ack === 1'b1;

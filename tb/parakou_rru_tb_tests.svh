@@ -1212,20 +1212,23 @@
     settle_all("pauses under 100 ns");
 
     // the host drops its access when reg_clk stops, and a pause does not reset reg, so the port must
-    // withdraw the access instead of answering it after the first edge back
+    // withdraw the access instead of answering it after the first edge back. The last two steps read a
+    // local register and stop reg_clk at the first or second edge that samples the request, so that the
+    // port register still holds it at the first edge back.
     phase("access withdrawn across a reg_clk pause");
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 8; step++) begin
       logic [31:0] rdata;
       bit err;
       int cycles;
       bit done;
-      gap = 60.0 + 6.0 * step;
+      gap = step < 6 ? 60.0 + 6.0 * step : 70.0 + 10.0 * (step - 6);
       read_reset_count(count_before);
       fork
-        csr_access(1'b0, step % 2 ? ADDR_PULSE : ADDR_READOUT_LEN, '0, rdata, err, cycles, done);
+        csr_access(1'b0, step >= 6 ? ADDR_SCRATCH : step % 2 ? ADDR_PULSE : ADDR_READOUT_LEN, '0, rdata, err,
+                   cycles, done);
         begin
           wait (csr_req === 1'b1);
-          repeat (1 + step / 2) @(posedge reg_clk);
+          repeat (step >= 6 ? step - 6 : 1 + step / 2) @(posedge reg_clk);
           stop_reg_for(gap - REG_PERIOD);
         end
       join
