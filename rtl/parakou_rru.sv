@@ -101,6 +101,7 @@ module parakou_rru #(
   logic [TONES-1:0] pulse_req;
   logic [TONES-1:0] pulse_req_kind;
   logic [TONES-1:0] pulse_busy;
+  logic [TONES-1:0] pulse_waiting;
   logic [TONES-1:0] pulse_done;
   logic [TONES-1:0] pulse_aborted;
   logic [TONES-1:0] pulse_start;
@@ -245,6 +246,7 @@ module parakou_rru #(
       .request            (pulse_req[q]),
       .request_kind       (pulse_req_kind[q]),
       .busy               (pulse_busy[q]),
+      .waiting            (pulse_waiting[q]),
       .done               (pulse_done[q]),
       .aborted            (pulse_aborted[q]),
       .receive_clk        (tx_gclk),
@@ -308,6 +310,7 @@ module parakou_rru #(
     .pulse_req       (pulse_req),
     .pulse_kind      (pulse_req_kind),
     .pulse_busy      (pulse_busy),
+    .pulse_waiting   (pulse_waiting),
     .pulse_done      (pulse_done),
     .pulse_aborted   (pulse_aborted),
     .rec_valid       (rec_valid),

@@ -5,6 +5,7 @@ module pulse_channel (
   input  logic request,
   input  logic request_kind,
   output logic busy,
+  output logic waiting,
   output logic done,
   output logic aborted,
 
@@ -44,6 +45,7 @@ module pulse_channel (
   );
 
   assign busy = !ready;
+  assign waiting = req;
 
   // a request waits while tx drains for a requested stop
   handshake_receiver #(

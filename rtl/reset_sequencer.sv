@@ -20,6 +20,7 @@ module reset_sequencer #(
   output logic [TONES-1:0] pulse_req,
   output logic [TONES-1:0] pulse_kind,
   input  logic [TONES-1:0] pulse_busy,
+  input  logic [TONES-1:0] pulse_waiting,
   input  logic [TONES-1:0] pulse_done,
 
   output logic seq_meas_valid,
@@ -53,7 +54,8 @@ module reset_sequencer #(
 
   // decision
   // a qubit whose request is still open after an rx domain reset is idle in
-  // state but is neither started nor reported idle until the channel clears.
+  // state but is neither started nor reported idle until the channel's answer
+  // is seen.
   // a busy channel alone does not hold back a start, because the acknowledge of
   // a completed request stays high for as long as tx is stopped.
   assign excited = label != 2'd0;
@@ -113,13 +115,16 @@ module reset_sequencer #(
   end
 
   // open requests, kept like the channel
-  // the completion is lost in an rx domain reset, so the channel going idle also
-  // ends a request. the strobe covers the cycle before the channel turns busy.
+  // The completion strobe is lost in an rx domain reset, so the channel's request
+  // level falling at the answer also ends a request. Waiting for the whole channel
+  // to clear would hold a qubit whose pulse has ended for as long as tx_clk stays
+  // stopped, and drop the labels of the readouts in between. The strobe covers
+  // the cycle before the request level rises.
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       request_open <= '0;
     end else begin
-      request_open <= send | (request_open & ~pulse_done & (pulse_busy | pulse_req));
+      request_open <= send | (request_open & ~pulse_done & (pulse_waiting | pulse_req));
     end
   end
 

@@ -27,6 +27,7 @@ module rx_core #(
   output logic [TONES-1:0] pulse_req,
   output logic [TONES-1:0] pulse_kind,
   input  logic [TONES-1:0] pulse_busy,
+  input  logic [TONES-1:0] pulse_waiting,
   input  logic [TONES-1:0] pulse_done,
   input  logic [TONES-1:0] pulse_aborted,
 
@@ -219,6 +220,7 @@ module rx_core #(
     .pulse_req(pulse_req),
     .pulse_kind(pulse_kind),
     .pulse_busy(pulse_busy),
+    .pulse_waiting(pulse_waiting),
     .pulse_done(pulse_done),
     .seq_meas_valid(seq_meas_valid),
     .seq_meas_qubits(seq_meas_qubits),
