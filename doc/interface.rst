@@ -231,12 +231,12 @@ The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) 
 * RESET_ENABLE only gates the start of a reset. A qubit that ends at the retry limit is not restarted by the same readout.
 * A leaked label makes one request, the 1-2 pulse followed by the pi pulse, with one completion and one count.
 
-A qubit has at most one request in flight. After an rx domain reset, a qubit whose previous request has not been completed on the tx side counts as pulsing until its completion is seen or tx is reset, and then returns to idle without a re-measurement request.
+A qubit has at most one request in flight. After an rx domain reset, a qubit whose previous request is still open counts as pulsing until rx sees tx's answer to it, and then returns to idle without a re-measurement request. tx answers when the pulse has ended or has been cut off by a tx domain reset. An answer given while rx was stopped or in reset is seen within two ``rx_clk`` cycles after the rx domain reset ends, so the qubit is idle for every readout accepted after that reset. While tx stays stopped, a request whose pulse has not ended stays open.
 
 Drive lines
 -----------
 
-Each qubit has two pulse entries in the tx configuration, pi and 1-2, each giving a start pair ``S`` (0 to 255) and a length of ``L`` pairs (1 to 256). A pulse plays pairs ``S`` to ``S+L-1`` modulo 256, one pair per ``tx_clk`` cycle, and pair ``j`` is made of words ``2j`` (even sample) and ``2j+1`` (odd sample) of the line's pulse memory. ``drv_valid[l]`` is high for exactly the ``L`` cycles of the pulse. A 1-2 pulse and the pi pulse that follows it are played back to back, with no idle cycle between them. The entries are read when the pulse starts.
+Each qubit has two pulse entries in the tx configuration, pi and 1-2, each giving a start pair ``S`` (0 to 255) and a length of ``L`` pairs (1 to 256). A pulse plays pairs ``S`` to ``S+L-1`` modulo 256, one pair per ``tx_clk`` cycle, and pair ``j`` is made of words ``2j`` (even sample) and ``2j+1`` (odd sample) of the line's pulse memory. A pulse starts at the ``tx_clk`` edge at which its line takes the request, and is in flight from that edge until its last pair has been driven. Its first pair is driven at the third edge after the start, and ``drv_valid[l]`` is then high for exactly the ``L`` cycles of the pulse. A 1-2 pulse and the pi pulse that follows it are played back to back, with no idle cycle between them. The entries are read when the pulse starts.
 
 A pulse request that reaches tx while a stop of tx_clk is requested waits, and ends as cut off if tx is then reset. A line serves one request at a time, in the order in which the requests reach it. Requests of both qubits that reach an idle line in the same cycle are served even qubit first. A request that reaches a busy line waits. Between two pulses the line is idle for at least one cycle.
 
@@ -273,9 +273,9 @@ The result FIFO holds 16 records. While results are not taken, rx keeps acceptin
 Register port
 -------------
 
-An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block raises ``csr_ack`` with ``csr_rdata`` and ``csr_err`` when the access is done, and holds them until it sees ``csr_req`` low. It then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn: ``csr_ack`` does not rise for it after the edge at which the port register has taken ``csr_req`` low, and whether a withdrawn write took effect is not defined.
+An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block starts an access at the second edge that samples ``csr_req`` high. It raises ``csr_ack`` with ``csr_rdata`` and ``csr_err`` one edge after the access is done, and only at an edge that samples ``csr_req`` high. It holds them until it sees ``csr_req`` low, then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn at the first edge that samples it low: ``csr_ack`` never rises for it, and a remote access that has not yet been sent to its domain is not sent. A withdrawn write that was already sent, or a local write, can take effect. After a withdrawn request the host keeps ``csr_req`` low for at least one rising edge of ``reg_clk`` before it raises the next one.
 
-``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or no reply came within 1024 ``reg_clk`` cycles. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits until its line is idle, at most 1,024 ``tx_clk`` cycles (about 512 ``reg_clk`` cycles).
+``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits until its line is idle, at most 1,024 ``tx_clk`` cycles (about 512 ``reg_clk`` cycles).
 
 Address map
 ~~~~~~~~~~~
@@ -421,7 +421,7 @@ Clock stops and domain resets
 
 Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. STATUS shows the stop. Writing 0 opens the gate again.
 
-A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for 133 ns (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), it closes that domain's root gate and asserts its domain reset, and the domain's outputs take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` are low and the data outputs are 0. This happens at most 250 ns after the last edge. A stop of 165 ns or more always resets the domain when a partner runs through it, and one between 100 and 165 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain stopped on request keeps its clock, and its monitors report a partner's stop as a running domain's do. The first clock to return after all three have stopped runs on alone.
+A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for 133 ns (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), it closes that domain's root gate and asserts its domain reset, and the domain's outputs take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` are low and the data outputs are 0. This happens at most 250 ns after the last edge. A stop of 145 ns or more always resets the domain when a partner runs through it, and one between 100 and 145 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain stopped on request keeps its clock, and its monitors report a partner's stop as a running domain's do. The first clock to return after all three have stopped runs on alone.
 
 The edges after a return are counted from 1. A domain that is reset for a stop has its outputs at their reset values after its third edge back at the latest. The reset is already in place at the return, and the domain takes no step, when a partner that ran through the stop reported it first. That is always the case for a stop of 165 ns or more while rx or tx runs, and of 225 ns or more while only reg runs. When the reset comes later, because the report came after the return or no partner watched the domain during its stop (its partners were stopped, in their own reset after a stop, or paused shortly before), the first and second edges back can be steps, with these outcomes.
 
@@ -437,7 +437,7 @@ The edges after a return are counted from 1. A domain that is reset for a stop h
    * - ``drv_valid``, ``drv_data``
      - a pulse that its line took before the stop can show one or two more pairs, or its first one or two pairs, and then ends. It counts as cut off by the stop. A request that a line takes at or after the first edge back never plays, and completes as cut off.
    * - ``csr_ack``
-     - can rise at the first edge back only, for the access that was in flight when ``reg_clk`` stopped, and falls at the next edge if ``csr_req`` is low. An access whose request fell during the stop is withdrawn. A host that was reset during the stop raises its next request only after it has seen ``csr_ack`` low at the second edge back.
+     - can rise at the first or second edge back, only for the access that was in flight when ``reg_clk`` stopped and only if ``csr_req`` is still high at that edge. An access whose request fell during the stop is withdrawn at the first edge back. A host that was reset during the stop keeps ``csr_req`` low until the first edge back has passed.
    * - ``res_valid``, ``res_data``
      - a record can be offered. One taken at the second or third edge back counts as transferred and is not offered again. One not taken is offered again after the reset.
 
@@ -460,7 +460,7 @@ The edges after a return are counted from 1. A domain that is reset for a stop h
      - an access in progress, the result port register
      - CLOCK_CONTROL, SCRATCH, counters, the result FIFO's records
 
-After an rx reset, rx writes one abort record for each readout that it had accepted and not recorded, oldest first, before it accepts a trigger. A pulse is never replayed, and is cut short only when tx_clk stops during it or tx is reset. A posted pulse-memory write is never lost.
+After an rx reset, rx writes one abort record for each readout that it had accepted and not recorded, oldest first, before it accepts a trigger. A pulse is never replayed, and is cut short only when tx_clk stops while it is in flight or tx is reset. A pulse taken at one of the last two edges before a stop can therefore be cut off after a pair or two driven at the first edges back, while tx_clk runs. A posted pulse-memory write is never lost.
 
 ``rst_n`` must be low for at least 100 ns. It clears every flip-flop asynchronously and needs no clock edge, so this length only covers the spread of the reset trees. After ``rst_n`` rises, each domain leaves reset after 21 cycles of its own clock. A domain reset lasts at least 19 cycles of its own clock, and at least until each running domain's monitor has seen the clock run.
 

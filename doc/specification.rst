@@ -178,7 +178,8 @@ The absent counts are set to A = J + 2 of the partner's counts. A partner that f
 
 The first and second edges back can still be steps, when the stop was not reported before the clock returned. What the domain shows after these edges was decided at or before them, while its own samples reveal the stop only after the second edge, so no register can hold these steps back. The interface document gives what each port shows at them.
 
-A pause under 100 ns never gates or resets a domain. A stop of 165 ns or more always resets it when a partner runs through the stop, because the domain then sees an advance of at least J + 1 (J + 2 partner periods are at most 160 ns). The reset is in place before the clock returns when a running partner reports the stop first, which is the case for every stop of 165 ns or more with rx or tx running and of 225 ns or more with reg running alone. A domain that stops while no partner watches it (its partners stopped, in their own reset after a stop, or ignored by it because they paused) is not reset during the stop, and is reset at the third edge back when a partner ran long enough to report the stop.
+
+A pause under 100 ns never gates or resets a domain. A stop of 145 ns or more always resets it when a partner runs through the stop. The domain's samples before and after the stop are taken at its own edges, and only a partner edge inside the metastability window of one of them can be missed, so every partner edge that lies farther inside the gap is counted. A gap longer than J + 1 partner periods plus that window therefore shows an advance of at least J + 1. J + 1 periods are 124.4 ns on rx counts, 120 ns on tx counts and 140 ns on reg counts, so 145 ns covers the slowest case, a domain whose only running partner is reg. The reset is in place before the clock returns when a running partner reports the stop first, which is the case for every stop of 165 ns or more with rx or tx running and of 225 ns or more with reg running alone. A domain that stops while no partner watches it (its partners stopped, in their own reset after a stop, or ignored by it because they paused) is not reset during the stop, and is reset at the third edge back when a partner ran long enough to report the stop.
 
 Resets
 ------

@@ -10,11 +10,11 @@ module parakou_rru_tb;
   localparam real TX_PERIOD = 10.0;
   localparam real REG_PERIOD = 20.0;
 
-  // a gap under 100 ns without an edge never resets a domain, and one of 165 ns or more always does.
+  // a gap under 100 ns without an edge never resets a domain, and one of 145 ns or more always does.
   // the reset comes at most 250 ns after the last edge, or after the third edge back if the clock returned
   // earlier, and lasts at least 19 cycles of the domain's clock
   localparam real CARRY_ON_NS = 100.0;
-  localparam real CERTAIN_STOP_NS = 165.0;
+  localparam real CERTAIN_STOP_NS = 145.0;
   localparam real RESET_DEADLINE_NS = 250.0;
   localparam int STEPS_BACK = 2;
   localparam int RESET_EDGES = 19;

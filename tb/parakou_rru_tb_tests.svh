@@ -202,7 +202,7 @@
                      count_before, count_after));
   endtask
 
-  // under 100 ns without an edge no reset, from 165 ns exactly one, between them at most one
+  // under 100 ns without an edge no reset, from 145 ns exactly one, between them at most one
   function automatic void expect_band(input logic [31:0] count_before, input logic [31:0] count_after, input int field,
                                       input real gap, input string what);
     int step;
