@@ -174,10 +174,11 @@ Own-stop detection
 
 Each domain also finds its own stop. When a partner's count has advanced by more than J between two of its own samples, its own clock was paused. The advance across a stop is seen after the second edge back (the edges after a return are counted from 1), the release condition falls at the third edge, and the domain reset asserts right after it. J is 13 rx, 11 tx or 6 reg counts, the smallest limits that a pause under 100 ns never exceeds. Own-stop detection catches a stop that no partner reported during the stop, for example one that fell inside a partner's own stop.
 
-The absent counts are set to A = J + 2 of the partner's counts. A partner that finds a domain absent has taken A + 1 equal samples of its count, so it made at least A + 1 edges while that count stood still. The domain's own samples before and after its stop can each miss one of these edges, so it sees an advance of at least A - 1 = J + 1 and finds its own stop. Every stop that a partner can report, including a late report and one completed from samples that the partner took before a pause of its own, is therefore also found by the domain. Its reset asserts at the third edge back at the latest, and a report that lands later falls inside that reset, which lasts at least 19 cycles, or comes from a partner that paused and is ignored.
+The absent counts are set to A = J + 2 of the partner's counts. A partner that finds a domain absent has taken A + 1 equal samples of its count, so it made at least A + 1 edges while that count stood still. The domain's own samples before and after its stop can each miss one of these edges, so it sees an advance of at least A - 1 = J + 1 and finds its own stop. Every stop that a partner can report, including a late report and one completed from samples that the partner took before a pause of its own, is therefore also found by the domain. Its reset asserts at the third edge back at the latest, and a report that lands later falls inside that reset, which lasts at least 19 cycles, or comes from a partner that paused and is ignored. A report can also land between the return and the third edge back. For a stop a little longer than the absent time, the report from rx or tx comes up to about 18 ns after the return, and one from reg up to two or three reg_clk cycles after it, which covers rx's or tx's first seven edges back. Such a report asserts the domain reset earlier than own-stop detection would, at an arbitrary point of the cycle.
 
 The first and second edges back can still be steps, when the stop was not reported before the clock returned. What the domain shows after these edges was decided at or before them, while its own samples reveal the stop only after the second edge, so no register can hold these steps back. The interface document gives what each port shows at them.
 
+A report that lands after the return is a known limit of this design. The absent finding clears the gate enable through the asynchronous reset of its synchronizer, so a clear that comes while the domain's clock runs can fall in the setup or hold window of the ``sdlclkp`` latch and give a runt or late edge on the gated clock. That clock also drives the kept state (handshake levels, posted-write slots, the trigger port register, the FIFO write pointer), which no domain reset protects. A reset asserted before the third edge back at an arbitrary point can also catch kept registers that sample domain-reset registers (``trigger_accepted`` from ``seq_trig_ready``, the write slot from ``write_issue``, a receiver's state from ``held``) in mid-change. The fix is to close the gate only through a two-flop synchronizer on the ungated clock while the domain reset stays asynchronous, since own-stop detection already resets the domain at the third edge back, and to qualify those kept registers with ``released``. It changes the reset structure that the crossing rules and the timing constraints name, and was not made in this change. The register-level testbench cannot show the runt, because the RTL gate has no setup or hold window.
 
 A pause under 100 ns never gates or resets a domain. A stop of 145 ns or more always resets it when a partner runs through the stop. The domain's samples before and after the stop are taken at its own edges, and only a partner edge inside the metastability window of one of them can be missed, so every partner edge that lies farther inside the gap is counted. A gap longer than J + 1 partner periods plus that window therefore shows an advance of at least J + 1. J + 1 periods are 124.4 ns on rx counts, 120 ns on tx counts and 140 ns on reg counts, so 145 ns covers the slowest case, a domain whose only running partner is reg. The reset is in place before the clock returns when a running partner reports the stop first, which is the case for every stop of 165 ns or more with rx or tx running and of 225 ns or more with reg running alone. A domain that stops while no partner watches it (its partners stopped, in their own reset after a stop, or ignored by it because they paused) is not reset during the stop, and is reset at the third edge back when a partner ran long enough to report the stop.
 
