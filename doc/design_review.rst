@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - tx_clk stops for 115 ns. rx finds tx absent (12 samples) just after the return, while tx's own-stop detection stays quiet (more than 13 rx counts needed). Nothing else resets tx, so the late report cuts a pulse that tx started after the return, and with reg as the only partner the report lands up to six tx edges late.
      - high
      - The absent counts are two above the own-stop limits (15 rx, 13 tx, 8 reg cycles), so every stop that a partner can report is also found by the domain, whose reset then asserts after the third edge back at the latest. The first and second edges back stay possible steps, with the outcomes that the interface document gives.
-     - every run checks the outputs at reset from the third edge back after each stop of 165 ns or more with a partner running; ``late_verdict``
+     - every run checks the outputs at reset from the third edge back after each stop of 145 ns or more with a partner running; ``late_verdict``
    * - S8
      - rx_clk stops for 135 ns while tx counts it. tx pauses one sample short of its absent count and rx returns during the pause. tx completes the finding from samples taken before its pause and resets rx several edges after rx resumed.
      - high
@@ -100,5 +100,35 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S9
      - rx is stopped on request, tx_clk is stopped, and reg_clk stops with a read in flight. rx's monitors run but are withheld by its reset, so nobody reports reg, and reg answers the read that the host dropped at the second edge back.
      - medium
-     - A domain stopped on request reports its partners' stops. The register port withdraws an access whose ``csr_req`` falls before its answer, so ``csr_ack`` can rise only at the first edge back.
+     - A domain stopped on request reports its partners' stops. The register port withdraws an access whose ``csr_req`` falls before its answer (completed in S11).
      - ``stop_requests`` (reg_clk stop seen from rx stopped on request); ``late_verdict`` (access withdrawn across a reg_clk pause); the testbench's check that ``csr_ack`` rises only after ``csr_req`` was seen high
+   * - S10
+     - tx_clk stops for 143.1 ns with rx and reg running. rx finds tx absent at tx's second edge back, before tx's own-stop reset at the third. The report clears tx's gate enable asynchronously while tx_clk runs, which can cut a runt on the gated clock that drives the kept state, and asserts tx's reset at an arbitrary point of the cycle. With reg as the finder the window reaches the seventh edge back.
+     - medium
+     - Not fixed. The specification states it as a known limit with its intended fix: close the gate only through a two-flop synchronizer on the ungated clock, keep the domain reset asynchronous, and qualify the kept registers that sample domain-reset registers with ``released``.
+     - not covered: the RTL gate has no setup or hold window
+   * - S11
+     - The port is waiting for a read of PI_PULSE, and the reply is registered at the last reg_clk edge before a 128 ns stop. The host drops ``csr_req`` during the stop. At the first edge back the port register still holds the request from before the stop, so ``csr_ack`` rises, and the host's next read of RETRY_LIMIT takes the pulse entry as its answer.
+     - medium
+     - The outcome is kept for one edge, and ``csr_ack`` rises only at an edge that samples ``csr_req`` high. An access starts only when ``csr_req`` is high at two edges in a row. Each access takes one ``reg_clk`` cycle more.
+     - ``late_verdict`` (reads of SCRATCH with reg_clk stopped at the first or second edge that samples the request); the testbench's check that ``csr_ack`` rises only at an edge that samples ``csr_req`` high after one more such edge
+   * - S12
+     - A pulse-memory write waits for a busy channel and its request falls while it waits. The port withdraws it at the edge at which the channel becomes ready, but launches it in the same edge. A readback behind an orphaned readback waits for the channel and then for its own line, and the single timeout ends it with ``csr_err`` on a running domain.
+     - low
+     - A remote access is launched only while ``csr_req`` is high at the current and the previous edge. The reply timeout restarts at the launch, and the wait for the channel has its own limit of 1024 cycles.
+     - ``late_verdict`` (accesses withdrawn behind a busy channel); the orphan case is not run
+   * - S13
+     - tx_clk stops for 126.7 ns and no partner reports it. A pulse taken at the last edge before the stop drives its first pair at the third edge back and is cut by the own-stop reset, although tx_clk ran for all of its driven pairs.
+     - low
+     - The interface document defines a pulse as starting at the edge at which its line takes the request, so the pulse was in flight during the stop and counts as cut off by it.
+     - every run allows a pulse to be cut only up to the third edge back after a tx_clk stop
+   * - S14
+     - The testbench took a stop as always resetting only from 165 ns, while own-stop detection guarantees it from 145 ns (J + 1 partner periods are at most 140 ns). A domain that failed to reset after a stop of 145 to 165 ns went unseen.
+     - low
+     - The testbench, the specification and the interface document give 145 ns, with the derivation in the specification.
+     - every run's RESET_COUNT and outputs checks from 145 ns
+   * - S15
+     - rx_clk stops for 1.6 us after qubit 1's pi pulse, tx is stopped on request inside the stop, and rx is reset. The pulse ended before the stop, but the sequencer counted the qubit as pulsing until the channel was idle, which needs tx_clk. The readout that labelled the qubit leaked was ignored, and the next one started its pi pulse.
+     - medium
+     - An open pulse request also ends when the channel's request level falls, at the answer that rx sees, so the qubit is idle within two ``rx_clk`` cycles of the end of the rx reset.
+     - the stop soak (``make soak``), pulses of the wrong kind; not in the twelve sign-off runs

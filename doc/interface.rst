@@ -231,7 +231,7 @@ The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) 
 * RESET_ENABLE only gates the start of a reset. A qubit that ends at the retry limit is not restarted by the same readout.
 * A leaked label makes one request, the 1-2 pulse followed by the pi pulse, with one completion and one count.
 
-A qubit has at most one request in flight. After an rx domain reset, a qubit whose previous request is still open counts as pulsing until rx sees tx's answer to it, and then returns to idle without a re-measurement request. tx answers when the pulse has ended or has been cut off by a tx domain reset. An answer given while rx was stopped or in reset is seen within two ``rx_clk`` cycles after the rx domain reset ends, so the qubit is idle for every readout accepted after that reset. While tx stays stopped, a request whose pulse has not ended stays open.
+A qubit has at most one request in flight. After an rx domain reset, a qubit whose previous request is still open counts as pulsing until rx sees tx's answer to it, and then returns to idle without a re-measurement request. tx answers when the pulse has ended or has been cut off by a tx domain reset. An answer given while rx was stopped or in reset is seen within two ``rx_clk`` cycles after the rx domain reset ends, so the qubit is idle for every readout accepted after that reset. A request whose pulse was cut off by a stop of tx_clk stays open until tx has been released after its reset and has answered it, and a label that reaches the sequencer before rx sees that answer is not acted on.
 
 Drive lines
 -----------

@@ -106,3 +106,131 @@ between the two runs, not the change.
 Not run for this change: gate-level runs, equivalence, the crossing check,
 layout and timing. The steps at the first and second edges back, and stops
 between 100 and 165 ns, are checked only by the directed phases above.
+
+Corrections after review
+------------------------
+
+Five cases broke the change above, and the stop soak of the testbench
+(``make soak``, seeds 1 to 8, 150 iterations each, run from a branch with
+the soak merged in) gave a sixth.
+
+The register port raised ``csr_ack`` in the cycle in which an outcome became
+known, on the request taken one edge earlier, so after a reg_clk stop that
+began right after that edge it answered, at the first edge back, an access
+that the host had dropped. The outcome is now kept for one edge, ``csr_ack``
+rises only at an edge that samples ``csr_req`` high, and an access starts or
+is launched only while ``csr_req`` is high at two edges in a row. The reply
+timeout restarts at the launch. Each access takes one ``reg_clk`` cycle more.
+The testbench check lost its exemption of the first edge back, and two steps
+of the withdrawn-access phase read SCRATCH with reg_clk stopped at the first
+or second edge that samples the request. On the previous port::
+
+    BENCH FAIL 180148.6 ns csr_ack rose for a request that fell before it was answered, csr_addr 0x0004
+    BENCH FAIL 1 errors in test late_verdict
+
+The soak's pulses of the wrong kind came from the sequencer. After an rx
+reset it held a qubit with an open request until the pulse channel was idle,
+which needs tx_clk, so a qubit whose pulse had ended before an rx stop stayed
+pulsing for as long as tx then stayed stopped, and the next readout's label
+started it with its own kind of pulse. In the first traced case, line 0
+played qubit 1's pi pulse from a later readout, after the readout before it
+had labelled the qubit leaked. The open request now also ends when the
+channel's request level falls, at the answer that rx sees.
+
+The stop that always resets is 145 ns, as the specification now derives
+(J + 1 partner periods are at most 140 ns), not 165 ns, and the testbench
+uses 145 ns. The interface document defines a pulse as starting when its line
+takes the request, which is what the design meets after a tx_clk stop. A
+partner's report that lands between the return and the third edge back,
+which clears the gate enable asynchronously on a running clock, is stated as
+a known limit in the specification and not fixed.
+
+``signoff run signoff/parakou_rru.toml --only design,bench,coverage,mutants
+--out build/so_final2`` and ``make soak``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - bench runs
+     - 12 of 12 pass
+     - 12 of 12 pass
+   * - stopped-domain access
+     - 19 ``reg_clk`` cycles
+     - 20 ``reg_clk`` cycles
+   * - feedback latency
+     - 209.9 ns
+     - 207.7 ns
+   * - coverage, lines and branches
+     - 99.80%, 99.73%
+     - 99.71%, 99.46%
+   * - mutants, all and control draws
+     - 30 of 30; 19 of 20, survivor 107
+     - 28 of 30; 19 of 20, survivor 106
+   * - soak, iterations with misses
+     - 29 of 1,200
+     - 26 of 1,200
+   * - soak misses
+     - 48
+     - 41
+
+Coverage fell by the default branch of the register port's state machine,
+which now has five states in three bits, so its three unused codes are
+unreachable. The other uncovered line, the stop request withdrawn while its
+domain drains, was uncovered before as well. The mutant draw changed with the
+design. Survivor 106 is the former 107 (``gate_open_last`` stuck at 0 in reg).
+Two mutants of the new draw survive, and no test for them was written: 24, the
+enable of channel 3's pulse receiver stuck at 1, so that a pulse request
+reaching tx during a requested drain is not held back, and 31, bit 10 of tone
+4's readout frequency stuck at 1. Neither lies in the changed logic, and both
+show gaps of the existing runs (no request for qubit 6 or 7 reaches tx while it
+drains, and no tone 4 frequency with bit 10 clear is checked against a result).
+
+The feedback latency is measured in the workload, whose triggers shift
+against the clocks because each register access takes one cycle more. The
+data path did not change. The soak misses by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before
+     - after
+   * - ``pulse_unrequested``
+     - 15
+     - 1
+   * - ``pulse_cut``
+     - 11
+     - 13
+   * - ``outputs_after_return``
+     - 9
+     - 12
+   * - ``step_before_reset``
+     - 10
+     - 11
+   * - ``other``
+     - 3
+     - 2
+   * - ``record``
+     - 0
+     - 2
+
+The soak still reads a stop more strictly than the interface document does,
+and its checks are not yet brought to the stated outcomes. The remaining
+``pulse_cut``, ``outputs_after_return`` and ``step_before_reset`` misses are
+steps at the first and second edges back, and pulses taken before a tx_clk
+stop and cut after their first pairs, which the interface document allows.
+The remaining ``pulse_unrequested`` miss was traced: qubit 0's pulse was cut
+by a 2 us tx_clk stop, and the label of the next readout reached the
+sequencer 220 ns after tx_clk returned, before tx had answered the cut
+request, so it was not acted on and the readout after it started a 1-2
+pulse. The soak expected the pulse from the first of the two. The ``other``
+and ``record`` misses (a re-measurement and an abort record the soak did not
+expect after overlapping stops) were not traced. No ``register_read`` or
+``ack_without_request`` miss was seen before or after.
+
+Not run for these corrections: gate-level runs, equivalence, the crossing
+check, synthesis, layout and timing. The orphaned-readback timeout case and
+the runt on a gated clock are not covered by any run.
