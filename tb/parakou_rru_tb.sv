@@ -10,11 +10,13 @@ module parakou_rru_tb;
   localparam real TX_PERIOD = 10.0;
   localparam real REG_PERIOD = 20.0;
 
-  // a gap under 100 ns without an edge never resets a domain, and one of 120 ns or more always does.
-  // the reset comes at most 220 ns after the last edge and lasts at least 19 cycles of the domain's clock
+  // a gap under 100 ns without an edge never resets a domain, and one of 145 ns or more always does.
+  // the reset comes at most 250 ns after the last edge, or after the third edge back if the clock returned
+  // earlier, and lasts at least 19 cycles of the domain's clock
   localparam real CARRY_ON_NS = 100.0;
-  localparam real CERTAIN_STOP_NS = 120.0;
-  localparam real RESET_DEADLINE_NS = 220.0;
+  localparam real CERTAIN_STOP_NS = 145.0;
+  localparam real RESET_DEADLINE_NS = 250.0;
+  localparam int STEPS_BACK = 2;
   localparam int RESET_EDGES = 19;
   // in test mode every reset follows rst_n, so the 21 edges after rst_n do not apply there
   localparam int CHIP_RESET_EDGES = 21;
@@ -587,13 +589,16 @@ module parakou_rru_tb;
     if (reset_required[clock]) reset_windows[clock]++;
   endfunction
 
-  // from the deadline to the 19th edge back the outputs are at reset, and a step before it is only noted
+  // from the deadline, or from the third edge back, to the 19th edge back the outputs are at reset, and a
+  // step before it is only noted
   function automatic void reset_outputs_check(input int clock, input longint edge_index, input bit at_reset,
                                               input string outputs);
     string name;
+    longint steps;
     if (!reset_required[clock] || edge_index > reset_check_last[clock] || !rst_n) return;
     name = clock == 0 ? "rx" : clock == 1 ? "tx" : "reg";
-    if ($realtime >= reset_deadline[clock]) begin
+    steps = edge_index - reset_check_last[clock] + RESET_EDGES - 1;
+    if ($realtime >= reset_deadline[clock] || steps > STEPS_BACK) begin
       if (!at_reset)
         fail($sformatf("%s outputs not at reset %0.1f ns after the last edge of a %0.1f ns %s_clk stop, edge %0d back: %s",
                        name, $realtime - reset_deadline[clock] + RESET_DEADLINE_NS, reset_gap[clock], name,
@@ -969,7 +974,8 @@ module parakou_rru_tb;
     arm_reset_check(1, tx_last_time, gap, tx_edge + 1);
     tx_gap_time = $realtime;
     tx_return_edge = tx_edge + 1;
-    tx_cut_until = (gap < RESET_DEADLINE_NS ? tx_last_time + RESET_DEADLINE_NS : $realtime) + TX_PERIOD + 0.5;
+    tx_cut_until = (gap < RESET_DEADLINE_NS && tx_last_time + RESET_DEADLINE_NS < $realtime + STEPS_BACK * TX_PERIOD
+                    ? tx_last_time + RESET_DEADLINE_NS : $realtime + STEPS_BACK * TX_PERIOD) + TX_PERIOD + 0.5;
     tx_down_until = $realtime + 1000.0;
     mark_droppable();
   endfunction
@@ -1210,6 +1216,10 @@ module parakou_rru_tb;
       fail($sformatf("record 0x%08h has kind %0d", word, word[31:30]));
   endfunction
 
+  // csr_req at the last two reg_clk edges, and csr_ack at the last one
+  bit [1:0] csr_req_before = '0;
+  bit csr_ack_before = 1'b0;
+
   always @(posedge reg_clk) begin : reg_side
     realtime now;
     now = $realtime;
@@ -1238,7 +1248,13 @@ module parakou_rru_tb;
       else if (res_valid !== 1'b0 && res_valid !== 1'b1) fail("res_valid unknown");
       held_valid = res_valid === 1'b1 && res_ready !== 1'b1;
       held_data = res_data;
+      // csr_ack rises only at an edge that samples csr_req high, after two more edges that did,
+      // also at the first edge after a reg_clk stop
+      if (!test_mode && csr_ack === 1'b1 && !csr_ack_before && csr_req_before != 2'b11)
+        fail($sformatf("csr_ack rose for a request that fell before it was answered, csr_addr 0x%04h", csr_addr));
     end
+    csr_ack_before = csr_ack === 1'b1;
+    csr_req_before = {csr_req_before[0], csr_req === 1'b1};
 
     #1;
     if (!rst_n) res_ready = random_word() % 2;
