@@ -15,6 +15,12 @@ XCHECK_OUT = build/scan/xcheck_$(basename $(notdir $(XCHECK_NETLIST)))
 
 .PHONY: scan-sim scan-sim-case xcheck-sim xcheck-sim-case
 
+# testbench on the RTL, for runs outside sign-off's twelve; the memory models' read and write lines are dropped
+BENCH_FILES = model/parakou_rru_ref_pkg.sv tb/parakou_rru_tb_pkg.sv tb/parakou_rru_tb.sv
+BENCH_SIM = $(SIM) sim $(SIM_OPTIONS) -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v \
+	$(SRAMS:%=$(SRAM_DIR)/verilog/%.v) $(RTL) $(BENCH_FILES) +incdir+tb --timescale 1ns/1ps --top parakou_rru_tb
+BENCH_QUIET = grep -v -E "^ +[0-9]+ (Reading|Writing) "
+
 # netlist of a layout, without taps, fill and decaps
 build/scan/%.v: build/flow/%.def scripts/scan_shift_sim.tcl
 	mkdir -p $(@D)
