@@ -119,9 +119,10 @@ module parakou_rru_tb;
   int errors = 0;
   logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
 
-  function automatic void fail(input string message);
+  function automatic void fail(input string message, input string check = "other");
     errors++;
     $display("BENCH FAIL %t %s", $realtime, message);
+    soak_miss(check, message);
   endfunction
 
   string phase_name = "start";
@@ -535,6 +536,25 @@ module parakou_rru_tb;
   int reset_windows [3];
   int kept_windows [3];
 
+  // stricter reading of a stop for the soak run: a domain that must be reset takes no step from its
+  // first edge back, and a pulse is cut only when tx_clk stopped during it
+  bit soak_on = 1'b0;
+  realtime pin_stop_begin [3][$];
+  realtime pin_stop_end [3][$];
+  bit strict_required [3];
+  longint strict_last [3];
+  bit strict_step_noted [3];
+  bit strict_held_noted [3];
+  real strict_gap [3];
+  string strict_outputs [3];
+  real last_gap [3];
+  bit run_stopped [LINES];
+  realtime run_start_time [LINES];
+  bit rx_stop_seen = 1'b0;
+  longint reg_return_edge = -100000;
+  logic csr_req_sampled = 1'b0;
+  logic csr_ack_sampled = 1'b0;
+
   function automatic void record_stop(input int clock, input realtime last_edge);
     stop_begin[clock].push_back(last_edge);
     stop_end[clock].push_back($realtime);
@@ -589,15 +609,20 @@ module parakou_rru_tb;
 
   // from the deadline to the 19th edge back the outputs are at reset, and a step before it is only noted
   function automatic void reset_outputs_check(input int clock, input longint edge_index, input bit at_reset,
-                                              input string outputs);
+                                              input string outputs, input bit accepted = 1'b0,
+                                              input bit launched = 1'b0, input bit offered = 1'b0);
     string name;
+    if (soak_on) begin
+      strict_outputs_check(clock, edge_index, at_reset, outputs, accepted, launched, offered);
+      return;
+    end
     if (!reset_required[clock] || edge_index > reset_check_last[clock] || !rst_n) return;
     name = clock == 0 ? "rx" : clock == 1 ? "tx" : "reg";
     if ($realtime >= reset_deadline[clock]) begin
       if (!at_reset)
         fail($sformatf("%s outputs not at reset %0.1f ns after the last edge of a %0.1f ns %s_clk stop, edge %0d back: %s",
                        name, $realtime - reset_deadline[clock] + RESET_DEADLINE_NS, reset_gap[clock], name,
-                       edge_index - reset_check_last[clock] + RESET_EDGES, outputs));
+                       edge_index - reset_check_last[clock] + RESET_EDGES, outputs), "step_before_reset");
     end else if (!at_reset && !early_noted[clock]) begin
       early_noted[clock] = 1'b1;
       early_steps[clock]++;
@@ -825,7 +850,7 @@ module parakou_rru_tb;
     if (rx_reset_due) r.abort_allowed = 1'b1;
     else if (reset_required[0] && rx_edge <= reset_check_last[0] && $realtime >= reset_deadline[0])
       fail($sformatf("trigger accepted %0d rx_clk cycles after rx_clk returned, inside the domain reset",
-                     rx_edge - rx_return_edge));
+                     rx_edge - rx_return_edge), "step_before_reset");
     if (!test_mode && rx_edge - rx_release_edge < CHIP_RESET_EDGES)
       fail($sformatf("trigger accepted %0d rx_clk cycles after rst_n rose", rx_edge - rx_release_edge));
     if (rx_edge - last_accept_edge > 0 && rx_edge - last_accept_edge < last_accept_length)
@@ -953,6 +978,7 @@ module parakou_rru_tb;
     rx_stops++;
     record_stop(0, rx_last_time);
     arm_reset_check(0, rx_last_time, gap, rx_edge + 1);
+    strict_arm(0, rx_last_time, gap, rx_edge + 1);
     rx_disturb_edge = rx_edge;
     rx_stop_edge = rx_edge;
     rx_return_edge = rx_edge + 1;
@@ -967,6 +993,7 @@ module parakou_rru_tb;
     tx_stops++;
     record_stop(1, tx_last_time);
     arm_reset_check(1, tx_last_time, gap, tx_edge + 1);
+    strict_arm(1, tx_last_time, gap, tx_edge + 1);
     tx_gap_time = $realtime;
     tx_return_edge = tx_edge + 1;
     tx_cut_until = (gap < RESET_DEADLINE_NS ? tx_last_time + RESET_DEADLINE_NS : $realtime) + TX_PERIOD + 0.5;
@@ -980,6 +1007,7 @@ module parakou_rru_tb;
     reg_stops++;
     record_stop(2, reg_last_time);
     arm_reset_check(2, reg_last_time, gap, reg_edge + 1);
+    strict_arm(2, reg_last_time, gap, reg_edge + 1);
     reg_disturb_edge = reg_edge;
   endfunction
 
@@ -1073,6 +1101,9 @@ module parakou_rru_tb;
     run_position[l] = 0;
     run_request[l] = null;
     run_qubit[l] = -1;
+    run_start_time[l] = launch;
+    // a first pair seen at the first edge back was launched before the stop
+    run_stopped[l] = tx_edge == tx_return_edge;
 
     found = -1;
     foreach (line_queue[l][index]) begin
@@ -1092,6 +1123,7 @@ module parakou_rru_tb;
           fail($sformatf("line %0d plays qubit %0d ahead of the earlier request of qubit %0d",
                          l, request.qubit, line_queue[l][index].qubit));
       line_queue[l].delete(found);
+      if (soak_on) note($sformatf("line %0d plays qubit %0d from trigger %0d", l, request.qubit, request.readout_index));
       request.started = 1'b1;
       run_request[l] = request;
       run_qubit[l] = request.qubit;
@@ -1100,7 +1132,8 @@ module parakou_rru_tb;
 
       hold_time = rx_time_of(request.hold_edge);
       if (found == 0 && !request.droppable && hold_time > 0.0 && line_idle_since[l] <= hold_time
-          && tx_gap_time < hold_time && request.readout_index >= 0) begin
+          && tx_gap_time < hold_time && request.readout_index >= 0
+          && (!soak_on || pin_run(0, hold_time, launch) > launch - hold_time - 0.01)) begin
         latency = launch - hold_time;
         if (latency > feedback_limit + 0.01)
           fail($sformatf("first sample of qubit %0d's pulse %0.1f ns after the holding edge, limit %0.1f ns",
@@ -1133,7 +1166,7 @@ module parakou_rru_tb;
     end
 
     fail($sformatf("pulse on line %0d (first pair 0x%016h, %s) matches no request in flight", l, first,
-                   pulse_identity(l, first)));
+                   pulse_identity(l, first)), "pulse_unrequested");
     run_failed[l] = 1'b1;
   endfunction
 
@@ -1143,11 +1176,12 @@ module parakou_rru_tb;
     request = run_request[l];
     q = run_qubit[l];
     if (!run_failed[l] && run_position[l] < run_pairs[l].size()) begin
-      if (run_cut_allowed[l] || !rst_n || $realtime <= tx_cut_until) begin
+      if (run_cut_allowed[l] || !rst_n || (soak_on ? run_stopped[l] : $realtime <= tx_cut_until)) begin
         if (request != null) request.cut = 1'b1;
       end else
-        fail($sformatf("pulse of qubit %0d on line %0d cut after %0d of %0d pairs while tx_clk ran",
-                       q, l, run_position[l], run_pairs[l].size()));
+        fail($sformatf("pulse of qubit %0d on line %0d cut after %0d of %0d pairs while tx_clk ran, started %0.1f ns after tx_clk returned from a %0.1f ns stop",
+                       q, l, run_position[l], run_pairs[l].size(), run_start_time[l] - tx_gap_time, last_gap[1]),
+             "pulse_cut");
     end
     if (q >= 0 && !run_failed[l]) pulses_played[q]++;
     if (request != null && request.stale && qubit_request[q] == request) begin
@@ -1172,19 +1206,20 @@ module parakou_rru_tb;
     readout_entry r;
     bit matched;
     if (unrecorded.size() == 0) begin
-      fail($sformatf("record 0x%08h with no trigger waiting for one", word));
+      fail($sformatf("record 0x%08h with no trigger waiting for one", word), "record");
       return;
     end
     r = unrecorded.pop_front();
     records_taken++;
+    if (soak_on) note($sformatf("record 0x%08h for trigger %0d", word, r.index));
     if (word[29:28] !== r.set || word[27:20] !== r.tag)
       fail($sformatf("record 0x%08h for trigger %0d has set %0d tag 0x%02h, expected set %0d tag 0x%02h",
-                     word, r.index, word[29:28], word[27:20], r.set, r.tag));
+                     word, r.index, word[29:28], word[27:20], r.set, r.tag), "record");
     if (word[31:30] == 2'd1) begin
       aborts_taken++;
       if (word[19:0] !== 20'hfffff) fail($sformatf("abort record 0x%08h has labels other than 3", word));
       if (!r.abort_allowed) begin
-        fail($sformatf("abort record 0x%08h for trigger %0d, which no rx reset cut off", word, r.index));
+        fail($sformatf("abort record 0x%08h for trigger %0d, which no rx reset cut off", word, r.index), "record");
         for (int q = 0; q < TONES; q++)
           if (qubit_request[q] != null && qubit_request[q].readout_index == r.index && !qubit_request[q].started) begin
             drop_from_line(qubit_request[q]);
@@ -1195,7 +1230,7 @@ module parakou_rru_tb;
     end else if (word[31:30] == 2'd0) begin
       results_taken++;
       if (r.result_forbidden)
-        fail($sformatf("result record 0x%08h for trigger %0d, which an rx stop cut off", word, r.index));
+        fail($sformatf("result record 0x%08h for trigger %0d, which an rx stop cut off", word, r.index), "record");
       else if (!r.complete)
         fail($sformatf("result record 0x%08h for trigger %0d before its last sample", word, r.index));
       else begin
@@ -1222,7 +1257,10 @@ module parakou_rru_tb;
     reset_outputs_check(2, reg_edge, res_valid === 1'b0 && res_data === '0 && csr_ack === 1'b0 && csr_rdata === '0
                                      && csr_err === 1'b0,
                         $sformatf("res_valid %b res_data 0x%08h csr_ack %b csr_rdata 0x%08h csr_err %b", res_valid,
-                                  res_data, csr_ack, csr_rdata, csr_err));
+                                  res_data, csr_ack, csr_rdata, csr_err),
+                        res_valid === 1'b1 && res_ready === 1'b1, csr_ack === 1'b1 && csr_ack_sampled === 1'b0,
+                        res_valid === 1'b1 || csr_ack === 1'b1);
+    if (soak_on) dropped_ack_check();
 
     if (!rst_n) begin
       if (res_valid === 1'b1) fail("res_valid high in chip reset");
@@ -1230,15 +1268,17 @@ module parakou_rru_tb;
       held_valid = 1'b0;
     end else begin
       if (held_valid && reg_edge - reg_disturb_edge > 64) begin
-        if (res_valid !== 1'b1) fail($sformatf("res_valid fell without a transfer, record 0x%08h", held_data));
+        if (res_valid !== 1'b1) fail($sformatf("res_valid fell without a transfer, record 0x%08h", held_data), "record");
         else if (res_data !== held_data)
-          fail($sformatf("res_data changed from 0x%08h to 0x%08h while res_ready was low", held_data, res_data));
+          fail($sformatf("res_data changed from 0x%08h to 0x%08h while res_ready was low", held_data, res_data), "record");
       end
       if (res_valid === 1'b1 && res_ready === 1'b1) take_record(res_data);
       else if (res_valid !== 1'b0 && res_valid !== 1'b1) fail("res_valid unknown");
       held_valid = res_valid === 1'b1 && res_ready !== 1'b1;
       held_data = res_data;
     end
+    csr_req_sampled = csr_req;
+    csr_ack_sampled = csr_ack;
 
     #1;
     if (!rst_n) res_ready = random_word() % 2;
@@ -1383,7 +1423,11 @@ module parakou_rru_tb;
     rx_edge_time[rx_edge % 1024] = now;
     reset_outputs_check(0, rx_edge, seq_trig_ready === 1'b0 && seq_meas_valid === 1'b0 && seq_meas_qubits === '0,
                         $sformatf("seq_trig_ready %b seq_meas_valid %b seq_meas_qubits 0x%02h", seq_trig_ready,
-                                  seq_meas_valid, seq_meas_qubits));
+                                  seq_meas_valid, seq_meas_qubits),
+                        seq_trig_valid === 1'b1 && seq_trig_ready === 1'b1, seq_meas_valid === 1'b1,
+                        seq_trig_ready === 1'b1 || seq_meas_valid === 1'b1);
+    if (soak_on && rx_stop_seen && seq_trig_ready !== 1'b0)
+      fail("seq_trig_ready high while STATUS shows rx stopped on request", "port_in_reset");
     if (rx_reset_due && now >= reset_deadline[0]) begin
       rx_reset_due = 1'b0;
       rx_reset_model(rx_reset_certain, 1'b1, rx_stop_edge, rx_reset_exact);
@@ -1407,7 +1451,9 @@ module parakou_rru_tb;
     end
     tx_edge++;
     reset_outputs_check(1, tx_edge, drv_valid === '0 && drv_data === '0,
-                        $sformatf("drv_valid 0x%h", drv_valid));
+                        $sformatf("drv_valid 0x%h", drv_valid), 1'b0, drv_valid !== '0, drv_valid !== '0);
+    if (soak_on && tx_stop_seen && drv_valid !== '0)
+      fail($sformatf("drv_valid 0x%h while STATUS shows tx stopped on request", drv_valid), "port_in_reset");
 
     for (int l = 0; l < LINES; l++) begin
       pair = drv_data[64*l +: 64];
@@ -1483,6 +1529,7 @@ module parakou_rru_tb;
     tx_stopped_on_request = 1'b0;
     tx_stop_seen = 1'b0;
     rx_stopped_on_request = 1'b0;
+    rx_stop_seen = 1'b0;
     holding.delete();
     held_readout = null;
     points_known = 1'b1;
@@ -1544,7 +1591,7 @@ module parakou_rru_tb;
         if ($realtime - start > quiet_limit) begin
           fail($sformatf("%s: not quiet after %0.0f ns: %0d triggers queued, %0d integrating, %0d unrecorded, pulses %s",
                          quiet_what, quiet_limit, trigger_queue.size(), integrating.size(), unrecorded.size(),
-                         pulses_quiet() ? "done" : "in flight"));
+                         pulses_quiet() ? "done" : "in flight"), unrecorded.size() > 0 ? "record_missing" : "not_quiet");
           report_requests();
           break;
         end
@@ -1783,12 +1830,14 @@ module parakou_rru_tb;
       end
     end
     note("rx stopped on request");
+    rx_stop_seen = 1'b1;
     if (integrating.size() > 0) fail($sformatf("rx stopped on request with trigger %0d not drained", integrating[0].index));
     rx_disturb_edge = rx_edge;
     rx_reset_model(1'b1, 1'b0, rx_edge, 1'b1);
   endtask
 
   task automatic request_rx_run();
+    rx_stop_seen = 1'b0;
     write_clock_control(0, 1'b0);
     note("rx run requested");
     rx_disturb_edge = rx_edge;
@@ -1842,8 +1891,9 @@ module parakou_rru_tb;
     bit done;
     csr_access(1'b0, address, '0, rdata, err, cycles, done);
     if (!done) return;
-    if (!err) fail($sformatf("read of 0x%04h with %s returned no csr_err", address, what));
-    if (cycles > 64) fail($sformatf("read of 0x%04h with %s took %0d reg_clk cycles", address, what, cycles));
+    if (!err) fail($sformatf("read of 0x%04h with %s returned no csr_err", address, what), "stopped_access");
+    if (cycles > 64) fail($sformatf("read of 0x%04h with %s took %0d reg_clk cycles", address, what, cycles),
+                          "stopped_access");
     if (cycles > longest_stopped_access) longest_stopped_access = cycles;
   endtask
 
@@ -1870,6 +1920,7 @@ module parakou_rru_tb;
 
   `include "parakou_rru_tb_tests.svh"
   `include "parakou_rru_tb_cases.svh"
+  `include "parakou_rru_tb_soak.svh"
 
   // run control
 
@@ -1911,6 +1962,8 @@ module parakou_rru_tb;
       run_active[l] = 1'b0;
       run_failed[l] = 1'b0;
       run_cut_allowed[l] = 1'b0;
+      run_stopped[l] = 1'b0;
+      run_start_time[l] = 0.0;
       run_position[l] = 0;
       run_qubit[l] = -1;
       run_request[l] = null;
@@ -1942,6 +1995,15 @@ module parakou_rru_tb;
       kept_windows[clock] = 0;
       stop_begin[clock].delete();
       stop_end[clock].delete();
+      pin_stop_begin[clock].delete();
+      pin_stop_end[clock].delete();
+      strict_required[clock] = 1'b0;
+      strict_last[clock] = -1;
+      strict_step_noted[clock] = 1'b0;
+      strict_held_noted[clock] = 1'b0;
+      strict_gap[clock] = 0.0;
+      strict_outputs[clock] = "";
+      last_gap[clock] = 0.0;
     end
     holding.delete();
     held_readout = null;
@@ -1973,6 +2035,7 @@ module parakou_rru_tb;
       "workload": test_workload();
       "stop_requests": test_stop_requests();
       "posted_write_reset": test_posted_write_reset();
+      "stop_soak": test_stop_soak();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -93,12 +93,12 @@
                         rx_kept[0], rx_kept[1], rx_kept_qubits);
     if (stop_must_reset(0, rx_last_time)) begin
       if (seq_trig_ready !== 1'b0 || seq_meas_valid !== 1'b0 || seq_meas_qubits !== '0)
-        fail($sformatf("rx outputs not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs));
+        fail($sformatf("rx outputs not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs), "stop_outputs");
     end else if (partners_stopped(0, rx_last_time)) begin
       kept_windows[0]++;
       if (seq_trig_ready !== rx_kept[0] || seq_meas_valid !== rx_kept[1] || seq_meas_qubits !== rx_kept_qubits)
         fail($sformatf("rx outputs changed during a %0.0f ns rx_clk stop with both partners stopped: %s",
-                       $realtime - rx_last_time, outputs));
+                       $realtime - rx_last_time, outputs), "stop_outputs");
     end
   endfunction
 
@@ -113,12 +113,12 @@
     if (stop_must_reset(1, tx_last_time)) begin
       if (drv_valid !== '0 || drv_data !== '0)
         fail($sformatf("drive outputs not at reset %0.0f ns into a tx_clk stop: drv_valid 0x%h, was 0x%h",
-                       $realtime - tx_last_time, drv_valid, tx_kept_valid));
+                       $realtime - tx_last_time, drv_valid, tx_kept_valid), "stop_outputs");
     end else if (partners_stopped(1, tx_last_time)) begin
       kept_windows[1]++;
       if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
         fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop with both partners stopped: drv_valid 0x%h, was 0x%h",
-                       $realtime - tx_last_time, drv_valid, tx_kept_valid));
+                       $realtime - tx_last_time, drv_valid, tx_kept_valid), "stop_outputs");
     end
   endfunction
 
@@ -134,13 +134,13 @@
     if (stop_must_reset(2, reg_last_time)) begin
       if (res_valid !== 1'b0 || res_data !== '0 || csr_ack !== 1'b0 || csr_err !== 1'b0 || csr_rdata !== '0)
         fail($sformatf("result and register outputs not at reset %0.0f ns into a reg_clk stop: %s",
-                       $realtime - reg_last_time, outputs));
+                       $realtime - reg_last_time, outputs), "stop_outputs");
     end else if (partners_stopped(2, reg_last_time)) begin
       kept_windows[2]++;
       if (res_valid !== reg_kept[66] || csr_ack !== reg_kept[33] || (reg_kept[66] && res_data !== reg_kept[65:34])
           || (reg_kept[33] && {csr_err, csr_rdata} !== reg_kept[32:0]))
         fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop with both partners stopped: %s",
-                       $realtime - reg_last_time, outputs));
+                       $realtime - reg_last_time, outputs), "stop_outputs");
     end
   endfunction
 
@@ -209,7 +209,7 @@
     step = int'(8'(count_after[8*field +: 8] - count_before[8*field +: 8]));
     if ((gap < CARRY_ON_NS && step != 0) || (gap >= CERTAIN_STOP_NS && step != 1) || step > 1)
       fail($sformatf("%s: RESET_COUNT field %0d moved by %0d after %0.1f ns without an edge (0x%08h to 0x%08h)", what,
-                     field, step, gap, count_before, count_after));
+                     field, step, gap, count_before, count_after), "reset_count");
   endfunction
 
   // background triggers
@@ -1429,8 +1429,9 @@
     csr_access(1'b0, address, '0, rdata, err, cycles, done);
     if (!done) return;
     if ((domain == 0 ? rx_hold : tx_hold) && !err)
-      fail($sformatf("read of 0x%04h with its clock stopped returned no csr_err", address));
-    if (err && cycles > 64) fail($sformatf("read of 0x%04h with its clock stopped took %0d reg_clk cycles", address, cycles));
+      fail($sformatf("read of 0x%04h with its clock stopped returned no csr_err", address), "stopped_access");
+    if (err && cycles > 64)
+      fail($sformatf("read of 0x%04h with its clock stopped took %0d reg_clk cycles", address, cycles), "stopped_access");
     if (err && cycles > longest_stopped_access) longest_stopped_access = cycles;
   endtask
 
