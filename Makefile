@@ -167,10 +167,11 @@ include murphi/model.mk
 # The functional checks come first, then the flow at full size through
 # detailed placement with the early sign-off checks, the floorplan check and
 # the gate-level simulations, and then the flow through detailed routing with
-# the sign-off checks that read the routed layout.
-.PHONY: ci ci-function ci-place ci-route
+# the sign-off checks that read the routed layout. The stop soak of the
+# testbench runs last, so that its misses hide none of the other checks.
+.PHONY: ci ci-function ci-place ci-route soak
 
-ci: ci-function ci-place ci-route
+ci: ci-function ci-place ci-route soak
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
@@ -185,3 +186,21 @@ ci-place: $(BUILD)/placed.def
 ci-route: $(BUILD)/final.def
 	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing --out build/signoff_ci
 	$(MAKE) equivalence equivalence-case
+
+# random clock stops of the testbench, one run a seed, judged by each run's verdict line
+SOAK_SEEDS ?= 1 2 3 4 5 6 7 8
+SOAK_ITERATIONS ?= 150
+
+soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
+	mkdir -p build/soak
+	passed=0; failed=0; \
+	for seed in $(SOAK_SEEDS); do \
+	    $(BENCH_SIM) +test=stop_soak +seed=$$seed +iterations=$(SOAK_ITERATIONS) 2>&1 | $(BENCH_QUIET) \
+	        > build/soak/seed_$$seed.log; \
+	    echo "seed $$seed"; \
+	    grep -E "^SOAK (check|[0-9])" build/soak/seed_$$seed.log; \
+	    if grep -q "^BENCH PASS" build/soak/seed_$$seed.log && ! grep -q "BENCH FAIL" build/soak/seed_$$seed.log; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "soak: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
