@@ -400,6 +400,13 @@ module parakou_rru_tb;
                                         operation.address));
     end
     #1;
+    // a host reset in a reg_clk stop raises its next request only once it has seen csr_ack low at the
+    // second edge back, since the port can still answer the dropped access at the first
+    while (soak_on && reg_edge <= reg_return_edge && !csr_abandon) begin
+      @(posedge reg_clk);
+      while (csr_ack !== 1'b0 && !csr_abandon) @(posedge reg_clk);
+      #1;
+    end
     csr_we = operation.write;
     csr_addr = operation.address;
     csr_wdata = operation.data;
@@ -539,6 +546,17 @@ module parakou_rru_tb;
   // stricter reading of a stop for the soak run: a domain that must be reset takes no step from its
   // first edge back, and a pulse is cut only when tx_clk stopped during it
   bit soak_on = 1'b0;
+  // the soak reads a stop by the interface document's Clock stops and domain resets: a stop of 165 ns
+  // or more resets its domain when a partner runs through it, and the reset is in place at the return
+  // when rx or tx watched it for 165 ns or reg alone for 225 ns. Otherwise the first and second edges
+  // back can be steps, seen at the samples of edges 2 and 3, and the outputs are at reset from edge 4
+  localparam real SOAK_CERTAIN_NS = 165.0;
+  localparam real SOAK_IN_PLACE_NS = 165.0;
+  localparam real SOAK_IN_PLACE_REG_NS = 225.0;
+  localparam real SOAK_DEADLINE_NS = 250.0;
+  localparam int SOAK_STEP_SAMPLES = 3;
+  bit strict_in_place [3];
+  int strict_meas_seen = 0;
   realtime pin_stop_begin [3][$];
   realtime pin_stop_end [3][$];
   bit strict_required [3];
@@ -984,7 +1002,7 @@ module parakou_rru_tb;
     rx_return_edge = rx_edge + 1;
     rx_reset_due = chip_reset_time < rx_last_time;
     rx_reset_certain = reset_required[0];
-    rx_reset_exact = reset_required[0] && gap >= RESET_DEADLINE_NS;
+    rx_reset_exact = reset_required[0] && (soak_on ? strict_in_place[0] : gap >= RESET_DEADLINE_NS);
   endfunction
 
   function automatic void tx_gap(input real gap);
@@ -1102,8 +1120,9 @@ module parakou_rru_tb;
     run_request[l] = null;
     run_qubit[l] = -1;
     run_start_time[l] = launch;
-    // a first pair seen at the first edge back was launched before the stop
-    run_stopped[l] = tx_edge == tx_return_edge;
+    // a first pair seen at the samples of edges 1 to 3 back was taken before the stop
+    run_stopped[l] = tx_edge == tx_return_edge
+                     || (soak_on && tx_edge >= tx_return_edge && tx_edge - tx_return_edge < SOAK_STEP_SAMPLES);
 
     found = -1;
     foreach (line_queue[l][index]) begin

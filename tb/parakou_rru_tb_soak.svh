@@ -1,9 +1,6 @@
   // stop soak: stops from 100 ns up, overlapping stops of two and three clocks, and stops on request
   // overlapping unannounced stops, under traffic with active reset
 
-  // a partner whose count moves for this long in a stop leaves the stopped domain its own-stop finding
-  localparam real OWN_STOP_RUN_NS = 200.0;
-
   string soak_scenario = "start";
   int soak_iteration = 0;
   bit iteration_missed = 1'b0;
@@ -56,21 +53,43 @@
     return run;
   endfunction
 
-  // a stop of 120 ns or more must reset the domain when a settled partner ran through it, or when a
-  // partner's count moved for long enough to give the domain its own-stop finding
+  // a partner whose clock ran for 165 ns inside the stop gives the domain its own-stop finding
   function automatic bit must_reset(input int clock, input realtime last_edge, input realtime back);
-    if (back - last_edge < CERTAIN_STOP_NS) return 1'b0;
+    if (back - last_edge < SOAK_CERTAIN_NS) return 1'b0;
     if (chip_reset_time > last_edge - PARTNER_SETTLE_NS) return 1'b0;
-    for (int partner = 0; partner < 3; partner++) begin
-      if (partner == clock) continue;
-      if (pin_run(partner, last_edge, back) >= OWN_STOP_RUN_NS) return 1'b1;
-      if (clock_ran(partner, last_edge - PARTNER_SETTLE_NS, back)) return 1'b1;
-    end
+    for (int partner = 0; partner < 3; partner++)
+      if (partner != clock && pin_run(partner, last_edge, back) >= SOAK_CERTAIN_NS) return 1'b1;
     return 1'b0;
+  endfunction
+
+  // a partner watches a stop when its pin ran from 1 us before the stop to the return, with no chip reset
+  // and no run request in that time. A domain stopped on request keeps its clock and counts as watching
+  function automatic bit watched_by(input int partner, input realtime last_edge, input realtime back);
+    realtime from;
+    from = last_edge - PARTNER_SETTLE_NS;
+    if (chip_reset_time > from) return 1'b0;
+    if (clock_held(partner) && clock_last_edge(partner) < back) return 1'b0;
+    if (pin_run(partner, from, back) < back - from - 0.01) return 1'b0;
+    foreach (stop_begin[partner][index])
+      if (stop_begin[partner][index] < back && stop_end[partner][index] > from) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit found_in_stop(input int clock, input realtime last_edge, input realtime back);
+    for (int partner = 0; partner < 2; partner++)
+      if (partner != clock && back - last_edge >= SOAK_IN_PLACE_NS && watched_by(partner, last_edge, back))
+        return 1'b1;
+    return clock != 2 && back - last_edge >= SOAK_IN_PLACE_REG_NS && watched_by(2, last_edge, back);
+  endfunction
+
+  function automatic real clock_period(input int clock);
+    return clock == 0 ? rx_period : clock == 1 ? TX_PERIOD : REG_PERIOD;
   endfunction
 
   int gap_bins [3][3];
   int required_resets [3];
+  int counted_stops [3];
+  int in_place_stops [3];
 
   function automatic void strict_arm(input int clock, input realtime last_edge, input real gap,
                                      input longint return_edge);
@@ -84,19 +103,36 @@
     if (clock == 1)
       for (int l = 0; l < LINES; l++)
         if (run_active[l]) run_stopped[l] = 1'b1;
-    if (clock == 2) reg_return_edge = return_edge;
+    if (clock == 2) begin
+      reg_return_edge = return_edge;
+      reg_request_at_stop = csr_req_sampled === 1'b1 && csr_ack_sampled === 1'b0;
+      reg_request_dropped = 1'b0;
+      reg_ack_answered = 1'b0;
+    end
     strict_required[clock] = soak_on && must_reset(clock, last_edge, $realtime);
+    strict_in_place[clock] = strict_required[clock] && found_in_stop(clock, last_edge, $realtime);
     strict_last[clock] = return_edge + RESET_EDGES - 1;
     strict_step_noted[clock] = 1'b0;
     strict_held_noted[clock] = 1'b0;
     strict_gap[clock] = gap;
-    if (soak_on) gap_bins[clock][gap < CERTAIN_STOP_NS ? 0 : gap <= 140.0 ? 1 : 2]++;
+    if (clock == 0) strict_meas_seen = 0;
+    if (!soak_on) return;
+
+    // the bench's own reset model follows the same reading: a reset in place at the return, or one that
+    // lands after the third edge back
+    reset_required[clock] = strict_required[clock];
+    reset_deadline[clock] = strict_in_place[clock] ? $realtime - 0.5
+                                                   : $realtime + (SOAK_STEP_SAMPLES - 1) * clock_period(clock) + 0.5;
+    if (clock == 0) rx_reset_due = chip_reset_time < last_edge;
+    gap_bins[clock][gap < SOAK_CERTAIN_NS ? 0 : gap < SOAK_IN_PLACE_REG_NS ? 1 : 2]++;
+    counted_stops[clock]++;
     if (strict_required[clock]) required_resets[clock]++;
+    if (strict_in_place[clock]) in_place_stops[clock]++;
   endfunction
 
-  // from the first edge back to the 19th, a domain that must be reset offers nothing at its ports.
-  // a transfer, or an output that changed after the return, is a step; an offer left from before
-  // the stop is counted apart
+  // a reset in place at the return leaves the outputs at reset from the first edge back to the 19th.
+  // A later reset lets the first and second edges back be steps, seen at the samples of edges 2 and 3,
+  // and the outputs are at reset from the fourth
   function automatic void strict_outputs_check(input int clock, input longint edge_index, input bit at_reset,
                                                input string outputs, input bit accepted, input bit launched,
                                                input bit offered);
@@ -104,44 +140,68 @@
     bit step;
     string name;
     name = clock_name(clock);
-    if (!strict_required[clock] || edge_index > strict_last[clock] || !rst_n) begin
-      strict_outputs[clock] = outputs;
-      return;
-    end
+    if (edge_index > strict_last[clock] || !rst_n || !soak_on) return;
     back = int'(edge_index - strict_last[clock]) + RESET_EDGES;
-    step = accepted || (back >= 2 && (launched || outputs != strict_outputs[clock]));
-    if (!at_reset && step && !strict_step_noted[clock]) begin
-      strict_step_noted[clock] = 1'b1;
-      fail($sformatf("%s steps at edge %0d after a %0.1f ns %s_clk stop, before its reset: %s%s", name, back,
-                     strict_gap[clock], name, outputs,
-                     !accepted ? "" : clock == 0 ? ", a trigger is accepted" : ", a record is taken"),
-           "step_before_reset");
-    end else if (offered && !step && !strict_held_noted[clock]) begin
-      strict_held_noted[clock] = 1'b1;
-      fail($sformatf("%s outputs not at reset at edge %0d after a %0.1f ns %s_clk stop: %s", name, back,
-                     strict_gap[clock], name, outputs), "outputs_after_return");
+
+    // seq_meas_valid high for one cycle at most at the first and second edges back
+    if (clock == 0 && back >= 2 && back <= SOAK_STEP_SAMPLES && launched && !strict_in_place[0]) begin
+      strict_meas_seen++;
+      if (strict_meas_seen > 1)
+        fail($sformatf("seq_meas_valid high at edges 1 and 2 after a %0.1f ns rx_clk stop", strict_gap[0]),
+             "window_outcome");
     end
-    strict_outputs[clock] = outputs;
+
+    if (!strict_required[clock]) return;
+    if (!strict_in_place[clock] && back <= SOAK_STEP_SAMPLES) return;
+    step = !at_reset || accepted;
+    if (!step || strict_step_noted[clock] || strict_held_noted[clock]) return;
+    if (back == 1) begin
+      strict_held_noted[clock] = 1'b1;
+      fail($sformatf("%s outputs not at reset at edge 1 after a %0.1f ns %s_clk stop found in the stop: %s", name,
+                     strict_gap[clock], name, outputs), "outputs_after_return");
+    end else begin
+      strict_step_noted[clock] = 1'b1;
+      fail($sformatf("%s outputs not at reset at edge %0d after a %0.1f ns %s_clk stop %s: %s%s", name, back,
+                     strict_gap[clock], name, strict_in_place[clock] ? "found in the stop" : "found after the return",
+                     outputs, !accepted ? "" : clock == 0 ? ", a trigger is accepted" : ", a record is taken"),
+           "step_before_reset");
+    end
   endfunction
 
-  // the host drops an access at a reg_clk stop, and a reset register port has nothing to acknowledge
+  // csr_ack can rise at the first edge back only, for the access in flight at the stop, and falls at the
+  // next edge when csr_req is low. A request that fell is withdrawn, so nothing else raises csr_ack
+  bit reg_request_at_stop = 1'b0;
+  bit reg_request_dropped = 1'b0;
+  bit reg_ack_answered = 1'b0;
+
   function automatic void dropped_ack_check();
-    if (csr_ack === 1'b1 && csr_ack_sampled === 1'b0 && csr_req_sampled === 1'b0 && rst_n
-        && last_gap[2] >= CERTAIN_STOP_NS && reg_edge - reg_return_edge < 40)
-      fail($sformatf("csr_ack rose at edge %0d after a %0.1f ns reg_clk stop, with csr_req low since the stop",
-                     reg_edge - reg_return_edge + 1, last_gap[2]), "ack_without_request");
+    int back;
+    if (!rst_n || reg_edge - reg_return_edge >= 40) return;
+    back = int'(reg_edge - reg_return_edge) + 1;
+    if (back == 1) reg_request_dropped = csr_req !== 1'b1;
+    else if (csr_req_sampled === 1'b1) reg_request_dropped = 1'b0;
+    if (!reg_request_dropped) return;
+    if (csr_ack === 1'b1 && csr_ack_sampled === 1'b0) begin
+      if (back == 2 && reg_request_at_stop && !strict_in_place[2]) reg_ack_answered = 1'b1;
+      else
+        fail($sformatf("csr_ack rose at edge %0d after a %0.1f ns reg_clk stop, with csr_req low since the stop%s",
+                       back - 1, last_gap[2], reg_request_at_stop ? "" : " and no access in flight at the stop"),
+             "ack_without_request");
+    end else if (back == 3 && reg_ack_answered && csr_ack === 1'b1)
+      fail($sformatf("csr_ack still high at edge 2 after a %0.1f ns reg_clk stop, with csr_req low", last_gap[2]),
+           "ack_without_request");
   endfunction
 
   // stops
 
-  // half the gaps lie in or at the edges of the band from 100 to 145 ns, the rest up to 2 us
+  // half the gaps lie in or at the edges of the band from 100 to 230 ns, the rest up to 2 us
   function automatic real draw_gap();
-    real band_edges [5] = '{107.0, 110.0, 120.0, 133.0, 140.0};
+    real band_edges [6] = '{110.0, 133.0, 145.0, 160.0, 165.0, 225.0};
     int pick;
     pick = random_range(0, 9);
-    if (pick < 3) return band_edges[random_range(0, 4)] + real'(random_range(-15, 15)) / 10.0;
-    if (pick < 5) return 100.0 + real'(random_range(0, 450)) / 10.0;
-    if (pick < 8) return real'(random_range(145, 600));
+    if (pick < 3) return band_edges[random_range(0, 5)] + real'(random_range(-15, 15)) / 10.0;
+    if (pick < 5) return 100.0 + real'(random_range(0, 1300)) / 10.0;
+    if (pick < 8) return real'(random_range(230, 600));
     return real'(random_range(600, 2000));
   endfunction
 
@@ -291,11 +351,15 @@
     int swap;
     int requested;
     int other;
+    int moved;
 
     iteration_missed = 1'b0;
     soak_scenario = $sformatf("%s: ", kind_names[kind]);
     read_reset_count(count_before);
-    foreach (required_resets[clock]) required_resets[clock] = 0;
+    foreach (required_resets[clock]) begin
+      required_resets[clock] = 0;
+      counted_stops[clock] = 0;
+    end
     res_ready_random = 1'b1;
     start_traffic(2, 2, 1'b1);
     csr_traffic_on = 1'b1;
@@ -363,15 +427,15 @@
     wait_quiet(40000.0, soak_scenario);
     trigger(2'd0, 1'b0, '0);
     wait_quiet(20000.0, soak_scenario);
-    // each stop that must reset its domain counts in RESET_COUNT
+    // each stop that must reset its domain counts in RESET_COUNT, and without stop requests no other does
     read_reset_count(count_after);
-    if (kind <= 2) expect_band(count_before, count_after, kind, last_gap[kind], soak_scenario);
-    else
-      for (int clock = 0; clock < 3; clock++)
-        if (int'(8'(count_after[8*clock +: 8] - count_before[8*clock +: 8])) < required_resets[clock])
-          fail($sformatf("RESET_COUNT field %0d moved by %0d over %0d stops that must reset %s (0x%08h to 0x%08h)",
-                         clock, int'(8'(count_after[8*clock +: 8] - count_before[8*clock +: 8])),
-                         required_resets[clock], clock_name(clock), count_before, count_after), "reset_count");
+    for (int clock = 0; clock < 3; clock++) begin
+      moved = int'(8'(count_after[8*clock +: 8] - count_before[8*clock +: 8]));
+      if (moved < required_resets[clock] || (kind <= 4 && moved > counted_stops[clock]))
+        fail($sformatf("RESET_COUNT field %0d moved by %0d over %0d stops of 100 ns or more, %0d of which must reset %s (0x%08h to 0x%08h)",
+                       clock, moved, counted_stops[clock], required_resets[clock], clock_name(clock), count_before,
+                       count_after), "reset_count");
+    end
 
     kind_runs[kind]++;
     if (iteration_missed) begin
@@ -391,6 +455,7 @@
     void'($value$plusargs("iterations=%d", iterations));
     watchdog_ns = 200000.0 + 120000.0 * real'(iterations);
     foreach (gap_bins[clock, bin]) gap_bins[clock][bin] = 0;
+    foreach (in_place_stops[clock]) in_place_stops[clock] = 0;
     foreach (kind_runs[kind]) begin
       kind_runs[kind] = 0;
       kind_missed[kind] = 0;
@@ -409,8 +474,8 @@
       $display("SOAK scenario %s: %0d runs, %0d with misses", kind_names[kind], kind_runs[kind], kind_missed[kind]);
     end
     for (int clock = 0; clock < 3; clock++)
-      $display("SOAK stops of %s_clk: %0d under 120 ns, %0d from 120 to 140 ns, %0d longer", clock_name(clock),
-               gap_bins[clock][0], gap_bins[clock][1], gap_bins[clock][2]);
+      $display("SOAK stops of %s_clk: %0d under 165 ns, %0d from 165 to 225 ns, %0d longer, %0d found in the stop",
+               clock_name(clock), gap_bins[clock][0], gap_bins[clock][1], gap_bins[clock][2], in_place_stops[clock]);
     $display("SOAK stops that began with both partners stopped: %0d", inside_stops);
     $display("SOAK longest access to a stopped domain: %0d reg_clk cycles", longest_stopped_access);
     if (miss_count.first(check))

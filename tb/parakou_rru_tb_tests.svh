@@ -145,8 +145,9 @@
   endfunction
 
   function automatic bit stop_must_reset(input int clock, input realtime last_edge);
-    return $realtime >= last_edge + RESET_DEADLINE_NS
-           && reset_expected(clock, last_edge, last_edge + RESET_DEADLINE_NS);
+    real deadline;
+    deadline = soak_on ? SOAK_DEADLINE_NS : RESET_DEADLINE_NS;
+    return $realtime >= last_edge + deadline && reset_expected(clock, last_edge, last_edge + deadline);
   endfunction
 
   // held until the clock returns, so an access waiting in a delay still sees it
