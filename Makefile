@@ -198,9 +198,11 @@ soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
 	    $(BENCH_SIM) +test=stop_soak +seed=$$seed +iterations=$(SOAK_ITERATIONS) 2>&1 | $(BENCH_QUIET) \
 	        > build/soak/seed_$$seed.log; \
 	    echo "seed $$seed"; \
-	    grep -E "^SOAK (check|[0-9])" build/soak/seed_$$seed.log; \
+	    grep -E "^SOAK (MISS|check|[0-9])" build/soak/seed_$$seed.log; \
 	    if grep -q "^BENCH PASS" build/soak/seed_$$seed.log && ! grep -q "BENCH FAIL" build/soak/seed_$$seed.log; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
+	echo "misses by check:"; \
+	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(SOAK_SEEDS:%=build/soak/seed_%.log) | sort | uniq -c; \
 	echo "soak: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

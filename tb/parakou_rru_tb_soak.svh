@@ -30,7 +30,7 @@
       miss_seen_in[check] = soak_iteration;
     end
     iteration_missed = 1'b1;
-    $display("SOAK MISS %s in iteration %0d, %s, at %t", check, soak_iteration, soak_scenario, $realtime);
+    $display("SOAK MISS %s in iteration %0d, %s, at %t: %s", check, soak_iteration, soak_scenario, $realtime, message);
   endfunction
 
   // clock pins
@@ -85,6 +85,10 @@
   function automatic real clock_period(input int clock);
     return clock == 0 ? rx_period : clock == 1 ? TX_PERIOD : REG_PERIOD;
   endfunction
+
+  string meas_twice = "";
+  int meas_twice_pending = 0;
+  int meas_twice_unresolved = 0;
 
   int gap_bins [3][3];
   int required_resets [3];
@@ -143,12 +147,16 @@
     if (edge_index > strict_last[clock] || !rst_n || !soak_on) return;
     back = int'(edge_index - strict_last[clock]) + RESET_EDGES;
 
-    // seq_meas_valid high for one cycle at most at the first and second edges back
+    // seq_meas_valid high for one cycle at most at the first and second edges back of a stop that resets
+    // rx. Whether a shorter stop reset rx is known only from RESET_COUNT, so it is judged at the end
     if (clock == 0 && back >= 2 && back <= SOAK_STEP_SAMPLES && launched && !strict_in_place[0]) begin
       strict_meas_seen++;
-      if (strict_meas_seen > 1)
-        fail($sformatf("seq_meas_valid high at edges 1 and 2 after a %0.1f ns rx_clk stop", strict_gap[0]),
-             "window_outcome");
+      if (strict_meas_seen == 2) begin
+        meas_twice = $sformatf("seq_meas_valid high at edges 1 and 2 after a %0.1f ns rx_clk stop, at %t",
+                               strict_gap[0], $realtime);
+        if (strict_required[0]) fail(meas_twice, "window_outcome");
+        else meas_twice_pending++;
+      end
     end
 
     if (!strict_required[clock]) return;
@@ -180,7 +188,8 @@
     back = int'(reg_edge - reg_return_edge) + 1;
     if (back == 1) reg_request_dropped = csr_req !== 1'b1;
     else if (csr_req_sampled === 1'b1) reg_request_dropped = 1'b0;
-    if (!reg_request_dropped) return;
+    // a rise seen at the first sample back was made before the stop
+    if (!reg_request_dropped || back < 2) return;
     if (csr_ack === 1'b1 && csr_ack_sampled === 1'b0) begin
       if (back == 2 && reg_request_at_stop && !strict_in_place[2]) reg_ack_answered = 1'b1;
       else
@@ -360,6 +369,7 @@
       required_resets[clock] = 0;
       counted_stops[clock] = 0;
     end
+    meas_twice_pending = 0;
     res_ready_random = 1'b1;
     start_traffic(2, 2, 1'b1);
     csr_traffic_on = 1'b1;
@@ -431,6 +441,10 @@
     read_reset_count(count_after);
     for (int clock = 0; clock < 3; clock++) begin
       moved = int'(8'(count_after[8*clock +: 8] - count_before[8*clock +: 8]));
+      if (clock == 0 && meas_twice_pending > 0) begin
+        if (kind <= 4 && moved == counted_stops[0]) fail({meas_twice, ", and every rx stop reset rx"}, "window_outcome");
+        else meas_twice_unresolved++;
+      end
       if (moved < required_resets[clock] || (kind <= 4 && moved > counted_stops[clock]))
         fail($sformatf("RESET_COUNT field %0d moved by %0d over %0d stops of 100 ns or more, %0d of which must reset %s (0x%08h to 0x%08h)",
                        clock, moved, counted_stops[clock], required_resets[clock], clock_name(clock), count_before,
@@ -477,6 +491,7 @@
       $display("SOAK stops of %s_clk: %0d under 165 ns, %0d from 165 to 225 ns, %0d longer, %0d found in the stop",
                clock_name(clock), gap_bins[clock][0], gap_bins[clock][1], gap_bins[clock][2], in_place_stops[clock]);
     $display("SOAK stops that began with both partners stopped: %0d", inside_stops);
+    $display("SOAK seq_meas_valid twice after an rx stop that may not have reset rx: %0d", meas_twice_unresolved);
     $display("SOAK longest access to a stopped domain: %0d reg_clk cycles", longest_stopped_access);
     if (miss_count.first(check))
       do
