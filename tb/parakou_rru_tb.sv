@@ -543,13 +543,11 @@ module parakou_rru_tb;
   int reset_windows [3];
   int kept_windows [3];
 
-  // stricter reading of a stop for the soak run: a domain that must be reset takes no step from its
-  // first edge back, and a pulse is cut only when tx_clk stopped during it
+  // the soak run reads a stop by the outcomes that the interface document states. A stop of 165 ns or
+  // more resets its domain when a partner runs through it, and the reset is in place at the return when
+  // rx or tx watched it for 165 ns or reg for 225 ns. Otherwise the first and second edges back can be
+  // steps, seen at the samples of edges 2 and 3, and the outputs are at reset from the fourth
   bit soak_on = 1'b0;
-  // the soak reads a stop by the interface document's Clock stops and domain resets: a stop of 165 ns
-  // or more resets its domain when a partner runs through it, and the reset is in place at the return
-  // when rx or tx watched it for 165 ns or reg alone for 225 ns. Otherwise the first and second edges
-  // back can be steps, seen at the samples of edges 2 and 3, and the outputs are at reset from edge 4
   localparam real SOAK_CERTAIN_NS = 165.0;
   localparam real SOAK_IN_PLACE_NS = 165.0;
   localparam real SOAK_IN_PLACE_REG_NS = 225.0;
@@ -564,7 +562,6 @@ module parakou_rru_tb;
   bit strict_step_noted [3];
   bit strict_held_noted [3];
   real strict_gap [3];
-  string strict_outputs [3];
   real last_gap [3];
   bit run_stopped [LINES];
   realtime run_start_time [LINES];
@@ -2021,7 +2018,6 @@ module parakou_rru_tb;
       strict_step_noted[clock] = 1'b0;
       strict_held_noted[clock] = 1'b0;
       strict_gap[clock] = 0.0;
-      strict_outputs[clock] = "";
       last_gap[clock] = 0.0;
     end
     holding.delete();
