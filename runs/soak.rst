@@ -127,9 +127,9 @@ and each seed ends with a summary by scenario and by check, then
 Results
 -------
 
-The bench is commit 40fc55c of this branch. The stop handling change was
+The bench is commit 6884e9f of this branch. The stop handling change was
 merged into a scratch copy of it to run on its RTL. Stops drawn on the
-changed RTL were rx 210 under 165 ns, 81 from 165 to 225 ns and 427
+changed RTL at 2e1ca3d were rx 210 under 165 ns, 81 from 165 to 225 ns and 427
 longer, tx 221, 92 and 382, reg 215, 112 and 407, and 336, 337 and 369 of
 them were found in the stop. Every access to a stopped domain ended with
 ``csr_err`` within 22 reg_clk cycles.
@@ -155,9 +155,14 @@ them were found in the stop. Every access to a stopped domain ended with
      - 1 passed, 7 failed
      - 9 of 1,200
      - ``pulse_unrequested`` 13, ``window_outcome`` 1
+   * - ae81d81, the change with its fixes of the register port and of
+       open pulse requests
+     - 6 passed, 2 failed
+     - 2 of 1,200
+     - ``pulse_unrequested`` 2
    * - 2e1ca3d, tx's own-stop limits raised to 40 rx and 20 reg counts
      - 0 passed, 8 failed
-     - 
+     - 27 of 1,200
      - ``pulse_unrequested`` 18, ``reset_count`` 11,
        ``step_before_reset`` 8, ``pulse_cut`` 1
 
@@ -197,7 +202,7 @@ the other was stopped, so nobody reset reg during its stop. The
 ``ack_without_request`` misses are ``csr_ack`` rising at edges 2 to 5 for a
 dropped access, or at edge 1 where reg should have been reset in the stop.
 
-On the changed RTL:
+On the changed RTL at 2e1ca3d:
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +222,15 @@ On the changed RTL:
        and rx was reset (its RESET_COUNT field moved, and abort records
        followed)
 
+At ae81d81 two ``pulse_unrequested`` misses are left, both with an rx stop
+followed by a long tx stop (seed 1, iteration 23: reg 554 ns, rx 224.1 ns at
++5 ns, tx 1,991 ns at +184 ns; seed 2, iteration 133: rx 177 ns, then tx
+859 ns at +112 ns). In the second, trigger 1911 asks a pi pulse for qubit 5
+just after tx returns, and line 2 plays the 1-2 pulse of qubit 5. No
+``window_outcome`` miss came up there, but the fixes move every later
+iteration, so the case of 2e1ca3d was not drawn again and is not shown
+fixed.
+
 The same bench before this change of its checks (commit 5c57315) gave
 ``soak: 0 passed, 8 failed`` on the changed RTL, with 29 iterations with
 misses, first misses ``pulse_unrequested`` 10, ``outputs_after_return``
@@ -229,12 +243,15 @@ at edges 1 and 2 of stops that no partner reported in time.
 Listed misses
 -------------
 
-* Pulses of the wrong kind (``pulse_unrequested``), on both RTLs. Every
+* Pulses of the wrong kind (``pulse_unrequested``), on every RTL. At
+  2d7f5d0 and 2e1ca3d every
   case has an rx stop and a tx stop, unannounced or on request, that
   overlap or follow each other, and all but two of the unannounced tx stops last
   0.5 to 2 us. After tx returns, a line plays the pi pulse of a qubit
   whose waiting request is a 1-2 pulse, or the reverse, for requests made
-  while tx was stopped. The cause was not traced, in the RTL or in the
+  while tx was stopped. Commit ae81d81 ends an open pulse request when rx
+  sees its answer, and 2 misses of the class are left, against 13 at
+  2e1ca3d. The cause of those two was not traced, in the RTL or in the
   bench's model of requests kept over a tx reset.
 * Two re-measurement requests at the first edges back
   (``window_outcome``). The document's table allows ``seq_meas_valid``
