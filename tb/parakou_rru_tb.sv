@@ -400,13 +400,6 @@ module parakou_rru_tb;
                                         operation.address));
     end
     #1;
-    // a host reset in a reg_clk stop raises its next request only once it has seen csr_ack low at the
-    // second edge back, since the port can still answer the dropped access at the first
-    while (soak_on && reg_edge <= reg_return_edge && !csr_abandon) begin
-      @(posedge reg_clk);
-      while (csr_ack !== 1'b0 && !csr_abandon) @(posedge reg_clk);
-      #1;
-    end
     csr_we = operation.write;
     csr_addr = operation.address;
     csr_wdata = operation.data;
@@ -543,12 +536,13 @@ module parakou_rru_tb;
   int reset_windows [3];
   int kept_windows [3];
 
-  // the soak run reads a stop by the outcomes that the interface document states. A stop of 165 ns or
+  // the soak run reads a stop by the outcomes that the interface document states. A stop of 145 ns or
   // more resets its domain when a partner runs through it, and the reset is in place at the return when
   // rx or tx watched it for 165 ns or reg for 225 ns. Otherwise the first and second edges back can be
   // steps, seen at the samples of edges 2 and 3, and the outputs are at reset from the fourth
   bit soak_on = 1'b0;
-  localparam real SOAK_CERTAIN_NS = 165.0;
+  localparam real SOAK_CERTAIN_NS = 145.0;
+  localparam real SOAK_OWN_STOP_RUN_NS = 165.0;
   localparam real SOAK_IN_PLACE_NS = 165.0;
   localparam real SOAK_IN_PLACE_REG_NS = 225.0;
   localparam real SOAK_DEADLINE_NS = 250.0;
@@ -1117,9 +1111,10 @@ module parakou_rru_tb;
     run_request[l] = null;
     run_qubit[l] = -1;
     run_start_time[l] = launch;
-    // a first pair seen at the samples of edges 1 to 3 back was taken before the stop
+    // a line drives the first pair at the third edge after it takes the request, so a first pair seen at
+    // the samples of edges 1 to 4 back belongs to a pulse taken before the stop
     run_stopped[l] = tx_edge == tx_return_edge
-                     || (soak_on && tx_edge >= tx_return_edge && tx_edge - tx_return_edge < SOAK_STEP_SAMPLES);
+                     || (soak_on && tx_edge >= tx_return_edge && tx_edge - tx_return_edge <= SOAK_STEP_SAMPLES);
 
     found = -1;
     foreach (line_queue[l][index]) begin

@@ -53,12 +53,17 @@
     return run;
   endfunction
 
-  // a partner whose clock ran for 165 ns inside the stop gives the domain its own-stop finding
+  // a partner whose clock ran through the stop, or for 165 ns of it in pieces, gives the domain its
+  // own-stop finding
   function automatic bit must_reset(input int clock, input realtime last_edge, input realtime back);
+    real run;
     if (back - last_edge < SOAK_CERTAIN_NS) return 1'b0;
     if (chip_reset_time > last_edge - PARTNER_SETTLE_NS) return 1'b0;
-    for (int partner = 0; partner < 3; partner++)
-      if (partner != clock && pin_run(partner, last_edge, back) >= SOAK_CERTAIN_NS) return 1'b1;
+    for (int partner = 0; partner < 3; partner++) begin
+      if (partner == clock) continue;
+      run = pin_run(partner, last_edge, back);
+      if (run >= back - last_edge - 0.01 || run >= SOAK_OWN_STOP_RUN_NS) return 1'b1;
+    end
     return 1'b0;
   endfunction
 
@@ -107,12 +112,7 @@
     if (clock == 1)
       for (int l = 0; l < LINES; l++)
         if (run_active[l]) run_stopped[l] = 1'b1;
-    if (clock == 2) begin
-      reg_return_edge = return_edge;
-      reg_request_at_stop = csr_req_sampled === 1'b1 && csr_ack_sampled === 1'b0;
-      reg_request_dropped = 1'b0;
-      reg_ack_answered = 1'b0;
-    end
+    if (clock == 2) reg_return_edge = return_edge;
     strict_required[clock] = soak_on && must_reset(clock, last_edge, $realtime);
     strict_in_place[clock] = strict_required[clock] && found_in_stop(clock, last_edge, $realtime);
     strict_last[clock] = return_edge + RESET_EDGES - 1;
@@ -176,29 +176,26 @@
     end
   endfunction
 
-  // csr_ack can rise at the first edge back only, for the access in flight at the stop, and falls at the
-  // next edge when csr_req is low. A request that fell is withdrawn, so nothing else raises csr_ack
-  bit reg_request_at_stop = 1'b0;
-  bit reg_request_dropped = 1'b0;
-  bit reg_ack_answered = 1'b0;
+  // an access starts at the second edge that samples csr_req high, and csr_ack rises one edge after it
+  // is done and only at an edge that samples csr_req high, so csr_req was high at the three edges up to
+  // the one that raised csr_ack. This also holds at the first edges after a reg_clk stop
+  bit [2:0] ack_request_history = '0;
+  bit ack_early_noted = 1'b0;
 
   function automatic void dropped_ack_check();
-    int back;
-    if (!rst_n || reg_edge - reg_return_edge >= 40) return;
-    back = int'(reg_edge - reg_return_edge) + 1;
-    if (back == 1) reg_request_dropped = csr_req !== 1'b1;
-    else if (csr_req_sampled === 1'b1) reg_request_dropped = 1'b0;
-    // a rise seen at the first sample back was made before the stop
-    if (!reg_request_dropped || back < 2) return;
-    if (csr_ack === 1'b1 && csr_ack_sampled === 1'b0) begin
-      if (back == 2 && reg_request_at_stop && !strict_in_place[2]) reg_ack_answered = 1'b1;
-      else
-        fail($sformatf("csr_ack rose at edge %0d after a %0.1f ns reg_clk stop, with csr_req low since the stop%s",
-                       back - 1, last_gap[2], reg_request_at_stop ? "" : " and no access in flight at the stop"),
-             "ack_without_request");
-    end else if (back == 3 && reg_ack_answered && csr_ack === 1'b1)
-      fail($sformatf("csr_ack still high at edge 2 after a %0.1f ns reg_clk stop, with csr_req low", last_gap[2]),
-           "ack_without_request");
+    string since;
+    ack_request_history = {ack_request_history[1:0], csr_req_sampled === 1'b1};
+    if (!rst_n || csr_ack !== 1'b1 || csr_ack_sampled !== 1'b0 || ack_request_history == 3'b111) return;
+    since = reg_edge - reg_return_edge < 40
+            ? $sformatf(", edge %0d after a %0.1f ns reg_clk stop", reg_edge - reg_return_edge, last_gap[2]) : "";
+    if (ack_request_history[1:0] != 2'b11)
+      fail($sformatf("csr_ack rose for a request that was low at the edge that raised it or the one before (%b, latest last)%s",
+                     ack_request_history, since), "ack_without_request");
+    else if (!ack_early_noted) begin
+      ack_early_noted = 1'b1;
+      fail($sformatf("csr_ack rose at the second edge that sampled csr_req high, before the access could start%s",
+                     since), "ack_early");
+    end
   endfunction
 
   // stops
@@ -370,6 +367,7 @@
       counted_stops[clock] = 0;
     end
     meas_twice_pending = 0;
+    ack_early_noted = 1'b0;
     res_ready_random = 1'b1;
     start_traffic(2, 2, 1'b1);
     csr_traffic_on = 1'b1;
@@ -488,7 +486,7 @@
       $display("SOAK scenario %s: %0d runs, %0d with misses", kind_names[kind], kind_runs[kind], kind_missed[kind]);
     end
     for (int clock = 0; clock < 3; clock++)
-      $display("SOAK stops of %s_clk: %0d under 165 ns, %0d from 165 to 225 ns, %0d longer, %0d found in the stop",
+      $display("SOAK stops of %s_clk: %0d under 145 ns, %0d from 145 to 225 ns, %0d longer, %0d found in the stop",
                clock_name(clock), gap_bins[clock][0], gap_bins[clock][1], gap_bins[clock][2], in_place_stops[clock]);
     $display("SOAK stops that began with both partners stopped: %0d", inside_stops);
     $display("SOAK seq_meas_valid twice after an rx stop that may not have reset rx: %0d", meas_twice_unresolved);
