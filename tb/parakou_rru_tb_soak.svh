@@ -181,6 +181,7 @@
   // the one that raised csr_ack. This also holds at the first edges after a reg_clk stop
   bit [2:0] ack_request_history = '0;
   bit ack_early_noted = 1'b0;
+  int ack_early_count = 0;
 
   function automatic void dropped_ack_check();
     string since;
@@ -191,10 +192,13 @@
     if (ack_request_history[1:0] != 2'b11)
       fail($sformatf("csr_ack rose for a request that was low at the edge that raised it or the one before (%b, latest last)%s",
                      ack_request_history, since), "ack_without_request");
-    else if (!ack_early_noted) begin
+    else begin
+      // a port that answers one edge early does so at every access, so only the first is a miss
+      ack_early_count++;
+      if (!ack_early_noted)
+        fail($sformatf("csr_ack rose at the second edge that sampled csr_req high, before the access could start%s",
+                       since), "ack_early");
       ack_early_noted = 1'b1;
-      fail($sformatf("csr_ack rose at the second edge that sampled csr_req high, before the access could start%s",
-                     since), "ack_early");
     end
   endfunction
 
@@ -367,7 +371,6 @@
       counted_stops[clock] = 0;
     end
     meas_twice_pending = 0;
-    ack_early_noted = 1'b0;
     res_ready_random = 1'b1;
     start_traffic(2, 2, 1'b1);
     csr_traffic_on = 1'b1;
@@ -490,6 +493,7 @@
                clock_name(clock), gap_bins[clock][0], gap_bins[clock][1], gap_bins[clock][2], in_place_stops[clock]);
     $display("SOAK stops that began with both partners stopped: %0d", inside_stops);
     $display("SOAK seq_meas_valid twice after an rx stop that may not have reset rx: %0d", meas_twice_unresolved);
+    $display("SOAK csr_ack raised at the second edge that sampled csr_req high: %0d times", ack_early_count);
     $display("SOAK longest access to a stopped domain: %0d reg_clk cycles", longest_stopped_access);
     if (miss_count.first(check))
       do
