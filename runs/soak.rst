@@ -48,15 +48,15 @@ Reading of a stop
 -----------------
 
 The soak judges a stop by the interface document (Clock stops and domain
-resets, Register port) as it stands after the change of the absent counts,
-and by the requirements. Edges are counted from 1 after the return. The
-bench samples the outputs at each edge, so the step of edge n is seen at
-the sample of edge n + 1.
+resets, Drive lines, Register port) as it stands after the change of the
+absent counts, and by the requirements. Edges are counted from 1 after the
+return. The bench samples the outputs at each edge, so the step of edge n
+is seen at the sample of edge n + 1.
 
-* A stop must reset its domain when it lasts 165 ns or more and a partner's
-  clock ran for 165 ns of it, and no chip reset came in the microsecond
-  before it ("A stop of 165 ns or more always resets the domain when a
-  partner runs through it").
+* A stop must reset its domain when it lasts 145 ns or more and a partner's
+  clock ran through it, or for 165 ns of it in pieces, with no chip reset in
+  the microsecond before it ("A stop of 145 ns or more always resets the
+  domain when a partner runs through it").
 * The reset is in place at the return when the stop lasts 165 ns or more
   and rx or tx watched it, or 225 ns or more and reg watched it. A partner
   watches when its clock ran from 1 us before the stop to the return with
@@ -68,6 +68,11 @@ the sample of edge n + 1.
   outputs at reset from the sample of edge 4 ("A domain that is reset for a
   stop has its outputs at their reset values after its third edge back at
   the latest").
+* A pulse starts when its line takes the request and drives its first pair
+  at the third edge after that, so a pulse whose first pair shows at the
+  samples of edges 1 to 4 was taken before the stop and may be cut ("A
+  pulse starts at the ``tx_clk`` edge at which its line takes the
+  request").
 
 .. list-table::
    :header-rows: 1
@@ -86,17 +91,19 @@ the sample of edge n + 1.
      - ``seq_meas_valid`` high at both the first and the second edge back
        of a stop that reset rx ("can be high for one cycle")
    * - ``ack_without_request``
-     - with ``csr_req`` low since the stop, ``csr_ack`` rises at the second
-       edge back or later, rises at the first edge back when no access was
-       in flight at the stop or the reset was in place, or stays high at
-       the second edge back ("can rise at the first edge back only, for
-       the access that was in flight when ``reg_clk`` stopped, and falls at
-       the next edge if ``csr_req`` is low")
+     - ``csr_ack`` rises although ``csr_req`` was low at the edge that
+       raised it or at the one before, at any time and after a reg_clk stop
+       in particular ("A request that falls before ``csr_ack`` rises is
+       withdrawn at the first edge that samples it low: ``csr_ack`` never
+       rises for it")
+   * - ``ack_early``
+     - ``csr_ack`` rises at the second edge that samples ``csr_req`` high,
+       although an access starts at that edge and ``csr_ack`` rises one
+       edge after it is done. The first case of a run is a miss, and the
+       rest are counted
    * - ``pulse_cut``
-     - a pulse ends early although it was taken after the stop. A pulse in
-       flight at the stop, or whose first pair shows at edges 1 to 3, was
-       taken before it ("A request that a line takes at or after the first
-       edge back never plays")
+     - a pulse ends early although it was taken after the last edge before
+       a stop
    * - ``pulse_unrequested``
      - a pulse matches no request in flight, which includes a replay
    * - ``record``, ``record_missing``
@@ -118,7 +125,7 @@ the sample of edge n + 1.
 
 Each miss prints its check, iteration, scenario, time and report::
 
-    SOAK MISS window_outcome in iteration 98, three clocks:  rx 165.6 ns at +0 ns, tx 258.0 ns at +136 ns, reg 111.1 ns at +144 ns, at 908350.0 ns: seq_meas_valid high at edges 1 and 2 after a 165.6 ns rx_clk stop, at 903036.5 ns, and every rx stop reset rx
+    SOAK MISS outputs_after_return in iteration 2, stop, then request: tx 1700 ns, rx requested at +300 ns, then  reg 193.6 ns at +84 ns, at 367437.7 ns: reg outputs not at reset at edge 1 after a 193.6 ns reg_clk stop found in the stop: res_valid 0 res_data 0x117f2050 csr_ack 1 csr_rdata 0x00000000 csr_err 0
 
 and each seed ends with a summary by scenario and by check, then
 ``make soak`` gives the misses by check over all seeds and
@@ -127,12 +134,14 @@ and each seed ends with a summary by scenario and by check, then
 Results
 -------
 
-The bench is commit 6884e9f of this branch. The stop handling change was
-merged into a scratch copy of it to run on its RTL. Stops drawn on the
-changed RTL at 2e1ca3d were rx 210 under 165 ns, 81 from 165 to 225 ns and 427
-longer, tx 221, 92 and 382, reg 215, 112 and 407, and 336, 337 and 369 of
-them were found in the stop. Every access to a stopped domain ended with
-``csr_err`` within 22 reg_clk cycles.
+The bench is commit a0c2820 of this branch. The stop handling change was
+merged into a scratch copy of it to run on its RTL, whose last RTL commit
+is ae81d81 (branch head ebef06a). On that RTL the stops drawn were rx 118
+under 145 ns, 176 from 145 to 225 ns and 419 longer, tx 125, 164 and 398,
+reg 128, 217 and 406, and 354, 336 and 380 of them were found in the stop.
+318 stops began with both partners stopped. Every access to a stopped
+domain ended with ``csr_err`` within 24 reg_clk cycles. ``make soak`` took
+26 to 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -143,33 +152,32 @@ them were found in the stop. Every access to a stopped domain ended with
      - misses by check
    * - 2d7f5d0, before the change
      - 0 passed, 8 failed
-     - 102 of 1,200
-     - ``outputs_after_return`` 84, ``pulse_unrequested`` 24,
-       ``ack_without_request`` 20, ``step_before_reset``, ``record``,
-       ``register_read`` and ``other`` 1 each
-   * - cc2d849, current main
-     - 0 passed, 8 failed
-     - 102 of 1,200
-     - the same misses at the same times
-   * - 2e1ca3d, the stop handling change
-     - 1 passed, 7 failed
-     - 9 of 1,200
-     - ``pulse_unrequested`` 13, ``window_outcome`` 1
-   * - ae81d81, the change with its fixes of the register port and of
-       open pulse requests
+     - 100 of 1,200
+     - ``outputs_after_return`` 66, ``ack_without_request`` 25,
+       ``pulse_unrequested`` 20, ``ack_early`` 8 (one a seed, 8,141
+       accesses in all)
+   * - ae81d81, the change with its fixes
      - 6 passed, 2 failed
      - 2 of 1,200
      - ``pulse_unrequested`` 2
-   * - 2e1ca3d, tx's own-stop limits raised to 40 rx and 20 reg counts
-     - 0 passed, 8 failed
-     - 27 of 1,200
-     - ``pulse_unrequested`` 18, ``reset_count`` 11,
-       ``step_before_reset`` 8, ``pulse_cut`` 1
+   * - ae81d81, tx's own-stop limits raised to 40 rx and 20 reg counts
+     - 1 passed, 7 failed
+     - 24 of 1,200
+     - ``reset_count`` 22, ``step_before_reset`` 17,
+       ``pulse_unrequested`` 2
+   * - ae81d81, every pulse segment ended one pair early (seed 1, 5
+       iterations)
+     - 0 passed, 1 failed
+     - 
+     - ``other`` 92, ``pulse_cut`` 33, ``pulse_unrequested`` 10
 
-The last row is a copy of the changed RTL in which tx barely finds its own
-stop, so that a partner's late report is its only reset. It was run to see
-the checks of the third edge, RESET_COUNT and cut pulses fail on a bad
-input. The RTL before the change shows the other checks failing.
+The last two rows are copies of the changed RTL, run to see the checks of
+the third edge, RESET_COUNT and cut pulses fail on a bad input. In the
+first of them tx barely finds its own stop, so that a partner's report,
+which can come after the return, is its only reset. The RTL before the
+change shows the other checks failing. Current main (RTL cc2d849, with the
+classifier index and SRAM select changes) gave the same misses at the same
+times as 2d7f5d0.
 
 By first miss of an iteration, on the RTL before the change:
 
@@ -180,83 +188,70 @@ By first miss of an iteration, on the RTL before the change:
      - iterations
      - example (seed, iteration, scenario, report)
    * - ``outputs_after_return``
-     - 83
-     - 1, 4, tx 1,900 ns with rx stopped on request inside it and reg
-       577 ns: ``reg outputs not at reset at edge 1``
+     - 65
+     - 1, 2, tx 1,700 ns with rx stopped on request inside it and reg
+       193.6 ns: ``reg outputs not at reset at edge 1``
    * - ``ack_without_request``
-     - 10
-     - 1, 78, rx 617 ns, reg 145.9 ns at +691 ns, tx 478 ns at +750 ns:
-       ``csr_ack rose at edge 2``
-   * - ``pulse_unrequested``
+     - 21
+     - 2, 30, tx 204.1 ns, reg 127.2 ns at +172 ns, rx 224.7 ns at
+       +181 ns: ``csr_ack`` rose at the first edge back with ``csr_req``
+       low at it
+   * - ``ack_early``
      - 8
-     - 3, 72, rx 225.1 ns, then tx 1,588 ns at +314 ns: line 2 plays a pi
-       pulse of qubit 4 that matches no waiting request
-   * - ``register_read``
-     - 1
-     - 8, 45, tx 1,916 ns, reg 160.8 ns at +1,108 ns, rx 133.3 ns at
-       +1,209 ns: ``read of 0x0004 gave 0x00000020, expected 0xcb1765cc``
-
-82 of the 84 ``outputs_after_return`` misses are reg stops in the two
-request scenarios: rx or tx stopped on request withheld its findings and
-the other was stopped, so nobody reset reg during its stop. The
-``ack_without_request`` misses are ``csr_ack`` rising at edges 2 to 5 for a
-dropped access, or at edge 1 where reg should have been reset in the stop.
-
-On the changed RTL at 2e1ca3d:
-
-.. list-table::
-   :header-rows: 1
-
-   * - first miss
-     - iterations
-     - example (seed, iteration, scenario, report)
+     - every seed's first access
    * - ``pulse_unrequested``
-     - 8
-     - 8, 92, rx 509 ns, then tx 1,391 ns at +425 ns: lines 0, 2 and 3 play
-       the pi pulse where a 1-2 pulse waits, or the reverse, for requests
-       made while tx_clk was stopped
-   * - ``window_outcome``
-     - 1
-     - 5, 98, rx 165.6 ns, tx 258 ns at +136 ns, reg 111.1 ns at +144 ns:
-       ``seq_meas_valid`` names qubit 3 at edge 1 and qubit 6 at edge 2,
-       and rx was reset (its RESET_COUNT field moved, and abort records
-       followed)
+     - 6
+     - 4, 28, rx 160.4 ns, then tx 846 ns at +65 ns: line 2 plays a pi
+       pulse of qubit 5 that matches no waiting request
 
-At ae81d81 two ``pulse_unrequested`` misses are left, both with an rx stop
-followed by a long tx stop (seed 1, iteration 23: reg 554 ns, rx 224.1 ns at
-+5 ns, tx 1,991 ns at +184 ns; seed 2, iteration 133: rx 177 ns, then tx
-859 ns at +112 ns). In the second, trigger 1911 asks a pi pulse for qubit 5
-just after tx returns, and line 2 plays the 1-2 pulse of qubit 5. No
-``window_outcome`` miss came up there, but the fixes move every later
-iteration, so the case of 2e1ca3d was not drawn again and is not shown
-fixed.
+All 66 ``outputs_after_return`` misses are reg stops in the two request
+scenarios: rx or tx stopped on request withheld its findings and the other
+was stopped, so nobody reset reg during its stop. The
+``ack_without_request`` misses are ``csr_ack`` raised at edges 1 to 5
+after a reg_clk stop (15 of them at edge 1) for an access whose request
+had fallen during it.
 
-The same bench before this change of its checks (commit 5c57315) gave
-``soak: 0 passed, 8 failed`` on the changed RTL, with 29 iterations with
+On the changed RTL the two misses are ``pulse_unrequested`` in the
+scenario with an unannounced tx stop of 2 us and rx stopped on request
+inside it (seed 1, iteration 77, and seed 4, iteration 65): a line plays
+a pi pulse of a qubit that matches no waiting request. The interface document now says that a label that reaches
+the sequencer before rx sees tx's answer to a request cut off by the stop
+is not acted on, and the bench's model of the sequencer may not follow
+that yet.
+
+The change was judged on its way as well. At 2e1ca3d, the first commit
+of the change, the bench as of commit 6884e9f (which read a certain reset
+from 165 ns and allowed ``csr_ack`` at the first edge back, as the
+document then said) gave ``soak: 1 passed, 7 failed``: ``pulse_unrequested``
+13 in 8 iterations and ``window_outcome`` 1 (seed 5, iteration 98, rx
+165.6 ns, tx 258 ns at +136 ns, reg 111.1 ns at +144 ns: ``seq_meas_valid``
+named qubit 3 at edge 1 and qubit 6 at edge 2, and rx was reset). Commit
+ae81d81 ends an open pulse request when rx sees its answer, and most of the
+wrong pulses went. No ``window_outcome`` miss came up later, but the fixes
+move every later iteration, so that case was not drawn again and is not
+shown fixed. The soak before this change of its checks (commit 5c57315)
+gave ``soak: 0 passed, 8 failed`` on 2e1ca3d, with 29 iterations with
 misses, first misses ``pulse_unrequested`` 10, ``outputs_after_return``
 9, ``pulse_cut`` 9 and ``step_before_reset`` 1. All but the
 ``pulse_unrequested`` ones are outcomes that the interface document now
-states: pulses that show their first one or two pairs at the first edges
-back and then end, offers left from before the stop at edge 1, and steps
-at edges 1 and 2 of stops that no partner reported in time.
+states: pulses taken before the stop that show a pair or two at the first
+edges back and then end, offers left from before the stop at edge 1, and
+steps at edges 1 and 2 of stops that no partner reported in time.
 
 Listed misses
 -------------
 
-* Pulses of the wrong kind (``pulse_unrequested``), on every RTL. At
-  2d7f5d0 and 2e1ca3d every
-  case has an rx stop and a tx stop, unannounced or on request, that
-  overlap or follow each other, and all but two of the unannounced tx stops last
-  0.5 to 2 us. After tx returns, a line plays the pi pulse of a qubit
-  whose waiting request is a 1-2 pulse, or the reverse, for requests made
-  while tx was stopped. Commit ae81d81 ends an open pulse request when rx
-  sees its answer, and 2 misses of the class are left, against 13 at
-  2e1ca3d. The cause of those two was not traced, in the RTL or in the
-  bench's model of requests kept over a tx reset.
-* Two re-measurement requests at the first edges back
-  (``window_outcome``). The document's table allows ``seq_meas_valid``
-  high for one cycle, and reads as one cycle in all. Either the RTL or
-  that statement has to change.
+* Pulses of the wrong kind (``pulse_unrequested``), on every RTL: 20 on
+  2d7f5d0, 2 on ae81d81. Every case has an rx stop and a tx stop,
+  unannounced or on request, that overlap or follow each other. After tx
+  returns, a line plays the pi pulse of a qubit whose waiting request is a
+  1-2 pulse, or the reverse. The cause of the two left on ae81d81 was not
+  traced, in the RTL or in the bench's model of requests that stay open
+  over a tx reset.
+* Two re-measurement requests at the first edges back (``window_outcome``)
+  on 2e1ca3d. The document's table allows ``seq_meas_valid`` high for one
+  cycle, and reads as one cycle in all. The case was not drawn again on
+  ae81d81, and either the RTL or that statement may still have to change.
 
 Not covered
 -----------
@@ -269,11 +264,15 @@ Whether a stop under 165 ns, or one with no partner running for 165 ns of
 it, resets the domain is read from RESET_COUNT at the end of the iteration
 only, so such a stop is not held to the outputs at reset from edge 4, and a
 reset that lands later in it is seen only by the pulse and record checks.
-The bench cannot see when a line takes a request, so that a request taken
-at the first edge back never plays is not checked apart from the pulse
-scoreboard. Nothing checks when ``csr_ack`` held from before a reg_clk stop
-falls, nor the record taken at the first edge back beyond the record
-scoreboard. Pauses under 100 ns and chip resets are left to the sign-off
+The bench cannot see when a line takes a request. It dates the take three
+edges before the first pair, so that a request taken at the first edge
+back never plays is not checked apart from the pulse scoreboard. Nothing
+checks when ``csr_ack`` held from before a reg_clk stop falls, whether a
+withdrawn write took effect, nor the record taken at the first edge back
+beyond the record scoreboard. A report that lands between the return and
+the third edge back, which the specification gives as a known limit,
+resets the domain at an arbitrary point of the cycle; the RTL gate has no
+setup or hold window, so the soak cannot show a runt edge from it. Pauses under 100 ns and chip resets are left to the sign-off
 runs. A miss is counted against the stop in which it is seen. The own-stop
 rule holds only while a partner's 8-bit count cannot wrap, which is why
 stops end at 2,000 ns. The soak runs on the simulator only.

@@ -30,7 +30,7 @@ The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the ou
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make ci`, `runs/mutants.rst` | 57311ee |
 | equivalence | routed netlist equal to the RTL | proved | `make equivalence` | 06fa35b |
 | scan chains | 16, by domain | 16 of 16 flushed on the routed netlist | `make scan-sim` | 1e4c469 |
-| stop soak | no miss | 102 of 1,200 iterations with misses (open) | `make soak`, `runs/soak.rst` | 2d7f5d0 |
+| stop soak | no miss | 100 of 1,200 iterations with misses (open) | `make soak`, `runs/soak.rst` | 2d7f5d0 |
 
 ## Open items
 
@@ -40,7 +40,7 @@ The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the ou
 - The classifier reads `group_point` and `bank` with a 4-bit qubit index, which can name entries past the ends of those arrays (2 and 8 entries at 8 tones). The index stays below `TONES`, but simulation gives x there and synthesis any value, so the equivalence job treats the reference's x as don't-care (`tools/README.rst`).
 - The SRAMs are not deselected in shift mode, so scan shifting disturbs their contents.
 - The stop behaviour's known limits stand in the specification (Clock monitors).
-- The stop soak, which judges a stop by the interface document's stated outcomes at the first edges back, fails on the current RTL: a reg_clk stop that only a domain stopped on request could see is not reset, `csr_ack` answers a dropped access after the first edge back, and after long overlapping rx and tx stops a line can play a pulse of the wrong kind (`runs/soak.rst`).
+- The stop soak, which judges a stop by the interface document's stated outcomes at the first edges back, fails on the current RTL: a reg_clk stop that only a domain stopped on request could see is not reset, `csr_ack` answers an access whose request fell during a reg_clk stop, the register port answers one edge earlier than the interface document gives, and after overlapping rx and tx stops a line can play a pulse of the wrong kind (`runs/soak.rst`).
 
 ## Using it
 
