@@ -260,19 +260,20 @@ How long before a stop a partner's own stop or pause still keeps it from
 watching is not stated ("paused shortly before"), so a partner counts as
 watching only after 1 us of running. A stop watched by a partner that
 returned less than 1 us earlier is judged as one found after the return.
-Whether a stop under 165 ns, or one with no partner running for 165 ns of
-it, resets the domain is read from RESET_COUNT at the end of the iteration
-only, so such a stop is not held to the outputs at reset from edge 4, and a
-reset that lands later in it is seen only by the pulse and record checks.
-The bench cannot see when a line takes a request. It dates the take three
+Whether a stop under 145 ns, or one that no partner ran through, resets
+the domain is read from RESET_COUNT at the end of the iteration only, so
+such a stop is not held to the outputs at reset from edge 4, and a reset
+that lands later in it is seen only by the pulse and record checks. The
+bench cannot see when a line takes a request. It dates the take three
 edges before the first pair, so that a request taken at the first edge
 back never plays is not checked apart from the pulse scoreboard. Nothing
 checks when ``csr_ack`` held from before a reg_clk stop falls, whether a
 withdrawn write took effect, nor the record taken at the first edge back
 beyond the record scoreboard. A report that lands between the return and
 the third edge back, which the specification gives as a known limit,
-resets the domain at an arbitrary point of the cycle; the RTL gate has no
-setup or hold window, so the soak cannot show a runt edge from it. Pauses under 100 ns and chip resets are left to the sign-off
-runs. A miss is counted against the stop in which it is seen. The own-stop
-rule holds only while a partner's 8-bit count cannot wrap, which is why
-stops end at 2,000 ns. The soak runs on the simulator only.
+resets the domain at an arbitrary point of the cycle. The RTL gate has no
+setup or hold window, so the soak cannot show a runt edge from it. Pauses
+under 100 ns and chip resets are left to the sign-off runs. A miss is
+counted against the stop in which it is seen. The own-stop rule holds only
+while a partner's 8-bit count cannot wrap, which is why stops end at
+2,000 ns. The soak runs on the simulator only.
