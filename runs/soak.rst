@@ -39,10 +39,10 @@ a miss is followed by a chip reset, so that the next one starts clean.
        other domain is stopped on request, reg_clk may stop, and the run
        is requested
 
-The host drops its register access at a reg_clk stop of 120 ns or more and
-keeps it through a shorter one. After a stop it raises its next request
-only once it has seen ``csr_ack`` low at the second edge back, as the
-interface document asks of a host that was reset during the stop.
+The host drops its register access at a reg_clk stop of the bench's
+certain-reset length or more (120 ns here, 145 ns with the stop handling
+change merged) and keeps it through a shorter one. It raises its next
+request after the first edge back.
 
 Reading of a stop
 -----------------
