@@ -265,9 +265,9 @@ include murphi/model.mk
 # the gate-level simulations, and then the flow through detailed routing with
 # the sign-off checks that read the routed layout. The stop soak of the
 # testbench runs last, so that its misses hide none of the other checks.
-.PHONY: ci ci-function ci-place ci-route soak
+.PHONY: ci ci-function ci-place ci-route soak ci-soak ci-soak-case
 
-ci: ci-function ci-place ci-route soak
+ci: ci-function ci-place ci-route ci-soak ci-soak-case
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
@@ -302,3 +302,19 @@ soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
 	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(SOAK_SEEDS:%=build/soak/seed_%.log) | sort | uniq -c; \
 	echo "soak: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The soak's misses in CI must be exactly those that signoff/pending lists
+# under soak, by check and count, so that a new miss or a fixed one shows.
+SOAK_PENDING ?= signoff/pending
+
+ci-soak:
+	mkdir -p build/soak
+	$(MAKE) soak > build/soak/summary.log 2>&1 || true
+	grep "^soak: " build/soak/summary.log
+	sed -n '/^misses by check:/,/^soak:/p' build/soak/summary.log | awk '$$1 ~ /^[0-9]+$$/ { print $$1, $$2 }' | sort > build/soak/found.txt
+	sed -n 's/^soak  //p' $(SOAK_PENDING) | grep -oE "[0-9]+ [a-z_]+ misses" | sed 's/ misses$$//' | sort > build/soak/listed.txt
+	diff build/soak/listed.txt build/soak/found.txt
+
+# the comparison must fail against a pending list with a wrong count
+ci-soak-case:
+	! $(MAKE) ci-soak SOAK_PENDING=tests/cases/soak_miscounted/pending > /dev/null 2>&1
