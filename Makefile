@@ -275,10 +275,11 @@ include murphi/model.mk
 # The functional checks come first, then the flow at full size through
 # detailed placement with the early sign-off checks, the floorplan check and
 # the gate-level simulations, and then the flow through detailed routing with
-# the sign-off checks that read the routed layout.
-.PHONY: ci ci-function ci-place ci-route
+# the sign-off checks that read the routed layout. The stop soak of the
+# testbench runs last, so that its misses hide none of the other checks.
+.PHONY: ci ci-function ci-place ci-route soak ci-soak ci-soak-case
 
-ci: ci-function ci-place ci-route
+ci: ci-function ci-place ci-route ci-soak ci-soak-case
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
@@ -293,3 +294,39 @@ ci-place: $(BUILD)/placed.def
 ci-route: $(BUILD)/final.def
 	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing --out build/signoff_ci
 	$(MAKE) equivalence equivalence-case
+
+# random clock stops of the testbench, one run a seed, judged by each run's verdict line
+SOAK_SEEDS ?= 1 2 3 4 5 6 7 8
+SOAK_ITERATIONS ?= 150
+
+soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
+	mkdir -p build/soak
+	passed=0; failed=0; \
+	for seed in $(SOAK_SEEDS); do \
+	    $(BENCH_SIM) +test=stop_soak +seed=$$seed +iterations=$(SOAK_ITERATIONS) 2>&1 | $(BENCH_QUIET) \
+	        > build/soak/seed_$$seed.log; \
+	    echo "seed $$seed"; \
+	    grep -E "^SOAK (MISS|check|[0-9])" build/soak/seed_$$seed.log; \
+	    if grep -q "^BENCH PASS" build/soak/seed_$$seed.log && ! grep -q "BENCH FAIL" build/soak/seed_$$seed.log; \
+	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "misses by check:"; \
+	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(SOAK_SEEDS:%=build/soak/seed_%.log) | sort | uniq -c; \
+	echo "soak: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The soak's misses in CI must be exactly those that signoff/pending lists
+# under soak, by check and count, so that a new miss or a fixed one shows.
+SOAK_PENDING ?= signoff/pending
+
+ci-soak:
+	mkdir -p build/soak
+	$(MAKE) soak > build/soak/summary.log 2>&1 || true
+	grep "^soak: " build/soak/summary.log
+	sed -n '/^misses by check:/,/^soak:/p' build/soak/summary.log | awk '$$1 ~ /^[0-9]+$$/ { print $$1, $$2 }' | sort > build/soak/found.txt
+	sed -n 's/^soak  //p' $(SOAK_PENDING) | grep -oE "[0-9]+ [a-z_]+ misses" | sed 's/ misses$$//' | sort > build/soak/listed.txt
+	diff build/soak/listed.txt build/soak/found.txt
+
+# the comparison must fail against a pending list with a wrong count
+ci-soak-case:
+	! $(MAKE) ci-soak SOAK_PENDING=tests/cases/soak_miscounted/pending > /dev/null 2>&1

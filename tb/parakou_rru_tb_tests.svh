@@ -93,12 +93,12 @@
                         rx_kept[0], rx_kept[1], rx_kept_qubits);
     if (stop_must_reset(0, rx_last_time)) begin
       if (seq_trig_ready !== 1'b0 || seq_meas_valid !== 1'b0 || seq_meas_qubits !== '0)
-        fail($sformatf("rx outputs not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs));
+        fail($sformatf("rx outputs not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs), "stop_outputs");
     end else if (partners_stopped(0, rx_last_time)) begin
       kept_windows[0]++;
       if (seq_trig_ready !== rx_kept[0] || seq_meas_valid !== rx_kept[1] || seq_meas_qubits !== rx_kept_qubits)
         fail($sformatf("rx outputs changed during a %0.0f ns rx_clk stop with both partners stopped: %s",
-                       $realtime - rx_last_time, outputs));
+                       $realtime - rx_last_time, outputs), "stop_outputs");
     end
   endfunction
 
@@ -113,12 +113,12 @@
     if (stop_must_reset(1, tx_last_time)) begin
       if (drv_valid !== '0 || drv_data !== '0)
         fail($sformatf("drive outputs not at reset %0.0f ns into a tx_clk stop: drv_valid 0x%h, was 0x%h",
-                       $realtime - tx_last_time, drv_valid, tx_kept_valid));
+                       $realtime - tx_last_time, drv_valid, tx_kept_valid), "stop_outputs");
     end else if (partners_stopped(1, tx_last_time)) begin
       kept_windows[1]++;
       if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
         fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop with both partners stopped: drv_valid 0x%h, was 0x%h",
-                       $realtime - tx_last_time, drv_valid, tx_kept_valid));
+                       $realtime - tx_last_time, drv_valid, tx_kept_valid), "stop_outputs");
     end
   endfunction
 
@@ -134,19 +134,20 @@
     if (stop_must_reset(2, reg_last_time)) begin
       if (res_valid !== 1'b0 || res_data !== '0 || csr_ack !== 1'b0 || csr_err !== 1'b0 || csr_rdata !== '0)
         fail($sformatf("result and register outputs not at reset %0.0f ns into a reg_clk stop: %s",
-                       $realtime - reg_last_time, outputs));
+                       $realtime - reg_last_time, outputs), "stop_outputs");
     end else if (partners_stopped(2, reg_last_time)) begin
       kept_windows[2]++;
       if (res_valid !== reg_kept[66] || csr_ack !== reg_kept[33] || (reg_kept[66] && res_data !== reg_kept[65:34])
           || (reg_kept[33] && {csr_err, csr_rdata} !== reg_kept[32:0]))
         fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop with both partners stopped: %s",
-                       $realtime - reg_last_time, outputs));
+                       $realtime - reg_last_time, outputs), "stop_outputs");
     end
   endfunction
 
   function automatic bit stop_must_reset(input int clock, input realtime last_edge);
-    return $realtime >= last_edge + RESET_DEADLINE_NS
-           && reset_expected(clock, last_edge, last_edge + RESET_DEADLINE_NS);
+    real deadline;
+    deadline = soak_on ? SOAK_DEADLINE_NS : RESET_DEADLINE_NS;
+    return $realtime >= last_edge + deadline && reset_expected(clock, last_edge, last_edge + deadline);
   endfunction
 
   // held until the clock returns, so an access waiting in a delay still sees it
@@ -202,14 +203,14 @@
                      count_before, count_after));
   endtask
 
-  // under 100 ns without an edge no reset, from 120 ns exactly one, between them at most one
+  // under 100 ns without an edge no reset, from 145 ns exactly one, between them at most one
   function automatic void expect_band(input logic [31:0] count_before, input logic [31:0] count_after, input int field,
                                       input real gap, input string what);
     int step;
     step = int'(8'(count_after[8*field +: 8] - count_before[8*field +: 8]));
     if ((gap < CARRY_ON_NS && step != 0) || (gap >= CERTAIN_STOP_NS && step != 1) || step > 1)
       fail($sformatf("%s: RESET_COUNT field %0d moved by %0d after %0.1f ns without an edge (0x%08h to 0x%08h)", what,
-                     field, step, gap, count_before, count_after));
+                     field, step, gap, count_before, count_after), "reset_count");
   endfunction
 
   // background triggers
@@ -1211,6 +1212,59 @@
       end
     settle_all("pauses under 100 ns");
 
+    // the host drops its access when reg_clk stops, and a pause does not reset reg, so the port must
+    // withdraw the access instead of answering it after the first edge back. The last two steps read a
+    // local register and stop reg_clk at the first or second edge that samples the request, so that the
+    // port register still holds it at the first edge back.
+    phase("access withdrawn across a reg_clk pause");
+    for (int step = 0; step < 8; step++) begin
+      logic [31:0] rdata;
+      bit err;
+      int cycles;
+      bit done;
+      gap = step < 6 ? 60.0 + 6.0 * step : 70.0 + 10.0 * (step - 6);
+      read_reset_count(count_before);
+      fork
+        csr_access(1'b0, step >= 6 ? ADDR_SCRATCH : step % 2 ? ADDR_PULSE : ADDR_READOUT_LEN, '0, rdata, err,
+                   cycles, done);
+        begin
+          wait (csr_req === 1'b1);
+          repeat (step >= 6 ? step - 6 : 1 + step / 2) @(posedge reg_clk);
+          stop_reg_for(gap - REG_PERIOD);
+        end
+      join
+      csr_check(ADDR_SCRATCH);
+      read_reset_count(count_after);
+      expect_band(count_before, count_after, 2, gap, "access withdrawn across a reg_clk pause");
+    end
+
+    // a readback waits behind a 256-pair pulse, so the next access to tx waits for the channel: the first
+    // is withdrawn while it waits for its reply, the second while it waits for the channel, and the third
+    // ends with csr_err when tx_clk stops
+    phase("accesses withdrawn and refused behind a busy channel");
+    set_pulse(0, 0, 256, 32, 2);
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+    wait_pulse(0, 0, 4, "long pulse ahead of the readbacks");
+    for (int step = 0; step < 3; step++) begin
+      logic [31:0] rdata;
+      bit err;
+      int cycles;
+      bit done;
+      fork
+        csr_access(1'b0, step == 0 ? ADDR_PULSE_MEMORY + 16'd3 : ADDR_PULSE + 16'd1, '0, rdata, err, cycles, done);
+        begin
+          wait (csr_req === 1'b1);
+          repeat (4) @(posedge reg_clk);
+          if (step < 2) stop_reg_for(60.0 - REG_PERIOD);
+          else stop_tx_for(400.0);
+        end
+      join
+      if (step == 2 && !(done && err)) fail("access waiting for a busy channel did not end with csr_err when tx_clk stopped");
+    end
+    read_when_served(ADDR_PULSE, 5000.0, "tx after its stop behind a busy channel");
+    set_pulse(0, 0, 12, 32, 2);
+    settle_all("accesses behind a busy channel");
+
     for (int clock = 0; clock < 3; clock++)
       for (int step = 0; step < 7; step++) begin
         pause = 100.0 + 25.0 * step;
@@ -1253,12 +1307,37 @@
         wait_quiet(20000.0, "late verdict, ground");
       end
 
+    // tx_clk stops for 120 to 135 ns while a pulse request reaches it, and rx_clk stops 60 ns later, so that
+    // only reg can find tx. A pulse that tx takes after its return must play whole or not at all
+    phase("tx_clk stops seen by reg alone");
+    for (int step = 0; step < 16; step++) begin
+      pause = 110.0 + real'(step);
+      first = accepted_count;
+      trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+      trigger(2'd1, 1'b0, random_labels(3));
+      wait_accepted(first + 1, 5000.0);
+      r = unrecorded[unrecorded.size() - 1];
+      for (int index = 0; index < unrecorded.size(); index++)
+        if (unrecorded[index].index == first) r = unrecorded[index];
+      wait_edge_at(r.last_edge + HOLD_EDGES + 9 + step % 2);
+      fork
+        stop_tx_for(pause);
+        begin
+          #60.0;
+          stop_rx_for(700.0);
+        end
+      join
+      wait_quiet(20000.0, $sformatf("tx_clk stop of %0.0f ns seen by reg alone", pause + TX_PERIOD));
+      trigger(2'd0, 1'b0, '0);
+      wait_quiet(20000.0, "tx_clk stop seen by reg alone, ground");
+    end
+
     // reg_clk stops across the partners' absent thresholds, each returning just before an rx_clk edge, so
     // that rx's finding can rise and fall between two reg_clk edges
     phase("reg_clk stops around the absent threshold");
     for (int step = 0; step < 24; step++) begin
       read_reset_count(count_before);
-      stop_reg_before_rx_edge(113.0 + real'(step % 3), 0.3 + 0.3 * real'(step % 7), gap);
+      stop_reg_before_rx_edge(140.0 + real'(step % 3), 0.3 + 0.3 * real'(step % 7), gap);
       csr_check(ADDR_SCRATCH);
       read_reset_count(count_after);
       expect_band(count_before, count_after, 2, gap, "reg_clk stop around the absent threshold");
@@ -1429,8 +1508,9 @@
     csr_access(1'b0, address, '0, rdata, err, cycles, done);
     if (!done) return;
     if ((domain == 0 ? rx_hold : tx_hold) && !err)
-      fail($sformatf("read of 0x%04h with its clock stopped returned no csr_err", address));
-    if (err && cycles > 64) fail($sformatf("read of 0x%04h with its clock stopped took %0d reg_clk cycles", address, cycles));
+      fail($sformatf("read of 0x%04h with its clock stopped returned no csr_err", address), "stopped_access");
+    if (err && cycles > 64)
+      fail($sformatf("read of 0x%04h with its clock stopped took %0d reg_clk cycles", address, cycles), "stopped_access");
     if (err && cycles > longest_stopped_access) longest_stopped_access = cycles;
   endtask
 
@@ -1522,6 +1602,32 @@
       wait_quiet(20000.0, "retry across a tx stop request, ground again");
     end
     csr_write(ADDR_RETRY_LIMIT, 32'd3);
+
+    // rx keeps its clock while stopped on request, so its monitors still find a reg_clk stop with tx_clk
+    // stopped, and reg drops the record that it offers before its clock returns
+    phase("reg_clk stop seen from rx stopped on request");
+    res_ready_low = 1'b1;
+    trigger(2'd0, 1'b0, '0);
+    wait_rx(600);
+    if (res_valid !== 1'b1) fail("no record offered before the rx stop request");
+    request_rx_stop();
+    fork
+      stop_tx_for(900.0);
+      begin
+        #200.0;
+        @(posedge reg_clk);
+        #0.5;
+        reg_stop_begin();
+        #(300.0 + REG_PERIOD - 1.5);
+        if (res_valid !== 1'b0 || csr_ack !== 1'b0)
+          fail("reg outputs not at reset in a 300 ns reg_clk stop seen only by rx stopped on request");
+        #1;
+        reg_stop_end();
+      end
+    join
+    res_ready_low = 1'b0;
+    request_rx_run();
+    wait_quiet(20000.0, "reg_clk stop seen from rx stopped on request");
 
     for (int k = 0; k < 3; k++) begin
       start_traffic(2, 2, 1'b1);

@@ -30,6 +30,7 @@ The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the ou
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make ci`, `runs/mutants.rst` | 57311ee |
 | equivalence | routed netlist equal to the RTL | proved | `make equivalence` | 06fa35b |
 | scan chains | 16, by domain | 16 of 16 flushed on the routed netlist | `make scan-sim` | 1e4c469 |
+| stop soak | no miss | 100 of 1,200 iterations with misses (open) | `make soak`, `runs/soak.rst` | 2d7f5d0 |
 
 ## Open items
 
@@ -38,6 +39,7 @@ The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the ou
 - The rx datapath has little margin: the worst setup slack is +0.045 ns, and tone 7's logic is placed in the south strip, since the band at the west end holds four tone channels (K0, K1, K6 and K7 face it).
 - The routed layout of commit 1e4c469 predates two RTL fixes, the SRAMs deselected while the scan chains shift and the classifier's indexes kept inside their arrays, so the flow has to run again on the current RTL.
 - The stop behaviour's known limits stand in the specification (Clock monitors).
+- The stop soak, which judges a stop by the interface document's stated outcomes at the first edges back, fails on the current RTL: a reg_clk stop that only a domain stopped on request could see is not reset, `csr_ack` answers an access whose request fell during a reg_clk stop, the register port answers one edge earlier than the interface document gives, and after overlapping rx and tx stops a line can play a pulse of the wrong kind (`runs/soak.rst`).
 
 ## Using it
 
@@ -53,6 +55,7 @@ make handoff          # abstract, netlists, SPEF, timing models and boundary SDC
 make handoff-check    # each hand-off view read back, the models' port timing
                       # against the flat design's (outside CI)
 make pin-orders       # doc/pins from the routed layout
+make soak             # random clock stops of the testbench, 8 seeds, under a minute
 ```
 
 The sign-off command `signoff` is installed on the machine and is the project's sign-off; `signoff/parakou_rru.toml` configures it. The synthesis, layout, simulation and equivalence tools are named only in `tools/`, whose README gives their versions and the step each runs.
