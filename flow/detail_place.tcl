@@ -9,7 +9,43 @@ keep_synchronizers
 # area of buf_1, which keeps the long wires from the drive registers to the
 # east edge within the side-area antenna rule (seven outputs broke it with
 # buf_1).
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_6
+
+# The timing repair after the tree removed the buffer of seq_trig_valid and
+# left the port on a gate, so the port buffers are held from here on.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {[string match *__buf_* [[$cell getMaster] getName]]} {
+            $cell setDoNotTouch 1
+        }
+    }
+}
+
+# synchronizer stages side by side
+# The second stage of a synchronizer goes beside its first stage, whose
+# output net the repairs leave alone. Placed 300 um apart, the net of
+# u_sync_status read 0.81 ns of slew at sign-off.
+foreach inst [$block getInsts] {
+    if {![string match *u_sync_*.first_stage* [$inst getName]] && ![string match *u_reset_*.first_stage* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [string match *second_stage* [[$load getInst] getName]]} {
+            [$load getInst] setLocation {*}[$inst getLocation]
+        }
+    }
+}
 
 # SRAM read capture at the data pins
 # Read data leaves a macro after the falling edge, so its capture registers
