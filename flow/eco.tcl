@@ -46,7 +46,12 @@ proc held_tree {ports} {
     return $nets
 }
 
+# timing on the final wires
+# The routed repair of the detailed route stage left rx 0.4 ns short on the
+# RTL of commit ffb5e83. One more repair runs here on the routed database.
 remove_fillers
+repair_extracted_timing 0.15 0.1 $rules {-slew_margin 10 -cap_margin 10}
+
 set rounds 0
 for {set round 1} {$round <= 3} {incr round} {
     set held_nets [dict create]
