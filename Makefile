@@ -152,16 +152,21 @@ check-utilization-case: $(BUILD)/final.def
 	! PNR="$(PNR)" scripts/check_utilization $< 50 1
 
 # whole sign-off from a clean build
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff_full || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-utilization || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=build/scan/final.v || status=1; \
 	$(MAKE) xcheck-sim XCHECK_NETLIST=build/scan/final.v || status=1; \
 	$(MAKE) equivalence || status=1; \
+	$(MAKE) ci-soak || status=1; \
 	exit $$status
 
 # feed points of the grid for sign-off, renewed when the outline changes
