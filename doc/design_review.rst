@@ -132,3 +132,38 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - An open pulse request also ends when the channel's request level falls, at the answer that rx sees, so the qubit is idle within two ``rx_clk`` cycles of the end of the rx reset.
      - the stop soak (``make soak``), pulses of the wrong kind; not in the twelve sign-off runs
+   * - C1
+     - The whole sign-off run on the layout of commit 1e4c469 found 12 nets over the side-area antenna ratio on met4, among them ``addr0[8]`` of P0 at 5205 against 3130, each with one diode. The place-and-route tool adds the diode's gate area from the kit's cell LEF to the net's gate area, so its check and its repair passed them.
+     - high
+     - The flow reads a copy of the cell LEF without the diode's gate area, so its repair works against the kit's rule, and an ECO stage after detailed routing repairs any net left.
+     - the antenna check of the whole sign-off run; ``runs/antenna_slew.rst``
+   * - C2
+     - A buffer that the repair of the held test nets had added drove 2 mm of detoured wire, read 0.891 ns of slew at sign-off against 0.75 ns, and was never read again, since case analysis holds ``test_mode`` and ``scan_en`` in every later repair. The flow's extraction also took the platform's via resistances, up to nine times under the kit's.
+     - medium
+     - The routed stages extract with the kit's via resistances. The ECO stage reads the held nets on the final wires with the case analysis lifted and repairs them alone with a 15% margin.
+     - the electrical check of the whole sign-off run; ``runs/antenna_slew.rst``
+   * - C3
+     - A read of ``dout0[23]`` of P1 reached its port 0 capture register through seven buffers, since placement had pulled the register towards the tx bridge, and missed its half cycle by 0.044 ns.
+     - medium
+     - Every register behind an SRAM data output, and the gates on the way, are placed beside the pin before legalization.
+     - the slack check of the whole sign-off run
+   * - C4
+     - rx setup had 0.045 ns of margin and two placement trials missed rx by 0.3 to 1.06 ns, with tone 7's logic two millimetres east of its kernel.
+     - medium
+     - The routed repair aims at 0.15 ns of setup on the kit's via resistances, and global route repairs with 0.2 ns. Regions per tone were tried twice and not kept (``runs/tone_placement.rst``).
+     - the slack check of the whole sign-off run
+   * - C5
+     - The ADC budget counts from rx_clk at its pin, so the capture registers' hold is met against the whole tree, and the hold repair builds a chain of three to six delay cells on each bit, which setup at the slow corner must carry together with the 4.0 ns budget.
+     - low
+     - Kept on the tree, with the reason in ``runs/adc_capture.rst``.
+     - the final stage's ADC report at ss and ff
+   * - C6
+     - Scan shifting toggled the SRAMs' selects and wrote random data into them.
+     - medium
+     - The wrappers hold every macro deselected while ``scan_en`` is 1.
+     - ``make scan-sim`` (no select or write enable active during shift) and its tied-select case
+   * - C7
+     - The classifier read ``group_point`` and ``bank`` with a 4-bit qubit index that could name entries past their ends, and the equivalence job treated the reference's x there as don't-care.
+     - low
+     - Every index is taken modulo its array's size, and the don't-care setting is gone.
+     - ``make equivalence`` on the routed netlist and ``equivalence-case``
