@@ -507,6 +507,10 @@ module parakou_rru_tb;
   bit tx_stopped_on_request = 1'b0;
   // from STATUS showing the stop to the run request
   bit tx_stop_seen = 1'b0;
+  // from the acknowledge of the stop write to the start of the run write. a request made this long after the
+  // acknowledge reaches tx after the stop request
+  localparam real STOP_REACH_NS = 40.0;
+  realtime tx_stop_taken = 1.0e12;
   bit rx_stopped_on_request = 1'b0;
   longint rx_disturb_edge = -100000;
   longint rx_return_edge = -100000;
@@ -743,6 +747,7 @@ module parakou_rru_tb;
     request.made_time = $realtime;
     request.droppable = $realtime < tx_down_until || tx_stopped_on_request || tx_hold;
     request.held_by_stop = tx_stop_seen;
+    request.waits_for_run = $realtime >= tx_stop_taken + STOP_REACH_NS;
     qubit_request[q] = request;
     line_queue[q / 2].push_back(request);
   endfunction
@@ -877,7 +882,7 @@ module parakou_rru_tb;
         fail($sformatf("seq_meas_qubits names qubit %0d, whose pulse was requested before an rx reset", q));
         continue;
       end
-      if (request.held_by_stop && tx_stop_seen)
+      if ((request.held_by_stop && tx_stop_seen) || (request.waits_for_run && $realtime >= tx_stop_taken && !tx_hold))
         fail($sformatf("qubit %0d named for re-measurement while tx is stopped on request, its request must wait", q));
       if (!request.played && !request.cut && !request.droppable && !tx_hold)
         fail($sformatf("qubit %0d named for re-measurement before its pulse was played", q));
@@ -1097,6 +1102,9 @@ module parakou_rru_tb;
         if (!line_queue[l][index].droppable && line_queue[l][index].readout_index != request.readout_index)
           fail($sformatf("line %0d plays qubit %0d ahead of the earlier request of qubit %0d",
                          l, request.qubit, line_queue[l][index].qubit));
+      if (request.waits_for_run && $realtime >= tx_stop_taken)
+        fail($sformatf("line %0d plays qubit %0d's pulse, asked while a tx stop is requested, before the run request",
+                       l, request.qubit));
       line_queue[l].delete(found);
       request.started = 1'b1;
       run_request[l] = request;
@@ -1498,6 +1506,7 @@ module parakou_rru_tb;
     tx_down_until = $realtime + 1000.0;
     tx_stopped_on_request = 1'b0;
     tx_stop_seen = 1'b0;
+    tx_stop_taken = 1.0e12;
     rx_stopped_on_request = 1'b0;
     holding.delete();
     held_readout = null;
@@ -1822,6 +1831,7 @@ module parakou_rru_tb;
     for (int l = 0; l < LINES; l++)
       foreach (line_queue[l][index]) line_queue[l][index].droppable = 1'b1;
     write_clock_control(1, 1'b1);
+    tx_stop_taken = $realtime;
     start = $realtime;
     status = '0;
     while (!status[5]) begin
@@ -1840,6 +1850,7 @@ module parakou_rru_tb;
 
   task automatic request_tx_run();
     tx_stop_seen = 1'b0;
+    tx_stop_taken = 1.0e12;
     write_clock_control(1, 1'b0);
     note("tx run requested");
     tx_down_until = $realtime + 1000.0;

@@ -68,6 +68,7 @@ package parakou_rru_tb_pkg;
     realtime made_time;
     bit droppable;
     bit held_by_stop;
+    bit waits_for_run;
     bit started;
     bit played;
     bit cut;

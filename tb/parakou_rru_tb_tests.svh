@@ -306,6 +306,9 @@
     load_random_config(32, 8);
     throughput_check = 1'b1;
 
+    // bit 10 clear in tone 4, with low bits that leave many phases just below a step of the table index
+    csr_write(ADDR_FREQ + 16'd4, 32'h1e2a_aa00);
+
     for (int n = 0; n < 4; n++) trigger(2'(n), 1'b0, '1);
     wait_quiet(20000.0, "256-sample readouts");
     check_points();
@@ -1600,6 +1603,35 @@
       wait_quiet(20000.0, "retry across a tx stop request, ground again");
     end
     csr_write(ADDR_RETRY_LIMIT, 32'd3);
+
+    // a request that reaches tx while it drains for a requested stop waits, even with its own line idle, and
+    // the reset of the stop cuts it off, so qubit 3 plays nothing and is named only after the run request
+    phase("pulse request while tx drains");
+    csr_write(ADDR_PULSE, {16'd0, 8'd199, 8'd0});
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+    wait_pulse(0, 0, 2, "pulse ahead of the tx stop request");
+    fork
+      request_tx_stop();
+      begin
+        wait (tx_stop_taken < 1.0e12);
+        #(STOP_REACH_NS);
+        trigger(2'd0, 1'b1, labels_with(3, EXCITED));
+        wait (qubit_request[3] != null);
+        if (!run_active[0] || run_qubit[0] != 0 || run_position[0] > 150)
+          fail("bench: the pulse of qubit 0 is ending before qubit 3 asks its pulse");
+      end
+    join
+    expect_pulses(3, 0, 0, "pulse request while tx drains");
+    #(random_range(200, 600));
+    expect_pulses(3, 0, 0, "pulse request while tx is stopped on request");
+    request_tx_run();
+    wait_quiet(20000.0, "pulse request while tx drains");
+    expect_pulses(0, 1, 1, "pulse request while tx drains, run requested");
+    expect_pulses(3, 0, 1, "pulse request while tx drains, run requested");
+    trigger(2'd0, 1'b0, '0);
+    wait_quiet(20000.0, "pulse request while tx drains, ground");
+    csr_write(ADDR_PULSE, {16'd0, 8'd29, 8'd0});
 
     // rx keeps its clock while stopped on request, so its monitors still find a reg_clk stop with tx_clk
     // stopped, and reg drops the record that it offers before its clock returns
