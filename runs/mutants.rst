@@ -160,3 +160,120 @@ All 12 runs pass in Verilator, on the RTL as Yosys reads it, and in the
 simulator. The gate-level runs of sign-off were not repeated for these
 changes, and test mode was run only with ``scan_en`` low, since the RTL has
 no scan chains.
+
+Stop handling and absent counts
+-------------------------------
+
+The RTL with the raised absent counts and the stop handling corrections
+(commit ebef06a) left three survivors in the default draw. Two of them now
+have a test, and the third is argued below to be unreachable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - test (run, phase)
+     - what the mutant's run shows
+   * - 24
+     - ``pulse_channel.sv:58``, the receiver enable of qubit 3 stuck at 1
+     - ``stop_requests``, pulse request while tx drains. Qubit 0 plays a
+       200-pair pulse, a tx stop is requested during it, and qubit 3 asks
+       its pulse 40 ns after the stop write is acknowledged, with line 1
+       idle. The request must wait, and since the stop asserts the tx
+       domain reset it ends as cut off: qubit 3 plays nothing and is named
+       once, after the run request.
+     - line 1 plays the pulse of qubit 3 during the drain, and the qubit is
+       named before the run request
+   * - 31
+     - ``tone_channel.sv:57``, bit 10 of tone 4's ``readout_freq`` stuck
+       at 1
+     - ``readouts``, every phase. FREQ of tone 4 is 0x1e2aaa00, whose bit
+       10 is clear and whose low bits put the phase of 19 of the 60 driven
+       samples of a 256-sample readout within ``(n-1)*1024`` below a step
+       of the table index, so the wrong bit moves them to the next entry.
+     - POINT_I and POINT_Q of tone 4 differ from the model in every checked
+       readout (POINT_I 0xffdd47d1, expected 0xffdd8597)
+   * - 106
+     - ``domain_control.sv:217``, ``gate_open_last`` stuck at 0 in reg
+     - none, see below
+     - survives
+
+Both new checks apply to every run and not only to their phase. A request
+made at least 40 ns after the stop write is acknowledged, and before the run
+write starts, must not start a pulse and must not be named for
+re-measurement in that window, unless tx_clk is held. The 40 ns cover the
+two-flop synchronizer of the stop request into tx, and the request itself
+reaches tx later than the bench's decision time. A first version of the
+phase expected qubit 3 to play after the run request, and failed on the
+RTL. The specification's section on requested stops has the domain reset
+asserted at the stop, so the waiting request is cut off, and the phase now
+expects that.
+
+Mutant 106 is left as a survivor. ``gate_shut`` restarts reg's hold when its
+root gate has closed, and reg's gate closes only through a raw absent level
+from rx or tx, since reg has no stop request. An absent level that is high
+at a ``reg_clk`` edge reaches reg's synchronized view two edges later and
+drops the hold through ``absent_on_us``, and one that reg ignores is masked
+at the gate too. The mutant can therefore show only for a level that rises
+and falls between two reg edges. A partner's absent level rises only when
+its idle count reaches the absent count with its view enabled, and it
+falls once its synchronizer shows reg's heartbeat moving again, so it can
+rise after reg's first edge back only from the two stale samples left in
+that synchronizer. There are two ways for that to happen:
+
+* The idle count reaches the absent count at one of those samples. Then rx
+  had at least 16 edges (tx at least 14) between reg's last edge before the
+  stop and its first edge back. This is less than the 256 at which the
+  heartbeat wraps, so reg's own monitor counts more than its jump limit of
+  13 rx or 11 tx counts at its second edge back. Its own-stop finding then
+  releases the domain one edge later, and the gate opens again only at the
+  next release, 16 cycles on. By then the short absent level has ended and
+  the gate synchronizer has let go.
+* The partner's view is enabled only then, by its release or a stop
+  request, with its idle count already full. The count has then reached
+  the stopped count of 28 rx or 25 tx samples, or the first case applies.
+  The stopped level does not depend on the view, so it was high at reg's
+  first edge back, and reg's view of it holds the hold off, unless reg
+  ignores that partner, which masks the absent level at the gate as well.
+
+So with the absent counts two above the jump limits, every stop that can
+close reg's gate without reg's synchronized view seeing absent is also found
+by reg's own monitors before the gate can open again. This is reasoning from
+the RTL and not a proof. The mutant check's own proof did not finish.
+
+``signoff run signoff/parakou_rru.toml --only design,bench,coverage,mutants``,
+default draw, on the testbench before and after these tests::
+
+    before  all      93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+            control  95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+    after   all      100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+            control  95 % (at least 70), 19 of 20 caught (3 others proved equivalent)
+    after   PASS  mutants      2 of 2 items passed, 266 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - all draw
+     - 28 of 30 caught, survivors 24, 31
+     - 30 of 30 caught
+   * - control draw
+     - 19 of 20 caught, survivor 106
+     - 19 of 20 caught, survivor 106
+   * - simulated time of the 12 runs
+     - 2,750 us
+     - 2,756 us
+   * - wall time of the 12 runs, as sign-off reports it
+     - 47 s
+     - 41 s
+   * - coverage, lines and branches
+     - 1021 of 1024, 370 of 372
+     - 1021 of 1024, 370 of 372
+
+The wall time is over sign-off's 40 s guide in both runs and depends on the
+machine's load, since the simulated time barely moved. The gate-level runs
+were not repeated for these changes, and the bench was not run in the
+simulator.
