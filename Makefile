@@ -147,9 +147,10 @@ check-clocks-case: $(BUILD)/final.def
 check-utilization: $(BUILD)/final.def
 	PNR="$(PNR)" scripts/check_utilization $<
 
-# the check must fail against a target of 50% +-1
+# the check must fail against a target of 50% +-1, on the figure itself
 check-utilization-case: $(BUILD)/final.def
-	! PNR="$(PNR)" scripts/check_utilization $< 50 1
+	! PNR="$(PNR)" scripts/check_utilization $< 50 1 > $(BUILD)/check_utilization_case.log
+	grep "^FAIL utilization: .* is outside 50% +-1" $(BUILD)/check_utilization_case.log
 
 # whole sign-off from a clean build
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
