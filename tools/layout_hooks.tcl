@@ -12,3 +12,11 @@ proc repair_extracted_timing {setup_margin hold_margin rules design_args} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# area that the repairs may spend for 1% of period, in percent
+# The routed repair stopped with RSZ-9933 ("further steps gained less than
+# they cost") at -0.293 ns on the layout of commit b6394de, with 865,000 um2
+# of the core free; the tool's default price is 1.2%.
+proc price_period_in_area {percent} {
+    set_opt_config -area_per_period $percent
+}
