@@ -37,6 +37,12 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $r
 # sign-off missed by 33 and 83 ps. Setup aims at 0.15 ns so that sign-off
 # reads at least 0.1 ns. The fast corner gets the same wires, so hold keeps
 # a 0.1 ns margin.
+#
+# With the repair's default price of area for period, rx stopped at
+# -0.293 ns on the layout of commit b6394de with a fifth of the core free.
+# At 10% of area for 1% of period it reached -0.16 ns on the same placement
+# and tree, with no slew pin left.
+price_period_in_area 10
 repair_extracted_timing 0.15 0.1 $rules {-slew_margin 10 -cap_margin 10}
 
 # antennas left after the router's own repair

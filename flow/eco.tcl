@@ -50,6 +50,7 @@ proc held_tree {ports} {
 # The routed repair of the detailed route stage left rx 0.4 ns short on the
 # RTL of commit ffb5e83. One more repair runs here on the routed database.
 remove_fillers
+price_period_in_area 10
 repair_extracted_timing 0.15 0.1 $rules {-slew_margin 10 -cap_margin 10}
 
 set rounds 0
