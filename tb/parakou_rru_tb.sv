@@ -664,6 +664,7 @@ module parakou_rru_tb;
   bit loose_measuring [TONES];
   realtime blocked_time [TONES];
   int blocked_kind [TONES];
+  realtime answer_due [TONES];
   pulse_request qubit_request [TONES];
   pulse_request line_queue [LINES][$];
   int pulses_played [TONES];
@@ -815,6 +816,12 @@ module parakou_rru_tb;
           allow_pulse(q, int'(r.labels[q]));
         end
         seq.in_flight[q] = 1'b0;
+      end else if (requested[q] && $realtime < answer_due[q]) begin
+        // rx may not yet have seen tx's answer to a cut request, and then the label is not acted on
+        note($sformatf("trigger %0d may ask a pulse for qubit %0d before rx sees the answer to its cut request",
+                       r.index, q));
+        seq.in_flight[q] = 1'b0;
+        make_loose(q, 1'b1, kind_code(kinds[q]));
       end else if (requested[q]) begin
         add_request(q, kinds[q], r);
       end else if (seq.stale[q] && r.reset_flag && reset_enable[q] && r.labels[q] != 2'd0) begin
@@ -1213,6 +1220,8 @@ module parakou_rru_tb;
       if (seq.in_flight[q]) void'(seq.pulse_done(q, request.cut));
       qubit_request[q] = null;
       if ($realtime - blocked_time[q] < 600.0) make_loose(q, 1'b1, blocked_kind[q]);
+      // tx answers a request cut off by its reset only after its release, well after the line went idle
+      if (request.cut) answer_due[q] = $realtime + 600.0;
     end
     line_idle_since[l] = $realtime;
     line_idle_edge[l] = tx_edge;
@@ -1545,6 +1554,7 @@ module parakou_rru_tb;
       allowance[q] = 1'b0;
       loose_measuring[q] = 1'b0;
       qubit_request[q] = null;
+      answer_due[q] = -1.0e9;
     end
     for (int l = 0; l < LINES; l++) begin
       line_queue[l].delete();
@@ -2017,6 +2027,7 @@ module parakou_rru_tb;
       loose_measuring[q] = 1'b0;
       blocked_time[q] = -1.0e9;
       blocked_kind[q] = 3;
+      answer_due[q] = -1.0e9;
       pulses_played[q] = 0;
       meas_seen[q] = 0;
       qubit_request[q] = null;
