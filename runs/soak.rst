@@ -170,6 +170,20 @@ domain ended with ``csr_err`` within 24 reg_clk cycles. ``make soak`` took
      - 0 passed, 1 failed
      - 
      - ``other`` 92, ``pulse_cut`` 33, ``pulse_unrequested`` 10
+   * - ffb5e83 (ae81d81 merged with main), bench before the change of its
+       cut-request window
+     - 6 passed, 2 failed
+     - 2 of 1,200
+     - ``pulse_unrequested`` 2
+   * - ffb5e83, bench with the cut-request window
+     - 8 passed, 0 failed
+     - 0 of 1,200
+     - 
+   * - ffb5e83 with a cut pulse replayed after tx's release, bench with the
+       window
+     - 0 passed, 8 failed
+     - 273 of 1,200
+     - ``pulse_unrequested`` 554
 
 The last two rows are copies of the changed RTL, run to see the checks of
 the third edge, RESET_COUNT and cut pulses fail on a bad input. In the
@@ -211,13 +225,37 @@ was stopped, so nobody reset reg during its stop. The
 after a reg_clk stop (15 of them at edge 1) for an access whose request
 had fallen during it.
 
-On the changed RTL the two misses are ``pulse_unrequested`` in the
+On the changed RTL the two misses were ``pulse_unrequested`` in the
 scenario with an unannounced tx stop of 2 us and rx stopped on request
-inside it (seed 1, iteration 77, and seed 4, iteration 65): a line plays
-a pi pulse of a qubit that matches no waiting request. The interface document now says that a label that reaches
-the sequencer before rx sees tx's answer to a request cut off by the stop
-is not acted on, and the bench's model of the sequencer may not follow
-that yet.
+inside it (seed 1, iteration 77, and seed 4, iteration 65). Both came from
+the bench. In seed 4, line 2 took qubit 4's 1-2 and pi pulse of trigger 910
+and drove it from 702863.8 ns. tx_clk stopped at 703183.8 ns and tx was
+reset at 703339.7 ns, which cut the pulse off. rx was stopped on request
+and reset at 703988.5 ns with the request still open. tx_clk returned at
+705183.8 ns, tx was released at 705413.8 ns, and the pulse channel
+answered the request as aborted at the first gated edge, 705423.8 ns. rx
+saw the answer at 705437.3 ns, and the sequencer's open request fell at
+705455.0 ns. The leaked label of trigger 916 reached the sequencer at
+705428.4 ns, before the answer, and was not acted on, as the interface
+document states (Active reset). Trigger 917 labelled qubit 4 excited at
+705712.8 ns and started the pi pulse that the bench flagged at
+705793.8 ns. The bench had ended the request when the line went idle at
+tx's first edge back and taken the label of trigger 916 as a 1-2 and pi
+request. Seed 1 is the same sequence for qubit 0 and triggers 1078, 1083
+and 1084 (tx released at 759005.7 ns, the leaked label at 758996.4 ns, the
+answer seen at 759031.9 ns).
+
+The bench now gives such a request a window. When a request that was open
+over an rx reset ends as cut off, a label that the bench decides for its
+qubit within the next 600 ns may or may not start a pulse, so the qubit is
+followed loosely with one pulse of the label's kind allowed, until its next
+re-measurement. 600 ns is the bench's existing window for a label that
+meets the end of such a request, and it covers the 254 and 256 ns from
+tx's return to the answer seen by rx in the two cases. It was used for 61 labels in the eight seeds. To see the check
+still fail, the pulse channel's receiver in a scratch copy of the RTL
+served a request that tx's reset had cut off again after the release,
+instead of answering it as aborted. Every seed failed with replayed
+pulses, 93 of the misses in the scenario of the two above.
 
 The change was judged on its way as well. At 2e1ca3d, the first commit
 of the change, the bench as of commit 6884e9f (which read a certain reset
@@ -241,13 +279,10 @@ steps at edges 1 and 2 of stops that no partner reported in time.
 Listed misses
 -------------
 
-* Pulses of the wrong kind (``pulse_unrequested``), on every RTL: 20 on
-  2d7f5d0, 2 on ae81d81. Every case has an rx stop and a tx stop,
-  unannounced or on request, that overlap or follow each other. After tx
-  returns, a line plays the pi pulse of a qubit whose waiting request is a
-  1-2 pulse, or the reverse. The cause of the two left on ae81d81 was not
-  traced, in the RTL or in the bench's model of requests that stay open
-  over a tx reset.
+* Pulses of the wrong kind (``pulse_unrequested``): 20 on 2d7f5d0 and 2
+  on ae81d81. The two on ae81d81 were the bench's model of a request cut
+  off by a tx reset, as traced above, and the soak gives none with the
+  bench's window.
 * Two re-measurement requests at the first edges back (``window_outcome``)
   on 2e1ca3d. The document's table allows ``seq_meas_valid`` high for one
   cycle, and reads as one cycle in all. The case was not drawn again on
@@ -266,7 +301,9 @@ such a stop is not held to the outputs at reset from edge 4, and a reset
 that lands later in it is seen only by the pulse and record checks. The
 bench cannot see when a line takes a request. It dates the take three
 edges before the first pair, so that a request taken at the first edge
-back never plays is not checked apart from the pulse scoreboard. Nothing
+back never plays is not checked apart from the pulse scoreboard. A label
+inside the cut-request window is allowed one pulse of its kind whether or
+not the sequencer acted on it. Nothing
 checks when ``csr_ack`` held from before a reg_clk stop falls, whether a
 withdrawn write took effect, nor the record taken at the first edge back
 beyond the record scoreboard. A report that lands between the return and
