@@ -92,6 +92,44 @@ for {set round 1} {$round <= 3} {incr round} {
     incr rounds
 }
 
+# slew margin on the final wires
+# The routed repair calls its design repair only where a pin is over the
+# limit, so its 10% margin never applied. On the layout of commit ebf0f0a
+# the flow read 0.739 ns at load_slew38328/A, at the end of a 1.6 mm
+# detour round K0 to tone 6's mixer, where sign-off read 0.777 ns. Pins
+# within 10% of the limit are repaired once more under a limit of
+# 0.675 ns, on nets with 0.5 ns of setup slack or more and every other net
+# held, so that no buffer lands on a late path. That pin then read 0.242 ns
+# behind one new buffer, and no slack moved.
+extract_parasitics -ext_model_file $rules -for_timing
+set_max_transition 0.675 [current_design]
+report_check_types -max_slew -violators > $reports.slew_margin.txt
+set near {}
+set list [open $reports.slew_margin.txt r]
+foreach line [split [read $list] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        set slack [get_property [get_pins $pin] slack_max]
+        if {$slack eq "INF" || $slack > 0.5} {
+            lappend near [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        }
+    }
+}
+close $list
+set frozen {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && [$net getName] ni $near} {
+        $net setDoNotTouch 1
+        lappend frozen $net
+    }
+}
+set cells_before [llength [$block getInsts]]
+repair_extracted_timing 0.15 0.1 $rules {-slew_margin 0 -cap_margin 0}
+foreach net $frozen {
+    $net setDoNotTouch 0
+}
+set_max_transition 0.75 [current_design]
+puts "eco: [llength $near] nets within 10% of the slew limit with slack, [expr {[llength [$block getInsts]] - $cells_before}] cells added"
+
 # what is left
 unset_case_analysis $held
 extract_parasitics -ext_model_file $rules -for_timing
