@@ -167,3 +167,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - Every index is taken modulo its array's size, and the don't-care setting is gone.
      - ``make equivalence`` on the routed netlist and ``equivalence-case``
+   * - C8
+     - The tree builder takes a root clock gate that is left free to its loads. The rx gate stood 1,800 um from its pin behind a ``clkinv_2`` and the tx gate 500 um from its pin behind a ``buf_2``, so rx read 4.54 ns and tx 4.10 ns of insertion at ss against 4.5 and 4.0 ns.
+     - medium
+     - Not fixed. Locking the gates beside their pins took tx from 3.7 to 2.5 ns and rx from 4.1 to 3.9 ns in the builder's estimate, but four routed trials with locked gates ended between -0.17 and -3.38 ns of rx setup, or with 33 slew pins, against -0.16 ns and none with the gates free, through detours in the crowded north strip. The roots of commit b6394de stay.
+     - ``make check-clocks``; ``runs/closure2.rst``
+   * - C9
+     - The routed repair stopped 0.293 ns short on rx with a fifth of the core free, since it priced 1% of period at only 1.2% of area.
+     - medium
+     - The routed stages price 1% of period at 10% of area.
+     - the slack check of the whole sign-off run; ``runs/closure2.rst``
+   * - C10
+     - In the stop soak, a pulse request whose pulse a tx reset had cut off was ended by the bench at tx's first edge back, while tx answers it only after its release. The label of the next readout, which the sequencer rightly ignores, was then taken as a request, and the pulse of the readout after it showed as unrequested (2 of 1,200 iterations).
+     - low
+     - The bench follows the qubit loosely for 600 ns after such an end. The window is not derived from a stated bound on tx's reset.
+     - ``make soak``; a copy of the RTL that replays a cut pulse fails it (``runs/soak.rst``)

@@ -153,3 +153,93 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``mutants.rst``
+   * - antennas and held-net slew against the kit's rules, RTL of 2d7f5d0 (f0d4293)
+     - GDS, sign-off slack, electrical, antenna
+     - -0.044 (P1 port 0 read, one endpoint)
+     - 
+     - 
+     - 
+     - 0 router
+     - 
+     - ``antenna_slew.rst``
+   * - tone regions over the full height (trial, not kept)
+     - global placement stopped (GPL-0301, 189%)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tone_placement.rst``
+   * - tone band segments (trial, not kept)
+     - detailed placement
+     - rx -11.84 (placed)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tone_placement.rst``
+   * - final RTL routed, north strip over K5 and P0 kept free (b6394de)
+     - GDS, whole sign-off
+     - rx -0.304 at 9 endpoints
+     - -1.369
+     - +0.081 (shift, ff)
+     - 12% of the die over capacity, 0 gcell edges short
+     - 0 router, 0 in the kit deck
+     - 58.5%
+     - ``closure2.rst``
+   * - root clock gates locked, four trials on the placement of b6394de (not kept)
+     - GDS (flow)
+     - rx -0.17 to -3.38 (flow)
+     - -0.75 to -43.91
+     - +0.11
+     - 13% of the die over capacity
+     - 0 router
+     - 
+     - ``closure2.rst``
+   * - north strip blockages and a wider north strip, three trials (not kept)
+     - global route stopped
+     - 
+     - 
+     - 
+     - 20 to 27% of the die over, up to 208%
+     - 
+     - 
+     - ``closure2.rst``
+   * - routed repair price 10% of area for 1% of period
+     - GDS (flow)
+     - rx -0.16 (flow)
+     - -0.49
+     - +0.11
+     - 12% of the die over capacity
+     - 0 router
+     - 
+     - ``closure2.rst``
+   * - stop soak with the cut request window of the bench
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``soak.rst``
+   * - ECO slew margin on nets with slack (2c6f16c)
+     - GDS, sign-off slack, electrical
+     - rx -0.137 at 4 endpoints
+     - -0.389
+     - +0.081 (shift, ff)
+     - 12% of the die over capacity
+     - 0 router
+     - 
+     - ``closure2.rst``
+   * - release run, clean clone of 2e61990
+     - GDS, whole sign-off, own checks
+     - rx -0.137 at 4 endpoints
+     - -0.389
+     - +0.081 (shift, ff)
+     - 12% of the die over capacity, 0 gcell edges short
+     - 0 router, 0 in the kit deck
+     - 58.6%
+     - ``release.rst``, ``signoff_full.txt``

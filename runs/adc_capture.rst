@@ -36,6 +36,35 @@ the data must also arrive 4.0 ns after the clock's pin. Hold is met with
 0.2 to 0.6 ns more than the repair's margin of 0.1 ns, since the repair adds
 whole delay cells in both modes, and six bits then miss setup at ss.
 
+Release layout
+--------------
+
+On the release layout (commit 2e61990) the flow's final report reads the
+bits as below, and the whole sign-off run, on its own extraction, reads
+every bit with positive setup at ss and hold at ff:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow's final report
+     - sign-off, ``D`` pins of the capture registers
+   * - setup at ss, worst to best bit
+     - -0.037 to +1.030 ns, three bits negative
+     - +0.125 to +1.183 ns
+   * - hold at ff, worst to best bit
+     - +0.303 to +0.680 ns
+     - +0.425 to +0.791 ns
+   * - delay cells per bit
+     - 4 to 7, 145 in all
+     - 
+   * - other buffers per bit
+     - 1 to 7
+     - 
+
+The two reports use different extractions. The cause of their 0.16 ns gap
+on setup was not looked into.
+
 Decision
 --------
 

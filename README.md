@@ -4,61 +4,102 @@ parakou-rru is the readout and active-reset block of one feedline of a 32-qubit 
 
 ![routed layout](runs/layout.png)
 
-The design is **not signed off**. The RTL is frozen at commit 2d7f5d0 and the outline with it (4002.0 x 1335.5 um). The routed layout of commit 1e4c469 meets setup, hold, recovery and removal in both modes at the slow and fast corners in the whole sign-off run (`runs/signoff_full.txt`, SIGNOFF OPEN with 27 checks passed); two slew pins and twelve antenna nets are still open and stand in `signoff/pending`.
+## Release 1.0
+
+Release 1.0 is commit 2e61990, the layout that `make signoff` built from a clean checkout of that commit (`runs/release.rst`, report excerpts in `runs/signoff_full.txt`, figures in `runs/signoff.csv`). Later commits change only the README, the run records and the documents.
+
+The design is **not signed off**. The whole sign-off run ended SIGNOFF OPEN with 28 checks passed and one open: setup in the functional mode at the slow corner misses by 0.137 ns at 4 endpoints, all in tone 6's mixer, and stands in `signoff/pending`. Hold, recovery and removal are met in both modes at both corners, and antennas, slew, routing, DRC, LVS, IR drop and the rest pass. Of the project's own checks, the floorplan, utilization, scan flush, four-state X check, equivalence and stop soak pass, and the clock check fails: rx_clk and tx_clk insertion at ss lie over the specification's limits.
+
+Delivered with the release:
+
+- RTL, constraints for the functional and shift modes, the testbench and its stop soak, and the flow from RTL to GDS (`make gds`).
+- The routed layout's GDS and, from `make handoff`, its abstract, netlists with and without supplies, SPEF at ss and ff, a timing model per mode at ss and ff and the boundary SDC of each mode, each read back by `make handoff-check` (`runs/handoff.rst`). Generated views are not committed.
+- The pin order of each edge (`doc/pins/`, generated from the routed layout) and the integration notes (`doc/integration.rst`).
 
 ## Targets and results
 
-| target | specification | measured | run | commit |
+Figures of the release run (commit 2e61990) unless another run is named. Slack is in ns.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| cells | about 85,000 (ceiling 170,000) | 97,759 synthesized at `TONES = 8` | release run |
+| die | at most 5,345,000 um2 | 4002.0 x 1335.52 um, 5,344,751 um2 | release run |
+| utilization | 56% | 55.0% placed, 58.6% routed (cells and taps over the core less macros and halos) | `make check-utilization`, release run |
+| setup, func, ss | 0 | rx -0.137, tx +1.007, reg +4.416 (open) | release run |
+| setup, func, ff | 0 | rx +2.545, tx +3.198, reg +7.756 | release run |
+| setup, shift, ss and ff | 0 | worst +2.521 at ss (tx), +6.989 at ff | release run |
+| hold, func | 0 | ss: rx +0.456, tx +0.515, reg +0.509; ff: rx +0.118, tx +0.127, reg +0.108 | release run |
+| hold, shift | 0 | ss +0.262, ff +0.081 | release run |
+| insertion delay, ss | 4.5 ns rx, 4.0 ns tx and reg | 4.543, 4.097, 2.553 ns (rx and tx open) | `make check-clocks`, release run |
+| skew per domain, ss | 0.6 ns | 0.307, 0.393, 0.132 ns | `make check-clocks`, release run |
+| slew, capacitance, fanout | 0.75 ns and the library's limits | met | release run |
+| antennas | kit rules | met | release run |
+| routing, DRC, LVS | met1 to met4, no violation | 0 router violations, DRC and LVS pass | release run |
+| static IR drop | 3% per rail | 1.57% on the worse rail (339.8 mW over the workload's window) | release run |
+| back-to-back 256-sample readout | 256 rx_clk cycles | 256 | bench run `workload` |
+| classify-to-pulse feedback | 257.76 ns | 207.7 ns | bench run `workload` |
+| access to a stopped domain | 64 reg_clk cycles | 20 | bench run `workload` |
+| stop-restarts of each clock | at least 20 | 23 of each | bench run `workload` |
+| bench, coverage | every run, 90% | 12 of 12 runs; 99.71% lines, 99.46% branches | release run |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | release run, `runs/mutants.rst` |
+| equivalence | routed netlist equal to the RTL | proved | `make equivalence`, release run |
+| scan chains | 16, by domain | 16 of 16 flushed on the routed netlist, every SRAM deselected through the shift | `make scan-sim`, release run |
+| stop soak | no miss | 1,200 of 1,200 iterations without a miss | `make soak`, release run |
+
+## Reset and restart
+
+Recovery and removal are met on every flip-flop with an asynchronous reset, in both modes at both corners, with no timing exception on the deassertion of any reset. Worst slack of the release run:
+
+| check | func, ss | func, ff | shift, ss | shift, ff |
 |---|---|---|---|---|
-| cells | about 85,000 (ceiling 170,000) | 97,556 at `TONES = 8` | synthesis, `runs/cell_count.rst` | 2d7f5d0 |
-| die | strip about 3 : 1, under 7 mm2 | 4002.0 x 1335.5 um, 5.34 mm2 | floorplan | 9f41002 |
-| utilization | 56% | 54.3% placed, 56.7% routed | floorplan check, `make check-utilization` | 1e4c469 |
-| setup, func, ss | 0 | rx +0.045 ns, tx and reg met | whole sign-off run | 1e4c469 |
-| hold, all modes and corners | 0 | met (+0.082 ns at ff) | whole sign-off run | 1e4c469 |
-| recovery and removal | 0, no exception on deassertion | met in both modes at every corner | whole sign-off run | 1e4c469 |
-| insertion delay, ss | 4.5 ns rx, 4.0 ns tx and reg | 4.47, 2.89, 2.93 ns | `make check-clocks` | 1e4c469 |
-| skew per domain | 0.6 ns | 0.33, 0.27, 0.19 ns | `make check-clocks` | 1e4c469 |
-| routing, DRC, LVS | met1 to met4, no violation | 0 router violations, DRC and LVS pass | whole sign-off run | 1e4c469 |
-| slew | 0.75 ns | 0.891 ns at 2 pins (open) | whole sign-off run | 1e4c469 |
-| antennas | kit rules | 12 nets over by up to 66% (open) | whole sign-off run | 1e4c469 |
-| static IR drop | 3% per rail | 1.72% on VDD, 1.66% on VSS (336.5 mW over the workload's window) | whole sign-off run | 1e4c469 |
-| back-to-back 256-sample readout | 256 rx_clk cycles | 256 | bench run `workload` | 57311ee |
-| classify-to-pulse feedback | 257.76 ns | 209.9 ns | bench run `workload` | 57311ee |
-| access to a stopped domain | 64 reg_clk cycles | 12 | bench run `workload` | 57311ee |
-| stop-restarts of each clock | at least 20 | 23 | bench run `workload` | 57311ee |
-| bench, coverage | every run, 90% | 12 of 12 runs; 99.31% lines, 99.45% branches | `make ci` | 57311ee |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `make ci`, `runs/mutants.rst` | 57311ee |
-| equivalence | routed netlist equal to the RTL | proved | `make equivalence` | 06fa35b |
-| scan chains | 16, by domain | 16 of 16 flushed on the routed netlist | `make scan-sim` | 1e4c469 |
-| stop soak | no miss | 100 of 1,200 iterations with misses (open) | `make soak`, `runs/soak.rst` | 2d7f5d0 |
+| recovery | +0.265 | +5.610 | +4.931 | +13.806 |
+| removal | +0.375 | +0.097 | +2.342 | +0.827 |
+
+The testbench's `workload` run stops and restarts the clocks on top of sustained traffic (release run, commit 2e61990):
+
+| figure | result |
+|---|---|
+| stops of rx_clk, tx_clk, reg_clk | 23, 23, 23 |
+| records against triggers | 60 triggers accepted, 41 results and 19 abort records, one each |
+| pulses repeated, pulses cut while tx_clk ran, pulses without a request | none (each fails the run) |
+| stopped-domain register access | answered with an error in 20 reg_clk cycles, against 64 |
+| throughput | back-to-back 256-sample readouts in 256 rx_clk cycles each; feedback 207.7 ns |
+
+The stop soak (`make soak`, `runs/soak.rst`) adds stops from 100 ns up, overlapping stops of two and three clocks and stops on request, 8 seeds of 150 iterations: no miss.
 
 ## Open items
 
-- Twelve nets break the side-area antenna rule on met4, most by under 5%. The router's own antenna check adds a diode's area to the gate area, so it passes them and its repair leaves them (`runs/closure.rst`).
-- One net reads 0.891 ns of slew in sign-off, against 0.75 ns, where the flow's own extraction reads it under the limit.
-- The rx datapath has little margin: the worst setup slack is +0.045 ns, and tone 7's logic is placed in the south strip, since the band at the west end holds four tone channels (K0, K1, K6 and K7 face it).
-- The routed layout of commit 1e4c469 predates two RTL fixes, the SRAMs deselected while the scan chains shift and the classifier's indexes kept inside their arrays, so the flow has to run again on the current RTL.
-- The stop behaviour's known limits stand in the specification (Clock monitors).
-- The stop soak, which judges a stop by the interface document's stated outcomes at the first edges back, fails on the current RTL: a reg_clk stop that only a domain stopped on request could see is not reset, `csr_ack` answers an access whose request fell during a reg_clk stop, the register port answers one edge earlier than the interface document gives, and after overlapping rx and tx stops a line can play a pulse of the wrong kind (`runs/soak.rst`).
+- Setup at ss in the functional mode: -0.137 ns at 4 endpoints, from `product1_low` and `product0_low` to `sum_low` in tone 6's `mixer_q`. Nine of the mixer's cells stand in the north strip above K0, 430 um from the rest, because the band's west end, which serves four tones, is full. Locked clock roots, blockages over the north strip, a wider north strip and a higher repair price were tried (`runs/closure2.rst`).
+- Insertion delay at ss: rx_clk 4.543 ns against 4.5 ns and tx_clk 4.097 ns against 4.0 ns. The tree builder moves each root clock gate from its pin to its loads. Locked gates took the tree builder's tx estimate from 3.7 to 2.5 ns, but every routed trial with them lost setup or slew in the crowded north strip (`runs/closure2.rst`, finding C8).
+- The ADC capture registers take their clock at the end of the rx tree, so each bit carries a chain of four to seven delay cells for hold. An early clock tap was chosen in `runs/adc_capture.rst` and not built.
+- A late absent report can clear a root gate's enable while its clock is high and cut a clock pulse short (finding S10 in `doc/design_review.rst`). It is a known limit in the interface document.
+- Steps after a stop: a domain can take up to two steps at the first two edges after a stop of about 107 to 140 ns before its reset, with the outcomes that the interface document gives (Clock stops and domain resets).
+- Mutant 106 of the control draw (`gate_open_last` of reg stuck at 0) survives. `runs/mutants.rst` argues from the RTL that no stop can show it, which is reasoning and not a proof.
+- The stop soak's bench follows a qubit loosely for 600 ns after a pulse request that a tx reset cut off, with one pulse of either kind allowed (`runs/soak.rst`).
+- Tone placement regions were tried twice and not kept (`runs/tone_placement.rst`).
 
 ## Using it
 
 ```
 make ci               # the test command: functional sign-off checks, the flow at
                       # full size through detailed routing with the placed and
-                      # routed checks, the simulations and the equivalence job
+                      # routed checks, the simulations, the equivalence job and
+                      # the stop soak against its listed misses
 make gds              # RTL to GDS, about twelve minutes on 8 threads
 make signoff          # clean rebuild, the whole sign-off and the own checks
-make model            # Murphi models of the crossing protocols (outside CI)
+                      # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+make check-clocks     # insertion and skew per domain, both modes and corners
+make check-utilization
 make handoff          # abstract, netlists, SPEF, timing models and boundary SDC
                       # of the routed layout in build/handoff
 make handoff-check    # each hand-off view read back, the models' port timing
-                      # against the flat design's (outside CI)
+                      # against the flat design's
 make pin-orders       # doc/pins from the routed layout
 make soak             # random clock stops of the testbench, 8 seeds, under a minute
+make model            # Murphi models of the crossing protocols (outside CI)
 ```
 
-The sign-off command `signoff` is installed on the machine and is the project's sign-off; `signoff/parakou_rru.toml` configures it. The synthesis, layout, simulation and equivalence tools are named only in `tools/`, whose README gives their versions and the step each runs.
+The sign-off command `signoff` is installed on the machine, is needed to build and check the project, and is the project's sign-off; `signoff/parakou_rru.toml` configures it, and only SIGNOFF PASS is signed off. The synthesis, layout, simulation and equivalence tools are named only in `tools/`, whose README gives their versions and the step each runs.
 
 ## Documents
 
@@ -68,4 +109,4 @@ The sign-off command `signoff` is installed on the machine and is the project's 
 - `doc/integration.rst`: placement, power, clocks, reset, test, interfaces and hand-off views for chip integration.
 - `doc/design_review.rst`: the review findings with their fixes and covering tests.
 - `doc/pins/`: the pin order of each edge for the neighbouring blocks, generated from the routed layout and held by the floorplan check.
-- `runs/`: the run records.
+- `runs/`: the run records, with the table of runs in `runs/README.rst`.
