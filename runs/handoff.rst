@@ -2,10 +2,12 @@ Hand-off views of the routed layout
 ===================================
 
 The views for chip integration were written by ``make handoff`` from the
-routed layout of commit 1e4c469 (RTL 2d7f5d0), with the scripts of commit
-31fdf13, and read back by ``make handoff-check``. Together with the failing
-cases and the floorplan checks the run took 2.5 minutes on 4 threads. Slack
-is in ns and differences in ps.
+routed layout of the release, commit 2e61990, and read back by ``make
+handoff-check``. The layout was built in a clean clone of that commit by
+``make signoff``, and the hand-off targets ran in the same clone with its
+scripts while the sign-off checks went on. ``make handoff``, ``make
+handoff-check``, ``make handoff-check-case`` and ``make pin-orders`` took
+2.4 minutes on 4 threads in all. Slack is in ns and differences in ps.
 
 Views
 -----
@@ -36,7 +38,9 @@ The netlist without supplies holds the same lines as the flow's
 ``final.v``, in another order. Each model is written from the extracted
 layout with that corner's SPEF and the mode's SDC without
 ``set_driving_cell``. The clock tree delays that the models give from the
-clock port to the registers show the corners apart:
+clock port to the registers show the corners apart (the rising
+``max_clock_tree_path`` at the smallest input slew, the same in both
+modes):
 
 .. list-table::
    :header-rows: 1
@@ -45,14 +49,14 @@ clock port to the registers show the corners apart:
      - ss (ns)
      - ff (ns)
    * - rx_clk
-     - 4.254
-     - 1.545
+     - 4.120
+     - 1.455
    * - tx_clk
-     - 2.717
-     - 0.961
+     - 3.865
+     - 1.385
    * - reg_clk
-     - 2.523
-     - 0.908
+     - 2.113
+     - 0.781
 
 The boundary SDC keeps the clocks, case analysis, derates, drivers, loads,
 port budgets and the bounds on ``rst_n`` and the scan ports. Its port budgets
@@ -67,15 +71,18 @@ The abstract was read into the place-and-route tool with the final DEF, the
 netlist with supplies into the place-and-route tool, the GDS into KLayout,
 and the models and the netlist with each SPEF into the timer (OpenSTA)::
 
+    PASS outline
     abstract: 462 signal pins
     PASS signal pins
     abstract: VDD on 24 met5 straps
     abstract: VSS on 25 met5 straps
     PASS supply pins
     abstract: closed layers li1 met1 met2 met3 met4 nwell pwell
-    netlist: 149220 instances, 538748 supply pins
+    PASS obstructions
+    netlist: 157762 instances, 572916 supply pins
     PASS supply pins
-    gds: top parakou_rru, 574 cells, (0,0;4002,1335.52)
+    gds: top parakou_rru, 581 cells, (0,0;4002,1335.52)
+    PASS outline
     gds: 464 pins of the abstract, 464 labels
     PASS pin labels
 
@@ -96,41 +103,45 @@ extracts with the maximum rules for both corners:
      - read-back, ff (minimum RC)
      - flow, fast (maximum RC)
    * - setup, rx_clk
-     - -0.077
-     - -0.076
-     - +2.584
-     - +2.375
+     - -0.159
+     - -0.159
+     - +2.571
+     - +2.368
    * - setup, tx_clk
-     - +0.795
-     - +0.807
-     - +3.106
-     - +2.866
+     - +0.886
+     - +0.886
+     - +3.234
+     - +2.975
    * - setup, reg_clk
-     - +4.320
-     - +4.331
-     - +8.521
-     - +8.304
+     - +4.355
+     - +4.377
+     - +8.435
+     - +8.237
    * - hold, rx_clk
-     - +0.382
-     - +0.381
-     - +0.110
-     - +0.118
+     - +0.480
+     - +0.480
+     - +0.128
+     - +0.124
    * - hold, tx_clk
-     - +0.718
-     - +0.656
-     - +0.185
-     - +0.190
+     - +0.564
+     - +0.563
+     - +0.122
+     - +0.155
    * - hold, reg_clk
-     - +0.503
-     - +0.504
-     - +0.097
-     - +0.114
+     - +0.530
+     - +0.509
+     - +0.115
+     - +0.124
 
-At ss the two timers agree within 12 ps except tx hold, which the
-timer reads 62 ps better than the flow's session with both corners loaded.
-The cause was not looked into. 299 drivers have no parasitics: all of them
-are outputs that drive nothing (unused carry outputs of adders, the antenna
-load cells' outputs and spare tie outputs).
+The flow's figures are those of ``final.summary.txt``. At ss the two
+timers agree within 1 ps on rx_clk and tx_clk. On reg_clk the timer reads
+22 ps less setup and 21 ps more hold than the flow's session with both
+corners loaded. The cause was not looked into. The worst setup at ss is
+the miss in tone 6's mixer (``u_mixer_q.sum_low[18]``), read the same by
+both. 209 drivers have no parasitics, and all of them are outputs that
+drive nothing: 82 unused carry outputs of adders, 60 antenna load cells'
+outputs, 66 spare tie outputs and the output of one slew buffer
+(``load_slew45440``) whose net has no load.
 
 Port timing of the models
 -------------------------
@@ -142,16 +153,16 @@ netlist's ports, with the same SDC and clocks propagated, and records the
 same slacks. Both read the port budgets against the clock at its port, since
 the wrapper has no registers to take the mean arrival from. With equal
 constraints, a difference in slack is a difference in the setup or hold time
-at an input port, or in the clock-to-output time at an output port. The
-model was written the same with the port budgets changed, so it does not
-depend on them.
+at an input port, or in the clock-to-output time at an output port.
 
 Worst difference, model minus flat, in each port group (setup / hold). The
 limit is 20 ps::
 
     func_ss
-    trigger outputs        -11.4 seq_meas_valid          -6.3 seq_meas_qubits[5]
-    register outputs        -2.6 csr_rdata[21]           -7.4 csr_rdata[4]
+    group                  setup at                      hold at
+    trigger outputs         -5.7 seq_meas_qubits[0]      -1.6 seq_meas_qubits[7]
+    drive outputs           -3.1 drv_data[194]           -4.0 drv_data[234]
+    register outputs        -3.2 csr_rdata[3]            -5.9 res_data[22]
     PASS port timing
 
 .. list-table::
@@ -173,59 +184,60 @@ limit is 20 ps::
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - trigger outputs
-     - -11.4 / -6.3
-     - -2.1 / -1.8
-     - -11.4 / -6.3
-     - -2.1 / -1.8
+     - -5.7 / -1.6
+     - -2.1 / -3.0
+     - -5.7 / -1.6
+     - -2.1 / -3.0
    * - drive outputs
-     - -5.1 / -3.0
-     - -1.2 / -1.3
-     - -5.1 / -3.0
-     - -1.2 / -1.3
+     - -3.1 / -4.0
+     - -1.0 / -1.5
+     - -3.1 / -4.0
+     - -1.0 / -1.5
    * - register inputs
      - 0.0 / 0.0
      - 0.0 / 0.0
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - register outputs
-     - -2.6 / -7.4
-     - -1.1 / -2.4
-     - -2.6 / -7.4
-     - -1.1 / -2.4
+     - -3.2 / -5.9
+     - -1.5 / -1.9
+     - -3.2 / -5.9
+     - -1.5 / -1.9
    * - scan inputs
-     - +3999.0 / none (exempt)
-     - +1445.4 / none (exempt)
+     - +3896.0 / none (exempt)
+     - +1356.3 / none (exempt)
      - 0.0 / 0.0
      - 0.0 / 0.0
    * - scan outputs
-     - -4424.9 / none (exempt)
-     - -1599.8 / none (exempt)
-     - -6.6 / -5.5
-     - -2.0 / -2.3
+     - -4253.2 / none (exempt)
+     - -1518.4 / none (exempt)
+     - -5.5 / -6.9
+     - -3.1 / -2.4
    * - reset (rst_n)
-     - +2841.4 / none (exempt)
-     - +950.8 / none (exempt)
+     - +4513.6 / none (exempt)
+     - +1553.3 / none (exempt)
      - 0.0 / 0.0
      - 0.0 / 0.0
 
 Inputs agree within 0.1 ps, since both sides see an ideal edge at the port,
 which is the first index of the model's tables. Outputs differ by up to
-11.4 ps at ss, where the model interpolates between its load points at the
-SDC's 15 fF. The model is pessimistic at every output but one, where it
-reads 0.2 ps of setup more (``res_data[7]`` at ss).
+6.9 ps at ss, where the model interpolates between its load points at the
+SDC's 15 fF. The model is pessimistic at every output but three, where it
+reads up to 0.35 ps of setup more (``res_data[22]``, ``csr_rdata[27]`` and
+``csr_rdata[25]`` at ss, in both modes).
 
 In the functional mode ``rst_n`` and the scan ports have no budget, only
 ``set_max_delay -ignore_clock_latency`` and no hold check. The model turns
 them into checks and arcs at the clock port that hold the clock tree's
 latency, which that bound leaves out, so they differ by about the latency
-(2.8 to 4.4 ns at ss) and are exempt in that mode. In shift mode, where they
+(2.0 to 4.5 ns at ss) and are exempt in that mode. In shift mode, where they
 have budgets, they agree within 7 ps. The clock ports and ``scan_en`` and
 ``test_mode`` (held by case analysis, so without arcs) are not compared.
 
 The runs' own slacks are not sign-off figures. Counted from the clock at the
 port, the budgets of the trigger, drive and register ports lose the clock
-tree's latency, so ``seq_meas_valid`` reads -3.454 ns of setup at ss in the
-flat design and -3.465 ns in the model.
+tree's latency, so ``seq_meas_valid`` reads -2.559 ns of setup at ss in the
+flat design and -2.563 ns in the model.
 
 Failing cases
 -------------
@@ -235,7 +247,7 @@ Failing cases
     FAIL signal pins: 1 problems
         adc_i[0] is {met2 0 665910 800 666210} in the abstract and {met3 0 665910 800 666210} in the layout
     FAIL pin labels: 1 problems
-    FAIL supply pins: 480642 problems
+    FAIL supply pins: 514810 problems
     FAIL port timing: 848 differences over 20 ps or unmatched
 
 for an abstract with ``adc_i[0]`` moved to met2, the netlist without
@@ -246,9 +258,13 @@ Pin orders
 ----------
 
 ``make pin-orders`` wrote ``doc/pins`` from the routed DEF: 25 pins on the
-west edge, 261 on the east, 154 on the south and 22 on the north. The
-floorplan check now holds the placed layout to them (``PASS pin orders``),
-and ``make check-floorplan-case`` fails on ``tests/cases/pin_orders_swapped``::
+west edge, 261 on the east, 154 on the south and 22 on the north. The files
+came out the same as the committed ones, so the pin orders of the release
+are those in the repository. The floorplan check's script, run on the release's
+placed DEF from another worktree at the same commit, holds the placed
+layout to them (``PASS pin orders``) and fails on
+``tests/cases/pin_orders_swapped`` with the inputs that ``make
+check-floorplan-case`` gives it::
 
     FAIL pin orders: 2 problems
         west: adc_i[3] met3 670.140 where west.txt has adc_i[4] met3 670.140
@@ -257,11 +273,16 @@ and ``make check-floorplan-case`` fails on ``tests/cases/pin_orders_swapped``::
 Not checked
 -----------
 
+Every hand-off target passed. The read-back at ss holds the setup miss of
+tone 6's mixer (-0.159 ns on rx_clk), which stands open in sign-off.
+
 - The models were compared at an ideal input edge and at 15 fF on the
   outputs only. Other slews and loads rest on the model's tables.
 - The model leaves out path exceptions with ``-to`` or ``-through``. Those of
   the SDC end on registers inside the block or on the scan outputs, which
   are exempt above in the functional mode.
+- The model was not written again with the port budgets changed for the
+  release. On the layout of commit 1e4c469 it came out the same.
 - The boundary SDC was not read back on its own. It is the timer's output of
   the same read that the model check makes, with the drivers kept.
 - The SRAMs have a typical view only, so both corners' models and the SPEF
