@@ -3,7 +3,7 @@ Chip integration of parakou_rru
 
 parakou_rru is delivered as a hard block of 4,002.0 by 1,335.5 um in sky130hd with its 13 SRAM macros inside. The chip holds four identical instances, one per readout feedline. Each instance takes its feedline's ADC samples at the west edge, drives its four drive lines at the east edge, exchanges triggers with the chip sequencer at the north edge and is served by the host interface at the south edge. No input, strap or view differs between instances, so the host tells them apart by its own address decoding (ID reads 0x7272_0408 in each).
 
-The block is not signed off. The figures below come from runs on the routed layout of commit 1e4c469, which are named as follows.
+The block is not signed off. The figures below come from runs on the routed layout of the release, commit 2e61990, built from a clean clone by ``make signoff``, and are named as follows.
 
 .. list-table::
    :header-rows: 1
@@ -11,11 +11,11 @@ The block is not signed off. The figures below come from runs on the routed layo
    * - name used here
      - run
    * - sign-off run
-     - the whole sign-off run on the layout of commit 1e4c469 (``signoff run --record`` on a clean build), SIGNOFF OPEN with 27 checks passed and the antenna and electrical checks open
+     - the whole sign-off run on the layout of commit 2e61990 (``signoff run --record`` within ``make signoff``), SIGNOFF OPEN with 28 checks passed and the slack check open
    * - clock check
-     - ``make check-clocks`` on the layout of commit 1e4c469, at the slow and fast corners in both modes
-   * - routed netlist
-     - the netlist of the layout of commit 1e4c469 (``final.v`` of ``make route``), read for the scan chains
+     - ``make check-clocks`` within the same ``make signoff``, at the slow and fast corners in both modes
+   * - stitching report
+     - the scan stitching stage's report of the same build (``scan_stitch.log``), read for the scan chains
 
 Placement
 ---------
@@ -69,24 +69,24 @@ The grid is fed only at the west and east ends of its straps, 48 points per rail
      - VDD
      - VSS
    * - current over the workload's window
-     - 186.9 mA
-     - 186.9 mA
+     - 188.8 mA
+     - 188.8 mA
    * - fed at the west ends, at the east ends
-     - 95.9 mA, 91.1 mA
-     - 93.7 mA, 93.3 mA
+     - 98.0 mA, 90.8 mA
+     - 95.8 mA, 93.0 mA
    * - largest current at one feed point
-     - 11.7 mA (west end, y 277.44)
+     - 11.3 mA (west end, y 277.44)
      - 9.8 mA (west end, y 1,066.24)
    * - worst static IR drop
-     - 1.72% (30.9 mV)
-     - 1.66% (29.9 mV)
+     - 1.57% (28.3 mV)
+     - 1.53% (27.5 mV)
    * - average static IR drop
-     - 19.3 mV
-     - 18.4 mV
+     - 18.1 mV
+     - 17.2 mV
 
-The current is the sign-off run's power of 336.5 mW at the typical corner (tt, 25 C, 1.80 V) divided by 1.80 V. The power is averaged over the window of sustained traffic in the testbench's ``workload`` run (234,165 to 270,585 ns), and the IR drop is solved with ideal supplies at the 48 feed points of each rail. The SRAMs take 134.5 mW of the total, as their typical Liberty view and the assumed 5 mW per 256x32 and 7 mW per 512x32 macro give it, and the activity comes from a simulation without cell delays, so power, current and IR drop are estimates. Four instances draw 747.8 mA per rail. The current at the slow corner (1.60 V) has not been measured.
+The current is the sign-off run's power of 339.8 mW at the typical corner (tt, 25 C, 1.80 V) divided by 1.80 V. The power is averaged over the window of sustained traffic in the testbench's ``workload`` run (249,105 to 285,505 ns), and the IR drop is solved with ideal supplies at the 48 feed points of each rail. The currents at the feed points are those of the end segments of the met5 straps in the IR solution, and the average drop is the solver's own figure. The SRAMs take 134.4 mW of the total, as their typical Liberty view and the assumed 5 mW per 256x32 and 7 mW per 512x32 macro give it, and the activity comes from a simulation without cell delays, so power, current and IR drop are estimates. Four instances draw 755.1 mA per rail. The current at the slow corner (1.60 V) has not been measured.
 
-The specification's limit of 3% static drop per rail is shared between the chip and the block, since their drops add. The block takes 1.72% of VDD and 1.66% of VSS, so the chip's grid must hold its own static drop to the strap ends within 1.28% on VDD and 1.34% on VSS (23.1 and 24.1 mV at 1.80 V).
+The specification's limit of 3% static drop per rail is shared between the chip and the block, since their drops add. The block takes 1.57% of VDD and 1.53% of VSS, so the chip's grid must hold its own static drop to the strap ends within 1.43% on VDD and 1.47% on VSS (25.7 and 26.5 mV at 1.80 V).
 
 Clocks
 ------
@@ -104,34 +104,34 @@ Clocks
      - 8.888 ns
      - forwarded by the ADC capture block with its data
      - west, mid-height
-     - ``u_clock_reset_control.u_rx.u_root_gate.u_cell`` (1,788.94, 628.32)
+     - ``u_clock_reset_control.u_rx.u_root_gate.u_cell`` (1,778.82, 628.32)
      - CLOCK_CONTROL bit 0
    * - ``tx_clk``
      - 10.0 ns
      - the drive block's PLL
      - east, mid-height
-     - ``u_clock_reset_control.u_tx.u_root_gate.u_cell`` (3,977.62, 680.00)
+     - ``u_clock_reset_control.u_tx.u_root_gate.u_cell`` (3,474.38, 530.40)
      - CLOCK_CONTROL bit 1
    * - ``reg_clk``
      - 20.0 ns
      - chip control
      - south, in the register pin gap
-     - ``u_clock_reset_control.u_reg.u_root_gate.u_cell`` (1,726.84, 391.68)
+     - ``u_clock_reset_control.u_reg.u_root_gate.u_cell`` (2,478.94, 236.64)
      - none
 
-The three clocks are asynchronous to each other and to the other instances. Each root gate is a ``sky130_fd_sc_hd__sdlclkp_4`` whose enable register runs on the ungated clock, so the pin keeps its load while the gate is closed. The Gray counts and clock monitors also run on the ungated clock.
+The three clocks are asynchronous to each other and to the other instances. Each root gate is a clock gate cell (``sky130_fd_sc_hd__sdlclkp_2`` for ``rx_clk``, ``sky130_fd_sc_hd__sdlclkp_4`` for the others in the routed layout) whose enable register runs on the ungated clock, so the pin keeps its load while the gate is closed. The Gray counts and clock monitors also run on the ungated clock.
 
-The block's trees are built inside it, so the chip balances its neighbors against the block's insertion delay. Every port budget except the ADC's counts from the mean clock arrival at the block's port registers, and the neighbor's registers on that interface should see their clock at that time. The table gives the sign-off run's arrivals at the block's 16,699 flip-flop clock pins and their mean over the port registers.
+The block's trees are built inside it, so the chip balances its neighbors against the block's insertion delay. Every port budget except the ADC's counts from the mean clock arrival at the block's port registers, and the neighbor's registers on that interface should see their clock at that time. The table gives the sign-off run's arrivals at the block's 16,730 flip-flop clock pins in the functional mode and their mean over the port registers.
 
 =========  ====================  ==========  ====================  ==========
 clock      ss, flip-flops (ns)   ss, mean    ff, flip-flops (ns)   ff, mean
 =========  ====================  ==========  ====================  ==========
-rx_clk     4.300 to 4.566        4.433       1.507 to 1.680        1.627
-tx_clk     2.596 to 2.877        2.785       0.938 to 1.052        1.015
-reg_clk    2.863 to 3.009        2.941       1.050 to 1.102        1.076
+rx_clk     4.301 to 4.698        4.473       1.503 to 1.679        1.637
+tx_clk     3.770 to 4.131        3.956       1.365 to 1.498        1.430
+reg_clk    2.459 to 2.559        2.495       0.914 to 0.962        0.933
 =========  ====================  ==========  ====================  ==========
 
-At ss the port registers lie within 0.112, 0.058 and 0.079 ns of their mean (sign-off run). The clock check, which adds the 26 macro clock pins and uses the flow's own extraction, reads rx_clk 4.136 to 4.465 ns, tx_clk 2.623 to 2.890 ns and reg_clk 2.739 to 2.931 ns at ss, and 1.659 to 1.848, 0.999 to 1.156 and 1.099 to 1.188 ns at ff. The arrivals are the same in the shift mode.
+At ss the port registers lie within 0.064, 0.161 and 0.055 ns of their mean (sign-off run). The clock check, which adds the 26 macro clock pins and uses the flow's own extraction, reads rx_clk 4.235 to 4.543 ns, tx_clk 3.704 to 4.097 ns and reg_clk 2.421 to 2.553 ns at ss, and 1.628 to 1.827, 1.426 to 1.594 and 0.945 to 1.012 ns at ff. The arrivals are the same in the shift mode.
 
 ``rx_clk`` is source-synchronous with ``adc_i`` and ``adc_q``. Their budget counts from the rising edge of ``rx_clk`` at its pin. The samples must be valid at the pins within 4.0 ns of that edge and stay valid until the next one. The chip routes ``rx_clk`` and the 24 data bits from the ADC capture block as one matched group to hold that relation at the block's pins. Inside, the capture registers' hold is met against the tree's own insertion delay.
 
@@ -158,18 +158,18 @@ Reset and test
 
 ``rst_n`` must be low for at least 100 ns. It clears every flip-flop, the configuration included, and keeps the memory contents. After it rises, each domain leaves reset after 21 cycles of its own clock (186.6 ns on ``rx_clk``, 210 ns on ``tx_clk``, 420 ns on ``reg_clk``). A domain reset that follows a clock stop lasts at least 19 cycles of its own clock (168.9, 190 and 380 ns) and at least until every running domain's monitor has seen the clock run again. The sign-off run met recovery and removal on every asynchronous reset pin in both modes at every corner.
 
-The block has 16 scan chains. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, stays within one clock domain and shifts on that domain's clock pin. The lengths below were counted in the routed netlist. Each scan flip-flop's ``SCD`` input was traced back through buffers and inverters to the flip-flop or port that drives it, each chain was followed from its ``scan_in`` port to its ``scan_out`` port, and each flip-flop's clock was traced back to its clock pin. The counts cover all 16,699 flip-flops and agree with the flow's stitching report, and ``make scan-sim`` on the routed netlist shifted a pattern through all 16 chains.
+The block has 16 scan chains. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, stays within one clock domain and shifts on that domain's clock pin. The lengths below are those of the stitching report. They add up to the 16,730 flip-flops of the routed netlist, and per clock to the flip-flop clock pins that the sign-off run times on each clock (14,642 on ``rx_clk``, 1,517 on ``tx_clk`` and 571 on ``reg_clk``). ``make scan-sim`` on the netlist written from the routed layout passed all 16 chains at these lengths and found every SRAM deselected through the shift.
 
-=========  =========  ===========================
+=========  =========  ====================================
 chains     clock      flip-flops per chain
-=========  =========  ===========================
-0 to 7     rx_clk     1,217 each
-8 to 11    rx_clk     1,223, 1,218, 1,228, 1,240
-12, 13     tx_clk     753, 764
-14, 15     reg_clk    248, 289
-=========  =========  ===========================
+=========  =========  ====================================
+0 to 7     rx_clk     1,217 each, 1,216 in chains 0 and 6
+8 to 11    rx_clk     1,218, 1,223, 1,228, 1,239
+12, 13     tx_clk     774, 743
+14, 15     reg_clk    260, 311
+=========  =========  ====================================
 
-In shift every clock runs at 40 ns (25 MHz), so a full load of the longest chain takes 1,240 cycles, 49.6 us. The chains do not cross domains, and the three shift clocks need no phase relation. ``scan_in`` and ``scan_out`` have 20 ns each way, counted from the mean arrival at the port registers of the chain's clock, the functional ports keep their functional budgets (the ADC's then counts from the mean arrival too), and setup uncertainty is 1.2 ns. In the functional mode ``scan_in`` must be held still and ``scan_out`` is not read, so both are bounded only by 8.888 ns.
+In shift every clock runs at 40 ns (25 MHz), so a full load of the longest chain takes 1,239 cycles, 49.6 us. The chains do not cross domains, and the three shift clocks need no phase relation. ``scan_in`` and ``scan_out`` have 20 ns each way, counted from the mean arrival at the port registers of the chain's clock, the functional ports keep their functional budgets (the ADC's then counts from the mean arrival too), and setup uncertainty is 1.2 ns. In the functional mode ``scan_in`` must be held still and ``scan_out`` is not read, so both are bounded only by 8.888 ns.
 
 While ``scan_en`` is 1 every SRAM is deselected, with ``csb0``, ``csb1`` and ``web0`` held high by the memory wrappers, so no memory is read or written and the kernel, boundary and pulse memories keep their contents through a shift. A capture cycle (``scan_en`` 0, ``test_mode`` 1) can still access them.
 
@@ -190,27 +190,27 @@ Each input is driven by a ``sky130_fd_sc_hd__buf_2`` and each output loaded with
      - rx_clk
      - in 4.0 ns, from ``rx_clk`` at its pin
      - ``u_rx_core.u_adc_capture.port_i``, ``port_q``
-     - 0.740, 0.456 ns
+     - 0.125, 0.425 ns
    * - ``seq_trig_*`` in, ``seq_trig_ready``, ``seq_meas_*`` out
      - rx_clk
      - 4.4 ns each way
      - ``u_rx_core.u_readout_controller`` (trigger registers, ``seq_trig_ready``), ``u_rx_core.u_reset_sequencer`` (``seq_meas_*``)
-     - 0.852 in and 0.928 out, 0.218 ns
+     - 0.289 in and 1.205 out, 0.206 ns
    * - ``drv_valid``, ``drv_data``
      - tx_clk
      - out 4.5 ns
      - ``u_tx_core.gen_line[l].u_player.drv_valid``, ``drv_data``
-     - 3.178, 0.245 ns
+     - 3.308, 0.252 ns
    * - ``csr_*``
      - reg_clk
      - 9 ns each way
      - ``u_register_port`` (``req_q``, ``we_q``, ``addr_q``, ``wdata_q``, ``csr_ack``, ``csr_err``, ``csr_rdata``)
-     - 6.646, 0.082 ns
+     - 5.564, 0.108 ns
    * - ``res_valid``, ``res_data`` out, ``res_ready`` in
      - reg_clk
      - 9 ns each way
      - ``u_result_port`` (``res_valid``, ``res_data``), ``u_result_fifo`` read pointer for ``res_ready``
-     - 4.404, 0.477 ns
+     - 4.416, 0.353 ns
 
 The handshakes are given in full in the interface document (Interface of parakou_rru, sections Triggers, Drive lines, Results and Register port).
 
@@ -253,7 +253,7 @@ Any clock can stop at any time while the others run, for example during an ADC r
      - unaffected
      - ``csr_ack`` and ``res_valid`` are low and an access in progress is cleared. No record is dropped, and one that was offered is offered again
 
-The sign-off run's testbench stopped and restarted each clock at least 23 times in its ``workload`` run, and an access to a stopped domain ended in 12 ``reg_clk`` cycles against the limit of 64.
+The sign-off run's testbench stopped and restarted each clock at least 23 times in its ``workload`` run, and an access to a stopped domain ended in 20 ``reg_clk`` cycles against the limit of 64.
 
 Known limits
 ------------
@@ -267,7 +267,7 @@ Known limits
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout under ``build/handoff/``, and ``make gds`` writes the layout itself. The pin order files are generated from the routed layout and kept in ``doc/pins/``, one per edge, giving each pin's name, layer and centre in the order of the edge.
+``make handoff`` writes the views of the routed layout under ``build/handoff/``, and ``make gds`` writes the layout itself. The views of the release were written from the layout of commit 2e61990 in the same clone as the sign-off run and read back without a failure (Hand-off views of the routed layout). The pin order files are generated from the routed layout and kept in ``doc/pins/``, one per edge, giving each pin's name, layer and centre in the order of the edge.
 
 .. list-table::
    :header-rows: 1
@@ -289,4 +289,4 @@ Hand-off views
    * - pin orders
      - ``doc/pins/west.txt``, ``east.txt``, ``north.txt``, ``south.txt``
    * - routed database
-     - ``build/flow/final.def`` and ``detail_route.odb``, written by ``make route``
+     - ``build/flow/final.def`` and ``eco.odb``, written by ``make route``
