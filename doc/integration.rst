@@ -223,7 +223,7 @@ The handshakes are given in full in the interface document (Interface of parakou
 The stop contract
 -----------------
 
-Any clock can stop at any time while the others run, for example during an ADC recalibration or a relock of the drive PLL. The behaviour below is that of the parakou_rru specification (Clock monitors, Resets) and the interface document (Clock stops and domain resets). A pause under 100 ns is not a stop and the domain carries on. A stop of 120 ns or more always resets the domain, and one between 100 and 120 ns may. A running partner finds the stop after about 110 ns without an edge (107 ns for the monitors in rx, 110 ns in tx and 120 ns in reg), closes the domain's root gate and asserts its domain reset, and the domain's outputs then take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` low and the data outputs 0. This happens at most 220 ns after the last edge. When the clock returns, the domain leaves reset after the lengths under Reset and test and then serves as after any domain reset. A stop requested through CLOCK_CONTROL first drains the domain and then closes its gate. The ADC capture block drives only inputs and sees no change, and its samples are ignored while rx is in reset.
+Any clock can stop at any time while the others run, for example during an ADC recalibration or a relock of the drive PLL. The behaviour below is that of the parakou_rru specification (Clock monitors, Resets) and the interface document (Clock stops and domain resets). A pause under 100 ns is not a stop and the domain carries on. A stop of 145 ns or more always resets the domain when a partner runs through it, and one between 100 and 145 ns may. A running partner finds the stop after 133 ns without an edge (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), closes the domain's root gate and asserts its domain reset, and the domain's outputs then take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` low and the data outputs 0. This happens at most 250 ns after the last edge. When the clock returns, the domain leaves reset after the lengths under Reset and test and then serves as after any domain reset. A stop requested through CLOCK_CONTROL first drains the domain and then closes its gate. The ADC capture block drives only inputs and sees no change, and its samples are ignored while rx is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -258,11 +258,12 @@ The sign-off run's testbench stopped and restarted each clock at least 23 times 
 Known limits
 ------------
 
-* The sign-off run leaves 12 nets over the side-area antenna rule on met4, by up to 66%, and 0.891 ns of slew at 2 pins of one net against 0.75 ns. Both stand open.
-* With sign-off parasitics the latest ``rx_clk`` flip-flop clock pin arrives at 4.566 ns at ss, over the specification's insertion limit of 4.5 ns, while the clock check reads 4.465 ns.
-* The worst setup slack at ss is +0.045 ns, in the rx datapath of tone 7 (sign-off run).
+* Setup at ss in the functional mode misses by 0.137 ns at 4 of 34,077 endpoints, 0.389 ns in all (sign-off run). All four paths run from ``product0_low`` or ``product1_low`` to ``sum_low`` in the Q mixer of tone 6 (``u_rx_core.g_tone[6].u_tone_channel.u_mixer_q``), where nine of the mixer's cells stand in the north strip above kernel memory K0, 430 um from the rest. The miss stands open. Setup is met at the other corners and in the shift mode, and hold everywhere.
+* The clock check finds the ``rx_clk`` insertion at ss up to 4.543 ns against the specification's limit of 4.5 ns, and the ``tx_clk`` insertion up to 4.097 ns against 4.0 ns. The clock tree builder places the root gates far from their pins (Clocks), 1.78 mm from the west edge for ``rx_clk`` and 528 um from the east edge for ``tx_clk``, so the trees start late. With sign-off parasitics the latest flip-flop clock pins arrive at 4.698 and 4.131 ns. ``reg_clk`` is within its limit of 4.0 ns.
+* The ADC capture registers stay on the full ``rx_clk`` tree. The ADC budget counts from ``rx_clk`` at its pin, so their hold is met against the tree's whole insertion delay with delay cells on each bit, and setup at ss keeps only 0.125 ns (sign-off run). Clocking them from an early tap near the west pin needs an RTL stage and was not made (ADC capture paths, Decision).
 * The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
-* A stop whose gap lies just above a monitor's threshold can let the domain take one or two steps before its gate closes, and a pulse that starts at the second edge back can then be cut. A partner that itself paused can reset a domain 5 to 9 edges after the domain's own return. A domain that stops while its partners are stopped is reset only at the third edge after its return (parakou_rru specification, Clock monitors).
+* A stop that a partner reports only after the clock has returned clears the domain's gate enable asynchronously while its clock runs. The clear can fall in the setup or hold window of the root gate's latch and cut a runt or late edge on the gated clock, which also drives the kept state that no domain reset protects, and the domain reset then asserts at an arbitrary point of the cycle. For a stop a little longer than the absent time the report from rx or tx comes up to about 18 ns after the return, and one from reg up to two or three ``reg_clk`` cycles after it. The intended fix closes the gate only through a two-flop synchronizer on the ungated clock, and was not made (parakou_rru specification, Own-stop detection, and Design review, S10). The register-level testbench cannot show the runt.
+* When the reset of a stopped domain comes after its return, because the report came late or no partner watched the domain during its stop, the first and second edges back can be steps, with the outcomes that the interface document gives (Interface of parakou_rru, Clock stops and domain resets). A domain that stops while its partners are stopped is reset at its third edge back.
 
 Hand-off views
 --------------
