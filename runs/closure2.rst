@@ -12,10 +12,9 @@ the insertion delays of rx and tx in ``make check-clocks``. All runs used
 Routing the final RTL
 ---------------------
 
-The first global route on the final RTL stopped in the north strip over K5
-and P0, where the placer had put about 1,800 cells of tone 5 and line 0::
-
-    GRT-0116 ... 725 nets across 596 tracks
+The first global route on the final RTL stopped with congestion in the
+north strip over K5 and P0, where the placer had put about 1,800 cells of
+tone 5 and line 0 and 725 nets had to cross 596 tracks.
 
 A soft blockage keeps that strip free from the west edge of K5 to the
 core's end, so that it carries the port 0 wires of both macros and the
@@ -177,11 +176,9 @@ moved the crowding into the band.
 Repair price
 ------------
 
-The routed repair ended each round below its aim with::
-
-    RSZ-9933 Room was not short (865233 um^2 free, 67.5 % of the cells): further steps gained less than they cost
-
-It weighs 1% of period against 1.2% of area by default. The routed stages
+The routed repair ended each round below its aim, reporting that further
+steps gained less than they cost while 865,233 um2 of the core was free
+(the message is quoted in ``tools/README.rst``). It weighs 1% of period against 1.2% of area by default. The routed stages
 now let it spend 10% of area for 1% of period (``tools/README.rst``). On the
 placement and tree of commit b6394de that took the flow's final rx slack
 from -0.293 to -0.16 ns and TNS from -2.40 to -0.49 ns, and the ECO stage
