@@ -12,11 +12,9 @@ module readout_controller #(
   output logic seq_trig_ready,
 
   input  logic [8:0] readout_len_config,
-  input  logic [TONES-1:0][31:0] freq_config,
   output logic trigger_accepted,
   output logic [1:0] trigger_set,
   output logic [8:0] readout_len,
-  output logic [TONES-1:0][31:0] freq,
 
   input  logic [TONES-1:0] mark_qubits,
   input  logic [TONES-1:0] clear_marks,
@@ -110,16 +108,8 @@ module readout_controller #(
     end
   end
 
-  // per-readout copies
+  // readout length
   assign readout_len = readout_len_config;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      freq <= '0;
-    end else if (trigger_accepted) begin
-      freq <= freq_config;
-    end
-  end
 
   // sample window
   // loaded one edge after the accepting edge, it reaches zero at the edge of

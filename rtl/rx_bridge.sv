@@ -16,21 +16,21 @@ module rx_bridge #(
   output logic [8:0] readout_len,
   output logic [TONES-1:0] reset_enable,
   output logic [3:0] retry_limit,
-  output logic [TONES-1:0][31:0] freq,
   output logic [TONES-1:0] failed_clear,
   input  logic [TONES-1:0] not_idle,
   input  logic [TONES-1:0] failed,
-  input  logic [TONES-1:0][31:0] point_i,
-  input  logic [TONES-1:0][31:0] point_q,
 
-  output logic [TONES-1:0] mem_valid,
-  output logic mem_we,
-  output logic [7:0] mem_addr,
-  output logic [31:0] mem_wdata,
-  input  logic [TONES-1:0] mem_done,
-  input  logic [TONES-1:0][31:0] mem_rdata,
+  output logic tone_valid,
+  output logic tone_we,
+  output logic [15:0] tone_addr,
+  output logic [31:0] tone_wdata,
+  input  logic tone_done,
+  input  logic [31:0] tone_rdata,
 
   output logic boundary_valid,
+  output logic boundary_we,
+  output logic [7:0] boundary_addr,
+  output logic [31:0] boundary_wdata,
   input  logic boundary_done,
   input  logic [31:0] boundary_rdata
 );
@@ -40,14 +40,17 @@ module rx_bridge #(
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
   logic waiting;
-  logic [3:0] target;
-  logic memory_done;
-  logic [31:0] memory_rdata;
+  logic remote_done;
+  logic [31:0] remote_rdata;
 
   logic [11:0] offset;
   logic config_space;
   logic kernel_hit;
+  logic freq_hit;
+  logic point_hit;
+  logic tone_hit;
   logic boundary_hit;
+  logic remote;
   logic register_hit;
   logic register_writable;
   logic [31:0] register_value;
@@ -72,10 +75,16 @@ module rx_bridge #(
   end
 
   // address decode
+  // a tone's frequency, points and kernel memory are served by the tone itself.
+  // a write to a point is refused here and never sent.
   assign offset = request_addr[11:0];
   assign config_space = request_addr[15:12] == 4'h1;
   assign kernel_hit = request_addr[15:12] == 4'h4 && request_addr[11:8] < 4'(TONES);
+  assign freq_hit = config_space && offset >= 12'h010 && offset < 12'h010 + 12'(TONES);
+  assign point_hit = config_space && offset >= 12'h020 && offset < 12'h020 + 12'(2 * TONES);
+  assign tone_hit = kernel_hit || freq_hit || (point_hit && !request_we);
   assign boundary_hit = request_addr[15:8] == 8'h50;
+  assign remote = tone_hit || boundary_hit;
 
   always_comb begin
     register_hit = 1'b0;
@@ -104,21 +113,7 @@ module rx_bridge #(
         register_value[16 +: TONES] = failed;
       end
       default: begin
-        for (int t = 0; t < TONES; t++) begin
-          if (offset == 12'h010 + 12'(t)) begin
-            register_hit = 1'b1;
-            register_writable = 1'b1;
-            register_value = freq[t];
-          end
-          if (offset == 12'h020 + 12'(2 * t)) begin
-            register_hit = 1'b1;
-            register_value = point_i[t];
-          end
-          if (offset == 12'h021 + 12'(2 * t)) begin
-            register_hit = 1'b1;
-            register_value = point_q[t];
-          end
-        end
+        register_hit = point_hit;
       end
     endcase
     register_hit = register_hit && config_space;
@@ -134,7 +129,6 @@ module rx_bridge #(
       readout_len <= 9'd256;
       reset_enable <= '0;
       retry_limit <= 4'd3;
-      freq <= '0;
     end else if (command && request_we && register_hit) begin
       if (offset == 12'h000) begin
         readout_len <= length_written;
@@ -145,58 +139,39 @@ module rx_bridge #(
       if (offset == 12'h002) begin
         retry_limit <= limit_written;
       end
-      for (int t = 0; t < TONES; t++) begin
-        if (offset == 12'h010 + 12'(t)) begin
-          freq[t] <= request_wdata;
-        end
-      end
     end
   end
 
   assign failed_clear = {TONES{command && request_we && register_hit && offset == 12'h003}} & request_wdata[16 +: TONES];
 
-  // memory access
-  // target is 0xf for the boundary memory, which no tone number reaches.
-  always_comb begin
-    memory_rdata = boundary_rdata;
-    for (int t = 0; t < TONES; t++) begin
-      if (target == 4'(t)) begin
-        memory_rdata = mem_rdata[t];
-      end
-    end
-  end
-
-  assign memory_done = boundary_done || mem_done != '0;
-
+  // tone bus and boundary memory
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mem_valid <= '0;
-      mem_we <= 1'b0;
-      mem_addr <= '0;
-      mem_wdata <= '0;
+      tone_valid <= 1'b0;
       boundary_valid <= 1'b0;
-      target <= '0;
       waiting <= 1'b0;
     end else begin
-      boundary_valid <= 1'b0;
-      for (int t = 0; t < TONES; t++) begin
-        mem_valid[t] <= command && kernel_hit && request_addr[11:8] == 4'(t);
-      end
-      if (command && kernel_hit) begin
-        target <= request_addr[11:8];
-      end
-      if (command && boundary_hit) begin
-        boundary_valid <= 1'b1;
-        target <= 4'hf;
-      end
-      if (command) begin
-        mem_we <= request_we;
-        mem_addr <= request_addr[7:0];
-        mem_wdata <= request_wdata;
-      end
-      waiting <= (command && (kernel_hit || boundary_hit)) || (waiting && !memory_done);
+      tone_valid <= command && tone_hit;
+      boundary_valid <= command && boundary_hit;
+      waiting <= (command && remote) || (waiting && !remote_done);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (command && tone_hit) begin
+      tone_we <= request_we;
+      tone_addr <= request_addr;
+      tone_wdata <= request_wdata;
+    end
+    if (command && boundary_hit) begin
+      boundary_we <= request_we;
+      boundary_addr <= request_addr[7:0];
+      boundary_wdata <= request_wdata;
+    end
+  end
+
+  assign remote_done = tone_done || boundary_done;
+  assign remote_rdata = boundary_done ? boundary_rdata : tone_rdata;
 
   // reply
   always_ff @(posedge clk or negedge rst_n) begin
@@ -205,14 +180,14 @@ module rx_bridge #(
       bus_rdata <= '0;
       bus_err <= 1'b0;
     end else begin
-      bus_done <= (command && !kernel_hit && !boundary_hit) || (waiting && memory_done);
-      bus_err <= command && !kernel_hit && !boundary_hit && (!register_hit || (request_we && !register_writable));
+      bus_done <= (command && !remote) || (waiting && remote_done);
+      bus_err <= command && !remote && (!register_hit || (request_we && !register_writable));
       bus_rdata <= '0;
       if (command && !request_we && register_hit) begin
         bus_rdata <= register_value;
       end
-      if (waiting && memory_done && !request_we) begin
-        bus_rdata <= memory_rdata;
+      if (waiting && remote_done && !request_we) begin
+        bus_rdata <= remote_rdata;
       end
     end
   end

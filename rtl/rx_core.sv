@@ -50,7 +50,6 @@ module rx_core #(
   logic trigger_accepted;
   logic [1:0] trigger_set;
   logic [8:0] readout_len;
-  logic [TONES-1:0][31:0] freq;
   logic head_valid;
   logic [7:0] head_tag;
   logic [1:0] head_set;
@@ -65,8 +64,6 @@ module rx_core #(
   logic [TONES-1:0][39:0] point_q;
   logic [TONES-1:0][23:0] class_point_i;
   logic [TONES-1:0][23:0] class_point_q;
-  logic [TONES-1:0][31:0] register_point_i;
-  logic [TONES-1:0][31:0] register_point_q;
   logic label_valid;
   logic [3:0] label_qubit;
   logic [1:0] label;
@@ -83,25 +80,38 @@ module rx_core #(
   logic [8:0] readout_len_config;
   logic [TONES-1:0] reset_enable;
   logic [3:0] retry_limit;
-  logic [TONES-1:0][31:0] freq_config;
 
-  // memory access
-  logic [TONES-1:0] mem_valid;
-  logic mem_we;
-  logic [7:0] mem_addr;
-  logic [31:0] mem_wdata;
-  logic [TONES-1:0] mem_done;
-  logic [TONES-1:0][31:0] mem_rdata;
+  // tone bus
+  // request stage t enters tone t and leaves it as stage t-1, westward from the
+  // bridge. reply stage t enters tone t and leaves it as stage t+1, eastward.
+  logic [TONES:0] request_valid;
+  logic [TONES:0] request_we;
+  logic [TONES:0][15:0] request_addr;
+  logic [TONES:0][31:0] request_wdata;
+  logic [TONES:0] reply_valid;
+  logic [TONES:0][31:0] reply_rdata;
+
+  // boundary memory access
   logic boundary_valid;
+  logic boundary_we;
+  logic [7:0] boundary_addr;
+  logic [31:0] boundary_wdata;
   logic boundary_done;
   logic [31:0] boundary_rdata;
 
-  // a pulse that tx cut off ends the round like one played to its end, and
-  // every channel strobes its point in the same cycle.
+  // a pulse that tx cut off ends the round like one played to its end, every
+  // channel strobes its point in the same cycle, and tone 0 passes its requests
+  // to no one.
   logic [TONES-1:0] unused_pulse_aborted;
   logic [TONES-2:0] unused_point_valid;
+  logic [49:0] unused_request;
   assign unused_pulse_aborted = pulse_aborted;
   assign unused_point_valid = point_valid[TONES-1:1];
+  assign unused_request = {request_valid[0], request_we[0], request_addr[0], request_wdata[0]};
+
+  // nothing enters the reply chain west of tone 0
+  assign reply_valid[0] = 1'b0;
+  assign reply_rdata[0] = '0;
 
   adc_capture u_adc_capture (
     .clk(clk),
@@ -129,24 +139,28 @@ module rx_core #(
       .sample_q(sample_q),
       .sample_first(sample_first),
       .sample_last(sample_last),
-      .freq(freq[t]),
       .point_valid(point_valid[t]),
       .point_i(channel_point_i),
       .point_q(channel_point_q),
-      .mem_valid(mem_valid[t]),
-      .mem_we(mem_we),
-      .mem_addr(mem_addr),
-      .mem_wdata(mem_wdata),
-      .mem_done(mem_done[t]),
-      .mem_rdata(mem_rdata[t])
+      .tone(4'(t)),
+      .request_in_valid(request_valid[t+1]),
+      .request_in_we(request_we[t+1]),
+      .request_in_addr(request_addr[t+1]),
+      .request_in_wdata(request_wdata[t+1]),
+      .request_out_valid(request_valid[t]),
+      .request_out_we(request_we[t]),
+      .request_out_addr(request_addr[t]),
+      .request_out_wdata(request_wdata[t]),
+      .reply_in_valid(reply_valid[t]),
+      .reply_in_rdata(reply_rdata[t]),
+      .reply_out_valid(reply_valid[t+1]),
+      .reply_out_rdata(reply_rdata[t+1])
     );
 
     assign point_i[t] = channel_point_i;
     assign point_q[t] = channel_point_q;
     assign class_point_i[t] = point_i[t][39:16];
     assign class_point_q[t] = point_q[t][39:16];
-    assign register_point_i[t] = point_i[t][39:8];
-    assign register_point_q[t] = point_q[t][39:8];
   end
 
   readout_controller #(
@@ -161,11 +175,9 @@ module rx_core #(
     .seq_trig_reset(seq_trig_reset),
     .seq_trig_ready(seq_trig_ready),
     .readout_len_config(readout_len_config),
-    .freq_config(freq_config),
     .trigger_accepted(trigger_accepted),
     .trigger_set(trigger_set),
     .readout_len(readout_len),
-    .freq(freq),
     .mark_qubits(mark_qubits),
     .clear_marks(clear_marks),
     .pop(pop),
@@ -193,9 +205,9 @@ module rx_core #(
     .trigger_accepted(trigger_accepted),
     .trigger_set(trigger_set),
     .boundary_valid(boundary_valid),
-    .boundary_we(mem_we),
-    .boundary_addr(mem_addr),
-    .boundary_wdata(mem_wdata),
+    .boundary_we(boundary_we),
+    .boundary_addr(boundary_addr),
+    .boundary_wdata(boundary_wdata),
     .boundary_done(boundary_done),
     .boundary_rdata(boundary_rdata),
     .label_valid(label_valid),
@@ -267,19 +279,19 @@ module rx_core #(
     .readout_len(readout_len_config),
     .reset_enable(reset_enable),
     .retry_limit(retry_limit),
-    .freq(freq_config),
     .failed_clear(failed_clear),
     .not_idle(not_idle),
     .failed(failed),
-    .point_i(register_point_i),
-    .point_q(register_point_q),
-    .mem_valid(mem_valid),
-    .mem_we(mem_we),
-    .mem_addr(mem_addr),
-    .mem_wdata(mem_wdata),
-    .mem_done(mem_done),
-    .mem_rdata(mem_rdata),
+    .tone_valid(request_valid[TONES]),
+    .tone_we(request_we[TONES]),
+    .tone_addr(request_addr[TONES]),
+    .tone_wdata(request_wdata[TONES]),
+    .tone_done(reply_valid[TONES]),
+    .tone_rdata(reply_rdata[TONES]),
     .boundary_valid(boundary_valid),
+    .boundary_we(boundary_we),
+    .boundary_addr(boundary_addr),
+    .boundary_wdata(boundary_wdata),
     .boundary_done(boundary_done),
     .boundary_rdata(boundary_rdata)
   );

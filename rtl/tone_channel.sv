@@ -7,17 +7,77 @@ module tone_channel (
   input  logic signed [11:0] sample_q,
   input  logic sample_first,
   input  logic sample_last,
-  input  logic [31:0] freq,
   output logic point_valid,
   output logic signed [39:0] point_i,
   output logic signed [39:0] point_q,
-  input  logic mem_valid,
-  input  logic mem_we,
-  input  logic [7:0] mem_addr,
-  input  logic [31:0] mem_wdata,
-  output logic mem_done,
-  output logic [31:0] mem_rdata
+
+  input  logic [3:0] tone,
+  input  logic request_in_valid,
+  input  logic request_in_we,
+  input  logic [15:0] request_in_addr,
+  input  logic [31:0] request_in_wdata,
+  output logic request_out_valid,
+  output logic request_out_we,
+  output logic [15:0] request_out_addr,
+  output logic [31:0] request_out_wdata,
+  input  logic reply_in_valid,
+  input  logic [31:0] reply_in_rdata,
+  output logic reply_out_valid,
+  output logic [31:0] reply_out_rdata
 );
+
+  // tone bus stage
+  // every request passes on westward, and only the tone that it addresses acts on it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_out_valid <= 1'b0;
+    end else begin
+      request_out_valid <= request_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_out_we <= request_in_we;
+    request_out_addr <= request_in_addr;
+    request_out_wdata <= request_in_wdata;
+  end
+
+  // own addresses
+  logic config_space;
+  logic freq_hit;
+  logic point_i_hit;
+  logic point_q_hit;
+  logic register_hit;
+  logic kernel_hit;
+  logic [31:0] register_value;
+
+  assign config_space = request_out_addr[15:12] == 4'h1;
+  assign freq_hit = config_space && request_out_addr[11:0] == 12'h010 + 12'(tone);
+  assign point_i_hit = config_space && request_out_addr[11:0] == 12'h020 + 12'(2 * tone);
+  assign point_q_hit = config_space && request_out_addr[11:0] == 12'h021 + 12'(2 * tone);
+  assign register_hit = request_out_valid && (freq_hit || point_i_hit || point_q_hit);
+  assign kernel_hit = request_out_valid && request_out_addr[15:12] == 4'h4 && request_out_addr[11:8] == tone;
+
+  // frequency word, kept through the domain reset
+  logic [31:0] freq;
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      freq <= '0;
+    end else if (register_hit && request_out_we && freq_hit) begin
+      freq <= request_out_wdata;
+    end
+  end
+
+  always_comb begin
+    register_value = freq;
+    if (point_i_hit) begin
+      register_value = point_i[39:8];
+    end
+    if (point_q_hit) begin
+      register_value = point_q[39:8];
+    end
+  end
 
   // local copy of the broadcast
   logic signed [11:0] input_i;
@@ -29,8 +89,8 @@ module tone_channel (
   end
 
   // readout flags, bit s for the sample in stage s, stage 0 being the local copy
-  logic [6:0] first_stage;
-  logic [8:0] last_stage;
+  logic [7:0] first_stage;
+  logic [9:0] last_stage;
   logic [1:0] valid_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -39,8 +99,8 @@ module tone_channel (
       last_stage <= '0;
       valid_stage <= '0;
     end else begin
-      first_stage <= {first_stage[5:0], sample_first};
-      last_stage <= {last_stage[7:0], sample_last};
+      first_stage <= {first_stage[6:0], sample_first};
+      last_stage <= {last_stage[8:0], sample_last};
       valid_stage[0] <= sample_first || (valid_stage[0] && !last_stage[0]);
       valid_stage[1] <= valid_stage[0];
     end
@@ -49,8 +109,7 @@ module tone_channel (
   // phase accumulator
   // phase holds n*freq while stage 0 holds sample n. sample 0 looks up phase 0
   // without it, which gives the accumulator a cycle. freq is copied at the first
-  // sample because the readout controller takes the next readout's value while
-  // this readout is still in the pipeline.
+  // sample, so that a write during the readout waits for the next one.
   logic [31:0] readout_freq;
   logic [31:0] phase;
 
@@ -174,11 +233,21 @@ module tone_channel (
     .result(mixed_q)
   );
 
+  // mixer output held one cycle to meet the registered kernel word
+  logic signed [15:0] aligned_i;
+  logic signed [15:0] aligned_q;
+
+  always_ff @(posedge clk) begin
+    aligned_i <= mixed_i;
+    aligned_q <= mixed_q;
+  end
+
   // kernel read, word n for sample n
   logic kernel_read;
   logic [7:0] kernel_address;
   logic [7:0] next_kernel_address;
   logic [31:0] kernel_word;
+  logic [31:0] kernel_weight;
 
   assign next_kernel_address = first_stage[1] ? 8'd0 : kernel_address + 8'd1;
 
@@ -204,6 +273,8 @@ module tone_channel (
   logic write_blocked;
   logic port0_enable;
   logic port0_latched;
+  logic kernel_done;
+  logic [31:0] kernel_rdata;
 
   assign write_blocked = access_write && valid_stage[1] && next_kernel_address == access_address;
 
@@ -213,24 +284,24 @@ module tone_channel (
       access_write <= 1'b0;
       port0_enable <= 1'b0;
       port0_latched <= 1'b0;
-      mem_done <= 1'b0;
+      kernel_done <= 1'b0;
     end else begin
-      if (mem_valid) begin
+      if (kernel_hit) begin
         access_pending <= 1'b1;
-        access_write <= mem_we;
+        access_write <= request_out_we;
       end else if (access_pending && !write_blocked) begin
         access_pending <= 1'b0;
       end
       port0_enable <= access_pending && !write_blocked;
       port0_latched <= port0_enable;
-      mem_done <= port0_latched;
+      kernel_done <= port0_latched;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (mem_valid) begin
-      access_address <= mem_addr;
-      access_data <= mem_wdata;
+    if (kernel_hit) begin
+      access_address <= request_out_addr[7:0];
+      access_data <= request_out_wdata;
     end
   end
 
@@ -241,11 +312,38 @@ module tone_channel (
     .p0_we(access_write),
     .p0_addr(access_address),
     .p0_wdata(access_data),
-    .p0_rdata(mem_rdata),
+    .p0_rdata(kernel_rdata),
     .p1_en(kernel_read),
     .p1_addr(kernel_address),
     .p1_rdata(kernel_word)
   );
+
+  // reply chain stage
+  // one request is in flight at a time, so an own reply never meets one from the west
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_out_valid <= 1'b0;
+    end else begin
+      reply_out_valid <= reply_in_valid || register_hit || kernel_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (register_hit) begin
+      reply_out_rdata <= register_value;
+    end else if (kernel_done) begin
+      reply_out_rdata <= kernel_rdata;
+    end else begin
+      reply_out_rdata <= reply_in_rdata;
+    end
+  end
+
+  // second kernel register
+  // the capture register stays at the macro pins, and this one is placed with the
+  // multipliers, so that the tone can stand a segment away from its kernel
+  always_ff @(posedge clk) begin
+    kernel_weight <= kernel_word;
+  end
 
   // complex kernel multiply
   logic signed [15:0] weight_i;
@@ -253,8 +351,8 @@ module tone_channel (
   logic signed [32:0] weighted_i;
   logic signed [32:0] weighted_q;
 
-  assign weight_i = kernel_word[15:0];
-  assign weight_q = kernel_word[31:16];
+  assign weight_i = kernel_weight[15:0];
+  assign weight_q = kernel_weight[31:16];
 
   sum_of_products #(
     .A_WIDTH(16),
@@ -262,9 +360,9 @@ module tone_channel (
     .SUBTRACT(1'b1)
   ) u_kernel_i (
     .clk(clk),
-    .a0(mixed_i),
+    .a0(aligned_i),
     .b0(weight_i),
-    .a1(mixed_q),
+    .a1(aligned_q),
     .b1(weight_q),
     .result(weighted_i)
   );
@@ -275,9 +373,9 @@ module tone_channel (
     .SUBTRACT(1'b0)
   ) u_kernel_q (
     .clk(clk),
-    .a0(mixed_i),
+    .a0(aligned_i),
     .b0(weight_q),
-    .a1(mixed_q),
+    .a1(aligned_q),
     .b1(weight_i),
     .result(weighted_q)
   );
@@ -295,7 +393,7 @@ module tone_channel (
     if (!rst_n) begin
       restart <= '0;
     end else begin
-      restart <= {4{first_stage[6]}};
+      restart <= {4{first_stage[7]}};
     end
   end
 
@@ -312,7 +410,7 @@ module tone_channel (
     if (!keep_rst_n) begin
       point_i <= '0;
       point_q <= '0;
-    end else if (last_stage[8]) begin
+    end else if (last_stage[9]) begin
       point_i <= sum_i;
       point_q <= sum_q;
     end
@@ -322,7 +420,7 @@ module tone_channel (
     if (!rst_n) begin
       point_valid <= 1'b0;
     end else begin
-      point_valid <= last_stage[8];
+      point_valid <= last_stage[9];
     end
   end
 

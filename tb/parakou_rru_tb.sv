@@ -26,7 +26,7 @@ module parakou_rru_tb;
 
   // rx edges from a readout's last sample past its decision, with margin
   localparam int DECISION_EDGES = 40;
-  localparam int HOLD_EDGES = 12;
+  localparam int HOLD_EDGES = 13;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
