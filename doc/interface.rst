@@ -168,7 +168,7 @@ A trigger is accepted at a rising edge of ``rx_clk`` at which ``seq_trig_valid``
 
 ``seq_trig_ready`` is high exactly when all of the following hold: the rx domain is out of reset and not draining, no abort record is left to be written, the result FIFO's free entries exceed the readouts in flight, the descriptor queue has a free entry, and no readout integrates a sample at the accepting edge. A readout accepted at edge ``t`` integrates the samples at edges ``t`` to ``t+LEN-1``, so the next trigger can be accepted at edge ``t+LEN`` and back-to-back readouts take exactly ``LEN`` cycles each.
 
-Each accepted trigger yields exactly one record, in the order of acceptance: a result record, or an abort record if an rx domain reset cut the readout off. The holding registers take a readout's sums at the 12th rising edge after the edge at which its last sample was at the pins. This edge is the start of the feedback latency.
+Each accepted trigger yields exactly one record, in the order of acceptance: a result record, or an abort record if an rx domain reset cut the readout off. The holding registers take a readout's sums at the 13th rising edge after the edge at which its last sample was at the pins. This edge is the start of the feedback latency.
 
 The re-measurement request ``seq_meas_valid`` is high for one cycle when one or more qubits have completed a reset pulse and await re-measurement. ``seq_meas_qubits`` names them. The port has no ready: the chip sequencer answers with a later trigger. Only a readout that is accepted after the request counts as that qubit's re-measurement.
 
@@ -177,7 +177,7 @@ Signal processing
 
 All arithmetic is two's complement and exact unless a shift is stated. ``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
 
-NCO. Tone ``t`` has a 32-bit phase ``p(n) = n * FREQ[t] mod 2^32`` for sample ``n`` of the readout, so the phase is 0 at sample 0. ``FREQ[t]`` is the register's value at the accepting edge. With ``k = p(n)[31:22]``, the NCO gives ``c = round(32767 * cos(2*pi*k/1024))`` and ``s = round(32767 * sin(2*pi*k/1024))``, as 16-bit values, with ``round`` taking halves away from zero.
+NCO. Tone ``t`` has a 32-bit phase ``p(n) = n * FREQ[t] mod 2^32`` for sample ``n`` of the readout, so the phase is 0 at sample 0. ``FREQ[t]`` is the value that the register holds when sample 0 reaches tone ``t``, after the third rising edge that follows the accepting edge. With ``k = p(n)[31:22]``, the NCO gives ``c = round(32767 * cos(2*pi*k/1024))`` and ``s = round(32767 * sin(2*pi*k/1024))``, as 16-bit values, with ``round`` taking halves away from zero.
 
 Mixer. With the sample ``x = (xi, xq)`` from ``adc_i`` and ``adc_q``:
 
@@ -276,6 +276,29 @@ Register port
 An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block starts an access at the second edge that samples ``csr_req`` high. It raises ``csr_ack`` with ``csr_rdata`` and ``csr_err`` one edge after the access is done, and only at an edge that samples ``csr_req`` high. It holds them until it sees ``csr_req`` low, then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn at the first edge that samples it low: ``csr_ack`` never rises for it, and a remote access that has not yet been sent to its domain is not sent. A withdrawn write that was already sent, or a local write, can take effect. After a withdrawn request the host keeps ``csr_req`` low for at least one rising edge of ``reg_clk`` before it raises the next one.
 
 ``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits until its line is idle, at most 1,024 ``tx_clk`` cycles (about 512 ``reg_clk`` cycles).
+
+In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary memory are served where the register crossing enters the domain, east of the tones, and each tone's FREQ, POINT_I, POINT_Q and kernel memory by the tone's own channel. An access to a tone travels from tone ``TONES-1`` towards tone 0 through one register per tone, and its reply comes back the same way, so its service time grows with the tone's distance from the crossing. The table gives the time from the ``rx_clk`` edge at which rx takes the request to the edge of its reply. The synchronizers of the crossing add to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``rx_clk`` cycles
+     - at ``TONES = 8``
+   * - READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS, and every access that fails in rx
+     - 1
+     - 1
+   * - boundary memory
+     - 5
+     - 5
+   * - FREQ, POINT_I or POINT_Q of tone ``t``
+     - ``2*(TONES-t) + 2``
+     - 4 to 18
+   * - kernel memory of tone ``t``
+     - ``2*(TONES-t) + 6``, and one more for a write that meets a readout's read of the same word
+     - 8 to 22, or 23 with the wait
+
+The longest, ``2*TONES + 7`` cycles (240 ns at 10 tones), lies far inside the 1,024-cycle timeout.
 
 Address map
 ~~~~~~~~~~~
@@ -401,8 +424,12 @@ Where requests meet
      - outcome
    * - a kernel or boundary word is written while a readout reads that memory
      - the write completes. Each word that the readout reads is the old or the new one, and the order is free. The write is delayed by one cycle where it would meet a read of the same word.
-   * - READOUT_LEN or FREQ is written during a readout
-     - the readout keeps the values taken at its accepting edge
+   * - READOUT_LEN is written during a readout
+     - the readout keeps the length taken at its accepting edge
+   * - FREQ is written while a trigger is accepted
+     - a write acknowledged before the accepting edge applies to the readout, and one whose ``csr_req`` rises after that edge does not. A write whose ``csr_req`` rose before the accepting edge and whose ``csr_ack`` rises after it may apply or not, so a write acknowledged after the acceptance can still apply. In rx, the write applies if it is taken into the tone's register at or before the third ``rx_clk`` edge after the accepting edge.
+   * - FREQ is written during a readout
+     - the readout keeps the value that it took when its sample 0 reached the tone
    * - a pulse-memory word is written while its line plays
      - the word is posted into the line's write slot and acknowledged at once, and written in the first cycle in which the line leaves its port 0 idle. The playing pulse uses the old word. A pulse that waits behind the playing one uses the old or the new word, and the order is free. A second write while the slot is full waits until the slot is written.
    * - a pulse memory is read while its line plays or has requests waiting

@@ -27,7 +27,7 @@ Units
    * - tone channel, one per tone
      - rx
      - ``tone_channel``
-     - 32-bit NCO with its phase reset at the trigger, complex mixer, complex kernel multiply, two 40-bit accumulators with holding registers, kernel memory
+     - frequency register, 32-bit NCO with its phase reset at the trigger, complex mixer, complex kernel multiply, two 40-bit accumulators with holding registers, kernel memory with its load and readback, one stage of the tone bus
    * - readout controller
      - rx
      - ``readout_controller``
@@ -43,7 +43,7 @@ Units
    * - rx bridge
      - rx
      - ``rx_bridge``
-     - configuration registers, points, kernel and boundary memory load and readback
+     - readout length, reset enable, retry limit and reset status registers, boundary memory load and readback, head of the tone bus
    * - result path
      - rx, reg
      - ``record_writer``, ``result_fifo``, ``result_port``
@@ -72,7 +72,11 @@ Data flow
 
 Two readouts can be in flight at once, one integrating and one being classified and recorded. All that belongs to a readout travels with it in its descriptor: tag, calibration set, reset flag and the qubits that awaited re-measurement when it was accepted. The descriptor queue holds two entries and is kept through an rx domain reset, so a readout that was cut off still gets its abort record.
 
-The holding registers take each accumulator's sum in the cycle after the readout's last sample has been integrated, so the next trigger is accepted without a gap. The classifier prefetches the next readout's coefficients into its idle bank from the trigger onward and swaps banks when the previous readout's last point has entered. Two coefficients share a word, so the set of eight qubits takes 24 words and the prefetch takes under 32 cycles, which is the shortest readout.
+The holding registers take each accumulator's sum in the cycle after the readout's last sample has been integrated, so the next trigger is accepted without a gap. Each tone copies its frequency register when sample 0 reaches it, and no other copy of the frequency is taken. The classifier prefetches the next readout's coefficients into its idle bank from the trigger onward and swaps banks when the previous readout's last point has entered. Two coefficients share a word, so the set of eight qubits takes 24 words and the prefetch takes under 32 cycles, which is the shortest readout.
+
+Register accesses reach the tones over the tone bus. The rx bridge passes an access to a tone's frequency, points or kernel memory into a request pipeline that runs west through every tone, from tone ``TONES-1`` to tone 0, with one register stage in each tone. The addressed tone serves it and puts its reply into a chain that runs east through every tone back to the bridge, again with one stage in each tone, and the other tones pass it on. Only one access is in flight at a time, because the register crossing sends the next request only after the reply. The bridge serves its own registers and the boundary memory directly.
+
+No path of the tone bus or of a tone's configuration crosses more than one tone in a cycle, so each tone can be placed in a band segment of its own. The bus is ordered for tones placed along the band in index order, tone 0 at the west end, with the bridge, the readout controller and the classifier east of the last tone. The access times that follow from the bus are given in the interface document.
 
 Memories
 --------
@@ -102,6 +106,8 @@ Memories
      - reads of odd samples
 
 Both ports of a memory run on its domain's clock. Read data leaves the macro after the falling edge, so a read has half a cycle for the macro and the wire to its capture register, which is placed at the macro's pins. Every macro sits behind a wrapper (``sram_256x32``, ``sram_512x32``).
+
+A kernel's port 1 word passes a second register in its tone channel, placed with the kernel multiply, so that the tone can stand up to one band segment away from its kernel. The mixer output waits one cycle to meet it, and the holding registers take the sums 13 ``rx_clk`` cycles after the last sample was at the pins, one cycle later than with the capture register alone.
 
 A playing pulse owns both ports of its memory. A load into a pulse memory is posted into the player's write slot, acknowledged, and written in the first cycle in which port 0 is idle. A readback waits until the line is idle, at most the line's longest sequence of four pulses of 256 cycles each, 1,024 ``tx_clk`` cycles or about 512 ``reg_clk`` cycles. The register port's timeout of 1,024 ``reg_clk`` cycles lies above that wait.
 
@@ -260,7 +266,7 @@ Classify-to-pulse feedback runs the length of the strip and through the rx to tx
    * - total
      - 17 rx + 7 tx = 221.1 ns
 
-The margin is 3 rx and 1 tx cycles, 36.7 ns.
+The margin is 3 rx and 1 tx cycles, 36.7 ns. The budget starts at the holding registers, so the second kernel register, which lies before them, does not enter it.
 
 Floorplan
 ---------
