@@ -25,7 +25,7 @@ export CELL_LEF := $(KIT)/sky130_fd_sc_hd.lef
 
 .PHONY: synth floorplan place clock-tree route gds early check-floorplan check-floorplan-case check-clocks check-clocks-case \
 	check-utilization check-utilization-case signoff power-sources placement-image layout-image clean \
-	handoff handoff-check handoff-check-case pin-orders
+	handoff handoff-check handoff-check-case pin-orders area-budget area-budget-case
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -151,6 +151,24 @@ check-utilization: $(BUILD)/final.def
 check-utilization-case: $(BUILD)/final.def
 	! PNR="$(PNR)" scripts/check_utilization $< 50 1 > $(BUILD)/check_utilization_case.log
 	grep "^FAIL utilization: .* is outside 50% +-1" $(BUILD)/check_utilization_case.log
+
+# cell area by unit and floorplan zone, as list-tables for the specification
+# It reads the stages of an existing build and writes nothing there.
+BUDGET_FLAGS = --lef $(CELL_LEF) $(SRAM_LEFS:%=--lef %)
+BUDGET_STAGES = --stage synthesized=$(BUILD)/synth.v --stage "after scan swap=$(BUILD)/scan_swap.def" \
+	--stage "detailed placement=$(BUILD)/placed.def" --stage "clock tree=$(BUILD)/clock_tree.def" \
+	--stage routed=$(BUILD)/final.def
+
+area-budget:
+	python3 scripts/area_budget.py $(BUDGET_FLAGS) $(BUDGET_STAGES) --rst
+
+# the budget must stop on a cell whose master is in no LEF
+area-budget-case:
+	mkdir -p build/area_budget_case
+	sed '0,/ sky130_fd_sc_hd__a21oi_1 / s// sky130_fd_sc_hd__a21oi_9 /' $(BUILD)/placed.def > build/area_budget_case/placed.def
+	! python3 scripts/area_budget.py $(BUDGET_FLAGS) --stage placed=build/area_budget_case/placed.def \
+	    > /dev/null 2> build/area_budget_case/stderr.txt
+	grep "^area_budget: masters in no LEF: sky130_fd_sc_hd__a21oi_9$$" build/area_budget_case/stderr.txt
 
 # whole sign-off from a clean build
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
