@@ -58,6 +58,7 @@ module domain_control #(
   logic                 gate_clear_n;
   logic                 gate_rst_n;
   logic                 domain_arst_n;
+  logic                 domain_open;
   logic                 gate_enable;
   logic                 gate_open_seen;
   logic                 gate_open_last;
@@ -176,16 +177,15 @@ module domain_control #(
   end
 
   // findings on this clock
-  // absent clears the gate enable, and the cleared enable asserts the domain reset.
-  // the outputs must take their reset values before the clock returns, because a
-  // closed gate behind old outputs lets partners complete handshakes that the logic
-  // never sees. both clears reach a reset synchronizer through an AND of register
-  // outputs that switch at our own edges or while our clock is stopped or
-  // returning, so its inputs can switch together only at a return
+  // absent clears domain_open, and the cleared level asserts the domain reset at
+  // once, so the outputs take their reset values before a stopped clock returns.
+  // a closed gate behind old outputs would let partners complete handshakes that
+  // the logic never sees. the gate itself closes only on this clock, through the
+  // synchronizer below, because a clear while the clock runs could fall in the
+  // setup or hold window of the gate's latch
   assign gate_clear_n = monitor_rst_n
                         && !(a_finds_us_absent && !ignore_a)
                         && !(b_finds_us_absent && !ignore_b);
-  assign domain_arst_n = released && (gate_clear_n || gate_enable);
 
   reset_synchronizer u_reset_gate (
     .clk       (clk),
@@ -195,14 +195,27 @@ module domain_control #(
     .rst_n_out (gate_rst_n)
   );
 
-  // a gate closed by absent restarts the hold, so that the domain is reset
-  // before the gate opens again even when its own-stop detection stays quiet
+  // held low from a finding until the next release, so that a short finding
+  // still gives a whole domain reset
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
+      domain_open <= 1'b0;
+    end else if ((release_next && !released) || first_release) begin
+      domain_open <= 1'b1;
+    end
+  end
+
+  assign domain_arst_n = released && domain_open;
+
+  // a cleared domain_open closes the gate and restarts the hold, so that the
+  // domain is reset before the gate opens again even when its own-stop
+  // detection stays quiet
   sync_2ff #(
     .WIDTH (1)
   ) u_sync_gate (
     .clk   (clk),
     .rst_n (monitor_rst_n),
-    .d     (gate_enable),
+    .d     (domain_open),
     .q     (gate_open_seen)
   );
 
@@ -323,10 +336,10 @@ module domain_control #(
   // root gate, opened by the release and closed by absent or a requested stop
   // it also runs through the first reset after rst_n, so that kept state and the
   // status synchronizers leave reset long before the operating logic
-  always_ff @(posedge clk or negedge gate_rst_n) begin
-    if (!gate_rst_n) begin
+  always_ff @(posedge clk or negedge monitor_rst_n) begin
+    if (!monitor_rst_n) begin
       gate_enable <= 1'b0;
-    end else if (gate_close) begin
+    end else if (gate_close || gate_shut) begin
       gate_enable <= 1'b0;
     end else if ((release_next && !released) || gate_reopen || first_release) begin
       gate_enable <= 1'b1;

@@ -68,9 +68,9 @@ input_ns = [0.0, 20.0]
 [[crossing]]
 scheme = "reset"
 from = ["*.u_monitor_a.absent", "*.u_monitor_b.absent"]
-to = ["*.u_reset_gate.first_stage", "*.u_reset_gate.second_stage", "*.u_reset_domain.first_stage", "*.u_reset_domain.second_stage"]
+to = ["*.u_reset_gate.first_stage", "*.u_reset_gate.second_stage"]
 modes = ["func"]
-reason = "a partner's clock monitor asserts the gate and domain reset synchronizers of a domain whose clock it finds stopped, and each synchronizer releases on its own clock"
+reason = "a partner's clock monitor asserts the reset synchronizer that clears the domain's open level, which asserts the domain reset, when it finds the domain's clock stopped, and the synchronizer releases on its own clock. The domain reset synchronizer is driven from registers of its own clock, and the gate enable is closed through a two-flop synchronizer of that level"
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.u_heartbeat.gray"]
