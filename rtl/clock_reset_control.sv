@@ -20,6 +20,9 @@ module clock_reset_control (
   output logic       reg_gclk,
   output logic       reg_rst_n,
   output logic       reg_keep_rst_n,
+  output logic       rx_released,
+  output logic       tx_released,
+  output logic       reg_released,
 
   output logic       rx_running,
   output logic       tx_running,
@@ -52,8 +55,6 @@ module clock_reset_control (
   logic reg_tx_stopped;
 
   // domain status
-  logic       rx_released;
-  logic       tx_released;
   logic       rx_stop_done;
   logic       tx_stop_done;
   logic [7:0] rx_reset_count_gray;
@@ -175,7 +176,7 @@ module clock_reset_control (
     .gclk                 (reg_gclk),
     .domain_rst_n         (reg_rst_n),
     .keep_rst_n           (reg_keep_rst_n),
-    .released             (),
+    .released             (reg_released),
     .reset_count_gray     (reg_reset_count_gray)
   );
 

@@ -4,6 +4,7 @@ module handshake_receiver #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   keep_rst_n,
+  input  logic                   released,
 
   input  logic                   req,
   input  logic                   enable,
@@ -54,9 +55,11 @@ module handshake_receiver #(
     end
   end
 
-  assign issue = state == IDLE && req_seen && alive && enable;
-  assign refuse = state == IDLE && req_seen && !alive;
-  assign lost = state == SERVE && !held;
+  // the state takes no step from alive, held or complete while released is low,
+  // so a domain reset that asserts in the middle of a cycle cannot catch it
+  assign issue = state == IDLE && req_seen && alive && enable && released;
+  assign refuse = state == IDLE && req_seen && !alive && released;
+  assign lost = state == SERVE && !held && released;
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
@@ -82,7 +85,7 @@ module handshake_receiver #(
             ack <= 1'b1;
             ack_aborted <= 1'b1;
             ack_reply <= '0;
-          end else if (complete) begin
+          end else if (complete && released) begin
             state <= ANSWERED;
             ack <= 1'b1;
             ack_aborted <= 1'b0;

@@ -5,6 +5,7 @@ module handshake_sender #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   keep_rst_n,
+  input  logic                   released,
 
   input  logic                   start,
   input  logic [DATA_WIDTH-1:0]  data,
@@ -54,7 +55,7 @@ module handshake_sender #(
     end else begin
       case (state)
         IDLE: begin
-          if (start) begin
+          if (start && released) begin
             state <= REQUEST;
             req <= 1'b1;
             req_data <= data;
@@ -82,7 +83,7 @@ module handshake_sender #(
       aborted <= 1'b0;
       reply <= '0;
     end else begin
-      if (start && state == IDLE) begin
+      if (start && released && state == IDLE) begin
         owned <= 1'b1;
       end else if (answered) begin
         owned <= 1'b0;

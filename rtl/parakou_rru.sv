@@ -49,6 +49,9 @@ module parakou_rru #(
   logic reg_gclk;
   logic reg_rst_n;
   logic reg_keep_rst_n;
+  logic rx_released;
+  logic tx_released;
+  logic reg_released;
 
   // drain and stop
   logic rx_stop_req;
@@ -140,6 +143,9 @@ module parakou_rru #(
     .reg_gclk              (reg_gclk),
     .reg_rst_n             (reg_rst_n),
     .reg_keep_rst_n        (reg_keep_rst_n),
+    .rx_released           (rx_released),
+    .tx_released           (tx_released),
+    .reg_released          (reg_released),
     .rx_running            (rx_running),
     .tx_running            (tx_running),
     .rx_serving            (rx_serving),
@@ -157,6 +163,7 @@ module parakou_rru #(
     .clk                   (reg_gclk),
     .rst_n                 (reg_rst_n),
     .keep_rst_n            (reg_keep_rst_n),
+    .released              (reg_released),
     .csr_req               (csr_req),
     .csr_we                (csr_we),
     .csr_addr              (csr_addr),
@@ -194,6 +201,7 @@ module parakou_rru #(
     .send_clk           (reg_gclk),
     .send_rst_n         (reg_rst_n),
     .send_keep_rst_n    (reg_keep_rst_n),
+    .send_released      (reg_released),
     .start              (rx_request_start),
     .we                 (csr_bus_we),
     .addr               (csr_bus_addr),
@@ -205,6 +213,7 @@ module parakou_rru #(
     .receive_clk        (rx_gclk),
     .receive_rst_n      (rx_rst_n),
     .receive_keep_rst_n (rx_keep_rst_n),
+    .receive_released   (rx_released),
     .bus_valid          (rx_bus_valid),
     .bus_we             (rx_bus_we),
     .bus_addr           (rx_bus_addr),
@@ -218,6 +227,7 @@ module parakou_rru #(
     .send_clk           (reg_gclk),
     .send_rst_n         (reg_rst_n),
     .send_keep_rst_n    (reg_keep_rst_n),
+    .send_released      (reg_released),
     .start              (tx_request_start),
     .we                 (csr_bus_we),
     .addr               (csr_bus_addr),
@@ -229,6 +239,7 @@ module parakou_rru #(
     .receive_clk        (tx_gclk),
     .receive_rst_n      (tx_rst_n),
     .receive_keep_rst_n (tx_keep_rst_n),
+    .receive_released   (tx_released),
     .bus_valid          (tx_bus_valid),
     .bus_we             (tx_bus_we),
     .bus_addr           (tx_bus_addr),
@@ -243,6 +254,7 @@ module parakou_rru #(
       .send_clk           (rx_gclk),
       .send_rst_n         (rx_rst_n),
       .send_keep_rst_n    (rx_keep_rst_n),
+      .send_released      (rx_released),
       .request            (pulse_req[q]),
       .request_kind       (pulse_req_kind[q]),
       .busy               (pulse_busy[q]),
@@ -252,6 +264,7 @@ module parakou_rru #(
       .receive_clk        (tx_gclk),
       .receive_rst_n      (tx_rst_n),
       .receive_keep_rst_n (tx_keep_rst_n),
+      .receive_released   (tx_released),
       .stop_req           (tx_stop_req),
       .start              (pulse_start[q]),
       .start_kind         (pulse_start_kind[q]),
@@ -260,17 +273,18 @@ module parakou_rru #(
   end
 
   result_fifo u_result_fifo (
-    .write_clk   (rx_gclk),
-    .write_rst_n (rx_keep_rst_n),
-    .rec_valid   (rec_valid),
-    .rec_data    (rec_data),
-    .rec_free    (rec_free),
-    .read_clk    (reg_gclk),
-    .read_rst_n  (reg_keep_rst_n),
-    .pop         (result_pop),
-    .head_data   (result_head),
-    .next_data   (result_next),
-    .count       (result_count)
+    .write_clk     (rx_gclk),
+    .write_rst_n   (rx_keep_rst_n),
+    .rec_valid     (rec_valid),
+    .rec_data      (rec_data),
+    .rec_free      (rec_free),
+    .read_clk      (reg_gclk),
+    .read_rst_n    (reg_keep_rst_n),
+    .read_released (reg_released),
+    .pop           (result_pop),
+    .head_data     (result_head),
+    .next_data     (result_next),
+    .count         (result_count)
   );
 
   result_port u_result_port (
@@ -291,6 +305,7 @@ module parakou_rru #(
     .clk             (rx_gclk),
     .rst_n           (rx_rst_n),
     .keep_rst_n      (rx_keep_rst_n),
+    .released        (rx_released),
     .scan_en         (scan_en),
     .adc_i           (adc_i),
     .adc_q           (adc_q),
@@ -327,6 +342,7 @@ module parakou_rru #(
     .clk          (tx_gclk),
     .rst_n        (tx_rst_n),
     .keep_rst_n   (tx_keep_rst_n),
+    .released     (tx_released),
     .scan_en      (scan_en),
     .pulse_start  (pulse_start),
     .pulse_kind   (pulse_start_kind),

@@ -2,6 +2,7 @@ module pulse_player (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             keep_rst_n,
+  input  logic             released,
 
   input  logic [1:0]       pulse_start,
   input  logic [1:0]       pulse_kind,
@@ -141,7 +142,8 @@ module pulse_player (
   // posted write slot
   // The slot is cleared at the edge at which the macro takes the write, not
   // when the write is issued, so a domain reset between the two cannot lose it.
-  assign load_accept = load_request & (~slot_valid | write_issue);
+  // the slot takes no step from the bridge or from write_issue while released is low
+  assign load_accept = load_request & released & (~slot_valid | write_issue);
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
@@ -152,7 +154,7 @@ module pulse_player (
       slot_valid <= 1'b1;
       slot_address <= memory_address;
       slot_data <= memory_wdata;
-    end else if (write_issue) begin
+    end else if (write_issue & released) begin
       slot_valid <= 1'b0;
     end
   end

@@ -4,6 +4,7 @@ module pulse_table #(
 ) (
   input  logic                    clk,
   input  logic                    keep_rst_n,
+  input  logic                    released,
 
   input  logic                    write,
   input  logic [INDEX_BITS-1:0]   index,
@@ -15,7 +16,7 @@ module pulse_table #(
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       entries <= '0;
-    end else if (write) begin
+    end else if (write && released) begin
       entries[index % ENTRIES] <= wdata;
     end
   end

@@ -4,6 +4,7 @@ module readout_controller #(
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
+  input  logic released,
 
   input  logic seq_trig_valid,
   input  logic [7:0] seq_trig_tag,
@@ -47,6 +48,8 @@ module readout_controller #(
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [1:0] queue_count;
+  logic [TONES-1:0] marks_set;
+  logic [TONES-1:0] marks_cleared;
 
   logic [8:0] remaining;
   logic [8:0] window_length;
@@ -70,7 +73,7 @@ module readout_controller #(
       trigger_set <= '0;
       trigger_reset <= 1'b0;
     end else begin
-      trigger_accepted <= accept_now;
+      trigger_accepted <= accept_now && released;
       trigger_tag <= seq_trig_tag;
       trigger_set <= seq_trig_set;
       trigger_reset <= seq_trig_reset;
@@ -78,6 +81,8 @@ module readout_controller #(
   end
 
   // descriptor queue
+  assign marks_set = mark_qubits & {TONES{released}};
+  assign marks_cleared = clear_marks & {TONES{released}};
   assign queue_count = write_pointer - read_pointer;
   assign head_valid = queue_count != 2'd0;
   assign head_tag = entry_tag[read_pointer[0]];
@@ -95,13 +100,13 @@ module readout_controller #(
       entry_marks <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        entry_marks[i] <= entry_marks[i] & ~clear_marks;
+        entry_marks[i] <= entry_marks[i] & ~marks_cleared;
       end
       if (trigger_accepted) begin
         entry_tag[write_pointer[0]] <= trigger_tag;
         entry_set[write_pointer[0]] <= trigger_set;
         entry_reset[write_pointer[0]] <= trigger_reset;
-        entry_marks[write_pointer[0]] <= mark_qubits & ~clear_marks;
+        entry_marks[write_pointer[0]] <= marks_set & ~marks_cleared;
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin

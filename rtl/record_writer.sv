@@ -4,6 +4,7 @@ module record_writer #(
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
+  input  logic released,
 
   input  logic label_valid,
   input  logic [3:0] label_qubit,
@@ -73,7 +74,7 @@ module record_writer #(
   assign credit = rec_free != {4'd0, rec_valid};
   assign write_result = mode == RUNNING && record_pending && credit;
   assign write_abort = mode == ABORTING && head_valid && credit;
-  assign pop = write_result || write_abort;
+  assign pop = (write_result || write_abort) && released;
 
   always_comb begin
     label_field = '1;

@@ -5,6 +5,7 @@ module register_port #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        keep_rst_n,
+  input  logic        released,
 
   input  logic        csr_req,
   input  logic        csr_we,
@@ -134,7 +135,7 @@ module register_port #(
   // a request counts only while it is high at this edge and was at the one before
   assign held = req_q && csr_req;
   assign new_access = state == IDLE && held;
-  assign local_write = new_access && to_local && local_hit && local_writable && we_q;
+  assign local_write = new_access && to_local && local_hit && local_writable && we_q && released;
 
   // local registers keep their value through a reg domain reset
   always_ff @(posedge clk or negedge keep_rst_n) begin

@@ -4,6 +4,7 @@ module reset_sequencer #(
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
+  input  logic released,
 
   input  logic label_valid,
   input  logic [3:0] label_qubit,
@@ -107,7 +108,7 @@ module reset_sequencer #(
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       failed <= '0;
-    end else begin
+    end else if (released) begin
       for (int q = 0; q < TONES; q++) begin
         failed[q] <= give_up[q] || (failed[q] && !failed_clear[q]);
       end
@@ -123,7 +124,7 @@ module reset_sequencer #(
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       request_open <= '0;
-    end else begin
+    end else if (released) begin
       request_open <= send | (request_open & ~pulse_done & (pulse_waiting | pulse_req));
     end
   end

@@ -7,6 +7,7 @@ module result_fifo (
 
   input  logic        read_clk,
   input  logic        read_rst_n,
+  input  logic        read_released,
   input  logic        pop,
   output logic [31:0] head_data,
   output logic [31:0] next_data,
@@ -70,7 +71,7 @@ module result_fifo (
     if (!read_rst_n) begin
       read_pointer <= '0;
       read_gray <= '0;
-    end else if (pop) begin
+    end else if (pop && read_released) begin
       read_pointer <= read_pointer_next;
       read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end

@@ -4,6 +4,7 @@ module rx_bridge #(
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
+  input  logic released,
 
   input  logic bus_valid,
   input  logic bus_we,
@@ -135,7 +136,7 @@ module rx_bridge #(
       reset_enable <= '0;
       retry_limit <= 4'd3;
       freq <= '0;
-    end else if (command && request_we && register_hit) begin
+    end else if (command && request_we && register_hit && released) begin
       if (offset == 12'h000) begin
         readout_len <= length_written;
       end
@@ -153,7 +154,7 @@ module rx_bridge #(
     end
   end
 
-  assign failed_clear = {TONES{command && request_we && register_hit && offset == 12'h003}} & request_wdata[16 +: TONES];
+  assign failed_clear = {TONES{command && request_we && register_hit && offset == 12'h003 && released}} & request_wdata[16 +: TONES];
 
   // memory access
   // target is 0xf for the boundary memory, which no tone number reaches.

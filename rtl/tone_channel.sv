@@ -2,6 +2,7 @@ module tone_channel (
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
+  input  logic released,
   input  logic scan_en,
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,
@@ -312,7 +313,7 @@ module tone_channel (
     if (!keep_rst_n) begin
       point_i <= '0;
       point_q <= '0;
-    end else if (last_stage[8]) begin
+    end else if (last_stage[8] && released) begin
       point_i <= sum_i;
       point_q <= sum_q;
     end

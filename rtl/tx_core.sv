@@ -7,6 +7,7 @@ module tx_core #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  keep_rst_n,
+  input  logic                  released,
   input  logic                  scan_en,
 
   input  logic [TONES-1:0]      pulse_start,
@@ -74,6 +75,7 @@ module tx_core #(
   ) u_table (
     .clk        (clk),
     .keep_rst_n (keep_rst_n),
+    .released   (released),
     .write      (entry_write),
     .index      (entry_index),
     .wdata      (entry_wdata),
@@ -94,6 +96,7 @@ module tx_core #(
       .clk            (clk),
       .rst_n          (rst_n),
       .keep_rst_n     (keep_rst_n),
+      .released       (released),
       .pulse_start    (pulse_start[2*l +: 2]),
       .pulse_kind     (pulse_kind[2*l +: 2]),
       .pi_entry       ({entries[4*l+2], entries[4*l]}),
