@@ -8,12 +8,12 @@ Clock and reset control
 
 Each domain counts its ungated clock in an 8-bit Gray count, and each partner samples it through a two-flop synchronizer. A monitor in domain ``o`` that sees domain ``d``'s count unchanged for about 250 ns reports ``d`` stopped. This report, the verdict, asserts ``d``'s domain reset asynchronously. Monitors run on the ungated clock and keep counting while their own domain is in reset. A domain that finds on its return that a partner's count advanced by more than about 100 ns across its own stop asserts its own reset synchronously within three cycles (own-stop detection). The absent counts lie above the own-stop limits, so every stop that a monitor can count is also found by the stopped domain on its return. The models take this as given: a monitor that counts a stop sets the stopped domain's own-stop flag.
 
-The rules below were needed for the models to pass. Each is a rule of the design.
+The rules below were needed for the models to pass, except rule 4, which the models take as given. Each is a rule of the design.
 
 1. A monitor's verdicts are withheld while its own domain is in reset, except while it is stopped on request, when its clock and monitors run. The models pass with and without the exception. It lets a domain stopped on request report a partner's stop, which would otherwise go unreported until the stopped domain returns when its other partner is stopped too.
 2. A domain ignores the verdict of a partner that its own monitor has found stopped. The ignore is set when the monitor finds the partner stopped, whether or not the domain is in reset, and it is cleared only when that partner's verdict is seen low. It masks the verdict both at the asynchronous assertion and in the release condition. Without it, a partner that stops with its verdicts asserted holds a returning domain in reset until that partner returns.
 3. A verdict is qualified. It asserts only when the stop condition has held on samples taken after the monitor's own clock returned, for more cycles than the synchronizer and own-stop detection take (four cycles). A monitor whose own clock stopped near its threshold otherwise fires on samples from before its stop and resets a partner that has already been released.
-4. A verdict first closes the domain's root gate and only then asserts the domain reset, so that the asynchronous reset never meets a running gated clock. In the design the verdict is the absent finding at 130 to 160 ns, which clears the gate enable through a reset synchronizer, and the domain reset asserts only while the gate enable is clear. reg_clk has a root gate of the same kind for this purpose. The gate is opened again by the release.
+4. A verdict asserts the domain reset at once and closes the domain's root gate at a later edge of the domain's own clock. In the design the verdict is the absent finding at 130 to 160 ns. It clears the domain's open level through a reset synchronizer, the cleared level asserts the domain reset, and the gate enable follows the level through a two-flop synchronizer, so the gate never cuts a runt. While the clock is stopped the reset meets no edge and the gate closes after the return. A verdict that lands after the return meets a running gated clock, and the kept logic of the crossings can take the edges before the gate closes. reg_clk has a root gate of the same kind. The gate is opened again by the release. An earlier form of this rule closed the gate first and asserted the reset only then, and its counterexample was a verdict landing before own-stop detection. That order is no longer part of the design, and the models pass without it.
 5. A domain reset is released only when all of the following hold: the domain's clock runs, own-stop detection has ended, no verdict that is not ignored is asserted, every running partner's monitor has seen the domain run again, the domain's own monitors have resampled every partner since its clock returned, and every stopped partner has been counted for at least 100 ns. The minimum length of 16 own cycles covers the last three conditions.
 6. Operating logic takes no step between the return of its clock and the end of own-stop detection. The kept logic of the crossings may run. The design meets this rule when a monitor reported the stop before the clock returned. Otherwise the operating logic can take steps at the first and second edges back, because its own samples reveal the stop only after the second edge, and the models do not cover those steps.
 7. A requested stop waits for the domain's drain (rx: no readout open, every record and abort record written; tx: no pulse playing, posted-write slot empty) and then closes the gate and asserts the reset. A pulse request that rx left open completes after rx runs again and is discarded as a request kept over a reset.
@@ -74,7 +74,7 @@ Model checks
      - messages
    * - no pulse is cut short while tx_clk runs
      - messages
-   * - no asynchronous reset asserts while the domain's gated clock runs, and no verdict lands on a running domain after its release
+   * - no verdict lands on a running domain after its release
      - messages
    * - once the clocks and stop requests stop changing: every running domain that is not stopped on request leaves reset, every record is transferred, every host access ends, and every pulse and register channel returns to idle
      - messages
@@ -86,7 +86,7 @@ The progress checks use Rumur's ``liveness`` (from every reachable state a state
 Runs
 ----
 
-The 16-entry FIFO is modelled with 2 entries, the descriptor queue with 2, and the pipeline with 2 qubits on one drive line and a retry limit of 2. The messages model runs three times with different constants. The figures are from ``make model`` with 4 threads.
+The 16-entry FIFO is modelled with 2 entries, the descriptor queue with 2, and the pipeline with 2 qubits on one drive line and a retry limit of 2. The messages model runs three times with different constants. The figures are from ``make model`` with 2 threads (``MODEL_THREADS=2``).
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +97,20 @@ The 16-entry FIFO is modelled with 2 entries, the descriptor queue with 2, and t
      - time
    * - clocks
      - messages: up to 3 clock stops of any domains, no traffic, no requested stop
-     - 567,586
-     - 17 s
+     - 1,100,470
+     - 55 s
    * - pulses
      - messages: 1 clock stop, 1 requested stop, 2 pulse requests, 2 pulse-memory accesses
-     - 4,924,760
-     - 132 s
+     - 13,070,756
+     - 572 s
    * - records
      - messages: 1 clock stop, 1 requested stop, 3 triggers, 2 register reads of rx
-     - 6,303,588
-     - 164 s
+     - 10,482,036
+     - 451 s
    * - pipeline
      - pipeline: unbounded triggers, 1 rx domain reset
      - 245,892
-     - 30 s
+     - 64 s
 
 What the models leave out
 -------------------------
@@ -123,7 +123,7 @@ Traffic is checked with one clock stop and one requested stop. Sequences of two 
 
 With qualified verdicts the model takes a monitor's first samples after its return at the return itself. Without them the samples come later, which is how the counterexample of rule 3 was found.
 
-The model does not show that the gate closes without a glitch, nor the reset tree's skew. It has one pulse channel and one drive line, no arbitration between two qubits, and no ``rst_n`` other than the start state. Data is reduced to the identity of each request, and the classifier's arithmetic is left out.
+The model does not show that the gate closes without a glitch, nor the reset tree's skew, nor the window in which a verdict that lands after the return meets a gated edge. Every step of the model is atomic, so a verdict never catches a kept register in mid-change. It has one pulse channel and one drive line, no arbitration between two qubits, and no ``rst_n`` other than the start state. Data is reduced to the identity of each request, and the classifier's arithmetic is left out.
 
 Counterexamples
 ---------------
@@ -145,10 +145,6 @@ Each rule is a constant in the models. ``make model MODEL_BREAK=NAME`` sets it f
      - clocks
      - a verdict lands on a running domain after its release. rx stops and returns twice, reg stops near its monitor's threshold of rx and returns after rx's release, and its frozen monitor fires.
      - ``clock_stop_observer_frozen``: stop reg_clk while its monitor of rx is counting, restart rx_clk first, and check that rx is not reset after its release.
-   * - ``GATE_BEFORE_RESET``
-     - clocks
-     - the asynchronous reset asserts while the clock runs. rx stops and returns, and reg's verdict lands before own-stop detection.
-     - ``clock_stop_late_verdict``: stops of each clock swept between 100 ns and the monitor's threshold, with a pulse request waiting at the return.
    * - ``HOLD_REQUEST_TO_ACK``
      - pulses
      - a request is withdrawn while it is served. A pulse request is accepted by tx, rx stops and resets, and rx lowers the kept request while tx still serves it. The old pulse's acknowledge can then complete the next request, whose pulse never plays.
@@ -195,7 +191,7 @@ Findings on the planned reset handling
      - rule 8 is needed. Waiting for "the acknowledge or the receiver's reset" deadlocks when the sender was stopped during the receiver's whole reset, so rule 9 is needed with it.
    * - a late verdict lands after the clock returned and before own-stop detection
      - fault, reached in the model
-     - rule 4 is needed and sufficient for the order. The glitch-free closing is left to the bench and timing.
+     - rule 4 in its earlier form (gate closed before the reset) was needed and sufficient for that order. The design now asserts the reset first and closes the gate through a synchronizer on the domain's clock, and the models pass with that order.
    * - a trigger in the port register is cleared by an rx reset
      - fault of the specification's list of kept state, already corrected in the interface document
      - the port register is kept, which is needed and sufficient

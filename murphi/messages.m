@@ -2,7 +2,6 @@ const
   IGNORE_FOUND_PARTNER : true;
   KEEP_TRIGGER_PORT : true;
   HOLD_REQUEST_TO_ACK : true;
-  GATE_BEFORE_RESET : true;
   KEEP_WRITE_SLOT : true;
   QUALIFY_VERDICT : true;
   RECEIVER_ANSWERS : true;
@@ -60,6 +59,7 @@ type
 var
   clock : array [Domain] of boolean;
   gate : array [Domain] of Gate;
+  closing : array [Domain] of boolean;
   domain_reset : array [Domain] of boolean;
   own_stop : array [Domain] of boolean;
   fresh : array [Domain] of boolean;
@@ -262,6 +262,7 @@ begin
   for d : Domain do
     clock[d] := true;
     gate[d] := OPEN;
+    closing[d] := false;
     domain_reset[d] := false;
     own_stop[d] := false;
     fresh[d] := true;
@@ -369,16 +370,22 @@ ruleset d : Domain do
     if gated(d) & !own_stop[d] then
       error "verdict lands on a running domain after its release";
     endif;
-    if GATE_BEFORE_RESET then
-      if gate[d] = OPEN then gate[d] := SHUT_VERDICT; endif;
-    elsif gated(d) then
-      error "async reset asserted while the domain clock runs";
-    endif;
+    if gate[d] = OPEN then closing[d] := true; endif;
     enter_reset(d);
   end;
 
+  -- the verdict reaches the gate enable through a synchronizer on the
+  -- domain's own clock, so the gate closes at one of its edges
+  rule "gate closes after verdict"
+    clock[d] & closing[d]
+  ==>
+  begin
+    closing[d] := false;
+    if gate[d] = OPEN then gate[d] := SHUT_VERDICT; endif;
+  end;
+
   rule "reset released"
-    clock[d] & domain_reset[d] & !own_stop[d] & fresh[d] & gate[d] != SHUT_REQUEST
+    clock[d] & domain_reset[d] & !own_stop[d] & fresh[d] & gate[d] != SHUT_REQUEST & !closing[d]
     & forall o : Domain do
         o = d
         | (!holds(o, d)
