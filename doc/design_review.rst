@@ -80,7 +80,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S5
      - A late monitor verdict resets a running domain asynchronously, spread along the strip, and can move the FIFO pointer without removing its descriptor.
      - high
-     - A monitor finds a partner absent after 130 to 160 ns without an edge. The finding clears the partner's gate enable through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the reset meets a closed gate. A stop of 165 ns or more is found before the clock returns while rx or tx runs. A shorter stop can still let the domain take steps at the first and second edges back, as the interface document states.
+     - A monitor finds a partner absent after 130 to 160 ns without an edge. The finding asserts the partner's domain reset at once, and the gate closes on the domain's own clock (S10). A stop of 165 ns or more is found before the clock returns while rx or tx runs. A shorter stop can still let the domain take steps at the first and second edges back, as the interface document states.
      - ``late_verdict``; Murphi model of the messages; random soaks of the clock and reset control
    * - S6
      - An acknowledged pulse-memory load waits in the write slot while a pulse plays, and tx_clk stops. The slot is cleared and the load is lost without an error.
@@ -105,8 +105,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S10
      - tx_clk stops for 143.1 ns with rx and reg running. rx finds tx absent at tx's second edge back, before tx's own-stop reset at the third. The report clears tx's gate enable asynchronously while tx_clk runs, which can cut a runt on the gated clock that drives the kept state, and asserts tx's reset at an arbitrary point of the cycle. With reg as the finder the window reaches the seventh edge back.
      - medium
-     - Not fixed. The specification states it as a known limit with its intended fix: close the gate only through a two-flop synchronizer on the ungated clock, keep the domain reset asynchronous, and qualify the kept registers that sample domain-reset registers with ``released``.
-     - not covered: the RTL gate has no setup or hold window
+     - Fixed. The finding clears a level that asserts the domain reset at once and is held until the release, and the gate enable follows that level through a two-flop synchronizer on the ungated clock, so it changes only at rising edges of that clock. The kept registers that take steps from domain-reset registers are qualified with ``released``. A report that lands between the return and the third edge back still asserts the reset at an arbitrary point while the gated clock runs, which leaves one gated edge in which a kept register can sample a register being cleared, as the specification states under Own-stop detection.
+     - the testbench's gate enable assertion (each gate enable changes only at a rising edge of its ungated clock); the Murphi model of the messages with the verdict asserting the reset before the gate closes; not covered: the residual window, since the RTL registers have no setup or hold time
    * - S11
      - The port is waiting for a read of PI_PULSE, and the reply is registered at the last reg_clk edge before a 128 ns stop. The host drops ``csr_req`` during the stop. At the first edge back the port register still holds the request from before the stop, so ``csr_ack`` rises, and the host's next read of RETRY_LIMIT takes the pulse entry as its answer.
      - medium
@@ -180,5 +180,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - C10
      - In the stop soak, a pulse request whose pulse a tx reset had cut off was ended by the bench at tx's first edge back, while tx answers it only after its release. The label of the next readout, which the sequencer rightly ignores, was then taken as a request, and the pulse of the readout after it showed as unrequested (2 of 1,200 iterations).
      - low
-     - The bench follows the qubit loosely for 600 ns after such an end. The window is not derived from a stated bound on tx's reset.
+     - The bench follows the qubit loosely for 600 ns after such an end. The interface document now bounds the answer (Active reset): with rx_clk and reg_clk running, the request ends in rx at most 335 ns after tx_clk's first edge back. The window is not yet derived from that bound.
      - ``make soak``; a copy of the RTL that replays a cut pulse fails it (``runs/soak.rst``)

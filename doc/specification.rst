@@ -165,7 +165,7 @@ Each domain runs a free-running 8-bit Gray count on its ungated clock, and the o
      - 12
      - 240
 
-The absent finding closes the partner's root gate and asserts its domain reset. The gate enable is cleared through a reset synchronizer, and the domain reset asserts only while the gate enable is clear, so the asynchronous reset meets a closed gated clock. The finding needs one more unchanged sample than its cycle count, so it lands between A + 2 and A + 3 monitor cycles after the partner's last edge, where A is the count in the table: 150 to 160 ns from rx or tx and 200 to 220 ns from reg. The stopped finding reports a clock as not running in STATUS and takes part in the release conditions.
+The absent finding asserts the partner's domain reset and closes its root gate. It clears the domain's open level through a reset synchronizer, and the cleared level asserts the domain reset at once and holds it until the next release. The gate enable sees the level only through a two-flop synchronizer on the ungated clock, so it changes only at a rising edge of that clock. It falls at the third edge after the finding (the fourth when the synchronizer's first stage misses the change), and the gated clock carries no later edge. While the clock is stopped the reset therefore meets a clock without edges, and the gate closes at the third edge back. The finding needs one more unchanged sample than its cycle count, so it lands between A + 2 and A + 3 monitor cycles after the partner's last edge, where A is the count in the table: 150 to 160 ns from rx or tx and 200 to 220 ns from reg. The stopped finding reports a clock as not running in STATUS and takes part in the release conditions.
 
 Monitors run on the ungated clock, are cleared only by ``rst_n`` and keep counting while their own domain is in reset. Their findings are withheld while their own domain is in reset, except while it is stopped on request, when its clock still runs. A domain also ignores a partner's findings once that partner's count has not moved for about 70 ns (8 rx, 7 tx or 3 reg samples), until the partner has run again for 16 of its own cycles and both its findings have cleared. A frozen or stale finding therefore does not hold a domain whose clock runs, and the first clock to return after all three have stopped runs on alone.
 
@@ -178,7 +178,9 @@ The absent counts are set to A = J + 2 of the partner's counts. A partner that f
 
 The first and second edges back can still be steps, when the stop was not reported before the clock returned. What the domain shows after these edges was decided at or before them, while its own samples reveal the stop only after the second edge, so no register can hold these steps back. The interface document gives what each port shows at them.
 
-A report that lands after the return is a known limit of this design. The absent finding clears the gate enable through the asynchronous reset of its synchronizer, so a clear that comes while the domain's clock runs can fall in the setup or hold window of the ``sdlclkp`` latch and give a runt or late edge on the gated clock. That clock also drives the kept state (handshake levels, posted-write slots, the trigger port register, the FIFO write pointer), which no domain reset protects. A reset asserted before the third edge back at an arbitrary point can also catch kept registers that sample domain-reset registers (``trigger_accepted`` from ``seq_trig_ready``, the write slot from ``write_issue``, a receiver's state from ``held``) in mid-change. The fix is to close the gate only through a two-flop synchronizer on the ungated clock while the domain reset stays asynchronous, since own-stop detection already resets the domain at the third edge back, and to qualify those kept registers with ``released``. It changes the reset structure that the crossing rules and the timing constraints name, and was not made in this change. The register-level testbench cannot show the runt, because the RTL gate has no setup or hold window.
+A report that lands after the return cannot cut a runt on the gated clock, because the gate enable changes only at edges of the ungated clock. The gated clock drives the kept state (handshake levels, posted-write slots, the trigger port register, the FIFO pointers), which no domain reset protects. Every kept register that takes a step from a domain-reset register is qualified with ``released``, which changes only at edges of the ungated clock. These are the trigger port register (from ``seq_trig_ready``), the descriptor queue's read pointer and marks, the record output registers, the sequencer's failed bits and open requests, the holding registers, the rx configuration registers, the pulse entries, the posted-write slots (from ``write_issue``), the register port's local registers, the result FIFO's read pointer, and the state of every handshake sender and receiver (a receiver's from ``alive``, ``held`` and its completion). From the edge at which ``released`` falls until the release they take no step from the operating logic, so the spread of the reset tree after that edge cannot catch them in mid-change. After a stop reported during the stop, ``released`` falls at the third edge back, and the kept state takes the edges before it with the domain reset already in place, so it sees stable reset values there. A receiver answers a request that its domain's reset cut off, or one that it sees during the reset, at these edges or at the first edge after the release.
+
+A residual limit remains. A report that lands after the return and before the third edge back still asserts the domain reset at an arbitrary point of a cycle while the gated clock runs, because the domain reset stays asynchronous so that a stop reported during the stop is reset before the return. ``released`` falls only at the third edge after the report, so at the first gated edge after it a kept register can still sample a domain-reset register that the reset is clearing. This window is that of a synchronizer's first stage, once per such report. The register-level testbench checks that each gate enable changes only at a rising edge of its ungated clock, and cannot show the residual window, because its registers have no setup or hold time.
 
 A pause under 100 ns never gates or resets a domain. A stop of 145 ns or more always resets it when a partner runs through the stop. The domain's samples before and after the stop are taken at its own edges, and only a partner edge inside the metastability window of one of them can be missed, so every partner edge that lies farther inside the gap is counted. A gap longer than J + 1 partner periods plus that window therefore shows an advance of at least J + 1. J + 1 periods are 124.4 ns on rx counts, 120 ns on tx counts and 140 ns on reg counts, so 145 ns covers the slowest case, a domain whose only running partner is reg. The reset is in place before the clock returns when a running partner reports the stop first, which is the case for every stop of 165 ns or more with rx or tx running and of 225 ns or more with reg running alone. A domain that stops while no partner watches it (its partners stopped, in their own reset after a stop, or ignored by it because they paused) is not reset during the stop, and is reset at the third edge back when a partner ran long enough to report the stop.
 
@@ -225,7 +227,7 @@ Crossings
    * - monitors
      - partner domains
      - absent findings
-     - asynchronous clear of the gate enable and the domain reset, through reset synchronizers
+     - asynchronous clear of the domain's open level through a reset synchronizer, which asserts the domain reset, and a two-flop synchronizer of that level to the gate enable
    * - ``rst_n``
      - all
      - chip reset
