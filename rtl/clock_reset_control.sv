@@ -55,6 +55,8 @@ module clock_reset_control (
   logic reg_tx_stopped;
 
   // domain status
+  logic       rx_status_released;
+  logic       tx_status_released;
   logic       rx_stop_done;
   logic       tx_stop_done;
   logic [7:0] rx_reset_count_gray;
@@ -108,7 +110,8 @@ module clock_reset_control (
     .gclk                 (rx_gclk),
     .domain_rst_n         (rx_rst_n),
     .keep_rst_n           (rx_keep_rst_n),
-    .released             (rx_released),
+    .released             (rx_status_released),
+    .open_released        (rx_released),
     .reset_count_gray     (rx_reset_count_gray)
   );
 
@@ -142,7 +145,8 @@ module clock_reset_control (
     .gclk                 (tx_gclk),
     .domain_rst_n         (tx_rst_n),
     .keep_rst_n           (tx_keep_rst_n),
-    .released             (tx_released),
+    .released             (tx_status_released),
+    .open_released        (tx_released),
     .reset_count_gray     (tx_reset_count_gray)
   );
 
@@ -176,7 +180,8 @@ module clock_reset_control (
     .gclk                 (reg_gclk),
     .domain_rst_n         (reg_rst_n),
     .keep_rst_n           (reg_keep_rst_n),
-    .released             (reg_released),
+    .released             (),
+    .open_released        (reg_released),
     .reset_count_gray     (reg_reset_count_gray)
   );
 
@@ -186,7 +191,7 @@ module clock_reset_control (
   ) u_sync_status (
     .clk   (reg_clk),
     .rst_n (reg_keep_rst_n),
-    .d     ({rx_released, tx_released, rx_stop_done, tx_stop_done}),
+    .d     ({rx_status_released, tx_status_released, rx_stop_done, tx_stop_done}),
     .q     (status_seen)
   );
 

@@ -33,6 +33,7 @@ module domain_control #(
   output logic       domain_rst_n,
   output logic       keep_rst_n,
   output logic       released,
+  output logic       open_released,
   output logic [7:0] reset_count_gray
 );
 
@@ -206,6 +207,11 @@ module domain_control #(
   end
 
   assign domain_arst_n = released && domain_open;
+
+  // kept state steps only while the domain is released and no finding has
+  // cleared domain_open since, so after a stop reported during the stop it
+  // takes no step at the edges before released falls
+  assign open_released = domain_arst_n;
 
   // a cleared domain_open closes the gate and restarts the hold, so that the
   // domain is reset before the gate opens again even when its own-stop
