@@ -13,7 +13,7 @@ The rules below were needed for the models to pass, except rule 4, which the mod
 1. A monitor's verdicts are withheld while its own domain is in reset, except while it is stopped on request, when its clock and monitors run. The models pass with and without the exception. It lets a domain stopped on request report a partner's stop, which would otherwise go unreported until the stopped domain returns when its other partner is stopped too.
 2. A domain ignores the verdict of a partner that its own monitor has found stopped. The ignore is set when the monitor finds the partner stopped, whether or not the domain is in reset, and it is cleared only when that partner's verdict is seen low. It masks the verdict both at the asynchronous assertion and in the release condition. Without it, a partner that stops with its verdicts asserted holds a returning domain in reset until that partner returns.
 3. A verdict is qualified. It asserts only when the stop condition has held on samples taken after the monitor's own clock returned, for more cycles than the synchronizer and own-stop detection take (four cycles). A monitor whose own clock stopped near its threshold otherwise fires on samples from before its stop and resets a partner that has already been released.
-4. A verdict asserts the domain reset at once and closes the domain's root gate at a later edge of the domain's own clock. In the design the verdict is the absent finding at 130 to 160 ns. It clears the domain's open level through a reset synchronizer, the cleared level asserts the domain reset, and the gate enable follows the level through a two-flop synchronizer, so the gate never cuts a runt. While the clock is stopped the reset meets no edge and the gate closes after the return. A verdict that lands after the return meets a running gated clock, and the kept logic of the crossings can take the edges before the gate closes. reg_clk has a root gate of the same kind. The gate is opened again by the release. An earlier form of this rule closed the gate first and asserted the reset only then, and its counterexample was a verdict landing before own-stop detection. That order is no longer part of the design, and the models pass without it.
+4. A verdict asserts the domain reset at once and closes the domain's root gate at a later edge of the domain's own clock. In the design the verdict is the absent finding at 130 to 160 ns. It clears the domain's open level through a reset synchronizer, the cleared level asserts the domain reset, and the gate enable follows the level through a two-flop synchronizer, so the gate never cuts a runt. While the clock is stopped the reset meets no edge and the gate closes after the return. A verdict that lands after the return meets a running gated clock. The kept logic of the crossings takes no step from the verdict until the release, which the models do not need: they let it take the edges before the gate closes. reg_clk has a root gate of the same kind. The gate is opened again by the release. An earlier form of this rule closed the gate first and asserted the reset only then, and its counterexample was a verdict landing before own-stop detection. That order is no longer part of the design, and the models pass without it.
 5. A domain reset is released only when all of the following hold: the domain's clock runs, own-stop detection has ended, no verdict that is not ignored is asserted, every running partner's monitor has seen the domain run again, the domain's own monitors have resampled every partner since its clock returned, and every stopped partner has been counted for at least 100 ns. The minimum length of 16 own cycles covers the last three conditions.
 6. Operating logic takes no step between the return of its clock and the end of own-stop detection. The kept logic of the crossings may run. The design meets this rule when a monitor reported the stop before the clock returned. Otherwise the operating logic can take steps at the first and second edges back, because its own samples reveal the stop only after the second edge, and the models do not cover those steps.
 7. A requested stop waits for the domain's drain (rx: no readout open, every record and abort record written; tx: no pulse playing, posted-write slot empty) and then closes the gate and asserts the reset. A pulse request that rx left open completes after rx runs again and is discarded as a request kept over a reset.
