@@ -20,6 +20,9 @@ module clock_reset_control (
   output logic       reg_gclk,
   output logic       reg_rst_n,
   output logic       reg_keep_rst_n,
+  output logic       rx_released,
+  output logic       tx_released,
+  output logic       reg_released,
 
   output logic       rx_running,
   output logic       tx_running,
@@ -52,8 +55,8 @@ module clock_reset_control (
   logic reg_tx_stopped;
 
   // domain status
-  logic       rx_released;
-  logic       tx_released;
+  logic       rx_status_released;
+  logic       tx_status_released;
   logic       rx_stop_done;
   logic       tx_stop_done;
   logic [7:0] rx_reset_count_gray;
@@ -107,7 +110,8 @@ module clock_reset_control (
     .gclk                 (rx_gclk),
     .domain_rst_n         (rx_rst_n),
     .keep_rst_n           (rx_keep_rst_n),
-    .released             (rx_released),
+    .released             (rx_status_released),
+    .open_released        (rx_released),
     .reset_count_gray     (rx_reset_count_gray)
   );
 
@@ -141,7 +145,8 @@ module clock_reset_control (
     .gclk                 (tx_gclk),
     .domain_rst_n         (tx_rst_n),
     .keep_rst_n           (tx_keep_rst_n),
-    .released             (tx_released),
+    .released             (tx_status_released),
+    .open_released        (tx_released),
     .reset_count_gray     (tx_reset_count_gray)
   );
 
@@ -176,6 +181,7 @@ module clock_reset_control (
     .domain_rst_n         (reg_rst_n),
     .keep_rst_n           (reg_keep_rst_n),
     .released             (),
+    .open_released        (reg_released),
     .reset_count_gray     (reg_reset_count_gray)
   );
 
@@ -185,7 +191,7 @@ module clock_reset_control (
   ) u_sync_status (
     .clk   (reg_clk),
     .rst_n (reg_keep_rst_n),
-    .d     ({rx_released, tx_released, rx_stop_done, tx_stop_done}),
+    .d     ({rx_status_released, tx_status_released, rx_stop_done, tx_stop_done}),
     .q     (status_seen)
   );
 

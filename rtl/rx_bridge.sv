@@ -4,6 +4,7 @@ module rx_bridge #(
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
+  input  logic released,
 
   input  logic bus_valid,
   input  logic bus_we,
@@ -129,7 +130,7 @@ module rx_bridge #(
       readout_len <= 9'd256;
       reset_enable <= '0;
       retry_limit <= 4'd3;
-    end else if (command && request_we && register_hit) begin
+    end else if (command && request_we && register_hit && released) begin
       if (offset == 12'h000) begin
         readout_len <= length_written;
       end
@@ -142,7 +143,7 @@ module rx_bridge #(
     end
   end
 
-  assign failed_clear = {TONES{command && request_we && register_hit && offset == 12'h003}} & request_wdata[16 +: TONES];
+  assign failed_clear = {TONES{command && request_we && register_hit && offset == 12'h003 && released}} & request_wdata[16 +: TONES];
 
   // tone bus and boundary memory
   always_ff @(posedge clk or negedge rst_n) begin

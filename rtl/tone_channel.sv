@@ -2,6 +2,7 @@ module tone_channel (
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
+  input  logic released,
   input  logic scan_en,
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,
@@ -64,7 +65,7 @@ module tone_channel (
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       freq <= '0;
-    end else if (register_hit && request_out_we && freq_hit) begin
+    end else if (register_hit && request_out_we && freq_hit && released) begin
       freq <= request_out_wdata;
     end
   end
@@ -410,7 +411,7 @@ module tone_channel (
     if (!keep_rst_n) begin
       point_i <= '0;
       point_q <= '0;
-    end else if (last_stage[9]) begin
+    end else if (last_stage[9] && released) begin
       point_i <= sum_i;
       point_q <= sum_q;
     end
