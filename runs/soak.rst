@@ -276,6 +276,61 @@ states: pulses taken before the stop that show a pair or two at the first
 edges back and then end, offers left from before the stop at edge 1, and
 steps at edges 1 and 2 of stops that no partner reported in time.
 
+Window after a cut request
+--------------------------
+
+The window is now derived from the interface document's bound on the answer
+to a request that a tx reset cut off (Active reset). While rx_clk and
+reg_clk run, reg sees tx's count move within four ``reg_clk`` cycles, tx
+sees that within three of its own cycles, the release follows 17 cycles
+later and the answer one cycle after it, which gives 290 ns after
+tx_clk's first edge back. rx ends the request within five ``rx_clk``
+cycles more, 334.4 ns after that edge. The bench ends a cut request when
+the line goes idle, at tx_clk's first edge back or later, so the window
+runs 334.4 ns from there.
+
+``make soak`` (seeds 1 to 8, 150 iterations each) on the RTL of commit
+afb3569:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - ``make soak``
+     - misses
+     - labels inside the window
+   * - 600 ns, as before
+     - 8 passed, 0 failed
+     - 0
+     - 
+   * - 334.4 ns, from the bound
+     - 8 passed, 0 failed
+     - 0
+     - 28
+   * - 200 ns
+     - 8 passed, 0 failed
+     - 0
+     - 
+   * - 30 ns (seeds 1 and 4)
+     - 0 passed, 2 failed
+     - ``pulse_unrequested`` 2
+     - 
+   * - none
+     - 6 passed, 2 failed
+     - ``pulse_unrequested`` 2
+     - 
+
+The misses without a window, or with 30 ns, are the two cases traced
+above (seed 1, iteration 77, at 759365.7 ns, and seed 4, iteration 65, at
+705793.8 ns). In both the bench decides the label 31 to 43 ns after tx_clk's
+first edge back, because it decides at a readout's last sample, about 17
+``rx_clk`` cycles before the label reaches the sequencer. The soak therefore
+shows only that the window must be longer than about 43 ns, and a window of
+200 ns, well under the bound, also passes. The bound holds while rx_clk and
+reg_clk run. A stop of either near tx's return can delay tx's release
+beyond it, and no iteration of the eight seeds drew such a case with a cut
+request.
+
 Listed misses
 -------------
 

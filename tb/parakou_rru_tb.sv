@@ -665,6 +665,10 @@ module parakou_rru_tb;
   realtime blocked_time [TONES];
   int blocked_kind [TONES];
   realtime answer_due [TONES];
+  // tx answers a request cut off by its reset at most 290 ns after tx_clk's first edge back: reg sees tx's
+  // count move within four reg_clk cycles, tx sees that within three of its own, the release follows 17 cycles
+  // later and the answer one after it. rx then ends the request within five rx_clk cycles
+  localparam real CUT_ANSWER_TX_NS = 4.0 * REG_PERIOD + (3.0 + 17.0 + 1.0) * TX_PERIOD;
   pulse_request qubit_request [TONES];
   pulse_request line_queue [LINES][$];
   int pulses_played [TONES];
@@ -1220,8 +1224,9 @@ module parakou_rru_tb;
       if (seq.in_flight[q]) void'(seq.pulse_done(q, request.cut));
       qubit_request[q] = null;
       if ($realtime - blocked_time[q] < 600.0) make_loose(q, 1'b1, blocked_kind[q]);
-      // tx answers a request cut off by its reset only after its release, well after the line went idle
-      if (request.cut) answer_due[q] = $realtime + 600.0;
+      // a label may meet a cut request until rx ends it (interface document, Active reset). The line goes idle
+      // at tx_clk's first edge back at the earliest, so the bound is counted from here
+      if (request.cut) answer_due[q] = $realtime + CUT_ANSWER_TX_NS + 5.0 * rx_period;
     end
     line_idle_since[l] = $realtime;
     line_idle_edge[l] = tx_edge;
