@@ -302,7 +302,7 @@ afb3569:
    * - 600 ns, as before
      - 8 passed, 0 failed
      - 0
-     - 
+     - 61
    * - 334.4 ns, from the bound
      - 8 passed, 0 failed
      - 0
@@ -310,7 +310,7 @@ afb3569:
    * - 200 ns
      - 8 passed, 0 failed
      - 0
-     - 
+     - 20
    * - 30 ns (seeds 1 and 4)
      - 0 passed, 2 failed
      - ``pulse_unrequested`` 2
