@@ -262,37 +262,59 @@ RTL. The specification's section on requested stops has the domain reset
 asserted at the stop, so the waiting request is cut off, and the phase now
 expects that.
 
-Mutant 106 is left as a survivor. ``gate_shut`` restarts reg's hold when its
-root gate has closed, and reg's gate closes only through a raw absent level
-from rx or tx, since reg has no stop request. An absent level that is high
-at a ``reg_clk`` edge reaches reg's synchronized view two edges later and
-drops the hold through ``absent_on_us``, and one that reg ignores is masked
-at the gate too. The mutant can therefore show only for a level that rises
-and falls between two reg edges. A partner's absent level rises only when
-its idle count reaches the absent count with its view enabled, and it
-falls once its synchronizer shows reg's heartbeat moving again, so it can
-rise after reg's first edge back only from the two stale samples left in
-that synchronizer. There are two ways for that to happen:
+Mutant 106 is left as a survivor. An argument from the RTL held that it
+could never show, because every stop that a partner can report is also found
+by reg's own-stop detection, whose release reopens the gate. A directed run
+showed that argument wrong, and mutant 106 changes the ports. It cannot be
+proved equivalent, and the interface document allows both behaviours, so no
+check drawn from it catches the mutant either.
 
-* The idle count reaches the absent count at one of those samples. Then rx
-  had at least 16 edges (tx at least 14) between reg's last edge before the
-  stop and its first edge back. This is less than the 256 at which the
-  heartbeat wraps, so reg's own monitor counts more than its jump limit of
-  13 rx or 11 tx counts at its second edge back. Its own-stop finding then
-  releases the domain one edge later, and the gate opens again only at the
-  next release, 16 cycles on. By then the short absent level has ended and
-  the gate synchronizer has let go.
-* The partner's view is enabled only then, by its release or a stop
-  request, with its idle count already full. The count has then reached
-  the stopped count of 28 rx or 25 tx samples, or the first case applies.
-  The stopped level does not depend on the view, so it was high at reg's
-  first edge back, and reg's view of it holds the hold off, unless reg
-  ignores that partner, which masks the absent level at the gate as well.
+``gate_shut`` restarts reg's hold when its root gate has closed. In the run,
+tx_clk is held, so reg ignores tx, and reg_clk stops for 139 to 148 ns
+and returns just before an rx_clk edge. rx's absent finding then rises from
+the two stale samples in its synchronizer after reg's first edge back and
+falls before the second, so reg's own view of it stays low, while the
+finding clears reg's gate enable at once. Own-stop detection drops the
+release condition at the third edge back, as the argument said, but the
+closed gate reaches ``gate_shut`` through its two-flop synchronizer only at
+the fourth edge back, and restarts the hold one cycle later. The mutant
+leaves that restart out, so reg is released one ``reg_clk`` cycle earlier.
 
-So with the absent counts two above the jump limits, every stop that can
-close reg's gate without reg's synchronized view seeing absent is also found
-by reg's own monitors before the gate can open again. This is reasoning from
-the RTL and not a proof. The mutant check's own proof did not finish.
+The run is a scratch test of the testbench on two scratch copies of the RTL,
+outside the repository. The mutant check builds its mutants into one flat
+netlist written by Yosys, with each mutant behind one bit of a selection
+that the bench's plusarg ``+signoff_mutant=N`` sets. Mutant 106 is
+``gate_open_last && !gate_open_seen`` of ``u_clock_reset_control.u_reg``
+with ``gate_open_last`` forced to 0. The scratch copy makes the same change
+in ``domain_control`` for the instance without a stop request, which is
+reg's alone. Each of 120 stops is followed by a read of SCRATCH from reg's
+third edge back. In 32 of them the two copies differ, for example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reg_clk stop
+     - gate enable cleared after the return
+     - RTL: release, read ends
+     - mutant: release, read ends
+   * - 141.55 ns
+     - 9.9 ns
+     - 400 ns, 580 ns (20 cycles)
+     - 380 ns, 560 ns (19 cycles)
+
+The other 88 stops gave equal times, and their causes were not traced.
+Both timings meet the
+interface document, which bounds a domain reset only from below (at least 19
+cycles, and until every running partner has seen the clock run). A bench
+check could catch the mutant only from a stated release cycle after a stop,
+which the specification does not give, so no test was added. The mutant
+check's own proof did not finish, as before, and no formal proof was
+attempted, since the mutant is not equivalent.
+
+The synchronous gate close of finding S10 changes this logic. There the
+cleared open level reaches the gate enable only through ``gate_shut``, so
+the same mutant would leave reg's gate open through every reported stop. Its
+draw must be judged again on that RTL.
 
 ``signoff run signoff/parakou_rru.toml --only design,bench,coverage,mutants``,
 default draw, on the testbench before and after these tests::
