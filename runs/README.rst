@@ -225,6 +225,24 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``soak.rst``
+   * - root gate enable check on afb3569, and with the synchronous gate close
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``root_gate.rst``
+   * - mutant 106 on a scratch copy, against the RTL
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``
    * - ECO slew margin on nets with slack (2c6f16c)
      - GDS, sign-off slack, electrical
      - rx -0.137 at 4 endpoints
