@@ -331,6 +331,19 @@ reg_clk run. A stop of either near tx's return can delay tx's release
 beyond it, and no iteration of the eight seeds drew such a case with a cut
 request.
 
+The synchronous gate close (commits 931b300 and fe7c282), merged into a
+scratch copy of commit 3366ba9, gave ``soak: 5 passed, 3 failed`` with the
+334.4 ns window and ``6 passed, 2 failed`` with 600 ns, all
+``pulse_unrequested``. The two misses common to both (seed 5, iteration 138,
+and seed 8, iteration 53) do not depend on the window and were not traced.
+The third (seed 7, iteration 113, a 2 us tx_clk stop with rx stopped on
+request inside it) is a pulse 370 ns after tx_clk's first edge back that
+the 600 ns window allows. The bound assumes a running rx, and here rx was in
+its reset after the requested stop, where the interface document gives the
+answer as seen within two ``rx_clk`` cycles after the rx domain reset ends.
+The bench does not yet extend the window to that point, so this miss is the
+bench's.
+
 Listed misses
 -------------
 
