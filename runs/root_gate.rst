@@ -14,8 +14,8 @@ fails the run.
 The check fails on the RTL of commit afb3569, where a partner's absent
 finding clears the enable through the asynchronous reset of a reset
 synchronizer (finding S10). ``signoff run signoff/parakou_rru.toml --only
-design,bench`` on commit 2d61574 with the check added failed 9 of the 12
-runs. Only ``readouts``, ``active_reset`` and ``memories`` stop no clock.
+bench`` on commit 3366ba9 failed 9 of the 12 runs (``OPEN bench 8 of 17
+items passed``, every failed item pending). Only ``readouts``, ``active_reset`` and ``memories`` stop no clock.
 The first miss of each run:
 
 .. list-table::
@@ -78,12 +78,15 @@ runs, the case of S10, for example in ``late_verdict``::
 
     BENCH FAIL 205930.8 ns parakou_rru_tb.dut.u_clock_reset_control.u_rx.u_root_gate.u_cell.u_root_gate_check: gate enable changed to 0 1.024 ns after the last rising edge of its clock
 
-That clear falls while rx_clk is high. The simulator shows the same misses
-in the stop soak (``make soak``).
+That clear falls while rx_clk is high. The simulator shows the same kind of
+miss in the stop soak. ``make soak`` on commit 3366ba9 gave
+``soak: 0 passed, 8 failed`` with 1,013 ``root_gate`` misses, and every
+seed reached the watchdog near iteration 100 (8 ``other`` misses), because
+each iteration with a miss is followed by a chip reset.
 
 With the synchronous gate close (commits 931b300 and fe7c282) merged into a
-scratch copy of this branch, the same command passed every run with the
-check in place::
+scratch copy of commit e5b405c with the check added, ``--only design,bench``
+passed every run, and the soak gave no ``root_gate`` miss::
 
     PASS  bench        17 of 17 items passed, 93 s
 
