@@ -354,6 +354,7 @@ module domain_control #(
 
   clock_gate u_root_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (gate_enable),
     .test_enable (test_mode),
     .gclk        (gclk)

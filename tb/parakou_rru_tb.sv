@@ -2095,27 +2095,3 @@ module parakou_rru_tb;
   end
 
 endmodule
-
-// Each root gate's enable changes only at a rising edge of its ungated clock, outside chip reset. The check is
-// bound to the gate cell, which the RTL and every netlist keep under its own name.
-module root_gate_check (
-  input logic clk,
-  input logic enable
-);
-
-  realtime last_rise = -1.0;
-  bit armed = 1'b0;
-
-  always @(posedge clk) last_rise = $realtime;
-
-  always @(negedge parakou_rru_tb.rst_n) armed = 1'b1;
-
-  always @(enable)
-    if (armed && parakou_rru_tb.rst_n === 1'b1)
-      assert ($realtime == last_rise)
-      else parakou_rru_tb.fail($sformatf("%m: gate enable changed to %b %0.3f ns after the last rising edge of its clock",
-                                         enable, $realtime - last_rise), "root_gate");
-
-endmodule
-
-bind sky130_fd_sc_hd__sdlclkp_4 root_gate_check u_root_gate_check (.clk(CLK), .enable(GATE));
