@@ -319,7 +319,8 @@ ci-route: $(BUILD)/final.def
 	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing --out build/signoff_ci
 	$(MAKE) equivalence equivalence-case
 
-# random clock stops of the testbench, one run a seed, judged by each run's verdict line
+# random clock stops of the testbench, one run a seed, judged by each run's verdict line and by
+# the simulator's exit status, which a failed assertion of the design sets
 SOAK_SEEDS ?= 1 2 3 4 5 6 7 8
 SOAK_ITERATIONS ?= 150
 
@@ -327,11 +328,16 @@ soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
 	mkdir -p build/soak
 	passed=0; failed=0; \
 	for seed in $(SOAK_SEEDS); do \
-	    $(BENCH_SIM) +test=stop_soak +seed=$$seed +iterations=$(SOAK_ITERATIONS) 2>&1 | $(BENCH_QUIET) \
-	        > build/soak/seed_$$seed.log; \
+	    $(BENCH_SIM) +test=stop_soak +seed=$$seed +iterations=$(SOAK_ITERATIONS) > build/soak/seed_$$seed.raw 2>&1; \
+	    status=$$?; \
+	    $(BENCH_QUIET) build/soak/seed_$$seed.raw > build/soak/seed_$$seed.log; \
+	    rm build/soak/seed_$$seed.raw; \
+	    if [ $$status -ne 0 ]; then \
+	        echo "SOAK MISS assertion in seed $$seed: the simulator ended with status $$status" >> build/soak/seed_$$seed.log; \
+	    fi; \
 	    echo "seed $$seed"; \
 	    grep -E "^SOAK (MISS|check|[0-9])" build/soak/seed_$$seed.log; \
-	    if grep -q "^BENCH PASS" build/soak/seed_$$seed.log && ! grep -q "BENCH FAIL" build/soak/seed_$$seed.log; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" build/soak/seed_$$seed.log && ! grep -q "BENCH FAIL" build/soak/seed_$$seed.log; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "misses by check:"; \

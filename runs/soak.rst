@@ -344,6 +344,126 @@ answer as seen within two ``rx_clk`` cycles after the rx domain reset ends.
 The bench does not yet extend the window to that point, so this miss is the
 bench's.
 
+Open request over an rx reset
+-----------------------------
+
+On the RTL of commit ad528ca (the synchronous gate close with the open
+level), its own bench gave ``soak: 7 passed, 1 failed`` with two
+``not_quiet`` misses in seed 2, iteration 143 (tx_clk stopped for 2,000 ns,
+rx stop requested 300 ns in). Line 2 started a pulse that the bench matched
+to qubit 4, which it followed loosely, and the tx stop cut that pulse off.
+At rx's reset for the requested stop the line had not yet gone idle, and
+the bench took qubit 4 as exactly idle. The label of trigger 2030, decided
+before tx_clk returned, then became a pi request in the bench. The
+interface document (Active reset) keeps the cut request open until rx sees
+tx's answer, so the design rightly ignored that label, and the bench waited
+for a pulse that never came.
+
+At an rx reset the bench now keeps a qubit open while its pulse is still on
+its line or was cut less than the answer bound ago, 290 ns for tx plus five
+``rx_clk`` cycles (334.4 ns), counted from the end of the pulse. This holds
+for a loose qubit and for one with an exact request, and such a qubit is
+followed loosely from the reset, so a label before the answer may or may
+not start a pulse. The bound on a request's end while rx is in reset (two
+``rx_clk`` cycles after the reset ends) needs no window of its own, since
+the qubit stays loose past it.
+
+The 600 ns window for a label that a stale request blocked, in the end of
+a stale pulse, is older and was not derived or changed here.
+
+A window case on the gate close
+-------------------------------
+
+The earlier record left one case open: seed 7, iteration 113, on the RTL
+of commit fe7c282 with the bench of commit 3366ba9 (``soak: 5 passed, 3
+failed``, all ``pulse_unrequested``), taken there for a window that did not
+reach past rx's reset. A trace of the sequencer of qubit 5 in a scratch
+copy shows otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - time (ns)
+     - event
+   * - 1,049,489.2
+     - tx_clk's last edge before a 2,000 ns stop
+   * - 1,049,541.5
+     - leaked label of trigger 1621 at the sequencer, request sent at
+       1,049,550.4 while tx_clk is stopped
+   * - 1,050,456.9
+     - rx domain reset for the requested stop, request still open
+   * - 1,051,052.4
+     - rx released again
+   * - 1,051,490.1
+     - tx_clk's first edge back
+   * - 1,051,532.4
+     - the channel's request level falls, so tx has answered 42 ns after
+       its first edge back
+   * - 1,051,585.7
+     - excited label of trigger 1625 at the sequencer, a pi request for
+       qubit 5, which plays from 1,051,860.1 ns
+
+rx was out of reset half a microsecond before tx_clk returned, so the
+bound of 334.4 ns applies. tx answered within five ``tx_clk`` cycles of
+its return, before any release could follow, while the interface document
+has the request open until tx has been released after its reset and has
+answered it. On that RTL the receiver's kept state is qualified with
+``released`` alone, which stays high through a stop because it changes only
+on the stopped clock. The open level added by commits 8e5bf88 and a21c9fa
+clears at once, and on the RTL of this branch the case does not come up.
+The bench's reading was right, so the window was not widened. The same
+bench, with the change above, still fails on the RTL of fe7c282 (``soak: 0
+passed, 3 failed`` for seeds 5, 7 and 8, 3 ``pulse_unrequested``), which
+shows the check failing on a bad input. Seeds 5 and 8 were not traced.
+
+Assertions in the soak
+----------------------
+
+A failed assertion of the design prints no ``SOAK MISS`` line and leaves
+the verdict line alone, so ``make soak`` now also fails a seed when the
+simulator ends with a nonzero status and adds a miss of check
+``assertion``. With the root gate assertion on the RTL of commit a8d3013,
+every seed failed this way (183 to 212 failed assertions a seed) while each
+verdict line read ``BENCH PASS``.
+
+``make soak`` (seeds 1 to 8, 150 iterations each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - bench
+     - ``make soak``
+     - misses
+   * - ad528ca
+     - ad528ca
+     - 7 passed, 1 failed
+     - ``not_quiet`` 2
+   * - ad528ca
+     - ad528ca with the open request over an rx reset
+     - 8 passed, 0 failed
+     - 
+   * - fe7c282
+     - this branch
+     - 0 passed, 3 failed (seeds 5, 7, 8 only)
+     - ``pulse_unrequested`` 3
+   * - a8d3013 with the root gate assertion
+     - a8d3013, with this soak target
+     - 0 passed, 8 failed
+     - ``assertion`` 8
+   * - this branch before the change (1fa9c74)
+     - 1fa9c74
+     - 8 passed, 0 failed
+     - 
+   * - this branch
+     - this branch
+     - 8 passed, 0 failed
+     - 
+
+The seed 2 case is not drawn on the RTL of this branch, where the tone bus
+moves every later iteration, so the change is shown on the RTL of ad528ca
+only. The soak ran on the simulator with one thread.
+
 Listed misses
 -------------
 

@@ -665,6 +665,7 @@ module parakou_rru_tb;
   realtime blocked_time [TONES];
   int blocked_kind [TONES];
   realtime answer_due [TONES];
+  realtime cut_time [TONES];
   // tx answers a request cut off by its reset at most 290 ns after tx_clk's first edge back: reg sees tx's
   // count move within four reg_clk cycles, tx sees that within three of its own, the release follows 17 cycles
   // later and the answer one after it. rx then ends the request within five rx_clk cycles
@@ -978,7 +979,7 @@ module parakou_rru_tb;
         continue;
       end
       if (loose[q]) begin
-        if (!allowance[q]) make_exact_idle(q);
+        if (!allowance[q] && !answer_open(q)) make_exact_idle(q);
         else loose_measuring[q] = 1'b0;
         continue;
       end
@@ -986,8 +987,10 @@ module parakou_rru_tb;
       if (request == null) begin
         make_exact_idle(q);
       end else if (request.played || request.cut) begin
+        // a cut request stays open in rx until tx answers it, so a label before the answer may or may not act
         void'(seq.pulse_done(q, request.cut));
         qubit_request[q] = null;
+        if (request.cut && answer_open(q)) make_loose(q, 1'b0);
       end else if (!request.started
                    && (request.droppable || reference - (request.hold_edge - HOLD_EDGES) <= DECISION_EDGES)) begin
         drop_from_line(request);
@@ -1206,6 +1209,16 @@ module parakou_rru_tb;
     run_failed[l] = 1'b1;
   endfunction
 
+  // a request cut off by a tx reset is open until rx sees tx's answer (interface document, Active reset). The
+  // line goes idle at tx_clk's first edge back at the earliest, so the bound on the answer is counted from there
+  function automatic real cut_answer_ns();
+    return CUT_ANSWER_TX_NS + 5.0 * rx_period;
+  endfunction
+
+  function automatic bit answer_open(input int q);
+    return (run_active[q / 2] && run_qubit[q / 2] == q) || $realtime < cut_time[q] + cut_answer_ns();
+  endfunction
+
   function automatic void end_run(input int l);
     pulse_request request;
     int q;
@@ -1214,6 +1227,7 @@ module parakou_rru_tb;
     if (!run_failed[l] && run_position[l] < run_pairs[l].size()) begin
       if (run_cut_allowed[l] || !rst_n || (soak_on ? run_stopped[l] : $realtime <= tx_cut_until)) begin
         if (request != null) request.cut = 1'b1;
+        if (q >= 0) cut_time[q] = $realtime;
       end else
         fail($sformatf("pulse of qubit %0d on line %0d cut after %0d of %0d pairs while tx_clk ran, started %0.1f ns after tx_clk returned from a %0.1f ns stop",
                        q, l, run_position[l], run_pairs[l].size(), run_start_time[l] - tx_gap_time, last_gap[1]),
@@ -1224,9 +1238,7 @@ module parakou_rru_tb;
       if (seq.in_flight[q]) void'(seq.pulse_done(q, request.cut));
       qubit_request[q] = null;
       if ($realtime - blocked_time[q] < 600.0) make_loose(q, 1'b1, blocked_kind[q]);
-      // a label may meet a cut request until rx ends it (interface document, Active reset). The line goes idle
-      // at tx_clk's first edge back at the earliest, so the bound is counted from here
-      if (request.cut) answer_due[q] = $realtime + CUT_ANSWER_TX_NS + 5.0 * rx_period;
+      if (request.cut) answer_due[q] = $realtime + cut_answer_ns();
     end
     line_idle_since[l] = $realtime;
     line_idle_edge[l] = tx_edge;
@@ -1560,6 +1572,7 @@ module parakou_rru_tb;
       loose_measuring[q] = 1'b0;
       qubit_request[q] = null;
       answer_due[q] = -1.0e9;
+      cut_time[q] = -1.0e9;
     end
     for (int l = 0; l < LINES; l++) begin
       line_queue[l].delete();
@@ -2033,6 +2046,7 @@ module parakou_rru_tb;
       blocked_time[q] = -1.0e9;
       blocked_kind[q] = 3;
       answer_due[q] = -1.0e9;
+      cut_time[q] = -1.0e9;
       pulses_played[q] = 0;
       meas_seen[q] = 0;
       qubit_request[q] = null;
