@@ -598,6 +598,8 @@ module parakou_rru_tb;
 
   // a running partner resets a stopped domain, but one just back from its own stop may still be in reset
   function automatic bit reset_expected(input int clock, input realtime last_edge, input realtime up_to);
+    // in test mode every asynchronous reset follows rst_n, so a stop resets nothing
+    if (test_mode) return 1'b0;
     if (chip_reset_time > last_edge - PARTNER_SETTLE_NS) return 1'b0;
     for (int partner = 0; partner < 3; partner++)
       if (partner != clock && clock_ran(partner, last_edge - PARTNER_SETTLE_NS, up_to)) return 1'b1;

@@ -1099,6 +1099,18 @@
     expect_pulses(4, 1, 1, "request across a tx stop in test mode");
     settle(4, "tx stop in test mode, ground");
 
+    // a tx_clk stop resets nothing in test mode, and a pulse that ends before tx is released again after
+    // its own stop completes at the release
+    phase("tx_clk stop in test mode");
+    set_pulse(2, 0, 40, 32, 2);
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(2, EXCITED));
+    wait_pulse(1, 2, 30, "pulse before a tx_clk stop in test mode");
+    stop_tx_for(300.0);
+    wait_quiet(20000.0, "tx_clk stop in test mode");
+    expect_pulses(2, 1, 1, "pulse across a tx_clk stop in test mode");
+    settle(2, "tx_clk stop in test mode, ground");
+
     phase("chip reset back to functional mode");
     throughput_check = 1'b0;
     chip_reset_in_mode(1'b0);
