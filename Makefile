@@ -291,6 +291,25 @@ pin-orders: $(BUILD)/final.def scripts/pin_order.tcl
 clean:
 	rm -rf $(BUILD) build/handoff build/signoff_early build/signoff_ci build/signoff_full build/signoff_function build/scan
 
+# the classifier names qubits 1 to 7 only with label_valid high, so a reset sequencer that
+# ignored label_valid for them would act the same
+.PHONY: proof-label-valid proof-label-valid-case
+
+proof-label-valid:
+	mkdir -p build/proof
+	sby -f -d build/proof/label_valid tests/proofs/label_valid.sby > build/proof/label_valid.log 2>&1 \
+	    || (tail -5 build/proof/label_valid.log; exit 1)
+	grep "DONE (PASS" build/proof/label_valid.log
+
+# the proof must fail when code 8, which the point gather passes through, is asked for as well
+proof-label-valid-case:
+	mkdir -p build/proof/case
+	sed "s/ || label_qubit == 4'd8//" tests/proofs/label_valid.sv > build/proof/case/label_valid.sv
+	sed "s|tests/proofs/label_valid.sv|build/proof/case/label_valid.sv|" tests/proofs/label_valid.sby \
+	    > build/proof/case/label_valid.sby
+	! sby -f -d build/proof/case/run build/proof/case/label_valid.sby > build/proof/case/label_valid.log 2>&1
+	grep "failed assertion .*qubit_only_while_valid" build/proof/case/label_valid.log
+
 include tools/equivalence.mk
 include tools/sim.mk
 include murphi/model.mk
@@ -307,6 +326,7 @@ ci: ci-function ci-place ci-route ci-soak ci-soak-case
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+	$(MAKE) proof-label-valid proof-label-valid-case
 
 ci-place: $(BUILD)/placed.def
 	$(MAKE) early check-floorplan check-floorplan-case
