@@ -261,3 +261,30 @@ paths, the causes and the figures before and after.
      - 0 router, 0 in the kit deck
      - 58.6%
      - ``release.rst``, ``signoff_full.txt``
+   * - root gate assertion in the clock gate wrapper, on a scratch copy of a8d3013
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``root_gate.rst``
+   * - soak with the cut request kept open over an rx reset, on ad528ca and fe7c282
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``soak.rst``
+   * - mutants on the merged RTL (1fa9c74), default draw
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``

@@ -351,3 +351,124 @@ The wall time is over sign-off's 40 s guide in both runs and depends on the
 machine's load, since the simulated time barely moved. The gate-level runs
 were not repeated for these changes, and the bench was not run in the
 simulator.
+
+Synchronous gate close and tone bus
+-----------------------------------
+
+The merged RTL (tone bus, synchronous gate close, commit 1fa9c74) moves the
+draw. ``signoff run signoff/parakou_rru.toml --only mutants`` on it, default
+draw, three cores::
+
+    PASS  mutants      2 of 2 items passed, 914 s
+    all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    control  80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The survivors were 25 in the all draw and 92, 93, 94 and 107 in the control
+draw. Mutant 107 is the one numbered 106 in the section above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - outcome
+   * - 25
+     - ``clock_gate.sv:8``, ``test_mode`` inverted at SCE of the tx root
+       gate, which opens the gate in the functional mode
+     - survives, see below
+   * - 92
+     - ``reset_sequencer.sv:128``, ``released`` stuck at 1 as the
+       condition of the open request update
+     - survives, see below
+   * - 93
+     - ``reset_sequencer.sv:67``, ``label_valid`` stuck at 1 in
+       ``label_hit`` of qubit 7
+     - proved equal at the ports by a property check, still counted as a
+       survivor by the mutant check
+   * - 94
+     - ``handshake_receiver.sv:53``, ``held`` kept set at the completion in
+       the pulse receiver of qubit 2
+     - caught by a new phase of ``min_resets``
+   * - 107
+     - ``domain_control.sv:236``, ``gate_open_last`` stuck at 0 in reg
+     - survives, not equal at the ports, see below
+
+Mutant 94 leaves ``held`` set after a completion. A first miter of the
+receiver and its mutant (SymbiYosys, ABC's PDR) failed at step 11, where a
+completion arrives while ``released`` is low and the domain reset is not
+asserted. In the functional mode a low ``released`` always asserts the
+domain reset, but in test mode every asynchronous reset follows ``rst_n``.
+There a tx_clk stop makes tx find its own stop, so ``released`` falls for
+about 20 cycles while the domain runs on. A pulse that ends in that time
+clears ``held`` in the design, and the receiver answers the request as
+lost at the release. The mutant waits for a completion that has already
+passed, so the qubit is never named. ``min_resets`` now stops tx_clk for
+300 ns in test mode, 30 pairs into a 40-pair pulse of qubit 2, and expects
+the pulse to play once and the qubit to be named once (interface document,
+Active reset). On the mutant netlist in the simulator the phase fails
+(``qubit 2 named 0 times for re-measurement, expected 1``) and the run
+passes with no mutant on. The bench's expectation of a domain reset after a
+stop no longer applies in test mode, which the specification's test mode
+gives.
+
+Mutant 93 changes ``label_hit`` of qubit 7 only while ``label_valid`` is low
+and ``label_qubit`` is 7. ``make proof-label-valid`` proves on the
+classifier, from reset, with any memory contents and any later domain
+reset, that ``label_qubit`` is 1 to 7 only while ``label_valid`` is high
+(0.1 s). ``make proof-label-valid-case`` asks the same for code 8 and fails
+at step 31, where the point gather passes 8 between readouts. The mutant
+check's own proof of this mutant runs out of time, as before.
+
+Mutant 107 leaves reg's root gate open through every reported stop, since
+reg has no requested stop and ``gate_shut`` is its only close. The gated
+clock then carries edges while reg is in reset, but every kept register is
+qualified with ``released`` and the open level, so none takes a step from
+them. What remains is the restart of the hold at ``gate_shut``. In a
+scratch copy with the mutant in reg alone, the soak's seed 2 showed it:
+reg_clk stopped for 144.9 ns inside a tx stop, with rx stopped on request,
+and the report landed 9.2 ns after the return, so the domain reset asserted
+between the first and second edges back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event (ns)
+     - design
+     - mutant
+   * - reg_clk back
+     - 406,692.1
+     - 406,692.1
+   * - domain reset asserted
+     - 406,701.3
+     - 406,701.3
+   * - ``released`` rises
+     - 407,092.1
+     - 407,072.1
+   * - domain reset released
+     - 407,132.1
+     - 407,112.1
+   * - reset length
+     - 21.5 cycles
+     - 20.5 cycles
+
+The design restarts the hold at ``gate_shut``, one cycle after own-stop
+detection has restarted it, and the mutant does not, so reg is released one
+``reg_clk`` cycle earlier. Both meet the specification (at least 19 cycles,
+and until every running monitor has seen the clock run). The gate's close at
+the third or fourth edge after the finding, which both documents state, can
+be seen at no port, because the kept state takes no step while the gate is
+wrongly open. No check drawn from the documents catches the mutant, and it
+is not equal at the ports, so it stays a survivor. The soak's eight seeds
+and the twelve bench runs pass with it.
+
+Mutant 25 opens tx's root gate in the functional mode. Its earlier test in
+``stop_requests`` relied on a receiver answering during a requested stop,
+which the qualification of the kept state with the open level now
+prevents, so the open gate again reaches only registers that are held in
+reset or qualified to hold. Mutant 92 lets the open requests update while
+``released`` is low, which in the functional mode happens only while the rx
+domain reset is asserted. By reading the RTL, rx then serves no access and
+takes no label until ``released`` has been high for two edges, by which
+time both copies hold the same open requests. Neither was proved equal at
+the ports, and the soak's eight seeds pass with each of them on the mutant
+netlist in the simulator. They stay survivors.
