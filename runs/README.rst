@@ -288,3 +288,12 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``mutants.rst``
+   * - bench, coverage, mutants and stop soak on commit 6666e62
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``, ``soak.rst``

@@ -407,9 +407,12 @@ passed, so the qubit is never named. ``min_resets`` now stops tx_clk for
 the pulse to play once and the qubit to be named once (interface document,
 Active reset). On the mutant netlist in the simulator the phase fails
 (``qubit 2 named 0 times for re-measurement, expected 1``) and the run
-passes with no mutant on. The bench's expectation of a domain reset after a
-stop no longer applies in test mode, which the specification's test mode
-gives.
+passes with no mutant on. The bench no longer expects a domain reset after
+a stop in test mode. This is the reading already taken for mutant 23: the
+interface document (Clock stops and domain resets) has every asynchronous
+reset follow ``rst_n`` when ``test_mode`` is high, so a stop resets nothing
+there. The documents say so for the shift mode, and the bench applies it
+to test mode with ``scan_en`` low as well.
 
 Mutant 93 changes ``label_hit`` of qubit 7 only while ``label_valid`` is low
 and ``label_qubit`` is 7. ``make proof-label-valid`` proves on the
@@ -472,3 +475,35 @@ takes no label until ``released`` has been high for two edges, by which
 time both copies hold the same open requests. Neither was proved equal at
 the ports, and the soak's eight seeds pass with each of them on the mutant
 netlist in the simulator. They stay survivors.
+
+With the new phase of ``min_resets`` (commit 6666e62), the same command on
+four cores::
+
+    PASS  mutants      2 of 2 items passed, 741 s
+    all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - all draw
+     - 29 of 30 caught, survivor 25, 11 proved equivalent
+     - 29 of 30 caught, survivor 25, 11 proved equivalent
+   * - control draw
+     - 16 of 20 caught, survivors 92, 93, 94, 107, 108 set aside
+     - 17 of 20 caught, survivors 92, 93, 107, 108 set aside
+   * - bench runs in Verilator, as sign-off reports them
+     - 
+     - 17 of 17 items, 56 s for the 12 runs
+   * - coverage, lines and branches
+     - 
+     - 1035 of 1038, 376 of 378
+
+The 12 runs took 56 s, over sign-off's 40 s guide, with coverage built on
+two other cores beside them. Mutant 108 (``sram_256x32.sv:22``,
+``scan_en`` stuck at 0) is set aside by the check as a change seen only in
+scan mode, as in the earlier run. The gate-level runs of sign-off were not
+repeated for these changes.

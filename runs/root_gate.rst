@@ -78,10 +78,12 @@ Check on this branch
 --------------------
 
 On the merged RTL, with the close through the two-flop synchronizer,
-every bench run passes with the assertion in place (see the run table).
-``signoff run ... --only design`` passes 14 of 14 items, where the bound
-check had failed ``bench/inside``, and ``make synth`` still builds the
-netlist.
+every bench run passes with the assertion in place, and so does every seed
+of the stop soak (see the run table). ``signoff run ... --only design``
+passes 14 of 14 items, where the bound check had failed ``bench/inside``.
+``make synth`` still builds the netlist, 98,127 cells with the three
+``sky130_fd_sc_hd__sdlclkp_4`` cells of the root gates and no trace of the
+assertion.
 
 The check compares the clock's sampled and current values in zero-delay
 simulation, so it cannot see a change inside the setup or hold window of

@@ -460,6 +460,11 @@ verdict line read ``BENCH PASS``.
      - 8 passed, 0 failed
      - 
 
+On this branch (commit 6666e62) the stops drawn were rx 108 under 145 ns,
+172 from 145 to 225 ns and 409 longer, tx 133, 161 and 393, reg 142, 204
+and 410, and 345, 339 and 391 of them were found in the stop. 299 stops
+began with both partners stopped, and ``make soak`` took 24 s.
+
 The seed 2 case is not drawn on the RTL of this branch, where the tone bus
 moves every later iteration, so the change is shown on the RTL of ad528ca
 only. The soak ran on the simulator with one thread.
