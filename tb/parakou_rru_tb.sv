@@ -1211,8 +1211,9 @@ module parakou_rru_tb;
     run_failed[l] = 1'b1;
   endfunction
 
-  // a request cut off by a tx reset is open until rx sees tx's answer (interface document, Active reset). The
-  // line goes idle at tx_clk's first edge back at the earliest, so the bound on the answer is counted from there
+  // a request is open until rx sees tx's answer, while its pulse plays and after a tx reset cut it off
+  // (interface document, Active reset). The line goes idle at tx_clk's first edge back at the earliest, so the
+  // bound on the answer to a cut request is counted from there
   function automatic real cut_answer_ns();
     return CUT_ANSWER_TX_NS + 5.0 * rx_period;
   endfunction
