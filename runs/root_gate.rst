@@ -71,8 +71,9 @@ For example::
 On that RTL a partner's absent finding clears the enable through the
 asynchronous reset of a reset synchronizer (finding S10), at any point of
 the clock's cycle or while it is stopped. A first version without the
-exemption at time 0 failed all 12 runs at 0 ns, where the enable leaves
-its random start value before the bench drives ``rst_n`` low.
+exemption at time 0 failed all 12 runs at 0 ns, before the bench had
+driven ``rst_n`` low, where the enable leaves the random start value that
+Verilator gives it.
 
 Check on this branch
 --------------------

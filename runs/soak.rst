@@ -348,8 +348,7 @@ Open request over an rx reset
 -----------------------------
 
 On the RTL of commit ad528ca (the synchronous gate close with the open
-level), its own bench gave ``soak: 7 passed, 1 failed`` with two
-``not_quiet`` misses in seed 2, iteration 143 (tx_clk stopped for 2,000 ns,
+level), its own bench gave two ``not_quiet`` misses in seed 2, iteration 143 (tx_clk stopped for 2,000 ns,
 rx stop requested 300 ns in). Line 2 started a pulse that the bench matched
 to qubit 4, which it followed loosely, and the tx stop cut that pulse off.
 At rx's reset for the requested stop the line had not yet gone idle, and
@@ -403,14 +402,15 @@ copy shows otherwise:
      - excited label of trigger 1625 at the sequencer, a pi request for
        qubit 5, which plays from 1,051,860.1 ns
 
-rx was out of reset half a microsecond before tx_clk returned, so the
-bound of 334.4 ns applies. tx answered within five ``tx_clk`` cycles of
+rx was out of reset 438 ns before tx_clk returned, so the bound of
+334.4 ns applies. tx answered within five ``tx_clk`` cycles of
 its return, before any release could follow, while the interface document
 has the request open until tx has been released after its reset and has
 answered it. On that RTL the receiver's kept state is qualified with
 ``released`` alone, which stays high through a stop because it changes only
-on the stopped clock. The open level added by commits 8e5bf88 and a21c9fa
-clears at once, and on the RTL of this branch the case does not come up.
+on the stopped clock. Commit 8e5bf88 added the open level, which a finding
+clears at once, for the same early answer in seeds 5 and 8, and on the RTL
+of this branch the case does not come up.
 The bench's reading was right, so the window was not widened. The same
 bench, with the change above, still fails on the RTL of fe7c282 (``soak: 0
 passed, 3 failed`` for seeds 5, 7 and 8, 3 ``pulse_unrequested``), which
@@ -437,7 +437,7 @@ verdict line read ``BENCH PASS``.
      - misses
    * - ad528ca
      - ad528ca
-     - 7 passed, 1 failed
+     - 1 passed, 1 failed (seeds 2 and 7 only)
      - ``not_quiet`` 2
    * - ad528ca
      - ad528ca with the open request over an rx reset
