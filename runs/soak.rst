@@ -414,7 +414,8 @@ of this branch the case does not come up.
 The bench's reading was right, so the window was not widened. The same
 bench, with the change above, still fails on the RTL of fe7c282 (``soak: 0
 passed, 3 failed`` for seeds 5, 7 and 8, 3 ``pulse_unrequested``), which
-shows the check failing on a bad input. Seeds 5 and 8 were not traced.
+shows the check failing on a bad input. Seeds 5 and 8 were not traced
+here, and the message of commit 8e5bf88 gives them the same cause.
 
 Assertions in the soak
 ----------------------
