@@ -186,7 +186,7 @@ The first and second edges back can still be steps, when the stop was not report
 
 A report that lands after the return cannot cut a runt on the gated clock, because the gate enable changes only at edges of the ungated clock. The gated clock drives the kept state (handshake levels, posted-write slots, the trigger port register, the FIFO pointers), which no domain reset protects. Every kept register that takes a step from a domain-reset register is qualified with ``released`` and the domain's open level together, the pair that requests the domain reset. ``released`` changes only at edges of the ungated clock, and the open level falls at a finding and rises with the release. These are the trigger port register (from ``seq_trig_ready``), the descriptor queue's read pointer and marks, the record output registers, the sequencer's failed bits and open requests, the holding registers, the rx configuration registers, the pulse entries, the posted-write slots (from ``write_issue``), the register port's local registers, the result FIFO's read pointer, and the state of every handshake sender and receiver (a receiver's from ``alive``, ``held`` and its completion). From the edge at which ``released`` falls, or from a finding, until the release they take no step from the operating logic, so the spread of the reset tree after that edge cannot catch them in mid-change. After a stop reported during the stop the gated clock still carries the edges back before the gate closes, and the kept state takes no step at them, as if the gate had closed with the finding. A receiver answers a request that its domain's reset cut off, or one that it sees during the reset, at the first edge after the release.
 
-A residual limit remains. A report that lands after the return and before the third edge back still asserts the domain reset at an arbitrary point of a cycle while the gated clock runs, because the domain reset stays asynchronous so that a stop reported during the stop is reset before the return. The open level that qualifies the kept registers falls at the same point, so at the first gated edge after the report a kept register can still sample a domain-reset register that the reset is clearing, or its own qualifier in mid-change. This window is that of a synchronizer's first stage, once per such report. The register-level testbench checks that each gate enable changes only at a rising edge of its ungated clock, and cannot show the residual window, because its registers have no setup or hold time.
+A residual limit remains. A report that lands after the return and before the third edge back still asserts the domain reset at an arbitrary point of a cycle while the gated clock runs, because the domain reset stays asynchronous so that a stop reported during the stop is reset before the return. The open level that qualifies the kept registers falls at the same point, so at the first gated edge after the report a kept register can still sample a domain-reset register that the reset is clearing, or its own qualifier in mid-change. This window is that of a synchronizer's first stage, once per such report. An assertion in the clock gate wrapper checks in every register-level testbench run that each gate enable changes only at a rising edge of its ungated clock, outside chip reset. Neither it nor the testbench can show the residual window, because the registers have no setup or hold time in simulation.
 
 A pause under 100 ns never gates or resets a domain. A stop of 145 ns or more always resets it when a partner runs through the stop. The domain's samples before and after the stop are taken at its own edges, and only a partner edge inside the metastability window of one of them can be missed, so every partner edge that lies farther inside the gap is counted. A gap longer than J + 1 partner periods plus that window therefore shows an advance of at least J + 1. J + 1 periods are 124.4 ns on rx counts, 120 ns on tx counts and 140 ns on reg counts, so 145 ns covers the slowest case, a domain whose only running partner is reg. The reset is in place before the clock returns when a running partner reports the stop first, which is the case for every stop of 165 ns or more with rx or tx running and of 225 ns or more with reg running alone. A domain that stops while no partner watches it (its partners stopped, in their own reset after a stop, or ignored by it because they paused) is not reset during the stop, and is reset at the third edge back when a partner ran long enough to report the stop.
 
