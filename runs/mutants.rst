@@ -507,3 +507,46 @@ two other cores beside them. Mutant 108 (``sram_256x32.sv:22``,
 ``scan_en`` stuck at 0) is set aside by the check as a change seen only in
 scan mode, as in the earlier run. The gate-level runs of sign-off were not
 repeated for these changes.
+
+A second draw (``--seed 2``) on the same RTL and bench, as a review, four
+cores::
+
+    PASS  mutants      2 of 2 items passed, 821 s
+    all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    control  75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+
+Both bars are met, with less margin than in the default draw. The
+survivors were not analysed and have no test yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+   * - 11
+     - ``record_writer.sv:67``, ``!write_result`` stuck at 0 in
+       ``record_pending``
+   * - 19
+     - ``pulse_channel.sv:62``, ``stop_req`` stuck at 0 in the receiver
+       enable of qubit 1, so a request that reaches tx during a requested
+       stop does not wait. ``stop_requests`` checks the wait for qubit 3
+       only, so this one is a gap of the bench
+   * - 25
+     - ``clock_gate.sv:9``, SCE of the rx root gate stuck at 1, the rx
+       counterpart of survivor 25 of the default draw
+   * - 28
+     - ``sync_2ff.sv:14``, the second stage of rx's gate synchronizer never
+       reset
+   * - 92
+     - ``tone_channel.sv:282``, ``access_pending`` of tone 1 never reset
+   * - 93
+     - ``domain_control.sv:165``, bit 1 of tx's ``a_settle`` count inverted
+   * - 99
+     - ``domain_control.sv:240``, ``ignore_a`` inverted in tx's
+       ``absent_on_us``
+   * - 100
+     - ``domain_control.sv:174``, bit 3 of reg's ``b_settle`` count stuck
+       at 0
+   * - 105
+     - ``sync_2ff.sv:14``, the first stage of qubit 7's request
+       synchronizer never reset
