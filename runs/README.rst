@@ -297,3 +297,12 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``mutants.rst``, ``soak.rst``
+   * - mutants on commit 6666e62, review draw with seed 2
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants.rst``
