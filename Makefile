@@ -64,37 +64,37 @@ $(BUILD)/synth.v: $(RTL) $(FUNC_SDC) tools/synth.tcl flow/dont_use.txt $(SRAM_LI
 	grep -E "FLOW-040|PROOF-001" $(BUILD)/synth.log
 
 # layout stages, each from the database of the one before
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(CELL_LEF) flow/floorplan.tcl flow/setup.tcl $(LAYOUT_HOOKS) flow/dont_use.txt $(FUNC_SDC) $(PINS)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(CELL_LEF) flow/floorplan.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) flow/dont_use.txt $(FUNC_SDC) $(PINS)
 	$(PNR) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
 $(BUILD)/power.odb: $(BUILD)/floorplan.odb flow/power.tcl
 	$(PNR) -log $(BUILD)/power.log flow/power.tcl
 
-$(BUILD)/scan_swap.odb: $(BUILD)/power.odb flow/scan_swap.tcl flow/setup.tcl $(LAYOUT_HOOKS)
+$(BUILD)/scan_swap.odb: $(BUILD)/power.odb flow/scan_swap.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS)
 	$(PNR) -log $(BUILD)/scan_swap.log flow/scan_swap.tcl
 
-$(BUILD)/global_place.odb: $(BUILD)/scan_swap.odb flow/global_place.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+$(BUILD)/global_place.odb: $(BUILD)/scan_swap.odb flow/global_place.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/global_place.log flow/global_place.tcl
 
-$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl flow/setup.tcl $(LAYOUT_HOOKS)
+$(BUILD)/scan_stitch.odb: $(BUILD)/global_place.odb flow/scan_stitch.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS)
 	$(PNR) -log $(BUILD)/scan_stitch.log flow/scan_stitch.tcl
 
-$(BUILD)/placed.def: $(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+$(BUILD)/placed.def: $(BUILD)/scan_stitch.odb flow/detail_place.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/detail_place.log flow/detail_place.tcl
 
-$(BUILD)/clock_tree.def: $(BUILD)/placed.def flow/clock_tree.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(SRAM_FAST_LIBS)
+$(BUILD)/clock_tree.def: $(BUILD)/placed.def flow/clock_tree.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC) $(SRAM_FAST_LIBS)
 	$(PNR) -log $(BUILD)/clock_tree.log flow/clock_tree.tcl
 
-$(BUILD)/global_route.def: $(BUILD)/clock_tree.def flow/global_route.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+$(BUILD)/global_route.def: $(BUILD)/clock_tree.def flow/global_route.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/global_route.log flow/global_route.tcl
 
-$(BUILD)/detail_route.def: $(BUILD)/global_route.def flow/detail_route.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+$(BUILD)/detail_route.def: $(BUILD)/global_route.def flow/detail_route.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/detail_route.log flow/detail_route.tcl
 
-$(BUILD)/eco.def: $(BUILD)/detail_route.def flow/eco.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+$(BUILD)/eco.def: $(BUILD)/detail_route.def flow/eco.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/eco.log flow/eco.tcl
 
-$(BUILD)/final.def: $(BUILD)/eco.def flow/final.tcl flow/setup.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+$(BUILD)/final.def: $(BUILD)/eco.def flow/final.tcl flow/extract.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/final.log flow/final.tcl
 
 # layout of the cells and macros merged into the routed design

@@ -2,7 +2,6 @@ set corners {slow fast}
 read_db $::env(FLOW_BUILD)/eco.odb
 source flow/setup.tcl
 read_constraints 1 {func shift}
-use_kit_via_resistance
 
 set reports $build/final
 
@@ -13,15 +12,31 @@ set antennas [check_antennas -report_file $reports.antenna.rpt]
 puts "final: $opens wiring faults, $antennas antenna violations"
 
 # hand-off views
-# The DEF and netlist are written before extraction, which drops the router's
-# patches. The netlist leaves out fill and taps, which have no logic.
+# The DEF is written first, since the extraction below reads it. The netlist
+# leaves out fill and taps, which have no logic.
 write_def $build/final.def
 write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1 sky130_fd_sc_hd__decap_*} $build/final.v
 write_sdc $build/final.sdc
 
-# timing at both corners on wires extracted with the maximum RC rules
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre -for_timing
-write_spef $build/final.spef
+# timing on wires extracted as sign-off extracts them
+# The router's own extraction reads more capacitance than OpenROAD's on short
+# nets and less on the clock trunks. On the release layout of commit 2e61990
+# that put the ADC captures 0.12 to 0.22 ns behind sign-off at the slow
+# corner, because their budget counts from the clock pin. The reports here
+# therefore read OpenROAD's extraction of the written DEF, with the maximum RC
+# rules at the slow corner and the minimum ones at the fast corner, as
+# sign-off does. Each scene is read on its own, since a file read for one
+# corner does not reach the shift scenes.
+set ::env(EXTRACT_DEF) $build/final.def
+foreach {corner rc} {slow max fast min} {
+    set ::env(EXTRACT_CORNER) $corner
+    set ::env(EXTRACT_RULES) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+    set ::env(EXTRACT_SPEF) $build/final.$corner.spef
+    exec {*}$::env(EXTRACTOR) flow/extract.tcl >& $build/final.$corner.extract.log
+}
+foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
+    read_spef -corner $scene $build/final.$corner.spef
+}
 report_clock_latency -digits 3 > $reports.latency.txt
 foreach corner {slow fast} {
     report_clock_latency -corner $corner -digits 3 >> $reports.latency.txt
