@@ -243,3 +243,12 @@ paths, the causes and the figures before and after.
      - 0 router, 0 in the kit deck
      - 58.6%
      - ``release.rst``, ``signoff_full.txt``
+   * - final stage on OpenROAD's extraction, release layout of 2e61990 timed again
+     - final reports
+     - rx -0.137 at 4 endpoints
+     - -0.392
+     - +0.097 (ff)
+     - 
+     - 
+     - 
+     - ``adc_capture.rst``
