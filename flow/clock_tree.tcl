@@ -23,14 +23,16 @@ proc pin_centre {name} {
 }
 
 # root gates beside their clock pins
-# Placement pulled all three gates to their enable registers in the south
-# strip. Each goes back beside its pin, so that every tree starts at its edge.
+# Placement pulled the rx gate to its enable register in the south strip.
+# It goes back beside its pin, so that its tree starts at the west edge. The
+# tx and reg gates stand beside their pins from global placement on, and are
+# locked there, since the tree builder otherwise moves a gate towards its
+# loads.
 lassign [pin_centre rx_clk] x y
 move_to [root_gate rx] [expr {$x + 20}] $y
-lassign [pin_centre tx_clk] x y
-move_to [root_gate tx] [expr {$x - 30}] $y
-lassign [pin_centre reg_clk] x y
-move_to [root_gate reg] $x [expr {$y + 20}]
+foreach domain {tx reg} {
+    [root_gate $domain] setPlacementStatus LOCKED
+}
 
 detailed_placement
 

@@ -55,6 +55,61 @@ set blockage [odb::dbBlockage_create $block $strip_start $strip_bottom [$core xM
 $blockage setSoft
 puts [format "global place: north strip kept free from %.1f um" [expr {double($strip_start) / $dbu}]]
 
+# tx and reg clock roots at their pins
+# The tree builder moved a root gate that placement had left among its
+# loads, 500 um from its pin for tx, which cost tx its insertion limit. The
+# tx and reg gates now stand beside their pins, with the registers on their
+# ungated clocks (monitors, heartbeat, enable and reset synchronizers) in a
+# block beside each, so that the ungated branch stays short and the tree
+# balances it by delay alone. They are held for global placement, so that
+# the logic around them follows, and legalized with the rest later. The rx
+# gate stays free: locked at its pin on the west edge, with its sinks along
+# the whole band, it gave rx 4.87 ns of insertion after routing.
+proc pin_centre {name} {
+    set box [[$::block findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set held {}
+foreach {domain pin dx dy} {tx tx_clk -1 0 reg reg_clk 0 1} {
+    set gate [$block findInst u_clock_reset_control.u_$domain.u_root_gate.u_cell]
+    lassign [pin_centre $pin] x y
+    set x [expr {$x + $dx * round(20 * $dbu)}]
+    set y [expr {$y + $dy * round(20 * $dbu)}]
+    if {$dx == 0} {
+        set x [expr {max($x, [[$block getCoreArea] xMin])}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    lappend held $gate
+    set sinks {}
+    foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $gate && [$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+            lappend sinks $inst
+        }
+    }
+    set columns [expr {int(ceil(sqrt([llength $sinks])))}]
+    set pitch_x [expr {round(8 * $dbu)}]
+    set pitch_y [expr {round(2.72 * 2 * $dbu)}]
+    set index 0
+    foreach inst $sinks {
+        set column [expr {$index % $columns}]
+        set row [expr {$index / $columns - $columns / 2}]
+        if {$dx != 0} {
+            set sink_x [expr {$x + $dx * (round(10 * $dbu) + $column * $pitch_x)}]
+            set sink_y [expr {$y + $row * $pitch_y}]
+        } else {
+            set sink_x [expr {$x + ($column - $columns / 2) * $pitch_x}]
+            set sink_y [expr {$y + round(10 * $dbu) + ($row + $columns / 2) * $pitch_y}]
+        }
+        $inst setLocation $sink_x $sink_y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr index
+    }
+    puts "global place: $domain root gate at its pin with [llength $sinks] ungated registers"
+}
+
 # Global placement pads conb_1 and o21ai_0 alone. and2_0 is padded from
 # detailed placement on, so that the global placement stays the one whose
 # routed timing was measured.
@@ -64,6 +119,10 @@ set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0
 # tone channel together there. At 0.65 the placer spread multiplier cells
 # through the channels into the north strip, and rx lost 0.8 ns on the way.
 global_placement -timing_driven -density 0.85
+
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 write_db $build/global_place.odb
 write_def $build/global_place.def
