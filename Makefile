@@ -24,7 +24,7 @@ export SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
 export CELL_LEF := $(KIT)/sky130_fd_sc_hd.lef
 
 .PHONY: synth floorplan place clock-tree route gds early check-floorplan check-floorplan-case check-clocks check-clocks-case \
-	check-utilization check-utilization-case signoff power-sources placement-image layout-image clean \
+	check-utilization check-utilization-case signoff power-sources placement-image congestion-image layout-image clean \
 	handoff handoff-check handoff-check-case pin-orders area-budget area-budget-case
 
 synth: $(BUILD)/synth.v
@@ -195,6 +195,10 @@ power-sources: $(BUILD)/power.odb
 # picture of the placed design, without the grid and taps
 placement-image: $(BUILD)/placed.def
 	IMAGE_DEF=$(BUILD)/placed.def IMAGE_FILE=runs/placement.png $(PICTURE) scripts/layout_image.tcl
+
+# congestion map of the second global route, over the macro outlines
+congestion-image: $(BUILD)/global_route.def
+	python3 scripts/congestion_image.py $(BUILD)/global_route.congestion.rpt $(BUILD)/placed.def runs/congestion.png
 
 # picture of the routed design
 layout-image: $(BUILD)/final.def
