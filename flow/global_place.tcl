@@ -110,6 +110,25 @@ foreach {domain pin dx dy} {tx tx_clk -1 0 reg reg_clk 0 1} {
     puts "global place: $domain root gate at its pin with [llength $sinks] ungated registers"
 }
 
+# south strip
+# The south strip carries port 0 of K6, K7, the boundary memory and the
+# pulse macros, and the register port's nets. On the RTL of the tone bus and
+# the synchronous gate close, placement filled it under P1 and P2, and the
+# first global route found 225 gcell edges there short of tracks. A partial
+# blockage holds the strip to 40% of its rows during global placement, which
+# left 8% of the die over the detailed router's capacity and no gcell edge
+# short of tracks.
+set core [$block getCoreArea]
+set strip_top [$core yMax]
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
+        set strip_top [expr {min($strip_top, [$box yMin])}]
+    }
+}
+set south_strip [create_blockage -region [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+    [expr {double([$core xMax]) / $dbu}] [expr {double($strip_top) / $dbu}]] -max_density 40]
+
 # Global placement pads conb_1 and o21ai_0 alone. and2_0 is padded from
 # detailed placement on, so that the global placement stays the one whose
 # routed timing was measured.
@@ -123,6 +142,8 @@ global_placement -timing_driven -density 0.85
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+
+odb::dbBlockage_destroy $south_strip
 
 write_db $build/global_place.odb
 write_def $build/global_place.def
