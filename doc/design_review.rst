@@ -180,5 +180,20 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - C10
      - In the stop soak, a pulse request whose pulse a tx reset had cut off was ended by the bench at tx's first edge back, while tx answers it only after its release. The label of the next readout, which the sequencer rightly ignores, was then taken as a request, and the pulse of the readout after it showed as unrequested (2 of 1,200 iterations).
      - low
-     - The bench follows the qubit loosely for 600 ns after such an end. The interface document now bounds the answer (Active reset): with rx_clk and reg_clk running, the request ends in rx at most 335 ns after tx_clk's first edge back. The window is not yet derived from that bound.
+     - The bench keeps such a request open while its pulse plays and for 334.4 ns after the cut, the bound that the interface document gives (Active reset: tx answers at most 290 ns after tx_clk's first edge back, and rx ends the request within five more rx_clk cycles).
      - ``make soak``; a copy of the RTL that replays a cut pulse fails it (``runs/soak.rst``)
+   * - C11
+     - The two west kernel columns each hold two kernels, so their tone channels need 210,772 and 214,259 um2 routed against 173,194 um2 of usable band, and the placer moved tones up to 1.5 mm from their kernels and about 4,000 cells into the north strip (area budget in the specification's chapter Floorplan).
+     - medium
+     - Not fixed. Fences of band per tone in index order, with the kernels reordered to follow them, kept the tones together and the strips free, but no variant routed within the global router's capacity, since the east tones over the lower band beside the pulse macros became too flat for their own wires. The release floorplan stays.
+     - ``make area-budget``; ``runs/closure3.rst``
+   * - C12
+     - The rx bridge read back every tone's frequency word, points and kernel words through one multiplexer, and the readout controller copied all eight frequency words at each trigger, so a tone placed in its own band segment had paths from all eight segments in one cycle (19.8 ns in the tone placement trial).
+     - medium
+     - Each tone holds its frequency word and answers over a tone bus of one register stage per tone, and the kernel word has one more register. An access to tone t takes 2 (TONES - t) + 2 rx_clk cycles, or 2 (TONES - t) + 6 for its kernel, and the holding registers take the sums one edge later.
+     - every testbench run; the register access table in the interface document
+   * - G1
+     - A tx stop that begins in the last cycle of tx's hold and is reported during the stop: the finding clears the open level, which the hold had already held low, and at the first edge back the release rises from samples taken before the stop. The gate opens while the open level stays low, the synchronizer never sees it rise, and the gate stays open through the new reset (3,855 to 4,095 ns in the case worked), against the interface document's close at the third or fourth edge.
+     - low
+     - The reset stays asserted and no kept register steps, since the open level is low. The interface document states that a finding on a domain whose open level is already low leaves the gate as it is.
+     - a simulation of ``clock_reset_control`` alone with a latch model of the gate cell, run for the review

@@ -262,7 +262,7 @@ Known limits
 * The clock check finds the ``rx_clk`` insertion at ss up to 4.543 ns against the specification's limit of 4.5 ns, and the ``tx_clk`` insertion up to 4.097 ns against 4.0 ns. The clock tree builder places the root gates far from their pins (Clocks), 1.78 mm from the west edge for ``rx_clk`` and 528 um from the east edge for ``tx_clk``, so the trees start late. With sign-off parasitics the latest flip-flop clock pins arrive at 4.698 and 4.131 ns. ``reg_clk`` is within its limit of 4.0 ns.
 * The ADC capture registers stay on the full ``rx_clk`` tree. The ADC budget counts from ``rx_clk`` at its pin, so their hold is met against the tree's whole insertion delay with delay cells on each bit, and setup at ss keeps only 0.125 ns (sign-off run). Clocking them from an early tap near the west pin needs an RTL stage and was not made (ADC capture paths, Decision).
 * The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
-* A stop that a partner reports only after the clock has returned clears the domain's gate enable asynchronously while its clock runs. The clear can fall in the setup or hold window of the root gate's latch and cut a runt or late edge on the gated clock, which also drives the kept state that no domain reset protects, and the domain reset then asserts at an arbitrary point of the cycle. For a stop a little longer than the absent time the report from rx or tx comes up to about 18 ns after the return, and one from reg up to two or three ``reg_clk`` cycles after it. The intended fix closes the gate only through a two-flop synchronizer on the ungated clock, and was not made (parakou_rru specification, Own-stop detection, and Design review, S10). The register-level testbench cannot show the runt.
+* A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. The root gate closes only through a two-flop synchronizer on the ungated clock, so it cuts no runt, and the kept registers that sample domain-reset registers are qualified with the domain's release and open level. One gated edge can still catch a kept register or its qualifier in mid-change, as it can a synchronizer's first stage (parakou_rru specification, Clock monitors). The register-level testbench cannot show it.
 * When the reset of a stopped domain comes after its return, because the report came late or no partner watched the domain during its stop, the first and second edges back can be steps, with the outcomes that the interface document gives (Interface of parakou_rru, Clock stops and domain resets). A domain that stops while its partners are stopped is reset at its third edge back.
 
 Hand-off views

@@ -140,7 +140,7 @@ Clocks
 
 The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 40 ns, ``scan_en`` and ``test_mode`` are 1, every clock gate is open and every asynchronous reset follows ``rst_n``. In ``func`` both test inputs are 0. In ``shift`` the tester drives ``rst_n`` like a scan input, so it has the scan inputs' 20 ns budget and its recovery and removal are timed against the shift clocks.
 
-The root gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, placed beside the clock pins, with their enable registers on the ungated clock. rx_clk enters mid-height on the west edge and its tree is fed from a trunk to the centre of the rx sinks. tx_clk enters on the east edge and reg_clk in the south gap. The trees are built with the library's clock buffers, clusters of up to 30 sinks within 100 um and a skew aim of 0.4 ns, which leaves the rest of the 0.6 ns limit to routing. Clusters of the default size gave the rx tree 16 levels and 4.79 ns of insertion at the slow corner after routing, over the 4.5 ns limit.
+The root gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with their enable registers on the ungated clock. tx_clk enters on the east edge and reg_clk in the south gap. Their gates are placed beside the pins before global placement, with the registers on the ungated clock (monitors, heartbeat, enable and reset synchronizers) in a block beside each gate, and are locked there for the tree, so that the ungated branch is short and is balanced by delay alone. rx_clk enters mid-height on the west edge. Its sinks span the whole band, so its gate is left to the tree builder, which moves it towards the centre of its loads, and its tree is fed from a trunk buffer at the centre of the rx sinks. Locked at the pin, the rx gate gave 4.87 ns of insertion after routing (run record Closure, second round). The trees are built with the library's clock buffers, clusters of up to 30 sinks within 100 um and a skew aim of 0.4 ns, which leaves the rest of the 0.6 ns limit to routing. Clusters of the default size gave the rx tree 16 levels and 4.79 ns of insertion at the slow corner after routing, over the 4.5 ns limit.
 
 Clock monitors
 ~~~~~~~~~~~~~~
@@ -291,6 +291,8 @@ The macros cover 2.855 mm2 and fix the strip's length, so the two macro rows are
 The north row is 6 x 479.78 + 683.1 um of macros with six 60 um spaces, 3,921.8 um, and the south row 3 x 479.78 + 3 x 683.1 um with five spaces, 3,788.6 um. With a 60 um strip at the east end the core is about 3,982 um wide, and the south row leaves about 190 um for the register pins. The core is 416.54 + 416.54 um of macros, a band of about 340 um, a 40 um north strip and a 70 um south strip high. The south strip is wider because it carries port 0 of K6, K7, B and P1 to P3 to the register gap beside the register port's own nets, and at 40 um the global route ran out of tracks under P2 (441 nets across 362 tracks). The macros with their 10 um halos take 3.106 mm2 of the core, and 56% utilization of the rest sets the band height from the synthesized cell area after the scan swap. Placement, the clock trees and hold and antenna repair add about 14% to that area, so the band is sized for the routed design. Synthesis at 8 tones gives 97,556 cells and 1.04 mm2 after the scan swap, so the band is 336.3 um high and the die 4,002.0 by 1,335.5 um (5.34 mm2). Placement reads 54.3% and the routed layout 56.7% (cells and taps over the core less macros and halos). The outline is frozen with the RTL.
 
 The data flow runs west to east. The ADC pins and capture registers lie at the west end of the band, and each tone channel is placed along the band from its kernel's port 1. Each memory's capture registers stay at its pins. The classifier and sequencer lie in the band near B, the register port and result path in the south gap, and the pulse players along the south half of the band from P1 to P3 and beside P0, with the drive output registers in the east strip. Port 0 of each macro faces an edge strip, which holds its write registers and, for the pulse macros, the port 0 capture registers.
+
+The tone channels are not held to band segments. Fences of band for each tone, in index order with the kernels reordered to follow them, kept the tones together and the strips free, but the east tones, over the lower band beside the pulse macros and with a lane for the pulse players, became too flat for their own horizontal wires, and no variant routed within the global router's capacity (run record Closure, second round).
 
 Signals route on met1 to met4. met5 carries only power, as horizontal straps over the whole core and the macros, fed at the strap ends on the west and east edges. The straps are about 4 mm long and fed only at their ends, so each rail needs at least 42 um of met5 in total across the strip's height to stay within 3% at about 0.15 A.
 
