@@ -127,9 +127,17 @@ set placement_growth 1.14
 set free_area [expr {$cell_area * $placement_growth / ($utilization - $tap_share)}]
 set row_height 2.72
 set site_width 0.46
-set core_height [expr {($free_area + $keep_out) / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set sized_height [expr {($free_area + $keep_out) / $core_width}]
+set sized_height [expr {ceil($sized_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+
+# The outline was frozen with the RTL at 487 rows, a die of 4002.0 by
+# 1335.52 um (5,344,751 um2) under the 5,345,000 um2 limit. The tone bus and
+# the second kernel register added 977 flip-flops after the freeze, which
+# would size the core 5 rows higher, so the frozen height stands and the
+# utilization rises instead.
+set core_height [expr {487 * $row_height}]
+puts [format "floorplan: the cell area would size the core at %.2f um, frozen at %.2f um" $sized_height $core_height]
 
 # die
 set margin_x [expr {11 * $site_width}]

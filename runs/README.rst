@@ -315,3 +315,39 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``adc_capture.rst``
+   * - tone fences, eight tones and the classifier, 17 variants on the tone bus RTL
+     - global route
+     - 
+     - 
+     - 
+     - 18% to 47% of the die over 115%, 0 to 49,243 gcell edges short, none without overflow
+     - 
+     - 
+     - ``closure3.rst``
+   * - five west tones and the classifier fenced, routed with overflow allowed
+     - detailed routing, stopped
+     - rx -0.26 at global route
+     - -2.38
+     - +0.10
+     - 23%, 171%
+     - 2,901 after 13 iterations
+     - 
+     - ``closure3.rst``
+   * - release floorplan, every root gate locked at its pin (4 threads)
+     - final reports
+     - rx -0.367, tx -0.591
+     - -3.85
+     - +0.113 (ff)
+     - 16% to 18%, 0 to 2 edges short
+     - 0
+     - 
+     - ``closure3.rst``
+   * - release floorplan, tx and reg gates locked, south strip held to 40%
+     - final reports
+     - rx +0.234, tx +0.874
+     - 0
+     - +0.139 (ff)
+     - 8%, no edge short
+     - 0
+     - 
+     - ``closure3.rst``
