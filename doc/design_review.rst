@@ -170,8 +170,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - C8
      - The tree builder takes a root clock gate that is left free to its loads. The rx gate stood 1,800 um from its pin behind a ``clkinv_2`` and the tx gate 500 um from its pin behind a ``buf_2``, so rx read 4.54 ns and tx 4.10 ns of insertion at ss against 4.5 and 4.0 ns.
      - medium
-     - Not fixed. Locking the gates beside their pins took tx from 3.7 to 2.5 ns and rx from 4.1 to 3.9 ns in the builder's estimate, but four routed trials with locked gates ended between -0.17 and -3.38 ns of rx setup, or with 33 slew pins, against -0.16 ns and none with the gates free, through detours in the crowded north strip. The roots of commit b6394de stay.
-     - ``make check-clocks``; ``runs/closure2.rst``
+     - The tx and reg gates are placed beside their pins before global placement, with the registers on their ungated clocks beside them, and locked for the tree. The rx gate stays free, since locked at the west pin it gave 4.87 ns after routing. In release 1.1 rx reads 3.633 to 3.912 ns, tx 2.645 to 3.064 ns and reg 1.659 to 1.759 ns at ss.
+     - ``make check-clocks``; ``runs/closure2.rst``, ``runs/closure3.rst``
    * - C9
      - The routed repair stopped 0.293 ns short on rx with a fifth of the core free, since it priced 1% of period at only 1.2% of area.
      - medium

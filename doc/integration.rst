@@ -3,7 +3,7 @@ Chip integration of parakou_rru
 
 parakou_rru is delivered as a hard block of 4,002.0 by 1,335.5 um in sky130hd with its 13 SRAM macros inside. The chip holds four identical instances, one per readout feedline. Each instance takes its feedline's ADC samples at the west edge, drives its four drive lines at the east edge, exchanges triggers with the chip sequencer at the north edge and is served by the host interface at the south edge. No input, strap or view differs between instances, so the host tells them apart by its own address decoding (ID reads 0x7272_0408 in each).
 
-The block is not signed off. The figures below come from runs on the routed layout of the release, commit 2e61990, built from a clean clone by ``make signoff``, and are named as follows.
+The block is not signed off. Release 1.1 (commit 5761288) changed the RTL and the clock roots, and its own figures are in the run record Release run. Unless the known limits below say otherwise, the figures of this document still come from runs on the routed layout of release 1.0, commit 2e61990, built from a clean clone by ``make signoff``, and are named as follows.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +258,8 @@ The sign-off run's testbench stopped and restarted each clock at least 23 times 
 Known limits
 ------------
 
-* Setup at ss in the functional mode misses by 0.137 ns at 4 of 34,077 endpoints, 0.389 ns in all (sign-off run). All four paths run from ``product0_low`` or ``product1_low`` to ``sum_low`` in the Q mixer of tone 6 (``u_rx_core.g_tone[6].u_tone_channel.u_mixer_q``), where nine of the mixer's cells stand in the north strip above kernel memory K0, 430 um from the rest. The miss stands open. Setup is met at the other corners and in the shift mode, and hold everywhere.
-* The clock check finds the ``rx_clk`` insertion at ss up to 4.543 ns against the specification's limit of 4.5 ns, and the ``tx_clk`` insertion up to 4.097 ns against 4.0 ns. The clock tree builder places the root gates far from their pins (Clocks), 1.78 mm from the west edge for ``rx_clk`` and 528 um from the east edge for ``tx_clk``, so the trees start late. With sign-off parasitics the latest flip-flop clock pins arrive at 4.698 and 4.131 ns. ``reg_clk`` is within its limit of 4.0 ns.
+* In release 1.1, setup at ss in the functional mode misses by 0.536 ns at 5 of 36,031 endpoints, all on the tx bridge's readback of the pulse memories (``u_tx_core.u_bridge.bus_rdata``) and ``u_tx_core.drained``, and 71 pins of the buffers on the same wires exceed the 0.75 ns slew limit (up to 5.15 ns) and 12 their capacitance limits (sign-off run of release 1.1). These paths are internal to tx and reach no port. Setup is met at the other corners and in the shift mode, and hold everywhere.
+* In release 1.1 the clock check finds every tree within its limits: at ss ``rx_clk`` 3.633 to 3.912 ns, ``tx_clk`` 2.645 to 3.064 ns and ``reg_clk`` 1.659 to 1.759 ns, with skews of 0.279, 0.418 and 0.100 ns. The tx and reg root gates stand beside their pins. In release 1.0 the ``rx_clk`` and ``tx_clk`` trees read up to 4.543 and 4.097 ns, over their limits, and the chip should balance against the release that it takes.
 * The ADC capture registers stay on the full ``rx_clk`` tree. The ADC budget counts from ``rx_clk`` at its pin, so their hold is met against the tree's whole insertion delay with delay cells on each bit, and setup at ss keeps only 0.125 ns (sign-off run). Clocking them from an early tap near the west pin needs an RTL stage and was not made (ADC capture paths, Decision).
 * The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
 * A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. The root gate closes only through a two-flop synchronizer on the ungated clock, so it cuts no runt, and the kept registers that sample domain-reset registers are qualified with the domain's release and open level. One gated edge can still catch a kept register or its qualifier in mid-change, as it can a synchronizer's first stage (parakou_rru specification, Clock monitors). The register-level testbench cannot show it.

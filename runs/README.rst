@@ -342,12 +342,21 @@ paths, the causes and the figures before and after.
      - 0
      - 
      - ``closure3.rst``
-   * - release floorplan, tx and reg gates locked, south strip held to 40%
-     - final reports
-     - rx +0.234, tx +0.874
+   * - release floorplan, tx and reg gates locked, south strip held to 40%, die five rows taller (over the limit)
+     - final reports, then the slack and electrical checks
+     - rx +0.234, tx +0.874 (flow); +0.195 (sign-off)
      - 0
-     - +0.139 (ff)
+     - +0.117 (sign-off)
      - 8%, no edge short
      - 0
-     - 
+     - 56.1%
      - ``closure3.rst``
+   * - release 1.1, commit 5761288, ``make signoff``
+     - sign-off
+     - tx -0.536 at 5 endpoints
+     - -1.45
+     - +0.092 (ff)
+     - 8% to 10%, 1,526 edges over
+     - 0 router violations
+     - 59.0%
+     - ``release.rst``

@@ -134,3 +134,55 @@ their pins and leaves the rx gate free, as in the release.
 
 Kept layout
 -----------
+
+The release floorplan stays, with the new RTL, the tx and reg root gates
+locked beside their pins with their ungated registers, and the rx gate
+free. On that layout the placer filled the south strip under P1 and P2, and
+the first global route stopped there (226% near (2401, 97) um, 1,933 gcell
+edges short). A partial blockage that holds the south strip to 40% of its
+rows during global placement took the first global route to 8% of the die
+over the detailed router's capacity and no edge short. A trial of the same
+flow on a die five rows taller, which the floorplan's sizing rule had given
+the larger RTL, met the whole slack check at +0.195 ns of setup, but that
+die is over the limit, so the frozen outline of 487 rows was restored.
+
+On the frozen outline (release 1.1, commit 5761288) the three global routes
+finished at 8% to 10% of the die over 115%, and the second route's report
+still lists 1,526 gcell edges over the router's capacity (``congestion.png``,
+drawn from the release layout). The detailed router ended at no violation,
+but only after many passes of the incremental routes beside P3, and the
+tx bridge's readback wires there came out long: sign-off read tx setup at
+-0.536 ns and 71 slew pins, against +0.874 ns and none on the taller trial
+die. Moving the slew repair of the held test nets from after detailed
+routing to global route, to save those passes, stopped the last global
+route with congestion at the same corner (186% near (3905, 469) um) and was
+not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (2e61990)
+     - release 1.1 (5761288)
+   * - setup at ss, rx / tx / reg (ns)
+     - -0.137 / +1.007 / +4.416
+     - +0.137 / -0.536 / +4.721
+   * - insertion at ss, rx / tx / reg (ns)
+     - 4.235 to 4.543 / 3.704 to 4.097 / 2.421 to 2.553
+     - 3.633 to 3.912 / 2.645 to 3.064 / 1.659 to 1.759
+   * - skew at ss, rx / tx / reg (ns)
+     - 0.307 / 0.393 / 0.132
+     - 0.279 / 0.418 / 0.100
+   * - slew pins over 0.75 ns
+     - 0
+     - 71, up to 5.151 ns
+   * - utilization placed / routed
+     - 55.0% / 58.6%
+     - 56.0% / 59.0%
+   * - synthesized cells
+     - 97,759
+     - 98,114
+
+Not checked: the cause of the long readback wires beside P3 was read from
+the paths and the router's log, not from the routed wires themselves, and no
+ECO on the routed database was tried on them.

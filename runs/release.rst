@@ -1,6 +1,101 @@
 Release run
 ===========
 
+Release 1.1
+-----------
+
+Release 1.1 rests on one ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of commit 5761288 with an empty build folder and 8 threads. It rebuilt
+the design from the RTL and took 84 min 36 s in all. The flow reached GDS in
+about 80 minutes, most of them in detailed routing: the first routes were
+clean, but the incremental routes after the held test nets' slew repair and
+in the routed repair rounds took many passes with 2 to 60 violations beside
+P3 before they ended at none.
+
+An earlier run of commit cbc1852 had been stopped in that build folder, and
+its sign-off step went on and left files in ``build/signoff_full``. The
+sign-off step of this run therefore refused the folder::
+
+    SIGNOFF ERROR: .../signoff_full holds files that signoff did not write; give another --out
+
+while the project's own checks that follow it in ``make signoff`` ran on
+the new layout. The stale folder was moved away and the sign-off command
+was run once more on the same layout, ``signoff run signoff/parakou_rru.toml
+--record --out build/signoff_full``. Its summary is in ``signoff_full.txt``
+and its figures in ``signoff.csv``.
+
+Sign-off ended::
+
+    SIGNOFF FAIL parakou_rru (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    fail setup/func/ss_100C_1v60: -0.53581 ns (at least 0), u_tx_core.u_bridge.memory_hit$_DFFE_PP0P_/Q to u_tx_core.u_bridge.bus_rdata[30]$_DFF_PP0_/D; 5 of 36031 endpoints miss, by 1.45 ns in all
+    fail slew/func/ss_100C_1v60: 71 pins over; worst load_slew43866/A 5.151 ns (at most 0.75), load_slew43874/A 4.64 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 12 pins over; worst load_slew43873/X 539.8 fF (at most 198.7), wire43988/X 685.5 fF (at most 353.4)
+
+The worst path runs from the tx bridge's ``memory_hit`` register through the
+readback multiplexer of the four lines to ``bus_rdata``. Its last stages
+are buffers on wires of 0.61 and 0.63 pF, one of them 1.63 ns on an
+``inv_8``, and the slew and capacitance misses lie on the same buffers. The
+flow's final report reads the same figures (-0.537 ns, 5.15 ns), so the
+routed repair saw them and did not mend them after the routing rounds
+beside P3. They stand in ``signoff/pending``, which was empty at commit 5761288, so
+the run ended SIGNOFF FAIL. With the rows now listed, the same layout reads
+SIGNOFF OPEN. DRC (2,657 s) and LVS passed, and so did every other check.
+
+The own checks all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan``
+     - pass: keep-outs, macro rows, utilization (56.0% placed), pin sides,
+       pin orders, routing layers, scan chains
+   * - ``check-clocks``
+     - pass: at ss rx_clk 3.633 to 3.912 ns, tx_clk 2.645 to 3.064 ns,
+       reg_clk 1.659 to 1.759 ns, skew 0.279, 0.418 and 0.100 ns; at ff
+       1.431 to 1.647, 1.042 to 1.226 and 0.639 to 0.687 ns; the same in
+       shift mode
+   * - ``check-utilization``
+     - pass: 59.0% routed, within 56% +-3
+   * - ``scan-sim``
+     - pass: 16 of 16 chains, every SRAM deselected at all 2,660 shift edges
+   * - ``xcheck-sim``
+     - pass: 9 of 9 control outputs known after reset
+   * - ``equivalence``
+     - pass: the routed netlist proved equal to the RTL
+   * - ``ci-soak``
+     - pass: 8 of 8 seeds, no miss
+
+Slack per clock of the sign-off run (ns; the asynchronous group holds
+recovery and removal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup rx / tx / reg / asynchronous
+     - hold rx / tx / reg / asynchronous
+   * - func, ss
+     - +0.137 / -0.536 / +4.721 / +0.313
+     - +0.551 / +0.702 / +0.420 / +0.360
+   * - func, ff
+     - +3.045 / +2.516 / +8.690 / +5.619
+     - +0.110 / +0.170 / +0.092 / +0.097
+   * - shift, ss
+     - +13.310 / +13.531 / +16.694 / +5.176
+     - +0.408 / +0.617 / +0.420 / +1.147
+   * - shift, ff
+     - +16.945 / +16.616 / +18.120 / +13.853
+     - +0.098 / +0.160 / +0.092 / +0.444
+
+Static IR drop was 1.58% on VDD and 1.52% on VSS at 336 mW. The hand-off
+views were rebuilt from this layout and read back (``handoff.rst``), and
+the pin orders regenerated from it are unchanged.
+
+Release 1.0
+-----------
+
 Release 1.0 rests on one ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 clone of commit 2e61990, beside the lock folder, with an empty build folder
 and 8 threads. It rebuilt the design from the RTL (the flow took 12 minutes),
