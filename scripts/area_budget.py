@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -90,7 +91,7 @@ def read_lefs(paths):
 # DEF
 
 def read_def(path):
-    design = {"cells": {}, "nets": {}, "rows": [], "dbu": None}
+    design = {"cells": {}, "nets": {}, "rows": [], "tracks": {}, "dbu": None}
     section = None
     declared = {}
     statement = []
@@ -105,6 +106,10 @@ def read_def(path):
                     design["dbu"] = float(words[3])
                 elif words[0] == "ROW":
                     design["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[9]), int(words[11])))
+                elif words[0] == "DIEAREA":
+                    design["die"] = tuple(int(words[index]) for index in (2, 3, 6, 7))
+                elif words[0] == "TRACKS":
+                    design["tracks"][(words[-2], words[1])] = int(words[6])
                 elif words[0] in ("COMPONENTS", "NETS"):
                     section = words[0]
                     declared[section] = int(words[1])
@@ -363,7 +368,7 @@ def macro_short(name):
     raise InputError(f"macro {name} has no short name")
 
 
-def make_zones(design, masters):
+def core_and_macros(design, masters):
     scale = design["dbu"]
     if not design["rows"]:
         raise InputError("no rows, so no core area")
@@ -386,6 +391,11 @@ def make_zones(design, masters):
             width, tall = tall, width
         x, y = (value / scale for value in cell["location"])
         macros.append((macro_short(name), (x, y, x + width, y + tall)))
+    return core, macros
+
+
+def make_zones(design, masters):
+    core, macros = core_and_macros(design, masters)
     middle = (core[1] + core[3]) / 2
     north = sorted((m for m in macros if m[1][1] + m[1][3] > 2 * middle), key=lambda m: m[1][0])
     south = sorted((m for m in macros if m[1][1] + m[1][3] <= 2 * middle), key=lambda m: m[1][0])
@@ -443,6 +453,127 @@ def zone_of(zones, point):
             if r[0] <= point[0] < r[2] and r[1] <= point[1] < r[3]:
                 return index
     return None
+
+
+# east end, around the pulse macros of the south row
+# The zones here overlap those above, so they form a table of their own. The
+# rest of the core closes the list, which keeps the capacity check exact.
+def east_zones(design, masters):
+    core, macros = core_and_macros(design, masters)
+    middle = (core[1] + core[3]) / 2
+    pulse = sorted((m for m in macros if m[0].startswith("P") and m[1][1] + m[1][3] <= 2 * middle),
+                   key=lambda m: m[1][0])
+    north = [box for _, box in macros if box[1] + box[3] > 2 * middle]
+    if len(pulse) != 3 or not north:
+        raise InputError(f"the east zones need three pulse macros in the south row, found {len(pulse)}")
+    (first, left), (second, centre), (third, right) = pulse
+    bottom = min(box[1] for _, box in pulse)
+    top = max(box[3] for _, box in pulse)
+    band_top = min(box[1] for box in north if box[2] > left[0])
+    east = max(box[2] for _, box in macros)
+    north_bottom = min(box[1] for box in north if box[2] > east - HALO)
+    zones = [
+        (f"east strip beside {third}", [(east, core[1], core[2], top)]),
+        ("east strip beside the band", [(east, top, core[2], north_bottom)]),
+        ("east strip beside the north row", [(east, north_bottom, core[2], core[3])]),
+        (f"channel {first} to {second}", [(left[2], bottom, centre[0], top)]),
+        (f"channel {second} to {third}", [(centre[2], bottom, right[0], top)]),
+        (f"strip under {first} to {third}", [(left[0], core[1], right[2], bottom)]),
+        (f"band over {first} to {third}", [(left[0], top, right[2], band_top)]),
+    ]
+    keep_out = [(max(b[0] - HALO, core[0]), max(b[1] - HALO, core[1]),
+                 min(b[2] + HALO, core[2]), min(b[3] + HALO, core[3])) for _, b in macros]
+    die = tuple(value / design["dbu"] for value in design.get("die", (0, 0, 0, 0)))
+    if die[2] <= die[0]:
+        raise InputError("no DIEAREA, so no east zones")
+
+    def open_area(rects):
+        out = [tuple(edge if edge != limit else other for edge, limit, other in zip(r, core, die)) for r in rects]
+        return sum((r[2] - r[0]) * (r[3] - r[1]) - sum(overlap(r, b) for _, b in macros) for r in out)
+
+    result = []
+    for title, rects in zones:
+        area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects)
+        blocked = sum(overlap(r, k) for r in rects for k in keep_out)
+        result.append({"name": title, "rects": rects, "capacity": area - blocked, "open": open_area(rects)})
+    free = (core[2] - core[0]) * (core[3] - core[1]) - sum((k[2] - k[0]) * (k[3] - k[1]) for k in keep_out)
+    result.append({"name": "rest of the core", "rects": [core], "capacity": free - sum(z["capacity"] for z in result),
+                   "open": open_area([core]) - sum(z["open"] for z in result)})
+    return result
+
+
+# global route in the east zones
+# Demand is the length of guide on each layer between the centres of its
+# end gcells, clipped to the zone, in um of one track. Capacity is the
+# zone's area outside the macros over the layer's track pitch, with the
+# grid's straps not deducted. The congestion report lists only gcell edges
+# short of tracks, each at the gcell that it leaves. Zones at the core's
+# edge reach out to the die's edge for routes.
+def layer_directions(path):
+    counts = defaultdict(Counter)
+    with open(path) as guides:
+        for line in guides:
+            words = line.split()
+            if len(words) == 5:
+                x0, y0, x1, y1 = map(int, words[:4])
+                if x1 - x0 != y1 - y0:
+                    counts[words[4]]["horizontal" if x1 - x0 > y1 - y0 else "vertical"] += 1
+    return {layer: kinds.most_common(1)[0][0] for layer, kinds in counts.items()}
+
+
+def guide_demand(path, zones, scale):
+    directions = layer_directions(path)
+    demand = defaultdict(Counter)
+    core = zones[-1]["rects"][0]
+    rects = [(index, tuple(edge if edge != limit else sign * float("inf")
+                           for edge, limit, sign in zip(r, core, (-1, -1, 1, 1))))
+             for index, zone in enumerate(zones[:-1]) for r in zone["rects"]]
+    outside = Counter()
+    lines = 0
+    with open(path) as guides:
+        for number, line in enumerate(guides, 1):
+            words = line.split()
+            if len(words) != 5:
+                if len(words) > 1:
+                    raise InputError(f"{path}:{number}: unreadable guide line")
+                continue
+            lines += 1
+            x0, y0, x1, y1 = (int(word) / scale for word in words[:4])
+            layer = words[4]
+            direction = directions.get(layer)
+            if direction is None:
+                continue
+            if direction == "horizontal":
+                gcell = y1 - y0
+                start, end, across = x0 + gcell / 2, x1 - gcell / 2, (y0 + y1) / 2
+            else:
+                gcell = x1 - x0
+                start, end, across = y0 + gcell / 2, y1 - gcell / 2, (x0 + x1) / 2
+            if end <= start:
+                continue
+            found = 0.0
+            for index, r in rects:
+                low, high, side = (r[0], r[2], (r[1], r[3])) if direction == "horizontal" else (r[1], r[3], (r[0], r[2]))
+                if side[0] <= across < side[1]:
+                    piece = min(end, high) - max(start, low)
+                    if piece > 0:
+                        demand[index][layer] += piece
+                        found += piece
+            outside[layer] += end - start - found
+    if not lines:
+        raise InputError(f"{path}: no guide could be read")
+    demand[len(zones) - 1] = outside
+    return demand, directions
+
+
+def read_congestion(path):
+    text = open(path).read()
+    entries = re.findall(r"violation type: (\w+) congestion\s*\n\s*srcs:[^\n]*\n\s*comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\s*\n"
+                         r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+    if text.count("violation type") != len(entries):
+        raise InputError(f"{path}: read {len(entries)} of {text.count('violation type')} entries")
+    return [(kind, int(overflow), ((float(x0) + float(x1)) / 2, (float(y0) + float(y1)) / 2))
+            for kind, capacity, usage, overflow, x0, y0, x1, y1 in entries]
 
 
 # report
@@ -525,6 +656,9 @@ def main():
     parser.add_argument("--fanout", type=int, default=12, help="largest net that passes a label")
     parser.add_argument("--rst", action="store_true", help="write list-tables")
     parser.add_argument("--matrix", action="store_true", help="add units by zone for the last stage")
+    parser.add_argument("--guides", help="global route guides; by default global_route.guide beside the last stage")
+    parser.add_argument("--congestion", help="global route congestion report; by default "
+                        "global_route.congestion.rpt beside the last stage")
     arguments = parser.parse_args()
 
     try:
@@ -545,8 +679,28 @@ def main():
         if not stages[-1]["placed"]:
             raise InputError(f"the last stage, {stages[-1]['path']}, is not placed, so there are no zones")
         zones, core, free = make_zones(placed[-1]["design"], masters)
+        east = east_zones(placed[-1]["design"], masters)
         for stage in placed:
             stage["matrix"] = place_by_zone(stage["design"], masters, stage["labels"], zones)
+            stage["east"] = place_by_zone(stage["design"], masters, stage["labels"], east)
+        routes = {}
+        folder = os.path.dirname(placed[-1]["path"])
+        for key, given, name in (("guides", arguments.guides, "global_route.guide"),
+                                 ("congestion", arguments.congestion, "global_route.congestion.rpt")):
+            path = given or os.path.join(folder, name)
+            if given or os.path.exists(path):
+                routes[key] = path
+            else:
+                print(f"area_budget: no {path}, so the east zones have no {key} columns", file=sys.stderr)
+        scale = placed[-1]["design"]["dbu"]
+        if "guides" in routes:
+            routes["demand"], routes["directions"] = guide_demand(routes["guides"], east, scale)
+            for layer in routes["directions"]:
+                axis = "Y" if routes["directions"][layer] == "horizontal" else "X"
+                if (layer, axis) not in placed[-1]["design"]["tracks"]:
+                    raise InputError(f"{placed[-1]['path']} has no {axis} tracks on {layer}")
+        if "congestion" in routes:
+            routes["edges"] = read_congestion(routes["congestion"])
     except (InputError, OSError, ValueError, IndexError) as error:
         print(f"area_budget: {error}", file=sys.stderr)
         sys.exit(1)
@@ -598,6 +752,62 @@ def main():
             if any(values):
                 rows.append([unit] + [number(value) if value >= 0.5 else "" for value in values])
         print(f"standard cell area by unit and zone, {last['title']} (um2)\n")
+        print(table(header, rows, arguments.rst))
+
+    # east end
+    capacity = sum(zone["capacity"] for zone in east)
+    if abs(capacity - free) > 1.0:
+        print(f"area_budget: east zones hold {capacity:.0f} um2 of the {free:.0f} um2 free", file=sys.stderr)
+        sys.exit(1)
+    header = ["zone", "capacity", "usable"] + [stage["title"] for stage in placed] + ["over usable"]
+    rows = []
+    for index, zone in enumerate(east):
+        share = arguments.strip_share if zone["name"].startswith(("channel", "strip")) else arguments.band_share
+        usable = share * zone["capacity"]
+        values = [sum(stage["east"][index].values()) for stage in placed]
+        over = values[-1] - usable
+        rows.append([zone["name"], number(zone["capacity"]), number(usable)]
+                    + [f"{number(value)} ({100 * value / zone['capacity']:.0f}%)" for value in values]
+                    + [number(over) if over > 0 else ""])
+    print("standard cell area by east zone (um2, share of capacity)\n")
+    print(table(header, rows, arguments.rst))
+
+    if "demand" in routes or "edges" in routes:
+        design = placed[-1]["design"]
+        layers = sorted(layer for layer in routes.get("directions", {}) if layer.startswith("met"))
+        header = ["zone"] + [f"{layer} demand / tracks" for layer in layers] + ["edges over capacity", "overflow"]
+        over = defaultdict(Counter)
+        core = east[-1]["rects"][0]
+        for kind, overflow, centre in routes.get("edges", []):
+            inside = (min(max(centre[0], core[0]), core[2] - 0.001), min(max(centre[1], core[1]), core[3] - 0.001))
+            index = zone_of(east, inside)
+            over[index]["edges"] += 1
+            over[index]["tracks"] += overflow
+        rows = []
+        for index, zone in enumerate(east):
+            row = [zone["name"]]
+            for layer in layers:
+                axis = "Y" if routes["directions"][layer] == "horizontal" else "X"
+                tracks = zone["open"] / (design["tracks"][(layer, axis)] / design["dbu"])
+                used = routes["demand"][index][layer]
+                row.append(f"{number(used)} / {number(tracks)} ({100 * used / tracks:.0f}%)")
+            if "edges" in routes:
+                row += [number(over[index]["edges"]), number(over[index]["tracks"])]
+            else:
+                row += ["", ""]
+            rows.append(row)
+        sources = " and ".join(os.path.basename(routes[key]) for key in ("guides", "congestion") if key in routes)
+        print(f"global route by east zone (um of one track; {sources})\n")
+        print(table(header, rows, arguments.rst))
+
+    if arguments.matrix:
+        header = ["unit"] + [zone["name"] for zone in east]
+        rows = []
+        for unit in UNITS:
+            values = [last["east"][index][unit] for index in range(len(east))]
+            if any(values):
+                rows.append([unit] + [number(value) if value >= 0.5 else "" for value in values])
+        print(f"standard cell area by unit and east zone, {last['title']} (um2)\n")
         print(table(header, rows, arguments.rst))
 
 
