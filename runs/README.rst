@@ -360,3 +360,12 @@ paths, the causes and the figures before and after.
      - 0 router violations
      - 59.0%
      - ``release.rst``
+   * - east end of release 1.1, detailed route stage rerun from the release's global route with snapshots (8 threads)
+     - detailed route stage
+     - -0.458 (flow, after the routed repair)
+     - -11.27
+     - +0.108
+     - 1,526 edges over (the release's global route)
+     - 5 shorts at P3's north-east corner, as in the release
+     - 
+     - ``east_end.rst``
