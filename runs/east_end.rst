@@ -690,4 +690,10 @@ Not done
   channel between P2 and P3 and 35 in the east strip beside P3 fit none of
   them and are listed as other.
 * The pictures were drawn from the release's final DEF and global route,
-  not from the rerun's databases.
+  not from the rerun's databases. The layout picture came from a scratch
+  copy of ``scripts/layout_image.tcl`` that highlights the nets.
+* The net lengths, the snapshots' queries and the rules for the kinds of
+  net ran from scratch scripts outside the project, so the net table and
+  the crossing counts cannot be regenerated from the repository alone. The
+  zone tables can (``make area-budget``, or ``scripts/area_budget.py`` with
+  the release's files as stages).
