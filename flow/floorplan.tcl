@@ -191,7 +191,22 @@ proc place_row {row gap orientation} {
     }
 }
 place_row $north $north_gap MX
-place_row $south $south_gap R0
+
+# east end of the south row
+# The port 0 wires of P2 and P3, P3's port 1 address, line 3's drive data
+# and the tx bridge's readback all reach the band through the channel
+# between P2 and P3 or the east strip beside P3. On release 1.1 both were
+# over the global router's capacity, up to 172% at P3's north-east corner,
+# and the global route sent about a dozen nets round P3. The south row's
+# slack beyond 117 um of register gap therefore goes to P3's east side,
+# which then holds 136 um of rows. With part of it given to the channel
+# instead, the global route crowded the register gap and the strip under
+# P1 (run record Closure, fourth round). The south pins keep the centre of
+# the full gap, so the pin orders stand.
+set south_pin_centre [expr {$core_left + [row_length [lrange $south 0 [expr {[lsearch $south gap] - 1}]] $spacing] + $south_gap / 2}]
+set east_extra 76.0
+set p3 [lindex $south end]
+place_row $south [expr {$south_gap - $east_extra}] R0
 
 # band between the rows
 set band_bottom 0.0
@@ -208,7 +223,8 @@ foreach inst $north {
 }
 puts [format "floorplan: core %.2f x %.2f um, band %.2f um, %d flip-flops, cell area after scan %.0f um2" \
     $core_width $core_height [expr {$band_top - $band_bottom}] $flops $cell_area]
-puts [format "floorplan: north gap %.2f um, south gap %.2f um" $north_gap $south_gap]
+puts [format "floorplan: north gap %.2f um, south gap %.2f um, %.2f um of rows east of P3" $north_gap \
+    [expr {$south_gap - $east_extra}] [um [expr {[[$block getCoreArea] xMax] - [[$p3 getBBox] xMax]}]]]
 
 # rows and taps
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
@@ -246,6 +262,9 @@ proc edge_span {edge} {
         set row $::north
     } else {
         set row $::south
+    }
+    if {$edge eq "south"} {
+        return $::south_pin_centre
     }
     set index [lsearch $row gap]
     set left [um [[[lindex $row [expr {$index - 1}]] getBBox] xMax]]

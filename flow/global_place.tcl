@@ -9,7 +9,8 @@ set dbu [$block getDefUnits]
 # channels between SRAMs
 # The placer fills the narrow channels between neighbouring macros of a row,
 # and global routing then overflows at their mouths. A soft blockage keeps
-# them for wires and buffers. The wide register gap stays open for logic.
+# them for wires and buffers. The register gap east of the boundary memory
+# stays open for logic.
 set channel [expr {round(120 * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
@@ -26,6 +27,9 @@ foreach left $macros {
         set bottom [expr {max([$a yMin], [$b yMin])}]
         set top [expr {min([$a yMax], [$b yMax])}]
         if {$gap <= 0 || $gap > $channel || $top <= $bottom} {
+            continue
+        }
+        if {[string match *classifier* [$left getName]]} {
             continue
         }
         set blockage [odb::dbBlockage_create $block [$a xMax] $bottom [$b xMin] $top]
