@@ -6,29 +6,41 @@ use_kit_via_resistance
 keep_synchronizers
 pad_cells
 
+# slew on the held test nets
+# Case analysis holds test_mode and scan_en, so the timer gives their nets no
+# edges and the repairs leave them alone. Sign-off reads their slew all the
+# same, 1.84 ns at the test_mode pins of the reset muxes and root gates.
+# Their trees are repaired here on the global routes, with the case
+# analysis lifted and every other net held, so that the first detailed
+# route takes their buffers too. On release 1.1 this repair ran after the
+# first detailed route and on every net, and its incremental route sent 22
+# functional nets round P3 for 2.6 to 4.3 mm.
+set held [get_ports {scan_en test_mode}]
+set held_nets [held_tree {scan_en test_mode}]
+set frozen {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $net ni $held_nets} {
+        $net setDoNotTouch 1
+        lappend frozen $net
+    }
+}
+unset_case_analysis $held
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental
+foreach net $frozen {
+    $net setDoNotTouch 0
+}
+set_case_analysis 0 $held
+
 # routing
 # Signals stay on met1 to met4, and met5 carries only the power straps.
 set reports $build/detail_route
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $reports.drc.rpt -verbose 1
-
-# slew on the held test nets
-# Case analysis holds test_mode and scan_en, so the timer gives their nets no
-# edges and the repairs leave them alone. Sign-off reads their slew
-# all the same, 1.84 ns at the test_mode pins of the reset muxes and root
-# gates. They are repaired once with the case analysis lifted, and the new
-# buffers are routed incrementally ahead of the timing repair, which lost
-# 0.4 ns on rx when it came after them.
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set held [get_ports {scan_en test_mode}]
-unset_case_analysis $held
-extract_parasitics -ext_model_file $rules -for_timing
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental
-set_case_analysis 0 $held
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $reports.drc.rpt
 
 # timing on the extracted routes
 # The kit's rules for maximum RC are the ones that sign-off reads at the slow

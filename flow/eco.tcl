@@ -11,6 +11,13 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.
 set held [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 
+# timing on the final wires
+# The routed repair of the detailed route stage left rx 0.4 ns short on the
+# RTL of commit ffb5e83. One more repair runs here on the routed database.
+remove_fillers
+price_period_in_area 10
+repair_extracted_timing 0.15 0.1 $rules {-slew_margin 10 -cap_margin 10}
+
 # slew and antennas on the final wires
 # The held test nets were repaired on the first detailed routes, and their
 # new buffers were then routed with detours. Sign-off read 0.891 ns at the
@@ -21,38 +28,6 @@ set block [ord::get_db_block]
 # change. Every other net is held while the held nets are repaired, since
 # the timing repair has already seen them, and a slew repair here strung
 # five buf_1 into a tone's kernel multiply and lost 1.0 ns.
-proc held_tree {ports} {
-    set nets {}
-    set queue [lmap port $ports {[[ord::get_db_block] findBTerm $port] getNet}]
-    while {[llength $queue] > 0} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {$net in $nets} {
-            continue
-        }
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
-                continue
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    return $nets
-}
-
-# timing on the final wires
-# The routed repair of the detailed route stage left rx 0.4 ns short on the
-# RTL of commit ffb5e83. One more repair runs here on the routed database.
-remove_fillers
-price_period_in_area 10
-repair_extracted_timing 0.15 0.1 $rules {-slew_margin 10 -cap_margin 10}
-
 set rounds 0
 for {set round 1} {$round <= 3} {incr round} {
     set held_nets [dict create]

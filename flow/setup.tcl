@@ -104,3 +104,29 @@ proc keep_synchronizers {} {
 proc pad_cells {} {
     set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 }
+
+# nets of the held test inputs and the buffer trees behind them
+proc held_tree {ports} {
+    set nets {}
+    set queue [lmap port $ports {[[ord::get_db_block] findBTerm $port] getNet}]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net in $nets} {
+            continue
+        }
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf|inv|clkinv)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
