@@ -1,5 +1,5 @@
 set corners {slow fast}
-read_db $::env(FLOW_BUILD)/eco.odb
+read_db $::env(FLOW_BUILD)/electrical.odb
 source flow/setup.tcl
 read_constraints 1 {func shift}
 
