@@ -418,8 +418,11 @@ def make_zones(design, masters):
     kept = north[-2][1][0]
     zones.append((f"north strip, {north[0][0]} to {north[-3][0]}", [(core[0], north_bottom, kept, core[3])]))
     zones.append((f"north strip, {north[-2][0]} and {north[-1][0]}", [(kept, north_bottom, east, core[3])]))
-    zones.append(("south strip", [(core[0], core[1], east, south_top)]))
-    zones.append(("east strip", [(east, core[1], core[2], core[3])]))
+    # The south row may end west of the north row, and its east strip then
+    # starts at its own last macro.
+    east_south = max(box[2] for _, box in south)
+    zones.append(("south strip", [(core[0], core[1], east_south, south_top)]))
+    zones.append(("east strip", [(east_south, core[1], core[2], band_bottom), (east, band_bottom, core[2], core[3])]))
     channels = []
     register_gap = None
     for row, bottom, top in ((north, band_top, north_bottom), (south, south_top, band_bottom)):
@@ -473,7 +476,7 @@ def east_zones(design, masters):
     east = max(box[2] for _, box in macros)
     north_bottom = min(box[1] for box in north if box[2] > east - HALO)
     zones = [
-        (f"east strip beside {third}", [(east, core[1], core[2], top)]),
+        (f"east strip beside {third}", [(right[2], core[1], core[2], top)]),
         ("east strip beside the band", [(east, top, core[2], north_bottom)]),
         ("east strip beside the north row", [(east, north_bottom, core[2], core[3])]),
         (f"channel {first} to {second}", [(left[2], bottom, centre[0], top)]),
