@@ -197,3 +197,43 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The reset stays asserted and no kept register steps, since the open level is low. The interface document states that a finding on a domain whose open level is already low leaves the gate as it is.
      - a simulation of ``clock_reset_control`` alone with a latch model of the gate cell, run for the review
+   * - L1
+     - A stop reported during the stop, with the domain reset taken from a register that samples the open level on the ungated clock (a change proposed to close the late-report window of S10): tx_clk stops for 2 us, rx reports it at about 130 ns, and no tx flip-flop is reset until after the first edge back, against the requirement that a stopped domain is held in asynchronous reset.
+     - high
+     - Change not taken. The domain reset still asserts at the report, and the late-report window stays as the specification states under Own-stop detection.
+     - review of the proposed RTL
+   * - L2
+     - Same change: a pulse request registered at the last rx edge before a 50 us stop is sent at the first edge back, and tx plays a pi pulse 50 us after the measurement while the readout gets an abort record.
+     - medium
+     - Change not taken (L1).
+     - review of the proposed RTL
+   * - L3
+     - Same change: outputs masked asynchronously at the report are seen by the host and by the port logic at different instants, over a window as wide as the port's output budget (about 4 ns at the trigger port, 9 ns at the result port), so a trigger can be taken by the host and never queued, or a record taken twice.
+     - medium
+     - Change not taken (L1).
+     - review of the proposed RTL
+   * - L4
+     - Same change: the register that samples the open level drives the reset synchronizer's clear and every kept register's qualifier with no settling stage, so a metastable sample can give a one-cycle partial reset.
+     - low
+     - Change not taken (L1).
+     - review of the proposed RTL
+   * - L5
+     - Same change: each tone's holding-bank flag samples the unsampled open level, whose fall reaches the tones at different times, so the points of different tones can come from two readouts.
+     - low
+     - Change not taken (L1).
+     - review of the proposed RTL
+   * - L6
+     - Same change: two holding banks per tone add 521 flip-flops and 32,600 um2 after scan, which puts the routed utilization of the frozen outline near 59.4%, over 56% +-3.
+     - medium
+     - Change not taken (L1). A single bank per tone took 99,105 synthesized cells against 101,177, but keeps L1 to L4, and its global route on the new outline failed in the register gap.
+     - review of the proposed RTL; synthesis of both versions
+   * - F1
+     - The block of reg_clk's ungated registers, held beside the reg_clk pin for global placement, reaches P1 once P1 moves 76 um west: 21 of the 170 registers lie in P1's halo or over it, and legalization moves them by up to 56 um.
+     - low
+     - Not changed. reg met setup and hold on that layout (``runs/closure4.rst``), and a new grid for the block would redraw the placement that was judged.
+     - the layout run of the outline with 136 um of rows east of P3
+   * - F2
+     - With the register gap at 117 um, 65 of the 154 south pins (``csr_rdata[31:1]``, ``res_valid``, ``res_ready``, ``res_data``) face P1's south strip rather than the gap.
+     - low
+     - Accepted. The pins keep the places that the pin orders give, and the port registers were placed in the gap. The specification's floorplan text gives the gap and the pins beside P1.
+     - the layout run of the outline with 136 um of rows east of P3

@@ -369,3 +369,30 @@ paths, the causes and the figures before and after.
      - 5 shorts at P3's north-east corner, as in the release
      - 
      - ``east_end.rst``
+   * - outline trials at the east end, global route only (seven outlines and two with held drive registers)
+     - global route
+     - -1.54 to -0.01 (global route)
+     - 
+     - 
+     - 886 to 2,843 edges over, or failed
+     - 
+     - 
+     - ``closure4.rst``
+   * - release outline with the held nets repaired before the first route and the electrical stage (6 threads)
+     - final reports
+     - rx +0.124, tx -0.158
+     - -0.158
+     - +0.105 (ff)
+     - release's global route
+     - 0
+     - 59.1%
+     - ``closure4.rst``
+   * - 136 um of rows east of P3, new stages, whole flow from the RTL (8 threads, 598 s to GDS)
+     - GDS, own layout checks
+     - rx +0.107, tx +0.998, reg +3.360 (flow)
+     - 0
+     - +0.110 (ff)
+     - 1,117 edges over, none short
+     - 0
+     - 57.6%
+     - ``closure4.rst``
