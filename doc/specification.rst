@@ -303,7 +303,7 @@ The torn registers are faults that stand. Each is made safe by the same rule. A 
      - about 81 per tone, or none
    * - rx configuration registers and failed bits
      - A register write is due. Its data bits and decoded offset are being cleared to 0, and each flip-flop sees them and the qualifier in its own way. READOUT_LEN, RESET_ENABLE or RETRY_LIMIT can take a mix of old, new and cleared bits, including a length outside 32 to 256 and a retry limit of 0. Because offset bits fall to 0, a write to RESET_ENABLE, RETRY_LIMIT or RESET_STATUS can land partly in READOUT_LEN, and one to RESET_STATUS also in RESET_ENABLE or RETRY_LIMIT. The access ends in ``csr_err``, but a repeat of it does not repair a register that it did not address, so READOUT_LEN can stay wrong and every later readout integrate a wrong number of samples. A write that clears failed bits can clear only some of them.
-     - Write one edge later, on a single kept flip-flop that samples the qualifier, with address and data from the register crossing's request registers, which no reset clears and which hold the word until the next access.
+     - Decide the write in a single kept flip-flop that samples the qualifier, and write one edge later with address and data from the register crossing's request registers, which no reset clears and which hold the word until the next access.
      - about 1
    * - frequency registers
      - A frequency write is due, and each bit takes the new or the old word. The access ends in ``csr_err``, and until the host writes the word again every readout demodulates that tone at a frequency that was never written.
