@@ -105,7 +105,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S10
      - tx_clk stops for 143.1 ns with rx and reg running. rx finds tx absent at tx's second edge back, before tx's own-stop reset at the third. The report clears tx's gate enable asynchronously while tx_clk runs, which can cut a runt on the gated clock that drives the kept state, and asserts tx's reset at an arbitrary point of the cycle. With reg as the finder the window reaches the seventh edge back.
      - medium
-     - Fixed. The finding clears a level that asserts the domain reset at once and is held until the release, and the gate enable follows that level through a two-flop synchronizer on the ungated clock, so it changes only at rising edges of that clock. The kept registers that take steps from domain-reset registers are qualified with ``released`` and that level together. A report that lands between the return and the third edge back still asserts the reset at an arbitrary point while the gated clock runs, which leaves one gated edge in which a kept register can sample a register being cleared, as the specification states under Own-stop detection.
+     - Fixed. The finding clears a level that asserts the domain reset at once and is held until the release, and the gate enable follows that level through a two-flop synchronizer on the ungated clock, so it changes only at rising edges of that clock. The kept registers that take steps from domain-reset registers are qualified with ``released`` and that level together. A report that lands between the return and the third edge back still asserts the reset at an arbitrary point while the gated clock runs, which leaves one gated edge in which a kept register can sample a register being cleared. The specification (Own-stop detection) lists for each kept register what that edge can leave, and the torn ones stand as faults with the fix each needs. A closure that sampled the open level on the ungated clock was reviewed and not taken (L1 to L6).
      - the gate enable assertion in the clock gate wrapper, run by every testbench run (each gate enable changes only at a rising edge of its ungated clock); the Murphi model of the messages with the verdict asserting the reset before the gate closes; not covered: the residual window, since the RTL registers have no setup or hold time
    * - S11
      - The port is waiting for a read of PI_PULSE, and the reply is registered at the last reg_clk edge before a 128 ns stop. The host drops ``csr_req`` during the stop. At the first edge back the port register still holds the request from before the stop, so ``csr_ack`` rises, and the host's next read of RETRY_LIMIT takes the pulse entry as its answer.

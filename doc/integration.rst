@@ -262,7 +262,7 @@ Known limits
 * In release 1.1 the clock check finds every tree within its limits: at ss ``rx_clk`` 3.633 to 3.912 ns, ``tx_clk`` 2.645 to 3.064 ns and ``reg_clk`` 1.659 to 1.759 ns, with skews of 0.279, 0.418 and 0.100 ns. The tx and reg root gates stand beside their pins. In release 1.0 the ``rx_clk`` and ``tx_clk`` trees read up to 4.543 and 4.097 ns, over their limits, and the chip should balance against the release that it takes.
 * The ADC capture registers stay on the full ``rx_clk`` tree. The ADC budget counts from ``rx_clk`` at its pin, so their hold is met against the tree's whole insertion delay with delay cells on each bit, and setup at ss keeps only 0.125 ns (sign-off run). Clocking them from an early tap near the west pin needs an RTL stage and was not made (ADC capture paths, Decision).
 * The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
-* A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. The root gate closes only through a two-flop synchronizer on the ungated clock, so it cuts no runt, and the kept registers that sample domain-reset registers are qualified with the domain's release and open level. One gated edge can still catch a kept register or its qualifier in mid-change, as it can a synchronizer's first stage (parakou_rru specification, Clock monitors). The register-level testbench cannot show it.
+* A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. The root gate closes only through a two-flop synchronizer on the ungated clock, so it cuts no runt, and the kept registers that sample domain-reset registers are qualified with the domain's release and open level. One gated edge can still catch a kept register or its qualifier in mid-change, and several kept registers can then be left torn: a record lost or given twice, a configuration or pulse-table word partly written, a posted write lost or misplaced, or a crossing handshake stuck until chip reset (parakou_rru specification, Own-stop detection, which lists each register and the fix it needs). The window opens once per late report. The register-level testbench cannot show it.
 * When the reset of a stopped domain comes after its return, because the report came late or no partner watched the domain during its stop, the first and second edges back can be steps, with the outcomes that the interface document gives (Interface of parakou_rru, Clock stops and domain resets). A domain that stops while its partners are stopped is reset at its third edge back.
 
 Hand-off views

@@ -452,6 +452,8 @@ A pause of a clock under 100 ns is not a stop, and its domain carries on. When a
 
 The edges after a return are counted from 1. A domain that is reset for a stop has its outputs at their reset values after its third edge back at the latest. The reset is already in place at the return, and the domain takes no step, when a partner that ran through the stop reported it first. That is always the case for a stop of 165 ns or more while rx or tx runs, and of 225 ns or more while only reg runs. When the reset comes later, because the report came after the return or no partner watched the domain during its stop (its partners were stopped, in their own reset after a stop, or paused shortly before), the first and second edges back can be steps, with these outcomes.
 
+A report that lands between the return and the third edge back asserts the domain reset at an arbitrary point of a cycle, and at the next edge a kept register can be left torn. The specification (Own-stop detection) lists those cases, and they are exceptions to the rules of this document on records, posted writes, configuration words and the register and pulse handshakes.
+
 .. list-table::
    :header-rows: 1
 
