@@ -20,3 +20,12 @@ proc count_wiring_faults {} {
 proc price_period_in_area {percent} {
     set_opt_config -area_per_period $percent
 }
+
+# length bound on routed nets, which the routers take first and give way for last
+proc bound_net_length {nets length} {
+    set_net_routing -max_length $length $nets
+}
+
+proc clear_net_length {nets} {
+    set_net_routing -reset $nets
+}
