@@ -70,7 +70,7 @@ proc route_violations {report} {
 proc route_changes {report targets} {
     for {set try 1} {$try <= 3} {incr try} {
         if {$try == 3 && [llength $targets] > 0} {
-            set_net_routing -reset [get_nets $targets]
+            clear_net_length [get_nets $targets]
         }
         detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report
         set violations [route_violations $report]
@@ -106,7 +106,7 @@ while {([llength $over] > 0 || [llength $detours] > 0) && $rounds < 3} {
     global_route -start_incremental
     foreach name $targets {
         set net [$block findNet $name]
-        set_net_routing -max_length [expr {1.5 * [pin_span $name] + 50}] [get_nets $name]
+        bound_net_length [get_nets $name] [expr {1.5 * [pin_span $name] + 50}]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
