@@ -297,7 +297,8 @@ clean:
 
 # the classifier names qubits 1 to 7 only with label_valid high, so a reset sequencer that
 # ignored label_valid for them would act the same
-.PHONY: proof-label-valid proof-label-valid-case
+.PHONY: proof-label-valid proof-label-valid-case proof-settle-count proof-settle-count-case proof-request-sync \
+        proof-request-sync-case
 
 proof-label-valid:
 	mkdir -p build/proof
@@ -313,6 +314,56 @@ proof-label-valid-case:
 	    > build/proof/case/label_valid.sby
 	! sby -f -d build/proof/case/run build/proof/case/label_valid.sby > build/proof/case/label_valid.log 2>&1
 	grep "failed assertion .*qubit_only_while_valid" build/proof/case/label_valid.log
+
+# tx's settle count with bit 1 of its decrement inverted passes through other values but reaches zero in
+# the same cycle, so every output of the domain control stays equal
+SETTLE_MUTANT = s/a_settle <= a_settle - 1'b1;/a_settle <= (a_settle - 1'b1) ^ HOLD_BITS'(2);/
+
+proof-settle-count:
+	mkdir -p build/proof/mutants
+	sed -e 's/^module domain_control /module domain_control_mutant /' -e "$(SETTLE_MUTANT)" rtl/domain_control.sv \
+	    > build/proof/mutants/domain_control_mutant.sv
+	grep -q "^module domain_control_mutant " build/proof/mutants/domain_control_mutant.sv
+	grep -q "(a_settle - 1'b1) ^ HOLD_BITS'(2)" build/proof/mutants/domain_control_mutant.sv
+	sby -f -d build/proof/settle_count tests/proofs/settle_count.sby > build/proof/settle_count.log 2>&1 \
+	    || (tail -5 build/proof/settle_count.log; exit 1)
+	grep "DONE (PASS" build/proof/settle_count.log
+
+# the miter must fail on bit 3 of the decrement stuck at 0, which ends the count after 8 cycles
+proof-settle-count-case:
+	mkdir -p build/proof/case
+	sed -e 's/^module domain_control /module domain_control_mutant /' \
+	    -e "s/a_settle <= a_settle - 1'b1;/a_settle <= (a_settle - 1'b1) \& ~HOLD_BITS'(8);/" rtl/domain_control.sv \
+	    > build/proof/case/domain_control_mutant.sv
+	grep -q "(a_settle - 1'b1) & ~HOLD_BITS'(8)" build/proof/case/domain_control_mutant.sv
+	sed "s|build/proof/mutants/domain_control_mutant.sv|build/proof/case/domain_control_mutant.sv|" \
+	    tests/proofs/settle_count.sby > build/proof/case/settle_count.sby
+	! sby -f -d build/proof/case/settle_count build/proof/case/settle_count.sby > build/proof/case/settle_count.log 2>&1
+	grep "failed assertion .*outputs_equal" build/proof/case/settle_count.log
+
+# a pulse receiver in tx whose request synchronizer has a first stage without reset answers like the
+# design, because tx is held unreleased for more than two edges after every chip reset
+proof-request-sync:
+	mkdir -p build/proof/mutants
+	sed -e 's/^module handshake_receiver /module handshake_receiver_mutant /' -e 's/^  sync_2ff #(/  sync_2ff_first_free #(/' \
+	    rtl/handshake_receiver.sv > build/proof/mutants/handshake_receiver_mutant.sv
+	grep -q "^  sync_2ff_first_free #(" build/proof/mutants/handshake_receiver_mutant.sv
+	sby -f -d build/proof/request_sync tests/proofs/request_sync.sby > build/proof/request_sync.log 2>&1 \
+	    || (tail -5 build/proof/request_sync.log; exit 1)
+	grep "DONE (PASS" build/proof/request_sync.log
+
+# the miter must fail when the synchronizer of the copy has one stage only
+proof-request-sync-case:
+	mkdir -p build/proof/case
+	sed -e 's/^module handshake_receiver /module handshake_receiver_mutant /' -e 's/^  sync_2ff #(/  sync_2ff_first_free #(/' \
+	    rtl/handshake_receiver.sv > build/proof/case/handshake_receiver_mutant.sv
+	sed "s/second_stage <= first_stage;/second_stage <= d;/" tests/proofs/request_sync.sv > build/proof/case/request_sync.sv
+	grep -q "second_stage <= d;" build/proof/case/request_sync.sv
+	sed -e "s|build/proof/mutants/handshake_receiver_mutant.sv|build/proof/case/handshake_receiver_mutant.sv|" \
+	    -e "s|tests/proofs/request_sync.sv|build/proof/case/request_sync.sv|" tests/proofs/request_sync.sby \
+	    > build/proof/case/request_sync.sby
+	! sby -f -d build/proof/case/request_sync build/proof/case/request_sync.sby > build/proof/case/request_sync.log 2>&1
+	grep "failed assertion .*answers_equal" build/proof/case/request_sync.log
 
 include tools/equivalence.mk
 include tools/sim.mk
@@ -330,7 +381,8 @@ ci: ci-function ci-place ci-route ci-soak ci-soak-case
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
-	$(MAKE) proof-label-valid proof-label-valid-case
+	$(MAKE) proof-label-valid proof-label-valid-case proof-settle-count proof-settle-count-case proof-request-sync \
+	    proof-request-sync-case
 
 ci-place: $(BUILD)/placed.def
 	$(MAKE) early check-floorplan check-floorplan-case
