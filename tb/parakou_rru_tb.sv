@@ -15,6 +15,9 @@ module parakou_rru_tb;
   // earlier, and lasts at least 19 cycles of the domain's clock
   localparam real CARRY_ON_NS = 100.0;
   localparam real CERTAIN_STOP_NS = 145.0;
+  // a partner may take a gap from 50 ns as a pause and ignore the clock's findings for a while, so such a
+  // gap counts as a stop where the bench asks whether a partner watched another domain
+  localparam real PAUSE_SEEN_NS = 50.0;
   localparam real RESET_DEADLINE_NS = 250.0;
   localparam int STEPS_BACK = 2;
   localparam int RESET_EDGES = 19;
@@ -573,7 +576,7 @@ module parakou_rru_tb;
   function automatic void record_stop(input int clock, input realtime last_edge);
     stop_begin[clock].push_back(last_edge);
     stop_end[clock].push_back($realtime);
-    if (stop_begin[clock].size() > 4) begin
+    if (stop_begin[clock].size() > 8) begin
       void'(stop_begin[clock].pop_front());
       void'(stop_end[clock].pop_front());
     end
@@ -1008,7 +1011,10 @@ module parakou_rru_tb;
 
   // gap is the time without an edge, and the rx model takes the reset at the first edge past the deadline
   function automatic void rx_gap(input real gap);
-    if (gap < CARRY_ON_NS) return;
+    if (gap < CARRY_ON_NS) begin
+      if (gap >= PAUSE_SEEN_NS) record_stop(0, rx_last_time);
+      return;
+    end
     note($sformatf("rx_clk back after %0.1f ns without an edge", gap));
     rx_stops++;
     record_stop(0, rx_last_time);
@@ -1023,7 +1029,10 @@ module parakou_rru_tb;
   endfunction
 
   function automatic void tx_gap(input real gap);
-    if (gap < CARRY_ON_NS) return;
+    if (gap < CARRY_ON_NS) begin
+      if (gap >= PAUSE_SEEN_NS) record_stop(1, tx_last_time);
+      return;
+    end
     note($sformatf("tx_clk back after %0.1f ns without an edge", gap));
     tx_stops++;
     record_stop(1, tx_last_time);
@@ -1038,7 +1047,10 @@ module parakou_rru_tb;
   endfunction
 
   function automatic void reg_gap(input real gap);
-    if (gap < CARRY_ON_NS) return;
+    if (gap < CARRY_ON_NS) begin
+      if (gap >= PAUSE_SEEN_NS) record_stop(2, reg_last_time);
+      return;
+    end
     note($sformatf("reg_clk back after %0.1f ns without an edge", gap));
     reg_stops++;
     record_stop(2, reg_last_time);

@@ -94,11 +94,11 @@
     if (stop_must_reset(0, rx_last_time)) begin
       if (seq_trig_ready !== 1'b0 || seq_meas_valid !== 1'b0 || seq_meas_qubits !== '0)
         fail($sformatf("rx outputs not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs), "stop_outputs");
-    end else if (partners_stopped(0, rx_last_time)) begin
+    end else if (test_mode || partners_stopped(0, rx_last_time)) begin
       kept_windows[0]++;
       if (seq_trig_ready !== rx_kept[0] || seq_meas_valid !== rx_kept[1] || seq_meas_qubits !== rx_kept_qubits)
-        fail($sformatf("rx outputs changed during a %0.0f ns rx_clk stop with both partners stopped: %s",
-                       $realtime - rx_last_time, outputs), "stop_outputs");
+        fail($sformatf("rx outputs changed during a %0.0f ns rx_clk stop %s: %s", $realtime - rx_last_time,
+                       test_mode ? "in test mode" : "with both partners stopped", outputs), "stop_outputs");
     end
   endfunction
 
@@ -114,11 +114,12 @@
       if (drv_valid !== '0 || drv_data !== '0)
         fail($sformatf("drive outputs not at reset %0.0f ns into a tx_clk stop: drv_valid 0x%h, was 0x%h",
                        $realtime - tx_last_time, drv_valid, tx_kept_valid), "stop_outputs");
-    end else if (partners_stopped(1, tx_last_time)) begin
+    end else if (test_mode || partners_stopped(1, tx_last_time)) begin
       kept_windows[1]++;
       if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
-        fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop with both partners stopped: drv_valid 0x%h, was 0x%h",
-                       $realtime - tx_last_time, drv_valid, tx_kept_valid), "stop_outputs");
+        fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop %s: drv_valid 0x%h, was 0x%h",
+                       $realtime - tx_last_time, test_mode ? "in test mode" : "with both partners stopped", drv_valid,
+                       tx_kept_valid), "stop_outputs");
     end
   endfunction
 
@@ -135,12 +136,13 @@
       if (res_valid !== 1'b0 || res_data !== '0 || csr_ack !== 1'b0 || csr_err !== 1'b0 || csr_rdata !== '0)
         fail($sformatf("result and register outputs not at reset %0.0f ns into a reg_clk stop: %s",
                        $realtime - reg_last_time, outputs), "stop_outputs");
-    end else if (partners_stopped(2, reg_last_time)) begin
+    end else if (test_mode || partners_stopped(2, reg_last_time)) begin
       kept_windows[2]++;
       if (res_valid !== reg_kept[66] || csr_ack !== reg_kept[33] || (reg_kept[66] && res_data !== reg_kept[65:34])
           || (reg_kept[33] && {csr_err, csr_rdata} !== reg_kept[32:0]))
-        fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop with both partners stopped: %s",
-                       $realtime - reg_last_time, outputs), "stop_outputs");
+        fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop %s: %s",
+                       $realtime - reg_last_time, test_mode ? "in test mode" : "with both partners stopped", outputs),
+             "stop_outputs");
     end
   endfunction
 
@@ -1049,7 +1051,8 @@
     finish_run(20000.0);
   endtask
 
-  // test mode: every clock gate is open and every reset follows rst_n
+  // test mode with scan_en low: every root gate stays open and every reset follows rst_n, so a stop of any
+  // clock or a requested stop resets nothing, and the monitors still report stopped clocks in STATUS
 
   task automatic chip_reset_in_mode(input bit mode);
     shadow_chip_reset();
@@ -1065,6 +1068,8 @@
 
   task automatic test_mode_sequence();
     int first;
+    logic [31:0] status;
+    realtime cut_before;
     phase("chip reset into test mode");
     chip_reset_in_mode(1'b1);
     #1000;
@@ -1099,17 +1104,62 @@
     expect_pulses(4, 1, 1, "request across a tx stop in test mode");
     settle(4, "tx stop in test mode, ground");
 
-    // a tx_clk stop resets nothing in test mode, and a pulse that ends before tx is released again after
-    // its own stop completes at the release
+    // a pulse in flight when tx_clk stops is not cut, the drive outputs hold through the stop, and STATUS shows
+    // tx_clk stopped. a pulse that ends before tx is released again after its own stop completes at the release
     phase("tx_clk stop in test mode");
     set_pulse(2, 0, 40, 32, 2);
     mark_counts();
     trigger(2'd0, 1'b1, labels_with(2, EXCITED));
     wait_pulse(1, 2, 30, "pulse before a tx_clk stop in test mode");
-    stop_tx_for(300.0);
+    cut_before = cut_time[2];
+    fork
+      stop_tx_for(400.0);
+      begin
+        #330;
+        csr_read(ADDR_STATUS, status);
+        if (status[1] !== 1'b0) fail($sformatf("STATUS 0x%08h during a tx_clk stop in test mode, bit 1 should be low", status));
+      end
+    join
     wait_quiet(20000.0, "tx_clk stop in test mode");
     expect_pulses(2, 1, 1, "pulse across a tx_clk stop in test mode");
+    if (cut_time[2] != cut_before) fail("pulse of qubit 2 cut by a tx_clk stop in test mode");
     settle(2, "tx_clk stop in test mode, ground");
+
+    // rx and reg stops: the outputs hold, the monitors report rx stopped in STATUS, and the block serves on
+    phase("rx_clk and reg_clk stops in test mode");
+    fork
+      stop_rx_for(500.0);
+      begin
+        #350;
+        csr_read(ADDR_STATUS, status);
+        if (status[0] !== 1'b0) fail($sformatf("STATUS 0x%08h during an rx_clk stop in test mode, bit 0 should be low", status));
+      end
+    join
+    #1000;
+    csr_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b1) fail($sformatf("STATUS 0x%08h 1 us after an rx_clk stop in test mode, bit 0 should be high", status));
+    stop_reg_for(400.0);
+    #1000;
+    csr_check(ADDR_SCRATCH);
+    csr_check(ADDR_READOUT_LEN);
+    mark_counts();
+    trigger(2'd0, 1'b1, labels_with(3, EXCITED));
+    wait_quiet(20000.0, "rx_clk and reg_clk stops in test mode");
+    settle(3, "rx_clk and reg_clk stops in test mode, ground");
+    expect_pulses(3, 1, 1, "pulse after rx_clk and reg_clk stops in test mode");
+
+    // an rx stop request drains rx and shows in STATUS, and rx serves again after the run request
+    phase("rx stop requested in test mode");
+    request_rx_stop();
+    #500;
+    request_rx_run();
+    #1000;
+    csr_check(ADDR_READOUT_LEN);
+    mark_counts();
+    trigger(2'd1, 1'b1, labels_with(0, EXCITED));
+    wait_quiet(20000.0, "rx stop requested in test mode");
+    settle(0, "rx stop requested in test mode, ground");
+    expect_pulses(0, 1, 1, "pulse after an rx stop request in test mode");
 
     phase("chip reset back to functional mode");
     throughput_check = 1'b0;
@@ -1446,6 +1496,49 @@
     trigger(2'd1, 1'b1, labels_with(2, EXCITED));
     wait_quiet(20000.0, "rx stop inside a tx stop");
     settle(2, "rx stop inside a tx stop, ground");
+
+    // rx stops inside a tx stop with its findings of tx frozen high. tx ignores them once rx's count has stood
+    // still, so it is released when reg has seen it run and serves while rx stays stopped
+    phase("tx returns while rx stays stopped inside its stop");
+    tx_hold = 1'b1;
+    snapshot_tx();
+    #400;
+    rx_hold = 1'b1;
+    snapshot_rx();
+    #400;
+    check_tx_stopped();
+    check_rx_stopped();
+    tx_hold = 1'b0;
+    read_when_served(ADDR_PULSE + 16'd1, 5000.0, "tx back while rx stays stopped");
+    #500;
+    rx_hold = 1'b0;
+    wait_quiet(20000.0, "rx back after tx");
+    settle(0, "rx back after tx, ground");
+
+    // reg ignores tx until tx's count has moved again for 16 reg cycles, so with rx stopped no partner watches
+    // a reg stop from the 14th reg edge after tx returns from a 90 ns pause. the record on offer must stay
+    phase("reg stop shortly after a tx_clk pause");
+    res_ready_low = 1'b1;
+    trigger(2'd1, 1'b0, '0);
+    wait_rx(600);
+    if (res_valid !== 1'b1) fail("no record offered before the reg stop after a tx pause");
+    rx_hold = 1'b1;
+    snapshot_rx();
+    #400;
+    stop_tx_for(80.0);
+    repeat (14) @(posedge reg_clk);
+    #0.5;
+    reg_stop_begin();
+    #280;
+    if (res_valid !== 1'b1 || res_data !== reg_kept[65:34])
+      fail($sformatf("record withdrawn 280 ns into a reg_clk stop that only a tx ignored after its pause could see: res_valid %b",
+                     res_valid));
+    #20;
+    reg_stop_end();
+    #400;
+    rx_hold = 1'b0;
+    res_ready_low = 1'b0;
+    wait_quiet(20000.0, "reg stop after a tx pause");
     finish_run(20000.0);
   endtask
 
@@ -1591,8 +1684,54 @@
     load_controlled(32);
     load_pulses(30, 20);
     csr_write(ADDR_RESET_ENABLE, 32'hff);
-    csr_write(ADDR_RETRY_LIMIT, 32'd5);
     throughput_check = 1'b1;
+
+    // a request that reaches tx while it drains for a requested stop waits, even with its own line idle, and
+    // the reset of the stop cuts it off, so each asking qubit plays nothing and is named only after the run
+    // request. every qubit asks once, beside a long pulse of qubit 0 or, for the qubits of line 0, of qubit 2
+    for (int round = 0; round < 2; round++) begin
+      int drainer;
+      logic [2*TONES-1:0] asked;
+      drainer = 2 * round;
+      asked = '0;
+      for (int q = 0; q < TONES; q++)
+        if (q / 2 != drainer / 2 && (round == 0 || q / 2 == 0)) asked[2*q +: 2] = 2'(EXCITED);
+      phase($sformatf("pulse requests while tx drains behind qubit %0d", drainer));
+      csr_write(ADDR_PULSE + 16'(2 * drainer), {16'd0, 8'd199, 8'd0});
+      mark_counts();
+      trigger(2'd0, 1'b1, labels_with(drainer, EXCITED));
+      wait_pulse(drainer / 2, drainer, 2, "pulse ahead of the tx stop request");
+      fork
+        request_tx_stop();
+        begin
+          wait (tx_stop_taken < 1.0e12);
+          #(STOP_REACH_NS);
+          trigger(2'd0, 1'b1, asked);
+          for (int q = 0; q < TONES; q++)
+            if (asked[2*q +: 2] != 2'd0) begin
+              for (int n = 0; n < 500 && qubit_request[q] == null; n++) #10;
+              if (qubit_request[q] == null) fail($sformatf("bench: qubit %0d asked no pulse while tx drains", q));
+            end
+          if (!run_active[drainer / 2] || run_qubit[drainer / 2] != drainer || run_position[drainer / 2] > 150)
+            fail($sformatf("bench: the pulse of qubit %0d is ending before the other qubits ask theirs", drainer));
+        end
+      join
+      for (int q = 0; q < TONES; q++)
+        if (asked[2*q +: 2] != 2'd0) expect_pulses(q, 0, 0, "pulse request while tx drains");
+      #(random_range(200, 600));
+      for (int q = 0; q < TONES; q++)
+        if (asked[2*q +: 2] != 2'd0) expect_pulses(q, 0, 0, "pulse request while tx is stopped on request");
+      request_tx_run();
+      wait_quiet(20000.0, "pulse request while tx drains");
+      expect_pulses(drainer, 1, 1, "pulse request while tx drains, run requested");
+      for (int q = 0; q < TONES; q++)
+        if (asked[2*q +: 2] != 2'd0) expect_pulses(q, 0, 1, "pulse request while tx drains, run requested");
+      trigger(2'd0, 1'b0, '0);
+      wait_quiet(20000.0, "pulse request while tx drains, ground");
+      csr_write(ADDR_PULSE + 16'(2 * drainer), {16'd0, 8'd29, 8'd0});
+    end
+
+    csr_write(ADDR_RETRY_LIMIT, 32'd5);
 
     // a retry asked while tx is stopped on request, the stop having been asked during the first pulse
     for (int k = 0; k < 2; k++) begin
@@ -1617,35 +1756,6 @@
       wait_quiet(20000.0, "retry across a tx stop request, ground again");
     end
     csr_write(ADDR_RETRY_LIMIT, 32'd3);
-
-    // a request that reaches tx while it drains for a requested stop waits, even with its own line idle, and
-    // the reset of the stop cuts it off, so qubit 3 plays nothing and is named only after the run request
-    phase("pulse request while tx drains");
-    csr_write(ADDR_PULSE, {16'd0, 8'd199, 8'd0});
-    mark_counts();
-    trigger(2'd0, 1'b1, labels_with(0, EXCITED));
-    wait_pulse(0, 0, 2, "pulse ahead of the tx stop request");
-    fork
-      request_tx_stop();
-      begin
-        wait (tx_stop_taken < 1.0e12);
-        #(STOP_REACH_NS);
-        trigger(2'd0, 1'b1, labels_with(3, EXCITED));
-        wait (qubit_request[3] != null);
-        if (!run_active[0] || run_qubit[0] != 0 || run_position[0] > 150)
-          fail("bench: the pulse of qubit 0 is ending before qubit 3 asks its pulse");
-      end
-    join
-    expect_pulses(3, 0, 0, "pulse request while tx drains");
-    #(random_range(200, 600));
-    expect_pulses(3, 0, 0, "pulse request while tx is stopped on request");
-    request_tx_run();
-    wait_quiet(20000.0, "pulse request while tx drains");
-    expect_pulses(0, 1, 1, "pulse request while tx drains, run requested");
-    expect_pulses(3, 0, 1, "pulse request while tx drains, run requested");
-    trigger(2'd0, 1'b0, '0);
-    wait_quiet(20000.0, "pulse request while tx drains, ground");
-    csr_write(ADDR_PULSE, {16'd0, 8'd29, 8'd0});
 
     // rx keeps its clock while stopped on request, so its monitors still find a reg_clk stop with tx_clk
     // stopped, and reg drops the record that it offers before its clock returns
