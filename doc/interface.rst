@@ -492,3 +492,5 @@ After an rx reset, rx writes one abort record for each readout that it had accep
 ``rst_n`` must be low for at least 100 ns. It clears every flip-flop asynchronously and needs no clock edge, so this length only covers the spread of the reset trees. After ``rst_n`` rises, each domain leaves reset after 21 cycles of its own clock. A domain reset lasts at least 19 cycles of its own clock, and at least until each running domain's monitor has seen the clock run.
 
 In the ``shift`` mode (``test_mode`` and ``scan_en`` high) every clock gate is open and every asynchronous reset follows ``rst_n``. While ``scan_en`` is high no memory is read or written, so the kernel, boundary and pulse memories keep their contents through a shift. A capture (``scan_en`` low with ``test_mode`` high) can still access them.
+
+With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. STATUS still shows a stopped clock and a domain stopped on request. A pulse request that reaches tx while a stop of tx_clk is requested waits until the run request and then plays.

@@ -199,6 +199,8 @@ A domain reset clears all operating state. It keeps the configuration registers,
 
 Each domain's reset synchronizer sits at the centre of its sinks, and its reset tree reaches every asynchronous reset pin within one cycle.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0 the root gates stay open and every asynchronous reset follows ``rst_n``, as in ``shift``. A clock stop or a requested stop then asserts no domain reset and closes no gate. The monitors still find stopped clocks and report them in STATUS, and a requested stop still drains its domain and is reported there.
+
 Requested stops
 ~~~~~~~~~~~~~~~
 
