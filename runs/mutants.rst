@@ -550,3 +550,254 @@ survivors were not analysed and have no test yet:
    * - 105
      - ``sync_2ff.sv:14``, the first stage of qubit 7's request
        synchronizer never reset
+
+Survivors of the second draw
+----------------------------
+
+Each survivor of the ``--seed 2`` draw above now has a test, a proof that it
+is equal to the design, or a written reason for staying a survivor. Every
+test is taken from the interface document and the specification and looks
+only at the ports. The proofs are miters in SymbiYosys with ABC's PDR, run
+by ``ci-function``, and each has a ``-case`` target that must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - test or proof
+     - what the mutant's run shows
+   * - 11
+     - ``record_writer.sv:67``, ``!write_result`` stuck at 0 in
+       ``record_pending``
+     - none, survives (see below)
+     - 
+   * - 19
+     - ``pulse_channel.sv:62``, ``stop_req`` stuck at 0 in the receiver
+       enable of qubit 1
+     - ``stop_requests``, pulse requests while tx drains. A stop of tx_clk
+       is requested during a 200-pair pulse of qubit 0, and 40 ns after the
+       stop write is acknowledged a readout is triggered that asks pulses
+       for qubits 2 to 7. Then the same behind a pulse of qubit 2, with
+       qubits 0 and 1 asking. No
+       asking qubit may play or be named before the run request, and each
+       is named once after it (interface document, Drive lines).
+     - line 0 plays qubit 1's pulse, asked while a tx stop is requested,
+       before the run request, and qubit 1 is named while tx is stopped
+   * - 25
+     - ``clock_gate.sv:9``, SCE of the rx root gate stuck at 1, which opens
+       the gate in the functional mode
+     - none, survives (see below)
+     - 
+   * - 28
+     - ``sync_2ff.sv:14``, the second stage of rx's gate synchronizer
+       (``u_rx.u_sync_gate``) never reset
+     - none, survives (see below)
+     - 
+   * - 92
+     - ``tone_channel.sv:282``, ``access_pending`` of tone 1 never reset
+     - none, survives (see below)
+     - 
+   * - 93
+     - ``domain_control.sv:165``, bit 1 of ``a_settle - 1'b1`` inverted in
+       tx
+     - ``make proof-settle-count``: tx's domain control against a copy with
+       the mutant, every output equal from chip reset under free partner
+       counts, findings, stop requests and ``test_mode`` (194 s).
+       ``proof-settle-count-case`` puts bit 3 of the decrement at 0 instead
+       and fails at step 47 (44 s).
+     - proved equal. The count runs 16, 13, 14, 15, 12, 9, 10, 11, 8, 5, 6,
+       7, 4, 1, 2, 3, 0, so it reaches zero after 16 steps as the design's
+       does, and only its zero reaches ``ignore_a``
+   * - 99
+     - ``domain_control.sv:240``, ``ignore_a`` inverted in tx's
+       ``absent_on_us``
+     - ``frozen_monitors``, tx returns while rx stays stopped inside its
+       stop. tx_clk stops, rx_clk stops 400 ns later and stays stopped,
+       tx_clk returns after 800 ns, and tx must serve a read of PI_PULSE
+       within 5 us of its return (specification, Clock monitors: a frozen finding does
+       not hold a domain whose clock runs).
+     - rx's frozen finding of tx holds tx unreleased, and 0x2001 still
+       answers ``csr_err`` after 5,000 ns
+   * - 100
+     - ``domain_control.sv:174``, bit 3 of ``b_settle - 1'b1`` stuck at 0
+       in reg
+     - ``frozen_monitors``, reg stop shortly after a tx_clk pause. With a
+       record on offer and rx stopped, tx_clk pauses for 90 ns, and reg_clk
+       stops for 300 ns from the 14th reg edge after tx's return. No
+       partner watches reg during that stop, so the record must stay on
+       offer (specification, Clock monitors and Own-stop detection).
+     - the count ends after 8 cycles, reg heeds tx's finding during its
+       stop, and ``res_valid`` is 0 280 ns into it
+   * - 105
+     - ``sync_2ff.sv:14``, the first stage of qubit 7's request
+       synchronizer never reset
+     - ``make proof-request-sync``: tx's domain control drives a pulse
+       receiver and a copy whose request synchronizer has a first stage
+       without reset, and their ``issue``, ``ack``, ``ack_aborted`` and
+       ``ack_reply`` stay equal from chip reset under free requests,
+       completions and tx inputs (30 s). ``proof-request-sync-case``
+       gives the copy a one-stage synchronizer and fails at step 45 (8 s).
+     - proved equal. A stale first stage reaches ``req_seen`` for one edge
+       after a chip reset, while ``released`` is still low and the
+       receiver takes no step
+
+The test for 100 reads "until the partner has run again for 16 of its own
+cycles" in the specification (Clock monitors) as 16 cycles of the domain
+that ignores, which is how the RTL counts them. Read as 16 cycles of the
+partner, 160 ns of tx_clk, the sentence would describe the mutant, which
+ends reg's ignore after 8 reg cycles. The phase starts reg's stop between
+the two readings, so it stands on the first one. The bench now also counts
+a gap of 50 to 100 ns as a pause when it asks whether a partner watched a
+domain during its stop. Before, it took tx as watching reg through this
+phase and required reg's outputs at reset.
+
+Four mutants stay survivors. None of them was proved equal at the ports.
+
+Mutant 11 keeps ``record_pending`` for one cycle only, so it differs only
+when the record writer cannot write in the cycle after a readout's last
+label, that is, when it has no credit in the result FIFO. By reading the
+RTL that never happens: the readout controller accepts a trigger only while
+the free entries exceed the readouts queued and in flight, every record
+written for an earlier descriptor pops that descriptor, and reg's reads
+only add entries. The argument spans the readout controller, the record
+writer and both sides of the result FIFO, and no proof of it was attempted.
+
+Mutant 25 keeps rx's gated clock running in the functional mode. While rx's
+gate would be closed, rx is in its domain reset and every kept register
+that takes a step from the operating logic is qualified with ``released``
+and the open level, so only the synchronizers of the handshakes and the
+FIFO pointers take steps, and they catch up earlier than in the design.
+One more edge reaches rx at the close of a requested stop, with
+``released`` still high, but rx has drained by then, and an access taken
+at that edge is cut by the reset and answered ``csr_err``, as the design
+answers it after the run. This is an argument from the RTL.
+
+Mutant 28 takes rx's ``gate_open_seen`` out of reset. In the functional
+mode rx's reset synchronizer needs two rx edges after ``rst_n`` rises, and
+the stage takes the cleared first stage at the first of them. A scratch
+miter of rx's domain control (not kept in the repository) proved the
+outputs equal with ``test_mode`` held at 0 (243 s) and failed at step 13
+with ``test_mode`` free. In test mode every reset follows ``rst_n``, so a
+chip reset that sees no rx_clk edge leaves the stage set, and
+``gate_shut`` then restarts rx's hold at the second edge after the reset,
+so rx is released later than in the design. No document gives the release cycle after a chip reset in test
+mode, so no test was added.
+
+Mutant 92 takes tone 1's ``access_pending`` out of reset. Its only readers
+are its own next state and ``port0_enable``, which the domain reset holds.
+In the functional mode the domain reset synchronizer takes two gated edges
+in reset before it releases, and the first clears the flag. In test mode a
+chip reset that sees no rx_clk edge can leave it set, and tone 1 then reads
+its kernel word once after the reset. The reply reaches the bridge about 12
+cycles after the reset, while no access waits there, because the register
+port sends none before rx is released, and it is dropped. This is an
+argument from the RTL.
+
+Test mode with scan_en low
+--------------------------
+
+The bench's test-mode phase took a clock stop in test mode to reset
+nothing, which the documents stated for the shift mode only. In the RTL,
+``test_mode`` selects ``rst_n`` at every reset synchronizer (the monitors'
+reset, the gate-clear synchronizer, the kept-state reset and the domain
+reset) and holds SCE of every root gate high, whatever ``scan_en`` is. A
+stop or a requested stop therefore asserts no domain reset and never stops
+a gated clock, and a finding cannot clear the open level. The monitors run
+on, so STATUS shows a stopped clock, and the stop-request state machine
+still drains the domain and reports it stopped. Own-stop detection, the
+findings and a requested stop still drop ``released``, and the kept state
+takes no step until the release conditions have held for 16 cycles again,
+while the operating logic runs on.
+
+By the specification's rule that in test mode every gate is open and every
+reset follows ``rst_n``, the block must reset nothing at a stop. The
+specification (Resets) and the interface document (Clock stops and domain
+resets) now say so for ``scan_en`` low, and the interface document gives
+what the ports show. The test-mode phases of ``min_resets`` check exactly
+that: the outputs of a stopped domain hold through 400 to 500 ns stops of
+each clock, a pulse in flight when tx_clk stops is not cut and plays once,
+STATUS shows rx_clk and tx_clk stopped during their stops, a tx stop
+request lets a waiting pulse request play after the run request, and an rx
+stop request drains rx and shows in STATUS, after which rx serves again.
+
+The hold of the kept state after a stop in test mode has an effect that a
+user would not expect, and it is not written into the documents. A
+scratch run of the bench (not kept) stopped rx_clk for 300 ns in test mode
+and drove a trigger that rx accepted about 8 edges after the return: the
+trigger got no record, because ``seq_trig_ready`` does not follow
+``released`` while the trigger port register takes a trigger only with
+``released`` high. The same run with a trigger at the first
+``seq_trig_ready`` after a chip reset into test mode lost that trigger as
+well. The bench's test-mode phases send no trigger in these windows.
+
+Figures before and after
+------------------------
+
+All figures here are from the RTL of commit 8fb7011, which these changes
+leave as it is. The draws before the changes ran on the testbench of that
+commit, those after it on the testbench with the tests above, each on four
+cores (the second draw before on three):
+
+    signoff run signoff/parakou_rru.toml --only design,bench,coverage,mutants --out build/signoff_tests
+    signoff run signoff/parakou_rru.toml --seed 2 --only design,mutants --out build/signoff_tests_seed2
+
+The default draw before the changes ran with ``--only design,mutants``
+(581 s) and gave the same two lines as after them. The default draw after
+the changes::
+
+    PASS  coverage     3 of 3 items passed, 215 s
+    PASS  bench        17 of 17 items passed, 216 s
+          note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 721 s
+    all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The second draw before and after::
+
+    before  PASS  mutants      2 of 2 items passed, 946 s
+            all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+            control  75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
+    after   PASS  mutants      2 of 2 items passed, 622 s
+            all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+            control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - default draw, all
+     - 29 of 30 caught, survivor 25
+     - 29 of 30 caught, survivor 25
+   * - default draw, control
+     - 17 of 20 caught, survivors 92, 93, 107, 108 set aside
+     - 17 of 20 caught, survivors 92, 93, 107, 108 set aside
+   * - second draw, all
+     - 26 of 30 caught, survivors 11, 19, 25, 28
+     - 27 of 30 caught, survivors 11, 25, 28
+   * - second draw, control
+     - 15 of 20 caught, survivors 92, 93, 99, 100, 105
+     - 17 of 20 caught, survivors 92, 93, 105 (93 and 105 proved equal by
+       the project's proofs)
+   * - simulated time of the 12 runs
+     - 2,981 us
+     - 3,013 us
+   * - wall time of the 12 runs, as sign-off reports it
+     - 
+     - 49 s
+   * - coverage, lines and branches
+     - 
+     - 1035 of 1038, 376 of 378
+
+The mutant check still counts 93 and 105 as survivors, because its own
+proof of each did not finish. The default draw's survivors are those of the
+run above (its 92 and 93 are other mutants than those of the second draw),
+and none of the new tests catches them. The simulated time before is that
+of the second draw's runs with no mutant on, and its wall time is not
+given because those runs simulate the netlist. The 12 runs are over
+sign-off's 40 s guide, as before. The gate-level runs of sign-off were not
+repeated for these changes, and the bench was not run in the simulator
+outside the soak. ``make soak`` on the final testbench passed all eight
+seeds, 150 iterations each, with no miss.
