@@ -97,7 +97,7 @@ $(BUILD)/eco.def: $(BUILD)/detail_route.def flow/eco.tcl flow/setup.tcl flow/via
 $(BUILD)/electrical.def: $(BUILD)/eco.def flow/electrical.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/electrical.log flow/electrical.tcl
 
-$(BUILD)/final.def: $(BUILD)/electrical.def flow/final.tcl flow/extract.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+$(BUILD)/final.def: $(BUILD)/electrical.def flow/final.tcl flow/extract.tcl flow/typical.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/final.log flow/final.tcl
 
 # layout of the cells and macros merged into the routed design

@@ -34,6 +34,31 @@ foreach {corner rc} {slow max fast min} {
     set ::env(EXTRACT_SPEF) $build/final.$corner.spef
     exec {*}$::env(EXTRACTOR) flow/extract.tcl >& $build/final.$corner.extract.log
 }
+
+# slew, load and fanout at the typical corner
+# The flow and sign-off time the slow and fast corners. The typical corner
+# is read here on the nominal RC rules, in both modes, and the stage stops if
+# any pin is over its limit there.
+set ::env(EXTRACT_CORNER) typical
+set ::env(EXTRACT_RULES) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set ::env(EXTRACT_SPEF) $build/final.typical.spef
+exec {*}$::env(EXTRACTOR) flow/extract.tcl >& $build/final.typical.extract.log
+set ::env(TYPICAL_REPORT) $reports.typical
+exec {*}$::env(EXTRACTOR) flow/typical.tcl >& $build/final.typical.log
+set typical_log [open $build/final.typical.log r]
+set typical_pins ""
+foreach line [split [read $typical_log] \n] {
+    regexp {^typical: (\d+) pins over a limit} $line -> typical_pins
+}
+close $typical_log
+if {$typical_pins eq ""} {
+    error "final: the typical corner's check gave no count"
+}
+puts "final: $typical_pins pins over a slew, capacitance or fanout limit at the typical corner"
+if {$typical_pins > 0} {
+    error "final: $typical_pins pins over a limit at the typical corner"
+}
+
 foreach {scene corner} {slow slow fast fast shift_slow slow shift_fast fast} {
     read_spef -corner $scene $build/final.$corner.spef
 }
