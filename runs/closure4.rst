@@ -197,8 +197,10 @@ read, for that layout against release 1.1 (``east_end.rst``):
      - 28
 
 The east strip beside P3 still asks more than the global router's
-capacity at 404 gcell edges, but none is short of free tracks and no net
-went round P3 (``east_end_congestion.png`` before, and
+adjusted capacity at 404 gcell edges, so the aim of no such edge at the
+east end is not met. None is short of free tracks, the first detailed route
+reached no violation at its sixth iteration, after 92 s, and no net went
+round P3 (``east_end_congestion.png`` before, and
 ``east_end_congestion_after.png`` after, drawn over the same window).
 
 What was not done
