@@ -3,7 +3,7 @@ Chip integration of parakou_rru
 
 parakou_rru is delivered as a hard block of 4,002.0 by 1,335.5 um in sky130hd with its 13 SRAM macros inside. The chip holds four identical instances, one per readout feedline. Each instance takes its feedline's ADC samples at the west edge, drives its four drive lines at the east edge, exchanges triggers with the chip sequencer at the north edge and is served by the host interface at the south edge. No input, strap or view differs between instances, so the host tells them apart by its own address decoding (ID reads 0x7272_0408 in each).
 
-The block is not signed off. Release 1.1 (commit 5761288) changed the RTL and the clock roots, and its own figures are in the run record Release run. Unless the known limits below say otherwise, the figures of this document still come from runs on the routed layout of release 1.0, commit 2e61990, built from a clean clone by ``make signoff``, and are named as follows.
+Release 1.2 (commit c15d810) is signed off: its ``make signoff`` from a clean clone ended SIGNOFF PASS in both modes at ss and ff, with every own check passing (run record Release run). Against release 1.1 it keeps the RTL, the constraints, the outline and the pin orders, and moves pulse memories P1 to P3 76 um west, which changes no pin. Unless the known limits below say otherwise, the figures of this document still come from runs on the routed layout of release 1.0, commit 2e61990, built from a clean clone by ``make signoff``, and are named as follows.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +51,7 @@ The outline is 4,002.0 by 1,335.52 um (5.34 mm2). The core lies 5.06 um inside t
      - 154, met2
      - x 1,590.45 to 1,731.21, ``reg_clk`` at x 1,668.65
 
-Pins sit on the outline at a pitch of 1.36 um on met3 and 0.92 um on met2, in the order of the pin order files (Hand-off views). The north pins lie in the 60 um gap between kernel memory K5 and pulse memory P0, and the south pins in the 193.1 um gap between the boundary memory and P1. The chip must leave room outside each pin span for its wires to reach the pins on their own layer.
+Pins sit on the outline at a pitch of 1.36 um on met3 and 0.92 um on met2, in the order of the pin order files (Hand-off views). The north pins lie in the 60 um gap between kernel memory K5 and pulse memory P0, and the south pins on the 193.1 um between the boundary memory and the place of P1 in release 1.1. Since release 1.2 the gap itself is 117.1 um wide, so 65 south pins (``csr_rdata[31:1]``, ``res_valid``, ``res_ready``, ``res_data``) face P1's south strip, with no change to their places. The chip must leave room outside each pin span for its wires to reach the pins on their own layer.
 
 Signals route on met1 to met4 and the grid uses met5 for its straps only. The sign-off run found no net above met4 and no signal wire on met5. The chip places no cell inside the outline and routes nothing on met1 to met4 over it. Above the block only met5 is free for the chip, in the 24.0 um gaps between the block's straps. met5 is the kit's top metal, so nothing else is left above it.
 
@@ -258,8 +258,8 @@ The sign-off run's testbench stopped and restarted each clock at least 23 times 
 Known limits
 ------------
 
-* In release 1.1, setup at ss in the functional mode misses by 0.536 ns at 5 of 36,031 endpoints, all on the tx bridge's readback of the pulse memories (``u_tx_core.u_bridge.bus_rdata``) and ``u_tx_core.drained``, and 71 pins of the buffers on the same wires exceed the 0.75 ns slew limit (up to 5.15 ns) and 12 their capacitance limits (sign-off run of release 1.1). These paths are internal to tx and reach no port. Setup is met at the other corners and in the shift mode, and hold everywhere.
-* In release 1.1 the clock check finds every tree within its limits: at ss ``rx_clk`` 3.633 to 3.912 ns, ``tx_clk`` 2.645 to 3.064 ns and ``reg_clk`` 1.659 to 1.759 ns, with skews of 0.279, 0.418 and 0.100 ns. The tx and reg root gates stand beside their pins. In release 1.0 the ``rx_clk`` and ``tx_clk`` trees read up to 4.543 and 4.097 ns, over their limits, and the chip should balance against the release that it takes.
+* In release 1.2 setup at ss in the functional mode is met with +0.110 ns on rx, +1.000 ns on tx and +3.361 ns on reg, hold at ff with +0.097 ns, and no pin is over a slew, capacitance or fanout limit at ss, tt or ff (sign-off run of release 1.2). Release 1.1 missed setup on the tx bridge's readback by 0.536 ns, with 71 slew and 12 capacitance pins over on the same wires, which went round P3.
+* In release 1.2 the clock check finds every tree within its limits: at ss ``rx_clk`` 3.603 to 3.937 ns, ``tx_clk`` 2.270 to 2.690 ns and ``reg_clk`` 1.491 to 1.623 ns, with skews of 0.334, 0.420 and 0.132 ns (release 1.1: 3.633 to 3.912, 2.645 to 3.064 and 1.659 to 1.759 ns). The tx and reg root gates stand beside their pins. In release 1.0 the ``rx_clk`` and ``tx_clk`` trees read up to 4.543 and 4.097 ns, over their limits, and the chip should balance against the release that it takes.
 * The ADC capture registers stay on the full ``rx_clk`` tree. The ADC budget counts from ``rx_clk`` at its pin, so their hold is met against the tree's whole insertion delay with delay cells on each bit, and setup at ss keeps only 0.125 ns (sign-off run). Clocking them from an early tap near the west pin needs an RTL stage and was not made (ADC capture paths, Decision).
 * The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
 * A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. The root gate closes only through a two-flop synchronizer on the ungated clock, so it cuts no runt, and the kept registers that sample domain-reset registers are qualified with the domain's release and open level. One gated edge can still catch a kept register or its qualifier in mid-change, and several kept registers can then be left torn: a record lost or given twice, a configuration or pulse-table word partly written, a posted write lost or misplaced, or a crossing handshake stuck until chip reset (parakou_rru specification, Own-stop detection, which lists each register and the fix it needs). The window opens once per late report. The register-level testbench cannot show it.

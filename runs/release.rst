@@ -1,6 +1,86 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+Release 1.2 rests on one uninterrupted ``make signoff SIGNOFF_FLAGS=--record``
+on a clean clone of commit c15d810 with an empty build folder and 8 threads.
+It rebuilt the design from the RTL, ran the whole sign-off and then the own
+checks, and took 49 min 3 s in all. The flow reached the GDS in about 11
+minutes, of which the detailed routing stages took under 5 (stage times in
+``closure4.rst``). The pending list of that commit was empty. The console's
+summary and the own checks' verdict lines are in ``signoff_full.txt``, and
+the recorded figures in ``signoff.csv``.
+
+Sign-off ended::
+
+    SIGNOFF PASS parakou_rru: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Against release 1.1, the RTL and the constraints are unchanged. The south
+row's pulse macros stand 76 um further west, so that P3's east side holds
+136 um of rows, the held test nets are repaired on their own trees before the
+first detailed route, a new electrical stage reroutes nets that went round
+and repairs the last slew and load pins, and the final stage checks the
+typical corner too (``closure4.rst``). The east zones of release 1.1 and the
+cause of its misses are in ``east_end.rst``.
+
+The own checks all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan``
+     - pass: keep-outs, macro rows, utilization (56.2% placed), pin sides,
+       pin orders, routing layers, scan chains
+   * - ``check-clocks``
+     - pass: at ss rx_clk 3.603 to 3.937 ns, tx_clk 2.270 to 2.690 ns,
+       reg_clk 1.491 to 1.623 ns, skew 0.334, 0.420 and 0.132 ns; at ff
+       1.378 to 1.657, 0.886 to 1.064 and 0.564 to 0.620 ns; the same in
+       shift mode
+   * - ``check-utilization``
+     - pass: 57.6% routed, within 56% +-3
+   * - ``scan-sim``
+     - pass: 16 of 16 chains, every SRAM deselected at all 2,682 shift edges
+   * - ``xcheck-sim``
+     - pass: 9 of 9 control outputs known after reset
+   * - ``equivalence``
+     - pass: the routed netlist proved equal to the RTL
+   * - ``ci-soak``
+     - pass: 8 of 8 seeds, no miss
+
+Slack per clock of the sign-off run (ns; the asynchronous group holds
+recovery and removal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup rx / tx / reg / asynchronous
+     - hold rx / tx / reg / asynchronous
+   * - func, ss
+     - +0.110 / +1.000 / +3.361 / +0.782
+     - +0.571 / +0.627 / +0.426 / +0.435
+   * - func, ff
+     - +2.974 / +3.245 / +8.441 / +5.904
+     - +0.110 / +0.155 / +0.097 / +0.119
+   * - shift, ss
+     - +14.510 / +13.884 / +17.071 / +8.681
+     - +0.359 / +0.627 / +0.426 / +0.994
+   * - shift, ff
+     - +17.348 / +17.186 / +18.239 / +15.192
+     - +0.110 / +0.151 / +0.097 / +0.362
+
+The worst setup slack of each shift scene lies outside these groups, on the
+port paths: +3.071 ns at ss and +6.935 ns at ff. No pin is over a slew,
+capacitance or fanout limit at ss, tt or ff in either mode. Static IR drop
+was 1.63% on VDD and 1.56% on VSS at 337 mW. The bench passed 17 of 17
+items, coverage read 99.7% of lines and 99.5% of branches, and the mutant
+check caught 29 of 30 and 17 of 20 (survivors 25 and 92, 93, 107, as in
+``mutants.rst``).
+
 Release 1.1
 -----------
 

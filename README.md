@@ -4,13 +4,13 @@ parakou-rru is the readout and active-reset block of one feedline of a 32-qubit 
 
 ![routed layout](runs/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5761288, the layout that `make signoff` rebuilt from a clean checkout of that commit (`runs/release.rst`, report excerpts in `runs/signoff_full.txt`, figures in `runs/signoff.csv`). The sign-off command's step of that run refused its output folder, which still held files of an interrupted earlier run, so it was run again on the same layout with a fresh folder, as the run record says. Later commits change only the README, the run records and the documents. Release 1.0 (commit 2e61990) is described in the same record.
+Release 1.2 is commit c15d810, the layout that one uninterrupted `make signoff` rebuilt from a clean checkout of that commit in an empty build folder (`runs/release.rst`, report excerpts in `runs/signoff_full.txt`, figures in `runs/signoff.csv`). Later commits change only the README, the run records and the documents. Releases 1.1 (commit 5761288) and 1.0 (commit 2e61990) are described in the same record.
 
-The design is **not signed off**. The sign-off run ended SIGNOFF FAIL with 27 checks passed, since the pending list of that commit was empty: setup at the slow corner missing by 0.536 ns at 5 endpoints on the tx bridge's readback, and 71 pins over the 0.75 ns slew limit (up to 5.15 ns) and 12 over their capacitance limits on the buffers of the same wires, which cross the east strip beside P3. These stand in `signoff/pending`. Every one of the project's own checks passes, the clock check included: rx_clk, tx_clk and reg_clk now lie within their insertion limits at both corners.
+The sign-off run ended **SIGNOFF PASS** (29 checks passed) with an empty pending list, and every one of the project's own checks passed. The design is signed off in both modes at ss and ff.
 
-Against release 1.0 the RTL gained the tone bus (each tone channel holds its own configuration and answers register and kernel accesses over one register stage per tone), a second register on the kernel word, the synchronous close of the root gates (finding S10) with its assertion in the clock gate wrapper, and the flow gained the tx and reg root gates at their pins, a south strip held to 40% during placement, the area budget and the congestion map. Tone channels held in band segments were tried and not kept (`runs/closure3.rst`).
+Against release 1.1 the RTL and constraints are unchanged. The south row's pulse macros moved 76 um west so that P3's east side holds 136 um of rows, the slew repair of the held test nets runs on their own trees before the first detailed route, a new electrical stage reroutes nets that went round and repairs the last slew and load pins, and the final stage checks the typical corner too (`runs/closure4.rst`; the cause of release 1.1's misses is in `runs/east_end.rst`). The flow now reaches GDS in about 11 minutes on 8 threads. The testbench checks every qubit's wait during a requested stop and the test mode with `scan_en` low, and two more mutants are proved equal by the project's own proofs (`runs/mutants.rst`).
 
 Delivered with the release:
 
@@ -20,29 +20,29 @@ Delivered with the release:
 
 ## Targets and results
 
-Figures of the release run (commit 5761288) unless another run is named. Slack is in ns.
+Figures of the release run (commit c15d810) unless another run is named. Slack is in ns.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | cells | about 85,000 (ceiling 170,000) | 98,114 synthesized at `TONES = 8` | release run |
 | die | at most 5,345,000 um2 | 4002.0 x 1335.52 um, 5,344,751 um2 | release run |
-| utilization | 56% | 56.0% placed, 59.0% routed (cells and taps over the core less macros and halos) | `make check-utilization`, release run |
-| setup, func, ss | 0 | rx +0.137, tx -0.536 (open), reg +4.721 | release run |
-| setup, func, ff | 0 | rx +3.045, tx +2.516, reg +8.690 | release run |
-| setup, shift, ss and ff | 0 | worst +1.742 at ss, +6.061 at ff | release run |
-| hold, func | 0 | ss: rx +0.551, tx +0.702, reg +0.420; ff: rx +0.110, tx +0.170, reg +0.092 | release run |
-| hold, shift | 0 | ss +0.408, ff +0.092 | release run |
-| insertion delay, ss | 4.5 ns rx, 4.0 ns tx and reg | 3.633 to 3.912, 2.645 to 3.064, 1.659 to 1.759 ns | `make check-clocks`, release run |
-| skew per domain, ss | 0.6 ns | 0.279, 0.418, 0.100 ns | `make check-clocks`, release run |
-| slew, capacitance, fanout | 0.75 ns and the library's limits | 71 slew and 12 capacitance pins over at ss (open), fanout met | release run |
+| utilization | 56% | 56.2% placed, 57.6% routed (cells and taps over the core less macros and halos) | `make check-utilization`, release run |
+| setup, func, ss | 0 | rx +0.110, tx +1.000, reg +3.361 | release run |
+| setup, func, ff | 0 | rx +2.974, tx +3.245, reg +8.441 | release run |
+| setup, shift, ss and ff | 0 | worst +3.071 at ss, +6.935 at ff | release run |
+| hold, func | 0 | ss: rx +0.571, tx +0.627, reg +0.426; ff: rx +0.110, tx +0.155, reg +0.097 | release run |
+| hold, shift | 0 | ss +0.359, ff +0.097 | release run |
+| insertion delay, ss | 4.5 ns rx, 4.0 ns tx and reg | 3.603 to 3.937, 2.270 to 2.690, 1.491 to 1.623 ns | `make check-clocks`, release run |
+| skew per domain, ss | 0.6 ns | 0.334, 0.420, 0.132 ns | `make check-clocks`, release run |
+| slew, capacitance, fanout | 0.75 ns and the library's limits | met at ss, tt and ff in both modes | release run |
 | antennas | kit rules | met | release run |
 | routing, DRC, LVS | met1 to met4, no violation | 0 router violations, DRC and LVS pass | release run |
-| static IR drop | 3% per rail | 1.58% on the worse rail (336 mW over the workload's window) | release run |
+| static IR drop | 3% per rail | 1.63% on the worse rail (337 mW over the workload's window) | release run |
 | back-to-back 256-sample readout | 256 rx_clk cycles | 256 | bench run `workload` |
 | classify-to-pulse feedback | 257.76 ns | 203.5 ns | bench run `workload` |
 | access to a stopped domain | 64 reg_clk cycles | 20 | bench run `workload` |
 | stop-restarts of each clock | at least 20 | 23 of each | bench run `workload` |
-| bench, coverage | every run, 90% | 12 of 12 runs; 99.7% lines, 99.5% branches | release run; figures of the coverage run of the same RTL (`runs/mutants.rst`) |
+| bench, coverage | every run, 90% | 12 of 12 runs; 99.7% lines, 99.5% branches | release run |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | release run, `runs/mutants.rst` |
 | equivalence | routed netlist equal to the RTL | proved | `make equivalence`, release run |
 | scan chains | 16, by domain | 16 of 16 flushed on the routed netlist, every SRAM deselected through the shift | `make scan-sim`, release run |
@@ -50,14 +50,14 @@ Figures of the release run (commit 5761288) unless another run is named. Slack i
 
 ## Reset and restart
 
-Recovery and removal are met on every flip-flop with an asynchronous reset, in both modes at both corners, with no timing exception on the deassertion of any reset. Worst slack of the release run:
+Recovery and removal are met on every flip-flop with an asynchronous reset, in both modes at both corners, with no timing exception on the deassertion of any reset. Worst slack of the release run (commit c15d810):
 
 | check | func, ss | func, ff | shift, ss | shift, ff |
 |---|---|---|---|---|
-| recovery | +0.313 | +5.619 | +5.176 | +13.853 |
-| removal | +0.360 | +0.097 | +1.147 | +0.444 |
+| recovery | +0.782 | +5.904 | +8.681 | +15.192 |
+| removal | +0.435 | +0.119 | +0.994 | +0.362 |
 
-The testbench's `workload` run stops and restarts the clocks on top of sustained traffic (release run, commit 5761288):
+The testbench's `workload` run stops and restarts the clocks on top of sustained traffic (release run, commit c15d810):
 
 | figure | result |
 |---|---|
@@ -71,15 +71,16 @@ The stop soak (`make soak`, `runs/soak.rst`) adds stops from 100 ns up, overlapp
 
 ## Open items
 
-- Setup at ss in the functional mode: tx -0.536 ns at 5 endpoints, on the tx bridge's readback (`memory_hit` to `bus_rdata`) and `drained`. The same long wires carry 71 pins over the slew limit (up to 5.15 ns) and 12 over their capacitance limits. They cross the east strip beside P3, where the detailed router needed many rounds of repair on this layout (`runs/release.rst`).
-- Setup margin: the aim of +0.10 ns on every clock at ss is met by rx (+0.137) and reg, not by tx.
-- rx insertion is 3.912 ns at ss, within the 4.3 ns aim. The rx root gate is still left to the tree builder, and the rx trunk is one buffer at the centre of its sinks rather than a designed chain.
-- The tone channels are not held to band segments. Fences per tone kept them together but did not route within the global router's capacity (`runs/closure3.rst`, finding C11). The second global route of the release layout still lists 1,526 gcell edges over the router's capacity, 2,895 tracks in all (`runs/congestion.png`), though it finished.
-- The ADC capture registers take their clock at the end of the rx tree, so each bit carries a chain of delay cells for hold. The early tap was not built (`runs/adc_capture.rst`).
-- After a late absent report, one gated edge can still catch a kept register or its qualifier in mid-change, and a finding on a domain still held after an earlier reset leaves its gate as it is (findings S10 and G1). The register-level testbench cannot show the first.
+Sign-off passes, and these are the known limits and weaknesses that remain.
+
+- Late absent reports: a report that lands between a clock's return and its third edge back asserts the domain reset at an arbitrary point of a cycle, and at the next gated edge several kept registers can be left torn (a record lost or given twice, a configuration, pulse-table or posted write partly done, a crossing handshake stuck until chip reset). The specification (Own-stop detection) lists each kept register with the fix it needs; none of these fixes is built. A closure that sampled the open level on the ungated clock was reviewed and not taken, because it left a stopped domain out of reset (findings S10, L1 to L6). A finding on a domain still held after an earlier reset leaves its gate as it is (G1).
+- Test mode with `scan_en` low: after a clock stop, own-stop detection holds `released` low for about 19 cycles while the domain runs on, and `seq_trig_ready` stays high, so a trigger taken then gets no record (seen in a scratch run of the testbench, not in the bench, and not stated in the documents as intended).
+- rx has +0.110 ns of setup at ss, just over the +0.10 ns aim, and the placement moves far for small changes of the outline or netlist (`runs/closure4.rst`). The tone channels are not held to band segments (C11), and tone 5's logic spreads to the east end.
+- The east strip beside P3 still asks more than the global router's adjusted capacity at 404 gcell edges, though none is short of tracks and no net goes round P3. The block of reg_clk's ungated registers reaches P1's halo and is legalized up to 56 um away (F1), and 65 south pins face P1's south strip (F2).
+- The rx root gate is left to the tree builder and the rx trunk is one buffer at the centre of its sinks. The ADC capture registers take their clock at the end of the rx tree, and the early tap was not built (`runs/adc_capture.rst`).
 - Steps after a stop: a domain can take up to two steps at the first two edges after a stop of about 107 to 140 ns before its reset (interface document, Clock stops and domain resets).
-- Mutant survivors: 25 in the all draw, and 92, 93 and 107 (the former 106) in the control draw, each with its reason in `runs/mutants.rst`. Mutant 93 is proved equal at the ports by the project's own proof (`make proof-label-valid`), which the mutant check does not take. A second draw with seed 2 left nine survivors that are not analysed, one of which (19) shows that the wait of a pulse request during a requested stop is checked for one qubit only.
-- The testbench runs take about 56 s together, over the sign-off command's 40 s guide, which slows gate-level simulation and mutants. The flow now takes about 80 minutes to GDS on 8 threads, most of it in detailed routing, so CI runs well over its 30 minute aim.
+- Mutant survivors: 25 in the all draw, and 92, 93 and 107 in the control draw; in the seed 2 draw 11, 25 and 28 in the all draw and 92, 93 and 105 in the control draw. Mutant 93 of the default draw, and 93 and 105 of the seed 2 draw, are proved equal at the ports by the project's own proofs, which the mutant check does not take. The others have arguments only (`runs/mutants.rst`).
+- The testbench runs take about 49 s together, over the sign-off command's 40 s guide. CI takes about 36 minutes on this machine (a dry run of `.ci/run` on commit 3f94ac0), over its 30 minute aim.
 - A label that a stale request blocked is still followed for a bare 600 ns in the stop soak.
 
 ## Using it
@@ -89,7 +90,7 @@ make ci               # the test command: functional sign-off checks, the flow a
                       # full size through detailed routing with the placed and
                       # routed checks, the simulations, the equivalence job and
                       # the stop soak against its listed misses
-make gds              # RTL to GDS, about eighty minutes on 8 threads
+make gds              # RTL to GDS, about eleven minutes on 8 threads
 make signoff          # clean rebuild, the whole sign-off and the own checks
                       # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 make check-clocks     # insertion and skew per domain, both modes and corners
