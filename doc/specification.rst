@@ -426,7 +426,7 @@ The macros cover 2.855 mm2 and fix the strip's length, so the two macro rows are
      - R0, port 1 facing the band
      - K6, K7, B, then the register pin gap, P1, P2, P3
 
-The north row is 6 x 479.78 + 683.1 um of macros with six 60 um spaces, 3,921.8 um, and the south row 3 x 479.78 + 3 x 683.1 um with five spaces, 3,788.6 um. With a 60 um strip at the east end the core is about 3,982 um wide, and the south row leaves about 193 um beyond its spaces. Of that, 117 um form the register pin gap and 76 um go to P3's east side, which holds 136 um of rows, because the port 0 wires of P2 and P3, P3's port 1 address, line 3's drive data and the tx bridge's readback all reach the band through the channel between P2 and P3 or the east strip beside P3, and on release 1.1 both were over the global router's capacity. The south pins keep the centre of the full gap, so those at its east end face the south strip under P1. The core is 416.54 + 416.54 um of macros, a band of about 340 um, a 40 um north strip and a 70 um south strip high. The south strip is wider because it carries port 0 of K6, K7, B and P1 to P3 to the register gap beside the register port's own nets, and at 40 um the global route ran out of tracks under P2 (441 nets across 362 tracks). The macros with their 10 um halos take 3.106 mm2 of the core, and 56% utilization of the rest sets the band height from the synthesized cell area after the scan swap. Placement, the clock trees and hold and antenna repair add about 14% to that area, so the band is sized for the routed design. Synthesis at 8 tones gives 97,556 cells and 1.04 mm2 after the scan swap, so the band is 336.3 um high and the die 4,002.0 by 1,335.5 um (5.34 mm2). Placement reads 54.3% and the routed layout 56.7% (cells and taps over the core less macros and halos). The outline is frozen with the RTL.
+The north row is 6 x 479.78 + 683.1 um of macros with six 60 um spaces, 3,921.8 um, and the south row 3 x 479.78 + 3 x 683.1 um with five spaces, 3,788.6 um. With a 60 um strip at the east end the core is about 3,982 um wide, and the south row leaves about 193 um beyond its spaces. Of that, 117 um form the register pin gap and 76 um go to P3's east side, which holds 136 um of rows, because the port 0 wires of P2 and P3, P3's port 1 address, line 3's drive data and the tx bridge's readback all reach the band through the channel between P2 and P3 or the east strip beside P3, and on release 1.1 both were over the global router's capacity. The south pins keep the centre of the full gap, so those at its east end face the south strip under P1. The core is 416.54 + 416.54 um of macros, a band of about 340 um, a 40 um north strip and a 70 um south strip high. The south strip is wider because it carries port 0 of K6, K7, B and P1 to P3 to the register gap beside the register port's own nets, and at 40 um the global route ran out of tracks under P2 (441 nets across 362 tracks). The macros with their 10 um halos take 3.106 mm2 of the core, and 56% utilization of the rest sets the band height from the synthesized cell area after the scan swap. Placement, the clock trees and hold and antenna repair add about 14% to that area, so the band is sized for the routed design. Synthesis at 8 tones gives 97,556 cells and 1.04 mm2 after the scan swap, so the band is 336.3 um high and the die 4,002.0 by 1,335.5 um (5.34 mm2). On release 1.2 placement reads 56.2% and the routed layout 57.6% (cells and taps over the core less macros and halos). The outline is frozen with the RTL.
 
 The data flow runs west to east. The ADC pins and capture registers lie at the west end of the band, and each tone channel is placed along the band from its kernel's port 1. Each memory's capture registers stay at its pins. The classifier and sequencer lie in the band near B, the register port and result path in the south gap, and the pulse players along the south half of the band from P1 to P3 and beside P0, with the drive output registers in the east strip. Port 0 of each macro faces an edge strip, which holds its write registers and, for the pulse macros, the port 0 capture registers.
 

@@ -396,3 +396,12 @@ paths, the causes and the figures before and after.
      - 0
      - 57.6%
      - ``closure4.rst``
+   * - release 1.2, commit c15d810, ``make signoff``
+     - sign-off: SIGNOFF PASS
+     - rx +0.110, tx +1.000, reg +3.361
+     - 0
+     - +0.097 (ff)
+     - 1,117 edges over, none short
+     - 0 router violations, DRC and LVS pass
+     - 57.6%
+     - ``release.rst``
