@@ -312,6 +312,7 @@ module parakou_rru #(
     .rst_n           (rx_rst_n),
     .keep_rst_n      (rx_keep_rst_n),
     .released        (rx_released),
+    .release_next    (rx_release_next),
     .scan_en         (scan_en),
     .adc_i           (adc_i),
     .adc_q           (adc_q),

@@ -4,7 +4,7 @@ module readout_controller #(
   input  logic clk,
   input  logic rst_n,
   input  logic keep_rst_n,
-  input  logic released,
+  input  logic release_next,
 
   input  logic seq_trig_valid,
   input  logic [7:0] seq_trig_tag,
@@ -19,7 +19,6 @@ module readout_controller #(
 
   input  logic [TONES-1:0] mark_qubits,
   input  logic [TONES-1:0] clear_marks,
-  input  logic pop,
   output logic head_valid,
   output logic [7:0] head_tag,
   output logic [1:0] head_set,
@@ -46,32 +45,38 @@ module readout_controller #(
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
   logic [1:0] queue_count;
-  logic [TONES-1:0] marks_set;
-  logic [TONES-1:0] marks_cleared;
+  logic write_index;
+  logic read_index;
 
   logic [8:0] remaining;
   logic [8:0] window_length;
   logic window_free;
-  logic [4:0] free_entries;
   logic [2:0] in_flight;
   logic credit_ok;
   logic queue_free;
   logic ready_next;
 
-  // trigger port register
-  // the ready register takes the valid pin through one gate so that it falls
-  // right after an accepting edge. the capture registers are kept across a
-  // domain reset, so a trigger taken at the accepting edge is still queued.
+  function automatic logic [1:0] gray_step(input logic [1:0] gray);
+    return (gray[1] ^ gray[0]) ? {!gray[1], gray[0]} : {gray[1], !gray[0]};
+  endfunction
+
+  // trigger port
+  // ready is kept and falls at the edge at which released falls, so the chip
+  // sequencer and the queue see the same value at every edge. a trigger taken
+  // inside a domain reset is queued by the kept registers and gets an abort
+  // record.
   assign accept_now = seq_trig_valid & seq_trig_ready;
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
+      seq_trig_ready <= 1'b0;
       trigger_accepted <= 1'b0;
       trigger_tag <= '0;
       trigger_set <= '0;
       trigger_reset <= 1'b0;
     end else begin
-      trigger_accepted <= accept_now && released;
+      seq_trig_ready <= release_next && ready_next;
+      trigger_accepted <= accept_now;
       trigger_tag <= seq_trig_tag;
       trigger_set <= seq_trig_set;
       trigger_reset <= seq_trig_reset;
@@ -79,14 +84,18 @@ module readout_controller #(
   end
 
   // descriptor queue
-  assign marks_set = mark_qubits & {TONES{released}};
-  assign marks_cleared = clear_marks & {TONES{released}};
-  assign queue_count = write_pointer - read_pointer;
+  // both pointers count in Gray code. the read pointer steps on rec_valid, at
+  // the edge at which the head's record enters the result FIFO.
+  // each mark is a flip-flop of its own, so the marks take the sequencer's
+  // vectors without the qualifier
+  assign write_index = write_pointer[1] ^ write_pointer[0];
+  assign read_index = read_pointer[1] ^ read_pointer[0];
+  assign queue_count = {write_pointer[1], write_index} - {read_pointer[1], read_index};
   assign head_valid = queue_count != 2'd0;
-  assign head_tag = entry_tag[read_pointer[0]];
-  assign head_set = entry_set[read_pointer[0]];
-  assign head_reset = entry_reset[read_pointer[0]];
-  assign head_marks = entry_marks[read_pointer[0]];
+  assign head_tag = entry_tag[read_index];
+  assign head_set = entry_set[read_index];
+  assign head_reset = entry_reset[read_index];
+  assign head_marks = entry_marks[read_index];
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
@@ -98,17 +107,17 @@ module readout_controller #(
       entry_marks <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        entry_marks[i] <= entry_marks[i] & ~marks_cleared;
+        entry_marks[i] <= entry_marks[i] & ~clear_marks;
       end
       if (trigger_accepted) begin
-        entry_tag[write_pointer[0]] <= trigger_tag;
-        entry_set[write_pointer[0]] <= trigger_set;
-        entry_reset[write_pointer[0]] <= trigger_reset;
-        entry_marks[write_pointer[0]] <= marks_set & ~marks_cleared;
-        write_pointer <= write_pointer + 2'd1;
+        entry_tag[write_index] <= trigger_tag;
+        entry_set[write_index] <= trigger_set;
+        entry_reset[write_index] <= trigger_reset;
+        entry_marks[write_index] <= mark_qubits & ~clear_marks;
+        write_pointer <= gray_step(write_pointer);
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+      if (rec_valid) begin
+        read_pointer <= gray_step(read_pointer);
       end
     end
   end
@@ -134,21 +143,18 @@ module readout_controller #(
   assign window_free = !trigger_accepted && remaining == 9'd0;
 
   // result credits
-  // rec_free counts a record one cycle after rec_valid, so the record on the
-  // way is taken off here.
-  assign free_entries = rec_free - {4'd0, rec_valid};
+  // a descriptor stays in the queue until its record is in the FIFO, so the
+  // queue count covers staged records as well
   assign in_flight = {1'b0, queue_count} + {2'd0, trigger_accepted};
-  assign credit_ok = free_entries > {2'd0, in_flight};
+  assign credit_ok = rec_free > {2'd0, in_flight};
   assign queue_free = in_flight < 3'(DEPTH);
 
   assign ready_next = !stop_req && !aborting && credit_ok && queue_free && window_free && !accept_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seq_trig_ready <= 1'b0;
       drained <= 1'b0;
     end else begin
-      seq_trig_ready <= ready_next;
       drained <= stop_req && !head_valid && !trigger_accepted && !aborting && !rec_valid;
     end
   end

@@ -14,7 +14,6 @@ module record_writer #(
   input  logic head_valid,
   input  logic [7:0] head_tag,
   input  logic [1:0] head_set,
-  output logic pop,
   output logic aborting,
 
   input  logic [4:0] rec_free,
@@ -31,6 +30,8 @@ module record_writer #(
   mode_t mode;
   logic [2*TONES-1:0] labels;
   logic record_pending;
+  logic record_staged;
+  logic pop;
   logic credit;
   logic write_result;
   logic write_abort;
@@ -64,16 +65,18 @@ module record_writer #(
           labels[2*q +: 2] <= label;
         end
       end
-      record_pending <= (record_pending && !write_result) || (label_valid && label_last);
+      record_pending <= (record_pending && !rec_valid) || (label_valid && label_last);
     end
   end
 
   // record output
-  // rec_free counts a record one cycle after rec_valid. the output registers
-  // are kept across a domain reset because the head has already been popped.
-  assign credit = rec_free != {4'd0, rec_valid};
-  assign write_result = mode == RUNNING && record_pending && credit;
-  assign write_abort = mode == ABORTING && head_valid && credit;
+  // the record is staged at the pop, decided one edge later, and written into
+  // the FIFO one edge after that, together with the queue's read pointer step.
+  // a record that the decision drops is staged again, or after a domain reset
+  // its descriptor is aborted, so no pop is taken while one is on its way.
+  assign credit = rec_free != 5'd0;
+  assign write_result = mode == RUNNING && record_pending && credit && !record_staged && !rec_valid;
+  assign write_abort = mode == ABORTING && head_valid && credit && !record_staged && !rec_valid;
   assign pop = (write_result || write_abort) && released;
 
   always_comb begin
@@ -85,10 +88,12 @@ module record_writer #(
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
+      record_staged <= 1'b0;
       rec_valid <= 1'b0;
       rec_data <= '0;
     end else begin
-      rec_valid <= pop;
+      record_staged <= pop;
+      rec_valid <= released && record_staged;
       if (pop) begin
         rec_data <= {1'b0, write_abort, head_set, head_tag, label_field};
       end

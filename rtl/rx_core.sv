@@ -5,6 +5,7 @@ module rx_core #(
   input  logic rst_n,
   input  logic keep_rst_n,
   input  logic released,
+  input  logic release_next,
   input  logic scan_en,
 
   input  logic [11:0] adc_i,
@@ -56,7 +57,6 @@ module rx_core #(
   logic [1:0] head_set;
   logic head_reset;
   logic [TONES-1:0] head_marks;
-  logic pop;
   logic aborting;
 
   // points and labels
@@ -171,7 +171,7 @@ module rx_core #(
     .clk(clk),
     .rst_n(rst_n),
     .keep_rst_n(keep_rst_n),
-    .released(released),
+    .release_next(release_next),
     .seq_trig_valid(seq_trig_valid),
     .seq_trig_tag(seq_trig_tag),
     .seq_trig_set(seq_trig_set),
@@ -183,7 +183,6 @@ module rx_core #(
     .readout_len(readout_len),
     .mark_qubits(mark_qubits),
     .clear_marks(clear_marks),
-    .pop(pop),
     .head_valid(head_valid),
     .head_tag(head_tag),
     .head_set(head_set),
@@ -261,7 +260,6 @@ module rx_core #(
     .head_valid(head_valid),
     .head_tag(head_tag),
     .head_set(head_set),
-    .pop(pop),
     .aborting(aborting),
     .rec_free(rec_free),
     .rec_valid(rec_valid),
