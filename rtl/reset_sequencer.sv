@@ -5,6 +5,7 @@ module reset_sequencer #(
   input  logic rst_n,
   input  logic keep_rst_n,
   input  logic released,
+  input  logic release_next,
 
   input  logic label_valid,
   input  logic [3:0] label_qubit,
@@ -39,7 +40,6 @@ module reset_sequencer #(
 
   qubit_state_t [TONES-1:0] state;
   logic [TONES-1:0][3:0] rounds;
-  logic [TONES-1:0] leak;
   logic [TONES-1:0] request_open;
 
   logic [TONES-1:0] label_hit;
@@ -59,6 +59,10 @@ module reset_sequencer #(
   // is seen.
   // a busy channel alone does not hold back a start, because the acknowledge of
   // a completed request stays high for as long as tx is stopped.
+  // a request is sent only while released is high and stays high over the next
+  // edge, at which the channel's sender takes pulse_req with the qualifier. in
+  // test mode released can fall without a domain reset, and the state must not
+  // move to PULSING for a request that the sender then refuses.
   assign excited = label != 2'd0;
   assign leaked = label == 2'd2;
 
@@ -69,7 +73,7 @@ module reset_sequencer #(
       advance[q] = label_hit[q] && state[q] == MEASURING && head_marks[q];
       retry[q] = advance[q] && excited && rounds[q] < retry_limit;
       give_up[q] = advance[q] && excited && rounds[q] >= retry_limit;
-      send[q] = state[q] == REQUEST && !pulse_busy[q];
+      send[q] = state[q] == REQUEST && !pulse_busy[q] && released && release_next;
       measure[q] = state[q] == PULSING && pulse_done[q];
       measuring[q] = state[q] == MEASURING;
     end
@@ -86,12 +90,10 @@ module reset_sequencer #(
     if (!rst_n) begin
       state <= {TONES{IDLE}};
       rounds <= '0;
-      leak <= '0;
     end else begin
       for (int q = 0; q < TONES; q++) begin
         if (start[q] || retry[q]) begin
           state[q] <= REQUEST;
-          leak[q] <= leaked;
           rounds[q] <= start[q] ? 4'd1 : rounds[q] + 4'd1;
         end else if (advance[q]) begin
           state[q] <= IDLE;
@@ -104,14 +106,30 @@ module reset_sequencer #(
     end
   end
 
+  // pulse kind, kept for the sender, which loads it while idle
+  // it is loaded when the request is made, an edge or more before pulse_req
+  // rises, and holds until the next request of the qubit
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      pulse_kind <= '0;
+    end else begin
+      for (int q = 0; q < TONES; q++) begin
+        if (start[q] || retry[q]) begin
+          pulse_kind[q] <= leaked;
+        end
+      end
+    end
+  end
+
   // failed bits are status for the host and outlive a domain reset
+  // each bit is a flip-flop of its own and give_up is cleared by the domain
+  // reset, so the set needs no qualifier. the clear is decided in the rx bridge
+  // and settled at this edge.
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       failed <= '0;
-    end else if (released) begin
-      for (int q = 0; q < TONES; q++) begin
-        failed[q] <= give_up[q] || (failed[q] && !failed_clear[q]);
-      end
+    end else begin
+      failed <= give_up | (failed & ~failed_clear);
     end
   end
 
@@ -135,16 +153,22 @@ module reset_sequencer #(
     end
   end
 
-  // request and re-measurement registers
+  // pulse requests
+  // pulse_req is the kept decision that the channel's sender takes
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      pulse_req <= '0;
+    end else begin
+      pulse_req <= send;
+    end
+  end
+
+  // re-measurement requests
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pulse_req <= '0;
-      pulse_kind <= '0;
       seq_meas_valid <= 1'b0;
       seq_meas_qubits <= '0;
     end else begin
-      pulse_req <= send;
-      pulse_kind <= leak;
       seq_meas_valid <= measure != '0;
       seq_meas_qubits <= measure;
     end

@@ -55,6 +55,11 @@ module rx_bridge #(
   logic register_hit;
   logic register_writable;
   logic [31:0] register_value;
+  logic config_request;
+  logic config_wait;
+  logic config_commit;
+  logic config_write;
+  logic [11:0] write_offset;
   logic [8:0] length_written;
   logic [3:0] limit_written;
 
@@ -120,30 +125,56 @@ module rx_bridge #(
     register_hit = register_hit && config_space;
   end
 
-  // configuration
-  // out-of-range values are stored as the nearest legal one.
-  assign length_written = request_wdata[8:0] < 9'd32 ? 9'd32 : (request_wdata[8:0] > 9'd256 ? 9'd256 : request_wdata[8:0]);
-  assign limit_written = request_wdata[3:0] == 4'd0 ? 4'd1 : request_wdata[3:0];
+  // configuration writes
+  // config_write is the kept decision, and the write follows one edge later
+  // with address and data from the register crossing's request words, which
+  // hold until the next access. the domain-reset copies above can be cleared
+  // in mid-cycle by a late report. a write that meets released low waits for
+  // it, so that in test mode, where no domain reset follows, it is not
+  // answered without being made.
+  assign config_request = command && request_we && register_hit && register_writable;
+  assign config_commit = (config_request || config_wait) && released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_wait <= 1'b0;
+    end else begin
+      config_wait <= (config_request || config_wait) && !released;
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      config_write <= 1'b0;
+    end else begin
+      config_write <= config_commit;
+    end
+  end
+
+  // out-of-range values are stored as the nearest legal one
+  assign write_offset = bus_addr[11:0];
+  assign length_written = bus_wdata[8:0] < 9'd32 ? 9'd32 : (bus_wdata[8:0] > 9'd256 ? 9'd256 : bus_wdata[8:0]);
+  assign limit_written = bus_wdata[3:0] == 4'd0 ? 4'd1 : bus_wdata[3:0];
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       readout_len <= 9'd256;
       reset_enable <= '0;
       retry_limit <= 4'd3;
-    end else if (command && request_we && register_hit && released) begin
-      if (offset == 12'h000) begin
+    end else if (config_write) begin
+      if (write_offset == 12'h000) begin
         readout_len <= length_written;
       end
-      if (offset == 12'h001) begin
-        reset_enable <= request_wdata[TONES-1:0];
+      if (write_offset == 12'h001) begin
+        reset_enable <= bus_wdata[TONES-1:0];
       end
-      if (offset == 12'h002) begin
+      if (write_offset == 12'h002) begin
         retry_limit <= limit_written;
       end
     end
   end
 
-  assign failed_clear = {TONES{command && request_we && register_hit && offset == 12'h003 && released}} & request_wdata[16 +: TONES];
+  assign failed_clear = {TONES{config_write && write_offset == 12'h003}} & bus_wdata[16 +: TONES];
 
   // tone bus and boundary memory
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,7 +212,7 @@ module rx_bridge #(
       bus_rdata <= '0;
       bus_err <= 1'b0;
     end else begin
-      bus_done <= (command && !remote) || (waiting && remote_done);
+      bus_done <= (command && !remote && !config_request) || config_commit || (waiting && remote_done);
       bus_err <= command && !remote && (!register_hit || (request_we && !register_writable));
       bus_rdata <= '0;
       if (command && !request_we && register_hit) begin

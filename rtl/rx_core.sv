@@ -225,6 +225,7 @@ module rx_core #(
     .rst_n(rst_n),
     .keep_rst_n(keep_rst_n),
     .released(released),
+    .release_next(release_next),
     .label_valid(label_valid),
     .label_qubit(label_qubit),
     .label(label),
