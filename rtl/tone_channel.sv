@@ -60,13 +60,35 @@ module tone_channel (
   assign kernel_hit = request_out_valid && request_out_addr[15:12] == 4'h4 && request_out_addr[11:8] == tone;
 
   // frequency word, kept through the domain reset
+  // freq_write is the kept decision and the word is taken one edge later from
+  // the bus stage, which holds it until the access has been answered. a write
+  // that meets released low waits for it, and is answered when it is decided.
+  logic freq_request;
+  logic freq_wait;
+  logic freq_commit;
+  logic freq_write;
   logic [31:0] freq;
+
+  assign freq_request = register_hit && request_out_we && freq_hit;
+  assign freq_commit = (freq_request || freq_wait) && released;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_wait <= 1'b0;
+    end else begin
+      freq_wait <= (freq_request || freq_wait) && !released;
+    end
+  end
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
+      freq_write <= 1'b0;
       freq <= '0;
-    end else if (register_hit && request_out_we && freq_hit && released) begin
-      freq <= request_out_wdata;
+    end else begin
+      freq_write <= freq_commit;
+      if (freq_write) begin
+        freq <= request_out_wdata;
+      end
     end
   end
 
@@ -266,18 +288,24 @@ module tone_channel (
 
   // kernel load and readback
   // a write that would meet a port 1 read of the same word waits one cycle, which
-  // is always enough because the read address moves on every cycle
+  // is always enough because the read address moves on every cycle.
+  // the write enable is the kept decision kernel_write, with address and data in
+  // registers without reset that hold until the access has been answered. a
+  // write that meets released low stays pending.
   logic access_pending;
   logic access_write;
   logic [7:0] access_address;
   logic [31:0] access_data;
   logic write_blocked;
+  logic access_issue;
   logic port0_enable;
+  logic kernel_write;
   logic port0_latched;
   logic kernel_done;
   logic [31:0] kernel_rdata;
 
   assign write_blocked = access_write && valid_stage[1] && next_kernel_address == access_address;
+  assign access_issue = access_pending && !write_blocked && (!access_write || released);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,12 +318,20 @@ module tone_channel (
       if (kernel_hit) begin
         access_pending <= 1'b1;
         access_write <= request_out_we;
-      end else if (access_pending && !write_blocked) begin
+      end else if (access_issue) begin
         access_pending <= 1'b0;
       end
-      port0_enable <= access_pending && !write_blocked;
-      port0_latched <= port0_enable;
+      port0_enable <= access_issue && !access_write;
+      port0_latched <= port0_enable || kernel_write;
       kernel_done <= port0_latched;
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      kernel_write <= 1'b0;
+    end else begin
+      kernel_write <= access_issue && access_write;
     end
   end
 
@@ -309,8 +345,8 @@ module tone_channel (
   sram_256x32 u_kernel_memory (
     .clk(clk),
     .scan_en(scan_en),
-    .p0_en(port0_enable),
-    .p0_we(access_write),
+    .p0_en(port0_enable || kernel_write),
+    .p0_we(kernel_write),
     .p0_addr(access_address),
     .p0_wdata(access_data),
     .p0_rdata(kernel_rdata),
@@ -325,7 +361,7 @@ module tone_channel (
     if (!rst_n) begin
       reply_out_valid <= 1'b0;
     end else begin
-      reply_out_valid <= reply_in_valid || register_hit || kernel_done;
+      reply_out_valid <= reply_in_valid || (register_hit && !freq_request) || freq_commit || kernel_done;
     end
   end
 
