@@ -3,6 +3,8 @@ module classifier #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic keep_rst_n,
+  input  logic released,
   input  logic scan_en,
 
   input  logic point_valid,
@@ -62,8 +64,11 @@ module classifier #(
   logic access_we;
   logic [7:0] access_addr;
   logic [31:0] access_wdata;
+  logic next_fetch_active;
+  logic [7:0] next_fetch_addr;
   logic collision;
   logic issue;
+  logic boundary_write;
   logic read_issued;
 
   // collection
@@ -205,11 +210,17 @@ module classifier #(
   end
 
   // load and readback on port 0
-  // a write to the word that port 1 reads in the same cycle waits one cycle.
-  assign collision = access_we && fetch_active && access_addr == p1_addr;
-  assign issue = access_pending && !collision;
-  assign p0_en = issue;
-  assign p0_we = access_we;
+  // the write enable is the kept decision boundary_write, and the word is
+  // written one edge after it from registers without reset, which the bridge
+  // does not reload until the access has been answered. the decision checks
+  // the word that port 1 reads at the write's edge, and a write that would meet
+  // it, or that meets released low, waits.
+  assign next_fetch_active = trigger_accepted || (fetch_active && fetch_word != 5'(WORDS - 1));
+  assign next_fetch_addr = trigger_accepted ? {1'b0, trigger_set, 5'd0} : {1'b0, fetch_set, fetch_word + 5'd1};
+  assign collision = access_we && next_fetch_active && access_addr == next_fetch_addr;
+  assign issue = access_pending && (!access_we || (!collision && released));
+  assign p0_en = (issue && !access_we) || boundary_write;
+  assign p0_we = boundary_write;
   assign p0_addr = access_addr;
   assign p0_wdata = access_wdata;
   assign boundary_rdata = p0_rdata;
@@ -218,19 +229,30 @@ module classifier #(
     if (!rst_n) begin
       access_pending <= 1'b0;
       access_we <= 1'b0;
-      access_addr <= '0;
-      access_wdata <= '0;
       read_issued <= 1'b0;
       boundary_done <= 1'b0;
     end else begin
       access_pending <= boundary_valid || (access_pending && !issue);
       if (boundary_valid) begin
         access_we <= boundary_we;
-        access_addr <= boundary_addr;
-        access_wdata <= boundary_wdata;
       end
       read_issued <= issue && !access_we;
-      boundary_done <= (issue && access_we) || read_issued;
+      boundary_done <= boundary_write || read_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (boundary_valid) begin
+      access_addr <= boundary_addr;
+      access_wdata <= boundary_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      boundary_write <= 1'b0;
+    end else begin
+      boundary_write <= issue && access_we;
     end
   end
 

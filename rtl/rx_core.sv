@@ -200,6 +200,8 @@ module rx_core #(
   ) u_classifier (
     .clk(clk),
     .rst_n(rst_n),
+    .keep_rst_n(keep_rst_n),
+    .released(released),
     .scan_en(scan_en),
     .point_valid(point_valid[0]),
     .point_i(class_point_i),
