@@ -368,6 +368,27 @@ proof-request-sync-case:
 	! sby -f -d build/proof/case/request_sync build/proof/case/request_sync.sby > build/proof/case/request_sync.log 2>&1
 	grep "failed assertion .*answers_equal" build/proof/case/request_sync.log
 
+# in test mode no stop resets rx, and seq_trig_ready is high only while rx is released, so a trigger
+# that the sequencer sees taken is always queued
+.PHONY: proof-trigger-ready proof-trigger-ready-case
+
+proof-trigger-ready:
+	mkdir -p build/proof
+	sby -f -d build/proof/trigger_ready tests/proofs/trigger_ready.sby > build/proof/trigger_ready.log 2>&1 \
+	    || (tail -5 build/proof/trigger_ready.log; exit 1)
+	grep "DONE (PASS" build/proof/trigger_ready.log
+
+# the proof must fail on a ready register that does not take rx_release_next
+proof-trigger-ready-case:
+	mkdir -p build/proof/case
+	sed "s/seq_trig_ready <= release_next && ready_next;/seq_trig_ready <= ready_next;/" rtl/readout_controller.sv \
+	    > build/proof/case/readout_controller.sv
+	grep -q "seq_trig_ready <= ready_next;" build/proof/case/readout_controller.sv
+	sed "s|rtl/readout_controller.sv|build/proof/case/readout_controller.sv|" tests/proofs/trigger_ready.sby \
+	    > build/proof/case/trigger_ready.sby
+	! sby -f -d build/proof/case/trigger_ready build/proof/case/trigger_ready.sby > build/proof/case/trigger_ready.log 2>&1
+	grep "failed assertion .*ready_only_while_released" build/proof/case/trigger_ready.log
+
 include tools/equivalence.mk
 include tools/sim.mk
 include murphi/model.mk
