@@ -443,11 +443,14 @@ module tone_channel (
   end
 
   // holding registers, kept through the domain reset
+  // they step with point_valid and without the qualifier, so that in test mode,
+  // where released can fall without a domain reset, the classifier never takes
+  // the previous readout's sums. last_stage is cleared by the domain reset.
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       point_i <= '0;
       point_q <= '0;
-    end else if (last_stage[9] && released) begin
+    end else if (last_stage[9]) begin
       point_i <= sum_i;
       point_q <= sum_q;
     end
