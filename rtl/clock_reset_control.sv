@@ -23,6 +23,9 @@ module clock_reset_control (
   output logic       rx_released,
   output logic       tx_released,
   output logic       reg_released,
+  output logic       rx_release_next,
+  output logic       tx_release_next,
+  output logic       reg_release_next,
 
   output logic       rx_running,
   output logic       tx_running,
@@ -112,6 +115,7 @@ module clock_reset_control (
     .keep_rst_n           (rx_keep_rst_n),
     .released             (rx_status_released),
     .open_released        (rx_released),
+    .open_release_next    (rx_release_next),
     .reset_count_gray     (rx_reset_count_gray)
   );
 
@@ -147,6 +151,7 @@ module clock_reset_control (
     .keep_rst_n           (tx_keep_rst_n),
     .released             (tx_status_released),
     .open_released        (tx_released),
+    .open_release_next    (tx_release_next),
     .reset_count_gray     (tx_reset_count_gray)
   );
 
@@ -182,6 +187,7 @@ module clock_reset_control (
     .keep_rst_n           (reg_keep_rst_n),
     .released             (),
     .open_released        (reg_released),
+    .open_release_next    (reg_release_next),
     .reset_count_gray     (reg_reset_count_gray)
   );
 

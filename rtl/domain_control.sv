@@ -34,6 +34,7 @@ module domain_control #(
   output logic       keep_rst_n,
   output logic       released,
   output logic       open_released,
+  output logic       open_release_next,
   output logic [7:0] reset_count_gray
 );
 
@@ -212,6 +213,10 @@ module domain_control #(
   // cleared domain_open since, so after a stop reported during the stop it
   // takes no step at the edges before released falls
   assign open_released = domain_arst_n;
+
+  // the port registers take this one edge ahead of open_released, so that they
+  // fall at the edge at which released falls
+  assign open_release_next = domain_open && release_next;
 
   // a cleared domain_open closes the gate and restarts the hold, so that the
   // domain is reset before the gate opens again even when its own-stop

@@ -52,6 +52,9 @@ module parakou_rru #(
   logic rx_released;
   logic tx_released;
   logic reg_released;
+  logic rx_release_next;
+  logic tx_release_next;
+  logic reg_release_next;
 
   // drain and stop
   logic rx_stop_req;
@@ -146,6 +149,9 @@ module parakou_rru #(
     .rx_released           (rx_released),
     .tx_released           (tx_released),
     .reg_released          (reg_released),
+    .rx_release_next       (rx_release_next),
+    .tx_release_next       (tx_release_next),
+    .reg_release_next      (reg_release_next),
     .rx_running            (rx_running),
     .tx_running            (tx_running),
     .rx_serving            (rx_serving),
