@@ -17,18 +17,16 @@ module handshake_receiver #(
   output logic [REPLY_WIDTH-1:0] ack_reply
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    SERVE,
-    ANSWERED
-  } state_t;
-
-  state_t state;
-  logic   req_seen;
-  logic   alive;
-  logic   held;
-  logic   refuse;
-  logic   lost;
+  logic req_seen;
+  logic alive;
+  logic held;
+  logic serving;
+  logic staged;
+  logic idle;
+  logic refuse;
+  logic lost;
+  logic finish;
+  logic answer;
 
   sync_2ff #(
     .WIDTH (1)
@@ -55,50 +53,44 @@ module handshake_receiver #(
     end
   end
 
-  // the state takes no step from alive, held or complete while released is low,
-  // so a domain reset that asserts in the middle of a cycle cannot catch it
-  assign issue = state == IDLE && req_seen && alive && enable && released;
-  assign refuse = state == IDLE && req_seen && !alive && released;
-  assign lost = state == SERVE && !held && released;
+  // A step under released moves one flip-flop or loads the answer stage, and ack
+  // rises from staged one edge later, so a reset in mid-cycle leaves a whole
+  // answer or none. An answer that ack did not take is staged again as aborted
+  // after the release.
+  assign idle = !serving && !staged && !ack;
+  assign issue = released && idle && req_seen && alive && enable;
+  assign refuse = released && idle && req_seen && !alive;
+  assign lost = released && serving && !staged && !ack && !held;
+  assign finish = released && serving && !staged && !ack && held && complete;
+  assign answer = refuse || lost || finish;
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
-      state <= IDLE;
+      serving <= 1'b0;
+      staged <= 1'b0;
       ack <= 1'b0;
+    end else begin
+      if (ack && !req_seen) begin
+        serving <= 1'b0;
+      end else if (issue) begin
+        serving <= 1'b1;
+      end
+      staged <= answer;
+      if (ack) begin
+        ack <= req_seen;
+      end else begin
+        ack <= released && staged;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
       ack_aborted <= 1'b0;
       ack_reply <= '0;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (issue) begin
-            state <= SERVE;
-          end else if (refuse) begin
-            state <= ANSWERED;
-            ack <= 1'b1;
-            ack_aborted <= 1'b1;
-            ack_reply <= '0;
-          end
-        end
-        SERVE: begin
-          if (lost) begin
-            state <= ANSWERED;
-            ack <= 1'b1;
-            ack_aborted <= 1'b1;
-            ack_reply <= '0;
-          end else if (complete && released) begin
-            state <= ANSWERED;
-            ack <= 1'b1;
-            ack_aborted <= 1'b0;
-            ack_reply <= complete_reply;
-          end
-        end
-        default: begin
-          if (!req_seen) begin
-            state <= IDLE;
-            ack <= 1'b0;
-          end
-        end
-      endcase
+    end else if (answer) begin
+      ack_aborted <= !finish;
+      ack_reply <= finish ? complete_reply : '0;
     end
   end
 

@@ -21,16 +21,9 @@ module handshake_sender #(
   input  logic [REPLY_WIDTH-1:0] ack_reply
 );
 
-  typedef enum logic [1:0] {
-    IDLE,
-    REQUEST,
-    RELEASE
-  } state_t;
-
-  state_t state;
-  logic   ack_seen;
-  logic   owned;
-  logic   answered;
+  logic ack_seen;
+  logic owned;
+  logic answered;
 
   // levels of the channel are kept through our own domain reset
   sync_2ff #(
@@ -42,37 +35,29 @@ module handshake_sender #(
     .q     (ack_seen)
   );
 
-  assign ready = state == IDLE;
-  assign answered = state == REQUEST && ack_seen;
+  // the phase follows from req and ack_seen, so a request moves req alone
+  assign ready = !req && !ack_seen;
+  assign answered = req && ack_seen;
 
   // a request kept across our own reset stays high until it is answered, and the
   // answer is dropped because nothing here waits for it any more
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
-      state <= IDLE;
       req <= 1'b0;
-      req_data <= '0;
+    end else if (req) begin
+      req <= !ack_seen;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start && released) begin
-            state <= REQUEST;
-            req <= 1'b1;
-            req_data <= data;
-          end
-        end
-        REQUEST: begin
-          if (ack_seen) begin
-            state <= RELEASE;
-            req <= 1'b0;
-          end
-        end
-        default: begin
-          if (!ack_seen) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      req <= start && released && !ack_seen;
+    end
+  end
+
+  // follows its source while req is low, and the source holds still at the
+  // edge that raises req
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      req_data <= '0;
+    end else if (!req) begin
+      req_data <= data;
     end
   end
 
@@ -83,7 +68,7 @@ module handshake_sender #(
       aborted <= 1'b0;
       reply <= '0;
     end else begin
-      if (start && released && state == IDLE) begin
+      if (start && released && ready) begin
         owned <= 1'b1;
       end else if (answered) begin
         owned <= 1'b0;
