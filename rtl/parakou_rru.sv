@@ -286,7 +286,6 @@ module parakou_rru #(
     .rec_free      (rec_free),
     .read_clk      (reg_gclk),
     .read_rst_n    (reg_keep_rst_n),
-    .read_released (reg_released),
     .pop           (result_pop),
     .head_data     (result_head),
     .next_data     (result_next),
@@ -294,15 +293,16 @@ module parakou_rru #(
   );
 
   result_port u_result_port (
-    .clk        (reg_gclk),
-    .rst_n      (reg_rst_n),
-    .fifo_count (result_count),
-    .head_data  (result_head),
-    .next_data  (result_next),
-    .pop        (result_pop),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready),
-    .res_data   (res_data)
+    .clk          (reg_gclk),
+    .keep_rst_n   (reg_keep_rst_n),
+    .release_next (reg_release_next),
+    .fifo_count   (result_count),
+    .head_data    (result_head),
+    .next_data    (result_next),
+    .pop          (result_pop),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_data     (res_data)
   );
 
   rx_core #(

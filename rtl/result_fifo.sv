@@ -7,7 +7,6 @@ module result_fifo (
 
   input  logic        read_clk,
   input  logic        read_rst_n,
-  input  logic        read_released,
   input  logic        pop,
   output logic [31:0] head_data,
   output logic [31:0] next_data,
@@ -65,14 +64,21 @@ module result_fifo (
   assign rec_free = 5'd16 - (write_pointer - read_pointer_seen);
 
   // read side
+  // The read pointer is held in Gray code alone, so a pop moves one flip-flop.
+  // pop comes from res_valid and the res_ready pin, both settled at the edge, so
+  // it takes no qualifier and the host and the pointer count the same transfers.
+  always_comb begin
+    for (int i = 0; i <= 4; i++) begin
+      read_pointer[i] = ^(read_gray >> i);
+    end
+  end
+
   assign read_pointer_next = read_pointer + 5'd1;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_pointer <= '0;
       read_gray <= '0;
-    end else if (pop && read_released) begin
-      read_pointer <= read_pointer_next;
+    end else if (pop) begin
       read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
     end
   end
