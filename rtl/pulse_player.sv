@@ -3,6 +3,7 @@ module pulse_player (
   input  logic             rst_n,
   input  logic             keep_rst_n,
   input  logic             released,
+  input  logic             drive_open,
 
   input  logic [1:0]       pulse_start,
   input  logic [1:0]       pulse_kind,
@@ -18,7 +19,7 @@ module pulse_player (
   input  logic [31:0]      memory_wdata,
   output logic [31:0]      read_data,
   output logic             idle,
-  output logic             slot_valid,
+  output logic             slot_busy,
 
   output logic             p0_en,
   output logic             p0_we,
@@ -57,6 +58,8 @@ module pulse_player (
   logic [1:0]  read_finish;
   logic [1:0]  capture_finish;
 
+  logic        slot_valid;
+  logic        slot_load;
   logic        write_issue;
   logic        read_issue;
   logic        read_wait;
@@ -120,19 +123,33 @@ module pulse_player (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      capture_valid <= 1'b0;
-      drv_valid <= 1'b0;
       read_finish <= 2'b00;
       capture_finish <= 2'b00;
       pulse_finish <= 2'b00;
-      drv_data <= 64'd0;
     end else begin
       read_valid <= active;
-      capture_valid <= read_valid;
-      drv_valid <= capture_valid;
       read_finish <= {sequence_end & owner, sequence_end & ~owner};
       capture_finish <= read_finish;
       pulse_finish <= capture_finish;
+    end
+  end
+
+  // capture_valid selects drv_data and is kept, so the select is settled at
+  // every edge and a sample is driven whole or not at all
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      capture_valid <= 1'b0;
+      drv_valid <= 1'b0;
+    end else begin
+      capture_valid <= drive_open && read_valid;
+      drv_valid <= drive_open && capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      drv_data <= 64'd0;
+    end else begin
       drv_data <= capture_valid ? {p1_rdata, p0_rdata} : 64'd0;
     end
   end
@@ -140,35 +157,40 @@ module pulse_player (
   assign idle = ~(active | read_valid | capture_valid | drv_valid | pending[0] | pending[1]);
 
   // posted write slot
-  // The slot is cleared at the edge at which the macro takes the write, not
-  // when the write is issued, so a domain reset between the two cannot lose it.
-  // the slot takes no step from the bridge or from write_issue while released is low
-  assign load_accept = load_request & released & (~slot_valid | write_issue);
+  // The load is decided in slot_load and taken one edge later, with address and
+  // data from the crossing's request words. write_issue is both the memory's
+  // write enable and the slot's clear, so the two see one settled strobe.
+  assign load_accept = load_request & released & ~slot_valid & ~slot_load;
+  assign slot_busy = slot_valid | slot_load;
 
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
+      slot_load <= 1'b0;
       slot_valid <= 1'b0;
       slot_address <= 9'd0;
       slot_data <= 32'd0;
-    end else if (load_accept) begin
-      slot_valid <= 1'b1;
-      slot_address <= memory_address;
-      slot_data <= memory_wdata;
-    end else if (write_issue & released) begin
-      slot_valid <= 1'b0;
+      write_issue <= 1'b0;
+    end else begin
+      slot_load <= load_accept;
+      if (slot_load) begin
+        slot_valid <= 1'b1;
+        slot_address <= memory_address;
+        slot_data <= memory_wdata;
+      end else if (write_issue) begin
+        slot_valid <= 1'b0;
+      end
+      write_issue <= released & slot_valid & ~write_issue & ~active_next;
     end
   end
 
-  // port 0 accesses between pulses
+  // port 0 reads between pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_issue <= 1'b0;
       read_issue <= 1'b0;
       read_wait <= 1'b0;
       read_done <= 1'b0;
     end else begin
-      write_issue <= slot_valid & ~write_issue & ~active_next;
-      read_issue <= read_request & idle & ~(|pulse_start) & ~slot_valid & ~read_issue & ~read_wait & ~read_done;
+      read_issue <= read_request & idle & ~(|pulse_start) & ~slot_busy & ~read_issue & ~read_wait & ~read_done;
       read_wait <= read_issue;
       read_done <= read_wait;
     end

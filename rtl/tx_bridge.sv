@@ -7,27 +7,23 @@ module tx_bridge #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       released,
 
   input  logic                       bus_valid,
   input  logic                       bus_we,
   input  logic [15:0]                bus_addr,
-  input  logic [31:0]                bus_wdata,
   output logic                       bus_done,
   output logic [31:0]                bus_rdata,
   output logic                       bus_err,
 
-  output logic                       entry_write,
-  output logic [INDEX_BITS-1:0]      entry_index,
-  output logic [15:0]                entry_wdata,
+  output logic                       entry_request,
   input  logic [ENTRIES-1:0][15:0]   entries,
 
   output logic [LINES-1:0]           load_request,
   input  logic [LINES-1:0]           load_accept,
   output logic [LINES-1:0]           read_request,
   input  logic [LINES-1:0]           read_done,
-  input  logic [LINES-1:0][31:0]     read_data,
-  output logic [8:0]                 memory_address,
-  output logic [31:0]                memory_wdata
+  input  logic [LINES-1:0][31:0]     read_data
 );
 
   logic                  busy;
@@ -35,7 +31,7 @@ module tx_bridge #(
   logic                  entry_hit;
   logic                  memory_hit;
   logic [LINE_BITS-1:0]  line;
-  logic [31:0]           wdata;
+  logic [INDEX_BITS-1:0] entry_index;
   logic                  entry_decode;
   logic                  memory_decode;
   logic                  miss;
@@ -53,29 +49,25 @@ module tx_bridge #(
       write <= 1'b0;
       entry_hit <= 1'b0;
       memory_hit <= 1'b0;
-      line <= '0;
-      entry_index <= '0;
-      memory_address <= 9'd0;
-      wdata <= 32'd0;
     end else if (bus_valid) begin
       write <= bus_we;
       entry_hit <= entry_decode;
       memory_hit <= memory_decode;
-      line <= bus_addr[9 +: LINE_BITS];
-      entry_index <= bus_addr[INDEX_BITS-1:0];
-      memory_address <= bus_addr[8:0];
-      wdata <= bus_wdata;
     end
   end
 
+  // line, index, address and data come from the crossing's request words, which
+  // no reset clears and which hold until the next access, so a line that a
+  // domain reset is clearing cannot select another line's slot
+  assign line = bus_addr[9 +: LINE_BITS];
+  assign entry_index = bus_addr[INDEX_BITS-1:0];
+
   // pulse entries
   assign entry_access = busy & entry_hit;
-  assign entry_write = entry_access & write;
-  assign entry_wdata = wdata[15:0];
+  assign entry_request = entry_access & write;
 
   // pulse memories
   assign memory_access = busy & memory_hit;
-  assign memory_wdata = wdata;
 
   always_comb begin
     load_request = '0;
@@ -87,8 +79,10 @@ module tx_bridge #(
   assign memory_answer = memory_access & (write ? load_accept[line % LINES] : read_done[line % LINES]);
 
   // reply
+  // an access is answered only while released is high, the same qualifier with
+  // which the entry and the slot take their writes and the receiver its answer
   assign miss = busy & ~entry_hit & ~memory_hit;
-  assign answer = entry_access | memory_answer | miss;
+  assign answer = released & (entry_access | memory_answer | miss);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,7 +93,7 @@ module tx_bridge #(
     end else begin
       busy <= bus_valid | (busy & ~answer);
       bus_done <= answer;
-      bus_err <= miss;
+      bus_err <= answer & miss;
       if (entry_access & ~write) begin
         bus_rdata <= {16'd0, entries[entry_index % ENTRIES]};
       end else if (memory_answer & ~write) begin

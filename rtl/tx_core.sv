@@ -8,7 +8,9 @@ module tx_core #(
   input  logic                  rst_n,
   input  logic                  keep_rst_n,
   input  logic                  released,
+  input  logic                  release_next,
   input  logic                  scan_en,
+  input  logic                  test_mode,
 
   input  logic [TONES-1:0]      pulse_start,
   input  logic [TONES-1:0]      pulse_kind,
@@ -29,9 +31,7 @@ module tx_core #(
   output logic                  drained
 );
 
-  logic                         entry_write;
-  logic [INDEX_BITS-1:0]        entry_index;
-  logic [15:0]                  entry_wdata;
+  logic                         entry_request;
   logic [ENTRIES-1:0][15:0]     entries;
 
   logic [LINES-1:0]             load_request;
@@ -39,34 +39,29 @@ module tx_core #(
   logic [LINES-1:0]             read_request;
   logic [LINES-1:0]             read_done;
   logic [LINES-1:0][31:0]       read_data;
-  logic [8:0]                   memory_address;
-  logic [31:0]                  memory_wdata;
   logic [LINES-1:0]             line_idle;
-  logic [LINES-1:0]             slot_valid;
+  logic [LINES-1:0]             slot_busy;
+  logic                         drive_open;
 
   tx_bridge #(
     .TONES (TONES)
   ) u_bridge (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .bus_valid      (bus_valid),
-    .bus_we         (bus_we),
-    .bus_addr       (bus_addr),
-    .bus_wdata      (bus_wdata),
-    .bus_done       (bus_done),
-    .bus_rdata      (bus_rdata),
-    .bus_err        (bus_err),
-    .entry_write    (entry_write),
-    .entry_index    (entry_index),
-    .entry_wdata    (entry_wdata),
-    .entries        (entries),
-    .load_request   (load_request),
-    .load_accept    (load_accept),
-    .read_request   (read_request),
-    .read_done      (read_done),
-    .read_data      (read_data),
-    .memory_address (memory_address),
-    .memory_wdata   (memory_wdata)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .released      (released),
+    .bus_valid     (bus_valid),
+    .bus_we        (bus_we),
+    .bus_addr      (bus_addr),
+    .bus_done      (bus_done),
+    .bus_rdata     (bus_rdata),
+    .bus_err       (bus_err),
+    .entry_request (entry_request),
+    .entries       (entries),
+    .load_request  (load_request),
+    .load_accept   (load_accept),
+    .read_request  (read_request),
+    .read_done     (read_done),
+    .read_data     (read_data)
   );
 
   pulse_table #(
@@ -76,11 +71,14 @@ module tx_core #(
     .clk        (clk),
     .keep_rst_n (keep_rst_n),
     .released   (released),
-    .write      (entry_write),
-    .index      (entry_index),
-    .wdata      (entry_wdata),
+    .request    (entry_request),
+    .index      (bus_addr[INDEX_BITS-1:0]),
+    .wdata      (bus_wdata[15:0]),
     .entries    (entries)
   );
+
+  // test mode holds no domain reset, so a pulse plays on while released is low
+  assign drive_open = release_next || test_mode;
 
   for (genvar l = 0; l < LINES; l++) begin : gen_line
     logic        p0_en;
@@ -97,6 +95,7 @@ module tx_core #(
       .rst_n          (rst_n),
       .keep_rst_n     (keep_rst_n),
       .released       (released),
+      .drive_open     (drive_open),
       .pulse_start    (pulse_start[2*l +: 2]),
       .pulse_kind     (pulse_kind[2*l +: 2]),
       .pi_entry       ({entries[4*l+2], entries[4*l]}),
@@ -106,11 +105,11 @@ module tx_core #(
       .load_accept    (load_accept[l]),
       .read_request   (read_request[l]),
       .read_done      (read_done[l]),
-      .memory_address (memory_address),
-      .memory_wdata   (memory_wdata),
+      .memory_address (bus_addr[8:0]),
+      .memory_wdata   (bus_wdata),
       .read_data      (read_data[l]),
       .idle           (line_idle[l]),
-      .slot_valid     (slot_valid[l]),
+      .slot_busy      (slot_busy[l]),
       .p0_en          (p0_en),
       .p0_we          (p0_we),
       .p0_addr        (p0_addr),
@@ -142,7 +141,7 @@ module tx_core #(
     if (!rst_n) begin
       drained <= 1'b0;
     end else begin
-      drained <= stop_req & (&line_idle) & ~(|slot_valid) & ~(|load_request);
+      drained <= stop_req & (&line_idle) & ~(|slot_busy) & ~(|load_request);
     end
   end
 
