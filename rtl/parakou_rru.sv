@@ -170,6 +170,7 @@ module parakou_rru #(
     .rst_n                 (reg_rst_n),
     .keep_rst_n            (reg_keep_rst_n),
     .released              (reg_released),
+    .release_next          (reg_release_next),
     .csr_req               (csr_req),
     .csr_we                (csr_we),
     .csr_addr              (csr_addr),

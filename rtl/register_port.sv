@@ -6,6 +6,7 @@ module register_port #(
   input  logic        rst_n,
   input  logic        keep_rst_n,
   input  logic        released,
+  input  logic        release_next,
 
   input  logic        csr_req,
   input  logic        csr_we,
@@ -61,11 +62,15 @@ module register_port #(
   logic [31:0] wdata_q;
 
   state_t      state;
+  state_t      state_next;
   logic        target_tx;
   logic [9:0]  wait_count;
   logic [31:0] scratch;
-  logic        answer_err;
-  logic [31:0] answer_rdata;
+  logic        local_write;
+  logic        staged;
+  logic        stage;
+  logic        stage_err;
+  logic [31:0] stage_rdata;
 
   logic        to_local;
   logic        to_rx;
@@ -82,7 +87,7 @@ module register_port #(
   logic [31:0] target_rdata;
   logic        target_err;
   logic        timed_out;
-  logic        local_write;
+  logic        local_request;
 
   // port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,19 +139,25 @@ module register_port #(
 
   // a request counts only while it is high at this edge and was at the one before
   assign held = req_q && csr_req;
-  assign new_access = state == IDLE && held;
-  assign local_write = new_access && to_local && local_hit && local_writable && we_q && released;
+  assign new_access = state == IDLE && held && released;
+  assign local_request = new_access && to_local && local_hit && local_writable && we_q;
 
   // local registers keep their value through a reg domain reset
+  // The write is decided in local_write and taken one edge later from addr_q and
+  // wdata_q, which hold the host's word because csr_req was high at the decision.
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
+      local_write <= 1'b0;
       clock_control <= '0;
       scratch <= '0;
-    end else if (local_write) begin
-      if (addr_q[2]) begin
-        scratch <= wdata_q;
-      end else begin
-        clock_control <= wdata_q[1:0];
+    end else begin
+      local_write <= local_request;
+      if (local_write) begin
+        if (addr_q[2]) begin
+          scratch <= wdata_q;
+        end else begin
+          clock_control <= wdata_q[1:0];
+        end
       end
     end
   end
@@ -159,7 +170,7 @@ module register_port #(
   assign target_err = target_tx ? tx_err : rx_err;
   assign timed_out = wait_count == TIMEOUT_LAST;
 
-  assign launch = state == WAIT_READY && held && target_serving && target_ready && !timed_out;
+  assign launch = state == WAIT_READY && held && target_serving && target_ready && !timed_out && released;
   assign rx_start = launch && !target_tx;
   assign tx_start = launch && target_tx;
   assign bus_we = we_q;
@@ -167,88 +178,115 @@ module register_port #(
   assign bus_wdata = wdata_q;
 
   // access sequence
-  // The outcome is kept for one edge and csr_ack rises only if csr_req is still
-  // high at that edge. A host that dropped its request during a reg_clk stop is
-  // then never answered, also at the first edge back, when req_q still holds the
-  // sample from before the stop. A withdrawn remote access completes in its
-  // channel, and its reply is discarded there.
+  // The outcome is staged in csr_err and csr_rdata, and csr_ack rises one edge
+  // later only if csr_req is still high at that edge. A host that dropped its
+  // request during a reg_clk stop is then never answered, also at the first edge
+  // back, when req_q still holds the sample from before the stop. A withdrawn
+  // remote access completes in its channel, and its reply is discarded there.
+  always_comb begin
+    state_next = state;
+    stage = 1'b0;
+    stage_err = 1'b0;
+    stage_rdata = '0;
+    case (state)
+      IDLE: begin
+        if (new_access) begin
+          if (to_local) begin
+            stage = 1'b1;
+            stage_err = !local_hit || (we_q && !local_writable);
+            stage_rdata = we_q ? '0 : local_rdata;
+          end else if ((to_rx && rx_serving) || (to_tx && tx_serving)) begin
+            state_next = WAIT_READY;
+          end else begin
+            stage = 1'b1;
+            stage_err = 1'b1;
+          end
+        end
+      end
+      WAIT_READY: begin
+        if (!held) begin
+          state_next = IDLE;
+        end else if (!target_serving || timed_out) begin
+          stage = 1'b1;
+          stage_err = 1'b1;
+        end else if (launch) begin
+          state_next = WAIT_REPLY;
+        end
+      end
+      WAIT_REPLY: begin
+        if (!held) begin
+          state_next = IDLE;
+        end else if (target_done) begin
+          stage = 1'b1;
+          stage_err = target_err;
+          stage_rdata = (target_err || we_q) ? '0 : target_rdata;
+        end else if (!target_serving || timed_out) begin
+          stage = 1'b1;
+          stage_err = 1'b1;
+        end
+      end
+      ANSWER: begin
+        if (!held) begin
+          state_next = IDLE;
+        end else if (release_next) begin
+          state_next = ACK;
+        end
+      end
+      ACK: begin
+        if (!req_q) begin
+          state_next = IDLE;
+        end
+      end
+      default: state_next = IDLE;
+    endcase
+    if (stage) begin
+      state_next = ANSWER;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       target_tx <= 1'b0;
       wait_count <= '0;
-      answer_err <= 1'b0;
-      answer_rdata <= '0;
-      csr_ack <= 1'b0;
-      csr_rdata <= '0;
-      csr_err <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          wait_count <= '0;
-          if (new_access) begin
-            target_tx <= to_tx;
-            if (to_local) begin
-              state <= ANSWER;
-              answer_err <= !local_hit || (we_q && !local_writable);
-              answer_rdata <= we_q ? '0 : local_rdata;
-            end else if ((to_rx && rx_serving) || (to_tx && tx_serving)) begin
-              state <= WAIT_READY;
-            end else begin
-              state <= ANSWER;
-              answer_err <= 1'b1;
-              answer_rdata <= '0;
-            end
-          end
-        end
-        WAIT_READY: begin
-          if (!held) begin
-            state <= IDLE;
-          end else if (!target_serving || timed_out) begin
-            state <= ANSWER;
-            answer_err <= 1'b1;
-            answer_rdata <= '0;
-          end else if (target_ready) begin
-            state <= WAIT_REPLY;
-            wait_count <= '0;
-          end else begin
-            wait_count <= wait_count + 10'd1;
-          end
-        end
-        WAIT_REPLY: begin
-          wait_count <= wait_count + 10'd1;
-          if (!held) begin
-            state <= IDLE;
-          end else if (target_done) begin
-            state <= ANSWER;
-            answer_err <= target_err;
-            answer_rdata <= (target_err || we_q) ? '0 : target_rdata;
-          end else if (!target_serving || timed_out) begin
-            state <= ANSWER;
-            answer_err <= 1'b1;
-            answer_rdata <= '0;
-          end
-        end
-        ANSWER: begin
-          if (held) begin
-            state <= ACK;
-            csr_ack <= 1'b1;
-            csr_err <= answer_err;
-            csr_rdata <= answer_rdata;
-          end else begin
-            state <= IDLE;
-          end
-        end
-        ACK: begin
-          if (!req_q) begin
-            state <= IDLE;
-            csr_ack <= 1'b0;
-            csr_rdata <= '0;
-            csr_err <= 1'b0;
-          end
-        end
-        default: state <= IDLE;
-      endcase
+      state <= state_next;
+      if (new_access) begin
+        target_tx <= to_tx;
+      end
+      if (state == IDLE || launch) begin
+        wait_count <= '0;
+      end else if (state == WAIT_READY || state == WAIT_REPLY) begin
+        wait_count <= wait_count + 10'd1;
+      end
+    end
+  end
+
+  // port registers, kept through a reg domain reset
+  // csr_ack samples release_next and falls at the edge at which released falls.
+  // The answer is staged one edge ahead and held by staged and csr_ack, both
+  // settled, so the port shows a whole answer or none.
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      staged <= 1'b0;
+      csr_ack <= 1'b0;
+    end else begin
+      staged <= state_next == ANSWER;
+      if (csr_ack) begin
+        csr_ack <= release_next && req_q;
+      end else begin
+        csr_ack <= release_next && staged && held;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      csr_err <= 1'b0;
+      csr_rdata <= '0;
+    end else if (!staged && !csr_ack) begin
+      csr_err <= stage_err;
+      csr_rdata <= stage_rdata;
     end
   end
 
