@@ -42,7 +42,8 @@ module result_port (
     end
   end
 
-  // the record comes only from FIFO storage below the synchronized write pointer
+  // the record comes only from FIFO storage below the synchronized write pointer,
+  // and res_data is 0 while nothing is offered
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       res_data <= '0;
@@ -52,6 +53,8 @@ module result_port (
       res_data <= next_data;
     end else if (load_head) begin
       res_data <= head_data;
+    end else if (pop || !res_valid) begin
+      res_data <= '0;
     end
   end
 
