@@ -56,7 +56,6 @@ module pulse_player (
   logic        read_valid;
   logic        capture_valid;
   logic [1:0]  read_finish;
-  logic [1:0]  capture_finish;
 
   logic        slot_valid;
   logic        slot_load;
@@ -120,17 +119,18 @@ module pulse_player (
   end
 
   // read and output pipeline
+  // The channel stages its answer one edge ahead of its acknowledge, so the
+  // finish runs one stage ahead of the last pair and the acknowledge still rises
+  // at the edge that ends it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       read_finish <= 2'b00;
-      capture_finish <= 2'b00;
       pulse_finish <= 2'b00;
     end else begin
       read_valid <= active;
       read_finish <= {sequence_end & owner, sequence_end & ~owner};
-      capture_finish <= read_finish;
-      pulse_finish <= capture_finish;
+      pulse_finish <= read_finish;
     end
   end
 
