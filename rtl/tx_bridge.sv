@@ -56,9 +56,8 @@ module tx_bridge #(
     end
   end
 
-  // line, index, address and data come from the crossing's request words, which
-  // no reset clears and which hold until the next access, so a line that a
-  // domain reset is clearing cannot select another line's slot
+  // line and index come from the request words, which no domain reset clears, so
+  // a line being cleared cannot pick another line's slot
   assign line = bus_addr[9 +: LINE_BITS];
   assign entry_index = bus_addr[INDEX_BITS-1:0];
 
