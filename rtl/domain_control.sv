@@ -214,8 +214,8 @@ module domain_control #(
   // takes no step at the edges before released falls
   assign open_released = domain_arst_n;
 
-  // the port registers take this one edge ahead of open_released, so that they
-  // fall at the edge at which released falls
+  // the value that open_released takes at the next edge unless a finding
+  // clears domain_open first, for port registers that must fall with it
   assign open_release_next = domain_open && release_next;
 
   // a cleared domain_open closes the gate and restarts the hold, so that the
