@@ -442,12 +442,14 @@ module tone_channel (
     sum_q <= feedback_q + 40'(weighted_q);
   end
 
-  // holding registers, kept through the domain reset
-  // they step with point_valid and without the qualifier, so that in test mode,
-  // where released can fall without a domain reset, the classifier never takes
-  // the previous readout's sums. last_stage is cleared by the domain reset.
-  always_ff @(posedge clk or negedge keep_rst_n) begin
-    if (!keep_rst_n) begin
+  // holding registers
+  // cleared by the domain reset, since a reset that asserts in mid-cycle can
+  // catch their enable and leave a mix of two readouts' sums. they step with
+  // point_valid and without the qualifier, so that in test mode, where released
+  // can fall without a domain reset, the classifier never takes the previous
+  // readout's sums.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       point_i <= '0;
       point_q <= '0;
     end else if (last_stage[9]) begin
