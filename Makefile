@@ -295,6 +295,16 @@ handoff-check-case: handoff $(BUILD)/$(TOP).gds
 pin-orders: $(BUILD)/final.def scripts/pin_order.tcl
 	PIN_DEF=$< PIN_ORDERS=doc/pins $(PNR) -log $(BUILD)/pin_order.log scripts/pin_order.tcl
 
+# metastability of the decision flip-flop at ss and tt, outside CI
+# It takes about five and a half minutes on three cores.
+.PHONY: metastability
+
+metastability:
+	mkdir -p build/metastability
+	python3 scripts/metastability.py --jobs 3 --out build/metastability > build/metastability/summary.txt \
+	    || (cat build/metastability/summary.txt; exit 1)
+	cat build/metastability/summary.txt
+
 clean:
 	rm -rf $(BUILD) build/handoff build/signoff_early build/signoff_ci build/signoff_full build/signoff_function build/scan
 
