@@ -184,158 +184,143 @@ The absent counts are set to A = J + 2 of the partner's counts. A partner that f
 
 The first and second edges back can still be steps, when the stop was not reported before the clock returned. What the domain shows after these edges was decided at or before them, while its own samples reveal the stop only after the second edge, so no register can hold these steps back. The interface document gives what each port shows at them.
 
-A report that lands after the return cannot cut a runt on the gated clock, because the gate enable changes only at edges of the ungated clock. The gated clock drives the kept state (handshake levels, posted-write slots, the trigger port register, the FIFO pointers), which no domain reset protects. Every kept register that takes a step from a domain-reset register is qualified with ``released`` and the domain's open level together, the pair that requests the domain reset. ``released`` changes only at edges of the ungated clock, and the open level falls at a finding and rises with the release. These are the trigger port register (from ``seq_trig_ready``), the descriptor queue's read pointer and marks, the record output registers, the sequencer's failed bits and open requests, the holding registers, the rx configuration registers, the pulse entries, the posted-write slots (from ``write_issue``), the register port's local registers, the result FIFO's read pointer, and the state of every handshake sender and receiver (a receiver's from ``alive``, ``held`` and its completion). From the edge at which ``released`` falls, or from a finding, until the release they take no step from the operating logic, so the spread of the reset tree after that edge cannot catch them in mid-change. After a stop reported during the stop the gated clock still carries the edges back before the gate closes, and the kept state takes no step at them, as if the gate had closed with the finding. A receiver answers a request that its domain's reset cut off, or one that it sees during the reset, at the first edge after the release.
-
-A report that lands after the return and before the third edge back asserts the domain reset at an arbitrary point of a cycle while the gated clock runs, because the domain reset stays asynchronous so that a stop reported during the stop is reset before the return. The open level that qualifies the kept registers falls at the same point. At the first gated edge after such a report, each flip-flop of a kept register can take its old value or its D input, a D input computed from domain-reset registers can hold any bitwise mix of their old and reset values, and each flip-flop can see the qualifier high or low. From the second edge on, the qualifier is low and the reset has reached every pin. A kept register is safe at that edge when it is a single flip-flop, or when its enable and every bit of its D input are settled. It is torn when its bits, or two registers that must agree, can take a step apart. The table gives the outcome for each kept register at ``TONES = 8``. It was derived from the RTL by reasoning, and no simulation or proof has checked it. The testbench cannot show the window, because the registers have no setup or hold time in simulation. An assertion in the clock gate wrapper checks in every register-level testbench run that each gate enable changes only at a rising edge of its ungated clock, outside chip reset. The window opens once per such report, and its width is set by the delays with which the open level and the reset reach each register, which no run has reported.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - width
-     - at the first edge after a late report
-     - reason
-   * - trigger port register (``readout_controller``: ``trigger_accepted``, ``trigger_tag``, ``trigger_set``, ``trigger_reset``)
-     - 12
-     - old or new
-     - ``trigger_accepted`` is a single flip-flop, set from the valid pin and ``seq_trig_ready`` (domain reset) with the qualifier. The other bits take the pins at every edge.
-   * - descriptor queue entries and write pointer (``readout_controller``: ``entry_tag``, ``entry_set``, ``entry_reset``, ``write_pointer``)
-     - 24
-     - whole
-     - A write steps on ``trigger_accepted`` from the edge before and takes the trigger port register. Both are kept and settled, and no qualifier is used.
-   * - descriptor marks (``readout_controller``: ``entry_marks``)
-     - 16
-     - each bit old or new, harmless
-     - Set at a queue write and cleared at every edge from the sequencer's mark and clear vectors (domain reset) with the qualifier. Each bit is a flip-flop of its own, and every descriptor that is queued at a reset ends in an abort record, which reads no mark.
-   * - descriptor read pointer (``readout_controller``: ``read_pointer``)
-     - 2
-     - torn
-     - Steps on the record writer's ``pop`` (domain reset) with the qualifier. It counts in binary, so the steps from 1 to 2 and from 3 to 0 move both bits, and it must agree with the record output registers.
-   * - record output registers (``record_writer``: ``rec_valid``, ``rec_data``)
-     - 33
-     - torn
-     - Step on ``pop``. ``rec_data`` takes the head of the queue (kept) with the abort flag and the labels (domain reset).
-   * - failed bits (``reset_sequencer``: ``failed``)
-     - 8
-     - torn, a clear can be partial
-     - Each bit steps with the qualifier from ``give_up`` (domain reset, one qubit per edge) and the rx bridge's ``failed_clear`` (domain reset). A write that clears several bits can clear only some of them.
-   * - open requests (``reset_sequencer``: ``request_open``)
-     - 8
-     - torn against the pulse sender
-     - Each bit steps with the qualifier from ``send``, ``pulse_done`` and ``pulse_req`` (domain reset) and the sender's ``req`` (kept). It must agree with ``req``, which steps at the same edge from ``pulse_req``.
-   * - holding registers (``tone_channel``: ``point_i``, ``point_q``)
-     - 80 per tone
-     - torn
-     - Step on ``last_stage[9]`` (domain reset) with the qualifier. The sums have no reset and are settled, so only the enable tears the word.
-   * - rx configuration registers (``rx_bridge``: ``readout_len``, ``reset_enable``, ``retry_limit``)
-     - 21
-     - torn, and can land in another register
-     - Step on ``command``, ``request_we`` and the decoded offset with the qualifier, and take ``request_wdata``. All of these are domain-reset registers.
-   * - frequency registers (``tone_channel``: ``freq``)
-     - 32 per tone
-     - torn
-     - Step on the bus stage's ``request_out_valid`` (domain reset) with the qualifier. Address and data come from bus stage registers without reset and are settled.
-   * - pulse entries (``pulse_table``: ``entries``)
-     - 256
-     - torn, and can land in other entries
-     - Step on the tx bridge's ``entry_write`` with the qualifier and take its ``entry_index`` and ``entry_wdata``. All of these are domain-reset registers.
-   * - posted-write slots (``pulse_player``: ``slot_valid``, ``slot_address``, ``slot_data``)
-     - 42 per line
-     - torn
-     - Load on the tx bridge's ``load_request`` with the qualifier and take its ``memory_address`` and ``memory_wdata``, all domain reset. ``slot_valid`` clears on ``write_issue`` (domain reset) with the qualifier, and ``write_issue`` is also the memory's write enable.
-   * - register port local registers (``register_port``: ``clock_control``, ``scratch``)
-     - 34
-     - torn until the access runs again
-     - Step on ``new_access`` (from ``state`` and ``req_q``, domain reset) with the qualifier. The data come from the port registers, which have no reset.
-   * - result FIFO read pointer (``result_fifo``: ``read_pointer``, ``read_gray``)
-     - 10
-     - torn
-     - Steps on the result port's ``pop`` (from ``res_valid``, domain reset) with the qualifier. The binary count can move some of its bits, and its Gray copy can disagree with it.
-   * - handshake senders (``handshake_sender``: ``state``, ``req``, ``req_data``)
-     - 52 per register crossing, 4 per pulse channel
-     - torn
-     - The request step moves ``state``, ``req`` and ``req_data`` on ``start`` (domain reset) with the qualifier. ``req_data`` takes the register port's port registers (settled) or ``pulse_kind`` (domain reset). The later steps follow ``ack_seen``, a kept synchronizer, without the qualifier, and are whole.
-   * - handshake receivers (``handshake_receiver``: ``state``, ``ack``, ``ack_aborted``, ``ack_reply``)
-     - 37 per register crossing, 5 per pulse channel
-     - torn
-     - Issue and refusal are chosen by ``alive``, a lost request by ``held``, and a completion by the core's done strobe and reply, all domain reset, each with the qualifier. The step back to idle follows ``req_seen``, a kept synchronizer, and is whole.
-
-The torn registers are faults that stand. Each is made safe by the same rule. A kept register steps only on a decision that a single flip-flop took with the qualifier, and takes its value from registers that no domain reset clears and that hold still for that edge. The fixes below are not implemented, and their flip-flop counts are estimates at ``TONES = 8``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - what the edge can leave, and what the ports show
-     - fix
-     - flip-flops
-   * - descriptor read pointer and record output registers
-     - A record is due at the edge, and ``rec_valid``, each bit of ``rec_data`` and each bit of ``read_pointer`` can take it or not. A record written without the pointer step is followed, after the release, by an abort record for the same trigger. A pointer step without ``rec_valid`` leaves the trigger without a record. A record can carry a mix of its own and the previous record's bits, with some labels cleared to ground, so a wrong result reaches ``res_data`` as valid. A pointer that moves one of two bits leaves the queue count one too low or two too high, modulo 4, so queued readouts lose their records, or up to three descriptors that were already recorded are aborted again with their old tags.
-     - ``rec_data`` takes the record at the pop as now. One kept flip-flop, set at the next edge only while the qualifier is high, drives ``rec_valid`` and the pointer step, and the writer holds its next pop until then. A record then takes one rx cycle longer.
-     - about 2
-   * - result FIFO read pointer
-     - A transfer at the result port is due. Any of the bits of ``read_pointer`` that the step changes can keep its old value (from 15 to 16 all five change), and ``read_gray`` can disagree with it. After the release the result port offers records from a wrong slot, so records are skipped or offered twice, and the record count in STATUS can read above 16. The next pop recomputes ``read_gray`` from the wrong count, so rx sees a wrong number of free entries and can overwrite records that were not yet read.
-     - Hold the read pointer in Gray code alone and decode the binary count from it, so that a pop moves one flip-flop.
-     - 5 fewer
-   * - trigger and result port registers
-     - ``seq_trig_ready``, ``res_valid`` and ``res_data`` are domain-reset registers and fall at the report, so the sequencer or the host can sample them at that edge the other way from the block. A trigger that the sequencer counts as accepted can be missing from the queue and never gets a record, and one that it counts as refused can be queued and then presented again, which gives two records. A record taken at that edge can be a mixed word and is offered again after the release.
-     - None found. These outputs must fall at the report to hold a stopped domain's ports at their reset values.
-     - none
-   * - open requests
-     - The sequencer sent a request at the edge before. The sender raises ``req`` from ``pulse_req``, while ``request_open`` sees ``pulse_req`` already cleared and closes. After the rx reset the qubit shows idle in RESET_STATUS while its pulse still plays, and a readout accepted then can measure it during the pulse.
-     - Move ``pulse_req`` and ``pulse_kind`` to the kept reset, with the qualifier on their D inputs, so that the sender and ``request_open`` read one settled level.
-     - none added, 16 change reset
-   * - pulse channel senders
-     - A request is due. ``state`` can move to REQUEST without ``req``, so the channel stays busy and the qubit's next request waits until ``rst_n``, with the qubit shown busy in RESET_STATUS. ``req`` can rise while ``state`` stays idle. tx then plays the pulse and answers, the sender never takes the answer, and the qubit is held busy in the same way, or, with its open request closed as above, its next request is answered at once by the old acknowledge and the qubit is measured again without a pulse of its own. ``req_data`` can take ``pulse_kind`` cleared, so a leaked qubit gets a pi pulse without its 1-2 pulse.
-     - Derive the state from ``req`` and ``ack_seen``, so that the request step moves ``req`` alone, and load ``req_data`` at every idle edge from the kept ``pulse_kind`` above.
-     - 2 fewer per sender
-   * - register crossing senders
-     - An access is launched at the edge. ``state`` can move to REQUEST without ``req``, so every later access to that domain ends in ``csr_err`` after the timeout, until ``rst_n``. ``req`` can rise with ``req_data`` partly written, or while ``state`` stays idle. The domain then serves a word that mixes the previous access and the new one, which can write a register that the host did not address, and the host's access is answered with that word's reply.
-     - As for the pulse channel senders, with ``req_data`` loaded at every idle edge from the register port's port registers.
-     - 2 fewer per sender
-   * - handshake receivers
-     - A request is seen in idle, or one is being served. Where ``alive`` or ``held`` is being cleared or a completion is due, ``state``, ``ack``, ``ack_aborted`` and ``ack_reply`` can take different steps. An answered state with ``ack`` low, or ``ack`` high in idle, stalls the channel until ``rst_n``, because each side then waits for the other. Every later access to that domain then ends in ``csr_err``, or the qubit of a pulse channel stays busy. ``ack`` can also rise with ``ack_aborted`` low and ``ack_reply`` partly written, so an access that the reset cut off is answered as done, with a mixed read word.
-     - Encode the state so that every step under the qualifier moves one flip-flop. Stage the aborted flag and the reply at the edge that decides the answer, raise ``ack`` one edge later from a single flip-flop that samples the qualifier again, and answer a staged request that was not yet acknowledged as aborted at the release. An answer then takes one cycle longer. The encoding has not been worked out.
-     - about 2 per receiver
-   * - holding registers
-     - The holding step is due, and each bit takes the new sum or keeps the previous readout's. The classifier does not see the point, because the reset clears ``point_valid``, and the readout gets an abort record, but POINT_I and POINT_Q then read a mix of two readouts' sums.
-     - The accumulators run on after the last sample, so a commit needs a staged copy of the sums and one commit flip-flop per tone. Stating in the interface document that the points are undefined after an abort record needs none.
-     - about 81 per tone, or none
-   * - rx configuration registers and failed bits
-     - A register write is due. Its data bits and decoded offset are being cleared to 0, and each flip-flop sees them and the qualifier in its own way. READOUT_LEN, RESET_ENABLE or RETRY_LIMIT can take a mix of old, new and cleared bits, including a length outside 32 to 256 and a retry limit of 0. Because offset bits fall to 0, a write to RESET_ENABLE, RETRY_LIMIT or RESET_STATUS can land partly in READOUT_LEN, and one to RESET_STATUS also in RESET_ENABLE or RETRY_LIMIT. The access ends in ``csr_err``, but a repeat of it does not repair a register that it did not address, so READOUT_LEN can stay wrong and every later readout integrate a wrong number of samples. A write that clears failed bits can clear only some of them.
-     - Decide the write in a single kept flip-flop that samples the qualifier, and write one edge later with address and data from the register crossing's request registers, which no reset clears and which hold the word until the next access.
-     - about 1
-   * - frequency registers
-     - A frequency write is due, and each bit takes the new or the old word. The access ends in ``csr_err``, and until the host writes the word again every readout demodulates that tone at a frequency that was never written.
-     - One kept flip-flop per tone that samples the qualifier, and the write one edge later from the bus stage, which holds the word until the next access.
-     - 1 per tone
-   * - pulse entries
-     - An entry write is due. The index and data are being cleared to 0, so parts of the word can land in the addressed entry and in every entry whose index has a subset of its one bits, up to all 16. Later pulses from those entries play from a wrong start pair or for a wrong length. The access ends in ``csr_err``, and repeating it repairs only the addressed entry.
-     - As for the rx configuration registers, with the index and data from the register crossing's request registers.
-     - about 1
-   * - posted-write slots
-     - A load is due. ``slot_valid`` can be set while ``slot_address`` and ``slot_data`` are partly written or cleared, and a line select that is being cleared can load another line's slot. After the release the player writes a wrong word at a wrong address, later pulses from that memory are distorted, and a repeat of the cut load repairs only the addressed word. When a write is due instead, the memory's write enable falls with ``write_issue`` and can miss the write or take it in mid-change, while ``slot_valid`` sees ``write_issue`` and clears, so an acknowledged write is lost.
-     - Take address, data and line from the register crossing's request registers and load them while the slot is empty, with ``slot_valid`` alone sampling the qualifier. Make ``write_issue`` a kept register with the qualifier on its D input, and clear the slot on it without the qualifier, so that the memory and the slot see one settled strobe.
-     - none added
-   * - register port local registers
-     - A local write is due. Some bits of CLOCK_CONTROL or SCRATCH can take the new value while the others keep the old. While the host holds ``csr_req``, the access runs again after the reg reset and writes the whole word, so the mix lasts for the reset, at least 19 ``reg_clk`` cycles, during which a mixed CLOCK_CONTROL requests a stop or a run of one clock alone. A host that withdraws the request keeps the mix.
-     - One kept flip-flop that samples the qualifier, and the write one edge later from ``addr_q`` and ``wdata_q`` while ``csr_req`` is still high, since the host then holds the word.
-     - about 1
-
-The write controls of the kernel, boundary and pulse memories also come from domain-reset registers, so a memory write that is due at that edge can be missed or taken in mid-change. The access then ends in ``csr_err``, except for the posted pulse-memory write listed above. The table does not cover the memories.
-
 A pause under 100 ns never gates or resets a domain. A stop of 145 ns or more always resets it when a partner runs through the stop. The domain's samples before and after the stop are taken at its own edges, and only a partner edge inside the metastability window of one of them can be missed, so every partner edge that lies farther inside the gap is counted. A gap longer than J + 1 partner periods plus that window therefore shows an advance of at least J + 1. J + 1 periods are 124.4 ns on rx counts, 120 ns on tx counts and 140 ns on reg counts, so 145 ns covers the slowest case, a domain whose only running partner is reg. The reset is in place before the clock returns when a running partner reports the stop first, which is the case for every stop of 165 ns or more with rx or tx running and of 225 ns or more with reg running alone. A domain that stops while no partner watches it (its partners stopped, in their own reset after a stop, or ignored by it because they paused) is not reset during the stop, and is reset at the third edge back when a partner ran long enough to report the stop.
+
+Kept state at a domain reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A report that lands after the return cannot cut a runt on the gated clock, because the gate enable changes only at edges of the ungated clock. The gated clock drives the kept state (handshake levels, posted-write slots, the descriptor queue, the FIFO pointers, the configuration and the port registers), which no domain reset clears. The domain reset stays asynchronous, so that a stop reported during the stop is reset before the clock returns. A report that lands after the return and before the third edge back therefore asserts the reset at an arbitrary point of a cycle while the gated clock runs. If it lands between edges k - 1 and k, each flip-flop whose D input depends on a domain-reset register or on the qualifier can take either value at edge k, and can see each of those inputs old or already reset. From edge k + 1 on, every such input is settled.
+
+Kept state is made safe at that edge by one rule.
+
+* A kept register of more than one flip-flop, and two kept registers that must agree, step only on a decision flip-flop. This is a single kept flip-flop whose D input is the qualifier AND the condition of the step. The step is taken one edge after the decision, from the flip-flop's output.
+* The qualifier is ``released`` AND the domain's open level (``open_released`` of the domain control). The open level falls at a finding, and ``released`` falls at the edge after which own-stop detection or a requested stop asserts the reset.
+* The data written come from registers that no domain reset clears and that hold still at the step's edge. These are the register crossing's request words (loaded when the request is issued, and held until the next request, which needs this access to be answered first), the register port's port registers (held by the host while ``csr_req`` is high), the bus stages of the tones, and the result FIFO's storage.
+* Data that come from domain-reset registers, such as a record's labels, are staged at edge j, decided at j + 1 and written at j + 2. A stage that tears because the report landed just before edge j is never written, since the decision at j + 1 sees the qualifier already low.
+* A domain-reset step that hands work to a kept register is qualified in the same way, so that both sides refuse together in test mode, where ``released`` can fall without a domain reset.
+
+Single kept flip-flops, such as the failed bits, the descriptor marks and the open requests, may take a D input from domain-reset registers, because old and new are both whole values. Pointers that must step by one count in Gray code and step only on a decision flip-flop.
+
+The handshake outputs at the trigger, result, register and drive ports are kept decision flip-flops of their own. They sample the open level AND the D input of ``released`` (``open_release_next``), so they fall at the edge at which ``released`` falls. The port therefore changes only at clock edges, and the neighbour and the block count the same transfers. After a late report they fall at the first or second edge after it, before the gate closes at the third. During a stop reported during the stop they keep their values, because the neighbour's clock is the stopped clock, and they fall at the first edge back. A transfer at that edge is taken by the kept port logic: a trigger enters the descriptor queue and gets an abort record, a record is popped from the result FIFO, and an acknowledged access is complete. These port registers, the descriptor queue and the FIFO's read side are crossing state, not logic in reset.
+
+The table gives each kept register at ``TONES = 8``, its decision flip-flop and what it holds after the first edge after a late report. Whole means that every flip-flop takes the same step. Old or new is said of a single flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - decision flip-flop
+     - after the first edge after a late report
+   * - trigger port register (``readout_controller``: ``trigger_accepted``, ``trigger_tag``, ``trigger_set``, ``trigger_reset``)
+     - ``trigger_accepted`` takes the valid pin AND the kept ``seq_trig_ready``
+     - whole, and exactly the transfer that the chip sequencer saw
+   * - ``seq_trig_ready``
+     - itself, from ``open_release_next``
+     - old or new
+   * - descriptor entries and write pointer (``entry_tag``, ``entry_set``, ``entry_reset``, ``write_pointer``)
+     - ``trigger_accepted``, one edge later
+     - whole. The pointer counts in Gray code.
+   * - descriptor marks (``entry_marks``)
+     - none
+     - each bit old or new. A descriptor queued at a reset ends in an abort record, which reads no mark.
+   * - descriptor read pointer (``read_pointer``)
+     - ``rec_valid``
+     - whole, and stepped at the edge at which the result FIFO takes the record. Gray code.
+   * - record stage (``record_writer``: ``rec_data``, ``record_staged``)
+     - none, a stage
+     - can tear, and is then never written
+   * - ``rec_valid``
+     - itself, from the qualifier AND ``record_staged``
+     - old or new. A record enters the FIFO whole or not at all. A record that is dropped leaves its descriptor at the head, which gets an abort record after the release.
+   * - failed bits (``reset_sequencer``: ``failed``)
+     - set: none. Clear: ``config_write``.
+     - set: each bit old or new. Clear: all addressed bits or none.
+   * - pulse requests and kinds (``pulse_req``, ``pulse_kind``)
+     - ``pulse_req``, from the qualifier AND ``send``
+     - old or new. ``pulse_kind`` is loaded with the request decision and holds, so it is whole.
+   * - open requests (``request_open``)
+     - none
+     - each bit old or new, and in agreement with the sender, which reads the same settled ``pulse_req``
+   * - rx configuration registers (``rx_bridge``: ``readout_len``, ``reset_enable``, ``retry_limit``)
+     - ``config_write``
+     - the addressed register old or new, never partly written and never another register. Written one edge after the decision from the request words.
+   * - frequency registers (``tone_channel``: ``freq``)
+     - ``freq_write`` per tone
+     - old or new, from the tone's bus stage one edge after the decision
+   * - kernel memory writes (``tone_channel``, port 0)
+     - ``kernel_write`` per tone, the macro's write enable
+     - the word old or new. Address and data registers have no reset.
+   * - boundary memory writes (``classifier``, port 0)
+     - ``boundary_write``, the macro's write enable
+     - the word old or new
+   * - pulse entries (``pulse_table``: ``entries``)
+     - ``entry_write``
+     - the addressed entry old or new, from the request words one edge after the decision
+   * - posted-write slots (``pulse_player``: ``slot_valid``, ``slot_address``, ``slot_data``)
+     - ``slot_load``
+     - whole. Address, data and line come from the request words, so no other line's slot is loaded.
+   * - pulse memory writes (``pulse_player``: ``write_issue``)
+     - ``write_issue``, the macro's write enable
+     - old or new, and the slot clears on the same settled strobe, so an acknowledged write is never lost
+   * - drive port (``capture_valid``, ``drv_valid``, ``drv_data``)
+     - ``capture_valid`` and ``drv_valid``, from ``open_release_next``
+     - ``drv_valid`` old or new. A pair that it presents is whole, since the select of ``drv_data`` is the kept ``capture_valid``.
+   * - register port local registers (``register_port``: ``clock_control``, ``scratch``)
+     - ``local_write``
+     - old or new, from ``addr_q`` and ``wdata_q`` one edge after the decision
+   * - register port answer (``csr_ack``, ``csr_err``, ``csr_rdata``, ``staged``)
+     - ``csr_ack``, from ``open_release_next``
+     - ``csr_ack`` old or new. The answer is staged one edge before it rises and held while it is high, so it is whole.
+   * - result port and FIFO read side (``result_port``: ``res_valid``, ``res_data``, ``port_open``; ``result_fifo``: ``read_gray``)
+     - ``res_valid``, from ``open_release_next``. The read pointer steps on ``res_valid`` AND ``res_ready``, both settled.
+     - whole. The host and the block count the same transfers. A record withdrawn at a reset is offered again after it.
+   * - handshake senders (``handshake_sender``: ``req``, ``req_data``)
+     - ``req``, from the qualifier AND ``start``
+     - whole. The phase is read from ``req`` and ``ack_seen``, so the request step moves ``req`` alone, and ``req_data`` follows its settled source at every idle edge.
+   * - handshake receivers (``handshake_receiver``: ``serving``, ``staged``, ``ack``, ``ack_aborted``, ``ack_reply``)
+     - ``serving``, ``staged`` and ``ack``, each from the qualifier
+     - whole. Each step under the qualifier moves one flip-flop. The answer is staged one edge before ``ack`` rises, and ``ack`` samples the qualifier again. A request staged and not acknowledged at a reset is answered as aborted after the release.
+
+The holding registers (``point_i``, ``point_q``) are cleared by the rx domain reset, so they are not kept state. POINT_I and POINT_Q read 0 after an rx reset until the next readout's sums are taken.
+
+The rule relies on the qualifier and the open level reaching every decision flip-flop within one cycle of the report. Both come from flip-flops on the ungated clock beside the root gate, and their paths to the decision flip-flops are timed as data paths within one cycle. The asynchronous clear adds the difference between the flip-flop's clear-to-output and clock-to-output delays, a few tens of picoseconds. The reset tree's own spread does not matter, because no decision depends on when a domain-reset register clears.
+
+What remains is the metastability of the decision flip-flops, which sample a level that falls asynchronously. The kit's ``sky130_fd_sc_hd__sdfrtp_1`` has a resolution time constant of 104 ps and a window of 2.05 ns (slow corner, the worse data edge, run record Metastability). With one late report per second, each flip-flop counted as sampling it, and 3 ns of each period taken by the logic after an internal decision flip-flop, the estimated mean time between failures at the slow corner is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - decision flip-flops
+     - resolution time
+     - mean time between failures
+   * - rx internal, 40 counted
+     - 5.9 ns
+     - 10^16 years
+   * - ``seq_trig_ready``, settled before the sequencer's input budget
+     - 8.888 - 4.4 - 1.0 = 3.5 ns
+     - 10^7.7 years
+   * - tx internal, 40 counted
+     - 7.0 ns
+     - 10^21 years
+   * - ``drv_valid`` and ``capture_valid``, 8 counted
+     - 10 - 4.5 - 1.0 = 4.5 ns
+     - 10^11 years
+   * - reg, internal and ports
+     - 10 ns or more
+     - over 10^34 years
+
+The estimate leaves out noise, supply droop, ageing, the accuracy of the device models near the balance point, and correlation between decision flip-flops that sample the same level. It assumes that every stop is late, which overstates the rate. A late report needs a stop between the absent time and about 25 ns more, so most stops are reported during the stop or found by own-stop detection, where no decision races.
 
 Resets
 ------
 
 ``rst_n`` is the chip reset. It clears every flip-flop, the configuration included, through one reset synchronizer per domain. Each domain also has its own domain reset, asserted when ``rst_n`` is low, when a monitor in another domain finds the domain's clock stopped, when the domain finds its own stop, or when it has been stopped on request. The reset flip-flops have asynchronous reset pins, driven by a reset synchronizer on the domain's gated clock. The domain reset is released once the clock runs, no monitor reports it stopped, and every running monitor has seen it run again, and these conditions must hold for 16 of the domain's own cycles first, so that every partner domain sees the reset. A domain reset therefore lasts at least 19 of its own cycles.
 
-A domain reset clears all operating state. It keeps the configuration registers, the clock monitors and the state of every crossing (FIFO pointers and storage, handshake levels, the readout descriptor queue, the trigger port register and the posted-write slots), which only ``rst_n`` clears. The interface document lists what each reset clears and keeps, and their minimum lengths.
+A domain reset clears all operating state. It keeps the configuration registers, the clock monitors and the state of every crossing (FIFO pointers and storage, handshake levels, the readout descriptor queue, the trigger port register, the posted-write slots and the handshake outputs of the trigger, result, register and drive ports), which only ``rst_n`` clears. The interface document lists what each reset clears and keeps, and their minimum lengths.
 
 Each domain's reset synchronizer sits at the centre of its sinks, and its reset tree reaches every asynchronous reset pin within one cycle.
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 the root gates stay open and every asynchronous reset follows ``rst_n``, as in ``shift``. A clock stop or a requested stop then asserts no domain reset and closes no gate. The monitors still find stopped clocks and report them in STATUS, and a requested stop still drains its domain and is reported there.
+With ``test_mode`` at 1 and ``scan_en`` at 0 the root gates stay open and every asynchronous reset follows ``rst_n``, as in ``shift``. A clock stop or a requested stop then asserts no domain reset and closes no gate. The monitors still find stopped clocks and report them in STATUS, and a requested stop still drains its domain and is reported there. Own-stop detection and a partner's finding still hold ``released`` low for at least 19 cycles while the domain runs on. In that time the kept state takes no step, no trigger is taken (``seq_trig_ready`` follows ``released``), no access or pulse request is started or answered, and no record is written. Work that meets this window waits for it to end, and the domain-reset logic refuses the same steps, so nothing is counted on one side only.
 
 Requested stops
 ~~~~~~~~~~~~~~~
