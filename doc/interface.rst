@@ -159,7 +159,7 @@ Every port has a register next to its pin. Inputs are sampled on the rising edge
      - shift clocks
      - scan chain outputs, driven low until the chains are stitched
 
-In line ``l``, ``drv_data[64*l+31 : 64*l]`` holds the even sample and ``drv_data[64*l+63 : 64*l+32]`` the odd one. Each complex sample or weight is a 32-bit word with I in bits 15 to 0 and Q in bits 31 to 16, both two's complement.
+In line ``l``, ``drv_data[64*l+31 : 64*l]`` holds the even sample and ``drv_data[64*l+63 : 64*l+32]`` the odd one. Each complex sample or weight is a 32-bit word with I in bits 15 to 0 and Q in bits 31 to 16, both two's complement. ``drv_data`` of a line is 0 while its ``drv_valid`` is low, except in the cycle after ``drv_valid`` falls at a tx domain reset, where it can hold one more pair or an undefined word. The drive block takes a pair only with ``drv_valid`` high.
 
 Triggers
 --------
@@ -268,16 +268,16 @@ Records leave on ``res_valid``, ``res_ready`` and ``res_data``. A record is tran
 
 An abort record carries the trigger's tag and set, and 3 in every label field. In a result record, the fields of qubits at and above ``TONES`` are 3.
 
-The result FIFO holds 16 records. While results are not taken, rx keeps accepting back-to-back triggers until the records of the readouts in flight would fill it, and then holds ``seq_trig_ready`` low. No record is ever dropped, and a record offered at the port when reg_clk stops or the reg domain resets is offered again after the reset.
+The result FIFO holds 16 records. While results are not taken, rx keeps accepting back-to-back triggers until the records of the readouts in flight would fill it, and then holds ``seq_trig_ready`` low. No record is ever dropped. A record offered at the port when the reg domain resets is withdrawn without a transfer and is offered again after the reset. ``res_valid`` falls at the edge at which the reg domain's ``released`` falls, or at the first or second edge after a late report, and ``res_data`` is 0 from the next edge. During a stop of ``reg_clk`` that a partner reports during the stop, the port keeps its values, and a record taken at the first edge back counts as transferred and is not offered again.
 
 Register port
 -------------
 
-An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block starts an access at the second edge that samples ``csr_req`` high. It raises ``csr_ack`` with ``csr_rdata`` and ``csr_err`` one edge after the access is done, and only at an edge that samples ``csr_req`` high. It holds them until it sees ``csr_req`` low, then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn at the first edge that samples it low: ``csr_ack`` never rises for it, and a remote access that has not yet been sent to its domain is not sent. A withdrawn write that was already sent, or a local write, can take effect. After a withdrawn request the host keeps ``csr_req`` low for at least one rising edge of ``reg_clk`` before it raises the next one.
+An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block starts an access at the second edge that samples ``csr_req`` high. It raises ``csr_ack`` one edge after the access is done, and only at an edge that samples ``csr_req`` high. ``csr_rdata`` and ``csr_err`` are valid while ``csr_ack`` is high. They are set one edge before it rises and can be nonzero in the cycle before it rises and in the cycle after it falls. It holds them until it sees ``csr_req`` low, then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn at the first edge that samples it low: ``csr_ack`` never rises for it, and a remote access that has not yet been sent to its domain is not sent. A withdrawn write that was already sent, or a local write, can take effect. After a withdrawn request the host keeps ``csr_req`` low for at least one rising edge of ``reg_clk`` before it raises the next one.
 
 ``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits until its line is idle, at most 1,024 ``tx_clk`` cycles (about 512 ``reg_clk`` cycles).
 
-In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary memory are served where the register crossing enters the domain, east of the tones, and each tone's FREQ, POINT_I, POINT_Q and kernel memory by the tone's own channel. An access to a tone travels from tone ``TONES-1`` towards tone 0 through one register per tone, and its reply comes back the same way, so its service time grows with the tone's distance from the crossing. The table gives the time from the ``rx_clk`` edge at which rx takes the request to the edge of its reply. The synchronizers of the crossing add to it.
+In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary memory are served where the register crossing enters the domain, east of the tones, and each tone's FREQ, POINT_I, POINT_Q and kernel memory by the tone's own channel. An access to a tone travels from tone ``TONES-1`` towards tone 0 through one register per tone, and its reply comes back the same way, so its service time grows with the tone's distance from the crossing. The table gives the time from the ``rx_clk`` edge at which rx takes the request to the edge of its reply. The synchronizers of the crossing add to it, and the crossing's receiver raises its acknowledge one cycle of the serving domain after the reply. Writes of READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and FREQ take effect one ``rx_clk`` cycle after the reply, and pulse-entry writes and posted pulse-memory loads one ``tx_clk`` cycle after it, always before ``csr_ack`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ Registers
      - POINT_I
      - R
      - 0
-     - bits 39 to 8 of tone ``t``'s last I sum, from the last readout that reached the holding registers, which can be one that was then aborted
+     - bits 39 to 8 of tone ``t``'s last I sum, from the last readout that reached the holding registers, which can be one that was then aborted. 0 after an rx domain reset until the next readout's sums are taken.
    * - 0x1021 + 2t
      - POINT_Q
      - R
@@ -448,11 +448,11 @@ Clock stops and domain resets
 
 Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. STATUS shows the stop. Writing 0 opens the gate again.
 
-A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for 133 ns (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), it asserts that domain's reset, and the domain's outputs take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` are low and the data outputs are 0. This happens at most 250 ns after the last edge. The domain's root gate closes at the third or fourth edge of its own clock after the finding, counted from the return when the clock was stopped. A finding that comes while the domain is still held after an earlier reset, before it was released, leaves the gate as it is, open or closed, and the domain stays in reset. A stop of 145 ns or more always resets the domain when a partner runs through it, and one between 100 and 145 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain stopped on request keeps its clock, and its monitors report a partner's stop as a running domain's do. The first clock to return after all three have stopped runs on alone.
+A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for 133 ns (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), it asserts that domain's reset. This happens at most 250 ns after the last edge. ``seq_meas_valid`` falls with the reset. The handshake outputs ``seq_trig_ready``, ``res_valid``, ``csr_ack`` and ``drv_valid`` change only at edges of their own clock, so that the neighbour and the block always count the same transfers. They fall at the first edge of the domain's clock after the finding, or at the second when the finding lands just before an edge, and the data outputs are 0 from the edge after (``drv_data`` and ``res_data``) or are valid only with their acknowledge (``csr_rdata``, ``csr_err``). During a stop the neighbour's clock is the stopped clock, so these outputs keep their values through the stop and fall at the first edge back. A transfer at that edge counts on both sides: a trigger taken there is queued and gets an abort record, a record taken there is not offered again, and an access acknowledged there is complete. The domain's root gate closes at the third or fourth edge of its own clock after the finding, counted from the return when the clock was stopped. A finding that comes while the domain is still held after an earlier reset, before it was released, leaves the gate as it is, open or closed, and the domain stays in reset. A stop of 145 ns or more always resets the domain when a partner runs through it, and one between 100 and 145 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain stopped on request keeps its clock, and its monitors report a partner's stop as a running domain's do. The first clock to return after all three have stopped runs on alone.
 
 The edges after a return are counted from 1. A domain that is reset for a stop has its outputs at their reset values after its third edge back at the latest. The reset is already in place at the return, and the domain takes no step, when a partner that ran through the stop reported it first. That is always the case for a stop of 165 ns or more while rx or tx runs, and of 225 ns or more while only reg runs. When the reset comes later, because the report came after the return or no partner watched the domain during its stop (its partners were stopped, in their own reset after a stop, or paused shortly before), the first and second edges back can be steps, with these outcomes.
 
-A report that lands between the return and the third edge back asserts the domain reset at an arbitrary point of a cycle, and at the next edge a kept register can be left torn. The specification (Own-stop detection) lists those cases, and they are exceptions to the rules of this document on records, posted writes, configuration words and the register and pulse handshakes.
+A report that lands between the return and the third edge back asserts the domain reset at an arbitrary point of a cycle. No kept state is left torn by it (specification, Kept state at a domain reset). Every configuration word, pulse entry, posted write, record and handshake takes its step whole or not at all, and the rules of this document hold without exception. What remains is the metastability of single flip-flops, whose estimate the specification gives.
 
 .. list-table::
    :header-rows: 1
@@ -480,14 +480,14 @@ A report that lands between the return and the third edge back asserts the domai
      - everything, the configuration and counters included
      - memory contents
    * - rx domain
-     - readouts in progress, classifier, reset sequencer state (the failed bits of RESET_STATUS are kept), re-measurement requests
-     - configuration, points, the descriptor queue and the trigger port register, the result FIFO, the pulse handshakes
+     - readouts in progress, points, classifier, reset sequencer state (the failed bits of RESET_STATUS are kept), re-measurement requests
+     - configuration, the descriptor queue, the trigger port register and ``seq_trig_ready``, the result FIFO, the pulse handshakes
    * - tx domain
      - pulses in progress and waiting
-     - pulse entries, posted writes, the pulse handshakes
+     - pulse entries, posted writes, the pulse handshakes, the drive port registers
    * - reg domain
-     - an access in progress, the result port register
-     - CLOCK_CONTROL, SCRATCH, counters, the result FIFO's records
+     - an access in progress (its answer and ``csr_ack`` are withdrawn), the record offered at the result port (withdrawn and offered again)
+     - CLOCK_CONTROL, SCRATCH, counters, the result FIFO's records, the result and register port registers
 
 After an rx reset, rx writes one abort record for each readout that it had accepted and not recorded, oldest first, before it accepts a trigger. A pulse is never replayed, and is cut short only when tx_clk stops while it is in flight or tx is reset. A pulse taken at one of the last two edges before a stop can therefore be cut off after a pair or two driven at the first edges back, while tx_clk runs. A posted pulse-memory write is never lost.
 
@@ -495,4 +495,4 @@ After an rx reset, rx writes one abort record for each readout that it had accep
 
 In the ``shift`` mode (``test_mode`` and ``scan_en`` high) every clock gate is open and every asynchronous reset follows ``rst_n``. While ``scan_en`` is high no memory is read or written, so the kernel, boundary and pulse memories keep their contents through a shift. A capture (``scan_en`` low with ``test_mode`` high) can still access them.
 
-With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. STATUS still shows a stopped clock and a domain stopped on request. A pulse request that reaches tx while a stop of tx_clk is requested waits until the run request and then plays.
+With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. After a stop, own-stop detection or a partner's finding holds the domain's ``released`` low for at least 19 cycles while its logic runs on. In that time ``seq_trig_ready`` is low, a record offered at the result port is withdrawn and offered again later, ``csr_ack`` does not rise, no access, pulse request or record is started or completed, and work that meets the window waits for it to end. STATUS still shows a stopped clock and a domain stopped on request. A pulse request that reaches tx while a stop of tx_clk is requested waits until the run request and then plays.
