@@ -105,8 +105,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - S10
      - tx_clk stops for 143.1 ns with rx and reg running. rx finds tx absent at tx's second edge back, before tx's own-stop reset at the third. The report clears tx's gate enable asynchronously while tx_clk runs, which can cut a runt on the gated clock that drives the kept state, and asserts tx's reset at an arbitrary point of the cycle. With reg as the finder the window reaches the seventh edge back.
      - medium
-     - Fixed. The finding clears a level that asserts the domain reset at once and is held until the release, and the gate enable follows that level through a two-flop synchronizer on the ungated clock, so it changes only at rising edges of that clock. The kept registers that take steps from domain-reset registers are qualified with ``released`` and that level together. A report that lands between the return and the third edge back still asserts the reset at an arbitrary point while the gated clock runs, which leaves one gated edge in which a kept register can sample a register being cleared. The specification (Own-stop detection) lists for each kept register what that edge can leave, and the torn ones stand as faults with the fix each needs. A closure that sampled the open level on the ungated clock was reviewed and not taken (L1 to L6).
-     - the gate enable assertion in the clock gate wrapper, run by every testbench run (each gate enable changes only at a rising edge of its ungated clock); the Murphi model of the messages with the verdict asserting the reset before the gate closes; not covered: the residual window, since the RTL registers have no setup or hold time
+     - Fixed. The finding clears a level that asserts the domain reset at once and is held until the release, and the gate enable follows that level through a two-flop synchronizer on the ungated clock, so it changes only at rising edges of that clock. A report that lands between the return and the third edge back still asserts the reset at an arbitrary point while the gated clock runs. Every kept register now steps only on a single kept decision flip-flop that samples the qualifier, with whole data from registers that hold still, and the port handshake outputs are kept flip-flops that change only at edges (specification, Kept state at a domain reset; findings N1 to N6). A closure that sampled the open level on the ungated clock was reviewed earlier and not taken (L1 to L6).
+     - the late-report bench (``make late-report``), which models the first gated edge after a late report and fails on the RTL of release 1.2; the gate enable assertion in the clock gate wrapper; the Murphi model of the messages
    * - S11
      - The port is waiting for a read of PI_PULSE, and the reply is registered at the last reg_clk edge before a 128 ns stop. The host drops ``csr_req`` during the stop. At the first edge back the port register still holds the request from before the stop, so ``csr_ack`` rises, and the host's next read of RETRY_LIMIT takes the pulse entry as its answer.
      - medium
@@ -227,6 +227,36 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Change not taken (L1). A single bank per tone took 99,105 synthesized cells against 101,177, but keeps L1 to L4, and its global route on the new outline failed in the register gap.
      - review of the proposed RTL; synthesis of both versions
+   * - N1
+     - A proposal to close the late-report window with decision flip-flops: rx reports a stop in the cycle before a result record's pop. The record stage and its decision were to be taken at the same edge, so the decision can see the qualifier high while bits of the stage see the labels already cleared, and a record with a mix of real and ground labels enters the result FIFO as valid and pops its descriptor.
+     - high
+     - The record is staged at the pop, decided one edge later from the qualifier and the stage's flag, and written into the FIFO with the descriptor pointer's step one edge after that. A dropped record leaves its descriptor for an abort record.
+     - the late-report bench; ``readouts`` and ``workload`` (record order and count)
+   * - N2
+     - Same proposal: with ``seq_trig_ready`` and ``res_valid`` kept, own-stop detection asserts the rx reset right after the third edge back, but ready was loaded at that edge with the qualifier still high, so a trigger is taken at the fourth edge inside the reset. After a stop reported during the stop, a trigger or a record is taken at the first edge back while the domain is in reset.
+     - medium
+     - The port flip-flops sample the open level with the D input of ``released``, so they fall at the edge at which ``released`` falls. A transfer at the first edge back after a reported stop is taken by the kept port logic (trigger port register and descriptor queue, result FIFO read side), which the specification and the interface document define as crossing state; the trigger gets one abort record and the record is not offered again.
+     - ``domain_resets`` and the stop soak (a trigger held across a reported rx stop yields one abort record; a record taken at the first edge back is not offered again); the late-report bench
+   * - N3
+     - Same proposal: ``drv_data`` took ``capture_valid ? data : 0`` with ``capture_valid`` in the domain reset, so at a late tx report ``drv_valid`` can present a pair whose bits were partly forced to 0, a full-scale spike.
+     - medium
+     - ``capture_valid`` and ``drv_valid`` are kept decision flip-flops, so the select of ``drv_data`` is settled at the edge. ``drv_data`` can then hold a pair or an undefined word for the cycle after ``drv_valid`` falls at a tx reset, which the interface document states.
+     - the late-report bench (no cut or changed pair); every testbench run (``drv_data`` is 0 from the second edge after ``drv_valid`` falls)
+   * - N4
+     - Same proposal: ``csr_ack``, ``csr_err`` and ``csr_rdata`` stayed in the reg domain reset, so a late reg report can let the host see ``csr_ack`` high with ``csr_rdata`` partly cleared and take a wrong read.
+     - medium
+     - The answer is staged one edge before ``csr_ack`` rises and held while it is high, and ``csr_ack`` is a kept decision flip-flop on the open level and the D input of ``released``.
+     - the late-report bench (register reads against the shadow model)
+   * - N5
+     - Same proposal, test mode with ``scan_en`` low: ``send`` moves a qubit to PULSING while own-stop detection holds ``released`` low, the kept pulse request refuses, and with no domain reset in test mode the qubit waits for a completion that never comes.
+     - low
+     - Every domain-reset step that hands work to a kept register is qualified with ``released`` as well, so both sides refuse together, and ``seq_trig_ready`` follows the D input of ``released``.
+     - ``make proof-trigger-ready`` (ready high only while rx is released in test mode) with its failing case; ``min_resets`` (test mode with stops and traffic)
+   * - N6
+     - Same proposal: the port-facing decision flip-flops sample a falling level and drive a neighbour, so their resolution time is the period less the port budget, not a whole period.
+     - low
+     - The specification's estimate counts them with that time: 3.5 ns for ``seq_trig_ready``, 10^7.7 years at one late report a second at the slow corner.
+     - run record Metastability; specification, Kept state at a domain reset
    * - F1
      - The block of reg_clk's ungated registers, held beside the reg_clk pin for global placement, reaches P1 once P1 moves 76 um west: 21 of the 170 registers lie in P1's halo or over it, and legalization moves them by up to 56 um.
      - low
