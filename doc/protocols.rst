@@ -38,6 +38,8 @@ Register requests (reg to rx, reg to tx) and pulse requests (rx to tx, one chann
 
 In normal operation the sender raises the request with its data, the receiver accepts it and serves it, raises the acknowledge with the response, the sender lowers the request, and the receiver lowers the acknowledge.
 
+The phases are held so that every step taken under the qualifier moves a single flip-flop (specification, Kept state at a domain reset). The sender's phase follows from its request level and the synchronized acknowledge, and its request data follow their source while the request is low. The receiver stages its response, flag and data, at the edge that decides the answer, and raises the acknowledge one edge later from a flip-flop that samples the qualifier again. An answer that the acknowledge did not take is staged again as an abort after the release. The models count phases, not edges, so this added edge is not modelled.
+
 8. A sender never lowers a request before its acknowledge. When the sender's domain resets, or when reg answers the host with ``csr_err`` because the target is stopped or in reset, the request becomes an orphan. It stays high until the acknowledge rises, the reply is discarded, and the channel then returns to zero. The channel is busy until then (``pulse_busy``, or a register access that waits for the channel).
 9. A receiver answers every request that is open across its own reset with an abort. A request that it was serving when its domain reset, and a request that it sees high while its domain is in reset, are answered by the kept logic with the acknowledge and the abort flag. The receiver never accepts a request that it has answered, so a pulse is never replayed. The sender therefore does not need to see the receiver's reset status.
 10. The response data is held in the crossing with the acknowledge and survives the receiver's reset.
@@ -47,7 +49,7 @@ In normal operation the sender raises the request with its data, the receiver ac
 Result records
 --------------
 
-A trigger accepted at an edge is held in the trigger port register, which is kept state, and enters the descriptor queue at the next edge even if the domain reset asserted in between. After an rx reset every entry of the queue yields an abort record, oldest first, before a trigger is accepted. rx writes a record only into a free FIFO entry, which the trigger credit guarantees. The read pointer advances only on a transfer at the result port, and the port register reloads from the FIFO after a reg reset.
+A trigger accepted at an edge is held in the trigger port register, which is kept state, and enters the descriptor queue at the next edge even if the domain reset asserted in between. After an rx reset every entry of the queue yields an abort record, oldest first, before a trigger is accepted. rx writes a record only into a free FIFO entry, which the trigger credit guarantees. A record is staged, decided one edge later and written into the FIFO with the descriptor queue's read pointer step one edge after that, so a record and its pop are taken together or not at all. The FIFO's read pointer advances only on a transfer at the result port. The port register is kept state and withdraws its record when the reg domain resets, and the same record is offered again after the release.
 
 Reset sequencer pipeline
 ------------------------
