@@ -223,7 +223,7 @@ The handshakes are given in full in the interface document (Interface of parakou
 The stop contract
 -----------------
 
-Any clock can stop at any time while the others run, for example during an ADC recalibration or a relock of the drive PLL. The behaviour below is that of the parakou_rru specification (Clock monitors, Resets) and the interface document (Clock stops and domain resets). A pause under 100 ns is not a stop and the domain carries on. A stop of 145 ns or more always resets the domain when a partner runs through it, and one between 100 and 145 ns may. A running partner finds the stop after 133 ns without an edge (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), closes the domain's root gate and asserts its domain reset, and the domain's outputs then take their reset values: ``seq_trig_ready``, ``seq_meas_valid``, ``drv_valid``, ``csr_ack`` and ``res_valid`` low and the data outputs 0. This happens at most 250 ns after the last edge. When the clock returns, the domain leaves reset after the lengths under Reset and test and then serves as after any domain reset. A stop requested through CLOCK_CONTROL first drains the domain and then closes its gate. The ADC capture block drives only inputs and sees no change, and its samples are ignored while rx is in reset.
+Any clock can stop at any time while the others run, for example during an ADC recalibration or a relock of the drive PLL. The behaviour below is that of the parakou_rru specification (Clock monitors, Resets) and the interface document (Clock stops and domain resets). A pause under 100 ns is not a stop and the domain carries on. A stop of 145 ns or more always resets the domain when a partner runs through it, and one between 100 and 145 ns may. A running partner finds the stop after 133 ns without an edge (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), closes the domain's root gate and asserts its domain reset. This happens at most 250 ns after the last edge. ``seq_meas_valid`` falls with the reset. The handshake outputs ``seq_trig_ready``, ``res_valid``, ``csr_ack`` and ``drv_valid`` change only at edges of their own clock, so the neighbour and the block always count the same transfers: they keep their values while the clock is stopped and fall at its first edge back, or at the first or second edge after a report that lands after the return. A transfer at that edge counts on both sides. A trigger taken there gets an abort record, a record taken there is not offered again, and an access acknowledged there is complete. ``drv_data`` can show one more pair or an undefined word in the cycle after ``drv_valid`` falls, and ``csr_rdata`` and ``csr_err`` are valid only while ``csr_ack`` is high. When the clock returns, the domain leaves reset after the lengths under Reset and test and then serves as after any domain reset. A stop requested through CLOCK_CONTROL first drains the domain and then closes its gate. The ADC capture block drives only inputs and sees no change, and its samples are ignored while rx is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,7 @@ Any clock can stop at any time while the others run, for example during an ADC r
    * - ``reg_clk`` stops
      - triggers continue at full rate until the 16 records of the result FIFO are spoken for, then ``seq_trig_ready`` stays low
      - unaffected
-     - ``csr_ack`` and ``res_valid`` are low and an access in progress is cleared. No record is dropped, and one that was offered is offered again
+     - ``csr_ack`` and ``res_valid`` keep their values through the stop and fall at the first edge back, and an access in progress is cleared. No record is dropped. One taken at the first edge back is not offered again, and one not taken is offered again
 
 The sign-off run's testbench stopped and restarted each clock at least 23 times in its ``workload`` run, and an access to a stopped domain ended in 20 ``reg_clk`` cycles against the limit of 64.
 
@@ -262,7 +262,7 @@ Known limits
 * In release 1.2 the clock check finds every tree within its limits: at ss ``rx_clk`` 3.603 to 3.937 ns, ``tx_clk`` 2.270 to 2.690 ns and ``reg_clk`` 1.491 to 1.623 ns, with skews of 0.334, 0.420 and 0.132 ns (release 1.1: 3.633 to 3.912, 2.645 to 3.064 and 1.659 to 1.759 ns). The tx and reg root gates stand beside their pins. In release 1.0 the ``rx_clk`` and ``tx_clk`` trees read up to 4.543 and 4.097 ns, over their limits, and the chip should balance against the release that it takes.
 * The ADC capture registers stay on the full ``rx_clk`` tree. The ADC budget counts from ``rx_clk`` at its pin, so their hold is met against the tree's whole insertion delay with delay cells on each bit, and setup at ss keeps only 0.125 ns (sign-off run). Clocking them from an early tap near the west pin needs an RTL stage and was not made (ADC capture paths, Decision).
 * The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
-* A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. The root gate closes only through a two-flop synchronizer on the ungated clock, so it cuts no runt, and the kept registers that sample domain-reset registers are qualified with the domain's release and open level. One gated edge can still catch a kept register or its qualifier in mid-change, and several kept registers can then be left torn: a record lost or given twice, a configuration or pulse-table word partly written, a posted write lost or misplaced, or a crossing handshake stuck until chip reset (parakou_rru specification, Own-stop detection, which lists each register and the fix it needs). The window opens once per late report. The register-level testbench cannot show it.
+* A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. Since release 1.3 no kept register is torn by it: each steps whole or not at all on a single decision flip-flop, and the port handshake outputs change only at clock edges (parakou_rru specification, Kept state at a domain reset). Against release 1.2, the ports change as follows: ``seq_trig_ready``, ``res_valid``, ``csr_ack`` and ``drv_valid`` fall at clock edges rather than at the report, keep their values during a stop and fall at the first edge back, ``drv_data`` can hold for one cycle after ``drv_valid`` falls at a tx reset, ``csr_rdata`` and ``csr_err`` are valid only with ``csr_ack``, POINT_I and POINT_Q read 0 after an rx reset, records reach the result FIFO one ``rx_clk`` cycle later, and register accesses served in rx or tx take one more cycle of that domain. What remains is the metastability of the decision flip-flops, estimated in the specification at over 10^7 years at one late report per second at ss.
 * When the reset of a stopped domain comes after its return, because the report came late or no partner watched the domain during its stop, the first and second edges back can be steps, with the outcomes that the interface document gives (Interface of parakou_rru, Clock stops and domain resets). A domain that stops while its partners are stopped is reset at its third edge back.
 
 Hand-off views
