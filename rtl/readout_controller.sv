@@ -155,7 +155,7 @@ module readout_controller #(
     if (!rst_n) begin
       drained <= 1'b0;
     end else begin
-      drained <= stop_req && !head_valid && !trigger_accepted && !aborting && !rec_valid;
+      drained <= stop_req && !accept_now && !head_valid && !trigger_accepted && !aborting && !rec_valid;
     end
   end
 
