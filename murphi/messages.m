@@ -87,6 +87,7 @@ var
   memory : Id;
   last_write : Id;
 
+  trigger_ready : boolean;
   trigger_port : Tag;
   queue : array [0..QUEUE-1] of Entry;
   queued : Count;
@@ -230,14 +231,25 @@ begin
         undefine slot_value;
       endif;
     case REG:
-      port_valid := false;
-      undefine port;
       host_busy := false;
       undefine host_channel;
       sender[CSR_RX].user := false;
       sender[CSR_TX].user := false;
   endswitch;
   update_ignore();
+end;
+
+-- the kept port levels fall at the edge at which released falls, or at the
+-- first gated edge after a finding, which comes before the gate closes
+procedure ports_fall(d : Domain);
+begin
+  switch d
+    case RX:
+      trigger_ready := false;
+    case REG:
+      port_valid := false;
+      undefine port;
+  endswitch;
 end;
 
 procedure clear_sender(c : Channel);
@@ -300,6 +312,7 @@ begin
   memory := 0;
   last_write := 0;
 
+  trigger_ready := false;
   undefine trigger_port;
   undefine queue;
   queued := 0;
@@ -359,7 +372,10 @@ ruleset d : Domain do
   ==>
   begin
     own_stop[d] := false;
-    if !domain_reset[d] then enter_reset(d); endif;
+    if !domain_reset[d] then
+      ports_fall(d);
+      enter_reset(d);
+    endif;
   end;
 
   rule "verdict lands"
@@ -381,7 +397,10 @@ ruleset d : Domain do
   ==>
   begin
     closing[d] := false;
-    if gate[d] = OPEN then gate[d] := SHUT_VERDICT; endif;
+    if gate[d] = OPEN then
+      ports_fall(d);
+      gate[d] := SHUT_VERDICT;
+    endif;
   end;
 
   rule "reset released"
@@ -424,7 +443,7 @@ ruleset d : Domain do
 
   rule "drained, gate closes"
     gated(d) & stop_request[d] & !domain_reset[d] & !own_stop[d]
-    & (d = RX -> (in_flight() = 0))
+    & (d = RX -> (in_flight() = 0 & !trigger_ready))
     & (d = TX -> (!playing & !slot_valid))
   ==>
   begin
@@ -593,15 +612,33 @@ endruleset;
 
 -- rx: triggers, records, pulse requests, register reads
 
-rule "trigger accepted"
-  gated(RX) & !domain_reset[RX] & !own_stop[RX] & !stop_request[RX]
-  & accepted < TRIGGERS & isundefined(trigger_port) & queued < QUEUE
-  & !aborts_pending()
+-- ready is raised only while the sequencer has a trigger left, which prunes
+-- the states that differ only in an unused ready
+rule "trigger ready rises"
+  gated(RX) & !domain_reset[RX] & !own_stop[RX] & !stop_request[RX] & !trigger_ready
+  & accepted < TRIGGERS & isundefined(trigger_port) & queued < QUEUE & !aborts_pending()
   & FIFO - fifo_count(write_pointer, read_pointer_rx) > in_flight()
 ==>
 begin
+  trigger_ready := true;
+end;
+
+rule "trigger ready falls"
+  gated(RX) & trigger_ready & (domain_reset[RX] | stop_request[RX])
+==>
+begin
+  trigger_ready := false;
+end;
+
+-- ready is kept, so a trigger can be taken at a gated edge inside an rx reset
+rule "trigger accepted"
+  gated(RX) & trigger_ready & accepted < TRIGGERS
+==>
+begin
+  if !isundefined(trigger_port) then error "trigger taken over a trigger"; endif;
   trigger_port := accepted;
   accepted := accepted + 1;
+  trigger_ready := false;
 end;
 
 rule "trigger enters queue"
@@ -761,8 +798,16 @@ begin
   port_valid := true;
 end;
 
+rule "port register withdrawn"
+  gated(REG) & domain_reset[REG] & port_valid
+==>
+begin
+  ports_fall(REG);
+end;
+
+-- the read pointer steps on valid and ready without the qualifier
 rule "record transferred"
-  gated(REG) & !domain_reset[REG] & !own_stop[REG] & port_valid
+  gated(REG) & port_valid
 ==>
 begin
   if port.tag != delivered then error "record repeated or out of order"; endif;
@@ -838,6 +883,12 @@ cover "memory read orphaned while it waits"
 
 cover "trigger in the port register across an rx reset"
   TRIGGERS = 0 | !isundefined(trigger_port) & domain_reset[RX];
+
+cover "trigger can be taken inside an rx reset"
+  TRIGGERS = 0 | gated(RX) & domain_reset[RX] & trigger_ready & accepted < TRIGGERS;
+
+cover "record can be transferred inside a reg reset"
+  TRIGGERS = 0 | gated(REG) & domain_reset[REG] & port_valid;
 
 cover "posted write waiting across a tx reset"
   TX_ACCESSES = 0 | slot_valid & domain_reset[TX];

@@ -114,11 +114,27 @@ begin
   measure_valid := false;
 
   -- domain reset: queue is kept, everything in it is aborted
+  -- ready is kept and falls at this edge, so a trigger can still be taken
+  -- here and is queued for an abort record
   if domain_reset then
     resets := resets + 1;
+    accept := trigger & queued < QUEUE & !integrating() & !aborts_pending();
     for i : Slot do
       if i < queued then queue[i].live := false; endif;
     endfor;
+    if accept then
+      queue[queued].stage := INTEGRATING;
+      queue[queued].live := false;
+      queue[queued].reset := trigger_reset;
+      queue[queued].tag := next_tag;
+      for q : Qubit do
+        queue[queued].mark[q] := false;
+        queue[queued].after_pulse[q] := false;
+        queue[queued].stale[q] := false;
+      endfor;
+      next_tag := (next_tag + 1) % 4;
+      queued := queued + 1;
+    endif;
     for q : Qubit do
       if busy[q] then state[q] := DRAINING; else state[q] := IDLE; endif;
       rounds[q] := 0;
