@@ -68,6 +68,12 @@ Model checks
      - both
    * - every trigger yields exactly one record, in the order of acceptance
      - both
+   * - a trigger taken by the kept ``seq_trig_ready`` at an edge inside an rx reset enters the descriptor queue and yields exactly one abort record
+     - both
+   * - a record taken from the kept result port register inside a reg reset is not offered again, and one withdrawn there is offered again after the release
+     - messages
+   * - rx never writes a record into a full FIFO, and never takes a trigger while the trigger port register holds one
+     - messages
    * - no pulse is replayed, and at most one request per qubit is in flight
      - both
    * - no access is answered with another access's reply, and a memory read returns the last acknowledged write
@@ -85,10 +91,12 @@ Model checks
 
 The progress checks use Rumur's ``liveness`` (from every reachable state a state that satisfies the property is reachable) together with a flag that freezes the clocks and stop requests at any point. They also stand for deadlock freedom, because the model has no other terminal states than finished work.
 
+In the messages model the trigger port's ready and the result port's valid are kept levels. Ready rises only while rx is out of reset, the acceptance conditions hold and the sequencer has a trigger left, and falls at an accepting edge, at a requested stop, at the edge at which own-stop detection asserts the reset, and at a gated edge after a finding. Valid falls at a transfer, at own-stop detection, and at a gated edge after a finding, where the record is withdrawn. A domain reset itself clears neither. Every run must reach its cover properties, among them a state in which a trigger can be taken inside an rx reset and one in which a record can be transferred inside a reg reset. In the pipeline model a trigger can be taken at the edge of the rx reset, and it is queued for an abort record.
+
 Runs
 ----
 
-The 16-entry FIFO is modelled with 2 entries, the descriptor queue with 2, and the pipeline with 2 qubits on one drive line and a retry limit of 2. The messages model runs three times with different constants. The figures are from ``make model`` with 2 threads (``MODEL_THREADS=2``).
+The 16-entry FIFO is modelled with 2 entries, the descriptor queue with 2, and the pipeline with 2 qubits on one drive line and a retry limit of 2. The messages model runs three times with different constants. The figures are from ``make model`` with its default of 4 threads, on a machine shared with other work. Most of each messages run goes to the progress checks, which follow the search of the states.
 
 .. list-table::
    :header-rows: 1
@@ -100,30 +108,32 @@ The 16-entry FIFO is modelled with 2 entries, the descriptor queue with 2, and t
    * - clocks
      - messages: up to 3 clock stops of any domains, no traffic, no requested stop
      - 1,100,470
-     - 55 s
+     - 36 s
    * - pulses
      - messages: 1 clock stop, 1 requested stop, 2 pulse requests, 2 pulse-memory accesses
      - 13,070,756
-     - 572 s
+     - 408 s
    * - records
      - messages: 1 clock stop, 1 requested stop, 3 triggers, 2 register reads of rx
-     - 10,482,036
-     - 451 s
+     - 12,297,750
+     - 376 s
    * - pipeline
      - pipeline: unbounded triggers, 1 rx domain reset
-     - 245,892
-     - 64 s
+     - 248,708
+     - 33 s
 
 What the models leave out
 -------------------------
 
-The steps that rule 6 leaves at the first and second edges after an unreported stop are not modelled. Their outcomes at the ports are given in the interface document. The testbench checks that the outputs are at reset from the third edge back, that a pulse is cut only up to that edge, and that ``csr_ack`` rises only for a request seen high.
+The steps that rule 6 leaves at the first and second edges after an unreported stop are not modelled, except the transfers at the trigger and result ports, which the kept levels can take at those edges. Their outcomes at the ports are given in the interface document. The testbench checks that the outputs are at reset from the third edge back, that a pulse is cut only up to that edge, and that ``csr_ack`` rises only for a request seen high.
 
 Time is reduced to order. A stop shorter than 100 ns is not modelled, and a monitor's 100 ns and 250 ns marks are events that can fall at any point after the stop began. Synchronizer latency is the freedom of interleaving, and the minimum reset length appears only through rule 5.
 
-Traffic is checked with one clock stop and one requested stop. Sequences of two and three stops are checked without traffic, so that a request in flight across three stops is not covered. A run with traffic and two stops did not finish within 5 minutes.
+Traffic is checked with one clock stop and one requested stop. Sequences of two and three stops are checked without traffic, so that a request in flight across three stops is not covered. A run with traffic and two stops did not finish within 5 minutes. The pulses and records runs take longer than 5 minutes as well.
 
 With qualified verdicts the model takes a monitor's first samples after its return at the return itself. Without them the samples come later, which is how the counterexample of rule 3 was found.
+
+In the design the kept port levels fall at the first gated edge after a finding. The model lets them fall at any gated edge of the reset before the gate closes, so it admits more transfers inside a reset than the design. A requested stop's drain is one step of the model, taken only when ready is low and nothing is in flight. The design registers its drained level at the edge at which ready falls, and a trigger taken at that edge is not covered.
 
 The model does not show that the gate closes without a glitch, nor the reset tree's skew, nor the window in which a verdict that lands after the return meets a gated edge. Every step of the model is atomic, so a verdict never catches a kept register in mid-change. It has one pulse channel and one drive line, no arbitration between two qubits, and no ``rst_n`` other than the start state. Data is reduced to the identity of each request, and the classifier's arithmetic is left out.
 
@@ -161,7 +171,7 @@ Each rule is a constant in the models. ``make model MODEL_BREAK=NAME`` sets it f
      - ``access_to_stopping_domain``: stop rx_clk during a read, restart it, and read another register in the first cycle after the release. Also ``access_after_reg_reset`` with an acknowledge still high.
    * - ``KEEP_TRIGGER_PORT``
      - records
-     - a trigger is lost. It is accepted, and rx_clk stops before it enters the queue.
+     - a trigger is lost. It is accepted, and the rx reset asserts before it enters the queue. In the shortest trace rx_clk stops unreported with ready high, the trigger is taken at the first edge back, and own-stop detection asserts the reset at the next edge.
      - ``trigger_at_rx_reset``: an rx stop at each edge around a trigger's acceptance, counting records against triggers.
    * - ``KEEP_WRITE_SLOT``
      - pulses
