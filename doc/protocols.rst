@@ -49,7 +49,7 @@ The phases are held so that every step taken under the qualifier moves a single 
 Result records
 --------------
 
-A trigger accepted at an edge is held in the trigger port register, which is kept state, and enters the descriptor queue at the next edge even if the domain reset asserted in between. After an rx reset every entry of the queue yields an abort record, oldest first, before a trigger is accepted. rx writes a record only into a free FIFO entry, which the trigger credit guarantees. A record is staged, decided one edge later and written into the FIFO with the descriptor queue's read pointer step one edge after that, so a record and its pop are taken together or not at all. The FIFO's read pointer advances only on a transfer at the result port. The port register is kept state and withdraws its record when the reg domain resets, and the same record is offered again after the release.
+``seq_trig_ready`` is kept state and changes only at rx edges, so the chip sequencer and rx count the same triggers. A trigger accepted at an edge is held in the trigger port register, which is kept state, and enters the descriptor queue at the next edge even if the domain reset asserted in between. This includes a trigger taken at the first edge back after a stop that a partner reported during the stop, since ready keeps its value through the stop. Such a trigger gets an abort record. After an rx reset every entry of the queue yields an abort record, oldest first, before a trigger is accepted. rx writes a record only into a free FIFO entry, which the trigger credit guarantees. A record is staged, decided one edge later and written into the FIFO with the descriptor queue's read pointer step one edge after that, so a record and its pop are taken together or not at all. The FIFO's read pointer advances only on a transfer at the result port. The port register is kept state. A record taken at the first edge back after a reported reg stop counts as transferred. Otherwise the port withdraws its record at the first or second edge of a reg domain reset, and the same record is offered again after the release.
 
 Reset sequencer pipeline
 ------------------------
