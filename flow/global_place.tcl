@@ -93,6 +93,16 @@ foreach {domain pin dx dy} {tx tx_clk -1 0 reg reg_clk 0 1} {
         }
     }
     set columns [expr {int(ceil(sqrt([llength $sinks])))}]
+
+    # reg's block stands in the register gap above the south strip, whose
+    # rows under P1 carry the south pins' nets and P1's port 0. At the pin it
+    # reached P1's halo and filled that strip.
+    if {$domain eq "reg"} {
+        set boundary_box [[$block findInst u_rx_core.u_classifier.u_boundary.u_macro] getBBox]
+        set p1_box [[$block findInst {u_tx_core.gen_line[1].u_memory.u_macro}] getBBox]
+        set block_x [expr {([$boundary_box xMax] + [$p1_box xMin]) / 2}]
+        set block_y [expr {[$boundary_box yMin] + round(10 * $dbu)}]
+    }
     set pitch_x [expr {round(8 * $dbu)}]
     set pitch_y [expr {round(2.72 * 2 * $dbu)}]
     set index 0
@@ -103,8 +113,8 @@ foreach {domain pin dx dy} {tx tx_clk -1 0 reg reg_clk 0 1} {
             set sink_x [expr {$x + $dx * (round(10 * $dbu) + $column * $pitch_x)}]
             set sink_y [expr {$y + $row * $pitch_y}]
         } else {
-            set sink_x [expr {$x + ($column - $columns / 2) * $pitch_x}]
-            set sink_y [expr {$y + round(10 * $dbu) + ($row + $columns / 2) * $pitch_y}]
+            set sink_x [expr {$block_x + ($column - $columns / 2) * $pitch_x}]
+            set sink_y [expr {$block_y + ($row + $columns / 2) * $pitch_y}]
         }
         $inst setLocation $sink_x $sink_y
         $inst setPlacementStatus FIRM
