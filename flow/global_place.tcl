@@ -124,6 +124,38 @@ foreach {domain pin dx dy} {tx tx_clk -1 0 reg reg_clk 0 1} {
     puts "global place: $domain root gate at its pin with [llength $sinks] ungated registers"
 }
 
+# rx's ungated registers
+# rx's gate is left to the tree builder, but its registers on the ungated
+# clock (monitors, heartbeat, enable and reset synchronizers) are held as a
+# block at the middle of the band for global placement. Left free, they went
+# to the south strip under P2 and P3 or to the east end, beside the partner
+# counts that they sample, and filled strips that the pulse macros' ports and
+# the drive wires need.
+set rx_gate [$block findInst u_clock_reset_control.u_rx.u_root_gate.u_cell]
+set rx_sinks {}
+foreach iterm [[[$rx_gate findITerm CLK] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $rx_gate && [$iterm isInputSignal] && [[$inst getMaster] isSequential]} {
+        lappend rx_sinks $inst
+    }
+}
+set columns [expr {int(ceil(sqrt([llength $rx_sinks])))}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set pitch_x [expr {round(8 * $dbu)}]
+set pitch_y [expr {round(2.72 * 2 * $dbu)}]
+set index 0
+foreach inst $rx_sinks {
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    $inst setLocation [expr {$centre_x + ($column - $columns / 2) * $pitch_x}] \
+        [expr {$centre_y + ($row - $columns / 2) * $pitch_y}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr index
+}
+puts "global place: [llength $rx_sinks] rx ungated registers held at the middle of the band"
+
 # south strip
 # The south strip carries port 0 of K6, K7, the boundary memory and the
 # pulse macros, and the register port's nets. On the RTL of the tone bus and
