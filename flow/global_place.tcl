@@ -94,14 +94,15 @@ foreach {domain pin dx dy} {tx tx_clk -1 0 reg reg_clk 0 1} {
     }
     set columns [expr {int(ceil(sqrt([llength $sinks])))}]
 
-    # reg's block stands in the register gap above the south strip, whose
-    # rows under P1 carry the south pins' nets and P1's port 0. At the pin it
-    # reached P1's halo and filled that strip.
+    # reg's block stands in the band above the register gap, clear of the
+    # south strip, whose rows under P1 carry the south pins' nets and P1's
+    # port 0, and of the gap, which the south pins' nets pass through. At the
+    # pin it reached P1's halo and filled that strip.
     if {$domain eq "reg"} {
         set boundary_box [[$block findInst u_rx_core.u_classifier.u_boundary.u_macro] getBBox]
         set p1_box [[$block findInst {u_tx_core.gen_line[1].u_memory.u_macro}] getBBox]
         set block_x [expr {([$boundary_box xMax] + [$p1_box xMin]) / 2}]
-        set block_y [expr {[$boundary_box yMin] + round(10 * $dbu)}]
+        set block_y [expr {[$boundary_box yMax] + round(20 * $dbu)}]
     }
     set pitch_x [expr {round(8 * $dbu)}]
     set pitch_y [expr {round(2.72 * 2 * $dbu)}]
