@@ -545,6 +545,13 @@ module parakou_rru_tb;
   int reset_windows [3];
   int kept_windows [3];
 
+  // the port registers are kept, so their handshakes fall at the first edge after a report, or at the second
+  // when it lands just before an edge, and their data is 0 one edge later. After a report during the stop they
+  // fall at exactly the first edge back. Own-stop detection lowers the release condition before the third edge
+  // back, so they fall there at the latest. These are the first edges whose samples must show them low
+  longint handshake_low_from [3];
+  longint data_low_from [3];
+
   // the soak run reads a stop by the outcomes that the interface document states. A stop of 145 ns or
   // more resets its domain when a partner runs through it, and the reset is in place at the return when
   // rx or tx watched it for 165 ns or reg for 225 ns. Otherwise the first and second edges back can be
@@ -616,6 +623,11 @@ module parakou_rru_tb;
     return 1'b1;
   endfunction
 
+  function automatic void arm_port_check(input int clock, input bit in_stop, input longint return_edge);
+    handshake_low_from[clock] = return_edge + (in_stop ? 1 : STEPS_BACK + 1);
+    data_low_from[clock] = handshake_low_from[clock] + 1;
+  endfunction
+
   function automatic void arm_reset_check(input int clock, input realtime last_edge, input real gap,
                                           input longint return_edge);
     reset_required[clock] = gap >= CERTAIN_STOP_NS
@@ -624,33 +636,40 @@ module parakou_rru_tb;
     reset_check_last[clock] = return_edge + RESET_EDGES - 1;
     reset_gap[clock] = gap;
     early_noted[clock] = 1'b0;
+    arm_port_check(clock, gap >= RESET_DEADLINE_NS, return_edge);
     if (reset_required[clock]) reset_windows[clock]++;
   endfunction
 
-  // from the deadline, or from the third edge back, to the 19th edge back the outputs are at reset, and a
-  // step before it is only noted
-  function automatic void reset_outputs_check(input int clock, input longint edge_index, input bit at_reset,
-                                              input string outputs, input bit accepted = 1'b0,
-                                              input bit launched = 1'b0, input bit offered = 1'b0);
+  // to the 19th edge back, the strobes are at reset from the deadline or the third edge back, the handshakes
+  // and data from the edges that arm_port_check gives, and a step before these is only noted
+  function automatic void reset_outputs_check(input int clock, input longint edge_index, input bit strobes_low,
+                                              input bit handshakes_low, input bit data_low, input string outputs,
+                                              input bit accepted = 1'b0, input bit launched = 1'b0,
+                                              input bit offered = 1'b0);
     string name;
-    longint steps;
+    string what;
+    longint back;
     if (soak_on) begin
-      strict_outputs_check(clock, edge_index, at_reset, outputs, accepted, launched, offered);
+      strict_outputs_check(clock, edge_index, strobes_low, handshakes_low, data_low, outputs, accepted, launched,
+                           offered);
       return;
     end
     if (!reset_required[clock] || edge_index > reset_check_last[clock] || !rst_n) return;
-    name = clock == 0 ? "rx" : clock == 1 ? "tx" : "reg";
-    steps = edge_index - reset_check_last[clock] + RESET_EDGES - 1;
-    if ($realtime >= reset_deadline[clock] || steps > STEPS_BACK) begin
-      if (!at_reset)
-        fail($sformatf("%s outputs not at reset %0.1f ns after the last edge of a %0.1f ns %s_clk stop, edge %0d back: %s",
-                       name, $realtime - reset_deadline[clock] + RESET_DEADLINE_NS, reset_gap[clock], name,
-                       edge_index - reset_check_last[clock] + RESET_EDGES, outputs), "step_before_reset");
-    end else if (!at_reset && !early_noted[clock]) begin
+    name = clock_name(clock);
+    back = edge_index - reset_check_last[clock] + RESET_EDGES;
+    what = "";
+    if (!strobes_low && ($realtime >= reset_deadline[clock] || back > STEPS_BACK + 1)) what = "outputs not at reset";
+    else if (!handshakes_low && edge_index >= handshake_low_from[clock]) what = "handshake outputs still high";
+    else if (!data_low && edge_index >= data_low_from[clock]) what = "data outputs not 0";
+    if (what != "")
+      fail($sformatf("%s %s %0.1f ns after the last edge of a %0.1f ns %s_clk stop, edge %0d back: %s", name, what,
+                     $realtime - reset_deadline[clock] + RESET_DEADLINE_NS, reset_gap[clock], name, back, outputs),
+           "step_before_reset");
+    else if (!(strobes_low && handshakes_low && data_low) && !early_noted[clock]) begin
       early_noted[clock] = 1'b1;
       early_steps[clock]++;
-      note($sformatf("%s steps before its reset: edge %0d back from a %0.1f ns %s_clk stop, %s", name,
-                     edge_index - reset_check_last[clock] + RESET_EDGES, reset_gap[clock], name, outputs));
+      note($sformatf("%s steps before its reset: edge %0d back from a %0.1f ns %s_clk stop, %s", name, back,
+                     reset_gap[clock], name, outputs));
     end
   endfunction
 
@@ -857,8 +876,11 @@ module parakou_rru_tb;
     decide(r);
   endfunction
 
+  readout_entry last_taken_in_reset;
+
   function automatic void accept_trigger();
     readout_entry r;
+    bit taken_in_reset;
     r = new;
     r.index = accepted_count;
     r.accept_edge = rx_edge;
@@ -871,7 +893,19 @@ module parakou_rru_tb;
     r.freq = freq_shadow;
     r.kernels = kernel_shadow;
     r.integrator = new(TONES, r.freq, r.kernels, r.length);
-    r.seq_id = seq.accept(r.tag, r.set, r.reset_flag);
+
+    // the trigger port is kept, so a trigger can be taken at an edge of the domain reset before ready falls.
+    // It is queued and gets exactly one abort record, and the sequencer never sees it
+    taken_in_reset = !rx_reset_due && reset_required[0] && rx_edge <= reset_check_last[0]
+                     && $realtime >= reset_deadline[0];
+    if (taken_in_reset) begin
+      r.seq_id = -1;
+      r.abort_allowed = 1'b1;
+      r.result_forbidden = 1'b1;
+      last_taken_in_reset = r;
+      note($sformatf("trigger %0d taken at edge %0d back, inside the rx domain reset", r.index,
+                     rx_edge - rx_return_edge + 1));
+    end else r.seq_id = seq.accept(r.tag, r.set, r.reset_flag);
     if ((adc_mode == 1 || adc_mode == 3) && adc_pattern_edge == rx_edge) begin
       r.has_intended = 1'b1;
       r.intended = '1;
@@ -884,8 +918,8 @@ module parakou_rru_tb;
       fail($sformatf("trigger %0d accepted with %0d records not yet taken, the result FIFO holds 16",
                      r.index, accepted_count - 1 - records_taken));
     if (rx_reset_due) r.abort_allowed = 1'b1;
-    else if (reset_required[0] && rx_edge <= reset_check_last[0] && $realtime >= reset_deadline[0])
-      fail($sformatf("trigger accepted %0d rx_clk cycles after rx_clk returned, inside the domain reset",
+    else if (taken_in_reset && rx_edge >= handshake_low_from[0])
+      fail($sformatf("trigger accepted %0d rx_clk cycles after rx_clk returned, after seq_trig_ready must have fallen",
                      rx_edge - rx_return_edge), "step_before_reset");
     if (!test_mode && rx_edge - rx_release_edge < CHIP_RESET_EDGES)
       fail($sformatf("trigger accepted %0d rx_clk cycles after rst_n rose", rx_edge - rx_release_edge));
@@ -901,7 +935,7 @@ module parakou_rru_tb;
     last_accept_edge = rx_edge;
     last_accept_length = r.abort_allowed ? 0 : r.length;
     valid_continuous = 1'b1;
-    integrating.push_back(r);
+    if (!taken_in_reset) integrating.push_back(r);
     unrecorded.push_back(r);
   endfunction
 
@@ -1234,13 +1268,17 @@ module parakou_rru_tb;
     return (run_active[q / 2] && run_qubit[q / 2] == q) || $realtime < cut_time[q] + cut_answer_ns();
   endfunction
 
-  function automatic void end_run(input int l);
+  // returns whether a reset cut the pulse off
+  function automatic bit end_run(input int l);
     pulse_request request;
     int q;
+    bit cut;
     request = run_request[l];
     q = run_qubit[l];
+    cut = 1'b0;
     if (!run_failed[l] && run_position[l] < run_pairs[l].size()) begin
       if (run_cut_allowed[l] || !rst_n || (soak_on ? run_stopped[l] : $realtime <= tx_cut_until)) begin
+        cut = 1'b1;
         if (request != null) request.cut = 1'b1;
         if (q >= 0) cut_time[q] = $realtime;
       end else
@@ -1259,6 +1297,7 @@ module parakou_rru_tb;
     line_idle_edge[l] = tx_edge;
     run_active[l] = 1'b0;
     run_request[l] = null;
+    return cut;
   endfunction
 
   // records
@@ -1314,6 +1353,8 @@ module parakou_rru_tb;
   // csr_req at the last two reg_clk edges, and csr_ack at the last one
   bit [1:0] csr_req_before = '0;
   bit csr_ack_before = 1'b0;
+  bit res_valid_before = 1'b0;
+  bit res_data_clear_before = 1'b1;
 
   always @(posedge reg_clk) begin : reg_side
     realtime now;
@@ -1324,8 +1365,8 @@ module parakou_rru_tb;
     end
     reg_edge++;
     reg_last_time = now;
-    reset_outputs_check(2, reg_edge, res_valid === 1'b0 && res_data === '0 && csr_ack === 1'b0 && csr_rdata === '0
-                                     && csr_err === 1'b0,
+    reset_outputs_check(2, reg_edge, 1'b1, res_valid === 1'b0 && csr_ack === 1'b0,
+                        res_data === '0 && csr_rdata === '0 && csr_err === 1'b0,
                         $sformatf("res_valid %b res_data 0x%08h csr_ack %b csr_rdata 0x%08h csr_err %b", res_valid,
                                   res_data, csr_ack, csr_rdata, csr_err),
                         res_valid === 1'b1 && res_ready === 1'b1, csr_ack === 1'b1 && csr_ack_sampled === 1'b0,
@@ -1344,6 +1385,13 @@ module parakou_rru_tb;
       end
       if (res_valid === 1'b1 && res_ready === 1'b1) take_record(res_data);
       else if (res_valid !== 1'b0 && res_valid !== 1'b1) fail("res_valid unknown");
+
+      // res_data is 0 while res_valid is low, but for one cycle after the edge at which a reg reset closes the
+      // port, where it can hold the record withdrawn or take the next one. That edge comes by the third back
+      if (res_valid === 1'b0 && res_data !== '0
+          && !((res_valid_before || res_data_clear_before) && reg_edge > reg_return_edge
+               && reg_edge <= reg_return_edge + STEPS_BACK + 1))
+        fail($sformatf("res_data is 0x%08h while res_valid is low", res_data), "record");
       held_valid = res_valid === 1'b1 && res_ready !== 1'b1;
       held_data = res_data;
       // csr_ack rises only at an edge that samples csr_req high, after two more edges that did,
@@ -1352,6 +1400,8 @@ module parakou_rru_tb;
         fail($sformatf("csr_ack rose for a request that fell before it was answered, csr_addr 0x%04h", csr_addr));
     end
     csr_ack_before = csr_ack === 1'b1;
+    res_valid_before = res_valid === 1'b1;
+    res_data_clear_before = res_data === '0;
     csr_req_before = {csr_req_before[0], csr_req === 1'b1};
     csr_req_sampled = csr_req;
     csr_ack_sampled = csr_ack;
@@ -1497,7 +1547,7 @@ module parakou_rru_tb;
     rx_edge++;
     rx_last_time = now;
     rx_edge_time[rx_edge % 1024] = now;
-    reset_outputs_check(0, rx_edge, seq_trig_ready === 1'b0 && seq_meas_valid === 1'b0 && seq_meas_qubits === '0,
+    reset_outputs_check(0, rx_edge, seq_meas_valid === 1'b0 && seq_meas_qubits === '0, seq_trig_ready === 1'b0, 1'b1,
                         $sformatf("seq_trig_ready %b seq_meas_valid %b seq_meas_qubits 0x%02h", seq_trig_ready,
                                   seq_meas_valid, seq_meas_qubits),
                         seq_trig_valid === 1'b1 && seq_trig_ready === 1'b1, seq_meas_valid === 1'b1,
@@ -1517,17 +1567,23 @@ module parakou_rru_tb;
     rx_drive();
   end
 
+  bit drv_valid_before [LINES];
+  bit drv_data_clear_before [LINES];
+  int first_pairs_closed = 0;
+
   always @(posedge tx_clk) begin : tx_side
     realtime now;
     logic [63:0] pair;
+    bit cut;
     now = $realtime;
     if (tx_edge > 0 && now - tx_last_time > 1.5 * TX_PERIOD) begin
       if (now - tx_last_time - TX_PERIOD > longest_tx_gap) longest_tx_gap = now - tx_last_time - TX_PERIOD;
       tx_gap(now - tx_last_time);
     end
     tx_edge++;
-    reset_outputs_check(1, tx_edge, drv_valid === '0 && drv_data === '0,
-                        $sformatf("drv_valid 0x%h", drv_valid), 1'b0, drv_valid !== '0, drv_valid !== '0);
+    reset_outputs_check(1, tx_edge, 1'b1, drv_valid === '0, drv_data === '0,
+                        $sformatf("drv_valid 0x%h drv_data 0x%h", drv_valid, drv_data), 1'b0, drv_valid !== '0,
+                        drv_valid !== '0);
     if (soak_on && tx_stop_seen && drv_valid !== '0)
       fail($sformatf("drv_valid 0x%h while STATUS shows tx stopped on request", drv_valid), "port_in_reset");
 
@@ -1535,7 +1591,7 @@ module parakou_rru_tb;
       pair = drv_data[64*l +: 64];
       if (drv_valid[l] === 1'b1 && !rst_n) begin
         fail($sformatf("drv_valid[%0d] high in chip reset", l));
-        if (run_active[l]) end_run(l);
+        if (run_active[l]) void'(end_run(l));
       end else if (drv_valid[l] === 1'b1) begin
         if (!run_active[l]) start_run(l, pair, tx_last_time);
         if (!run_failed[l]) begin
@@ -1552,10 +1608,26 @@ module parakou_rru_tb;
         run_position[l]++;
         if (run_request[l] != null && run_position[l] == run_pairs[l].size()) run_request[l].played = 1'b1;
       end else begin
+        // drv_data takes one more pair, or an undefined word, at the edge at which a reset cuts the pulse
+        // off, and is 0 from the next edge. The pair that a pulse about to start has captured is taken the same
+        // way at the edge at which the reset closes the port, which comes by the third edge back
+        cut = 1'b0;
         if (drv_valid[l] !== 1'b0) fail($sformatf("drv_valid[%0d] unknown", l));
-        if (pair !== '0) fail($sformatf("drv_data of line %0d is 0x%016h while drv_valid is low", l, pair));
-        if (run_active[l]) end_run(l);
+        if (run_active[l]) cut = end_run(l);
+        if (pair !== '0 && !cut && !drv_valid_before[l] && drv_data_clear_before[l] && tx_edge > tx_return_edge
+            && tx_edge <= tx_return_edge + STEPS_BACK + 1) begin
+          first_pairs_closed++;
+          note($sformatf("drv_data of line %0d takes a pulse's first pair at edge %0d back, with drv_valid low", l,
+                         tx_edge - tx_return_edge));
+        end else if (pair !== '0 && !cut)
+          fail($sformatf("drv_data of line %0d is 0x%016h while drv_valid is low%s", l, pair,
+                         drv_valid_before[l] ? ", at the end of a pulse that played whole or was not cut by a reset"
+                                             : ", one edge or more after it fell or outside a reset"));
       end
+    end
+    for (int l = 0; l < LINES; l++) begin
+      drv_valid_before[l] = drv_valid[l] === 1'b1;
+      drv_data_clear_before[l] = drv_data[64*l +: 64] === '0;
     end
     tx_last_time = now;
   end
@@ -2025,6 +2097,7 @@ module parakou_rru_tb;
                    kept_windows[2]));
     note($sformatf("stops with a step before the reset: rx %0d, tx %0d, reg %0d", early_steps[0], early_steps[1],
                    early_steps[2]));
+    note($sformatf("first pairs taken by drv_data at a reset with drv_valid low: %0d", first_pairs_closed));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
     $finish;

@@ -127,6 +127,7 @@
     reset_required[clock] = strict_required[clock];
     reset_deadline[clock] = strict_in_place[clock] ? $realtime - 0.5
                                                    : $realtime + (SOAK_STEP_SAMPLES - 1) * clock_period(clock) + 0.5;
+    arm_port_check(clock, strict_in_place[clock], return_edge);
     if (clock == 0) rx_reset_due = chip_reset_time < last_edge;
     gap_bins[clock][gap < SOAK_CERTAIN_NS ? 0 : gap < SOAK_IN_PLACE_REG_NS ? 1 : 2]++;
     counted_stops[clock]++;
@@ -134,15 +135,17 @@
     if (strict_in_place[clock]) in_place_stops[clock]++;
   endfunction
 
-  // a reset in place at the return leaves the outputs at reset from the first edge back to the 19th.
-  // A later reset lets the first and second edges back be steps, seen at the samples of edges 2 and 3,
-  // and the outputs are at reset from the fourth
-  function automatic void strict_outputs_check(input int clock, input longint edge_index, input bit at_reset,
-                                               input string outputs, input bit accepted, input bit launched,
-                                               input bit offered);
+  // a reset in place at the return leaves the strobes at reset from the first edge back to the 19th, and the
+  // port registers keep their values to the first edge back, fall there and clear their data at the second.
+  // A later reset lets the first and second edges back be steps, seen at the samples of edges 2 and 3. The
+  // strobes and the handshakes are at reset from the fourth, and the port data from the fifth
+  function automatic void strict_outputs_check(input int clock, input longint edge_index, input bit strobes_low,
+                                               input bit handshakes_low, input bit data_low, input string outputs,
+                                               input bit accepted, input bit launched, input bit offered);
     int back;
-    bit step;
     string name;
+    string what;
+    longint due;
     name = clock_name(clock);
     if (edge_index > strict_last[clock] || !rst_n || !soak_on) return;
     back = int'(edge_index - strict_last[clock]) + RESET_EDGES;
@@ -159,20 +162,29 @@
       end
     end
 
-    if (!strict_required[clock]) return;
-    if (!strict_in_place[clock] && back <= SOAK_STEP_SAMPLES) return;
-    step = !at_reset || accepted;
-    if (!step || strict_step_noted[clock] || strict_held_noted[clock]) return;
-    if (back == 1) begin
+    if (!strict_required[clock] || strict_step_noted[clock] || strict_held_noted[clock]) return;
+    what = "";
+    due = 0;
+    if (!strobes_low && (strict_in_place[clock] || back > SOAK_STEP_SAMPLES)) begin
+      what = "outputs not at reset";
+      due = strict_in_place[clock] ? strict_last[clock] - RESET_EDGES + 1 : strict_last[clock] - RESET_EDGES + 4;
+    end else if (!handshakes_low && edge_index >= handshake_low_from[clock]) begin
+      what = "handshake outputs still high";
+      due = handshake_low_from[clock];
+    end else if (!data_low && edge_index >= data_low_from[clock]) begin
+      what = "data outputs not 0";
+      due = data_low_from[clock];
+    end
+    if (what == "") return;
+    what = $sformatf("%s %s at edge %0d after a %0.1f ns %s_clk stop %s: %s%s", name, what, back, strict_gap[clock],
+                     name, strict_in_place[clock] ? "found in the stop" : "found after the return", outputs,
+                     !accepted ? "" : clock == 0 ? ", a trigger is accepted" : ", a record is taken");
+    if (strict_in_place[clock] && edge_index == due) begin
       strict_held_noted[clock] = 1'b1;
-      fail($sformatf("%s outputs not at reset at edge 1 after a %0.1f ns %s_clk stop found in the stop: %s", name,
-                     strict_gap[clock], name, outputs), "outputs_after_return");
+      fail(what, "outputs_after_return");
     end else begin
       strict_step_noted[clock] = 1'b1;
-      fail($sformatf("%s outputs not at reset at edge %0d after a %0.1f ns %s_clk stop %s: %s%s", name, back,
-                     strict_gap[clock], name, strict_in_place[clock] ? "found in the stop" : "found after the return",
-                     outputs, !accepted ? "" : clock == 0 ? ", a trigger is accepted" : ", a record is taken"),
-           "step_before_reset");
+      fail(what, "step_before_reset");
     end
   endfunction
 

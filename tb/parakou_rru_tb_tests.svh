@@ -69,8 +69,9 @@
     join_none
   endtask
 
-  // a stopped domain seen by a running partner is at reset from the deadline on; one whose partners
-  // were both stopped already keeps its outputs
+  // the port registers keep their values through a stop, also once a running partner has reset the domain,
+  // because the neighbour's clock is the stopped clock. The re-measurement strobe is at reset from the deadline
+  // on, and keeps its value too when both partners were stopped already or in test mode
   logic rx_kept [3];
   logic [TONES-1:0] rx_kept_qubits;
   logic [LINES-1:0] tx_kept_valid;
@@ -92,8 +93,12 @@
     outputs = $sformatf("ready %b meas %b 0x%02h, were %b %b 0x%02h", seq_trig_ready, seq_meas_valid, seq_meas_qubits,
                         rx_kept[0], rx_kept[1], rx_kept_qubits);
     if (stop_must_reset(0, rx_last_time)) begin
-      if (seq_trig_ready !== 1'b0 || seq_meas_valid !== 1'b0 || seq_meas_qubits !== '0)
-        fail($sformatf("rx outputs not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs), "stop_outputs");
+      if (seq_meas_valid !== 1'b0 || seq_meas_qubits !== '0)
+        fail($sformatf("rx strobe not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs),
+             "stop_outputs");
+      else if (seq_trig_ready !== rx_kept[0])
+        fail($sformatf("seq_trig_ready changed %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs),
+             "stop_outputs");
     end else if (test_mode || partners_stopped(0, rx_last_time)) begin
       kept_windows[0]++;
       if (seq_trig_ready !== rx_kept[0] || seq_meas_valid !== rx_kept[1] || seq_meas_qubits !== rx_kept_qubits)
@@ -109,18 +114,16 @@
   endfunction
 
   function automatic void check_tx_stopped();
+    string how;
     if (!rst_n || kept_resets[1] != chip_resets) return;
-    if (stop_must_reset(1, tx_last_time)) begin
-      if (drv_valid !== '0 || drv_data !== '0)
-        fail($sformatf("drive outputs not at reset %0.0f ns into a tx_clk stop: drv_valid 0x%h, was 0x%h",
-                       $realtime - tx_last_time, drv_valid, tx_kept_valid), "stop_outputs");
-    end else if (test_mode || partners_stopped(1, tx_last_time)) begin
+    if (stop_must_reset(1, tx_last_time)) how = "with tx reset";
+    else if (test_mode || partners_stopped(1, tx_last_time)) begin
       kept_windows[1]++;
-      if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
-        fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop %s: drv_valid 0x%h, was 0x%h",
-                       $realtime - tx_last_time, test_mode ? "in test mode" : "with both partners stopped", drv_valid,
-                       tx_kept_valid), "stop_outputs");
-    end
+      how = test_mode ? "in test mode" : "with both partners stopped";
+    end else return;
+    if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
+      fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop %s: drv_valid 0x%h, was 0x%h",
+                     $realtime - tx_last_time, how, drv_valid, tx_kept_valid), "stop_outputs");
   endfunction
 
   function automatic void snapshot_reg();
@@ -129,21 +132,16 @@
   endfunction
 
   function automatic void check_reg_stopped();
-    string outputs;
+    string how;
     if (!rst_n || kept_resets[2] != chip_resets) return;
-    outputs = $sformatf("res_valid %b csr_ack %b, were %b %b", res_valid, csr_ack, reg_kept[66], reg_kept[33]);
-    if (stop_must_reset(2, reg_last_time)) begin
-      if (res_valid !== 1'b0 || res_data !== '0 || csr_ack !== 1'b0 || csr_err !== 1'b0 || csr_rdata !== '0)
-        fail($sformatf("result and register outputs not at reset %0.0f ns into a reg_clk stop: %s",
-                       $realtime - reg_last_time, outputs), "stop_outputs");
-    end else if (test_mode || partners_stopped(2, reg_last_time)) begin
+    if (stop_must_reset(2, reg_last_time)) how = "with reg reset";
+    else if (test_mode || partners_stopped(2, reg_last_time)) begin
       kept_windows[2]++;
-      if (res_valid !== reg_kept[66] || csr_ack !== reg_kept[33] || (reg_kept[66] && res_data !== reg_kept[65:34])
-          || (reg_kept[33] && {csr_err, csr_rdata} !== reg_kept[32:0]))
-        fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop %s: %s",
-                       $realtime - reg_last_time, test_mode ? "in test mode" : "with both partners stopped", outputs),
-             "stop_outputs");
-    end
+      how = test_mode ? "in test mode" : "with both partners stopped";
+    end else return;
+    if ({res_valid, res_data, csr_ack, csr_err, csr_rdata} !== reg_kept)
+      fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop %s: res_valid %b csr_ack %b, were %b %b",
+                     $realtime - reg_last_time, how, res_valid, csr_ack, reg_kept[66], reg_kept[33]), "stop_outputs");
   endfunction
 
   function automatic bit stop_must_reset(input int clock, input realtime last_edge);
@@ -1516,7 +1514,8 @@
     settle(0, "rx back after tx, ground");
 
     // reg ignores tx until tx's count has moved again for 16 reg cycles, so with rx stopped no partner watches
-    // a reg stop from the 14th reg edge after tx returns from a 90 ns pause. the record on offer must stay
+    // a reg stop from the 14th reg edge after tx returns from a 90 ns pause. The record on offer must stay at
+    // the first edge back, where a stop reported during the stop would withdraw it
     phase("reg stop shortly after a tx_clk pause");
     res_ready_low = 1'b1;
     trigger(2'd1, 1'b0, '0);
@@ -1529,12 +1528,13 @@
     repeat (14) @(posedge reg_clk);
     #0.5;
     reg_stop_begin();
-    #280;
-    if (res_valid !== 1'b1 || res_data !== reg_kept[65:34])
-      fail($sformatf("record withdrawn 280 ns into a reg_clk stop that only a tx ignored after its pause could see: res_valid %b",
-                     res_valid));
-    #20;
+    #300;
     reg_stop_end();
+    @(posedge reg_clk);
+    #0.5;
+    if (res_valid !== 1'b1 || res_data !== reg_kept[65:34])
+      fail($sformatf("record withdrawn at the first edge after a reg_clk stop that only a tx ignored after its pause could see: res_valid %b",
+                     res_valid));
     #400;
     rx_hold = 1'b0;
     res_ready_low = 1'b0;
@@ -1758,7 +1758,7 @@
     csr_write(ADDR_RETRY_LIMIT, 32'd3);
 
     // rx keeps its clock while stopped on request, so its monitors still find a reg_clk stop with tx_clk
-    // stopped, and reg drops the record that it offers before its clock returns
+    // stopped. The result port keeps its record through the stop and withdraws it at the first edge back
     phase("reg_clk stop seen from rx stopped on request");
     res_ready_low = 1'b1;
     trigger(2'd0, 1'b0, '0);
@@ -1773,10 +1773,20 @@
         #0.5;
         reg_stop_begin();
         #(300.0 + REG_PERIOD - 1.5);
-        if (res_valid !== 1'b0 || csr_ack !== 1'b0)
-          fail("reg outputs not at reset in a 300 ns reg_clk stop seen only by rx stopped on request");
+        if ({res_valid, res_data, csr_ack, csr_err, csr_rdata} !== reg_kept)
+          fail($sformatf("result or register outputs changed in a 300 ns reg_clk stop seen only by rx stopped on request: res_valid %b csr_ack %b, were %b %b",
+                         res_valid, csr_ack, reg_kept[66], reg_kept[33]));
         #1;
         reg_stop_end();
+        @(posedge reg_clk);
+        #0.5;
+        if (res_valid !== 1'b0 || csr_ack !== 1'b0)
+          fail("result or register port not withdrawn at the first edge after a reg_clk stop seen only by rx stopped on request");
+        @(posedge reg_clk);
+        #0.5;
+        if (res_data !== '0 || csr_rdata !== '0 || csr_err !== 1'b0)
+          fail($sformatf("res_data 0x%08h, csr_rdata 0x%08h or csr_err %b not 0 at the second edge after a reg_clk stop seen only by rx stopped on request",
+                         res_data, csr_rdata, csr_err));
       end
     join
     res_ready_low = 1'b0;
