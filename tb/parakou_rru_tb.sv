@@ -564,7 +564,7 @@ module parakou_rru_tb;
   localparam real SOAK_DEADLINE_NS = 250.0;
   localparam int SOAK_STEP_SAMPLES = 3;
   bit strict_in_place [3];
-  int strict_meas_seen = 0;
+  logic [TONES-1:0] strict_meas_named = '0;
   realtime pin_stop_begin [3][$];
   realtime pin_stop_end [3][$];
   bit strict_required [3];

@@ -119,7 +119,7 @@
     strict_step_noted[clock] = 1'b0;
     strict_held_noted[clock] = 1'b0;
     strict_gap[clock] = gap;
-    if (clock == 0) strict_meas_seen = 0;
+    if (clock == 0) strict_meas_named = '0;
     if (!soak_on) return;
 
     // the bench's own reset model follows the same reading: a reset in place at the return, or one that
@@ -150,16 +150,18 @@
     if (edge_index > strict_last[clock] || !rst_n || !soak_on) return;
     back = int'(edge_index - strict_last[clock]) + RESET_EDGES;
 
-    // seq_meas_valid high for one cycle at most at the first and second edges back of a stop that resets
-    // rx. Whether a shorter stop reset rx is known only from RESET_COUNT, so it is judged at the end
+    // seq_meas_valid can be high at the first and second edges back of a stop that resets rx, for one cycle
+    // for each completion that reached the sequencer before the reset, as in any other cycle. A qubit named at
+    // both edges is named twice for one completion. Whether a shorter stop reset rx is known only from
+    // RESET_COUNT, so it is judged at the end
     if (clock == 0 && back >= 2 && back <= SOAK_STEP_SAMPLES && launched && !strict_in_place[0]) begin
-      strict_meas_seen++;
-      if (strict_meas_seen == 2) begin
-        meas_twice = $sformatf("seq_meas_valid high at edges 1 and 2 after a %0.1f ns rx_clk stop, at %t",
-                               strict_gap[0], $realtime);
+      if ((seq_meas_qubits & strict_meas_named) != '0) begin
+        meas_twice = $sformatf("seq_meas_qubits names 0x%02h at edges 1 and 2 after a %0.1f ns rx_clk stop, at %t",
+                               seq_meas_qubits & strict_meas_named, strict_gap[0], $realtime);
         if (strict_required[0]) fail(meas_twice, "window_outcome");
         else meas_twice_pending++;
       end
+      strict_meas_named |= seq_meas_qubits;
     end
 
     if (!strict_required[clock] || strict_step_noted[clock] || strict_held_noted[clock]) return;
@@ -504,7 +506,7 @@
       $display("SOAK stops of %s_clk: %0d under 145 ns, %0d from 145 to 225 ns, %0d longer, %0d found in the stop",
                clock_name(clock), gap_bins[clock][0], gap_bins[clock][1], gap_bins[clock][2], in_place_stops[clock]);
     $display("SOAK stops that began with both partners stopped: %0d", inside_stops);
-    $display("SOAK seq_meas_valid twice after an rx stop that may not have reset rx: %0d", meas_twice_unresolved);
+    $display("SOAK a qubit named twice after an rx stop that may not have reset rx: %0d", meas_twice_unresolved);
     $display("SOAK csr_ack raised at the second edge that sampled csr_req high: %0d times", ack_early_count);
     $display("SOAK longest access to a stopped domain: %0d reg_clk cycles", longest_stopped_access);
     if (miss_count.first(check))
