@@ -551,6 +551,8 @@ module parakou_rru_tb;
   // back, so they fall there at the latest. These are the first edges whose samples must show them low
   longint handshake_low_from [3];
   longint data_low_from [3];
+  longint held_from [3];
+  longint held_to [3];
 
   // the soak run reads a stop by the outcomes that the interface document states. A stop of 145 ns or
   // more resets its domain when a partner runs through it, and the reset is in place at the return when
@@ -609,7 +611,10 @@ module parakou_rru_tb;
   // a running partner resets a stopped domain, but one just back from its own stop may still be in reset
   function automatic bit reset_expected(input int clock, input realtime last_edge, input realtime up_to);
     // in test mode every asynchronous reset follows rst_n, so a stop resets nothing
-    if (test_mode) return 1'b0;
+    return !test_mode && partner_watched(clock, last_edge, up_to);
+  endfunction
+
+  function automatic bit partner_watched(input int clock, input realtime last_edge, input realtime up_to);
     if (chip_reset_time > last_edge - PARTNER_SETTLE_NS) return 1'b0;
     for (int partner = 0; partner < 3; partner++)
       if (partner != clock && clock_ran(partner, last_edge - PARTNER_SETTLE_NS, up_to)) return 1'b1;
@@ -638,6 +643,21 @@ module parakou_rru_tb;
     early_noted[clock] = 1'b0;
     arm_port_check(clock, gap >= RESET_DEADLINE_NS, return_edge);
     if (reset_required[clock]) reset_windows[clock]++;
+    held_from[clock] = return_edge + STEPS_BACK + 1;
+    held_to[clock] = test_mode && gap >= CERTAIN_STOP_NS
+                     && partner_watched(clock, last_edge, last_edge + (gap < RESET_DEADLINE_NS ? gap : RESET_DEADLINE_NS))
+                     ? held_from[clock] + RESET_EDGES - 1 : -1;
+  endfunction
+
+  // in test mode a stop resets nothing, but own-stop detection holds released low from the third edge back for
+  // 19 cycles or more, and the handshakes of rx and reg are low with it, so that no transfer is made there
+  function automatic void held_outputs_check(input int clock, input longint edge_index, input bit handshakes_low,
+                                             input string outputs);
+    if (!test_mode || edge_index < held_from[clock] || edge_index > held_to[clock] || handshakes_low) return;
+    fail($sformatf("%s handshake outputs high at edge %0d after a %0.1f ns %s_clk stop in test mode, while released is low: %s",
+                   clock_name(clock), edge_index - held_from[clock] + STEPS_BACK + 2, reset_gap[clock],
+                   clock_name(clock), outputs), "held_in_test_mode");
+    held_to[clock] = -1;
   endfunction
 
   // to the 19th edge back, the strobes are at reset from the deadline or the third edge back, the handshakes
@@ -1307,6 +1327,9 @@ module parakou_rru_tb;
   bit held_valid = 1'b0;
   logic [31:0] held_data;
 
+  logic [31:0] last_record;
+  int record_takes [logic [31:0]];
+
   function automatic void take_record(input logic [31:0] word);
     readout_entry r;
     bit matched;
@@ -1316,6 +1339,9 @@ module parakou_rru_tb;
     end
     r = unrecorded.pop_front();
     records_taken++;
+    last_record = word;
+    if (record_takes.exists(word)) record_takes[word]++;
+    else record_takes[word] = 1;
     if (soak_on) note($sformatf("record 0x%08h for trigger %0d", word, r.index));
     if (word[29:28] !== r.set || word[27:20] !== r.tag)
       fail($sformatf("record 0x%08h for trigger %0d has set %0d tag 0x%02h, expected set %0d tag 0x%02h",
@@ -1371,6 +1397,8 @@ module parakou_rru_tb;
                                   res_data, csr_ack, csr_rdata, csr_err),
                         res_valid === 1'b1 && res_ready === 1'b1, csr_ack === 1'b1 && csr_ack_sampled === 1'b0,
                         res_valid === 1'b1 || csr_ack === 1'b1);
+    held_outputs_check(2, reg_edge, res_valid === 1'b0 && csr_ack === 1'b0,
+                       $sformatf("res_valid %b csr_ack %b", res_valid, csr_ack));
     if (soak_on) dropped_ack_check();
 
     if (!rst_n) begin
@@ -1552,6 +1580,7 @@ module parakou_rru_tb;
                                   seq_meas_valid, seq_meas_qubits),
                         seq_trig_valid === 1'b1 && seq_trig_ready === 1'b1, seq_meas_valid === 1'b1,
                         seq_trig_ready === 1'b1 || seq_meas_valid === 1'b1);
+    held_outputs_check(0, rx_edge, seq_trig_ready === 1'b0, $sformatf("seq_trig_ready %b", seq_trig_ready));
     if (soak_on && rx_stop_seen && seq_trig_ready !== 1'b0)
       fail("seq_trig_ready high while STATUS shows rx stopped on request", "port_in_reset");
     if (rx_reset_due && now >= reset_deadline[0]) begin
@@ -2144,6 +2173,7 @@ module parakou_rru_tb;
       reset_required[clock] = 1'b0;
       reset_deadline[clock] = -1.0e9;
       reset_check_last[clock] = -1;
+      held_to[clock] = -1;
       reset_gap[clock] = 0.0;
       early_noted[clock] = 1'b0;
       early_steps[clock] = 0;
