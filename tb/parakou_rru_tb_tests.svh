@@ -748,6 +748,39 @@
       if (records_taken - first != 3) fail($sformatf("%0d records after a reg_clk stop, expected 3", records_taken - first));
     end
 
+    // res_ready rises during a reg stop that a partner reports during the stop, with a record on offer. The
+    // kept port transfers it at the first edge back, once, and offers the next record after the reset
+    phase("record taken at the first edge after a reported reg stop");
+    for (int k = 0; k < 2; k++) begin
+      res_ready_low = 1'b1;
+      first = records_taken;
+      for (int n = 0; n < 2; n++) trigger(2'(n + k), 1'b0, '1);
+      do begin
+        @(posedge reg_clk);
+        #0.5;
+      end while (res_valid !== 1'b1);
+      offered = res_data;
+      repeat (k) begin
+        @(posedge reg_clk);
+        #0.5;
+      end
+      reg_stop_begin();
+      res_ready_low = 1'b0;
+      #(350.0 + 200.0 * k + REG_PERIOD - 1.5);
+      check_reg_stopped();
+      #1;
+      reg_stop_end();
+      @(posedge reg_clk);
+      #0.5;
+      if (records_taken - first != 1 || last_record !== offered)
+        fail($sformatf("record 0x%08h offered across a reported reg stop not taken at the first edge back", offered));
+      if (res_valid !== 1'b0) fail("res_valid did not fall at the first edge after a reported reg stop");
+      wait_quiet(20000.0, "record taken at the first edge after a reg stop");
+      if (records_taken - first != 2 || record_takes[offered] != 1)
+        fail($sformatf("%0d records after a record taken at the first edge after a reg stop, and 0x%08h taken %0d times, expected 2 and once",
+                       records_taken - first, offered, record_takes[offered]));
+    end
+
     // ready in random cycles, with active reset running
     load_pulses(3, 2);
     csr_write(ADDR_RESET_ENABLE, 32'hff);
@@ -1146,6 +1179,28 @@
     settle(3, "rx_clk and reg_clk stops in test mode, ground");
     expect_pulses(3, 1, 1, "pulse after rx_clk and reg_clk stops in test mode");
 
+    // triggers offered across rx stops in test mode, each stop right after the edge of a readout's sample
+    // LEN-1-m. Without the hold of released, seq_trig_ready would rise for the next trigger at the (m+1)th
+    // edge back, and a trigger taken there would get no record
+    phase("triggers offered across rx stops in test mode");
+    for (int m = 3; m <= 9; m += 3) begin
+      first = accepted_count;
+      for (int n = 0; n < 3; n++) trigger(2'(n), 1'b0, '1);
+      do begin
+        @(posedge rx_clk);
+        #0.5;
+      end while (accepted_count == first || rx_edge < unrecorded[$].last_edge - m);
+      rx_hold = 1'b1;
+      snapshot_rx();
+      #(250.0 + 50.0 * m + rx_period - 1.0);
+      check_rx_stopped();
+      #1;
+      rx_hold = 1'b0;
+      wait_quiet(20000.0, "triggers offered across an rx stop in test mode");
+      if (accepted_count != first + 3)
+        fail($sformatf("%0d of 3 triggers offered across an rx stop in test mode accepted", accepted_count - first));
+    end
+
     // an rx stop request drains rx and shows in STATUS, and rx serves again after the run request
     phase("rx stop requested in test mode");
     request_rx_stop();
@@ -1174,6 +1229,8 @@
   task automatic test_rx_stop_window();
     readout_entry r;
     int first;
+    int aborts_before;
+    int records_before;
     longint stop_edge;
     watchdog_ns = 600000.0;
     start_block();
@@ -1227,6 +1284,38 @@
       wait_quiet(20000.0, "rx stop after an accepting edge");
       trigger(2'd0, 1'b0, '0);
       wait_quiet(20000.0, "accepting edge, ground");
+    end
+
+    // seq_trig_valid rises after the edge that raised seq_trig_ready and stays high across an rx stop that a
+    // partner reports during the stop. The kept port takes the trigger at the first edge back, and it gets
+    // exactly one abort record and no pulse
+    phase("trigger offered across a reported rx stop");
+    for (int k = 0; k < 2; k++) begin
+      first = accepted_count;
+      aborts_before = aborts_taken;
+      records_before = records_taken;
+      hold_triggers = 1'b1;
+      trigger(2'(k + 1), 1'b1, labels_with(2 * k, EXCITED));
+      do begin
+        @(posedge rx_clk);
+        #0.5;
+      end while (seq_trig_ready !== 1'b1);
+      rx_hold = 1'b1;
+      hold_triggers = 1'b0;
+      snapshot_rx();
+      #(350.0 + 150.0 * k + rx_period - 1.0);
+      check_rx_stopped();
+      #1;
+      rx_hold = 1'b0;
+      @(posedge rx_clk);
+      #0.5;
+      if (accepted_count != first + 1 || last_taken_in_reset == null || last_taken_in_reset.index != first)
+        fail("trigger offered across a reported rx stop not taken at the first edge back");
+      if (seq_trig_ready !== 1'b0) fail("seq_trig_ready did not fall at the first edge after a reported rx stop");
+      wait_quiet(20000.0, "trigger offered across a reported rx stop");
+      if (aborts_taken - aborts_before != 1 || records_taken - records_before != 1)
+        fail($sformatf("%0d records, %0d of them aborts, for the trigger taken at the first edge after a reported rx stop, expected one abort",
+                       records_taken - records_before, aborts_taken - aborts_before));
     end
     finish_run(20000.0);
   endtask
