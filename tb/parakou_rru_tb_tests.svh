@@ -1169,8 +1169,12 @@
     #1000;
     csr_read(ADDR_STATUS, status);
     if (status[0] !== 1'b1) fail($sformatf("STATUS 0x%08h 1 us after an rx_clk stop in test mode, bit 0 should be high", status));
+    res_ready_low = 1'b1;
+    trigger(2'd1, 1'b0, '0);
+    while (res_valid !== 1'b1) @(posedge reg_clk);
     stop_reg_for(400.0);
     #1000;
+    res_ready_low = 1'b0;
     csr_check(ADDR_SCRATCH);
     csr_check(ADDR_READOUT_LEN);
     mark_counts();
