@@ -21,6 +21,7 @@ module parakou_rru_tb;
   localparam real RESET_DEADLINE_NS = 250.0;
   localparam int STEPS_BACK = 2;
   localparam int RESET_EDGES = 19;
+  localparam int RELEASE_HOLD_EDGES = 16;
   // in test mode every reset follows rst_n, so the 21 edges after rst_n do not apply there
   localparam int CHIP_RESET_EDGES = 21;
 
@@ -654,11 +655,12 @@ module parakou_rru_tb;
     held_from[clock] = return_edge + STEPS_BACK + 1;
     held_to[clock] = test_mode && gap >= CERTAIN_STOP_NS
                      && partner_watched(clock, last_edge, last_edge + (gap < RESET_DEADLINE_NS ? gap : RESET_DEADLINE_NS))
-                     ? held_from[clock] + RESET_EDGES - 1 : -1;
+                     ? held_from[clock] + RELEASE_HOLD_EDGES - 1 : -1;
   endfunction
 
-  // in test mode a stop resets nothing, but own-stop detection holds released low from the third edge back for
-  // 19 cycles or more, and the handshakes of rx and reg are low with it, so that no transfer is made there
+  // in test mode a stop resets nothing, but own-stop detection lowers released by the third edge back, and the
+  // release conditions must then hold for 16 cycles before it rises. The handshakes of rx and reg are low with
+  // it, so that no transfer is made there
   function automatic void held_outputs_check(input int clock, input longint edge_index, input bit handshakes_low,
                                              input string outputs);
     if (!test_mode || edge_index < held_from[clock] || edge_index > held_to[clock] || handshakes_low) return;
