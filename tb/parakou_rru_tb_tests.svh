@@ -1180,19 +1180,20 @@
     #1000;
     res_ready_low = 1'b0;
 
-    // the host holds a read of FREQ 0 across a reg_clk stop, so that its reply comes while released is low.
-    // The port holds the answer and raises csr_ack after the release
+    // the host holds a read of kernel word 0 of tone 0, the longest path, across a reg_clk stop, so that its
+    // reply comes while released is low. The port holds the answer and raises csr_ack after the release
     fork
-      csr_access(1'b0, ADDR_FREQ, '0, rdata, err, cycles, done);
+      csr_access(1'b0, ADDR_KERNEL, '0, rdata, err, cycles, done);
       begin
         wait (csr_req === 1'b1);
         repeat (3) @(posedge reg_clk);
         pause_reg_for(200.0);
       end
     join
-    if (!done || err || rdata !== freq_shadow[0])
-      fail($sformatf("read of FREQ 0 across a reg_clk stop in test mode: done %b err %b data 0x%08h", done, err, rdata));
-    note($sformatf("read of FREQ 0 across a reg_clk stop in test mode answered after %0d reg_clk cycles", cycles));
+    if (!done || err || rdata !== kernel_shadow[0][0])
+      fail($sformatf("read of kernel word 0 of tone 0 across a reg_clk stop in test mode: done %b err %b data 0x%08h",
+                     done, err, rdata));
+    note($sformatf("read across a reg_clk stop in test mode answered after %0d reg_clk cycles", cycles));
     csr_check(ADDR_SCRATCH);
     csr_check(ADDR_READOUT_LEN);
     mark_counts();
