@@ -566,7 +566,8 @@ module parakou_rru_tb;
   // the soak run reads a stop by the outcomes that the interface document states. A stop of 145 ns or
   // more resets its domain when a partner runs through it, and the reset is in place at the return when
   // rx or tx watched it for 165 ns or reg for 225 ns. Otherwise the first and second edges back can be
-  // steps, seen at the samples of edges 2 and 3, and the outputs are at reset from the fourth
+  // steps, seen at the samples of edges 2 and 3, and the outputs are at reset from the fourth, the port data
+  // from the fifth
   bit soak_on = 1'b0;
   localparam real SOAK_CERTAIN_NS = 145.0;
   localparam real SOAK_OWN_STOP_RUN_NS = 165.0;
