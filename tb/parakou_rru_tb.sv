@@ -522,7 +522,6 @@ module parakou_rru_tb;
   longint rx_stop_edge = -100000;
   bit rx_reset_due = 1'b0;
   bit rx_reset_certain = 1'b0;
-  bit rx_reset_exact = 1'b0;
   longint rx_release_edge = -100000;
   longint tx_return_edge = -100000;
   realtime tx_cut_until = -1.0e9;
@@ -1008,17 +1007,16 @@ module parakou_rru_tb;
     end
   endfunction
 
-  // reference is the last edge before the stop; exact when no edge has run since
-  function automatic void rx_reset_model(input bit certain, input bit aborts, input longint reference,
-                                         input bit exact);
+  // reference is the last edge before the stop
+  function automatic void rx_reset_model(input bit certain, input bit aborts, input longint reference);
     id_queue_t removed;
     pulse_request request;
+    // the rx domain reset clears the holding registers, so the points read 0 until the next readout's sums
+    // are taken. A reset that may not have come leaves them unknown
     for (int index = holding.size() - 1; index >= 0; index--)
-      if (holding[index].last_edge + HOLD_EDGES > reference) begin
-        if (!exact) points_known = 1'b0;
-        holding.delete(index);
-      end
-    if (held_readout != null && held_readout.last_edge + HOLD_EDGES > reference) points_known = 1'b0;
+      if (holding[index].last_edge + HOLD_EDGES > reference) holding.delete(index);
+    held_readout = null;
+    points_known = certain;
     foreach (unrecorded[index]) begin
       if (!unrecorded[index].complete || unrecorded[index].last_edge + DECISION_EDGES >= reference) begin
         if (aborts) unrecorded[index].abort_allowed = 1'b1;
@@ -1090,7 +1088,6 @@ module parakou_rru_tb;
     rx_return_edge = rx_edge + 1;
     rx_reset_due = chip_reset_time < rx_last_time;
     rx_reset_certain = reset_required[0];
-    rx_reset_exact = reset_required[0] && (soak_on ? strict_in_place[0] : gap >= RESET_DEADLINE_NS);
   endfunction
 
   function automatic void tx_gap(input real gap);
@@ -1596,7 +1593,7 @@ module parakou_rru_tb;
       fail("seq_trig_ready high while STATUS shows rx stopped on request", "port_in_reset");
     if (rx_reset_due && now >= reset_deadline[0]) begin
       rx_reset_due = 1'b0;
-      rx_reset_model(rx_reset_certain, 1'b1, rx_stop_edge, rx_reset_exact);
+      rx_reset_model(rx_reset_certain, 1'b1, rx_stop_edge);
     end
     rx_monitor();
     while (holding.size() > 0 && holding[0].last_edge + HOLD_EDGES <= rx_edge) begin
@@ -2024,7 +2021,7 @@ module parakou_rru_tb;
     rx_stop_seen = 1'b1;
     if (integrating.size() > 0) fail($sformatf("rx stopped on request with trigger %0d not drained", integrating[0].index));
     rx_disturb_edge = rx_edge;
-    rx_reset_model(1'b1, 1'b0, rx_edge, 1'b1);
+    rx_reset_model(1'b1, 1'b0, rx_edge);
   endtask
 
   task automatic request_rx_run();

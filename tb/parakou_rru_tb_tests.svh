@@ -1276,11 +1276,8 @@
       #1;
       rx_hold = 1'b0;
 
-      // the points keep the last readout that reached the holding registers, aborted or not
+      // the rx reset clears the points, whether the readout reached the holding registers before the stop or not
       read_when_served(ADDR_READOUT_LEN, 5000.0, "after an rx stop");
-      if ((stop_edge - r.last_edge >= HOLD_EDGES) != (held_readout == r))
-        fail($sformatf("bench: trigger %0d taken as held after a stop %0d cycles past its last sample", r.index,
-                       stop_edge - r.last_edge));
       check_point(k % TONES, $sformatf("rx stop %0d cycles after the last sample of trigger %0d: ",
                                        stop_edge - r.last_edge, r.index));
       hold_triggers = 1'b0;
