@@ -119,7 +119,7 @@
     strict_step_noted[clock] = 1'b0;
     strict_held_noted[clock] = 1'b0;
     strict_gap[clock] = gap;
-    if (clock == 0) strict_meas_seen = 0;
+    if (clock == 0) strict_meas_named = '0;
     if (!soak_on) return;
 
     // the bench's own reset model follows the same reading: a reset in place at the return, or one that
@@ -127,6 +127,7 @@
     reset_required[clock] = strict_required[clock];
     reset_deadline[clock] = strict_in_place[clock] ? $realtime - 0.5
                                                    : $realtime + (SOAK_STEP_SAMPLES - 1) * clock_period(clock) + 0.5;
+    arm_port_check(clock, strict_in_place[clock], return_edge);
     if (clock == 0) rx_reset_due = chip_reset_time < last_edge;
     gap_bins[clock][gap < SOAK_CERTAIN_NS ? 0 : gap < SOAK_IN_PLACE_REG_NS ? 1 : 2]++;
     counted_stops[clock]++;
@@ -134,45 +135,58 @@
     if (strict_in_place[clock]) in_place_stops[clock]++;
   endfunction
 
-  // a reset in place at the return leaves the outputs at reset from the first edge back to the 19th.
-  // A later reset lets the first and second edges back be steps, seen at the samples of edges 2 and 3,
-  // and the outputs are at reset from the fourth
-  function automatic void strict_outputs_check(input int clock, input longint edge_index, input bit at_reset,
-                                               input string outputs, input bit accepted, input bit launched,
-                                               input bit offered);
+  // a reset in place at the return leaves the strobes at reset from the first edge back to the 19th, and the
+  // port registers keep their values to the first edge back, fall there and clear their data at the second.
+  // A later reset lets the first and second edges back be steps, seen at the samples of edges 2 and 3. The
+  // strobes and the handshakes are at reset from the fourth, and the port data from the fifth
+  function automatic void strict_outputs_check(input int clock, input longint edge_index, input bit strobes_low,
+                                               input bit handshakes_low, input bit data_low, input string outputs,
+                                               input bit accepted, input bit launched, input bit offered);
     int back;
-    bit step;
     string name;
+    string what;
+    longint due;
     name = clock_name(clock);
     if (edge_index > strict_last[clock] || !rst_n || !soak_on) return;
     back = int'(edge_index - strict_last[clock]) + RESET_EDGES;
 
-    // seq_meas_valid high for one cycle at most at the first and second edges back of a stop that resets
-    // rx. Whether a shorter stop reset rx is known only from RESET_COUNT, so it is judged at the end
+    // seq_meas_valid can be high at the first and second edges back of a stop that resets rx, for one cycle
+    // for each completion that reached the sequencer before the reset, as in any other cycle. A qubit named at
+    // both edges is named twice for one completion. Whether a shorter stop reset rx is known only from
+    // RESET_COUNT, so it is judged at the end
     if (clock == 0 && back >= 2 && back <= SOAK_STEP_SAMPLES && launched && !strict_in_place[0]) begin
-      strict_meas_seen++;
-      if (strict_meas_seen == 2) begin
-        meas_twice = $sformatf("seq_meas_valid high at edges 1 and 2 after a %0.1f ns rx_clk stop, at %t",
-                               strict_gap[0], $realtime);
+      if ((seq_meas_qubits & strict_meas_named) != '0) begin
+        meas_twice = $sformatf("seq_meas_qubits names 0x%02h at edges 1 and 2 after a %0.1f ns rx_clk stop, at %t",
+                               seq_meas_qubits & strict_meas_named, strict_gap[0], $realtime);
         if (strict_required[0]) fail(meas_twice, "window_outcome");
         else meas_twice_pending++;
       end
+      strict_meas_named |= seq_meas_qubits;
     end
 
-    if (!strict_required[clock]) return;
-    if (!strict_in_place[clock] && back <= SOAK_STEP_SAMPLES) return;
-    step = !at_reset || accepted;
-    if (!step || strict_step_noted[clock] || strict_held_noted[clock]) return;
-    if (back == 1) begin
+    if (!strict_required[clock] || strict_step_noted[clock] || strict_held_noted[clock]) return;
+    what = "";
+    due = 0;
+    if (!strobes_low && (strict_in_place[clock] || back > SOAK_STEP_SAMPLES)) begin
+      what = "outputs not at reset";
+      due = strict_in_place[clock] ? strict_last[clock] - RESET_EDGES + 1 : strict_last[clock] - RESET_EDGES + 4;
+    end else if (!handshakes_low && edge_index >= handshake_low_from[clock]) begin
+      what = "handshake outputs still high";
+      due = handshake_low_from[clock];
+    end else if (!data_low && edge_index >= data_low_from[clock]) begin
+      what = "data outputs not 0";
+      due = data_low_from[clock];
+    end
+    if (what == "") return;
+    what = $sformatf("%s %s at edge %0d after a %0.1f ns %s_clk stop %s: %s%s", name, what, back, strict_gap[clock],
+                     name, strict_in_place[clock] ? "found in the stop" : "found after the return", outputs,
+                     !accepted ? "" : clock == 0 ? ", a trigger is accepted" : ", a record is taken");
+    if (strict_in_place[clock] && edge_index == due) begin
       strict_held_noted[clock] = 1'b1;
-      fail($sformatf("%s outputs not at reset at edge 1 after a %0.1f ns %s_clk stop found in the stop: %s", name,
-                     strict_gap[clock], name, outputs), "outputs_after_return");
+      fail(what, "outputs_after_return");
     end else begin
       strict_step_noted[clock] = 1'b1;
-      fail($sformatf("%s outputs not at reset at edge %0d after a %0.1f ns %s_clk stop %s: %s%s", name, back,
-                     strict_gap[clock], name, strict_in_place[clock] ? "found in the stop" : "found after the return",
-                     outputs, !accepted ? "" : clock == 0 ? ", a trigger is accepted" : ", a record is taken"),
-           "step_before_reset");
+      fail(what, "step_before_reset");
     end
   endfunction
 
@@ -492,7 +506,7 @@
       $display("SOAK stops of %s_clk: %0d under 145 ns, %0d from 145 to 225 ns, %0d longer, %0d found in the stop",
                clock_name(clock), gap_bins[clock][0], gap_bins[clock][1], gap_bins[clock][2], in_place_stops[clock]);
     $display("SOAK stops that began with both partners stopped: %0d", inside_stops);
-    $display("SOAK seq_meas_valid twice after an rx stop that may not have reset rx: %0d", meas_twice_unresolved);
+    $display("SOAK a qubit named twice after an rx stop that may not have reset rx: %0d", meas_twice_unresolved);
     $display("SOAK csr_ack raised at the second edge that sampled csr_req high: %0d times", ack_early_count);
     $display("SOAK longest access to a stopped domain: %0d reg_clk cycles", longest_stopped_access);
     if (miss_count.first(check))

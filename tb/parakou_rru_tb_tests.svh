@@ -69,8 +69,9 @@
     join_none
   endtask
 
-  // a stopped domain seen by a running partner is at reset from the deadline on; one whose partners
-  // were both stopped already keeps its outputs
+  // the port registers keep their values through a stop, also once a running partner has reset the domain,
+  // because the neighbour's clock is the stopped clock. The re-measurement strobe is at reset from the deadline
+  // on, and keeps its value too when both partners were stopped already or in test mode
   logic rx_kept [3];
   logic [TONES-1:0] rx_kept_qubits;
   logic [LINES-1:0] tx_kept_valid;
@@ -92,8 +93,12 @@
     outputs = $sformatf("ready %b meas %b 0x%02h, were %b %b 0x%02h", seq_trig_ready, seq_meas_valid, seq_meas_qubits,
                         rx_kept[0], rx_kept[1], rx_kept_qubits);
     if (stop_must_reset(0, rx_last_time)) begin
-      if (seq_trig_ready !== 1'b0 || seq_meas_valid !== 1'b0 || seq_meas_qubits !== '0)
-        fail($sformatf("rx outputs not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs), "stop_outputs");
+      if (seq_meas_valid !== 1'b0 || seq_meas_qubits !== '0)
+        fail($sformatf("rx strobe not at reset %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs),
+             "stop_outputs");
+      else if (seq_trig_ready !== rx_kept[0])
+        fail($sformatf("seq_trig_ready changed %0.0f ns into an rx_clk stop: %s", $realtime - rx_last_time, outputs),
+             "stop_outputs");
     end else if (test_mode || partners_stopped(0, rx_last_time)) begin
       kept_windows[0]++;
       if (seq_trig_ready !== rx_kept[0] || seq_meas_valid !== rx_kept[1] || seq_meas_qubits !== rx_kept_qubits)
@@ -109,18 +114,16 @@
   endfunction
 
   function automatic void check_tx_stopped();
+    string how;
     if (!rst_n || kept_resets[1] != chip_resets) return;
-    if (stop_must_reset(1, tx_last_time)) begin
-      if (drv_valid !== '0 || drv_data !== '0)
-        fail($sformatf("drive outputs not at reset %0.0f ns into a tx_clk stop: drv_valid 0x%h, was 0x%h",
-                       $realtime - tx_last_time, drv_valid, tx_kept_valid), "stop_outputs");
-    end else if (test_mode || partners_stopped(1, tx_last_time)) begin
+    if (stop_must_reset(1, tx_last_time)) how = "with tx reset";
+    else if (test_mode || partners_stopped(1, tx_last_time)) begin
       kept_windows[1]++;
-      if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
-        fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop %s: drv_valid 0x%h, was 0x%h",
-                       $realtime - tx_last_time, test_mode ? "in test mode" : "with both partners stopped", drv_valid,
-                       tx_kept_valid), "stop_outputs");
-    end
+      how = test_mode ? "in test mode" : "with both partners stopped";
+    end else return;
+    if (drv_valid !== tx_kept_valid || drv_data !== tx_kept_data)
+      fail($sformatf("drive outputs changed during a %0.0f ns tx_clk stop %s: drv_valid 0x%h, was 0x%h",
+                     $realtime - tx_last_time, how, drv_valid, tx_kept_valid), "stop_outputs");
   endfunction
 
   function automatic void snapshot_reg();
@@ -129,21 +132,16 @@
   endfunction
 
   function automatic void check_reg_stopped();
-    string outputs;
+    string how;
     if (!rst_n || kept_resets[2] != chip_resets) return;
-    outputs = $sformatf("res_valid %b csr_ack %b, were %b %b", res_valid, csr_ack, reg_kept[66], reg_kept[33]);
-    if (stop_must_reset(2, reg_last_time)) begin
-      if (res_valid !== 1'b0 || res_data !== '0 || csr_ack !== 1'b0 || csr_err !== 1'b0 || csr_rdata !== '0)
-        fail($sformatf("result and register outputs not at reset %0.0f ns into a reg_clk stop: %s",
-                       $realtime - reg_last_time, outputs), "stop_outputs");
-    end else if (test_mode || partners_stopped(2, reg_last_time)) begin
+    if (stop_must_reset(2, reg_last_time)) how = "with reg reset";
+    else if (test_mode || partners_stopped(2, reg_last_time)) begin
       kept_windows[2]++;
-      if (res_valid !== reg_kept[66] || csr_ack !== reg_kept[33] || (reg_kept[66] && res_data !== reg_kept[65:34])
-          || (reg_kept[33] && {csr_err, csr_rdata} !== reg_kept[32:0]))
-        fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop %s: %s",
-                       $realtime - reg_last_time, test_mode ? "in test mode" : "with both partners stopped", outputs),
-             "stop_outputs");
-    end
+      how = test_mode ? "in test mode" : "with both partners stopped";
+    end else return;
+    if ({res_valid, res_data, csr_ack, csr_err, csr_rdata} !== reg_kept)
+      fail($sformatf("result or register outputs changed during a %0.0f ns reg_clk stop %s: res_valid %b csr_ack %b, were %b %b",
+                     $realtime - reg_last_time, how, res_valid, csr_ack, reg_kept[66], reg_kept[33]), "stop_outputs");
   endfunction
 
   function automatic bit stop_must_reset(input int clock, input realtime last_edge);
@@ -750,6 +748,39 @@
       if (records_taken - first != 3) fail($sformatf("%0d records after a reg_clk stop, expected 3", records_taken - first));
     end
 
+    // res_ready rises during a reg stop that a partner reports during the stop, with a record on offer. The
+    // kept port transfers it at the first edge back, once, and offers the next record after the reset
+    phase("record taken at the first edge after a reported reg stop");
+    for (int k = 0; k < 2; k++) begin
+      res_ready_low = 1'b1;
+      first = records_taken;
+      for (int n = 0; n < 2; n++) trigger(2'(n + k), 1'b0, '1);
+      do begin
+        @(posedge reg_clk);
+        #0.5;
+      end while (res_valid !== 1'b1);
+      offered = res_data;
+      repeat (k) begin
+        @(posedge reg_clk);
+        #0.5;
+      end
+      reg_stop_begin();
+      res_ready_low = 1'b0;
+      #(350.0 + 200.0 * k + REG_PERIOD - 1.5);
+      check_reg_stopped();
+      #1;
+      reg_stop_end();
+      @(posedge reg_clk);
+      #0.5;
+      if (records_taken - first != 1 || last_record !== offered)
+        fail($sformatf("record 0x%08h offered across a reported reg stop not taken at the first edge back", offered));
+      if (res_valid !== 1'b0) fail("res_valid did not fall at the first edge after a reported reg stop");
+      wait_quiet(20000.0, "record taken at the first edge after a reg stop");
+      if (records_taken - first != 2 || record_takes[offered] != 1)
+        fail($sformatf("%0d records after a record taken at the first edge after a reg stop, and 0x%08h taken %0d times, expected 2 and once",
+                       records_taken - first, offered, record_takes[offered]));
+    end
+
     // ready in random cycles, with active reset running
     load_pulses(3, 2);
     csr_write(ADDR_RESET_ENABLE, 32'hff);
@@ -1070,6 +1101,10 @@
     int first;
     logic [31:0] status;
     realtime cut_before;
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
     phase("chip reset into test mode");
     chip_reset_in_mode(1'b1);
     #1000;
@@ -1138,8 +1173,27 @@
     #1000;
     csr_read(ADDR_STATUS, status);
     if (status[0] !== 1'b1) fail($sformatf("STATUS 0x%08h 1 us after an rx_clk stop in test mode, bit 0 should be high", status));
+    res_ready_low = 1'b1;
+    trigger(2'd1, 1'b0, '0);
+    while (res_valid !== 1'b1) @(posedge reg_clk);
     stop_reg_for(400.0);
     #1000;
+    res_ready_low = 1'b0;
+
+    // the host holds a read of kernel word 0 of tone 0, the longest path, across a reg_clk stop, so that its
+    // reply comes while released is low. The port holds the answer and raises csr_ack after the release
+    fork
+      csr_access(1'b0, ADDR_KERNEL, '0, rdata, err, cycles, done);
+      begin
+        wait (csr_req === 1'b1);
+        repeat (3) @(posedge reg_clk);
+        pause_reg_for(200.0);
+      end
+    join
+    if (!done || err || rdata !== kernel_shadow[0][0])
+      fail($sformatf("read of kernel word 0 of tone 0 across a reg_clk stop in test mode: done %b err %b data 0x%08h",
+                     done, err, rdata));
+    note($sformatf("read across a reg_clk stop in test mode answered after %0d reg_clk cycles", cycles));
     csr_check(ADDR_SCRATCH);
     csr_check(ADDR_READOUT_LEN);
     mark_counts();
@@ -1147,6 +1201,28 @@
     wait_quiet(20000.0, "rx_clk and reg_clk stops in test mode");
     settle(3, "rx_clk and reg_clk stops in test mode, ground");
     expect_pulses(3, 1, 1, "pulse after rx_clk and reg_clk stops in test mode");
+
+    // triggers offered across rx stops in test mode, each stop right after the edge of a readout's sample
+    // LEN-1-m. Without the hold of released, seq_trig_ready would rise for the next trigger at the (m+1)th
+    // edge back, and a trigger taken there would get no record
+    phase("triggers offered across rx stops in test mode");
+    for (int m = 3; m <= 9; m += 3) begin
+      first = accepted_count;
+      for (int n = 0; n < 3; n++) trigger(2'(n), 1'b0, '1);
+      do begin
+        @(posedge rx_clk);
+        #0.5;
+      end while (accepted_count == first || rx_edge < unrecorded[$].last_edge - m);
+      rx_hold = 1'b1;
+      snapshot_rx();
+      #(250.0 + 50.0 * m + rx_period - 1.0);
+      check_rx_stopped();
+      #1;
+      rx_hold = 1'b0;
+      wait_quiet(20000.0, "triggers offered across an rx stop in test mode");
+      if (accepted_count != first + 3)
+        fail($sformatf("%0d of 3 triggers offered across an rx stop in test mode accepted", accepted_count - first));
+    end
 
     // an rx stop request drains rx and shows in STATUS, and rx serves again after the run request
     phase("rx stop requested in test mode");
@@ -1176,6 +1252,8 @@
   task automatic test_rx_stop_window();
     readout_entry r;
     int first;
+    int aborts_before;
+    int records_before;
     longint stop_edge;
     watchdog_ns = 600000.0;
     start_block();
@@ -1198,11 +1276,8 @@
       #1;
       rx_hold = 1'b0;
 
-      // the points keep the last readout that reached the holding registers, aborted or not
+      // the rx reset clears the points, whether the readout reached the holding registers before the stop or not
       read_when_served(ADDR_READOUT_LEN, 5000.0, "after an rx stop");
-      if ((stop_edge - r.last_edge >= HOLD_EDGES) != (held_readout == r))
-        fail($sformatf("bench: trigger %0d taken as held after a stop %0d cycles past its last sample", r.index,
-                       stop_edge - r.last_edge));
       check_point(k % TONES, $sformatf("rx stop %0d cycles after the last sample of trigger %0d: ",
                                        stop_edge - r.last_edge, r.index));
       hold_triggers = 1'b0;
@@ -1229,6 +1304,38 @@
       wait_quiet(20000.0, "rx stop after an accepting edge");
       trigger(2'd0, 1'b0, '0);
       wait_quiet(20000.0, "accepting edge, ground");
+    end
+
+    // seq_trig_valid rises after the edge that raised seq_trig_ready and stays high across an rx stop that a
+    // partner reports during the stop. The kept port takes the trigger at the first edge back, and it gets
+    // exactly one abort record and no pulse
+    phase("trigger offered across a reported rx stop");
+    for (int k = 0; k < 2; k++) begin
+      first = accepted_count;
+      aborts_before = aborts_taken;
+      records_before = records_taken;
+      hold_triggers = 1'b1;
+      trigger(2'(k + 1), 1'b1, labels_with(2 * k, EXCITED));
+      do begin
+        @(posedge rx_clk);
+        #0.5;
+      end while (seq_trig_ready !== 1'b1);
+      rx_hold = 1'b1;
+      hold_triggers = 1'b0;
+      snapshot_rx();
+      #(350.0 + 150.0 * k + rx_period - 1.0);
+      check_rx_stopped();
+      #1;
+      rx_hold = 1'b0;
+      @(posedge rx_clk);
+      #0.5;
+      if (accepted_count != first + 1 || last_taken_in_reset == null || last_taken_in_reset.index != first)
+        fail("trigger offered across a reported rx stop not taken at the first edge back");
+      if (seq_trig_ready !== 1'b0) fail("seq_trig_ready did not fall at the first edge after a reported rx stop");
+      wait_quiet(20000.0, "trigger offered across a reported rx stop");
+      if (aborts_taken - aborts_before != 1 || records_taken - records_before != 1)
+        fail($sformatf("%0d records, %0d of them aborts, for the trigger taken at the first edge after a reported rx stop, expected one abort",
+                       records_taken - records_before, aborts_taken - aborts_before));
     end
     finish_run(20000.0);
   endtask
@@ -1516,7 +1623,8 @@
     settle(0, "rx back after tx, ground");
 
     // reg ignores tx until tx's count has moved again for 16 reg cycles, so with rx stopped no partner watches
-    // a reg stop from the 14th reg edge after tx returns from a 90 ns pause. the record on offer must stay
+    // a reg stop from the 14th reg edge after tx returns from a 90 ns pause. The record on offer must stay at
+    // the first edge back, where a stop reported during the stop would withdraw it
     phase("reg stop shortly after a tx_clk pause");
     res_ready_low = 1'b1;
     trigger(2'd1, 1'b0, '0);
@@ -1529,12 +1637,13 @@
     repeat (14) @(posedge reg_clk);
     #0.5;
     reg_stop_begin();
-    #280;
-    if (res_valid !== 1'b1 || res_data !== reg_kept[65:34])
-      fail($sformatf("record withdrawn 280 ns into a reg_clk stop that only a tx ignored after its pause could see: res_valid %b",
-                     res_valid));
-    #20;
+    #300;
     reg_stop_end();
+    @(posedge reg_clk);
+    #0.5;
+    if (res_valid !== 1'b1 || res_data !== reg_kept[65:34])
+      fail($sformatf("record withdrawn at the first edge after a reg_clk stop that only a tx ignored after its pause could see: res_valid %b",
+                     res_valid));
     #400;
     rx_hold = 1'b0;
     res_ready_low = 1'b0;
@@ -1758,7 +1867,7 @@
     csr_write(ADDR_RETRY_LIMIT, 32'd3);
 
     // rx keeps its clock while stopped on request, so its monitors still find a reg_clk stop with tx_clk
-    // stopped, and reg drops the record that it offers before its clock returns
+    // stopped. The result port keeps its record through the stop and withdraws it at the first edge back
     phase("reg_clk stop seen from rx stopped on request");
     res_ready_low = 1'b1;
     trigger(2'd0, 1'b0, '0);
@@ -1773,10 +1882,20 @@
         #0.5;
         reg_stop_begin();
         #(300.0 + REG_PERIOD - 1.5);
-        if (res_valid !== 1'b0 || csr_ack !== 1'b0)
-          fail("reg outputs not at reset in a 300 ns reg_clk stop seen only by rx stopped on request");
+        if ({res_valid, res_data, csr_ack, csr_err, csr_rdata} !== reg_kept)
+          fail($sformatf("result or register outputs changed in a 300 ns reg_clk stop seen only by rx stopped on request: res_valid %b csr_ack %b, were %b %b",
+                         res_valid, csr_ack, reg_kept[66], reg_kept[33]));
         #1;
         reg_stop_end();
+        @(posedge reg_clk);
+        #0.5;
+        if (res_valid !== 1'b0 || csr_ack !== 1'b0)
+          fail("result or register port not withdrawn at the first edge after a reg_clk stop seen only by rx stopped on request");
+        @(posedge reg_clk);
+        #0.5;
+        if (res_data !== '0 || csr_rdata !== '0 || csr_err !== 1'b0)
+          fail($sformatf("res_data 0x%08h, csr_rdata 0x%08h or csr_err %b not 0 at the second edge after a reg_clk stop seen only by rx stopped on request",
+                         res_data, csr_rdata, csr_err));
       end
     join
     res_ready_low = 1'b0;
