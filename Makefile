@@ -107,7 +107,7 @@ $(BUILD)/$(TOP).gds: $(BUILD)/final.def scripts/def_to_gds.py $(SRAM_LEFS)
 
 # checks
 early: $(BUILD)/placed.def
-	signoff run signoff/parakou_rru.toml --early $(BUILD)/placed.def --out build/signoff_early
+	signoff run signoff/parakou_rru.toml --early $(BUILD)/placed.def $(SIGNOFF_CORES:%=-j %) --out build/signoff_early
 
 check-floorplan: $(BUILD)/placed.def
 	CHECK_DEF=$(BUILD)/placed.def CHECK_PINS=flow/pins CHECK_ORDERS=doc/pins \
@@ -373,56 +373,117 @@ include tools/sim.mk
 include murphi/model.mk
 
 # continuous integration
-# The functional checks come first, then the flow at full size through
-# detailed placement with the early sign-off checks, the floorplan check and
-# the gate-level simulations, and then the flow through detailed routing with
-# the sign-off checks that read the routed layout. The stop soak of the
-# testbench runs last, so that its misses hide none of the other checks.
-.PHONY: ci ci-function ci-place ci-route soak ci-soak ci-soak-case
+# The jobs run side by side, each logging to build/ci, and their logs are
+# printed whole in a fixed order once all have ended, followed by a summary.
+# The flow holds 8 threads, so the other jobs get pinned counts that keep the
+# total near 15: sign-off's functional checks 4 cores, the proofs and the
+# placed checks 1 or 2 each, the soak 2 seeds at a time, and once routing ends
+# the routed checks 7 and each equivalence job 4.
+.PHONY: ci ci-function ci-proofs ci-place ci-route ci-equivalence soak soak-seed ci-soak ci-soak-case
 
-ci: ci-function ci-place ci-route ci-soak ci-soak-case
+CI_FUNCTION_CORES ?= 4
+CI_PLACE_CORES ?= 2
+CI_ROUTE_CORES ?= 7
+CI_JOBS := function proofs soak placement placed routing routed equivalence
+
+# job $(1) runs make $(2) into build/ci/$(1).log, and leaves its exit status
+# and seconds in build/ci/$(1).status
+ci_job = ( echo "ci: $(1) started"; begin=$$(date +%s); \
+	$(MAKE) --no-print-directory $(2) > build/ci/$(1).log 2>&1; status=$$?; \
+	echo "$$status $$(( $$(date +%s) - begin ))" > build/ci/$(1).status; \
+	if [ $$status -eq 0 ]; then echo "ci: $(1) passed"; else echo "ci: $(1) failed"; fi; exit $$status )
+
+ci:
+	rm -rf build/ci
+	mkdir -p build/ci
+	@begin=$$(date +%s); \
+	$(call ci_job,function,ci-function) & \
+	$(call ci_job,proofs,ci-proofs) & \
+	$(call ci_job,soak,ci-soak ci-soak-case) & \
+	( $(call ci_job,placement,place) && { \
+	    $(call ci_job,placed,ci-place) & \
+	    $(call ci_job,routing,route) && { \
+	        $(call ci_job,routed,ci-route) & \
+	        $(call ci_job,equivalence,ci-equivalence) & }; \
+	    wait; } ) & \
+	wait; \
+	for job in $(CI_JOBS); do \
+	    echo; echo "==== $$job"; \
+	    cat build/ci/$$job.log 2>/dev/null; \
+	done; \
+	echo; echo "==== summary"; \
+	failed=0; \
+	for job in $(CI_JOBS); do \
+	    if [ -f build/ci/$$job.status ]; then \
+	        read status seconds < build/ci/$$job.status; \
+	        if [ $$status -eq 0 ]; then verdict=passed; else verdict="FAILED ($$status)"; failed=$$((failed + 1)); fi; \
+	        printf "%-12s %-12s %3d:%02d  build/ci/%s.log\n" $$job "$$verdict" $$((seconds / 60)) $$((seconds % 60)) $$job; \
+	    else \
+	        printf "%-12s NOT RUN\n" $$job; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	seconds=$$(( $$(date +%s) - begin )); \
+	echo "ci: $$failed of $(words $(CI_JOBS)) jobs failed or not run, $$((seconds / 60)) min $$((seconds % 60)) s"; \
+	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
+	    --out build/signoff_function
+
+ci-proofs:
 	$(MAKE) proof-label-valid proof-label-valid-case proof-settle-count proof-settle-count-case proof-request-sync \
 	    proof-request-sync-case
 
+# early sign-off checks, the floorplan check and the gate-level simulations,
+# while the routing stages run
 ci-place: $(BUILD)/placed.def
-	$(MAKE) early check-floorplan check-floorplan-case
-	$(MAKE) scan-sim scan-sim-case scan-sim-macro-case xcheck-sim xcheck-sim-case
+	$(MAKE) early check-floorplan check-floorplan-case PNR_THREADS=$(CI_PLACE_CORES) SIGNOFF_CORES=$(CI_PLACE_CORES)
+	$(MAKE) scan-sim scan-sim-case scan-sim-macro-case xcheck-sim xcheck-sim-case PNR_THREADS=$(CI_PLACE_CORES)
 
-# flow through detailed routing, judged by the sign-off checks that read the
-# routed layout and take signoff/pending into account, and the routed netlist
-# proved equal to the RTL
+# sign-off checks that read the routed layout and take signoff/pending into account
 ci-route: $(BUILD)/final.def
-	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing --out build/signoff_ci
+	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing -j $(CI_ROUTE_CORES) \
+	    --out build/signoff_ci
+
+# the routed netlist proved equal to the RTL
+ci-equivalence: $(BUILD)/final.def
 	$(MAKE) equivalence equivalence-case
 
 # random clock stops of the testbench, one run a seed, judged by each run's verdict line and by
 # the simulator's exit status, which a failed assertion of the design sets
 SOAK_SEEDS ?= 1 2 3 4 5 6 7 8
 SOAK_ITERATIONS ?= 150
+SOAK_JOBS ?= 2
 
 soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
 	mkdir -p build/soak
+	rm -f $(SOAK_SEEDS:%=build/soak/seed_%.status)
+	printf '%s\n' $(SOAK_SEEDS) | xargs -P $(SOAK_JOBS) -I {} $(MAKE) -s --no-print-directory soak-seed SOAK_SEED={}
 	passed=0; failed=0; \
 	for seed in $(SOAK_SEEDS); do \
-	    $(BENCH_SIM) +test=stop_soak +seed=$$seed +iterations=$(SOAK_ITERATIONS) > build/soak/seed_$$seed.raw 2>&1; \
-	    status=$$?; \
-	    $(BENCH_QUIET) build/soak/seed_$$seed.raw > build/soak/seed_$$seed.log; \
-	    rm build/soak/seed_$$seed.raw; \
-	    if [ $$status -ne 0 ]; then \
-	        echo "SOAK MISS assertion in seed $$seed: the simulator ended with status $$status" >> build/soak/seed_$$seed.log; \
+	    if [ ! -f build/soak/seed_$$seed.status ]; then \
+	        echo "SOAK MISS run in seed $$seed: no exit status" >> build/soak/seed_$$seed.log; \
 	    fi; \
 	    echo "seed $$seed"; \
 	    grep -E "^SOAK (MISS|check|[0-9])" build/soak/seed_$$seed.log; \
-	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" build/soak/seed_$$seed.log && ! grep -q "BENCH FAIL" build/soak/seed_$$seed.log; \
+	    if [ "$$(cat build/soak/seed_$$seed.status 2>/dev/null)" = 0 ] && grep -q "^BENCH PASS" build/soak/seed_$$seed.log \
+	        && ! grep -q "BENCH FAIL" build/soak/seed_$$seed.log; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "misses by check:"; \
 	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(SOAK_SEEDS:%=build/soak/seed_%.log) | sort | uniq -c; \
 	echo "soak: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+soak-seed:
+	$(BENCH_SIM) +test=stop_soak +seed=$(SOAK_SEED) +iterations=$(SOAK_ITERATIONS) > build/soak/seed_$(SOAK_SEED).raw 2>&1; \
+	status=$$?; \
+	$(BENCH_QUIET) build/soak/seed_$(SOAK_SEED).raw > build/soak/seed_$(SOAK_SEED).log; \
+	rm build/soak/seed_$(SOAK_SEED).raw; \
+	if [ $$status -ne 0 ]; then \
+	    echo "SOAK MISS assertion in seed $(SOAK_SEED): the simulator ended with status $$status" >> build/soak/seed_$(SOAK_SEED).log; \
+	fi; \
+	echo $$status > build/soak/seed_$(SOAK_SEED).status
 
 # The soak's misses in CI must be exactly those that signoff/pending lists
 # under soak, by check and count, so that a new miss or a fixed one shows.
