@@ -375,21 +375,23 @@ include murphi/model.mk
 # continuous integration
 # The jobs run side by side, each logging to build/ci, and their logs are
 # printed whole in a fixed order once all have ended, followed by a summary.
-# The flow holds 8 threads, so the other jobs get pinned counts that keep the
-# total near 15: sign-off's functional checks 4 cores, the proofs and the
-# placed checks 1 or 2 each, the soak 2 seeds at a time, and once routing ends
-# the routed checks 7 and each equivalence job 4.
+# The flow holds 8 threads, and beside it the functional sign-off checks take
+# 4 cores, the proofs 1, the soak 2 seeds at a time and the placed checks 2.
+# Once routing ends, the routed sign-off checks take 11 and the equivalence
+# jobs 4. The jobs off the path through the flow and the routed checks run
+# at a lower priority, so that other work on the machine slows them first.
 .PHONY: ci ci-function ci-proofs ci-place ci-route ci-equivalence soak soak-seed ci-soak ci-soak-case
 
 CI_FUNCTION_CORES ?= 4
 CI_PLACE_CORES ?= 2
-CI_ROUTE_CORES ?= 7
+CI_ROUTE_CORES ?= 11
+CI_BACKGROUND := nice -n 10
 CI_JOBS := function proofs soak placement placed routing routed equivalence
 
 # job $(1) runs make $(2) into build/ci/$(1).log, and leaves its exit status
 # and seconds in build/ci/$(1).status
 ci_job = ( echo "ci: $(1) started"; begin=$$(date +%s); \
-	$(MAKE) --no-print-directory $(2) > build/ci/$(1).log 2>&1; status=$$?; \
+	$(3) $(MAKE) --no-print-directory $(2) > build/ci/$(1).log 2>&1; status=$$?; \
 	echo "$$status $$(( $$(date +%s) - begin ))" > build/ci/$(1).status; \
 	if [ $$status -eq 0 ]; then echo "ci: $(1) passed"; else echo "ci: $(1) failed"; fi; exit $$status )
 
@@ -397,14 +399,14 @@ ci:
 	rm -rf build/ci
 	mkdir -p build/ci
 	@begin=$$(date +%s); \
-	$(call ci_job,function,ci-function) & \
-	$(call ci_job,proofs,ci-proofs) & \
-	$(call ci_job,soak,ci-soak ci-soak-case) & \
+	$(call ci_job,function,ci-function,$(CI_BACKGROUND)) & \
+	$(call ci_job,proofs,ci-proofs,$(CI_BACKGROUND)) & \
+	$(call ci_job,soak,ci-soak ci-soak-case,$(CI_BACKGROUND)) & \
 	( $(call ci_job,placement,place) && { \
-	    $(call ci_job,placed,ci-place) & \
+	    $(call ci_job,placed,ci-place,$(CI_BACKGROUND)) & \
 	    $(call ci_job,routing,route) && { \
 	        $(call ci_job,routed,ci-route) & \
-	        $(call ci_job,equivalence,ci-equivalence) & }; \
+	        $(call ci_job,equivalence,ci-equivalence,$(CI_BACKGROUND)) & }; \
 	    wait; } ) & \
 	wait; \
 	for job in $(CI_JOBS); do \
