@@ -64,6 +64,19 @@ module tx_core #(
     .read_data     (read_data)
   );
 
+  // request words beside the bridge
+  // loaded with each request and held until the next one, which waits for this
+  // one's answer, so the table and the players take whole words from one place
+  logic [8:0]  request_address;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk) begin
+    if (bus_valid) begin
+      request_address <= bus_addr[8:0];
+      request_wdata <= bus_wdata;
+    end
+  end
+
   pulse_table #(
     .ENTRIES    (ENTRIES),
     .INDEX_BITS (INDEX_BITS)
@@ -72,8 +85,8 @@ module tx_core #(
     .keep_rst_n (keep_rst_n),
     .released   (released),
     .request    (entry_request),
-    .index      (bus_addr[INDEX_BITS-1:0]),
-    .wdata      (bus_wdata[15:0]),
+    .index      (request_address[INDEX_BITS-1:0]),
+    .wdata      (request_wdata[15:0]),
     .entries    (entries)
   );
 
@@ -105,8 +118,8 @@ module tx_core #(
       .load_accept    (load_accept[l]),
       .read_request   (read_request[l]),
       .read_done      (read_done[l]),
-      .memory_address (bus_addr[8:0]),
-      .memory_wdata   (bus_wdata),
+      .memory_address (request_address),
+      .memory_wdata   (request_wdata),
       .read_data      (read_data[l]),
       .idle           (line_idle[l]),
       .slot_busy      (slot_busy[l]),
