@@ -21,6 +21,12 @@ BENCH_SIM = $(SIM) sim $(SIM_OPTIONS) -v $(SIM_CELLS)/primitives.v -v $(SIM_CELL
 	$(SRAMS:%=$(SRAM_DIR)/verilog/%.v) $(RTL) $(BENCH_FILES) +incdir+tb --timescale 1ns/1ps --top parakou_rru_tb
 BENCH_QUIET = grep -v -E "^ +[0-9]+ (Reading|Writing) "
 
+# late-report bench on the RTL, one thread a run
+LATE_FILES = model/parakou_rru_ref_pkg.sv tb/parakou_rru_tb_pkg.sv tests/late_report/late_report_tb.sv
+LATE_SIM = $(SIM) sim --threads 1 --build-threads 1 $(SIM_OPTIONS) -v $(SIM_CELLS)/primitives.v \
+	-v $(SIM_CELLS)/sky130_fd_sc_hd.v $(SRAMS:%=$(SRAM_DIR)/verilog/%.v) $(RTL) $(LATE_FILES) +incdir+tb \
+	+incdir+tests/late_report --timescale 1ns/1ps --top late_report_tb
+
 # netlist of a layout, without taps, fill and decaps
 build/scan/%.v: build/flow/%.def scripts/scan_shift_sim.tcl
 	mkdir -p $(@D)
