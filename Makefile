@@ -423,6 +423,31 @@ soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
 	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(SOAK_SEEDS:%=build/soak/seed_%.log) | sort | uniq -c; \
 	echo "soak: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+	$(MAKE) late-report LATE_SEEDS="$(LATE_SOAK_SEEDS)" LATE_OUT=build/soak/late_report
+
+# late reports: one run a seed, each with a stop whose report lands in the last cycle of the stop or
+# after the return, and the first gated edge after the report modelled by the twins of the bench.
+# A run passes on its verdict line and the simulator's exit status. LATE_FLAGS=+inject=0 runs the same
+# stops without the torn edge.
+LATE_SEEDS ?= $(shell seq 1 24)
+LATE_SOAK_SEEDS ?= $(shell seq 101 300)
+LATE_JOBS ?= 4
+LATE_FLAGS ?=
+LATE_OUT ?= build/late_report
+
+.PHONY: late-report
+
+late-report: $(RTL) $(LATE_FILES) $(wildcard tb/*.svh) $(wildcard tests/late_report/*) scripts/late_report_seed
+	rm -rf $(LATE_OUT)
+	mkdir -p $(LATE_OUT)
+	printf '%s\n' $(LATE_SEEDS) | LATE_SIM="$(LATE_SIM)" LATE_FLAGS="$(LATE_FLAGS)" LATE_OUT=$(LATE_OUT) \
+	    xargs -P $(LATE_JOBS) -n 1 scripts/late_report_seed | sort -k 4 -n > $(LATE_OUT)/verdicts.txt
+	cat $(LATE_OUT)/verdicts.txt
+	echo "misses by check:"
+	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(LATE_OUT)/seed_*.log | sort | uniq -c
+	passed=$$(grep -c "^LATE PASS" $(LATE_OUT)/verdicts.txt); failed=$$(grep -c "^LATE FAIL" $(LATE_OUT)/verdicts.txt); \
+	echo "late-report: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -eq $(words $(LATE_SEEDS))
 
 # The soak's misses in CI must be exactly those that signoff/pending lists
 # under soak, by check and count, so that a new miss or a fixed one shows.
