@@ -429,7 +429,7 @@ module late_report_tb;
   // pins or the host raised csr_req for some kind of access. The stop then starts so that one such
   // step is due at the torn edge.
 
-  localparam int MAX_OFFSET = 60;
+  localparam int MAX_OFFSET = 40;
 
   int target_clock = 0;
   bit learning = 1'b0;
@@ -439,11 +439,14 @@ module late_report_tb;
   longint anchor_edge [];
   int anchor_changes [];
   int pair_count [longint];
-  localparam int REQUEST_KINDS = 10;
-  string request_kind_name [REQUEST_KINDS] = '{"a local write", "a local read", "an rx register write",
-                                               "a frequency write", "a kernel write", "a boundary write",
-                                               "an rx read", "a pulse entry write", "a pulse memory write",
-                                               "a tx read"};
+  localparam int REQUEST_KINDS = 13 + TONES;
+  string request_kind_name [REQUEST_KINDS] = '{"a local write", "a local read", "a READOUT_LEN write",
+                                               "a RESET_ENABLE write", "a RETRY_LIMIT write", "a RESET_STATUS write",
+                                               "a kernel write", "a boundary write", "an rx read",
+                                               "a pulse entry write", "a pulse memory write", "a tx read",
+                                               "an unmapped access", "a FREQ 0 write", "a FREQ 1 write",
+                                               "a FREQ 2 write", "a FREQ 3 write", "a FREQ 4 write", "a FREQ 5 write",
+                                               "a FREQ 6 write", "a FREQ 7 write"};
   int readout_anchor;
   int request_anchor;
   longint key_walk;
@@ -519,49 +522,80 @@ module late_report_tb;
   always @(posedge tx_clk) #0.01 kept_edge(1);
   always @(posedge reg_clk) #0.01 kept_edge(2);
   function automatic int request_kind(input bit write, input logic [15:0] address);
+    if (!address_mapped(address)) return 12;
     if (address < ADDR_READOUT_LEN) return write ? 0 : 1;
     if (address_domain(address) == 1) begin
-      if (!write) return 6;
-      if (address >= ADDR_BOUNDARY) return 5;
-      if (address >= ADDR_KERNEL) return 4;
-      return address >= ADDR_FREQ ? 3 : 2;
+      if (!write) return 8;
+      if (address >= ADDR_BOUNDARY) return 7;
+      if (address >= ADDR_KERNEL) return 6;
+      if (address >= ADDR_FREQ) return 13 + int'(address - ADDR_FREQ);
+      return 2 + int'(address - ADDR_READOUT_LEN);
     end
-    if (!write) return 9;
-    return address >= ADDR_PULSE_MEMORY ? 8 : 7;
+    if (!write) return 11;
+    return address >= ADDR_PULSE_MEMORY ? 10 : 9;
   endfunction
 
   always @(posedge csr_req) if (learning) anchor_moved(request_anchor + request_kind(csr_we, csr_addr));
 
+  // registers of the same name in every tone, line or channel form one group, and so do the write
+  // controls of one memory, so that groups with many members are not aimed at more often
+  function automatic string register_group(input string name);
+    string group;
+    int depth;
+    group = "";
+    depth = 0;
+    foreach (name[index]) begin
+      if (name[index] == "[") depth++;
+      else if (name[index] == "]") depth--;
+      else if (depth == 0) group = {group, string'(name[index])};
+    end
+    for (int index = 0; index + 8 <= group.len(); index++)
+      if (group.substr(index, index + 7) == ".u_macro") return group.substr(0, index + 7);
+    return group;
+  endfunction
+
   // a step that followed its anchor at the same distance, at least the torn edge's number of edges
-  // on, twice and after at least a tenth of the anchor's moves
+  // on, twice and after at least half of the anchor's moves, or failing that a quarter. The nearest
+  // such anchor is taken, since periodic traffic ties far ones to the step by chance. Registers that
+  // move at most edges, such as those that take the pins, are neither anchors nor aims.
   function automatic bit choose_step(input int least, output int anchor, output int target, output int offset);
-    real best_score [int];
-    int best_anchor [int];
     int best_offset [int];
+    int best_anchor [int];
     int targets [$];
     int count;
     int candidate;
     int distance;
     int moved;
-    real score;
-    if (pair_count.first(key_walk))
-      do begin
-        count = pair_count[key_walk];
-        candidate = int'(key_walk >> 32);
-        moved = int'((key_walk >> 8) & 24'hffffff);
-        distance = int'(key_walk & 8'hff);
-        score = real'(count) / real'(anchor_changes[candidate]);
-        if (count < 2 || distance < least || score < 0.1) continue;
-        if (!best_score.exists(moved)) targets.push_back(moved);
-        if (!best_score.exists(moved) || score > best_score[moved]
-            || (score == best_score[moved] && distance < best_offset[moved])) begin
-          best_score[moved] = score;
-          best_anchor[moved] = candidate;
-          best_offset[moved] = distance;
-        end
-      end while (pair_count.next(key_walk));
+    string group;
+    string groups [$];
+    int group_members [string][$];
+    for (int tier = 0; tier < 2 && targets.size() == 0; tier++) begin
+      best_offset.delete();
+      if (pair_count.first(key_walk))
+        do begin
+          count = pair_count[key_walk];
+          candidate = int'(key_walk >> 32);
+          moved = int'((key_walk >> 8) & 24'hffffff);
+          distance = int'(key_walk & 8'hff);
+          if (count < 2 || distance < least || anchor_changes[candidate] * 3 > target_edges
+              || anchor_changes[moved] * 3 > target_edges
+              || real'(count) / real'(anchor_changes[candidate]) < (tier == 0 ? 0.5 : 0.25))
+            continue;
+          if (!best_offset.exists(moved)) targets.push_back(moved);
+          if (!best_offset.exists(moved) || distance < best_offset[moved]) begin
+            best_anchor[moved] = candidate;
+            best_offset[moved] = distance;
+          end
+        end while (pair_count.next(key_walk));
+    end
     if (targets.size() == 0) return 1'b0;
-    target = targets[random_range(0, targets.size() - 1)];
+    foreach (targets[index]) begin
+      group = register_group(kept_name[targets[index]]);
+      if (!group_members.exists(group)) groups.push_back(group);
+      group_members[group].push_back(targets[index]);
+    end
+    group = groups[random_range(0, groups.size() - 1)];
+    target = group_members[group][random_range(0, group_members[group].size() - 1)];
     anchor = best_anchor[target];
     offset = best_offset[target];
     return 1'b1;

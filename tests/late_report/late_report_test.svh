@@ -43,6 +43,10 @@
     int cycles;
     bit done;
     if (channel_stuck[address_domain(address)]) return;
+    if (address == ADDR_RESET_STATUS) begin
+      clear_failed_bits(data, queue_repeat);
+      return;
+    end
     if (!tracked.exists(address)) begin
       if (!expected_read(address, earlier)) earlier = 'x;
       tracked[address] = earlier;
@@ -63,6 +67,43 @@
       end
       note($sformatf("write of 0x%08h to %s %s", data, address_name(address), done ? "ended with csr_err" : "was withdrawn"));
     end
+  endtask
+
+  // a write of 1s to failed bits of RESET_STATUS, with the bits read just before it
+  logic [TONES-1:0] failed_before [$];
+
+  task automatic clear_failed_bits(input logic [31:0] data, input bit queue_repeat);
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
+    csr_access(1'b0, ADDR_RESET_STATUS, '0, rdata, err, cycles, done);
+    if (!done || err) rdata = 'x;
+    csr_access(1'b1, ADDR_RESET_STATUS, data, rdata, err, cycles, done);
+    if (done && !err) shadow_write(ADDR_RESET_STATUS, data);
+    else begin
+      note($sformatf("write of 0x%08h to RESET_STATUS %s", data, done ? "ended with csr_err" : "was withdrawn"));
+      if (queue_repeat) begin
+        repeat_address.push_back(ADDR_RESET_STATUS);
+        repeat_data.push_back(data);
+        failed_before.push_back(rdata[16 +: TONES]);
+      end
+    end
+  endtask
+
+  // the failed bits that a failed clear names are all cleared or all as before
+  task automatic judge_clear(input logic [31:0] data, input logic [TONES-1:0] failed_then);
+    logic [31:0] rdata;
+    logic [TONES-1:0] named;
+    bit err;
+    int cycles;
+    bit done;
+    csr_access(1'b0, ADDR_RESET_STATUS, '0, rdata, err, cycles, done);
+    if (!done || err || $isunknown(failed_then)) return;
+    named = rdata[16 +: TONES] & data[16 +: TONES];
+    if (named !== '0 && named !== (failed_then & data[16 +: TONES]))
+      fail($sformatf("a clear of failed bits 0x%02h that ended with csr_err left them 0x%02h, from 0x%02h",
+                     data[16 +: TONES], rdata[16 +: TONES], failed_then), "config_torn");
   endtask
 
   // a register or word holds its last written value, or the value of a write that failed since
@@ -111,16 +152,23 @@
     endcase
   endfunction
 
-  // while no trigger is taken every configuration register and the free memory words are written
+  // while no trigger is taken every configuration register and the free memory words are written,
+  // two in three of them in the domain that stops
+  int config_domain = 1;
+
   function automatic logic [15:0] config_address();
-    case (random_range(0, 9))
+    int pick;
+    pick = random_range(0, 9);
+    if (random_range(0, 2) != 0)
+      pick = config_domain == 1 ? random_range(0, 5) : config_domain == 2 ? random_range(6, 7) : random_range(8, 9);
+    case (pick)
       0: return ADDR_READOUT_LEN;
       1: return ADDR_RESET_ENABLE;
-      2: return ADDR_RETRY_LIMIT;
+      2: return random_range(0, 1) ? ADDR_RETRY_LIMIT : ADDR_RESET_STATUS;
       3: return ADDR_FREQ + 16'(random_range(0, TONES - 1));
-      4: return ADDR_PULSE + 16'(2 * random_range(6, 7) + random_range(0, 1));
-      5: return ADDR_KERNEL + 16'(256 * random_range(0, TONES - 1) + random_range(64, 255));
-      6: return ADDR_BOUNDARY + 16'(random_range(128, 255));
+      4: return ADDR_KERNEL + 16'(256 * random_range(0, TONES - 1) + random_range(64, 255));
+      5: return ADDR_BOUNDARY + 16'(random_range(128, 255));
+      6: return ADDR_PULSE + 16'(2 * random_range(6, 7) + random_range(0, 1));
       7: return ADDR_PULSE_MEMORY + 16'(512 * random_range(0, 3) + random_range(300, 511));
       8: return ADDR_CLOCK_CONTROL;
       default: return ADDR_SCRATCH;
@@ -131,6 +179,7 @@
     if (address == ADDR_READOUT_LEN) return 32'(random_range(32, 64));
     if (address == ADDR_RESET_ENABLE) return 32'(random_range(0, 63));
     if (address == ADDR_RETRY_LIMIT) return 32'(random_range(1, 15));
+    if (address == ADDR_RESET_STATUS) return {8'd0, 8'(random_range(0, 255)), 16'd0};
     if (address == ADDR_CLOCK_CONTROL) return 32'd0;
     if (address >= ADDR_PULSE && address < ADDR_PULSE + 2 * TONES)
       return {16'd0, 8'(random_range(0, 40)), 8'(random_range(0, 255))};
@@ -303,6 +352,11 @@
     while (repeat_address.size() > 0) begin
       address = repeat_address.pop_front();
       data = repeat_data.pop_front();
+      if (address == ADDR_RESET_STATUS) begin
+        judge_clear(data, failed_before.pop_front());
+        if (!channel_stuck[1]) csr_write_retry(ADDR_RESET_STATUS, data);
+        continue;
+      end
       if (!tracked_open[address] || channel_stuck[address_domain(address)]) continue;
       late_read(address, "read before the repeat of a failed write", served);
       tries = 0;
@@ -313,6 +367,7 @@
       if (tracked_open[address]) begin
         repeat_address.delete();
         repeat_data.delete();
+        failed_before.delete();
         fail($sformatf("write of 0x%08h to %s failed 20 times after the stop", data, address_name(address)), "channel_stuck");
       end
     end
@@ -367,7 +422,8 @@
     end
     // qubits 6 and 7 play no pulse, so their entries are free for writes during traffic
     csr_write(ADDR_RESET_ENABLE, 32'h3f);
-    csr_write(ADDR_RETRY_LIMIT, 32'd3);
+    // a retry limit of 1 lets excited re-measurements set failed bits
+    csr_write(ADDR_RETRY_LIMIT, 32'd1);
     csr_write(ADDR_SCRATCH, random_word());
   endtask
 
@@ -418,11 +474,12 @@
     run_seed = seed;
     clock = seed % 3;
     if ($value$plusargs("clock=%s", clock_text)) clock = clock_text == "rx" ? 0 : clock_text == "tx" ? 1 : 2;
-    kind = random_range(0, 3) == 0;
+    kind = random_range(0, 2) == 0;
     if ($value$plusargs("kind=%s", kind_text)) kind = kind_text == "config";
     slow = clock != 2 && kind == 0 && random_range(0, 3) == 0;
     if ($value$plusargs("slow=%d", slow)) slow = slow && clock != 2;
-    bin = random_range(0, clock == 2 ? 1 : clock == 1 && !slow ? 2 : 3);
+    // a report after the third edge back must meet the own-stop reset, so few runs aim there
+    bin = random_range(0, 9) == 0 && clock != 2 && (clock == 0 || slow) ? 3 : random_range(0, clock == 2 ? 1 : 2);
     void'($value$plusargs("bin=%d", bin));
     // most runs aim at a learned step, the others at an event of the traffic
     anchor = random_range(0, 3) != 0 ? -1 : kind == 1 ? (clock == 0 ? 2 : 1) : random_range(0, clock == 1 ? 4 : 3);
@@ -443,8 +500,14 @@
     read_reset_count(count_before);
 
     res_ready_random = 1'b1;
+    if (kind == 1) begin
+      // two excited readouts in a row set the failed bits that the clears of RESET_STATUS meet
+      for (int n = 0; n < 3; n++) trigger(2'(n % 2), 1'b1, 20'h00fff);
+      wait_quiet(40000.0, "readouts before the configuration writes");
+    end
     if (kind == 0) start_traffic(2, 2, 1'b1);
     config_traffic = kind == 1;
+    config_domain = clock == 0 ? 1 : clock == 1 ? 2 : 0;
     late_traffic_on = 1'b1;
     fork
       late_traffic();
