@@ -428,10 +428,10 @@ soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
 # late reports: one run a seed, each with a stop whose report lands in the last cycle of the stop or
 # after the return, and the first gated edge after the report modelled by the twins of the bench.
 # A run passes on its verdict line and the simulator's exit status. LATE_FLAGS=+inject=0 runs the same
-# stops without the torn edge.
+# stops without the torn edge. Each run keeps about two cores busy, so two run at a time.
 LATE_SEEDS ?= $(shell seq 1 24)
 LATE_SOAK_SEEDS ?= $(shell seq 101 300)
-LATE_JOBS ?= 4
+LATE_JOBS ?= 2
 LATE_FLAGS ?=
 LATE_OUT ?= build/late_report
 

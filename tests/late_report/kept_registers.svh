@@ -1,11 +1,7 @@
-// Kept registers of the late-report window, with their hierarchical paths below the
-// design's top and their widths, at TONES = 8. Domains are 0 rx, 1 tx and 2 reg.
-//
-// KEPT names a register that no domain reset clears and that can take a step at the
-// first gated edge after a late report. SOURCE names a domain-reset register that
-// feeds the D input or enable of a kept register. TRIGGER_TAKEN and RECORD_TAKEN name
-// the kept register whose step the sequencer or the host sees at the trigger or
-// result port.
+// Kept registers of the late-report window below the design's top, at TONES = 8, with their
+// widths. The domain is 0 for rx, 1 for tx and 2 for reg. KEPT names a register that no domain
+// reset clears, SOURCE a domain-reset register that feeds one of them, and TRIGGER_TAKEN and
+// RECORD_TAKEN the kept register whose step the sequencer or the host sees at its port.
 
 // trigger port register and descriptor queue
 `KEPT(0, u_rx_core.u_readout_controller.trigger_accepted, 1)

@@ -81,7 +81,6 @@ module late_report_tb;
   wire [2:0] dut_clear_n = {dut.u_clock_reset_control.u_reg.gate_clear_n, dut.u_clock_reset_control.u_tx.gate_clear_n,
                             dut.u_clock_reset_control.u_rx.gate_clear_n};
   wire [2:0] dut_open = {dut.reg_released, dut.tx_released, dut.rx_released};
-  wire [2:0] dut_gclk = {dut.reg_gclk, dut.tx_gclk, dut.rx_gclk};
   logic [2:0] twin_clear_n = 3'b111;
 
   initial begin
@@ -120,13 +119,13 @@ module late_report_tb;
       kept_name.push_back(`"path`"); \
       kept_domain.push_back(domain); \
       kept_width.push_back(width); \
-      if ($bits(dut.path) != width) \
+      if ($bits(dut.path) != width || width > KEPT_BITS) \
         fail($sformatf("kept register %s has %0d bits, the list gives %0d", `"path`", $bits(dut.path), width), "kept_list");
     `define SOURCE(domain, path, width) \
       source_name.push_back(`"path`"); \
       source_domain.push_back(domain); \
       source_width.push_back(width); \
-      if ($bits(dut.path) != width) \
+      if ($bits(dut.path) != width || width > KEPT_BITS) \
         fail($sformatf("source register %s has %0d bits, the list gives %0d", `"path`", $bits(dut.path), width), "kept_list");
     `define TRIGGER_TAKEN(path) trigger_taken_name = `"path`";
     `define RECORD_TAKEN(path) record_taken_name = `"path`";
@@ -407,7 +406,7 @@ module late_report_tb;
                                inject ? "" : " in the twins only",
                                aimed_target < 0 ? "" : kept_late[aimed_target] !== kept_dut[aimed_target]
                                                      || kept_mixed[aimed_target] !== kept_dut[aimed_target]
-                                                       ? ", the aimed step was due" : ", the aimed step was not due");
+                                                       ? ", the aimed register differs" : ", the aimed register is the same in all three");
     $display("LATE window %s at %0.3f ns (report at %0.3f ns)", window_summary, $realtime, report);
 
     // the sequencer and the host see the port as the block steps

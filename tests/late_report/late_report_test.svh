@@ -219,77 +219,77 @@
   // waits for an event of the chosen kind and then for some edges of the clock, and ends right after one
   task automatic wait_anchor(input int clock, input int kind, input real limit_ns);
     fork begin
-    fork
-      begin
-        case (10 * clock + kind)
-          // rx: a readout's last sample, a register access, a pulse request
-          1: begin
-            wait (integrating.size() > 0);
-            anchor_name = "last sample";
-            wait_edge_at(integrating[0].last_edge);
-            wait_edges(0, random_range(0, 48));
-          end
-          2: begin
-            @(posedge dut.u_rx_register_crossing.req);
-            anchor_name = "rx access";
-            wait_edges(0, random_range(0, 28));
-          end
-          3: begin
-            @(posedge (|dut.u_rx_core.pulse_req));
-            anchor_name = "pulse request";
-            wait_edges(0, random_range(0, 4));
-          end
-          // tx: a register access, a pulse request, the end of a pulse, a posted write
-          11: begin
-            @(posedge dut.u_tx_register_crossing.req);
-            anchor_name = "tx access";
-            wait_edges(1, random_range(0, 16));
-          end
-          12: begin
-            @(posedge (|channel_req));
-            anchor_name = "pulse request";
-            wait_edges(1, random_range(0, 12));
-          end
-          13: begin
-            @(negedge (|drv_valid));
-            anchor_name = "pulse end";
-            wait_edges(1, random_range(0, 6));
-          end
-          14: begin
-            @(posedge (|slot_full));
-            anchor_name = "posted write";
-            wait_edges(1, random_range(0, 4));
-          end
-          // reg: a register request, a record offered, a reply of either domain
-          21: begin
-            @(posedge csr_req);
-            anchor_name = "register request";
-            wait_edges(2, random_range(0, 8));
-          end
-          22: begin
-            @(posedge res_valid);
-            anchor_name = "record offered";
-            wait_edges(2, random_range(0, 3));
-          end
-          23: begin
-            @(posedge (dut.u_rx_register_crossing.ack | dut.u_tx_register_crossing.ack));
-            anchor_name = "reply";
-            wait_edges(2, random_range(0, 6));
-          end
-          default: begin
-            anchor_name = "any time";
-            #(random_range(0, 2000));
-            wait_pin_edge(clock);
-          end
-        endcase
-      end
-      begin
-        #(limit_ns);
-        anchor_name = {anchor_name, ", time limit"};
-        wait_pin_edge(clock);
-      end
-    join_any
-    disable fork;
+      fork
+        begin
+          case (10 * clock + kind)
+            // rx: a readout's last sample, a register access, a pulse request
+            1: begin
+              wait (integrating.size() > 0);
+              anchor_name = "last sample";
+              wait_edge_at(integrating[0].last_edge);
+              wait_edges(0, random_range(0, 48));
+            end
+            2: begin
+              @(posedge dut.u_rx_register_crossing.req);
+              anchor_name = "rx access";
+              wait_edges(0, random_range(0, 28));
+            end
+            3: begin
+              @(posedge (|dut.u_rx_core.pulse_req));
+              anchor_name = "pulse request";
+              wait_edges(0, random_range(0, 4));
+            end
+            // tx: a register access, a pulse request, the end of a pulse, a posted write
+            11: begin
+              @(posedge dut.u_tx_register_crossing.req);
+              anchor_name = "tx access";
+              wait_edges(1, random_range(0, 16));
+            end
+            12: begin
+              @(posedge (|channel_req));
+              anchor_name = "pulse request";
+              wait_edges(1, random_range(0, 12));
+            end
+            13: begin
+              @(negedge (|drv_valid));
+              anchor_name = "pulse end";
+              wait_edges(1, random_range(0, 6));
+            end
+            14: begin
+              @(posedge (|slot_full));
+              anchor_name = "posted write";
+              wait_edges(1, random_range(0, 4));
+            end
+            // reg: a register request, a record offered, a reply of either domain
+            21: begin
+              @(posedge csr_req);
+              anchor_name = "register request";
+              wait_edges(2, random_range(0, 8));
+            end
+            22: begin
+              @(posedge res_valid);
+              anchor_name = "record offered";
+              wait_edges(2, random_range(0, 3));
+            end
+            23: begin
+              @(posedge (dut.u_rx_register_crossing.ack | dut.u_tx_register_crossing.ack));
+              anchor_name = "reply";
+              wait_edges(2, random_range(0, 6));
+            end
+            default: begin
+              anchor_name = "any time";
+              #(random_range(0, 2000));
+              wait_pin_edge(clock);
+            end
+          endcase
+        end
+        begin
+          #(limit_ns);
+          anchor_name = {anchor_name, ", time limit"};
+          wait_pin_edge(clock);
+        end
+      join_any
+      disable fork;
     end join
   endtask
 
@@ -490,10 +490,10 @@
     void'($value$plusargs("inject=%d", inject));
     if (slow) anchor = 0;
 
-    take_inventory();
     start_block();
     late_configure();
     soak_on = 1'b1;
+    take_inventory();
     soak_iteration = 1;
     soak_scenario = $sformatf("%s, %s", kind == 1 ? "configuration writes" : "readouts", inject ? "torn" : "not torn");
     phase(soak_scenario);
@@ -520,6 +520,7 @@
     reported = 0;
     while (!window_used && attempts < 3) begin
       attempts++;
+      anchor_name = "";
       if (slow) pause_fast_partner(clock);
       else if (anchor < 0 && choose_step(bin + 1, step_anchor, step_target, step_offset)) begin
         anchor_name = $sformatf("%s due %0d edges after %s", kept_name[step_target], step_offset,
@@ -532,7 +533,7 @@
         aimed_target = -1;
         wait_anchor(clock, anchor < 0 ? random_range(0, 3) : anchor, 20000.0);
       end
-      soak_scenario = $sformatf("%s, %s", soak_scenario, anchor_name);
+      if (anchor_name != "") soak_scenario = $sformatf("%s, %s", soak_scenario, anchor_name);
       late_stop(clock, bin, keep_request);
       reported += stop_reported;
       learning = 1'b0;
