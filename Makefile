@@ -443,7 +443,7 @@ late-report: $(RTL) $(LATE_FILES) $(wildcard tb/*.svh) $(wildcard tests/late_rep
 	printf '%s\n' $(LATE_SEEDS) | LATE_SIM="$(LATE_SIM)" LATE_FLAGS="$(LATE_FLAGS)" LATE_OUT=$(LATE_OUT) \
 	    xargs -P $(LATE_JOBS) -n 1 scripts/late_report_seed | sort -k 4 -n > $(LATE_OUT)/verdicts.txt
 	cat $(LATE_OUT)/verdicts.txt
-	echo "misses by check:"
+	echo "late-report misses by check:"
 	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(LATE_OUT)/seed_*.log | sort | uniq -c
 	passed=$$(grep -c "^LATE PASS" $(LATE_OUT)/verdicts.txt); failed=$$(grep -c "^LATE FAIL" $(LATE_OUT)/verdicts.txt); \
 	echo "late-report: $$passed passed, $$failed failed"; \
