@@ -99,6 +99,7 @@ module late_report_tb;
   string kept_name [$];
   int kept_domain [$];
   int kept_width [$];
+  bit kept_settled [$];
   string source_name [$];
   int source_domain [$];
   int source_width [$];
@@ -119,8 +120,12 @@ module late_report_tb;
       kept_name.push_back(`"path`"); \
       kept_domain.push_back(domain); \
       kept_width.push_back(width); \
+      kept_settled.push_back(1'b0); \
       if ($bits(dut.path) != width || width > KEPT_BITS) \
         fail($sformatf("kept register %s has %0d bits, the list gives %0d", `"path`", $bits(dut.path), width), "kept_list");
+    `define SETTLED(domain, path, width) \
+      `KEPT(domain, path, width) \
+      kept_settled[kept_settled.size() - 1] = 1'b1;
     `define SOURCE(domain, path, width) \
       source_name.push_back(`"path`"); \
       source_domain.push_back(domain); \
@@ -131,6 +136,7 @@ module late_report_tb;
     `define RECORD_TAKEN(path) record_taken_name = `"path`";
     `include "kept_registers.svh"
     `undef KEPT
+    `undef SETTLED
     `undef SOURCE
     `undef TRIGGER_TAKEN
     `undef RECORD_TAKEN
@@ -156,11 +162,13 @@ module late_report_tb;
         kept_mixed[index] = KEPT_BITS'(mixed_twin.path); \
       end \
       index++;
+    `define SETTLED(domain_of, path, width) `KEPT(domain_of, path, width)
     `define SOURCE(domain_of, path, width)
     `define TRIGGER_TAKEN(path)
     `define RECORD_TAKEN(path)
     `include "kept_registers.svh"
     `undef KEPT
+    `undef SETTLED
     `undef SOURCE
     `undef TRIGGER_TAKEN
     `undef RECORD_TAKEN
@@ -176,11 +184,13 @@ module late_report_tb;
         release dut.path; \
       end \
       index++;
+    `define SETTLED(domain_of, path, width) `KEPT(domain_of, path, width)
     `define SOURCE(domain_of, path, width)
     `define TRIGGER_TAKEN(path)
     `define RECORD_TAKEN(path)
     `include "kept_registers.svh"
     `undef KEPT
+    `undef SETTLED
     `undef SOURCE
     `undef TRIGGER_TAKEN
     `undef RECORD_TAKEN
@@ -192,6 +202,7 @@ module late_report_tb;
     differing = 0;
     mixed_bits = 0;
     `define KEPT(domain_of, path, width)
+    `define SETTLED(domain_of, path, width) `KEPT(domain_of, path, width)
     `define SOURCE(domain_of, path, width) \
       if (domain_of == domain) begin \
         if (KEPT_BITS'(late_twin.path) !== KEPT_BITS'(mixed_twin.path)) differing++; \
@@ -209,6 +220,7 @@ module late_report_tb;
     `define RECORD_TAKEN(path)
     `include "kept_registers.svh"
     `undef KEPT
+    `undef SETTLED
     `undef SOURCE
     `undef TRIGGER_TAKEN
     `undef RECORD_TAKEN
@@ -241,6 +253,9 @@ module late_report_tb;
       $display("LATE edge %s: dut %s, late_twin %s, mixed_twin %s, takes %s (%s)", kept_name[index],
                bits_of(kept_dut[index], kept_width[index]), bits_of(kept_late[index], kept_width[index]),
                bits_of(kept_mixed[index], kept_width[index]), bits_of(kept_new[index], kept_width[index]), outcome);
+      if (kept_settled[index])
+        fail($sformatf("%s, which steps only on a decision taken an edge before or on the pins, differs at the torn edge",
+                       kept_name[index]), "settled");
     end
     return moved;
   endfunction
@@ -462,11 +477,13 @@ module late_report_tb;
     `define KEPT(domain_of, path, width) \
       if (domain_of == domain) kept_now[index] = KEPT_BITS'(dut.path); \
       index++;
+    `define SETTLED(domain_of, path, width) `KEPT(domain_of, path, width)
     `define SOURCE(domain_of, path, width)
     `define TRIGGER_TAKEN(path)
     `define RECORD_TAKEN(path)
     `include "kept_registers.svh"
     `undef KEPT
+    `undef SETTLED
     `undef SOURCE
     `undef TRIGGER_TAKEN
     `undef RECORD_TAKEN
@@ -556,7 +573,8 @@ module late_report_tb;
   // a step that followed its anchor at the same distance, at least the torn edge's number of edges
   // on, twice and after at least half of the anchor's moves, or failing that a quarter. The nearest
   // such anchor is taken, since periodic traffic ties far ones to the step by chance. Registers that
-  // move at most edges, such as those that take the pins, are neither anchors nor aims.
+  // move at most edges, such as those that take the pins, are neither anchors nor aims, and a settled
+  // register is no aim, since the decision before it is the step that can race.
   function automatic bit choose_step(input int least, output int anchor, output int target, output int offset);
     int best_offset [int];
     int best_anchor [int];
@@ -576,7 +594,7 @@ module late_report_tb;
           candidate = int'(key_walk >> 32);
           moved = int'((key_walk >> 8) & 24'hffffff);
           distance = int'(key_walk & 8'hff);
-          if (count < 2 || distance < least || anchor_changes[candidate] * 3 > target_edges
+          if (kept_settled[moved] || count < 2 || distance < least || anchor_changes[candidate] * 3 > target_edges
               || anchor_changes[moved] * 3 > target_edges
               || real'(count) / real'(anchor_changes[candidate]) < (tier == 0 ? 0.5 : 0.25))
             continue;
