@@ -414,3 +414,12 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``late_report.rst``
+   * - late-report bench on the RTL of commit 04c04f7 (kept state stepped by decision flip-flops), seeds 1 to 24 and 101 to 300, with and without the torn edge: every seed passes
+     - function
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``late_report.rst``

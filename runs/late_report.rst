@@ -1,45 +1,86 @@
-Late-report bench on release 1.2
-================================
+Late-report bench
+=================
 
-The late-report bench (``tests/late_report``) was run on the RTL of release 1.2, unchanged, at
-commit be2bd58 of the bench, with ``make late-report`` for seeds 1 to 24 and with the same target
-for seeds 101 to 300, the sweep that ``make soak`` adds. Each seed stops one clock so that a
-partner's report lands in the last cycle of the stop or after the return, and models the first
-gated edge after the report. The same seeds were run with ``+inject=0``, which leaves ``dut`` as
-the RTL simulation has it at that edge.
+The late-report bench (``tests/late_report``) was run on the RTL of release 1.2 and on the RTL of
+commit 04c04f7, in which every kept register steps only on a single decision flip-flop and takes
+whole data, and the handshake outputs of the trigger, result, register and drive ports are kept
+registers. Each run used ``make late-report`` for seeds 1 to 24 and the same target for seeds 101
+to 300, the sweep that ``make soak`` adds. Each seed stops one clock so that a partner's report
+lands in the last cycle of the stop or after the return, and models the first gated edge after
+the report. The same seeds were run with ``+inject=0``, which leaves ``dut`` as the RTL
+simulation has it at that edge.
 
 .. list-table::
    :header-rows: 1
 
    * - seeds
      - torn edge modelled
-     - passed
-     - failed
-     - wall time, two runs at a time
+     - release 1.2, passed
+     - release 1.2, failed
+     - commit 04c04f7, passed
+     - commit 04c04f7, failed
    * - 1 to 24
      - yes
      - 21
-     - 3 (1, 5, 10)
-     - 44 s
-   * - 1 to 24
-     - no (``+inject=0``)
+     - 3
      - 24
      - 0
-     - 
+   * - 1 to 24
+     - no
+     - 24
+     - 0
+     - 24
+     - 0
    * - 101 to 300
      - yes
      - 172
      - 28
+     - 200
+     - 0
+   * - 101 to 300
+     - no
+     - 200
+     - 0
+     - 200
+     - 0
+
+Every failure on release 1.2 came from a kept register that the window left torn. On commit
+04c04f7 no invariant of the bench is broken, and no RTL fault was found. The testbench's own
+checks of the port behaviour of release 1.2 still fire there, and the bench sets those misses
+apart, as the second part of this record gives.
+
+Release 1.2
+-----------
+
+The RTL of release 1.2 was run unchanged, at commit be2bd58 of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seeds
+     - torn edge modelled
+     - failed seeds
+     - wall time, two runs at a time
+   * - 1 to 24
+     - yes
+     - 1, 5, 10
+     - 44 s
+   * - 1 to 24
+     - no (``+inject=0``)
+     - none
+     - 
+   * - 101 to 300
+     - yes
+     - 28
      - 323 s
    * - 101 to 300
      - no (``+inject=0``)
-     - 200
-     - 0
+     - none
      - 333 s
 
 Each run of the design keeps about two cores busy, so the target runs two seeds at a time and
 takes about four cores. Every miss of the sweep traces back to a kept register that the window
-left torn, as the specification's second table under Own-stop detection describes it, and the
+left torn, as the specification of release 1.2 describes it under Own-stop detection, and the
 same stops without the torn edge pass. Misses by check in the sweep:
 
 .. code-block:: text
@@ -235,7 +276,7 @@ address and data or cleared without the memory write (214, 289), the descriptor 
 moved without ``rec_valid`` (216, 258), and the result FIFO read pointer moved in part (293).
 
 Reach of the sweep
-------------------
+~~~~~~~~~~~~~~~~~~
 
 Of the 200 runs, 192 modelled a window: 26 at reg's first edge back and 41 at its second, 23, 18
 and 19 at rx's first to third, 26, 15 and 24 at tx's. The other 8 aimed at the cycle after the
@@ -250,3 +291,166 @@ data input registers. The descriptor entries, the trigger bits and the memory in
 values, so they stay whole by the specification. The failed-bit, RESET_ENABLE, RETRY_LIMIT and
 CLOCK_CONTROL faults that the specification lists are not shown by this sweep, and neither a
 configuration write that lands in another rx register.
+
+Kept-state change
+-----------------
+
+The RTL of commit 04c04f7 was run at commit 8791ca7 of the bench. The kept list was brought to
+that RTL first. It names 275 kept registers, 115 of them settled, and 151 sources, against 180
+kept registers and 122 sources for release 1.2. The holding registers ``point_i`` and ``point_q``
+left it, because the rx domain reset clears them now, and the state registers of the handshake
+senders and receivers and the reset sequencer's leak bits went with the RTL. The decision flip-flops, the record stage, the
+kept port registers, the register crossings' request words, ``request_address`` and
+``request_wdata`` of tx, the rx bridge's tone and boundary requests and the tone bus stages came
+in. A settled register, such as a pulse entry or ``readout_len``, steps only on a decision set an
+edge before, or on the pins, and must come out the same in all three instances. None differed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seeds
+     - torn edge modelled
+     - passed
+     - failed
+     - wall time, two runs at a time
+   * - 1 to 24
+     - yes
+     - 24
+     - 0
+     - 61 s
+   * - 1 to 24
+     - no (``+inject=0``)
+     - 24
+     - 0
+     - 61 s
+   * - 101 to 300
+     - yes
+     - 200
+     - 0
+     - 481 s
+   * - 101 to 300
+     - no (``+inject=0``)
+     - 200
+     - 0
+     - 470 s
+   * - 1001 to 1060, ``+kind=config +clock=rx``
+     - yes
+     - 60
+     - 0
+     - 151 s
+   * - 1001 to 1060, ``+kind=config +clock=tx``
+     - yes
+     - 60
+     - 0
+     - 168 s
+
+The machine was shared with other jobs, so the times are not comparable with those of release
+1.2. Each run kept about two cores busy.
+
+Misses that the port rules explain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's checks of the outputs at a stop, of ``drv_data`` while ``drv_valid`` is low and
+of a trigger taken inside an rx reset state the port behaviour of release 1.2, which the new port
+rules of the interface document contradict. The bench now judges the port registers by those
+rules (check ``port_reset``), and a miss of an old check whose values the rules allow is printed
+as ``LATE PORT`` and left out of the verdict. No ``port_reset`` miss occurred.
+
+.. code-block:: text
+
+   BENCH FAIL 344072.5 ns reg outputs not at reset at edge 4 after a 147.4 ns reg_clk stop found after the return: res_valid 0 res_data 0x11cf2214 csr_ack 0 csr_rdata 0x00000000 csr_err 0
+   LATE PORT step_before_reset at 344072.5 ns: reg outputs after the return within the port rules: res_valid 0 res_data 0x11cf2214 csr_ack 0 csr_rdata 0x00000000 csr_err 0
+   BENCH FAIL 351586.0 ns drv_data of line 0 is 0xxxxxxxxxxxxxxxxx while drv_valid is low
+   LATE PORT other at 351586.0 ns: drv_data of line 0 in the cycle after drv_valid fell at a tx reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what fired
+     - 101 to 300, torn
+     - 101 to 300, not torn
+     - 1 to 24, torn
+     - 1 to 24, not torn
+   * - ``other``
+     - ``drv_data`` nonzero, or undefined when the macro's output was not refreshed before the
+       stop, in the cycle after ``drv_valid`` fell at a tx reset
+     - 38
+     - 46
+     - 1
+     - 3
+   * - ``step_before_reset``
+     - ``res_data`` or ``drv_data`` nonzero in the cycle after its valid fell at the reset, seen
+       at the second to fourth edge back (reg 9, tx 10 in the torn sweep)
+     - 19
+     - 6
+     - 1
+     - 1
+   * - ``outputs_after_return``
+     - ``csr_ack`` or ``drv_valid`` held through a stop reported during the stop, seen at the
+       first edge back
+     - 2
+     - 2
+     - 0
+     - 0
+
+They fell in 37 seeds of the torn sweep, 34 of the sweep without it, and seed 16 of seeds 1 to
+24. In seeds 159, 234, 243 and 273 a trigger was taken at the first or second gated edge of an rx
+reset, by a ``seq_trig_ready`` that was high before the report, or that kept its old value at the
+torn edge in seed 159. Each of these triggers got exactly one abort record, which the bench now
+requires.
+
+Reach
+~~~~~
+
+The stops are drawn as on release 1.2, so the sweep modelled the same 192 windows, and the 8
+reports after the third edge back met the own-stop reset already in place. The learned aim came
+out differently in the twins in 67 runs and the same in 66. A window moved no register in 49 runs,
+and one to ten registers in the others.
+
+The decisions of the write paths are rarely at a torn edge. In the sweep and seeds 1 to 24 these
+took a twin's value at least once: ``config_write`` (once), ``entry_write``, ``slot_load``,
+``write_issue``, ``local_write``, ``rec_valid``, ``record_staged``, ``seq_trig_ready``,
+``res_valid``, ``csr_ack``, ``drv_valid``, ``capture_valid``, ``pulse_req``, and ``req``,
+``serving``, ``staged`` and ``ack`` of the senders and receivers. The two runs of configuration
+writes with rx or tx stops added ``freq_write`` (once) and ``boundary_write`` (3 times), and more
+of ``entry_write``, ``slot_load`` and ``write_issue``. ``kernel_write``, the failed bits,
+``pulse_kind``, ``csr_err`` and the tones' kernel access registers never took another value than
+in ``dut``, so the race of a kernel write, of a failed bit's set or clear and of a staged error
+answer is not shown.
+
+Checks on bad inputs
+~~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail on a scratch copy, none of which is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - outcome
+   * - ``port_reset``
+     - ``res_valid`` samples ``port_open`` in place of ``open_release_next``
+     - seeds 6 and 9 of ``+clock=reg +kind=readouts`` fail: ``res_valid`` 1 at the gated edge after
+       the torn one
+   * - ``port_reset`` and ``other``
+     - ``drv_data`` takes the memory data without the ``capture_valid`` select
+     - seeds 1, 4, 7 and 10 fail, with ``drv_data`` misses while ``drv_valid`` is low outside
+       any reset that the port rules do not explain
+   * - ``settled``
+     - ``port_open`` listed as settled
+     - seeds 14 and 17 fail when it differs at the torn edge
+   * - ``port_ledger``
+     - the bench counts a line with ``drv_valid`` low as a ``drv_data`` miss
+     - seed 1 fails at the first such edge
+
+Left unchecked
+~~~~~~~~~~~~~~
+
+The bench models the torn edge alone and takes a decision flip-flop as old or new, so the
+metastability that the specification estimates is not simulated. Test mode and requested stops
+are not run. The interface document's table gives a trigger accepted at the first, second or third
+edge back, but after a report just before the third edge back ``seq_trig_ready`` can keep its old
+value at that edge and take one more trigger at the fourth. The bench allows it, with an abort
+record, and no run took one.
