@@ -417,7 +417,7 @@ CI_FUNCTION_CORES ?= 4
 CI_PLACE_CORES ?= 2
 CI_ROUTE_CORES ?= 11
 CI_BACKGROUND := nice -n 10
-CI_JOBS := function proofs soak placement placed routing routed equivalence
+CI_JOBS := function proofs late soak placement placed routing routed equivalence
 
 # job $(1) runs make $(2) into build/ci/$(1).log, and leaves its exit status
 # and seconds in build/ci/$(1).status
@@ -432,6 +432,7 @@ ci:
 	@begin=$$(date +%s); \
 	$(call ci_job,function,ci-function,$(CI_BACKGROUND)) & \
 	$(call ci_job,proofs,ci-proofs,$(CI_BACKGROUND)) & \
+	$(call ci_job,late,late-report,$(CI_BACKGROUND)) & \
 	$(call ci_job,soak,ci-soak ci-soak-case,$(CI_BACKGROUND)) & \
 	( $(call ci_job,placement,place) && { \
 	    $(call ci_job,placed,ci-place,$(CI_BACKGROUND)) & \
@@ -465,7 +466,7 @@ ci-function:
 
 ci-proofs:
 	$(MAKE) proof-label-valid proof-label-valid-case proof-settle-count proof-settle-count-case proof-request-sync \
-	    proof-request-sync-case
+	    proof-request-sync-case proof-trigger-ready proof-trigger-ready-case
 
 # early sign-off checks, the floorplan check and the gate-level simulations,
 # while the routing stages run
@@ -506,8 +507,9 @@ soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
 	echo "misses by check:"; \
 	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(SOAK_SEEDS:%=build/soak/seed_%.log) | sort | uniq -c; \
 	echo "soak: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-	$(MAKE) late-report LATE_SEEDS="$(LATE_SOAK_SEEDS)" LATE_OUT=build/soak/late_report
+	late=0; \
+	$(MAKE) late-report LATE_SEEDS="$(LATE_SOAK_SEEDS)" LATE_OUT=build/soak/late_report || late=1; \
+	test $$failed -eq 0 && test $$late -eq 0
 
 # late reports: one run a seed, each with a stop whose report lands in the last cycle of the stop or
 # after the return, and the first gated edge after the report modelled by the twins of the bench.
@@ -557,6 +559,8 @@ ci-soak:
 	sed -n '/^misses by check:/,/^soak:/p' build/soak/summary.log | awk '$$1 ~ /^[0-9]+$$/ { print $$1, $$2 }' | sort > build/soak/found.txt
 	sed -n 's/^soak  //p' $(SOAK_PENDING) | grep -oE "[0-9]+ [a-z_]+ misses" | sed 's/ misses$$//' | sort > build/soak/listed.txt
 	diff build/soak/listed.txt build/soak/found.txt
+	grep "^late-report: " build/soak/summary.log
+	grep -qE "^late-report: [0-9]+ passed, 0 failed" build/soak/summary.log
 
 # the comparison must fail against a pending list with a wrong count
 ci-soak-case:
