@@ -159,7 +159,7 @@ Every port has a register next to its pin. Inputs are sampled on the rising edge
      - shift clocks
      - scan chain outputs, driven low until the chains are stitched
 
-In line ``l``, ``drv_data[64*l+31 : 64*l]`` holds the even sample and ``drv_data[64*l+63 : 64*l+32]`` the odd one. Each complex sample or weight is a 32-bit word with I in bits 15 to 0 and Q in bits 31 to 16, both two's complement. ``drv_data`` of a line is 0 while its ``drv_valid`` is low, except in the cycle after ``drv_valid`` falls at a tx domain reset, where it can hold one more pair or an undefined word. The drive block takes a pair only with ``drv_valid`` high.
+In line ``l``, ``drv_data[64*l+31 : 64*l]`` holds the even sample and ``drv_data[64*l+63 : 64*l+32]`` the odd one. Each complex sample or weight is a 32-bit word with I in bits 15 to 0 and Q in bits 31 to 16, both two's complement. ``drv_data`` of a line is 0 while its ``drv_valid`` is low, except in the cycle after a tx domain reset closes the drive port, where it can hold one more pair, the first pair of a pulse that was about to start, or an undefined word. The drive block takes a pair only with ``drv_valid`` high.
 
 Triggers
 --------
@@ -273,7 +273,7 @@ The result FIFO holds 16 records. While results are not taken, rx keeps acceptin
 Register port
 -------------
 
-An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block starts an access at the second edge that samples ``csr_req`` high. It raises ``csr_ack`` one edge after the access is done, and only at an edge that samples ``csr_req`` high. ``csr_rdata`` and ``csr_err`` are valid while ``csr_ack`` is high. They are set one edge before it rises and can be nonzero in the cycle before it rises and in the cycle after it falls. It holds them until it sees ``csr_req`` low, then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn at the first edge that samples it low: ``csr_ack`` never rises for it, and a remote access that has not yet been sent to its domain is not sent. A withdrawn write that was already sent, or a local write, can take effect. After a withdrawn request the host keeps ``csr_req`` low for at least one rising edge of ``reg_clk`` before it raises the next one.
+An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block starts an access at the second edge that samples ``csr_req`` high. It raises ``csr_ack`` one edge after the access is done, and only at an edge that samples ``csr_req`` high. ``csr_rdata`` and ``csr_err`` are valid while ``csr_ack`` is high. They are set when the answer is ready, at least one edge before ``csr_ack`` rises, are held while it is high, and are cleared at the edge after it falls. While test mode holds the domain's release low, an answer waits set with ``csr_ack`` low. It holds them until it sees ``csr_req`` low, then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn at the first edge that samples it low: ``csr_ack`` never rises for it, and a remote access that has not yet been sent to its domain is not sent. A withdrawn write that was already sent, or a local write, can take effect. After a withdrawn request the host keeps ``csr_req`` low for at least one rising edge of ``reg_clk`` before it raises the next one.
 
 ``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits until its line is idle, at most 1,024 ``tx_clk`` cycles (about 512 ``reg_clk`` cycles).
 
@@ -450,7 +450,7 @@ Each of the three domains can stop at any time, unannounced, while the others ru
 
 A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for 133 ns (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), it asserts that domain's reset. This happens at most 250 ns after the last edge. ``seq_meas_valid`` falls with the reset. The handshake outputs ``seq_trig_ready``, ``res_valid``, ``csr_ack`` and ``drv_valid`` change only at edges of their own clock, so that the neighbour and the block always count the same transfers. They fall at the first edge of the domain's clock after the finding, or at the second when the finding lands just before an edge, and the data outputs are 0 from the edge after (``drv_data`` and ``res_data``) or are valid only with their acknowledge (``csr_rdata``, ``csr_err``). During a stop the neighbour's clock is the stopped clock, so these outputs keep their values through the stop and fall at the first edge back. A transfer at that edge counts on both sides: a trigger taken there is queued and gets an abort record, a record taken there is not offered again, and an access acknowledged there is complete. The domain's root gate closes at the third or fourth edge of its own clock after the finding, counted from the return when the clock was stopped. A finding that comes while the domain is still held after an earlier reset, before it was released, leaves the gate as it is, open or closed, and the domain stays in reset. A stop of 145 ns or more always resets the domain when a partner runs through it, and one between 100 and 145 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain stopped on request keeps its clock, and its monitors report a partner's stop as a running domain's do. The first clock to return after all three have stopped runs on alone.
 
-The edges after a return are counted from 1. A domain that is reset for a stop has its outputs at their reset values after its third edge back at the latest. The reset is already in place at the return, and the domain takes no step, when a partner that ran through the stop reported it first. That is always the case for a stop of 165 ns or more while rx or tx runs, and of 225 ns or more while only reg runs. When the reset comes later, because the report came after the return or no partner watched the domain during its stop (its partners were stopped, in their own reset after a stop, or paused shortly before), the first and second edges back can be steps, with these outcomes.
+The edges after a return are counted from 1. A domain that is reset for a stop has its handshake outputs low after its fourth edge back at the latest, and its data outputs at 0 one edge later. The reset is already in place at the return, and the domain takes no step, when a partner that ran through the stop reported it first. That is always the case for a stop of 165 ns or more while rx or tx runs, and of 225 ns or more while only reg runs. When the reset comes later, because the report came after the return or no partner watched the domain during its stop (its partners were stopped, in their own reset after a stop, or paused shortly before), the first and second edges back can be steps, with these outcomes.
 
 A report that lands between the return and the third edge back asserts the domain reset at an arbitrary point of a cycle. No kept state is left torn by it (specification, Kept state at a domain reset). Every configuration word, pulse entry, posted write, record and handshake takes its step whole or not at all, and the rules of this document hold without exception. What remains is the metastability of single flip-flops, whose estimate the specification gives.
 
@@ -460,9 +460,9 @@ A report that lands between the return and the third edge back asserts the domai
    * - port
      - outcome at the first and second edges back
    * - ``seq_trig_ready``
-     - a trigger accepted at the first, second or third edge back yields an abort record
+     - a trigger accepted at the first to fourth edge back yields an abort record
    * - ``seq_meas_valid``
-     - can be high for one cycle. The rx reset then returns the named qubits to idle.
+     - can be high for one cycle for each completion seen at these edges. The rx reset then returns the named qubits to idle.
    * - ``drv_valid``, ``drv_data``
      - a pulse that its line took before the stop can show one or two more pairs, or its first one or two pairs, and then ends. It counts as cut off by the stop. A request that a line takes at or after the first edge back never plays, and completes as cut off.
    * - ``csr_ack``
@@ -495,4 +495,4 @@ After an rx reset, rx writes one abort record for each readout that it had accep
 
 In the ``shift`` mode (``test_mode`` and ``scan_en`` high) every clock gate is open and every asynchronous reset follows ``rst_n``. While ``scan_en`` is high no memory is read or written, so the kernel, boundary and pulse memories keep their contents through a shift. A capture (``scan_en`` low with ``test_mode`` high) can still access them.
 
-With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. After a stop, own-stop detection or a partner's finding holds the domain's ``released`` low for at least 19 cycles while its logic runs on. In that time ``seq_trig_ready`` is low, a record offered at the result port is withdrawn and offered again later, ``csr_ack`` does not rise, no access, pulse request or record is started or completed, and work that meets the window waits for it to end. STATUS still shows a stopped clock and a domain stopped on request. A pulse request that reaches tx while a stop of tx_clk is requested waits until the run request and then plays.
+With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. After a stop, own-stop detection or a partner's finding holds the domain's ``released`` low for at least 16 cycles while its logic runs on. In that time ``seq_trig_ready`` is low, a record offered at the result port is withdrawn and offered again later, ``csr_ack`` does not rise, no access, pulse request or record is started or completed, and work that meets the window waits for it to end. STATUS still shows a stopped clock and a domain stopped on request. A pulse request that reaches tx while a stop of tx_clk is requested waits until the run request and then plays.
