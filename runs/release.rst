@@ -4,7 +4,25 @@ Release run
 Release 1.2
 -----------
 
-Release 1.2 rests on one uninterrupted ``make signoff SIGNOFF_FLAGS=--record``
+Release 1.2 is commit 022097e. A plain ``make signoff`` (no ``--record``) on a
+clean clone of that commit, with an empty build folder, an empty HOME and 8
+threads, rebuilt the same layout and ended::
+
+    SIGNOFF PASS parakou_rru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``record`` among the passed checks (22 of 22 items) and every own check
+passing (clock check, utilization 56.2% placed and 57.6% routed, scan flush 16
+of 16 chains, xcheck 9 of 9, equivalence proved, stop soak 8 of 8 seeds). It
+took 62 min 34 s on a machine shared with other runs. The figures are those
+given below.
+
+The layout was first built and recorded at commit c15d810, by the run
+described in the rest of this section. A plain ``make signoff`` of c15d810
+fails ``record`` alone, because the ``signoff.csv`` of that commit still holds
+release 1.1's figures; the renewed file came in commit 6092d26, and the
+commits after c15d810 change only documents and records.
+
+The recorded run was one uninterrupted ``make signoff SIGNOFF_FLAGS=--record``
 on a clean clone of commit c15d810 with an empty build folder and 8 threads.
 It rebuilt the design from the RTL, ran the whole sign-off and then the own
 checks, and took 49 min 3 s in all. The flow reached the GDS in about 11

@@ -6,7 +6,7 @@ parakou-rru is the readout and active-reset block of one feedline of a 32-qubit 
 
 ## Release 1.2
 
-Release 1.2 is commit c15d810, the layout that one uninterrupted `make signoff` rebuilt from a clean checkout of that commit in an empty build folder (`runs/release.rst`, report excerpts in `runs/signoff_full.txt`, figures in `runs/signoff.csv`). Later commits change only the README, the run records and the documents. Releases 1.1 (commit 5761288) and 1.0 (commit 2e61990) are described in the same record.
+Release 1.2 is commit 022097e: a plain `make signoff` on a clean checkout of that commit, in an empty build folder with an empty HOME, rebuilt the layout and ended SIGNOFF PASS with every own check passing (`runs/release.rst`, report excerpts in `runs/signoff_full.txt`, figures in `runs/signoff.csv`). The layout was first built and recorded at commit c15d810, whose own `make signoff` fails `record` alone, since its `runs/signoff.csv` still held release 1.1's figures. Releases 1.1 (commit 5761288) and 1.0 (commit 2e61990) are described in the same record.
 
 The sign-off run ended **SIGNOFF PASS** (29 checks passed) with an empty pending list, and every one of the project's own checks passed. The design is signed off in both modes at ss and ff.
 
