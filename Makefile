@@ -396,7 +396,7 @@ CI_FUNCTION_CORES ?= 4
 CI_PLACE_CORES ?= 2
 CI_ROUTE_CORES ?= 11
 CI_BACKGROUND := nice -n 10
-CI_JOBS := function proofs soak placement placed routing routed equivalence
+CI_JOBS := function proofs late soak placement placed routing routed equivalence
 
 # job $(1) runs make $(2) into build/ci/$(1).log, and leaves its exit status
 # and seconds in build/ci/$(1).status
@@ -411,6 +411,7 @@ ci:
 	@begin=$$(date +%s); \
 	$(call ci_job,function,ci-function,$(CI_BACKGROUND)) & \
 	$(call ci_job,proofs,ci-proofs,$(CI_BACKGROUND)) & \
+	$(call ci_job,late,ci-late ci-late-case,$(CI_BACKGROUND)) & \
 	$(call ci_job,soak,ci-soak ci-soak-case,$(CI_BACKGROUND)) & \
 	( $(call ci_job,placement,place) && { \
 	    $(call ci_job,placed,ci-place,$(CI_BACKGROUND)) & \
@@ -485,8 +486,9 @@ soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
 	echo "misses by check:"; \
 	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(SOAK_SEEDS:%=build/soak/seed_%.log) | sort | uniq -c; \
 	echo "soak: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-	$(MAKE) late-report LATE_SEEDS="$(LATE_SOAK_SEEDS)" LATE_OUT=build/soak/late_report
+	late=0; \
+	$(MAKE) late-report LATE_SEEDS="$(LATE_SOAK_SEEDS)" LATE_OUT=build/soak/late_report || late=1; \
+	test $$failed -eq 0 && test $$late -eq 0
 
 # late reports: one run a seed, each with a stop whose report lands in the last cycle of the stop or
 # after the return, and the first gated edge after the report modelled by the twins of the bench.
@@ -522,6 +524,32 @@ soak-seed:
 	fi; \
 	echo $$status > build/soak/seed_$(SOAK_SEED).status
 
+# The late-report seeds that fail in CI must be exactly those that
+# signoff/pending lists under late_report, so that a new miss or a fixed one
+# shows. The same holds for the soak's sweep under late_report_soak.
+LATE_PENDING ?= signoff/pending
+
+define late_compare
+	sed -n 's/^LATE FAIL seed \([0-9]*\):.*/\1/p' $(1)/verdicts.txt | sort -n > $(1)/found.txt
+	sed -n 's/^$(2)  *seeds \([0-9 ]*\) fail.*/\1/p' $(LATE_PENDING) | tr ' ' '\n' | grep . | sort -n > $(1)/listed.txt
+	test $$(grep -c "^LATE [A-Z]* seed" $(1)/verdicts.txt) -eq $(3)
+	diff $(1)/listed.txt $(1)/found.txt
+endef
+
+.PHONY: ci-late ci-late-case late-compare
+
+ci-late:
+	$(MAKE) late-report > build/late_report.summary.log 2>&1 || true
+	grep "^late-report: " build/late_report.summary.log
+	$(MAKE) late-compare
+
+late-compare:
+	$(call late_compare,build/late_report,late_report,$(words $(LATE_SEEDS)))
+
+# the comparison must fail against a pending list with a wrong seed
+ci-late-case:
+	! $(MAKE) late-compare LATE_PENDING=tests/cases/late_misseeded/pending > /dev/null 2>&1
+
 # The soak's misses in CI must be exactly those that signoff/pending lists
 # under soak, by check and count, so that a new miss or a fixed one shows.
 SOAK_PENDING ?= signoff/pending
@@ -533,6 +561,8 @@ ci-soak:
 	sed -n '/^misses by check:/,/^soak:/p' build/soak/summary.log | awk '$$1 ~ /^[0-9]+$$/ { print $$1, $$2 }' | sort > build/soak/found.txt
 	sed -n 's/^soak  //p' $(SOAK_PENDING) | grep -oE "[0-9]+ [a-z_]+ misses" | sed 's/ misses$$//' | sort > build/soak/listed.txt
 	diff build/soak/listed.txt build/soak/found.txt
+	grep "^late-report: " build/soak/summary.log
+	$(call late_compare,build/soak/late_report,late_report_soak,$(words $(LATE_SOAK_SEEDS)))
 
 # the comparison must fail against a pending list with a wrong count
 ci-soak-case:
