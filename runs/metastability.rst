@@ -1,12 +1,15 @@
 Metastability of the decision flip-flop
 =======================================
 
-The decision flip-flops sample the domain's open level, which falls
-asynchronously on a late report, and drive the reset synchronizer's clear and
-the kept registers' qualifier with no settling stage. After scan insertion
-they are ``sky130_fd_sc_hd__sdfrtp_1`` with ``scan_en`` low. Their mean time
-between failures rests on the resolution time constant tau and the window
-constant T0 of that cell, measured here in transistor-level simulation.
+The fixes for a late report (specification, Own-stop detection) make every
+kept register step on a single decision flip-flop that samples the domain's
+open level, which falls asynchronously at the report. A port's handshake
+output is such a flip-flop too. After scan insertion these are
+``sky130_fd_sc_hd__sdfrtp_1`` with ``scan_en`` low. Their mean time between
+failures rests on the resolution time constant tau and the window constant T0
+of that cell, measured here in transistor-level simulation. The fixes are not
+in the RTL of this commit, so the figures describe the residual that they
+would leave.
 
 Method
 ------
@@ -137,6 +140,13 @@ The MTBF falls in proportion to f_event and to the number of decision
 flip-flops. Each nanosecond of t_r is worth 4.2 decades at ss, so rx keeps
 more than 10^10 years at 10^6 events per second, or with 1.7 ns more logic
 after the flip-flop than assumed.
+
+A port's handshake flip-flop must settle before the neighbour samples it, so
+its resolution time is the period less the port's output budget and about
+1 ns of clock-to-output and wire. For ``seq_trig_ready`` that is
+8.888 - 4.4 - 1.0 = 3.5 ns, which gives 10^7.7 years at one late report a
+second, and for the drive port's valid 10 - 4.5 - 1.0 = 4.5 ns, 10^11 years
+over 8 flip-flops. These are the shortest.
 
 What the estimate leaves out
 ----------------------------
