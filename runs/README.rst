@@ -414,3 +414,48 @@ paths, the causes and the figures before and after.
      - 
      - 
      - ``late_report.rst``
+   * - release 1.2, commit 022097e, plain ``make signoff`` from a clean checkout, empty HOME
+     - sign-off: SIGNOFF PASS, record passed
+     - rx +0.110, tx +1.000, reg +3.361
+     - 0
+     - +0.097 (ff)
+     - 1,117 edges over, none short
+     - 0 router violations, DRC and LVS pass
+     - 57.6%
+     - ``release.rst``
+   * - metastability of ``sdfrtp_1`` at ss and tt (ngspice)
+     - characterization
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``metastability.rst``
+   * - late-report change, release 1.2's flow
+     - first global route failed
+     - 
+     - 
+     - 
+     - 792 nets across 676 tracks at the register gap
+     - 
+     - 
+     - ``closure5.rst``
+   * - late-report change, ungated blocks held, tx request words beside the bridge (trials 3 to 9)
+     - second or last global route failed
+     - 
+     - 
+     - 
+     - 581 to 952 nets across 527 to 866 tracks
+     - 
+     - 
+     - ``closure5.rst``
+   * - late-report change, reg's block above the register gap, rx's at the middle of the band (trial 11)
+     - electrical stage stopped
+     - rx -0.10 (flow, after the ECO)
+     - -0.68
+     - +0.117 (flow)
+     - 0, 7 and 28 edges short
+     - 22 left by the electrical reroute
+     - 
+     - ``closure5.rst``
