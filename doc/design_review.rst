@@ -106,7 +106,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - tx_clk stops for 143.1 ns with rx and reg running. rx finds tx absent at tx's second edge back, before tx's own-stop reset at the third. The report clears tx's gate enable asynchronously while tx_clk runs, which can cut a runt on the gated clock that drives the kept state, and asserts tx's reset at an arbitrary point of the cycle. With reg as the finder the window reaches the seventh edge back.
      - medium
      - Fixed. The finding clears a level that asserts the domain reset at once and is held until the release, and the gate enable follows that level through a two-flop synchronizer on the ungated clock, so it changes only at rising edges of that clock. The kept registers that take steps from domain-reset registers are qualified with ``released`` and that level together. A report that lands between the return and the third edge back still asserts the reset at an arbitrary point while the gated clock runs, which leaves one gated edge in which a kept register can sample a register being cleared. The specification (Own-stop detection) lists for each kept register what that edge can leave, and the torn ones stand as faults with the fix each needs. A closure that sampled the open level on the ungated clock was reviewed and not taken (L1 to L6).
-     - the gate enable assertion in the clock gate wrapper, run by every testbench run (each gate enable changes only at a rising edge of its ungated clock); the Murphi model of the messages with the verdict asserting the reset before the gate closes; not covered: the residual window, since the RTL registers have no setup or hold time
+     - the late-report bench (``make late-report`` and the stop soak's sweep), which models the first gated edge after a late report and shows the torn registers on this RTL: seeds 1, 5 and 10 of 24 and 28 of the sweep's 200 fail and are listed as standing misses; the gate enable assertion in the clock gate wrapper, run by every testbench run; the Murphi model of the messages with the verdict asserting the reset before the gate closes
    * - S11
      - The port is waiting for a read of PI_PULSE, and the reply is registered at the last reg_clk edge before a 128 ns stop. The host drops ``csr_req`` during the stop. At the first edge back the port register still holds the request from before the stop, so ``csr_ack`` rises, and the host's next read of RETRY_LIMIT takes the pulse entry as its answer.
      - medium
@@ -227,6 +227,41 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Change not taken (L1). A single bank per tone took 99,105 synthesized cells against 101,177, but keeps L1 to L4, and its global route on the new outline failed in the register gap.
      - review of the proposed RTL; synthesis of both versions
+   * - N1
+     - The fixes of the specification's late-report table, reviewed as a change: rx reports a stop in the cycle before a result record's pop. The record stage and its decision were to be taken at the same edge, so the decision can see the qualifier high while bits of the stage see the labels already cleared, and a record with a mix of real and ground labels enters the result FIFO as valid and pops its descriptor.
+     - high
+     - Stage the record at the pop, decide it one edge later from the qualifier and the stage's flag, and write it into the FIFO with the descriptor pointer's step one edge after that. Built in the change of the fifth closure round, which is not merged.
+     - the late-report bench on the change (run record Closure, fifth round)
+   * - N2
+     - Same change: with ``seq_trig_ready`` and ``res_valid`` kept, own-stop detection asserts the rx reset right after the third edge back, but ready was loaded at that edge with the qualifier still high, so a trigger is taken at the fourth edge inside the reset. After a stop reported during the stop, a trigger or a record is taken at the first edge back while the domain is in reset.
+     - medium
+     - The port flip-flops sample the open level with the D input of ``released``. A transfer at the first edge back is taken by kept port logic and counted on both sides: the trigger gets one abort record, and the record is not offered again. Built in the change, not merged.
+     - the change's bench (``rx_stop_window`` and ``backpressure``) and late-report bench
+   * - N3
+     - Same change: ``drv_data`` took ``capture_valid ? data : 0`` with ``capture_valid`` in the domain reset, so at a late tx report ``drv_valid`` can present a pair whose bits were partly forced to 0.
+     - medium
+     - ``capture_valid`` and ``drv_valid`` become kept decision flip-flops, so the select is settled at the edge. Built in the change, not merged.
+     - the change's late-report bench
+   * - N4
+     - Same change: ``csr_ack``, ``csr_err`` and ``csr_rdata`` stayed in the reg domain reset, so a late reg report can let the host see ``csr_ack`` high with ``csr_rdata`` partly cleared and take a wrong read.
+     - medium
+     - Stage the answer before ``csr_ack`` rises and raise ``csr_ack`` from a kept decision flip-flop. Built in the change, not merged.
+     - the change's late-report bench
+   * - N5
+     - Same change, test mode with ``scan_en`` low: ``send`` moves a qubit to PULSING while own-stop detection holds ``released`` low, the kept pulse request refuses, and with no domain reset in test mode the qubit waits for a completion that never comes.
+     - low
+     - Qualify every domain-reset step that hands work to a kept register with ``released`` as well. Built in the change, not merged.
+     - the change's ``min_resets`` and its proof that ready is high only while rx is released
+   * - N6
+     - Same change: the port-facing decision flip-flops sample a falling level and drive a neighbour, so their resolution time is the period less the port budget.
+     - low
+     - The metastability estimate counts them with that time: 3.5 ns for ``seq_trig_ready``, 10^7.7 years at one late report a second at ss.
+     - run record Metastability
+   * - D1
+     - A stop of rx_clk is requested while a trigger is offered with ``seq_trig_ready`` high. At the first edge that sees the request, the trigger is accepted and ``drained`` is set from the state before that edge, so the gate closes with the readout queued. It gets an abort record after the run request instead of finishing.
+     - low
+     - ``drained`` also needs no trigger accepted at its edge. Built in the change, not merged, so it stands in this RTL. Each trigger still gets one record.
+     - none in this RTL
    * - F1
      - The block of reg_clk's ungated registers, held beside the reg_clk pin for global placement, reaches P1 once P1 moves 76 um west: 21 of the 170 registers lie in P1's halo or over it, and legalization moves them by up to 56 um.
      - low
