@@ -186,7 +186,7 @@ The first and second edges back can still be steps, when the stop was not report
 
 A report that lands after the return cannot cut a runt on the gated clock, because the gate enable changes only at edges of the ungated clock. The gated clock drives the kept state (handshake levels, posted-write slots, the trigger port register, the FIFO pointers), which no domain reset protects. Every kept register that takes a step from a domain-reset register is qualified with ``released`` and the domain's open level together, the pair that requests the domain reset. ``released`` changes only at edges of the ungated clock, and the open level falls at a finding and rises with the release. These are the trigger port register (from ``seq_trig_ready``), the descriptor queue's read pointer and marks, the record output registers, the sequencer's failed bits and open requests, the holding registers, the rx configuration registers, the pulse entries, the posted-write slots (from ``write_issue``), the register port's local registers, the result FIFO's read pointer, and the state of every handshake sender and receiver (a receiver's from ``alive``, ``held`` and its completion). From the edge at which ``released`` falls, or from a finding, until the release they take no step from the operating logic, so the spread of the reset tree after that edge cannot catch them in mid-change. After a stop reported during the stop the gated clock still carries the edges back before the gate closes, and the kept state takes no step at them, as if the gate had closed with the finding. A receiver answers a request that its domain's reset cut off, or one that it sees during the reset, at the first edge after the release.
 
-A report that lands after the return and before the third edge back asserts the domain reset at an arbitrary point of a cycle while the gated clock runs, because the domain reset stays asynchronous so that a stop reported during the stop is reset before the return. The open level that qualifies the kept registers falls at the same point. At the first gated edge after such a report, each flip-flop of a kept register can take its old value or its D input, a D input computed from domain-reset registers can hold any bitwise mix of their old and reset values, and each flip-flop can see the qualifier high or low. From the second edge on, the qualifier is low and the reset has reached every pin. A kept register is safe at that edge when it is a single flip-flop, or when its enable and every bit of its D input are settled. It is torn when its bits, or two registers that must agree, can take a step apart. The table gives the outcome for each kept register at ``TONES = 8``. It was derived from the RTL by reasoning, and no simulation or proof has checked it. The testbench cannot show the window, because the registers have no setup or hold time in simulation. An assertion in the clock gate wrapper checks in every register-level testbench run that each gate enable changes only at a rising edge of its ungated clock, outside chip reset. The window opens once per such report, and its width is set by the delays with which the open level and the reset reach each register, which no run has reported.
+A report that lands after the return and before the third edge back asserts the domain reset at an arbitrary point of a cycle while the gated clock runs, because the domain reset stays asynchronous so that a stop reported during the stop is reset before the return. The open level that qualifies the kept registers falls at the same point. At the first gated edge after such a report, each flip-flop of a kept register can take its old value or its D input, a D input computed from domain-reset registers can hold any bitwise mix of their old and reset values, and each flip-flop can see the qualifier high or low. From the second edge on, the qualifier is low and the reset has reached every pin. A kept register is safe at that edge when it is a single flip-flop, or when its enable and every bit of its D input are settled. It is torn when its bits, or two registers that must agree, can take a step apart. The table gives the outcome for each kept register at ``TONES = 8``. It was derived from the RTL by reasoning, and no simulation or proof has checked it. The register-level testbench cannot show the window, because the registers have no setup or hold time in simulation. The late-report bench (``make late-report``, and a sweep in the stop soak) models that edge with two twins of the design that take the report before and after it, and gives each bit of a kept register one of their values. On this RTL it fails seeds 1, 5 and 10 of 24 and 28 of the sweep's 200, through torn pulse entries, posted-write slots, handshake receivers and senders and the two read pointers (run record Late reports). These seeds stand as listed misses. An assertion in the clock gate wrapper checks in every register-level testbench run that each gate enable changes only at a rising edge of its ungated clock, outside chip reset. The window opens once per such report, and its width is set by the delays with which the open level and the reset reach each register, which no run has reported.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ A report that lands after the return and before the third edge back asserts the 
      - torn
      - Issue and refusal are chosen by ``alive``, a lost request by ``held``, and a completion by the core's done strobe and reply, all domain reset, each with the qualifier. The step back to idle follows ``req_seen``, a kept synchronizer, and is whole.
 
-The torn registers are faults that stand. Each is made safe by the same rule. A kept register steps only on a decision that a single flip-flop took with the qualifier, and takes its value from registers that no domain reset clears and that hold still for that edge. The fixes below are not implemented, and their flip-flop counts are estimates at ``TONES = 8``.
+The torn registers are faults that stand. Each is made safe by the same rule. A change that builds the fixes below, with the amendments of the review (findings N1 to N6), passed the late-report bench and the testbench in simulation, but its layout did not close, so it is not merged (run record Closure, fifth round). The residual that it would leave is the metastability of the decision flip-flops, at least 10^7.7 years at one late report a second at ss (run record Metastability). A kept register steps only on a decision that a single flip-flop took with the qualifier, and takes its value from registers that no domain reset clears and that hold still for that edge. The fixes below are not implemented, and their flip-flop counts are estimates at ``TONES = 8``.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +279,7 @@ The torn registers are faults that stand. Each is made safe by the same rule. A 
      - 5 fewer
    * - trigger and result port registers
      - ``seq_trig_ready``, ``res_valid`` and ``res_data`` are domain-reset registers and fall at the report, so the sequencer or the host can sample them at that edge the other way from the block. A trigger that the sequencer counts as accepted can be missing from the queue and never gets a record, and one that it counts as refused can be queued and then presented again, which gives two records. A record taken at that edge can be a mixed word and is offered again after the release.
-     - None found. These outputs must fall at the report to hold a stopped domain's ports at their reset values.
+     - Make the handshake outputs kept flip-flops that sample the open level with the D input of ``released``, so that they change only at edges and the neighbour and the block count the same transfers. During a reported stop they keep their values, and a transfer at the first edge back is taken by the kept port logic: the trigger gets an abort record, and a record is not offered again (findings N2 and N4).
      - none
    * - open requests
      - The sequencer sent a request at the edge before. The sender raises ``req`` from ``pulse_req``, while ``request_open`` sees ``pulse_req`` already cleared and closes. After the rx reset the qubit shows idle in RESET_STATUS while its pulse still plays, and a readout accepted then can measure it during the pulse.
