@@ -73,8 +73,10 @@ The stop soak (`make soak`, `runs/soak.rst`) adds stops from 100 ns up, overlapp
 
 Sign-off passes, and these are the known limits and weaknesses that remain.
 
-- Late absent reports: a report that lands between a clock's return and its third edge back asserts the domain reset at an arbitrary point of a cycle, and at the next gated edge several kept registers can be left torn (a record lost or given twice, a configuration, pulse-table or posted write partly done, a crossing handshake stuck until chip reset). The specification (Own-stop detection) lists each kept register with the fix it needs; none of these fixes is built. A closure that sampled the open level on the ungated clock was reviewed and not taken, because it left a stopped domain out of reset (findings S10, L1 to L6). A finding on a domain still held after an earlier reset leaves its gate as it is (G1).
-- Test mode with `scan_en` low: after a clock stop, own-stop detection holds `released` low for about 19 cycles while the domain runs on, and `seq_trig_ready` stays high, so a trigger taken then gets no record (seen in a scratch run of the testbench, not in the bench, and not stated in the documents as intended).
+- Late absent reports: a report that lands between a clock's return and its third edge back asserts the domain reset at an arbitrary point of a cycle, and at the next gated edge several kept registers can be left torn (a record lost or given twice, a configuration, pulse-table or posted write partly done, a crossing handshake stuck until chip reset). The late-report bench shows it on this RTL: `make late-report` fails seeds 1, 5 and 10 of 24, and the stop soak's sweep 28 of 200 (`runs/late_report.rst`). These seeds are listed in `signoff/pending`, and CI and the soak fail if another seed fails or a listed one passes. The specification (Own-stop detection) lists each kept register with its fix. A change that builds the fixes was reviewed (findings N1 to N6), passed that bench, the testbench, the soak and the Murphi models in simulation, and routed, but missed rx setup by about 0.1 ns and its last electrical repair left 22 routing violations, so it is not merged (`runs/closure5.rst`). Its residual, the metastability of the decision flip-flops, was estimated at 10^7.7 years or more at one late report a second at ss (`runs/metastability.rst`).
+- The floorplan has no margin for a changed netlist: with 0.2% fewer cells the change's placement put tones 6 and 7 600 to 1,000 um east of their kernels, and the register gap and the strip under P1 went over the global router's capacity in nine of twelve trials. Holding the tone channels to band segments (C11), with their gates labelled by connectivity, was not tried.
+- A stop of rx_clk requested while a trigger is offered can close the gate with that readout queued, so it ends in an abort record rather than finishing (D1). Each trigger still gets one record.
+- Test mode with `scan_en` low: after a clock stop, own-stop detection holds `released` low for about 19 cycles while the domain runs on, and `seq_trig_ready` stays high, so a trigger taken then gets no record (seen in a scratch run of the testbench, not in the bench, and not stated in the documents as intended). The late-report change fixes it by letting `seq_trig_ready` follow the release, with a proof, but is not merged.
 - rx has +0.110 ns of setup at ss, just over the +0.10 ns aim, and the placement moves far for small changes of the outline or netlist (`runs/closure4.rst`). The tone channels are not held to band segments (C11), and tone 5's logic spreads to the east end.
 - The east strip beside P3 still asks more than the global router's adjusted capacity at 404 gcell edges, though none is short of tracks and no net goes round P3. The block of reg_clk's ungated registers reaches P1's halo and is legalized up to 56 um away (F1), and 65 south pins face P1's south strip (F2).
 - The rx root gate is left to the tree builder and the rx trunk is one buffer at the centre of its sinks. The ADC capture registers take their clock at the end of the rx tree, and the early tap was not built (`runs/adc_capture.rst`).
@@ -103,7 +105,10 @@ make handoff          # abstract, netlists, SPEF, timing models and boundary SDC
 make handoff-check    # each hand-off view read back, the models' port timing
                       # against the flat design's
 make pin-orders       # doc/pins from the routed layout
-make soak             # random clock stops of the testbench, 8 seeds, under a minute
+make soak             # random clock stops of the testbench, 8 seeds, and the
+                      # late-report sweep, seeds 101 to 300
+make late-report      # the first gated edge after a late report, seeds 1 to 24
+make metastability    # tau and T0 of the decision flip-flop in ngspice (outside CI)
 make model            # Murphi models of the crossing protocols (outside CI)
 ```
 
