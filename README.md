@@ -20,7 +20,7 @@ Delivered with the release:
 
 ## Targets and results
 
-Figures of the release run (commit c15d810) unless another run is named. Slack is in ns.
+Figures of the release run (commit 022097e, which rebuilt the layout of the recorded run of commit c15d810 with the same figures) unless another run is named. Slack is in ns.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,14 +50,14 @@ Figures of the release run (commit c15d810) unless another run is named. Slack i
 
 ## Reset and restart
 
-Recovery and removal are met on every flip-flop with an asynchronous reset, in both modes at both corners, with no timing exception on the deassertion of any reset. Worst slack of the release run (commit c15d810):
+Recovery and removal are met on every flip-flop with an asynchronous reset, in both modes at both corners, with no timing exception on the deassertion of any reset. Worst slack of the release run (commit 022097e):
 
 | check | func, ss | func, ff | shift, ss | shift, ff |
 |---|---|---|---|---|
 | recovery | +0.782 | +5.904 | +8.681 | +15.192 |
 | removal | +0.435 | +0.119 | +0.994 | +0.362 |
 
-The testbench's `workload` run stops and restarts the clocks on top of sustained traffic (release run, commit c15d810):
+The testbench's `workload` run stops and restarts the clocks on top of sustained traffic (release run, commit 022097e):
 
 | figure | result |
 |---|---|
