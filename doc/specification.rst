@@ -295,7 +295,7 @@ The torn registers are faults that stand. Each is made safe by the same rule. A 
      - 2 fewer per sender
    * - handshake receivers
      - A request is seen in idle, or one is being served. Where ``alive`` or ``held`` is being cleared or a completion is due, ``state``, ``ack``, ``ack_aborted`` and ``ack_reply`` can take different steps. An answered state with ``ack`` low, or ``ack`` high in idle, stalls the channel until ``rst_n``, because each side then waits for the other. Every later access to that domain then ends in ``csr_err``, or the qubit of a pulse channel stays busy. ``ack`` can also rise with ``ack_aborted`` low and ``ack_reply`` partly written, so an access that the reset cut off is answered as done, with a mixed read word.
-     - Encode the state so that every step under the qualifier moves one flip-flop. Stage the aborted flag and the reply at the edge that decides the answer, raise ``ack`` one edge later from a single flip-flop that samples the qualifier again, and answer a staged request that was not yet acknowledged as aborted at the release. An answer then takes one cycle longer. The encoding has not been worked out.
+     - Encode the state so that every step under the qualifier moves one flip-flop. Stage the aborted flag and the reply at the edge that decides the answer, raise ``ack`` one edge later from a single flip-flop that samples the qualifier again, and answer a staged request that was not yet acknowledged as aborted at the release. An answer then takes one cycle longer. The change of the fifth closure round used three kept flip-flops: ``serving``, set by the decision that issues the request (the core takes the same net), ``staged``, set with the answer while the abort flag and reply load beside it, and ``ack``, raised from ``staged`` while the qualifier is still high. The step back to idle follows the synchronized request. It passed the late-report bench.
      - about 2 per receiver
    * - holding registers
      - The holding step is due, and each bit takes the new sum or keeps the previous readout's. The classifier does not see the point, because the reset clears ``point_valid``, and the readout gets an abort record, but POINT_I and POINT_Q then read a mix of two readouts' sums.
