@@ -1630,8 +1630,11 @@
   function automatic bit pulses_quiet();
     for (int l = 0; l < LINES; l++)
       if (run_active[l] || line_queue[l].size() > 0) return 1'b0;
+    // the handle is tested in an if of its own, since the coverage build has
+    // evaluated both sides of the && and dereferenced a null handle
     for (int q = 0; q < TONES; q++)
-      if (qubit_request[q] != null && !qubit_request[q].stale) return 1'b0;
+      if (qubit_request[q] != null)
+        if (!qubit_request[q].stale) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -1991,8 +1994,9 @@
     res_ready_random = 1'b0;
     wait_quiet(limit_ns, "end of run");
     for (int q = 0; q < TONES; q++)
-      if (qubit_request[q] != null && !qubit_request[q].stale)
-        fail($sformatf("qubit %0d still has a pulse request in flight at the end", q));
+      if (qubit_request[q] != null)
+        if (!qubit_request[q].stale)
+          fail($sformatf("qubit %0d still has a pulse request in flight at the end", q));
   endtask
 
   `include "parakou_rru_tb_tests.svh"
