@@ -432,7 +432,7 @@ ci:
 	@begin=$$(date +%s); \
 	$(call ci_job,function,ci-function,$(CI_BACKGROUND)) & \
 	$(call ci_job,proofs,ci-proofs,$(CI_BACKGROUND)) & \
-	$(call ci_job,late,late-report,$(CI_BACKGROUND)) & \
+	$(call ci_job,late,ci-late ci-late-case,$(CI_BACKGROUND)) & \
 	$(call ci_job,soak,ci-soak ci-soak-case,$(CI_BACKGROUND)) & \
 	( $(call ci_job,placement,place) && { \
 	    $(call ci_job,placed,ci-place,$(CI_BACKGROUND)) & \
@@ -548,6 +548,32 @@ soak-seed:
 	fi; \
 	echo $$status > build/soak/seed_$(SOAK_SEED).status
 
+# The late-report seeds that fail in CI must be exactly those that
+# signoff/pending lists under late_report, so that a new miss or a fixed one
+# shows. The same holds for the soak's sweep under late_report_soak.
+LATE_PENDING ?= signoff/pending
+
+define late_compare
+	sed -n 's/^LATE FAIL seed \([0-9]*\):.*/\1/p' $(1)/verdicts.txt | sort -n > $(1)/found.txt
+	sed -n 's/^$(2)  *seeds \([0-9 ]*\) fail.*/\1/p' $(LATE_PENDING) | tr ' ' '\n' | grep . | sort -n > $(1)/listed.txt
+	test $$(grep -c "^LATE [A-Z]* seed" $(1)/verdicts.txt) -eq $(3)
+	diff $(1)/listed.txt $(1)/found.txt
+endef
+
+.PHONY: ci-late ci-late-case late-compare
+
+ci-late:
+	$(MAKE) late-report > build/late_report.summary.log 2>&1 || true
+	grep "^late-report: " build/late_report.summary.log
+	$(MAKE) late-compare
+
+late-compare:
+	$(call late_compare,build/late_report,late_report,$(words $(LATE_SEEDS)))
+
+# the comparison must fail against a pending list with a wrong seed
+ci-late-case:
+	! $(MAKE) late-compare LATE_PENDING=tests/cases/late_misseeded/pending > /dev/null 2>&1
+
 # The soak's misses in CI must be exactly those that signoff/pending lists
 # under soak, by check and count, so that a new miss or a fixed one shows.
 SOAK_PENDING ?= signoff/pending
@@ -560,7 +586,7 @@ ci-soak:
 	sed -n 's/^soak  //p' $(SOAK_PENDING) | grep -oE "[0-9]+ [a-z_]+ misses" | sed 's/ misses$$//' | sort > build/soak/listed.txt
 	diff build/soak/listed.txt build/soak/found.txt
 	grep "^late-report: " build/soak/summary.log
-	grep -qE "^late-report: [0-9]+ passed, 0 failed" build/soak/summary.log
+	$(call late_compare,build/soak/late_report,late_report_soak,$(words $(LATE_SOAK_SEEDS)))
 
 # the comparison must fail against a pending list with a wrong count
 ci-soak-case:

@@ -257,6 +257,11 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The specification's estimate counts them with that time: 3.5 ns for ``seq_trig_ready``, 10^7.7 years at one late report a second at the slow corner.
      - run record Metastability; specification, Kept state at a domain reset
+   * - D1
+     - A stop of rx_clk is requested while a trigger is offered with ``seq_trig_ready`` high. At the first edge that sees the request, the trigger is accepted and ``drained`` is set from the state before that edge, so the gate closes with the readout queued. It gets an abort record after the run request instead of finishing.
+     - low
+     - Fixed. ``drained`` also needs no trigger accepted at its edge, so the gate stays open until that readout's record is written.
+     - the Murphi model of the messages, which holds the trigger taken at the request's edge; ``domain_resets`` and the stop soak (one record per trigger at requested stops)
    * - F1
      - The block of reg_clk's ungated registers, held beside the reg_clk pin for global placement, reaches P1 once P1 moves 76 um west: 21 of the 170 registers lie in P1's halo or over it, and legalization moves them by up to 56 um.
      - low
