@@ -176,6 +176,145 @@ foreach inst $macros {
 set south_strip [create_blockage -region [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
     [expr {double([$core xMax]) / $dbu}] [expr {double($strip_top) / $dbu}]] -max_density 40]
 
+# tone channels of the west columns held to band segments (finding C11)
+# Each of the two west columns has a kernel in both rows, so four tones need
+# its band. Left free, the placer let their order drift from run to run: on
+# the netlist of the late-report change tone 2 went west into column 1 and
+# pushed tones 6 and 7 600 to 1,000 um east of K6 and K7, where their kernel
+# reads and mixers missed rx. Each of these four tones is now held, for
+# global placement only, to a segment of 120,000 um2 of the west band (a
+# tone's 95,000 um2 of cells at 0.8), in its kernel's order, the north tone
+# above the band's middle and the south one below. The west 60 um stay open
+# for the ADC inputs. Only a tone's datapath is held. Its access side (the
+# tone bus stage, the frequency word and oscillator phase, and the kernel's
+# write port) stays free, since it serves the strip beyond the kernel where
+# the write port faces and the bus runs: held in the band with the rest, it
+# drew 490 nets over K0 and K1 and the band overflowed, and held in the
+# strips too, it filled them to the placement density. Fencing all eight tones pushed the logic that reads every
+# tone off the band (runs/tone_placement.rst); the band east of column 1 is
+# left to it here.
+# Synthesis numbers the gates, so a tone's gates are found by connectivity:
+# each named cell seeds a label, its tone or none, and a numbered gate takes
+# a tone's label when every labelled cell on its nets of up to 12 pins
+# carries that label alone, in nine rounds.
+set kernels {}
+for {set tone 0} {[set kernel [$block findInst "u_rx_core.g_tone\[$tone\].u_tone_channel.u_kernel_memory.u_macro"]] ne "NULL"} {incr tone} {
+    lappend kernels $kernel
+}
+set core_mid [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach kernel $kernels {
+    set box [$kernel getBBox]
+    if {[$box yMax] < $core_mid} {
+        set band_bottom [expr {max($band_bottom, [$box yMax])}]
+    } else {
+        set band_top [expr {min($band_top, [$box yMin])}]
+    }
+}
+set band_mid [expr {($band_bottom + $band_top) / 2}]
+set fenced {}
+foreach kernel $kernels {
+    set box [$kernel getBBox]
+    foreach other $kernels {
+        set other_box [$other getBBox]
+        if {$other ne $kernel && abs([$other_box xMin] - [$box xMin]) < 10 * $dbu} {
+            lappend fenced [lsearch $kernels $kernel]
+        }
+    }
+}
+set access_side {^(access_|freq|kernel_address|kernel_done|kernel_write|port0_|reply_out_|request_out_|u_kernel_memory\.p0_|phase|readout_freq|first_stage)}
+set labels [dict create]
+set inst_nets [dict create]
+set net_insts [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[string index $name 0] ne "_"} {
+        set label other
+        if {[regexp {^u_rx_core\.g_tone\\\[([0-9]+)\\\]\.u_tone_channel\.(.*)} $name -> tone rest]
+                && ![regexp $access_side $rest]} {
+            set label $tone
+        }
+        dict set labels $inst $label
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 12} {
+        continue
+    }
+    set insts {}
+    foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            lappend insts $inst
+        }
+    }
+    dict set net_insts $net $insts
+    foreach inst $insts {
+        dict lappend inst_nets $inst $net
+    }
+}
+for {set round 0} {$round < 9} {incr round} {
+    set found {}
+    dict for {inst nets} $inst_nets {
+        if {[dict exists $labels $inst]} {
+            continue
+        }
+        set seen {}
+        foreach net $nets {
+            foreach other [dict get $net_insts $net] {
+                if {[dict exists $labels $other]} {
+                    set label [dict get $labels $other]
+                    if {[lsearch -exact $seen $label] < 0} {
+                        lappend seen $label
+                    }
+                }
+            }
+        }
+        if {[llength $seen] == 1 && [lindex $seen 0] ne "other"} {
+            lappend found $inst [lindex $seen 0]
+        }
+    }
+    foreach {inst label} $found {
+        dict set labels $inst $label
+    }
+    puts "global place: labelling round [expr {$round + 1}] labelled [expr {[llength $found] / 2}] gates"
+}
+set west_edge [expr {[$core xMin] + round(60 * $dbu)}]
+set fences {}
+foreach tone $fenced {
+    set box [[lindex $kernels $tone] getBBox]
+    set south [expr {[$box yMax] < $core_mid}]
+    set column [lsearch [lsort -integer [lsort -unique [lmap k $kernels {[$k getBBox] xMin}]]] [$box xMin]]
+    set width [expr {round(120000.0 * $dbu * $dbu / ($band_mid - $band_bottom))}]
+    set left [expr {$west_edge + $column * $width}]
+    set right [expr {$left + $width}]
+    set region [odb::dbRegion_create $block tone_$tone]
+    if {$south} {
+        odb::dbBox_create $region $left $band_bottom $right $band_mid
+    } else {
+        odb::dbBox_create $region $left $band_mid $right $band_top
+    }
+    set group [odb::dbGroup_create $region tone_$tone]
+    set members 0
+    dict for {inst label} $labels {
+        if {$label eq $tone && [$inst getPlacementStatus] ne "FIRM"} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    lappend fences $region $group
+    puts [format "global place: tone %d held with %d cells to x %.0f to %.0f um of the band's %s half" $tone $members \
+        [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] [expr {$south ? "south" : "north"}]]
+}
+
 # Global placement pads conb_1 and o21ai_0 alone. and2_0 is padded from
 # detailed placement on, so that the global placement stays the one whose
 # routed timing was measured.
@@ -188,6 +327,13 @@ global_placement -timing_driven -density 0.85
 
 foreach inst $held {
     $inst setPlacementStatus PLACED
+}
+foreach {region group} $fences {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
 }
 
 odb::dbBlockage_destroy $south_strip
