@@ -26,23 +26,25 @@ write_sdc $build/final.sdc
 # therefore read OpenROAD's extraction of the written DEF, with the maximum RC
 # rules at the slow corner and the minimum ones at the fast corner, as
 # sign-off does. Each scene is read on its own, since a file read for one
-# corner does not reach the shift scenes.
-set ::env(EXTRACT_DEF) $build/final.def
-foreach {corner rc} {slow max fast min} {
-    set ::env(EXTRACT_CORNER) $corner
-    set ::env(EXTRACT_RULES) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-    set ::env(EXTRACT_SPEF) $build/final.$corner.spef
-    exec {*}$::env(EXTRACTOR) flow/extract.tcl >& $build/final.$corner.extract.log
+# corner does not reach the shift scenes. The typical corner takes the
+# nominal rules for the check of slew, load and fanout below. The three
+# extractions run side by side, one thread each.
+set jobs "EXTRACT_DEF=$build/final.def\nexport EXTRACT_DEF\npids="
+foreach {corner rc} {slow max fast min typical nom} {
+    append jobs "\nEXTRACT_CORNER=$corner" \
+        " EXTRACT_RULES=$::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre" \
+        " EXTRACT_SPEF=$build/final.$corner.spef $::env(EXTRACTOR) flow/extract.tcl > $build/final.$corner.extract.log 2>&1 &" \
+        "\npids=\"\$pids \$!\""
 }
+append jobs "\nstatus=0\nfor pid in \$pids; do wait \$pid || status=1; done\nexit \$status"
+exec sh -c $jobs
 
 # slew, load and fanout at the typical corner
 # The flow and sign-off time the slow and fast corners. The typical corner
 # is read here on the nominal RC rules, in both modes, and the stage stops if
 # any pin is over its limit there.
-set ::env(EXTRACT_CORNER) typical
-set ::env(EXTRACT_RULES) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set ::env(EXTRACT_DEF) $build/final.def
 set ::env(EXTRACT_SPEF) $build/final.typical.spef
-exec {*}$::env(EXTRACTOR) flow/extract.tcl >& $build/final.typical.extract.log
 set ::env(TYPICAL_REPORT) $reports.typical
 exec {*}$::env(EXTRACTOR) flow/typical.tcl >& $build/final.typical.log
 set typical_log [open $build/final.typical.log r]
