@@ -94,7 +94,7 @@ $(BUILD)/detail_route.def: $(BUILD)/global_route.def flow/detail_route.tcl flow/
 $(BUILD)/eco.def: $(BUILD)/detail_route.def flow/eco.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/eco.log flow/eco.tcl
 
-$(BUILD)/electrical.def: $(BUILD)/eco.def flow/electrical.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
+$(BUILD)/electrical.def: $(BUILD)/eco.def flow/electrical.tcl flow/pin_antenna.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)
 	$(PNR) -log $(BUILD)/electrical.log flow/electrical.tcl
 
 $(BUILD)/final.def: $(BUILD)/electrical.def flow/final.tcl flow/extract.tcl flow/typical.tcl flow/setup.tcl flow/via_resistance.tcl $(LAYOUT_HOOKS) $(FUNC_SDC)

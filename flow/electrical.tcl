@@ -156,6 +156,77 @@ report_worst_slack -max
 report_worst_slack -min
 puts "electrical: $rounds rounds, $slew_pins pins over the slew limit, $capacitance_pins over capacitance, $antennas antenna nets, [llength [detoured_nets]] detoured nets"
 
+# SRAM inputs under the open checker
+# The router's antenna check passed a net whose met4 reached K7's din0[22]
+# through a met3 jog, while OpenROAD's own check_antennas, which sign-off
+# runs, read the macro pin alone against all of that met4 (ratio 1,643 for
+# 400). Each stage's layout is read by that check too, and a macro input
+# that it flags gets a buffer beside its pin, so that the long wire ends on
+# a cell's gate and the pin's own net stays a few microns long. Only nets
+# into macro inputs are read there, since the two checks agree elsewhere.
+proc open_antenna_pins {def report} {
+    set ::env(EXTRACT_DEF) $def
+    set ::env(ANTENNA_REPORT) $report
+    write_def $def
+    exec {*}$::env(EXTRACTOR) flow/pin_antenna.tcl >& $report.log
+    set pins {}
+    set net ""
+    set pin ""
+    set list [open $report r]
+    foreach line [split [read $list] \n] {
+        regexp {^Net: (\S+)} $line -> net
+        regexp {^\s+Pin:\s+(\S+)} $line -> pin
+        if {[string match "*(VIOLATED)*" $line] && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    close $list
+    return [lsort $pins]
+}
+
+set open_pins [open_antenna_pins $build/electrical.antenna.def $reports.open_antenna.rpt]
+if {[llength $open_pins] > 0} {
+    global_route -start_incremental
+    set buffers 0
+    foreach pin $open_pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            error "electrical: the open antenna check flags $pin, which is no macro input"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        set macro_box [$inst getBBox]
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set clearance [expr {8 * $dbu}]
+        if {[$pin_box yMin] - [$macro_box yMin] < $clearance} {
+            set y [expr {[$macro_box yMin] - $clearance}]
+        } elseif {[$macro_box yMax] - [$pin_box yMax] < $clearance} {
+            set y [expr {[$macro_box yMax] + $clearance}]
+        } elseif {[$pin_box xMin] - [$macro_box xMin] < $clearance} {
+            set x [expr {[$macro_box xMin] - $clearance}]
+        } else {
+            set x [expr {[$macro_box xMax] + $clearance}]
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins [list $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name pin_antenna -net_name pin_antenna
+        incr buffers
+    }
+    detailed_placement
+    global_route -end_incremental
+    route_changes $reports.drc.rpt {}
+    set open_pins [open_antenna_pins $build/electrical.antenna.def $reports.open_antenna.rpt]
+    puts "electrical: $buffers buffers at macro inputs that the open antenna check flagged, [llength $open_pins] pins left"
+    if {[llength $open_pins] > 0} {
+        error "electrical: the open antenna check still flags [join $open_pins {, }]"
+    }
+}
+
 # fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
