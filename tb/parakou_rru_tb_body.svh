@@ -555,6 +555,10 @@
   // back, so they fall there at the latest. These are the first edges whose samples must show them low
   longint handshake_low_from [3];
   longint data_low_from [3];
+  // a report that lands just before an edge can leave each port flip-flop its old value there, so the
+  // handshakes can fall one edge later and the data can hold one more word. Only the late-report bench
+  // tears an edge, and it names the edge here
+  longint torn_port_edge [3] = '{-100000, -100000, -100000};
   longint held_from [3];
   longint held_to [3];
 
@@ -636,6 +640,13 @@
   function automatic void arm_port_check(input int clock, input bit in_stop, input longint return_edge);
     handshake_low_from[clock] = return_edge + (in_stop ? 1 : STEPS_BACK + 1);
     data_low_from[clock] = handshake_low_from[clock] + 1;
+  endfunction
+
+  // the values set at the torn edge are seen at the sample of the next one
+  function automatic void tear_port_edge(input int clock, input longint edge_index);
+    torn_port_edge[clock] = edge_index;
+    if (handshake_low_from[clock] < edge_index + 2) handshake_low_from[clock] = edge_index + 2;
+    if (data_low_from[clock] < edge_index + 3) data_low_from[clock] = edge_index + 3;
   endfunction
 
   function automatic void arm_reset_check(input int clock, input realtime last_edge, input real gap,
@@ -1420,9 +1431,11 @@
 
       // res_data is 0 while res_valid is low, but for one cycle after the edge at which a reg reset closes the
       // port, where it can hold the record withdrawn or take the next one. That edge comes by the third back
-      if (res_valid === 1'b0 && res_data !== '0
-          && !((res_valid_before || res_data_clear_before) && reg_edge > reg_return_edge
-               && reg_edge <= reg_return_edge + STEPS_BACK + 1))
+      if (res_valid === 1'b0 && res_data !== '0 && reg_edge == torn_port_edge[2] + 2)
+        note($sformatf("res_data holds 0x%08h one edge after the torn edge, with res_valid low", res_data));
+      else if (res_valid === 1'b0 && res_data !== '0
+               && !((res_valid_before || res_data_clear_before) && reg_edge > reg_return_edge
+                    && reg_edge <= reg_return_edge + STEPS_BACK + 1))
         fail($sformatf("res_data is 0x%08h while res_valid is low", res_data), "record");
       held_valid = res_valid === 1'b1 && res_ready !== 1'b1;
       held_data = res_data;
@@ -1652,6 +1665,8 @@
           first_pairs_closed++;
           note($sformatf("drv_data of line %0d takes a pulse's first pair at edge %0d back, with drv_valid low", l,
                          tx_edge - tx_return_edge));
+        end else if (pair !== '0 && !cut && tx_edge == torn_port_edge[1] + 2) begin
+          note($sformatf("drv_data of line %0d holds a word one edge after the torn edge, with drv_valid low", l));
         end else if (pair !== '0 && !cut)
           fail($sformatf("drv_data of line %0d is 0x%016h while drv_valid is low%s", l, pair,
                          drv_valid_before[l] ? ", at the end of a pulse that played whole or was not cut by a reset"
@@ -2182,6 +2197,7 @@
       reset_deadline[clock] = -1.0e9;
       reset_check_last[clock] = -1;
       held_to[clock] = -1;
+      torn_port_edge[clock] = -100000;
       reset_gap[clock] = 0.0;
       early_noted[clock] = 1'b0;
       early_steps[clock] = 0;
