@@ -529,11 +529,8 @@ late-report: $(RTL) $(LATE_FILES) $(wildcard tb/*.svh) $(wildcard tests/late_rep
 	printf '%s\n' $(LATE_SEEDS) | LATE_SIM="$(LATE_SIM)" LATE_FLAGS="$(LATE_FLAGS)" LATE_OUT=$(LATE_OUT) \
 	    xargs -P $(LATE_JOBS) -n 1 scripts/late_report_seed | sort -k 4 -n > $(LATE_OUT)/verdicts.txt
 	cat $(LATE_OUT)/verdicts.txt
-	echo "late-report misses by check, less those that the port rules explain:"
-	awk '/^SOAK MISS / { n[$$3]++ } /^LATE PORT / { n[$$3]-- } END { for (c in n) if (n[c]) printf "%7d %s\n", n[c], c }' \
-	    $(LATE_OUT)/seed_*.log | sort -k 2
-	echo "late-report misses of the testbench's own checks that the port rules explain:"
-	sed -n 's/^LATE PORT \([a-z_]*\) .*/\1/p' $(LATE_OUT)/seed_*.log | sort | uniq -c
+	echo "late-report misses by check:"
+	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(LATE_OUT)/seed_*.log | sort | uniq -c
 	passed=$$(grep -c "^LATE PASS" $(LATE_OUT)/verdicts.txt); failed=$$(grep -c "^LATE FAIL" $(LATE_OUT)/verdicts.txt); \
 	echo "late-report: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq $(words $(LATE_SEEDS))

@@ -418,6 +418,8 @@ module late_report_tb;
     capture_kept(domain);
     window_moved = compose(domain);
     if (inject) deposit_kept(domain);
+    // a register that took a twin's value can hold the port one edge longer, as the interface document allows
+    if (inject && window_moved > 0) tear_port_edge(domain, domain == 0 ? rx_edge : domain == 1 ? tx_edge : reg_edge);
     window_summary = $sformatf("%s edge %0d back, %0d registers moved%s%s", name, window_edge, window_moved,
                                inject ? "" : " in the twins only",
                                aimed_target < 0 ? "" : kept_late[aimed_target] !== kept_dut[aimed_target]
@@ -447,10 +449,6 @@ module late_report_tb;
   longint gated_edges [3] = '{0, 0, 0};
   longint next_low_edge [3] = '{-1, -1, -1};
   longint torn_edge [3] = '{-1, -1, -1};
-  realtime gated_time [3] = '{0.0, 0.0, 0.0};
-  bit in_reset [3] = '{1'b0, 1'b0, 1'b0};
-  bit handshake_free [3] = '{1'b1, 1'b1, 1'b1};
-  bit data_free [3] = '{1'b1, 1'b1, 1'b1};
   bit port_missed [3] = '{1'b0, 1'b0, 1'b0};
 
   function automatic bit handshakes_low(input int domain);
@@ -484,19 +482,19 @@ module late_report_tb;
   task automatic port_edge(input int domain);
     longint edge_index;
     longint first;
+    bit handshake_free;
+    bit data_free;
     gated_edges[domain]++;
     edge_index = gated_edges[domain];
     if (dut_next[domain] === 1'b1) next_low_edge[domain] = -1;
     else if (next_low_edge[domain] < 0) next_low_edge[domain] = edge_index;
     #0.05;
     first = next_low_edge[domain];
-    gated_time[domain] = $realtime;
-    in_reset[domain] = first >= 0;
-    handshake_free[domain] = first < 0 || edge_index < first || (edge_index == first && edge_index == torn_edge[domain]);
-    data_free[domain] = first < 0 || edge_index <= first + 1;
+    handshake_free = first < 0 || edge_index < first || (edge_index == first && edge_index == torn_edge[domain]);
+    data_free = first < 0 || edge_index <= first + 1;
     if (first < 0) port_missed[domain] = 1'b0;
     if (!soak_on || port_missed[domain]) return;
-    if ((!handshake_free[domain] && !handshakes_low(domain)) || (!data_free[domain] && !data_low(domain))) begin
+    if ((!handshake_free && !handshakes_low(domain)) || (!data_free && !data_low(domain))) begin
       port_missed[domain] = 1'b1;
       fail($sformatf("%s ports not at reset at gated edge %0d of the %s reset, counted from the first that samples %s_release_next low%s: %s",
                      clock_name(domain), edge_index - first + 1, clock_name(domain), clock_name(domain),
@@ -508,29 +506,9 @@ module late_report_tb;
   always @(posedge dut.tx_gclk) port_edge(1);
   always @(posedge dut.reg_gclk) port_edge(2);
 
-  // The testbench's own checks of the outputs at a stop, of drv_data while drv_valid is low and of a
-  // trigger taken inside an rx reset state the rules of release 1.2. A miss of theirs that the values
-  // above allow is counted as explained by the port rules and left out of the verdict, and every
-  // trigger taken inside an rx reset must get an abort record.
-
-  int explained [string];
-  int explained_total = 0;
-  bit held_seen [3] = '{1'b0, 1'b0, 1'b0};
-  bit step_seen [3] = '{1'b0, 1'b0, 1'b0};
-  int other_seen = 0;
-  bit line_shown [LINES];
+  // a trigger taken at or after the first gated rx edge of an rx reset is queued by the kept port and
+  // must get exactly one abort record, whatever the testbench's reading of the stop expects
   int last_cut_trigger = -1;
-
-  function automatic int misses_of(input string check);
-    return miss_count.exists(check) ? miss_count[check] : 0;
-  endfunction
-
-  function automatic void explain(input string check, input string what);
-    if (!explained.exists(check)) explained[check] = 0;
-    explained[check]++;
-    explained_total++;
-    $display("LATE PORT %s at %t: %s", check, $realtime, what);
-  endfunction
 
   function automatic void cut_trigger(input readout_entry r);
     foreach (seq.open_readouts[index])
@@ -549,64 +527,12 @@ module late_report_tb;
                    gated_edges[0] - next_low_edge[0] + 1));
   endfunction
 
-  // Values that a reset allows are shown for one cycle, while values held through a stop are shown
-  // until the first edge back.
-  task automatic pin_edge(input int clock);
-    bit fresh;
-    bit free;
-    int lines;
-    int other_now;
-    readout_entry r;
-    string values;
-    fresh = !in_reset[clock] || $realtime - gated_time[clock] < 1.5 * clock_period(clock);
-    free = (handshakes_low(clock) || (handshake_free[clock] && fresh)) && (data_low(clock) || (data_free[clock] && fresh))
-           && (clock != 0 || (seq_meas_valid === 1'b0 && seq_meas_qubits === '0));
-    values = port_values(clock);
-    lines = 0;
-    if (clock == 1)
-      for (int l = 0; l < LINES; l++)
-        if (drv_valid[l] !== 1'b1 && drv_data[64*l +: 64] !== '0) begin
-          lines++;
-          line_shown[l] = 1'b1;
-        end else line_shown[l] = 1'b0;
+  always @(posedge rx_clk) begin
     #0.002;
-    if (!soak_on) return;
-
-    if (strict_held_noted[clock] && !held_seen[clock] && free)
-      explain("outputs_after_return", $sformatf("%s outputs at the first edge back hold through the stop: %s",
-                                                clock_name(clock), values));
-    if (strict_step_noted[clock] && !step_seen[clock] && free)
-      explain("step_before_reset", $sformatf("%s outputs after the return within the port rules: %s",
-                                             clock_name(clock), values));
-    held_seen[clock] = strict_held_noted[clock];
-    step_seen[clock] = strict_step_noted[clock];
-
-    if (clock == 1) begin
-      other_now = misses_of("other");
-      if (other_now - other_seen < lines)
-        fail($sformatf("%0d lines drive data with drv_valid low, and the testbench counted %0d misses", lines,
-                       other_now - other_seen), "port_ledger");
-      else if (in_reset[1] && data_free[1] && fresh)
-        for (int l = 0; l < LINES; l++)
-          if (line_shown[l])
-            explain("other", $sformatf("drv_data of line %0d in the cycle after drv_valid fell at a tx reset", l));
-      other_seen = misses_of("other");
-    end
-
-    if (clock == 0 && unrecorded.size() > 0 && unrecorded[$].accept_edge == rx_edge && unrecorded[$].index != last_cut_trigger
-        && next_low_edge[0] >= 0) begin
-      r = unrecorded[$];
-      if (!r.abort_allowed && reset_required[0] && rx_edge <= reset_check_last[0] && r.accept_time >= reset_deadline[0]
-          && free)
-        explain("step_before_reset", $sformatf("trigger %0d taken with seq_trig_ready held into the rx reset",
-                                               r.index));
-      cut_trigger(r);
-    end
-  endtask
-
-  always @(posedge rx_clk) pin_edge(0);
-  always @(posedge tx_clk) pin_edge(1);
-  always @(posedge reg_clk) pin_edge(2);
+    if (soak_on && unrecorded.size() > 0 && unrecorded[$].accept_edge == rx_edge
+        && unrecorded[$].index != last_cut_trigger && next_low_edge[0] >= 0)
+      cut_trigger(unrecorded[$]);
+  end
 
   // stop starts
   // Before its stop the run learns which kept registers of the stopped domain step a fixed number

@@ -430,30 +430,20 @@
   int run_seed = 0;
   bit verdict_given = 1'b0;
 
-  // misses that the port rules explain are named in the verdict and do not fail the run
   function automatic void late_verdict(input string reason);
     string check;
     string misses;
-    string allowed;
-    int count;
     if (verdict_given) return;
     verdict_given = 1'b1;
     misses = "";
-    allowed = "";
     if (miss_count.first(check))
-      do begin
-        count = miss_count[check] - (explained.exists(check) ? explained[check] : 0);
-        if (count != 0) misses = {misses, " ", check, $sformatf(" %0d", count)};
-      end while (miss_count.next(check));
-    if (explained.first(check))
-      do allowed = {allowed, " ", check, $sformatf(" %0d", explained[check])};
-      while (explained.next(check));
-    if (allowed != "") allowed = {"; explained by the port rules:", allowed};
-    if (errors == explained_total && reason == "")
-      $display("LATE PASS seed %0d: %s; %s%s", run_seed, soak_scenario, window_summary, allowed);
+      do misses = {misses, " ", check, $sformatf(" %0d", miss_count[check])};
+      while (miss_count.next(check));
+    if (errors == 0 && reason == "")
+      $display("LATE PASS seed %0d: %s; %s", run_seed, soak_scenario, window_summary);
     else
-      $display("LATE FAIL seed %0d: %s; %s;%s %0d misses:%s%s", run_seed, soak_scenario, window_summary,
-               reason == "" ? "" : {" ", reason, ";"}, errors - explained_total, misses, allowed);
+      $display("LATE FAIL seed %0d: %s; %s;%s %0d misses:%s", run_seed, soak_scenario, window_summary,
+               reason == "" ? "" : {" ", reason, ";"}, errors, misses);
   endfunction
 
   initial begin
