@@ -1431,12 +1431,13 @@
 
       // res_data is 0 while res_valid is low, but for one cycle after the edge at which a reg reset closes the
       // port, where it can hold the record withdrawn or take the next one. That edge comes by the third back
-      if (res_valid === 1'b0 && res_data !== '0 && reg_edge == torn_port_edge[2] + 2)
-        note($sformatf("res_data holds 0x%08h one edge after the torn edge, with res_valid low", res_data));
-      else if (res_valid === 1'b0 && res_data !== '0
-               && !((res_valid_before || res_data_clear_before) && reg_edge > reg_return_edge
-                    && reg_edge <= reg_return_edge + STEPS_BACK + 1))
-        fail($sformatf("res_data is 0x%08h while res_valid is low", res_data), "record");
+      if (res_valid === 1'b0 && res_data !== '0
+          && !((res_valid_before || res_data_clear_before) && reg_edge > reg_return_edge
+               && reg_edge <= reg_return_edge + STEPS_BACK + 1)) begin
+        if (reg_edge == torn_port_edge[2] + 2)
+          note($sformatf("res_data holds 0x%08h one edge after the torn edge, with res_valid low", res_data));
+        else fail($sformatf("res_data is 0x%08h while res_valid is low", res_data), "record");
+      end
       held_valid = res_valid === 1'b1 && res_ready !== 1'b1;
       held_data = res_data;
       // csr_ack rises only at an edge that samples csr_req high, after two more edges that did,
