@@ -484,31 +484,38 @@ ci-equivalence: $(BUILD)/final.def
 	$(MAKE) equivalence equivalence-case
 
 # random clock stops of the testbench, one run a seed, judged by each run's verdict line and by
-# the simulator's exit status, which a failed assertion of the design sets
+# the simulator's exit status, which a failed assertion of the design sets. A run that ends with
+# status 0 but without BENCH PASS, and whose own misses and BENCH FAIL do not account for it, counts
+# as a verdict miss, so that ci-soak sees it
 SOAK_SEEDS ?= 1 2 3 4 5 6 7 8
 SOAK_ITERATIONS ?= 150
 SOAK_JOBS ?= 2
+SOAK_OUT ?= build/soak
 
 soak: $(RTL) $(BENCH_FILES) $(wildcard tb/*.svh)
-	mkdir -p build/soak
-	rm -f $(SOAK_SEEDS:%=build/soak/seed_%.status)
+	mkdir -p $(SOAK_OUT)
+	rm -f $(SOAK_SEEDS:%=$(SOAK_OUT)/seed_%.status)
 	printf '%s\n' $(SOAK_SEEDS) | xargs -P $(SOAK_JOBS) -I {} $(MAKE) -s --no-print-directory soak-seed SOAK_SEED={}
 	passed=0; failed=0; \
 	for seed in $(SOAK_SEEDS); do \
-	    if [ ! -f build/soak/seed_$$seed.status ]; then \
-	        echo "SOAK MISS run in seed $$seed: no exit status" >> build/soak/seed_$$seed.log; \
+	    log=$(SOAK_OUT)/seed_$$seed.log; \
+	    status=$$(cat $(SOAK_OUT)/seed_$$seed.status 2>/dev/null); \
+	    if [ -z "$$status" ]; then \
+	        echo "SOAK MISS run in seed $$seed: no exit status" >> $$log; \
+	    elif [ "$$status" = 0 ] && ! grep -q "^BENCH PASS" $$log \
+	        && ! { grep -q "^SOAK MISS" $$log && grep -q "^BENCH FAIL" $$log; }; then \
+	        echo "SOAK MISS verdict in seed $$seed: status 0 without BENCH PASS, and no soak miss or no BENCH FAIL" >> $$log; \
 	    fi; \
 	    echo "seed $$seed"; \
-	    grep -E "^SOAK (MISS|check|[0-9])" build/soak/seed_$$seed.log; \
-	    if [ "$$(cat build/soak/seed_$$seed.status 2>/dev/null)" = 0 ] && grep -q "^BENCH PASS" build/soak/seed_$$seed.log \
-	        && ! grep -q "BENCH FAIL" build/soak/seed_$$seed.log; \
+	    grep -E "^SOAK (MISS|check|[0-9])" $$log; \
+	    if [ "$$status" = 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; \
 	    then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "misses by check:"; \
-	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(SOAK_SEEDS:%=build/soak/seed_%.log) | sort | uniq -c; \
+	sed -n 's/^SOAK MISS \([a-z_]*\) .*/\1/p' $(SOAK_SEEDS:%=$(SOAK_OUT)/seed_%.log) | sort | uniq -c; \
 	echo "soak: $$passed passed, $$failed failed"; \
 	late=0; \
-	$(MAKE) late-report LATE_SEEDS="$(LATE_SOAK_SEEDS)" LATE_OUT=build/soak/late_report || late=1; \
+	$(MAKE) late-report LATE_SEEDS="$(LATE_SOAK_SEEDS)" LATE_OUT=$(SOAK_OUT)/late_report || late=1; \
 	test $$failed -eq 0 && test $$late -eq 0
 
 # late reports: one run a seed, each with a stop whose report lands in the last cycle of the stop or
@@ -536,14 +543,14 @@ late-report: $(RTL) $(LATE_FILES) $(wildcard tb/*.svh) $(wildcard tests/late_rep
 	test $$failed -eq 0 && test $$passed -eq $(words $(LATE_SEEDS))
 
 soak-seed:
-	$(BENCH_SIM) +test=stop_soak +seed=$(SOAK_SEED) +iterations=$(SOAK_ITERATIONS) > build/soak/seed_$(SOAK_SEED).raw 2>&1; \
+	$(BENCH_SIM) +test=stop_soak +seed=$(SOAK_SEED) +iterations=$(SOAK_ITERATIONS) > $(SOAK_OUT)/seed_$(SOAK_SEED).raw 2>&1; \
 	status=$$?; \
-	$(BENCH_QUIET) build/soak/seed_$(SOAK_SEED).raw > build/soak/seed_$(SOAK_SEED).log; \
-	rm build/soak/seed_$(SOAK_SEED).raw; \
+	$(BENCH_QUIET) $(SOAK_OUT)/seed_$(SOAK_SEED).raw > $(SOAK_OUT)/seed_$(SOAK_SEED).log; \
+	rm $(SOAK_OUT)/seed_$(SOAK_SEED).raw; \
 	if [ $$status -ne 0 ]; then \
-	    echo "SOAK MISS assertion in seed $(SOAK_SEED): the simulator ended with status $$status" >> build/soak/seed_$(SOAK_SEED).log; \
+	    echo "SOAK MISS assertion in seed $(SOAK_SEED): the simulator ended with status $$status" >> $(SOAK_OUT)/seed_$(SOAK_SEED).log; \
 	fi; \
-	echo $$status > build/soak/seed_$(SOAK_SEED).status
+	echo $$status > $(SOAK_OUT)/seed_$(SOAK_SEED).status
 
 # The late-report seeds that fail in CI must be exactly those that
 # signoff/pending lists under late_report, so that a new miss or a fixed one
@@ -576,15 +583,25 @@ ci-late-case:
 SOAK_PENDING ?= signoff/pending
 
 ci-soak:
-	mkdir -p build/soak
-	$(MAKE) soak > build/soak/summary.log 2>&1 || true
-	grep "^soak: " build/soak/summary.log
-	sed -n '/^misses by check:/,/^soak:/p' build/soak/summary.log | awk '$$1 ~ /^[0-9]+$$/ { print $$1, $$2 }' | sort > build/soak/found.txt
-	sed -n 's/^soak  //p' $(SOAK_PENDING) | grep -oE "[0-9]+ [a-z_]+ misses" | sed 's/ misses$$//' | sort > build/soak/listed.txt
-	diff build/soak/listed.txt build/soak/found.txt
-	grep "^late-report: " build/soak/summary.log
-	$(call late_compare,build/soak/late_report,late_report_soak,$(words $(LATE_SOAK_SEEDS)))
+	mkdir -p $(SOAK_OUT)
+	$(MAKE) soak > $(SOAK_OUT)/summary.log 2>&1 || true
+	grep "^soak: " $(SOAK_OUT)/summary.log
+	sed -n '/^misses by check:/,/^soak:/p' $(SOAK_OUT)/summary.log | awk '$$1 ~ /^[0-9]+$$/ { print $$1, $$2 }' | sort > $(SOAK_OUT)/found.txt
+	sed -n 's/^soak  //p' $(SOAK_PENDING) | grep -oE "[0-9]+ [a-z_]+ misses" | sed 's/ misses$$//' | sort > $(SOAK_OUT)/listed.txt
+	diff $(SOAK_OUT)/listed.txt $(SOAK_OUT)/found.txt
+	grep "^late-report: " $(SOAK_OUT)/summary.log
+	$(call late_compare,$(SOAK_OUT)/late_report,late_report_soak,$(words $(LATE_SOAK_SEEDS)))
 
-# the comparison must fail against a pending list with a wrong count
+# The comparison must fail against a pending list with a wrong count, and on a seed of a testbench that
+# never prints BENCH PASS, which ends with status 0 and no miss of its own.
+SOAK_CASE_OUT := build/soak_case
+
 ci-soak-case:
 	! $(MAKE) ci-soak SOAK_PENDING=tests/cases/soak_miscounted/pending > /dev/null 2>&1
+	rm -rf $(SOAK_CASE_OUT)
+	python3 tests/cases/verdict_dropped/drop_verdict.py tb $(SOAK_CASE_OUT)/tb
+	! $(MAKE) ci-soak SOAK_OUT=$(SOAK_CASE_OUT) SOAK_SEEDS=1 SOAK_ITERATIONS=2 LATE_SOAK_SEEDS=101 \
+	    BENCH_SIM="$(subst tb/,$(SOAK_CASE_OUT)/tb/,$(subst +incdir+tb,+incdir+$(SOAK_CASE_OUT)/tb,$(BENCH_SIM)))" \
+	    > $(SOAK_CASE_OUT)/ci.log 2>&1
+	grep "^SOAK MISS verdict in seed 1:" $(SOAK_CASE_OUT)/seed_1.log
+	test "$$(cat $(SOAK_CASE_OUT)/found.txt)" = "1 verdict"
