@@ -405,7 +405,7 @@ paths, the causes and the figures before and after.
      - 0 router violations, DRC and LVS pass
      - 57.6%
      - ``release.rst``
-   * - late-report bench on the RTL of release 1.2, seeds 1 to 24 and 101 to 300, with and without the torn edge
+   * - late-report bench on the RTL of release 1.2 and of commit 3596250, seeds 1 to 24 and 101 to 300, with and without the torn edge
      - function
      - 
      - 

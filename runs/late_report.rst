@@ -2,13 +2,14 @@ Late-report bench
 =================
 
 The late-report bench (``tests/late_report``) was run on the RTL of release 1.2 and on the RTL of
-commit 04c04f7, in which every kept register steps only on a single decision flip-flop and takes
+commit 3596250, in which every kept register steps only on a single decision flip-flop and takes
 whole data, and the handshake outputs of the trigger, result, register and drive ports are kept
-registers. Each run used ``make late-report`` for seeds 1 to 24 and the same target for seeds 101
-to 300, the sweep that ``make soak`` adds. Each seed stops one clock so that a partner's report
-lands in the last cycle of the stop or after the return, and models the first gated edge after
-the report. The same seeds were run with ``+inject=0``, which leaves ``dut`` as the RTL
-simulation has it at that edge.
+registers. That RTL is the one of commit 04c04f7 with the drain race at a requested rx stop (D1)
+fixed. Each run used ``make late-report`` for seeds 1 to 24 and the same target for seeds 101 to
+300, the sweep that ``make soak`` adds. Each seed stops one clock so that a partner's report lands
+in the last cycle of the stop or after the return, and models the first gated edge after the
+report. The same seeds were run with ``+inject=0``, which leaves ``dut`` as the RTL simulation has
+it at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -17,8 +18,8 @@ simulation has it at that edge.
      - torn edge modelled
      - release 1.2, passed
      - release 1.2, failed
-     - commit 04c04f7, passed
-     - commit 04c04f7, failed
+     - commit 3596250, passed
+     - commit 3596250, failed
    * - 1 to 24
      - yes
      - 21
@@ -45,9 +46,8 @@ simulation has it at that edge.
      - 0
 
 Every failure on release 1.2 came from a kept register that the window left torn. On commit
-04c04f7 no invariant of the bench is broken, and no RTL fault was found. The testbench's own
-checks of the port behaviour of release 1.2 still fire there, and the bench sets those misses
-apart, as the second part of this record gives.
+3596250 no invariant of the bench is broken, the testbench's own checks, which now state the new
+port rules, miss nothing, and no RTL fault was found.
 
 Release 1.2
 -----------
@@ -295,15 +295,22 @@ configuration write that lands in another rx register.
 Kept-state change
 -----------------
 
-The RTL of commit 04c04f7 was run at commit 8791ca7 of the bench. The kept list was brought to
-that RTL first. It names 275 kept registers, 115 of them settled, and 151 sources, against 180
-kept registers and 122 sources for release 1.2. The holding registers ``point_i`` and ``point_q``
-left it, because the rx domain reset clears them now, and the state registers of the handshake
-senders and receivers and the reset sequencer's leak bits went with the RTL. The decision flip-flops, the record stage, the
-kept port registers, the register crossings' request words, ``request_address`` and
-``request_wdata`` of tx, the rx bridge's tone and boundary requests and the tone bus stages came
-in. A settled register, such as a pulse entry or ``readout_len``, steps only on a decision set an
-edge before, or on the pins, and must come out the same in all three instances. None differed.
+The kept list was brought to the RTL of commit 04c04f7 first, and holds for commit 3596250
+unchanged. It names 275 kept registers, 115 of them settled, and 151 sources, against 180 kept
+registers and 122 sources for release 1.2. The holding registers ``point_i`` and ``point_q`` left
+it, because the rx domain reset clears them now, and the state registers of the handshake senders
+and receivers and the reset sequencer's leak bits went with the RTL. The decision flip-flops, the
+record stage, the kept port registers, the register crossings' request words,
+``request_address`` and ``request_wdata`` of tx, the rx bridge's tone and boundary requests and
+the tone bus stages came in. A settled register, such as a pulse entry or ``readout_len``, steps
+only on a decision set an edge before, or on the pins, and must come out the same in all three
+instances. None differed.
+
+The runs below used the bench of commit aa4fdb2 or later. Commit 5de65d8 only moved the
+testbench's note of a ``res_data`` word at a torn edge behind its own rule, and the torn runs of
+seeds 1 to 24 and 101 to 300 passed again after it, in ``make ci-late`` and ``make ci-soak``. The
+runs were held to three cores of the shared machine, two runs at a time, so their times are not
+comparable with those of release 1.2, which had about two cores for each run.
 
 .. list-table::
    :header-rows: 1
@@ -312,93 +319,142 @@ edge before, or on the pins, and must come out the same in all three instances. 
      - torn edge modelled
      - passed
      - failed
-     - wall time, two runs at a time
+     - wall time
    * - 1 to 24
      - yes
      - 24
      - 0
-     - 61 s
+     - 52 s
    * - 1 to 24
      - no (``+inject=0``)
      - 24
      - 0
-     - 61 s
+     - 55 s
    * - 101 to 300
      - yes
      - 200
      - 0
-     - 481 s
+     - 439 s
    * - 101 to 300
      - no (``+inject=0``)
      - 200
      - 0
-     - 470 s
+     - 410 s
    * - 1001 to 1060, ``+kind=config +clock=rx``
      - yes
      - 60
      - 0
-     - 151 s
+     - 147 s
    * - 1001 to 1060, ``+kind=config +clock=tx``
      - yes
      - 60
      - 0
-     - 168 s
+     - 147 s
 
-The machine was shared with other jobs, so the times are not comparable with those of release
-1.2. Each run kept about two cores busy.
+``make ci-late`` took 58 s and ``make ci-soak``, the stop soak's 8 seeds of 150 iterations with
+the sweep, 439 s. The stop soak had no miss.
 
-Misses that the port rules explain
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Port checks
+~~~~~~~~~~~
 
-The testbench's checks of the outputs at a stop, of ``drv_data`` while ``drv_valid`` is low and
-of a trigger taken inside an rx reset state the port behaviour of release 1.2, which the new port
-rules of the interface document contradict. The bench now judges the port registers by those
-rules (check ``port_reset``), and a miss of an old check whose values the rules allow is printed
-as ``LATE PORT`` and left out of the verdict. No ``port_reset`` miss occurred.
+The bench of commit 8791ca7 judged the port registers by its own port rules (``port_reset``) and
+left out of its verdict the testbench's misses that these rules explained. It printed each as
+``LATE PORT``, and its ``port_ledger`` check required that every ``drv_data`` word with
+``drv_valid`` low had been counted as a miss by the testbench. Since then the testbench's checks
+of the outputs at a stop, of ``drv_data`` while ``drv_valid`` is low and of a trigger taken inside
+an rx reset were brought to the new port rules, so that layer was removed.
+
+On commit 3596250 seed 16 failed on ``port_ledger`` alone. Its tx stop was reported between the
+second and third edges back, and at the third, the torn edge, ``drv_valid`` fell while
+``drv_data`` took one more pair of the pulse that the reset cut off. The testbench now takes that
+pair as the cut of the pulse and counts no miss, so the ledger found a line and no miss.
 
 .. code-block:: text
 
-   BENCH FAIL 344072.5 ns reg outputs not at reset at edge 4 after a 147.4 ns reg_clk stop found after the return: res_valid 0 res_data 0x11cf2214 csr_ack 0 csr_rdata 0x00000000 csr_err 0
-   LATE PORT step_before_reset at 344072.5 ns: reg outputs after the return within the port rules: res_valid 0 res_data 0x11cf2214 csr_ack 0 csr_rdata 0x00000000 csr_err 0
-   BENCH FAIL 351586.0 ns drv_data of line 0 is 0xxxxxxxxxxxxxxxxx while drv_valid is low
-   LATE PORT other at 351586.0 ns: drv_data of line 0 in the cycle after drv_valid fell at a tx reset
+   LATE window tx edge 3 back, 0 registers moved at 350228.202 ns (report at 350225.100 ns)
+   BENCH FAIL 350238.2 ns 1 lines drive data with drv_valid low, and the testbench counted 0 misses
+
+The ledger kept account of the explanation and judged no transfer, so it went with it. The
+testbench's checks and ``port_reset`` judge the port itself. Without the layer six seeds of the
+sweep missed a testbench check. The layer had set apart the misses of five of them, and left in
+that of seed 262. In each, two port flip-flops of the torn domain took different values
+at the torn edge, and a data output held a word at the edge after it.
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - what fired
-     - 101 to 300, torn
-     - 101 to 300, not torn
-     - 1 to 24, torn
-     - 1 to 24, not torn
-   * - ``other``
-     - ``drv_data`` nonzero, or undefined when the macro's output was not refreshed before the
-       stop, in the cycle after ``drv_valid`` fell at a tx reset
-     - 38
-     - 46
-     - 1
-     - 3
-   * - ``step_before_reset``
-     - ``res_data`` or ``drv_data`` nonzero in the cycle after its valid fell at the reset, seen
-       at the second to fourth edge back (reg 9, tx 10 in the torn sweep)
-     - 19
-     - 6
-     - 1
-     - 1
-   * - ``outputs_after_return``
-     - ``csr_ack`` or ``drv_valid`` held through a stop reported during the stop, seen at the
-       first edge back
-     - 2
-     - 2
-     - 0
-     - 0
+   * - seed
+     - torn edge
+     - flip-flops at the torn edge
+     - testbench miss at the next edge
+   * - 107
+     - reg, 1st back
+     - ``staged`` old (a local read's answer), ``csr_ack`` low
+     - ``outputs_after_return``: ``csr_rdata`` 0x23838d42 with ``csr_ack`` low
+   * - 170
+     - reg, 1st back
+     - as seed 107
+     - ``outputs_after_return``: ``csr_rdata`` 0xd732dde1 with ``csr_ack`` low
+   * - 109
+     - tx, 2nd back
+     - line 0 ``capture_valid`` old, ``drv_valid`` new
+     - ``other``: ``drv_data`` of line 0 0x76f2f975add42517 with ``drv_valid`` low
+   * - 133
+     - tx, 1st back
+     - line 1 ``capture_valid`` old, ``drv_valid`` new
+     - ``other``: ``drv_data`` of line 1 undefined with ``drv_valid`` low
+   * - 262
+     - tx, 1st back
+     - line 0 ``capture_valid`` old, ``drv_valid`` new
+     - ``other``: ``drv_data`` of line 0 undefined with ``drv_valid`` low
+   * - 292
+     - tx, 1st back
+     - line 2 ``capture_valid`` old, ``drv_valid`` new
+     - ``other``: ``drv_data`` of line 2 0x5644207794145b1b with ``drv_valid`` low
 
-They fell in 37 seeds of the torn sweep, 34 of the sweep without it, and seed 16 of seeds 1 to
-24. In seeds 159, 234, 243 and 273 a trigger was taken at the first or second gated edge of an rx
-reset, by a ``seq_trig_ready`` that was high before the report, or that kept its old value at the
-torn edge in seed 159. Each of these triggers got exactly one abort record, which the bench now
-requires.
+The testbench counts the closing of a port from the return and cannot see a torn edge. At that
+edge each decision flip-flop takes its old or new value on its own, as the specification's table
+of kept registers allows, so ``drv_valid`` can fall while ``capture_valid`` keeps its old value
+and selects one more word, and ``staged`` can keep an answer that holds ``csr_rdata`` one edge
+longer. The undefined words come from the pulse memory, whose input registers the window had also
+moved. No word was taken, since each valid was low, and every data output was 0 from the second
+edge after the torn one, which ``port_reset`` requires. The interface document lets the
+handshakes fall one edge later when a report lands just before an edge, and the bench's port
+rules let the data follow an edge after that, so the misses come from the testbench's model and
+not from the RTL. When the window moves a register, the bench now names the torn edge to the testbench, whose
+checks then take the handshakes low from the edge after the torn one, the data 0 from the second
+edge after it, and a ``drv_data`` or ``res_data`` word with its valid low at the edge after it.
+A trigger taken inside an rx reset still needs exactly one abort record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - seeds 1 to 24, failed
+     - seeds 101 to 300, failed
+     - misses in the verdict
+     - misses set apart
+   * - commit 3596250, with the explanation layer
+     - 1 (16)
+     - 26
+     - ``port_ledger`` 30, ``other`` 1
+     - ``other`` 3, ``outputs_after_return`` 2
+   * - the layer removed, torn edge not named
+     - 0
+     - 6 (107, 109, 133, 170, 262, 292)
+     - ``other`` 4, ``outputs_after_return`` 2
+     - none
+   * - this record's bench
+     - 0
+     - 0
+     - none
+     - none
+
+The second row is read from the testbench's misses in the logs of the first, which the layer did
+not change, and was run for the six seeds. In the sweep the torn edge let ``drv_data`` hold a word
+in seeds 109, 133, 262 and 292, and no ``res_data`` word needed it. As before, a trigger was taken
+at the first or second gated edge of an rx reset in seeds 159, 234, 243 and 273, and each got
+exactly one abort record.
 
 Reach
 ~~~~~
@@ -422,7 +478,7 @@ answer is not shown.
 Checks on bad inputs
 ~~~~~~~~~~~~~~~~~~~~
 
-Each new check was seen to fail on a scratch copy, none of which is kept.
+Each new check was seen to fail on a scratch copy, none of which is kept, except the soak's case.
 
 .. list-table::
    :header-rows: 1
@@ -436,14 +492,20 @@ Each new check was seen to fail on a scratch copy, none of which is kept.
        the torn one
    * - ``port_reset`` and ``other``
      - ``drv_data`` takes the memory data without the ``capture_valid`` select
-     - seeds 1, 4, 7 and 10 fail, with ``drv_data`` misses while ``drv_valid`` is low outside
-       any reset that the port rules do not explain
+     - seeds 1, 4, 7 and 10 fail with ``port_reset`` misses and ``drv_data`` misses while
+       ``drv_valid`` is low outside any reset, also with this record's bench
    * - ``settled``
      - ``port_open`` listed as settled
      - seeds 14 and 17 fail when it differs at the torn edge
-   * - ``port_ledger``
-     - the bench counts a line with ``drv_valid`` low as a ``drv_data`` miss
-     - seed 1 fails at the first such edge
+   * - the testbench's port checks at a torn edge
+     - the torn edge named one edge early
+     - seeds 107, 109, 133, 170, 262 and 292 fail with the misses of the table above
+   * - the soak's verdict miss
+     - a copy of the testbench that never prints ``BENCH PASS`` (``tests/cases/verdict_dropped``),
+       one seed of two iterations
+     - the seed ends with status 0 and no miss. Before, ``make ci-soak`` passed it with
+       ``soak: 0 passed, 1 failed``. Now the soak counts a ``verdict`` miss and ``make ci-soak``
+       fails, which ``make ci-soak-case`` requires
 
 Left unchecked
 ~~~~~~~~~~~~~~
@@ -454,3 +516,10 @@ are not run. The interface document's table gives a trigger accepted at the firs
 edge back, but after a report just before the third edge back ``seq_trig_ready`` can keep its old
 value at that edge and take one more trigger at the fourth. The bench allows it, with an abort
 record, and no run took one.
+
+The interface document gives ``drv_data`` one cycle after a tx reset closes the drive port, and
+``res_data`` as 0 from the edge after ``res_valid`` falls. At a torn edge the word can be held one
+edge longer, since the select of each data output (``capture_valid``, ``port_open``) and its
+handshake are separate decision flip-flops. The bench's port rules allow it and no transfer is
+affected, but the document does not state it. The allowance for ``res_data`` at the torn edge was
+never needed in these runs, so it is not shown.
