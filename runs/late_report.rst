@@ -424,7 +424,8 @@ rules let the data follow an edge after that, so the misses come from the testbe
 not from the RTL. When the window moves a register, the bench now names the torn edge to the testbench, whose
 checks then take the handshakes low from the edge after the torn one, the data 0 from the second
 edge after it, and a ``drv_data`` or ``res_data`` word with its valid low at the edge after it.
-A trigger taken inside an rx reset still needs exactly one abort record.
+A trigger taken inside an rx reset still needs exactly one abort record. The testbench's own runs
+never name a torn edge, and sign-off's design and bench checks passed with the change.
 
 .. list-table::
    :header-rows: 1
