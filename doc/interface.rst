@@ -452,7 +452,7 @@ A pause of a clock under 100 ns is not a stop, and its domain carries on. When a
 
 The edges after a return are counted from 1. A domain that is reset for a stop has its handshake outputs low after its fourth edge back at the latest, and its data outputs at 0 one edge later. The reset is already in place at the return, and the domain takes no step, when a partner that ran through the stop reported it first. That is always the case for a stop of 165 ns or more while rx or tx runs, and of 225 ns or more while only reg runs. When the reset comes later, because the report came after the return or no partner watched the domain during its stop (its partners were stopped, in their own reset after a stop, or paused shortly before), the first and second edges back can be steps, with these outcomes.
 
-A report that lands between the return and the third edge back asserts the domain reset at an arbitrary point of a cycle. No kept state is left torn by it (specification, Kept state at a domain reset). Every configuration word, pulse entry, posted write, record and handshake takes its step whole or not at all, and the rules of this document hold without exception. What remains is the metastability of single flip-flops, whose estimate the specification gives.
+A report that lands between the return and the third edge back asserts the domain reset at an arbitrary point of a cycle. No kept state is left torn by it (specification, Kept state at a domain reset). Every configuration word, pulse entry, posted write, record and handshake takes its step whole or not at all, and the rules of this document hold with one widening. At the edge that such a report reaches first, two port flip-flops can each take their old or new value, so ``drv_data``, ``res_data`` and ``csr_rdata`` can hold a word, or an undefined one, for one edge more after their handshake output has fallen. No transfer takes that word, since the handshake output is already low. What remains is the metastability of single flip-flops, whose estimate the specification gives.
 
 .. list-table::
    :header-rows: 1
