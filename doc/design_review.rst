@@ -185,8 +185,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - C11
      - The two west kernel columns each hold two kernels, so their tone channels need 210,772 and 214,259 um2 routed against 173,194 um2 of usable band, and the placer moved tones up to 1.5 mm from their kernels and about 4,000 cells into the north strip (area budget in the specification's chapter Floorplan).
      - medium
-     - Not fixed. Fences of band per tone in index order, with the kernels reordered to follow them, kept the tones together and the strips free, but no variant routed within the global router's capacity, since the east tones over the lower band beside the pulse macros became too flat for their own wires. The release floorplan stays.
-     - ``make area-budget``; ``runs/closure3.rst``
+     - Fixed in release 1.3 for the west columns. Fences of band per tone in index order, with the kernels reordered to follow them, had routed over the global router's capacity. Global placement now holds only the datapaths of tones 0, 1, 6 and 7, each to a segment of 120,000 um2 of the west band in its kernel's order and half of the band's height, with gates labelled by connectivity and the access side left free. The segments are dropped after global placement. The east tones stay free.
+     - ``make area-budget``; ``runs/closure3.rst``; ``runs/closure5.rst`` (trial 13: global route at -0.29 ns, no edge short; release run)
    * - C12
      - The rx bridge read back every tone's frequency word, points and kernel words through one multiplexer, and the readout controller copied all eight frequency words at each trigger, so a tone placed in its own band segment had paths from all eight segments in one cycle (19.8 ns in the tone placement trial).
      - medium
@@ -265,7 +265,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - F1
      - The block of reg_clk's ungated registers, held beside the reg_clk pin for global placement, reaches P1 once P1 moves 76 um west: 21 of the 170 registers lie in P1's halo or over it, and legalization moves them by up to 56 um.
      - low
-     - Not changed. reg met setup and hold on that layout (``runs/closure4.rst``), and a new grid for the block would redraw the placement that was judged.
+     - Changed in release 1.3. The block now stands in the band above the register gap, clear of P1's halo and of the south strip, since with the late-report netlist it filled the strip under P1.
      - the layout run of the outline with 136 um of rows east of P3
    * - F2
      - With the register gap at 117 um, 65 of the 154 south pins (``csr_rdata[31:1]``, ``res_valid``, ``res_ready``, ``res_data``) face P1's south strip rather than the gap.

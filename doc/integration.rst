@@ -3,7 +3,7 @@ Chip integration of parakou_rru
 
 parakou_rru is delivered as a hard block of 4,002.0 by 1,335.5 um in sky130hd with its 13 SRAM macros inside. The chip holds four identical instances, one per readout feedline. Each instance takes its feedline's ADC samples at the west edge, drives its four drive lines at the east edge, exchanges triggers with the chip sequencer at the north edge and is served by the host interface at the south edge. No input, strap or view differs between instances, so the host tells them apart by its own address decoding (ID reads 0x7272_0408 in each).
 
-Release 1.2 (commit c15d810) is signed off: its ``make signoff`` from a clean clone ended SIGNOFF PASS in both modes at ss and ff, with every own check passing (run record Release run). Against release 1.1 it keeps the RTL, the constraints, the outline and the pin orders, and moves pulse memories P1 to P3 76 um west, which changes no pin. Unless the known limits below say otherwise, the figures of this document still come from runs on the routed layout of release 1.0, commit 2e61990, built from a clean clone by ``make signoff``, and are named as follows.
+Release 1.3 (commit 0f17e04) is signed off: its ``make signoff`` from a clean clone ended SIGNOFF PASS in both modes at ss and ff, with every own check passing (run record Release run). Against release 1.2 it keeps the outline, the pin placement and orders, the constraints and the macro placement, and changes the RTL so that a late absent report leaves no kept register torn. What that changes at the ports is given under Known limits. Unless the known limits below say otherwise, the figures of this document still come from runs on the routed layout of release 1.0, commit 2e61990, built from a clean clone by ``make signoff``, and are named as follows.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +258,8 @@ The sign-off run's testbench stopped and restarted each clock at least 23 times 
 Known limits
 ------------
 
-* In release 1.2 setup at ss in the functional mode is met with +0.110 ns on rx, +1.000 ns on tx and +3.361 ns on reg, hold at ff with +0.097 ns, and no pin is over a slew, capacitance or fanout limit at ss, tt or ff (sign-off run of release 1.2). Release 1.1 missed setup on the tx bridge's readback by 0.536 ns, with 71 slew and 12 capacitance pins over on the same wires, which went round P3.
-* In release 1.2 the clock check finds every tree within its limits: at ss ``rx_clk`` 3.603 to 3.937 ns, ``tx_clk`` 2.270 to 2.690 ns and ``reg_clk`` 1.491 to 1.623 ns, with skews of 0.334, 0.420 and 0.132 ns (release 1.1: 3.633 to 3.912, 2.645 to 3.064 and 1.659 to 1.759 ns). The tx and reg root gates stand beside their pins. In release 1.0 the ``rx_clk`` and ``tx_clk`` trees read up to 4.543 and 4.097 ns, over their limits, and the chip should balance against the release that it takes.
+* In release 1.3 setup at ss in the functional mode is met with +0.199 ns on rx, +0.169 ns on tx and +4.266 ns on reg, hold at ff with +0.102 ns, and no pin is over a slew, capacitance or fanout limit at ss, tt or ff (sign-off run of release 1.3). Release 1.2 had +0.110, +1.000 and +3.361 ns, and release 1.1 missed setup on the tx bridge's readback by 0.536 ns.
+* In release 1.3 the clock check finds every tree within its limits: at ss ``rx_clk`` 3.649 to 4.005 ns, ``tx_clk`` 2.406 to 2.982 ns and ``reg_clk`` 1.628 to 1.735 ns, with skews of 0.356, 0.576 and 0.107 ns (release 1.2: 3.603 to 3.937, 2.270 to 2.690 and 1.491 to 1.623 ns). The tx and reg root gates stand beside their pins. The chip should balance against the release that it takes.
 * The ADC capture registers stay on the full ``rx_clk`` tree. The ADC budget counts from ``rx_clk`` at its pin, so their hold is met against the tree's whole insertion delay with delay cells on each bit, and setup at ss keeps only 0.125 ns (sign-off run). Clocking them from an early tap near the west pin needs an RTL stage and was not made (ADC capture paths, Decision).
 * The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
 * A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. Since release 1.3 no kept register is torn by it: each steps whole or not at all on a single decision flip-flop, and the port handshake outputs change only at clock edges (parakou_rru specification, Kept state at a domain reset). Against release 1.2, the ports change as follows: ``seq_trig_ready``, ``res_valid``, ``csr_ack`` and ``drv_valid`` fall at clock edges rather than at the report, keep their values during a stop and fall at the first edge back, ``drv_data`` can hold for one cycle after ``drv_valid`` falls at a tx reset, ``csr_rdata`` and ``csr_err`` are valid only with ``csr_ack``, POINT_I and POINT_Q read 0 after an rx reset, records reach the result FIFO one ``rx_clk`` cycle later, and register accesses served in rx or tx take one more cycle of that domain. What remains is the metastability of the decision flip-flops, estimated in the specification at over 10^7 years at one late report per second at ss.
@@ -268,7 +268,7 @@ Known limits
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout under ``build/handoff/``, and ``make gds`` writes the layout itself. The views of the release were written from the layout of commit 2e61990 in the same clone as the sign-off run and read back without a failure (Hand-off views of the routed layout). The pin order files are generated from the routed layout and kept in ``doc/pins/``, one per edge, giving each pin's name, layer and centre in the order of the edge.
+``make handoff`` writes the views of the routed layout under ``build/handoff/``, and ``make gds`` writes the layout itself. The views of release 1.3 were written from the layout of commit 0f17e04 in the clone of its release run and read back without a failure, and the pin orders regenerated from that layout equal the committed ones (Hand-off views of the routed layout). The pin order files are generated from the routed layout and kept in ``doc/pins/``, one per edge, giving each pin's name, layer and centre in the order of the edge.
 
 .. list-table::
    :header-rows: 1

@@ -415,7 +415,7 @@ The north row is 6 x 479.78 + 683.1 um of macros with six 60 um spaces, 3,921.8 
 
 The data flow runs west to east. The ADC pins and capture registers lie at the west end of the band, and each tone channel is placed along the band from its kernel's port 1. Each memory's capture registers stay at its pins. The classifier and sequencer lie in the band near B, the register port and result path in the south gap, and the pulse players along the south half of the band from P1 to P3 and beside P0, with the drive output registers in the east strip. Port 0 of each macro faces an edge strip, which holds its write registers and, for the pulse macros, the port 0 capture registers.
 
-The tone channels are not held to band segments. Fences of band for each tone, in index order with the kernels reordered to follow them, kept the tones together and the strips free, but the east tones, over the lower band beside the pulse macros and with a lane for the pulse players, became too flat for their own horizontal wires, and no variant routed within the global router's capacity (run record Closure, second round).
+The datapaths of the four tones of the west columns (0 and 6 beside K0 and K6, 1 and 7 beside K1 and K7) are held during global placement to band segments of 120,000 um2 each, in their kernels' order along the band, the north tone above the band's middle and the south one below, from 60 um east of the core's west edge. The two pairs thus take the band from 65 to 1,277 um, into the column of K2. Each tone's access side (tone bus stage, frequency word and phase, kernel write port) stays free for the strip beyond its kernel, and the east tones are not held. Fences of band for every tone, in index order with the kernels reordered to follow them, kept the tones together and the strips free, but the east tones, over the lower band beside the pulse macros and with a lane for the pulse players, became too flat for their own horizontal wires, and no variant routed within the global router's capacity (run records Closure, second and fifth rounds).
 
 Signals route on met1 to met4. met5 carries only power, as horizontal straps over the whole core and the macros, fed at the strap ends on the west and east edges. The straps are about 4 mm long and fed only at their ends, so each rail needs at least 42 um of met5 in total across the strip's height to stay within 3% at about 0.15 A.
 

@@ -459,3 +459,30 @@ paths, the causes and the figures before and after.
      - 22 left by the electrical reroute
      - 
      - ``closure5.rst``
+   * - late-report change, west tones' datapaths held to band segments (trial 13)
+     - GDS; sign-off's timing and layout groups failed ``antenna`` on one SRAM input
+     - tx +0.169 (sign-off)
+     - 0
+     - +0.102 (sign-off, ff)
+     - 14% of the die over, no edge short
+     - 0 router violations
+     - 55.6% placed
+     - ``closure5.rst``
+   * - trial 13 with the open antenna check at SRAM inputs, commit 76b098a, ``signoff run --record`` on a rebuild from an empty folder
+     - sign-off: SIGNOFF PASS, 28 passed
+     - rx +0.199, tx +0.169, reg +4.266
+     - 0
+     - +0.102 (ff)
+     - 14% of the die over, no edge short
+     - 0 router violations, DRC and LVS pass
+     - 57.2%
+     - ``release.rst``
+   * - release 1.3, commit 0f17e04, plain ``make signoff`` from a clean checkout, empty HOME
+     - sign-off: SIGNOFF PASS, 30 passed, record passed
+     - rx +0.199, tx +0.169, reg +4.266
+     - 0
+     - +0.102 (ff)
+     - 14% of the die over, no edge short
+     - 0 router violations, DRC and LVS pass
+     - 57.2%
+     - ``release.rst``

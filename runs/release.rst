@@ -1,6 +1,97 @@
 Release run
 ===========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 0f17e04. Its ``runs/signoff.csv`` was renewed first by
+``signoff run signoff/parakou_rru.toml --record`` on the layout that the flow
+of commit 76b098a had rebuilt from the RTL in an empty build folder (SIGNOFF
+PASS, 28 passed, with ``lock`` not applicable in that working tree). The
+commits between change only the late-report bench, its CI and soak targets,
+the testbench's hook for it, the pending list, documents and pictures, and ``signoff run --only bench`` on the
+release commit gave the same workload figures.
+
+A plain ``make signoff`` (no ``--record``) on a clean clone of commit
+0f17e04, with an empty build folder, an empty HOME and 8 threads, then
+rebuilt the same layout (the final DEF's SHA-256 equal to that of the
+recorded build) and ended, with ``lock`` and ``record`` (22 of 22 items)
+among the passed checks::
+
+    SIGNOFF PASS parakou_rru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every own check passing. It took 73 min 37 s in all on a machine shared with
+other simulations. The flow reached GDS in 18 min 0 s from the RTL, and the sign-off
+command's DRC deck took most of the rest (2,677 s in the recorded run). The
+console's summary and the own checks' verdict lines are in
+``signoff_full.txt``, and the figures in ``signoff.csv``.
+
+Against release 1.2, the outline, pins, constraints and macro placement are
+unchanged. The RTL makes every kept register step whole or not at all at a
+late absent report (specification, Kept state at a domain reset), global
+placement holds the west tones' datapaths to band segments, and the
+electrical stage reads nets into SRAM inputs with OpenROAD's own antenna
+check (``closure5.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan``
+     - pass: keep-outs, macro rows, utilization (55.6% placed), pin sides,
+       pin orders, routing layers, scan chains
+   * - ``check-clocks``
+     - pass: at ss rx_clk 3.649 to 4.005 ns, tx_clk 2.406 to 2.982 ns,
+       reg_clk 1.628 to 1.735 ns, skew 0.356, 0.576 and 0.107 ns; at ff
+       1.422 to 1.676, 0.922 to 1.191 and 0.648 to 0.699 ns; the same in
+       shift mode
+   * - ``check-utilization``
+     - pass: 57.2% routed, within 56% +-3
+   * - ``scan-sim``
+     - pass: 16 of 16 chains, every SRAM deselected at all 2,678 shift
+       edges
+   * - ``xcheck-sim``
+     - pass: 9 of 9 control outputs known after reset
+   * - ``equivalence``
+     - pass: the routed netlist proved equal to the RTL
+   * - ``ci-soak``
+     - pass: 8 of 8 seeds, no miss; late-report sweep 200 of 200
+
+Worst slack at the registers of each clock over every path that ends there,
+ports included, from the sign-off command's timing tables (ns; asynchronous
+holds recovery and removal, SRAM pins the paths that end at macro pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup rx / tx / reg / asynchronous
+     - hold rx / tx / reg / asynchronous / SRAM pins
+   * - func, ss
+     - +0.199 / +0.169 / +4.266 / +0.293
+     - +0.586 / +0.639 / +0.479 / +0.499 / +0.435
+   * - func, ff
+     - +2.825 / +2.930 / +7.347 / +5.686
+     - +0.132 / +0.154 / +0.106 / +0.131 / +0.158
+   * - shift, ss
+     - +4.355 / +2.730 / +4.266 / +6.057
+     - +0.492 / +0.639 / +0.463 / +1.239 / +0.435
+   * - shift, ff
+     - +7.407 / +7.055 / +7.347 / +14.283
+     - +0.102 / +0.154 / +0.103 / +0.447 / +0.158
+
+The worst setup path at ss runs from P1's ``dout1[1]`` to its read capture
+register (+0.169 ns). The worst rx path runs from the ``seq_trig_valid``
+input to the kept ``seq_trig_ready`` flip-flop (+0.199 ns), within its port
+budget, and reg's from tx's reset count to its synchronizer (+4.266 ns). No pin is
+over a slew, capacitance or fanout limit at ss, tt or ff in either mode.
+Static IR drop was 1.63% on VDD and 1.56% on VSS at 328 mW. The bench passed
+17 of 17 items in 50 s, coverage read 99.7% of lines and 99.5% of branches,
+and the mutant check caught 29 of 30 (survivor 26) and 16 of 20 (survivors
+90, 91, 92 and 106, see ``mutants.rst``). DRC and LVS passed, with 308,553
+instances and 129,219 nets compared.
+
 Release 1.2
 -----------
 
