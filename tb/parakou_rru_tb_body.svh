@@ -320,6 +320,9 @@
   csr_operation csr_queue [$];
   int csr_issued = 0;
   int csr_finished = 0;
+  // Each call of a task is inlined by Verilator, and a wait on a local ticket gives every call its own
+  // trigger, which it evaluates at every time step. The waits therefore sleep on one shared event
+  event csr_finish;
 
   task automatic csr_request(input csr_mode_e mode, input bit write, input logic [15:0] address,
                              input logic [31:0] data, output csr_operation operation,
@@ -334,7 +337,7 @@
     ticket = csr_issued;
     csr_issued++;
     csr_queue.push_back(operation);
-    wait (csr_finished > ticket);
+    while (csr_finished <= ticket) @(csr_finish);
   endtask
 
   task automatic csr_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -362,6 +365,7 @@
       judge(operation);
       csr_busy = 1'b0;
       csr_finished++;
+      ->csr_finish;
     end
   end
 
@@ -654,30 +658,38 @@
                      ? held_from[clock] + RELEASE_HOLD_EDGES - 1 : -1;
   endfunction
 
+  // the ports of a domain, formatted only for a message
+  function automatic string port_text(input int clock);
+    if (clock == 0)
+      return $sformatf("seq_trig_ready %b seq_meas_valid %b seq_meas_qubits 0x%02h", seq_trig_ready, seq_meas_valid,
+                       seq_meas_qubits);
+    if (clock == 1) return $sformatf("drv_valid 0x%h drv_data 0x%h", drv_valid, drv_data);
+    return $sformatf("res_valid %b res_data 0x%08h csr_ack %b csr_rdata 0x%08h csr_err %b", res_valid, res_data, csr_ack,
+                     csr_rdata, csr_err);
+  endfunction
+
   // in test mode a stop resets nothing, but own-stop detection lowers released by the third edge back, and the
   // release conditions must then hold for 16 cycles before it rises. The handshakes of rx and reg are low with
   // it, so that no transfer is made there
-  function automatic void held_outputs_check(input int clock, input longint edge_index, input bit handshakes_low,
-                                             input string outputs);
+  function automatic void held_outputs_check(input int clock, input longint edge_index, input bit handshakes_low);
     if (!test_mode || edge_index < held_from[clock] || edge_index > held_to[clock] || handshakes_low) return;
     fail($sformatf("%s handshake outputs high at edge %0d after a %0.1f ns %s_clk stop in test mode, while released is low: %s",
                    clock_name(clock), edge_index - held_from[clock] + STEPS_BACK + 2, reset_gap[clock],
-                   clock_name(clock), outputs), "held_in_test_mode");
+                   clock_name(clock), port_text(clock)), "held_in_test_mode");
     held_to[clock] = -1;
   endfunction
 
   // to the 19th edge back, the strobes are at reset from the deadline or the third edge back, the handshakes
   // and data from the edges that arm_port_check gives, and a step before these is only noted
   function automatic void reset_outputs_check(input int clock, input longint edge_index, input bit strobes_low,
-                                              input bit handshakes_low, input bit data_low, input string outputs,
+                                              input bit handshakes_low, input bit data_low,
                                               input bit accepted = 1'b0, input bit launched = 1'b0,
                                               input bit offered = 1'b0);
     string name;
     string what;
     longint back;
     if (soak_on) begin
-      strict_outputs_check(clock, edge_index, strobes_low, handshakes_low, data_low, outputs, accepted, launched,
-                           offered);
+      strict_outputs_check(clock, edge_index, strobes_low, handshakes_low, data_low, accepted, launched, offered);
       return;
     end
     if (!reset_required[clock] || edge_index > reset_check_last[clock] || !rst_n) return;
@@ -689,13 +701,14 @@
     else if (!data_low && edge_index >= data_low_from[clock]) what = "data outputs not 0";
     if (what != "")
       fail($sformatf("%s %s %0.1f ns after the last edge of a %0.1f ns %s_clk stop, edge %0d back: %s", name, what,
-                     $realtime - reset_deadline[clock] + RESET_DEADLINE_NS, reset_gap[clock], name, back, outputs),
+                     $realtime - reset_deadline[clock] + RESET_DEADLINE_NS, reset_gap[clock], name, back,
+                     port_text(clock)),
            "step_before_reset");
     else if (!(strobes_low && handshakes_low && data_low) && !early_noted[clock]) begin
       early_noted[clock] = 1'b1;
       early_steps[clock]++;
       note($sformatf("%s steps before its reset: edge %0d back from a %0.1f ns %s_clk stop, %s", name, back,
-                     reset_gap[clock], name, outputs));
+                     reset_gap[clock], name, port_text(clock)));
     end
   endfunction
 
@@ -1397,12 +1410,9 @@
     reg_last_time = now;
     reset_outputs_check(2, reg_edge, 1'b1, res_valid === 1'b0 && csr_ack === 1'b0,
                         res_data === '0 && csr_rdata === '0 && csr_err === 1'b0,
-                        $sformatf("res_valid %b res_data 0x%08h csr_ack %b csr_rdata 0x%08h csr_err %b", res_valid,
-                                  res_data, csr_ack, csr_rdata, csr_err),
                         res_valid === 1'b1 && res_ready === 1'b1, csr_ack === 1'b1 && csr_ack_sampled === 1'b0,
                         res_valid === 1'b1 || csr_ack === 1'b1);
-    held_outputs_check(2, reg_edge, res_valid === 1'b0 && csr_ack === 1'b0,
-                       $sformatf("res_valid %b csr_ack %b", res_valid, csr_ack));
+    held_outputs_check(2, reg_edge, res_valid === 1'b0 && csr_ack === 1'b0);
     if (soak_on) dropped_ack_check();
 
     if (!rst_n) begin
@@ -1580,11 +1590,9 @@
     rx_last_time = now;
     rx_edge_time[rx_edge % 1024] = now;
     reset_outputs_check(0, rx_edge, seq_meas_valid === 1'b0 && seq_meas_qubits === '0, seq_trig_ready === 1'b0, 1'b1,
-                        $sformatf("seq_trig_ready %b seq_meas_valid %b seq_meas_qubits 0x%02h", seq_trig_ready,
-                                  seq_meas_valid, seq_meas_qubits),
                         seq_trig_valid === 1'b1 && seq_trig_ready === 1'b1, seq_meas_valid === 1'b1,
                         seq_trig_ready === 1'b1 || seq_meas_valid === 1'b1);
-    held_outputs_check(0, rx_edge, seq_trig_ready === 1'b0, $sformatf("seq_trig_ready %b", seq_trig_ready));
+    held_outputs_check(0, rx_edge, seq_trig_ready === 1'b0);
     if (soak_on && rx_stop_seen && seq_trig_ready !== 1'b0)
       fail("seq_trig_ready high while STATUS shows rx stopped on request", "port_in_reset");
     if (rx_reset_due && now >= reset_deadline[0]) begin
@@ -1614,8 +1622,7 @@
       tx_gap(now - tx_last_time);
     end
     tx_edge++;
-    reset_outputs_check(1, tx_edge, 1'b1, drv_valid === '0, drv_data === '0,
-                        $sformatf("drv_valid 0x%h drv_data 0x%h", drv_valid, drv_data), 1'b0, drv_valid !== '0,
+    reset_outputs_check(1, tx_edge, 1'b1, drv_valid === '0, drv_data === '0, 1'b0, drv_valid !== '0,
                         drv_valid !== '0);
     if (soak_on && tx_stop_seen && drv_valid !== '0)
       fail($sformatf("drv_valid 0x%h while STATUS shows tx stopped on request", drv_valid), "port_in_reset");
@@ -1752,6 +1759,7 @@
   real quiet_limit;
   int quiet_asked = 0;
   int quiet_answered = 0;
+  event quiet_finish;
 
   task automatic wait_quiet(input real limit_ns, input string what);
     int ticket;
@@ -1759,7 +1767,7 @@
     quiet_what = what;
     quiet_limit = limit_ns;
     quiet_asked++;
-    wait (quiet_answered > ticket);
+    while (quiet_answered <= ticket) @(quiet_finish);
   endtask
 
   initial begin : quiet_watcher
@@ -1784,6 +1792,7 @@
         end
       end
       quiet_answered++;
+      ->quiet_finish;
     end
   end
 

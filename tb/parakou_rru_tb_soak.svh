@@ -140,8 +140,8 @@
   // A later reset lets the first and second edges back be steps, seen at the samples of edges 2 and 3. The
   // strobes and the handshakes are at reset from the fourth, and the port data from the fifth
   function automatic void strict_outputs_check(input int clock, input longint edge_index, input bit strobes_low,
-                                               input bit handshakes_low, input bit data_low, input string outputs,
-                                               input bit accepted, input bit launched, input bit offered);
+                                               input bit handshakes_low, input bit data_low, input bit accepted,
+                                               input bit launched, input bit offered);
     int back;
     string name;
     string what;
@@ -179,7 +179,7 @@
     end
     if (what == "") return;
     what = $sformatf("%s %s at edge %0d after a %0.1f ns %s_clk stop %s: %s%s", name, what, back, strict_gap[clock],
-                     name, strict_in_place[clock] ? "found in the stop" : "found after the return", outputs,
+                     name, strict_in_place[clock] ? "found in the stop" : "found after the return", port_text(clock),
                      !accepted ? "" : clock == 0 ? ", a trigger is accepted" : ", a record is taken");
     if (strict_in_place[clock] && edge_index == due) begin
       strict_held_noted[clock] = 1'b1;
