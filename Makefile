@@ -378,6 +378,29 @@ proof-request-sync-case:
 	! sby -f -d build/proof/case/request_sync build/proof/case/request_sync.sby > build/proof/case/request_sync.log 2>&1
 	grep "failed assertion .*answers_equal" build/proof/case/request_sync.log
 
+# The classifier's access_wdata feeds only the boundary macro's write data, and the rx bridge holds its word
+# from the access until the answer, so a register that loads it at every cycle without boundary_valid writes
+# the same words as the design. The check follows that register beside the design through the whole rx domain
+# with its register crossing and asserts equal data at every write.
+.PHONY: proof-boundary-data proof-boundary-data-case
+
+proof-boundary-data:
+	mkdir -p build/proof
+	sby -f -d build/proof/boundary_data tests/proofs/boundary_data.sby > build/proof/boundary_data.log 2>&1 \
+	    || (tail -5 build/proof/boundary_data.log; exit 1)
+	grep "DONE (PASS" build/proof/boundary_data.log
+
+# the check must fail for a register that never loads
+proof-boundary-data-case:
+	mkdir -p build/proof/case
+	sed "s/if (!boundary_valid) mutant_wdata <= boundary_wdata;/if (1'b0) mutant_wdata <= boundary_wdata;/" \
+	    tests/proofs/boundary_data.sv > build/proof/case/boundary_data.sv
+	grep -q "if (1'b0) mutant_wdata" build/proof/case/boundary_data.sv
+	sed "s|tests/proofs/boundary_data.sv|build/proof/case/boundary_data.sv|" tests/proofs/boundary_data.sby \
+	    > build/proof/case/boundary_data.sby
+	! sby -f -d build/proof/case/boundary_data build/proof/case/boundary_data.sby > build/proof/case/boundary_data.log 2>&1
+	grep "failed assertion .*data_equal_at_write" build/proof/case/boundary_data.log
+
 # in test mode no stop resets rx, and seq_trig_ready is high only while rx is released, so a trigger
 # that the sequencer sees taken is always queued
 .PHONY: proof-trigger-ready proof-trigger-ready-case
@@ -466,7 +489,7 @@ ci-function:
 
 ci-proofs:
 	$(MAKE) proof-label-valid proof-label-valid-case proof-settle-count proof-settle-count-case proof-request-sync \
-	    proof-request-sync-case proof-trigger-ready proof-trigger-ready-case
+	    proof-request-sync-case proof-trigger-ready proof-trigger-ready-case proof-boundary-data proof-boundary-data-case
 
 # early sign-off checks, the floorplan check and the gate-level simulations,
 # while the routing stages run
