@@ -527,6 +527,8 @@
   realtime tx_cut_until = -1.0e9;
   longint reg_disturb_edge = -100000;
   realtime tx_gap_time = -1.0e9;
+  // a pause of rx_clk stretches the feedback in time, which is bounded in cycles
+  realtime rx_gap_time = -1.0e9;
   real longest_tx_gap = 0.0;
   realtime chip_reset_time = -1.0e9;
 
@@ -1083,6 +1085,7 @@
 
   // gap is the time without an edge, and the rx model takes the reset at the first edge past the deadline
   function automatic void rx_gap(input real gap);
+    rx_gap_time = $realtime;
     if (gap < CARRY_ON_NS) begin
       if (gap >= PAUSE_SEEN_NS) record_stop(0, rx_last_time);
       return;
@@ -1256,7 +1259,7 @@
 
       hold_time = rx_time_of(request.hold_edge);
       if (found == 0 && !request.droppable && hold_time > 0.0 && line_idle_since[l] <= hold_time
-          && tx_gap_time < hold_time && request.readout_index >= 0
+          && tx_gap_time < hold_time && rx_gap_time < hold_time && request.readout_index >= 0
           && (!soak_on || pin_run(0, hold_time, launch) > launch - hold_time - 0.01)) begin
         latency = launch - hold_time;
         if (latency > feedback_limit + 0.01)

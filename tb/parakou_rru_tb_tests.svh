@@ -465,6 +465,8 @@
     expect_pulses(2, 2, 2, "mark cleared by a request");
     load_pulses(3, 2);
 
+    kinds_across_rx_pause();
+
     // every qubit, random labels, back to back until all are idle
     mark_counts();
     for (int n = 0; n < 16; n++) trigger(2'(n % 4), 1'b1, random_labels(2));
@@ -477,6 +479,32 @@
     for (int q = 0; q < TONES; q++)
       if (seq.state[q] != QUBIT_IDLE) fail($sformatf("bench: qubit %0d not idle after the ground readout", q));
     finish_run(20000.0);
+  endtask
+
+  // A pulse request and its kind cross to tx together, and a pause of rx_clk under 100 ns is no stop, so a
+  // pause that starts after the edge at which the request rises must not change what tx plays. The request of
+  // qubit q rises 10 + q edges after the holding edge, where the feedback budget of the specification puts it,
+  // and the pause starts after one of the five edges around it. Each qubit asks for pi and 1-2 pulses in turn,
+  // so that every request differs in kind from the one before
+  task automatic kinds_across_rx_pause();
+    readout_entry r;
+    int first;
+    phase("pulse kinds across an rx_clk pause at the request");
+    for (int q = 0; q < TONES; q++)
+      for (int offset = q + 7; offset <= q + 11; offset++) begin
+        mark_counts();
+        first = accepted_count;
+        trigger(2'd0, 1'b1, labels_with(q, offset % 2 == 0 ? EXCITED : LEAKED));
+        wait_accepted(first + 1, 5000.0);
+        r = unrecorded[$];
+        wait_edge_at(r.last_edge + HOLD_EDGES + offset);
+        rx_hold = 1'b1;
+        #45;
+        rx_hold = 1'b0;
+        wait_quiet(20000.0, "pulse kind across an rx_clk pause");
+        settle(q, "pulse kind across an rx_clk pause, ground");
+        expect_pulses(q, 1, 1, $sformatf("pulse kind across an rx_clk pause after edge %0d", offset));
+      end
   endtask
 
   // memories and registers
