@@ -954,6 +954,19 @@
     wait_quiet(20000.0, "new request after the old pulse");
     settle(0, "qubit 0, ground");
     expect_pulses(0, 1, 1, "new request after the old pulse");
+
+    // a pulse that a tx reset cuts off completes as cut off, and its qubit is named once
+    phase("pulse of each qubit cut by a tx_clk stop");
+    for (int q = 0; q < TONES; q++) begin
+      set_pulse(q, 64 * (q % 2), 40, 64 * (q % 2) + 40, 2);
+      mark_counts();
+      trigger(2'd0, 1'b1, labels_with(q, EXCITED));
+      wait_pulse(q / 2, q, 20, "pulse before a tx_clk stop");
+      stop_tx_for(400.0);
+      wait_quiet(20000.0, $sformatf("pulse of qubit %0d cut by a tx_clk stop", q));
+      settle(q, "pulse cut by a tx_clk stop, ground");
+      expect_pulses(q, 1, 1, "pulse cut by a tx_clk stop");
+    end
     finish_run(20000.0);
   endtask
 
