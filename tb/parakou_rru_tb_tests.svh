@@ -1243,6 +1243,8 @@
     settle(3, "rx_clk and reg_clk stops in test mode, ground");
     expect_pulses(3, 1, 1, "pulse after rx_clk and reg_clk stops in test mode");
 
+    configuration_across_rx_stops();
+
     // triggers offered across rx stops in test mode, each stop right after the edge of a readout's sample
     // LEN-1-m. Without the hold of released, seq_trig_ready would rise for the next trigger at the (m+1)th
     // edge back, and a trigger taken there would get no record
@@ -1286,6 +1288,55 @@
     trigger(2'd0, 1'b1, labels_with(5, EXCITED));
     wait_quiet(20000.0, "functional mode after test mode");
     settle(5, "functional mode after test mode, ground");
+  endtask
+
+  // In test mode an rx_clk stop holds released low while rx runs on, and reg answers an access in flight with
+  // csr_err, which may or may not have taken effect. A FREQ write that reaches its tone in that time waits for
+  // the release and is then made, so that rx serves the next access. Each write starts its stop a few rx_clk
+  // edges later than the one before, so that it meets the low released on the way through the tones. A read
+  // taken before a stop writes nothing
+  task automatic configuration_across_rx_stops();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
+    logic [31:0] expected;
+    phase("configuration across rx_clk stops in test mode");
+    for (int t = 0; t < TONES; t++) begin
+      for (int k = 2; k <= 12; k++) begin
+        value = random_word();
+        fork
+          csr_access(1'b1, ADDR_FREQ + 16'(t), value, rdata, err, cycles, done);
+          begin
+            while (csr_req !== 1'b1) @(posedge reg_clk);
+            @(posedge reg_clk);
+            repeat (k) @(posedge rx_clk);
+            stop_rx_for(300.0);
+          end
+        join
+        if (!done) fail($sformatf("write of FREQ %0d across an rx_clk stop in test mode not answered", t));
+        read_when_served(ADDR_READOUT_LEN, 5000.0,
+                         $sformatf("rx after a write of FREQ %0d across an rx_clk stop %0d edges into it in test mode",
+                                   t, k));
+        if (err) csr_write(ADDR_FREQ + 16'(t), value);
+        else shadow_write(ADDR_FREQ + 16'(t), value);
+      end
+      csr_check(ADDR_FREQ + 16'(t));
+    end
+    for (int t = 0; t < TONES; t++) csr_write(ADDR_FREQ + 16'(t), 32'h0);
+
+    // the last access to rx before each stop reads a configuration register, with the inverse of its value on
+    // the write data pins
+    for (int a = 0; a < 3; a++) begin
+      void'(expected_read(ADDR_READOUT_LEN + 16'(a), expected));
+      csr_access(1'b0, ADDR_READOUT_LEN + 16'(a), ~expected, rdata, err, cycles, done);
+      stop_rx_for(300.0);
+      #500;
+      csr_check(ADDR_READOUT_LEN);
+      csr_check(ADDR_RESET_ENABLE);
+      csr_check(ADDR_RETRY_LIMIT);
+    end
   endtask
 
   // rx stops between a readout's last sample and its record
