@@ -401,6 +401,38 @@ proof-boundary-data-case:
 	! sby -f -d build/proof/case/boundary_data build/proof/case/boundary_data.sby > build/proof/case/boundary_data.log 2>&1
 	grep "failed assertion .*data_equal_at_write" build/proof/case/boundary_data.log
 
+# The open requests of the reset sequencer are updated only while rx is released. A copy that updates them
+# in every cycle differs only until the first edge of the next release, when no label and no access can
+# reach them yet, so its outputs stay equal. The check runs that copy beside the design's sequencer in the rx
+# domain with its register crossing and pulse channels, with the tones and the classifier giving any outputs,
+# and test_mode held as the mode pin it is.
+.PHONY: proof-request-open proof-request-open-case
+
+REQUEST_OPEN_MUTANT = /request_open <= '0;/,/request_open <= send/ s/end else if (released) begin/end else begin/
+
+proof-request-open:
+	mkdir -p build/proof/mutants
+	sed -e 's/^module reset_sequencer /module reset_sequencer_mutant /' -e "$(REQUEST_OPEN_MUTANT)" \
+	    rtl/reset_sequencer.sv > build/proof/mutants/reset_sequencer_mutant.sv
+	grep -q "^module reset_sequencer_mutant " build/proof/mutants/reset_sequencer_mutant.sv
+	test $$(grep -c "if (released) begin" build/proof/mutants/reset_sequencer_mutant.sv) -eq \
+	    $$(( $$(grep -c "if (released) begin" rtl/reset_sequencer.sv) - 1 ))
+	sby -f -d build/proof/request_open tests/proofs/request_open.sby > build/proof/request_open.log 2>&1 \
+	    || (tail -5 build/proof/request_open.log; exit 1)
+	grep "DONE (PASS" build/proof/request_open.log
+
+# the check must fail for a copy whose open requests never clear
+proof-request-open-case:
+	mkdir -p build/proof/case
+	sed -e 's/^module reset_sequencer /module reset_sequencer_mutant /' \
+	    -e "s/request_open <= send | (request_open & ~pulse_done & (pulse_waiting | pulse_req));/request_open <= send | request_open;/" \
+	    rtl/reset_sequencer.sv > build/proof/case/reset_sequencer_mutant.sv
+	grep -q "request_open <= send | request_open;" build/proof/case/reset_sequencer_mutant.sv
+	sed "s|build/proof/mutants/reset_sequencer_mutant.sv|build/proof/case/reset_sequencer_mutant.sv|" \
+	    tests/proofs/request_open.sby > build/proof/case/request_open.sby
+	! sby -f -d build/proof/case/request_open build/proof/case/request_open.sby > build/proof/case/request_open.log 2>&1
+	grep "failed assertion .*_equal" build/proof/case/request_open.log
+
 # in test mode no stop resets rx, and seq_trig_ready is high only while rx is released, so a trigger
 # that the sequencer sees taken is always queued
 .PHONY: proof-trigger-ready proof-trigger-ready-case
@@ -489,7 +521,8 @@ ci-function:
 
 ci-proofs:
 	$(MAKE) proof-label-valid proof-label-valid-case proof-settle-count proof-settle-count-case proof-request-sync \
-	    proof-request-sync-case proof-trigger-ready proof-trigger-ready-case proof-boundary-data proof-boundary-data-case
+	    proof-request-sync-case proof-trigger-ready proof-trigger-ready-case proof-boundary-data proof-boundary-data-case \
+	    proof-request-open proof-request-open-case
 
 # early sign-off checks, the floorplan check and the gate-level simulations,
 # while the routing stages run
