@@ -465,6 +465,8 @@
     expect_pulses(2, 2, 2, "mark cleared by a request");
     load_pulses(3, 2);
 
+    kinds_across_rx_pause();
+
     // every qubit, random labels, back to back until all are idle
     mark_counts();
     for (int n = 0; n < 16; n++) trigger(2'(n % 4), 1'b1, random_labels(2));
@@ -477,6 +479,32 @@
     for (int q = 0; q < TONES; q++)
       if (seq.state[q] != QUBIT_IDLE) fail($sformatf("bench: qubit %0d not idle after the ground readout", q));
     finish_run(20000.0);
+  endtask
+
+  // A pulse request and its kind cross to tx together, and a pause of rx_clk under 100 ns is no stop, so a
+  // pause that starts after the edge at which the request rises must not change what tx plays. The request of
+  // qubit q rises 10 + q edges after the holding edge, where the feedback budget of the specification puts it,
+  // and the pause starts after one of the five edges around it. Each qubit asks for pi and 1-2 pulses in turn,
+  // so that every request differs in kind from the one before
+  task automatic kinds_across_rx_pause();
+    readout_entry r;
+    int first;
+    phase("pulse kinds across an rx_clk pause at the request");
+    for (int q = 0; q < TONES; q++)
+      for (int offset = q + 7; offset <= q + 11; offset++) begin
+        mark_counts();
+        first = accepted_count;
+        trigger(2'd0, 1'b1, labels_with(q, offset % 2 == 0 ? EXCITED : LEAKED));
+        wait_accepted(first + 1, 5000.0);
+        r = unrecorded[$];
+        wait_edge_at(r.last_edge + HOLD_EDGES + offset);
+        rx_hold = 1'b1;
+        #45;
+        rx_hold = 1'b0;
+        wait_quiet(20000.0, "pulse kind across an rx_clk pause");
+        settle(q, "pulse kind across an rx_clk pause, ground");
+        expect_pulses(q, 1, 1, $sformatf("pulse kind across an rx_clk pause after edge %0d", offset));
+      end
   endtask
 
   // memories and registers
@@ -926,6 +954,19 @@
     wait_quiet(20000.0, "new request after the old pulse");
     settle(0, "qubit 0, ground");
     expect_pulses(0, 1, 1, "new request after the old pulse");
+
+    // a pulse that a tx reset cuts off completes as cut off, and its qubit is named once
+    phase("pulse of each qubit cut by a tx_clk stop");
+    for (int q = 0; q < TONES; q++) begin
+      set_pulse(q, 64 * (q % 2), 40, 64 * (q % 2) + 40, 2);
+      mark_counts();
+      trigger(2'd0, 1'b1, labels_with(q, EXCITED));
+      wait_pulse(q / 2, q, 20, "pulse before a tx_clk stop");
+      stop_tx_for(400.0);
+      wait_quiet(20000.0, $sformatf("pulse of qubit %0d cut by a tx_clk stop", q));
+      settle(q, "pulse cut by a tx_clk stop, ground");
+      expect_pulses(q, 1, 1, "pulse cut by a tx_clk stop");
+    end
     finish_run(20000.0);
   endtask
 
@@ -1202,6 +1243,8 @@
     settle(3, "rx_clk and reg_clk stops in test mode, ground");
     expect_pulses(3, 1, 1, "pulse after rx_clk and reg_clk stops in test mode");
 
+    configuration_across_rx_stops();
+
     // triggers offered across rx stops in test mode, each stop right after the edge of a readout's sample
     // LEN-1-m. Without the hold of released, seq_trig_ready would rise for the next trigger at the (m+1)th
     // edge back, and a trigger taken there would get no record
@@ -1245,6 +1288,55 @@
     trigger(2'd0, 1'b1, labels_with(5, EXCITED));
     wait_quiet(20000.0, "functional mode after test mode");
     settle(5, "functional mode after test mode, ground");
+  endtask
+
+  // In test mode an rx_clk stop holds released low while rx runs on, and reg answers an access in flight with
+  // csr_err, which may or may not have taken effect. A FREQ write that reaches its tone in that time waits for
+  // the release and is then made, so that rx serves the next access. Each write starts its stop a few rx_clk
+  // edges later than the one before, so that it meets the low released on the way through the tones. A read
+  // taken before a stop writes nothing
+  task automatic configuration_across_rx_stops();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
+    logic [31:0] expected;
+    phase("configuration across rx_clk stops in test mode");
+    for (int t = 0; t < TONES; t++) begin
+      for (int k = 2; k <= 12; k++) begin
+        value = random_word();
+        fork
+          csr_access(1'b1, ADDR_FREQ + 16'(t), value, rdata, err, cycles, done);
+          begin
+            while (csr_req !== 1'b1) @(posedge reg_clk);
+            @(posedge reg_clk);
+            repeat (k) @(posedge rx_clk);
+            stop_rx_for(300.0);
+          end
+        join
+        if (!done) fail($sformatf("write of FREQ %0d across an rx_clk stop in test mode not answered", t));
+        read_when_served(ADDR_READOUT_LEN, 5000.0,
+                         $sformatf("rx after a write of FREQ %0d across an rx_clk stop %0d edges into it in test mode",
+                                   t, k));
+        if (err) csr_write(ADDR_FREQ + 16'(t), value);
+        else shadow_write(ADDR_FREQ + 16'(t), value);
+      end
+      csr_check(ADDR_FREQ + 16'(t));
+    end
+    for (int t = 0; t < TONES; t++) csr_write(ADDR_FREQ + 16'(t), 32'h0);
+
+    // the last access to rx before each stop reads a configuration register, with the inverse of its value on
+    // the write data pins
+    for (int a = 0; a < 3; a++) begin
+      void'(expected_read(ADDR_READOUT_LEN + 16'(a), expected));
+      csr_access(1'b0, ADDR_READOUT_LEN + 16'(a), ~expected, rdata, err, cycles, done);
+      stop_rx_for(300.0);
+      #500;
+      csr_check(ADDR_READOUT_LEN);
+      csr_check(ADDR_RESET_ENABLE);
+      csr_check(ADDR_RETRY_LIMIT);
+    end
   endtask
 
   // rx stops between a readout's last sample and its record
