@@ -73,12 +73,15 @@ xcheck-sim: $(XCHECK_NETLIST) scripts/xcheck_sim.sv
 	    grep -q "^xcheck: [0-9]* passed, 0 failed" $(XCHECK_OUT)/result.txt || (tail -5 $(XCHECK_OUT)/sim.log; exit 1); \
 	    exit $$status
 
-# the check must fail when csr_ack's flip-flop never sees the reset
+# The check must fail when a bit of the result FIFO's read pointer never sees
+# the reset. The port flip-flops now sample settled levels at every edge, so
+# one of them held out of reset, as csr_ack was before, is known after an
+# edge and shows nothing.
 xcheck-sim-case: build/flow/synth.v scripts/xcheck_sim.sv
 	mkdir -p build/scan/xcheck_reset_tied
-	python3 tests/cases/reset_tied/tie_reset.py build/flow/synth.v build/scan/reset_tied.v --instance u_register_port.csr_ack
+	python3 tests/cases/reset_tied/tie_reset.py build/flow/synth.v build/scan/reset_tied.v --instance 'u_result_fifo.read_gray[0]'
 	! $(XCHECK_SIM) build/scan/reset_tied.v > build/scan/xcheck_reset_tied/sim.log 2>&1
 	grep -E "^(PASS|FAIL|note|xcheck:)" build/scan/xcheck_reset_tied/sim.log > build/scan/xcheck_reset_tied/result.txt
 	cat build/scan/xcheck_reset_tied/result.txt
-	grep -q "^FAIL csr_ack: X" build/scan/xcheck_reset_tied/result.txt
-	grep -q "^xcheck: 8 passed, 1 failed" build/scan/xcheck_reset_tied/result.txt
+	grep -q "^FAIL res_valid: X" build/scan/xcheck_reset_tied/result.txt
+	grep -q "^xcheck: 7 passed, 2 failed" build/scan/xcheck_reset_tied/result.txt
