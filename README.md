@@ -82,7 +82,7 @@ Sign-off passes, and these are the known limits and weaknesses that remain.
 - The rx root gate is left to the tree builder and the rx trunk is one buffer at the centre of its sinks. The ADC capture registers take their clock at the end of the rx tree, and the early tap was not built (`runs/adc_capture.rst`).
 - Steps after a stop: a domain can take up to two steps at the first two edges after a stop of about 107 to 140 ns before its reset (interface document, Clock stops and domain resets).
 - Mutant survivors on the RTL of the late-report change: 26 in the all draw and 90, 91 and 106 in the control draw; in the seed 2 draw 25 and 28 in the all draw and 93, 96 and 109 in the control draw. Mutants 90 and 91 of the default draw, and 96 and 109 of the seed 2 draw, are proved equal at the ports by the project's own proofs, which the mutant check does not take. Mutants 25 and 93 have arguments only, and 26, 28 and 106 change the ports only in ways that the documents allow (`runs/mutants.rst`).
-- The testbench runs take about 12 s together as the sign-off command reports them. CI now runs its jobs side by side (`build/ci/` holds each job's log and the summary). A dry run of `.ci/run` with an empty HOME on commit 674469f passed in 39 min 20 s, with a second full CI run and other simulations on the machine at the same time, still over the 30 minute aim. Its longest jobs were the functional sign-off checks (22:48), the flow to the routed layout (22:02 after placement) and the soak with the late-report sweep (21:04).
+- The testbench runs take about 12 s together as the sign-off command reports them. `make ci-proofs` takes about 27 min on its own, most of it in the request-open proof and its case, whose time varies from 8 to 16 min. CI now runs its jobs side by side (`build/ci/` holds each job's log and the summary). A dry run of `.ci/run` with an empty HOME on commit 674469f passed in 39 min 20 s, with a second full CI run and other simulations on the machine at the same time, still over the 30 minute aim. Its longest jobs were the functional sign-off checks (22:48), the flow to the routed layout (22:02 after placement) and the soak with the late-report sweep (21:04).
 - A label that a stale request blocked is still followed for a bare 600 ns in the stop soak.
 
 ## Using it
