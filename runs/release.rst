@@ -26,6 +26,14 @@ command's DRC deck took most of the rest (2,677 s in the recorded run). The
 console's summary and the own checks' verdict lines are in
 ``signoff_full.txt``, and the figures in ``signoff.csv``.
 
+The CI dry run of the release commit stopped in its placed checks: the
+xcheck case, which must fail, held ``csr_ack``'s flip-flop out of reset, and
+on this RTL that flip-flop samples settled levels at every edge, so the
+check passed. Commit 31608ce holds a bit of the result FIFO's read pointer
+out of reset instead (``res_valid`` and ``seq_trig_ready`` then stay X). It
+changes no input of the sign-off run. The tests and proofs added after the
+release for the mutant survivors are in ``mutants.rst``.
+
 Against release 1.2, the outline, pins, constraints and macro placement are
 unchanged. The RTL makes every kept register step whole or not at all at a
 late absent report (specification, Kept state at a domain reset), global

@@ -45,7 +45,7 @@ Figures of the release run (commit 0f17e04) unless another run is named. Slack i
 | access to a stopped domain | 64 reg_clk cycles | 23 | bench run `workload` |
 | stop-restarts of each clock | at least 20 | 23 of each | bench run `workload` |
 | bench, coverage | every run, 90% | 12 of 12 runs; 99.7% lines, 99.5% branches | release run |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | release run, `runs/mutants.rst` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (17 of 20 with the tests added after the release) | release run, `runs/mutants.rst` |
 | equivalence | routed netlist equal to the RTL | proved | `make equivalence`, release run |
 | scan chains | 16, by domain | 16 of 16 flushed on the routed netlist, every SRAM deselected through the shift | `make scan-sim`, release run |
 | stop soak | no miss | 1,200 of 1,200 iterations without a miss | `make soak`, release run |
@@ -83,7 +83,7 @@ Sign-off passes, and these are the known limits and weaknesses that remain.
 - The rx root gate is left to the tree builder and the rx trunk is one buffer at the centre of its sinks. The ADC capture registers take their clock at the end of the rx tree, and the early tap was not built (`runs/adc_capture.rst`).
 - Steps after a stop: a domain can take up to two steps at the first two edges after a stop of about 107 to 140 ns before its reset (interface document, Clock stops and domain resets).
 - Mutant survivors on the RTL of the late-report change: 26 in the all draw and 90, 91 and 106 in the control draw; in the seed 2 draw 25 and 28 in the all draw and 93, 96 and 109 in the control draw. Mutants 90 and 91 of the default draw, and 96 and 109 of the seed 2 draw, are proved equal at the ports by the project's own proofs, which the mutant check does not take. Mutants 25 and 93 have arguments only, and 26, 28 and 106 change the ports only in ways that the documents allow (`runs/mutants.rst`).
-- The testbench runs take about 12 s together as the sign-off command reports them. `make ci-proofs` takes about 27 min on its own, most of it in the request-open proof and its case, whose time varies from 8 to 16 min. CI now runs its jobs side by side (`build/ci/` holds each job's log and the summary). A dry run of `.ci/run` with an empty HOME on commit 674469f passed in 39 min 20 s, with a second full CI run and other simulations on the machine at the same time, still over the 30 minute aim. Its longest jobs were the functional sign-off checks (22:48), the flow to the routed layout (22:02 after placement) and the soak with the late-report sweep (21:04).
+- The testbench's 12 runs took 50 s together in the release run, over the sign-off command's 40 s guide. Its waits were reworked after the release, with the same output, and the runs now take about 12 s. CI runs its jobs side by side (`build/ci/` holds each job's log and the summary). A dry run of `.ci/run` with an empty HOME on commit 8e5251c passed in 46 min 50 s, over the 30 minute aim. Its longest job was the proofs (46:50), most of it the request-open proof's failing case, which found its counterexample at step 213 after about 32 minutes (8 to 16 minutes in earlier runs). The flow's jobs took 27:30 from the RTL to the routed checks, the functional sign-off checks 10:06 and the soak with the late-report sweep 12:04.
 - A label that a stale request blocked is still followed for a bare 600 ns in the stop soak.
 
 ## Using it
