@@ -29,6 +29,8 @@ module record_writer #(
 
   mode_t mode;
   logic [2*TONES-1:0] labels;
+  logic [2*TONES-1:0] labels_now;
+  logic record_due;
   logic record_pending;
   logic record_staged;
   logic pop;
@@ -55,34 +57,43 @@ module record_writer #(
   assign aborting = mode != RUNNING;
 
   // label collection
+  // the last label joins the record in its own cycle, so the record can be
+  // staged at once
+  always_comb begin
+    labels_now = labels;
+    for (int q = 0; q < TONES; q++) begin
+      if (label_valid && label_qubit == 4'(q)) begin
+        labels_now[2*q +: 2] = label;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       labels <= '0;
       record_pending <= 1'b0;
     end else begin
-      for (int q = 0; q < TONES; q++) begin
-        if (label_valid && label_qubit == 4'(q)) begin
-          labels[2*q +: 2] <= label;
-        end
-      end
+      labels <= labels_now;
       record_pending <= (record_pending && !rec_valid) || (label_valid && label_last);
     end
   end
 
   // record output
   // the record is staged at the pop, decided one edge later, and written into
-  // the FIFO one edge after that, together with the queue's read pointer step.
+  // the FIFO one edge after that, together with the queue's read pointer step
+  // and the sequencer's action on its labels.
   // a record that the decision drops is staged again, or after a domain reset
   // its descriptor is aborted, so no pop is taken while one is on its way.
   assign credit = rec_free != 5'd0;
-  assign write_result = mode == RUNNING && record_pending && credit && !record_staged && !rec_valid;
+  assign record_due = record_pending || (label_valid && label_last);
+  assign write_result = mode == RUNNING && record_due && credit && !record_staged && !rec_valid;
   assign write_abort = mode == ABORTING && head_valid && credit && !record_staged && !rec_valid;
   assign pop = (write_result || write_abort) && released;
 
   always_comb begin
     label_field = '1;
     if (write_result) begin
-      label_field[2*TONES-1:0] = labels;
+      label_field[2*TONES-1:0] = labels_now;
     end
   end
 

@@ -7,9 +7,8 @@ module reset_sequencer #(
   input  logic released,
   input  logic release_next,
 
-  input  logic label_valid,
-  input  logic [3:0] label_qubit,
-  input  logic [1:0] label,
+  input  logic record_commit,
+  input  logic [2*TONES-1:0] record_labels,
   input  logic head_reset,
   input  logic [TONES-1:0] head_marks,
 
@@ -42,7 +41,6 @@ module reset_sequencer #(
   logic [TONES-1:0][3:0] rounds;
   logic [TONES-1:0] request_open;
 
-  logic [TONES-1:0] label_hit;
   logic [TONES-1:0] start;
   logic [TONES-1:0] advance;
   logic [TONES-1:0] retry;
@@ -50,10 +48,12 @@ module reset_sequencer #(
   logic [TONES-1:0] send;
   logic [TONES-1:0] measure;
   logic [TONES-1:0] measuring;
-  logic excited;
-  logic leaked;
+  logic [TONES-1:0] excited;
+  logic [TONES-1:0] leaked;
 
   // decision
+  // a readout's labels act together, in the cycle in which its result record
+  // enters the FIFO, so a readout that gets an abort record has no effect.
   // a qubit whose request is still open after an rx domain reset is idle in
   // state but is neither started nor reported idle until the channel's answer
   // is seen.
@@ -63,16 +63,14 @@ module reset_sequencer #(
   // edge, at which the channel's sender takes pulse_req with the qualifier. in
   // test mode released can fall without a domain reset, and the state must not
   // move to PULSING for a request that the sender then refuses.
-  assign excited = label != 2'd0;
-  assign leaked = label == 2'd2;
-
   always_comb begin
     for (int q = 0; q < TONES; q++) begin
-      label_hit[q] = label_valid && label_qubit == 4'(q);
-      start[q] = label_hit[q] && state[q] == IDLE && head_reset && reset_enable[q] && !request_open[q] && excited;
-      advance[q] = label_hit[q] && state[q] == MEASURING && head_marks[q];
-      retry[q] = advance[q] && excited && rounds[q] < retry_limit;
-      give_up[q] = advance[q] && excited && rounds[q] >= retry_limit;
+      excited[q] = record_labels[2*q +: 2] != 2'd0;
+      leaked[q] = record_labels[2*q +: 2] == 2'd2;
+      start[q] = record_commit && state[q] == IDLE && head_reset && reset_enable[q] && !request_open[q] && excited[q];
+      advance[q] = record_commit && state[q] == MEASURING && head_marks[q];
+      retry[q] = advance[q] && excited[q] && rounds[q] < retry_limit;
+      give_up[q] = advance[q] && excited[q] && rounds[q] >= retry_limit;
       send[q] = state[q] == REQUEST && !pulse_busy[q] && released && release_next;
       measure[q] = state[q] == PULSING && pulse_done[q];
       measuring[q] = state[q] == MEASURING;
@@ -115,7 +113,7 @@ module reset_sequencer #(
     end else begin
       for (int q = 0; q < TONES; q++) begin
         if (start[q] || retry[q]) begin
-          pulse_kind[q] <= leaked;
+          pulse_kind[q] <= leaked[q];
         end
       end
     end

@@ -71,6 +71,8 @@ module rx_core #(
   logic label_last;
 
   // reset sequencer
+  // bit 30 of a record marks an abort record, whose labels never act
+  logic record_commit;
   logic [TONES-1:0] mark_qubits;
   logic [TONES-1:0] clear_marks;
   logic [TONES-1:0] not_idle;
@@ -220,6 +222,8 @@ module rx_core #(
     .label_last(label_last)
   );
 
+  assign record_commit = rec_valid && !rec_data[30];
+
   reset_sequencer #(
     .TONES(TONES)
   ) u_reset_sequencer (
@@ -228,9 +232,8 @@ module rx_core #(
     .keep_rst_n(keep_rst_n),
     .released(released),
     .release_next(release_next),
-    .label_valid(label_valid),
-    .label_qubit(label_qubit),
-    .label(label),
+    .record_commit(record_commit),
+    .record_labels(rec_data[2*TONES-1:0]),
     .head_reset(head_reset),
     .head_marks(head_marks),
     .reset_enable(reset_enable),
