@@ -378,6 +378,8 @@ Classify-to-pulse feedback runs the length of the strip and through the rx to tx
      - 3 rx
    * - classifier, 8 points in sequence through 4 stages
      - 12 rx
+   * - record staged with the last label and written into the result FIFO, where the labels act
+     - 2 rx
    * - sequencer decision and request register
      - 2 rx
    * - request synchronizer, worst phase
@@ -389,9 +391,9 @@ Classify-to-pulse feedback runs the length of the strip and through the rx to tx
    * - output register
      - 1 tx
    * - total
-     - 17 rx + 7 tx = 221.1 ns
+     - 19 rx + 7 tx = 238.9 ns
 
-The margin is 3 rx and 1 tx cycles, 36.7 ns. The budget starts at the holding registers, so the second kernel register, which lies before them, does not enter it.
+The margin is 1 rx and 1 tx cycle, 18.9 ns. With ``TONES`` tones the classifier takes ``TONES`` + 4 cycles, so the bound is ``TONES`` + 11 ``rx_clk`` plus 7 ``tx_clk`` cycles. The budget starts at the holding registers, so the second kernel register, which lies before them, does not enter it.
 
 Floorplan
 ---------
