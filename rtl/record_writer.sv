@@ -17,6 +17,9 @@ module record_writer #(
   output logic aborting,
 
   input  logic [4:0] rec_free,
+  output logic record_stage,
+  output logic record_result,
+  output logic [2*TONES-1:0] record_labels,
   output logic rec_valid,
   output logic [31:0] rec_data
 );
@@ -81,7 +84,7 @@ module record_writer #(
   // record output
   // the record is staged at the pop, decided one edge later, and written into
   // the FIFO one edge after that, together with the queue's read pointer step
-  // and the sequencer's action on its labels.
+  // and the sequencer's steps on its labels.
   // a record that the decision drops is staged again, or after a domain reset
   // its descriptor is aborted, so no pop is taken while one is on its way.
   assign credit = rec_free != 5'd0;
@@ -89,6 +92,11 @@ module record_writer #(
   assign write_result = mode == RUNNING && record_due && credit && !record_staged && !rec_valid;
   assign write_abort = mode == ABORTING && head_valid && credit && !record_staged && !rec_valid;
   assign pop = (write_result || write_abort) && released;
+
+  // the sequencer stages its decisions on the labels at the pop, like rec_data
+  assign record_stage = pop;
+  assign record_result = write_result;
+  assign record_labels = labels_now;
 
   always_comb begin
     label_field = '1;

@@ -7,8 +7,10 @@ module reset_sequencer #(
   input  logic released,
   input  logic release_next,
 
-  input  logic record_commit,
+  input  logic record_stage,
+  input  logic record_result,
   input  logic [2*TONES-1:0] record_labels,
+  input  logic rec_valid,
   input  logic head_reset,
   input  logic [TONES-1:0] head_marks,
 
@@ -50,10 +52,21 @@ module reset_sequencer #(
   logic [TONES-1:0] measuring;
   logic [TONES-1:0] excited;
   logic [TONES-1:0] leaked;
+  logic [TONES-1:0] start_now;
+  logic [TONES-1:0] advance_now;
+  logic [TONES-1:0] retry_now;
+  logic [TONES-1:0] give_up_now;
+  logic [TONES-1:0] staged_start;
+  logic [TONES-1:0] staged_advance;
+  logic [TONES-1:0] staged_retry;
+  logic [TONES-1:0] staged_give_up;
+  logic [TONES-1:0] staged_leaked;
 
   // decision
-  // a readout's labels act together, in the cycle in which its result record
-  // enters the FIFO, so a readout that gets an abort record has no effect.
+  // a readout's labels act in the cycle in which its result record enters the
+  // FIFO, and never for an abort record. the decisions are staged at the pop
+  // like rec_data and taken on rec_valid, so the kept failed bits, kinds and
+  // marks step with the FIFO and the queue or not at all.
   // a qubit whose request is still open after an rx domain reset is idle in
   // state but is neither started nor reported idle until the channel's answer
   // is seen.
@@ -67,10 +80,35 @@ module reset_sequencer #(
     for (int q = 0; q < TONES; q++) begin
       excited[q] = record_labels[2*q +: 2] != 2'd0;
       leaked[q] = record_labels[2*q +: 2] == 2'd2;
-      start[q] = record_commit && state[q] == IDLE && head_reset && reset_enable[q] && !request_open[q] && excited[q];
-      advance[q] = record_commit && state[q] == MEASURING && head_marks[q];
-      retry[q] = advance[q] && excited[q] && rounds[q] < retry_limit;
-      give_up[q] = advance[q] && excited[q] && rounds[q] >= retry_limit;
+      start_now[q] = state[q] == IDLE && head_reset && reset_enable[q] && !request_open[q] && excited[q];
+      advance_now[q] = state[q] == MEASURING && head_marks[q];
+      retry_now[q] = advance_now[q] && excited[q] && rounds[q] < retry_limit;
+      give_up_now[q] = advance_now[q] && excited[q] && rounds[q] >= retry_limit;
+    end
+  end
+
+  always_ff @(posedge clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      staged_start <= '0;
+      staged_advance <= '0;
+      staged_retry <= '0;
+      staged_give_up <= '0;
+      staged_leaked <= '0;
+    end else if (record_stage) begin
+      staged_start <= record_result ? start_now : '0;
+      staged_advance <= record_result ? advance_now : '0;
+      staged_retry <= record_result ? retry_now : '0;
+      staged_give_up <= record_result ? give_up_now : '0;
+      staged_leaked <= leaked;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < TONES; q++) begin
+      start[q] = rec_valid && staged_start[q];
+      advance[q] = rec_valid && staged_advance[q];
+      retry[q] = rec_valid && staged_retry[q];
+      give_up[q] = rec_valid && staged_give_up[q];
       send[q] = state[q] == REQUEST && !pulse_busy[q] && released && release_next;
       measure[q] = state[q] == PULSING && pulse_done[q];
       measuring[q] = state[q] == MEASURING;
@@ -113,7 +151,7 @@ module reset_sequencer #(
     end else begin
       for (int q = 0; q < TONES; q++) begin
         if (start[q] || retry[q]) begin
-          pulse_kind[q] <= leaked[q];
+          pulse_kind[q] <= staged_leaked[q];
         end
       end
     end

@@ -71,8 +71,9 @@ module rx_core #(
   logic label_last;
 
   // reset sequencer
-  // bit 30 of a record marks an abort record, whose labels never act
-  logic record_commit;
+  logic record_stage;
+  logic record_result;
+  logic [2*TONES-1:0] record_labels;
   logic [TONES-1:0] mark_qubits;
   logic [TONES-1:0] clear_marks;
   logic [TONES-1:0] not_idle;
@@ -222,8 +223,6 @@ module rx_core #(
     .label_last(label_last)
   );
 
-  assign record_commit = rec_valid && !rec_data[30];
-
   reset_sequencer #(
     .TONES(TONES)
   ) u_reset_sequencer (
@@ -232,8 +231,10 @@ module rx_core #(
     .keep_rst_n(keep_rst_n),
     .released(released),
     .release_next(release_next),
-    .record_commit(record_commit),
-    .record_labels(rec_data[2*TONES-1:0]),
+    .record_stage(record_stage),
+    .record_result(record_result),
+    .record_labels(record_labels),
+    .rec_valid(rec_valid),
     .head_reset(head_reset),
     .head_marks(head_marks),
     .reset_enable(reset_enable),
@@ -268,6 +269,9 @@ module rx_core #(
     .head_set(head_set),
     .aborting(aborting),
     .rec_free(rec_free),
+    .record_stage(record_stage),
+    .record_result(record_result),
+    .record_labels(record_labels),
     .rec_valid(rec_valid),
     .rec_data(rec_data)
   );
