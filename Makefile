@@ -133,7 +133,8 @@ check-clocks: $(BUILD)/final.def
 	status=0; \
 	for run in $(CLOCK_RUNS); do \
 	    mode=$${run%.*}; corner=$${run#*.}; \
-	    CLOCK_DEF=$< CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/$(TOP)_$$mode.sdc \
+	    CLOCK_DEF=$< CLOCK_SPEF=$(BUILD)/final.$$corner.spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    CLOCK_SDC=constraints/$(TOP)_$$mode.sdc \
 	    CLOCK_INSERTION="$(CLOCK_INSERTION)" CLOCK_SKEW=$(CLOCK_SKEW) \
 	        $(PNR) -log $(BUILD)/check_clocks.$$run.log scripts/check_clocks.tcl > /dev/null 2>&1 || status=1; \
 	    grep -E "^(PASS|FAIL|    |func|shift)" $(BUILD)/check_clocks.$$run.log; \
@@ -142,7 +143,7 @@ check-clocks: $(BUILD)/final.def
 
 # the check must fail on an rx insertion limit of 2 ns
 check-clocks-case: $(BUILD)/final.def
-	! CLOCK_DEF=$< CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=$(FUNC_SDC) \
+	! CLOCK_DEF=$< CLOCK_SPEF=$(BUILD)/final.slow.spef CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=$(FUNC_SDC) \
 	    CLOCK_INSERTION="rx_clk 2.0 tx_clk 4.0 reg_clk 4.0" CLOCK_SKEW=$(CLOCK_SKEW) \
 	    $(PNR) -log $(BUILD)/check_clocks_case.log scripts/check_clocks.tcl > /dev/null 2>&1
 	grep "^FAIL func slow rx_clk insertion" $(BUILD)/check_clocks_case.log

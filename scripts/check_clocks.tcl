@@ -1,5 +1,4 @@
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
-set platform $::env(FLOW_HOME)/platforms/sky130hd
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set insertion_limits $::env(CLOCK_INSERTION)
@@ -23,9 +22,12 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# extracted wires
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# wires as the final stage extracted them with the corner's RC rules
+if {![file readable $::env(CLOCK_SPEF)]} {
+    puts "FAIL $mode $corner: no parasitics in $::env(CLOCK_SPEF)"
+    exit 1
+}
+read_spef $::env(CLOCK_SPEF)
 
 set failed 0
 proc verdict {name problems} {
