@@ -12,7 +12,8 @@ module parakou_rru_tb;
     void'($value$plusargs("period_ns=%f", rx_period));
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ 64'(seed) * 64'h2545_f491_4f6c_dd1d;
-    feedback_limit = 17.0 * rx_period + 7.0 * TX_PERIOD;
+    // the labels act with the record, two rx_clk cycles after the last one (specification, Feedback latency)
+    feedback_limit = real'(TONES + 11) * rx_period + 7.0 * TX_PERIOD;
     shadow_chip_reset();
     note($sformatf("test %s, rx_clk period %0.3f ns", test_name, rx_period));
 

@@ -482,16 +482,16 @@
   endtask
 
   // A pulse request and its kind cross to tx together, and a pause of rx_clk under 100 ns is no stop, so a
-  // pause that starts after the edge at which the request rises must not change what tx plays. The request of
-  // qubit q rises 10 + q edges after the holding edge, where the feedback budget of the specification puts it,
-  // and the pause starts after one of the five edges around it. Each qubit asks for pi and 1-2 pulses in turn,
-  // so that every request differs in kind from the one before
+  // pause that starts after the edge at which the request rises must not change what tx plays. The requests
+  // of a readout rise TONES + 11 edges after the holding edge, where the feedback budget of the specification
+  // puts them, and the pause starts after one of the five edges around it. Each qubit asks for pi and 1-2
+  // pulses in turn, so that every request differs in kind from the one before
   task automatic kinds_across_rx_pause();
     readout_entry r;
     int first;
     phase("pulse kinds across an rx_clk pause at the request");
     for (int q = 0; q < TONES; q++)
-      for (int offset = q + 7; offset <= q + 11; offset++) begin
+      for (int offset = TONES + 8; offset <= TONES + 12; offset++) begin
         mark_counts();
         first = accepted_count;
         trigger(2'd0, 1'b1, labels_with(q, offset % 2 == 0 ? EXCITED : LEAKED));
