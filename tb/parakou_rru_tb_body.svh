@@ -740,6 +740,9 @@
   bit loose_measuring [TONES];
   realtime blocked_time [TONES];
   int blocked_kind [TONES];
+  int blocked_readout [TONES];
+  // readouts whose labels gave the allowance, -1 where none can be named
+  int allowance_sources [TONES][$];
   realtime answer_due [TONES];
   realtime cut_time [TONES];
   // tx answers a request cut off by its reset at most 290 ns after tx_clk's first edge back: reg sees tx's
@@ -751,16 +754,24 @@
   int pulses_played [TONES];
   int meas_seen [TONES];
 
-  function automatic void make_loose(input int q, input bit allow, input int kind = 3);
+  function automatic void make_loose(input int q, input bit allow, input int kind = 3, input int source = -1);
     loose[q] = 1'b1;
-    if (allow) allow_pulse(q, kind);
+    if (allow) allow_pulse(q, kind, source);
     loose_measuring[q] = 1'b0;
   endfunction
 
-  function automatic void allow_pulse(input int q, input int kind);
-    if (!allowance[q]) allowance_kind[q] = kind;
-    else if (allowance_kind[q] != kind) allowance_kind[q] = 3;
+  function automatic void allow_pulse(input int q, input int kind, input int source);
+    if (!allowance[q]) begin
+      allowance_kind[q] = kind;
+      allowance_sources[q].delete();
+    end else if (allowance_kind[q] != kind) allowance_kind[q] = 3;
     allowance[q] = 1'b1;
+    allowance_sources[q].push_back(source);
+  endfunction
+
+  function automatic void withdraw_allowance(input int q);
+    allowance[q] = 1'b0;
+    allowance_sources[q].delete();
   endfunction
 
   function automatic int kind_code(input pulse_kind_e kind);
@@ -769,7 +780,7 @@
 
   function automatic void make_exact_idle(input int q);
     loose[q] = 1'b0;
-    allowance[q] = 1'b0;
+    withdraw_allowance(q);
     loose_measuring[q] = 1'b0;
     seq.state[q] = QUBIT_IDLE;
     seq.count[q] = 0;
@@ -871,19 +882,23 @@
   function automatic void decide(input readout_entry r);
     request_queue_t requests;
     logic [MAX_TONES-1:0] marks;
+    logic [MAX_TONES-1:0] failed_before;
     bit requested [TONES];
     pulse_kind_e kinds [TONES];
 
     foreach (requested[q])
       requested[q] = 1'b0;
+    r.failed_set = '0;
     if (r.seq_id < 0) begin
       for (int q = 0; q < TONES; q++)
-        if (r.labels[q] != 2'd0) make_loose(q, 1'b1, int'(r.labels[q]));
+        if (r.labels[q] != 2'd0) make_loose(q, 1'b1, int'(r.labels[q]), r.index);
       return;
     end
 
     marks = seq.mark(r.seq_id);
+    failed_before = seq.failed;
     requests = seq.decide(r.seq_id, r.labels, MAX_TONES'(reset_enable), retry_limit_field);
+    r.failed_set = seq.failed & ~failed_before;
     foreach (requests[index]) begin
       requested[requests[index].qubit] = 1'b1;
       kinds[requests[index].qubit] = requests[index].kind;
@@ -894,7 +909,7 @@
         if (loose_measuring[q] && marks[q] && r.labels[q] == 2'd0) make_exact_idle(q);
         else if (r.labels[q] != 2'd0) begin
           loose_measuring[q] = 1'b0;
-          allow_pulse(q, int'(r.labels[q]));
+          allow_pulse(q, int'(r.labels[q]), r.index);
         end
         seq.in_flight[q] = 1'b0;
       end else if (requested[q] && $realtime < answer_due[q]) begin
@@ -902,12 +917,13 @@
         note($sformatf("trigger %0d may ask a pulse for qubit %0d before rx sees the answer to its cut request",
                        r.index, q));
         seq.in_flight[q] = 1'b0;
-        make_loose(q, 1'b1, kind_code(kinds[q]));
+        make_loose(q, 1'b1, kind_code(kinds[q]), r.index);
       end else if (requested[q]) begin
         add_request(q, kinds[q], r);
       end else if (seq.stale[q] && r.reset_flag && reset_enable[q] && r.labels[q] != 2'd0) begin
         blocked_time[q] = $realtime;
         blocked_kind[q] = int'(r.labels[q]);
+        blocked_readout[q] = r.index;
       end
     end
   endfunction
@@ -999,7 +1015,7 @@
       if (!qubits[q]) continue;
       meas_seen[q]++;
       if (loose[q]) begin
-        allowance[q] = 1'b0;
+        withdraw_allowance(q);
         loose_measuring[q] = 1'b1;
         seq.state[q] = QUBIT_MEASURING;
         seq.in_flight[q] = 1'b0;
@@ -1061,7 +1077,7 @@
       request = qubit_request[q];
       if (!certain) begin
         make_loose(q, seq.in_flight[q] && request != null && !request.played && !request.cut,
-                   request != null ? kind_code(request.kind) : 3);
+                   request != null ? kind_code(request.kind) : 3, request != null ? request.readout_index : -1);
         if (request != null && !request.started) drop_from_line(request);
         qubit_request[q] = null;
         seq.in_flight[q] = 1'b0;
@@ -1086,7 +1102,7 @@
         drop_from_line(request);
         qubit_request[q] = null;
         make_exact_idle(q);
-        make_loose(q, 1'b1, kind_code(request.kind));
+        make_loose(q, 1'b1, kind_code(request.kind), request.readout_index);
       end else begin
         request.stale = 1'b1;
         blocked_time[q] = -1.0e9;
@@ -1170,7 +1186,8 @@
         if (line_queue[l][index].stale) begin
           qubit_request[line_queue[l][index].qubit] = null;
           seq.in_flight[line_queue[l][index].qubit] = 1'b0;
-          make_loose(line_queue[l][index].qubit, 1'b1, kind_code(line_queue[l][index].kind));
+          make_loose(line_queue[l][index].qubit, 1'b1, kind_code(line_queue[l][index].kind),
+                     line_queue[l][index].readout_index);
           line_queue[l].delete(index);
         end
       end
@@ -1225,6 +1242,7 @@
     realtime hold_time;
     real latency;
     int q;
+    int sources [$];
 
     line_gap[l] = int'(tx_edge - line_idle_edge[l]);
     note($sformatf("line %0d starts a pulse after %0d idle cycles", l, line_gap[l]));
@@ -1262,6 +1280,8 @@
                        l, request.qubit));
       line_queue[l].delete(found);
       if (soak_on) note($sformatf("line %0d plays qubit %0d from trigger %0d", l, request.qubit, request.readout_index));
+      sources.push_back(request.readout_index);
+      owe_pulse(request.qubit, l, sources, launch);
       request.started = 1'b1;
       run_request[l] = request;
       run_qubit[l] = request.qubit;
@@ -1295,7 +1315,8 @@
       end
       if (same_pair(first, pairs[0], masks[0]) && (allowance_kind[q] == 3 || pairs.size() ==
           int'(pi_entry[q][15:8]) + 1 + (allowance_kind[q] == 2 ? int'(ef_entry[q][15:8]) + 1 : 0))) begin
-        allowance[q] = 1'b0;
+        owe_pulse(q, l, allowance_sources[q], launch);
+        withdraw_allowance(q);
         run_qubit[l] = q;
         run_pairs[l] = pairs;
         run_masks[l] = masks;
@@ -1341,7 +1362,7 @@
     if (request != null && request.stale && qubit_request[q] == request) begin
       if (seq.in_flight[q]) void'(seq.pulse_done(q, request.cut));
       qubit_request[q] = null;
-      if ($realtime - blocked_time[q] < 600.0) make_loose(q, 1'b1, blocked_kind[q]);
+      if ($realtime - blocked_time[q] < 600.0) make_loose(q, 1'b1, blocked_kind[q], blocked_readout[q]);
       if (request.cut) answer_due[q] = $realtime + cut_answer_ns();
     end
     line_idle_since[l] = $realtime;
@@ -1361,6 +1382,79 @@
   logic [31:0] last_record;
   int record_takes [logic [31:0]];
 
+  // A readout's labels act only with its result record (interface document, Active reset), so every pulse is
+  // owed to a readout that gets one. A pulse is checked once the records of the readouts that may have asked
+  // for it are taken
+  owed_pulse owed_pulses [$];
+  // 0 result, 1 abort, by trigger index
+  int record_kinds [int];
+
+  function automatic string trigger_names(input int sources [$]);
+    string text;
+    text = "";
+    foreach (sources[index]) text = index == 0 ? $sformatf("%0d", sources[index])
+                                               : $sformatf("%s or %0d", text, sources[index]);
+    return text;
+  endfunction
+
+  function automatic bit sources_aborted(input int sources [$]);
+    if (sources.size() == 0) return 1'b0;
+    foreach (sources[index])
+      if (sources[index] < 0 || !record_kinds.exists(sources[index]) || record_kinds[sources[index]] != 1) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit has_source(input int sources [$], input int index);
+    foreach (sources[k])
+      if (sources[k] == index) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // returns 1 once a source has a result record or every source has an abort record
+  function automatic bit owed_settled(input owed_pulse entry);
+    foreach (entry.sources[index])
+      if (record_kinds.exists(entry.sources[index]) && record_kinds[entry.sources[index]] == 0) return 1'b1;
+    if (!sources_aborted(entry.sources)) return 1'b0;
+    fail($sformatf("pulse of qubit %0d on line %0d, first pair at %t, owed to trigger %s, whose record is an abort record",
+                   entry.qubit, entry.line, entry.start_time, trigger_names(entry.sources)), "pulse_for_abort");
+    return 1'b1;
+  endfunction
+
+  // pulses whose readout no trigger index names are not followed
+  function automatic void owe_pulse(input int q, input int l, input int sources [$], input realtime launch);
+    owed_pulse entry;
+    if (sources.size() == 0 || !rst_n) return;
+    foreach (sources[index])
+      if (sources[index] < 0) return;
+    entry = new;
+    entry.qubit = q;
+    entry.line = l;
+    entry.start_time = launch;
+    entry.sources = sources;
+    if (!owed_settled(entry)) owed_pulses.push_back(entry);
+  endfunction
+
+  // an abort record takes back what its readout's labels did in the model: the failed bits that they set, and
+  // the pulses that the loose qubits were allowed for them alone
+  function automatic void settle_record(input readout_entry r, input logic [1:0] kind);
+    if (kind > 2'd1) return;
+    r.record_kind = int'(kind);
+    record_kinds[r.index] = int'(kind);
+    for (int index = owed_pulses.size() - 1; index >= 0; index--)
+      if (has_source(owed_pulses[index].sources, r.index) && owed_settled(owed_pulses[index])) owed_pulses.delete(index);
+    if (kind != 2'd1) return;
+    if (r.failed_set != '0) begin
+      note($sformatf("trigger %0d ends in an abort record, so its labels set no failed bit (0x%03h)", r.index,
+                     r.failed_set));
+      seq.failed &= ~r.failed_set;
+    end
+    for (int q = 0; q < TONES; q++) begin
+      if (!loose[q] || !allowance[q] || !sources_aborted(allowance_sources[q])) continue;
+      withdraw_allowance(q);
+      if (qubit_request[q] == null && !loose_measuring[q] && !answer_open(q)) make_exact_idle(q);
+    end
+  endfunction
+
   function automatic void take_record(input logic [31:0] word);
     readout_entry r;
     bit matched;
@@ -1370,6 +1464,7 @@
     end
     r = unrecorded.pop_front();
     records_taken++;
+    settle_record(r, word[31:30]);
     last_record = word;
     if (record_takes.exists(word)) record_takes[word]++;
     else record_takes[word] = 1;
@@ -1712,9 +1807,11 @@
 
   function automatic void model_chip_reset();
     seq.chip_reset();
+    owed_pulses.delete();
+    record_kinds.delete();
     for (int q = 0; q < TONES; q++) begin
       loose[q] = 1'b0;
-      allowance[q] = 1'b0;
+      withdraw_allowance(q);
       loose_measuring[q] = 1'b0;
       qubit_request[q] = null;
       answer_due[q] = -1.0e9;
@@ -1870,6 +1967,12 @@
     labels = '0;
     if (q0 >= 0) labels[2*q0 +: 2] = 2'(label0);
     if (q1 >= 0) labels[2*q1 +: 2] = 2'(label1);
+    return labels;
+  endfunction
+
+  function automatic logic [2*TONES-1:0] labels_all(input int label);
+    logic [2*TONES-1:0] labels;
+    for (int q = 0; q < TONES; q++) labels[2*q +: 2] = 2'(label);
     return labels;
   endfunction
 
@@ -2134,6 +2237,10 @@
       if (qubit_request[q] != null)
         if (!qubit_request[q].stale)
           fail($sformatf("qubit %0d still has a pulse request in flight at the end", q));
+    foreach (owed_pulses[index])
+      fail($sformatf("pulse of qubit %0d on line %0d, first pair at %t, owed to trigger %s, which has no record at the end",
+                     owed_pulses[index].qubit, owed_pulses[index].line, owed_pulses[index].start_time,
+                     trigger_names(owed_pulses[index].sources)));
   endtask
 
   `include "parakou_rru_tb_tests.svh"
@@ -2191,10 +2298,13 @@
       line_gap[l] = 0;
       for (int w = 0; w < 512; w++) pulse_known[l][w] = 1'b0;
     end
+    owed_pulses.delete();
+    record_kinds.delete();
     for (int q = 0; q < TONES; q++) begin
       loose[q] = 1'b0;
-      allowance[q] = 1'b0;
+      withdraw_allowance(q);
       allowance_kind[q] = 3;
+      blocked_readout[q] = -1;
       loose_measuring[q] = 1'b0;
       blocked_time[q] = -1.0e9;
       blocked_kind[q] = 3;

@@ -58,6 +58,9 @@ package parakou_rru_tb_pkg;
     bit result_forbidden;
     bit has_intended;
     logic [19:0] intended;
+    logic [MAX_TONES-1:0] failed_set;
+    // 0 result, 1 abort, -1 not yet taken
+    int record_kind = -1;
   endclass
 
   class pulse_request;
@@ -73,6 +76,14 @@ package parakou_rru_tb_pkg;
     bit played;
     bit cut;
     bit stale;
+  endclass
+
+  // a pulse that played, and the readouts whose labels may have asked for it
+  class owed_pulse;
+    int qubit;
+    int line;
+    realtime start_time;
+    int sources [$];
   endclass
 
 endpackage

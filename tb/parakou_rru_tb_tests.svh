@@ -1429,7 +1429,89 @@
         fail($sformatf("%0d records, %0d of them aborts, for the trigger taken at the first edge after a reported rx stop, expected one abort",
                        records_taken - records_before, aborts_taken - aborts_before));
     end
+
+    labels_across_rx_stops();
     finish_run(20000.0);
+  endtask
+
+  // returns the stop's last edge
+  task automatic stop_rx_after(input longint target, input real pause, output longint last_edge);
+    wait_edge_at(target);
+    rx_hold = 1'b1;
+    last_edge = rx_edge;
+    snapshot_rx();
+    #(pause + rx_period - 1.0);
+    check_rx_stopped();
+    #1;
+    rx_hold = 1'b0;
+  endtask
+
+  function automatic string record_name(input readout_entry r);
+    if (r.record_kind == 0) return "a result record";
+    if (r.record_kind == 1) return "an abort record";
+    return "no record";
+  endfunction
+
+  // A readout that labels every qubit excited, with rx_clk stopped for 1 us from an edge 0 to 30 edges after its
+  // holding edge, which spans its labels and its record. Either it gets a result record and its labels act, or
+  // an abort record and they leave no pulse and no failed bit. The first sweep is the re-measurement at a retry
+  // limit of 1, the second starts the reset
+  task automatic labels_across_rx_stops();
+    readout_entry r;
+    int first;
+    longint stop_edge;
+    logic [31:0] status;
+    logic [31:0] expected;
+    int results;
+    string what;
+    csr_write(ADDR_RESET_ENABLE, (32'd1 << TONES) - 32'd1);
+    csr_write(ADDR_RETRY_LIMIT, 32'd1);
+
+    phase("re-measurement at the retry limit across rx stops after the holding edge");
+    results = 0;
+    for (int k = 0; k <= 30; k++) begin
+      mark_counts();
+      trigger(2'd0, 1'b1, labels_all(EXCITED));
+      wait_quiet(20000.0, "pulses ahead of the re-measurement");
+      first = accepted_count;
+      trigger(2'd0, 1'b0, labels_all(EXCITED));
+      wait_accepted(first + 1, 5000.0);
+      r = unrecorded[$];
+      stop_rx_after(r.last_edge + HOLD_EDGES + k, 1000.0, stop_edge);
+      wait_quiet(20000.0, "re-measurement across an rx stop");
+      what = $sformatf("re-measurement trigger %0d with rx_clk stopped %0d edges after its holding edge, %s", r.index,
+                       stop_edge - r.last_edge - HOLD_EDGES, record_name(r));
+      if (r.record_kind == 0) results++;
+      for (int q = 0; q < TONES; q++) expect_pulses(q, 1, 1, what);
+      csr_read(ADDR_RESET_STATUS, status);
+      expected = r.record_kind == 0 ? ((32'd1 << TONES) - 32'd1) << 16 : 32'h0;
+      if (status !== expected) fail($sformatf("%s: RESET_STATUS 0x%08h, expected 0x%08h", what, status, expected));
+      check_reset_status();
+      csr_write(ADDR_RESET_STATUS, ((32'd1 << TONES) - 32'd1) << 16);
+    end
+    note($sformatf("%0d of 31 re-measurements across an rx stop got a result record", results));
+    if (results == 0 || results == 31) fail("bench: the rx stops do not span the re-measurement's record");
+
+    phase("reset start across rx stops after the holding edge");
+    results = 0;
+    for (int k = 0; k <= 30; k++) begin
+      mark_counts();
+      first = accepted_count;
+      trigger(2'd0, 1'b1, labels_all(EXCITED));
+      wait_accepted(first + 1, 5000.0);
+      r = unrecorded[$];
+      stop_rx_after(r.last_edge + HOLD_EDGES + k, 1000.0, stop_edge);
+      wait_quiet(20000.0, "reset start across an rx stop");
+      what = $sformatf("trigger %0d with rx_clk stopped %0d edges after its holding edge, %s", r.index,
+                       stop_edge - r.last_edge - HOLD_EDGES, record_name(r));
+      if (r.record_kind == 0) results++;
+      for (int q = 0; q < TONES; q++) expect_pulses(q, r.record_kind == 0 ? 1 : 0, r.record_kind == 0 ? -1 : 0, what);
+      csr_read(ADDR_RESET_STATUS, status);
+      if (status !== 32'h0) fail($sformatf("%s: RESET_STATUS 0x%08h, expected 0", what, status));
+    end
+    note($sformatf("%0d of 31 reset starts across an rx stop got a result record", results));
+    if (results == 0 || results == 31) fail("bench: the rx stops do not span the reset start's record");
+    csr_write(ADDR_RETRY_LIMIT, 32'd3);
   endtask
 
   // stops between the own-stop threshold and the monitor threshold, with a pulse request pending
