@@ -391,10 +391,44 @@
     endcase
   endfunction
 
+  // A pulse-memory read waits until its line is idle, at most 1,024 tx_clk cycles (interface document,
+  // Register port), and a pulse entry is served in the time of any other access to tx, about 240 ns. The 32
+  // reg_clk cycles allowed for the crossing leave room for its phases. Both are judged where every clock ran
+  // from a microsecond before the request to the acknowledge
+  localparam real TX_CROSSING_NS = 32.0 * REG_PERIOD;
+  localparam real READBACK_LIMIT_NS = 1024.0 * TX_PERIOD + TX_CROSSING_NS;
+  realtime longest_readback = 0.0;
+
+  function automatic void tx_access_check(input csr_operation operation, input realtime request_time);
+    bit readback;
+    string what;
+    real took;
+    real limit;
+    readback = !operation.write && operation.address >= ADDR_PULSE_MEMORY && address_mapped(operation.address);
+    if (readback) what = "pulse-memory read";
+    else if (operation.address >= ADDR_PULSE && operation.address < ADDR_PULSE + 2 * TONES && operation.write)
+      what = "pulse-entry write";
+    else if (operation.address >= ADDR_PULSE && operation.address < ADDR_PULSE + 2 * TONES) what = "pulse-entry read";
+    else return;
+    if (test_mode || chip_reset_time > request_time - PARTNER_SETTLE_NS) return;
+    for (int clock = 0; clock < 3; clock++)
+      if (!clock_ran(clock, request_time - PARTNER_SETTLE_NS, $realtime)) return;
+    took = $realtime - request_time;
+    limit = readback ? READBACK_LIMIT_NS : TX_CROSSING_NS;
+    if (readback && took > longest_readback) longest_readback = took;
+    if (operation.err)
+      fail($sformatf("%s of 0x%04h ended with csr_err after %0.0f ns while every clock ran", what, operation.address,
+                     took), "tx_access");
+    else if (took > limit)
+      fail($sformatf("%s of 0x%04h answered after %0.0f ns, limit %0.0f ns", what, operation.address, took, limit),
+           "tx_access");
+  endfunction
+
   task automatic serve(input csr_operation operation);
     int count;
     logic [31:0] held_rdata;
     logic held_err;
+    realtime request_time;
 
     while (csr_hold_off || csr_abandon) @(posedge reg_clk or negedge csr_hold_off);
     @(posedge reg_clk);
@@ -410,6 +444,7 @@
     csr_addr = operation.address;
     csr_wdata = operation.data;
     csr_req = 1'b1;
+    request_time = $realtime;
     if (csr_abandon) begin
       csr_req = 1'b0;
       return;
@@ -447,6 +482,7 @@
     operation.done = 1'b1;
     csr_ack_time = $realtime;
     csr_accesses++;
+    tx_access_check(operation, request_time);
     if ((operation.err === 1'b1 || operation.write) && operation.rdata !== '0)
       fail($sformatf("csr_rdata 0x%08h is not 0 after a %s of 0x%04h", operation.rdata,
                      operation.err ? "failed access" : "write", operation.address));
@@ -1949,11 +1985,13 @@
 
   int next_tag = 0;
 
-  task automatic trigger(input logic [1:0] set, input bit reset_flag, input logic [2*TONES-1:0] labels);
+  // with the label patterns only sets 0 and 1 are loaded, unless the test loads the set that it names
+  task automatic trigger(input logic [1:0] set, input bit reset_flag, input logic [2*TONES-1:0] labels,
+                         input bit set_loaded = 1'b0);
     trigger_item item;
     item = new;
     item.tag = 8'(next_tag);
-    item.set = adc_mode == 1 ? {1'b0, set[0]} : set;
+    item.set = adc_mode == 1 && !set_loaded ? {1'b0, set[0]} : set;
     item.reset_flag = reset_flag;
     item.labels = 20'(labels);
     next_tag++;

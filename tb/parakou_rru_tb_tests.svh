@@ -658,6 +658,7 @@
     settle(0, "second posted write, ground");
 
     readback_at_pulse_start();
+    readback_behind_requests();
 
     // kernel words written while a readout reads them
     load_random_config(16, 4, 64);
@@ -728,6 +729,71 @@
       settle(2, "readback at a pulse start, ground");
     end
     if (!met) fail("bench: no pulse of qubit 2 started in the first idle cycle of line 1");
+    csr_write(ADDR_RESET_ENABLE, 32'h1);
+  endtask
+
+  // the chip sequencer answers every re-measurement request at once
+  bit meas_answer = 1'b0;
+
+  task automatic answer_meas(input logic [1:0] set, input logic [2*TONES-1:0] labels);
+    while (meas_answer) begin
+      @(posedge rx_clk);
+      #0.5;
+      if (meas_answer && seq_meas_valid === 1'b1) trigger(set, 1'b0, labels);
+    end
+  endtask
+
+  // Every qubit asks a 1-2 and pi pulse of 512 pairs, and each re-measurement reads excited and asks a pi pulse
+  // of 256 pairs, which reaches the line while the other qubit plays. For about 80 us no line is left without
+  // a request, and a readback of line 1's memory must still be answered within 1,024 tx_clk cycles, with the
+  // pulse entries served as usual after it and every held request played
+  task automatic readback_behind_requests();
+    localparam int LINE = 1;
+    phase("readback while requests keep its line busy");
+    for (int q = 0; q < TONES; q++) begin
+      csr_write(ADDR_PULSE + 16'(2 * q), {16'd0, 8'd255, 8'(128 * (q % 2))});
+      csr_write(ADDR_PULSE + 16'(2 * q + 1), {16'd0, 8'd255, 8'(128 * (q % 2) + 64)});
+    end
+    for (int l = 0; l < LINES; l++)
+      for (int pair = 0; pair < 256; pair += 64) begin
+        load_pair(l, pair);
+        load_pair(l, (pair + 255) % 256);
+      end
+
+    // set 2 labels every qubit leaked and set 0 every qubit excited, whatever the point
+    for (int q = 0; q < TONES; q++) begin
+      for (int w = 0; w < 3; w++) csr_write(ADDR_BOUNDARY + 16'(64 + 3 * q + w), 32'h0);
+      csr_write(ADDR_BOUNDARY + 16'(3 * q), 32'h0);
+      csr_write(ADDR_BOUNDARY + 16'(3 * q + 1), 32'h0000_0001);
+      csr_write(ADDR_BOUNDARY + 16'(3 * q + 2), 32'hffff_0000);
+    end
+    csr_write(ADDR_RESET_ENABLE, 32'(1 << TONES) - 32'd1);
+    csr_write(ADDR_RETRY_LIMIT, 32'd15);
+
+    mark_counts();
+    meas_answer = 1'b1;
+    fork
+      answer_meas(2'd0, labels_all(EXCITED));
+    join_none
+    trigger(2'd2, 1'b1, labels_all(LEAKED), 1'b1);
+    wait_pulse(LINE, 2 * LINE, 300, "1-2 and pi pulse ahead of the readback");
+    longest_readback = 0.0;
+    csr_check(ADDR_PULSE_MEMORY + 16'(512 * LINE + 2 * 64));
+    note($sformatf("readback behind the busy line answered after %0.0f ns", longest_readback));
+    repeat (4) csr_check(ADDR_PULSE + 16'(4 * LINE));
+    wait_quiet(150000.0, "readback while requests keep its line busy");
+    meas_answer = 1'b0;
+    for (int q = 0; q < TONES; q++) expect_pulses(q, 15, 15, "fifteen rounds behind a readback");
+    check_reset_status();
+    csr_write(ADDR_RESET_STATUS, ((32'd1 << TONES) - 32'd1) << 16);
+    check_reset_status();
+
+    for (int q = 0; q < TONES; q++) begin
+      csr_write(ADDR_BOUNDARY + 16'(3 * q), {16'sd0, 16'sd64});
+      csr_write(ADDR_BOUNDARY + 16'(3 * q + 1), {16'sd32, -16'sd1});
+      csr_write(ADDR_BOUNDARY + 16'(3 * q + 2), {-16'sd1, 16'sd0});
+    end
+    csr_write(ADDR_RETRY_LIMIT, 32'd3);
     csr_write(ADDR_RESET_ENABLE, 32'h1);
   endtask
 
