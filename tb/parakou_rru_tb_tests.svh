@@ -482,16 +482,16 @@
   endtask
 
   // A pulse request and its kind cross to tx together, and a pause of rx_clk under 100 ns is no stop, so a
-  // pause that starts after the edge at which the request rises must not change what tx plays. The request of
-  // qubit q rises 10 + q edges after the holding edge, where the feedback budget of the specification puts it,
-  // and the pause starts after one of the five edges around it. Each qubit asks for pi and 1-2 pulses in turn,
-  // so that every request differs in kind from the one before
+  // pause that starts after the edge at which the request rises must not change what tx plays. The requests
+  // of a readout rise TONES + 11 edges after the holding edge, where the feedback budget of the specification
+  // puts them, and the pause starts after one of the five edges around it. Each qubit asks for pi and 1-2
+  // pulses in turn, so that every request differs in kind from the one before
   task automatic kinds_across_rx_pause();
     readout_entry r;
     int first;
     phase("pulse kinds across an rx_clk pause at the request");
     for (int q = 0; q < TONES; q++)
-      for (int offset = q + 7; offset <= q + 11; offset++) begin
+      for (int offset = TONES + 8; offset <= TONES + 12; offset++) begin
         mark_counts();
         first = accepted_count;
         trigger(2'd0, 1'b1, labels_with(q, offset % 2 == 0 ? EXCITED : LEAKED));
@@ -658,6 +658,7 @@
     settle(0, "second posted write, ground");
 
     readback_at_pulse_start();
+    readback_behind_requests();
 
     // kernel words written while a readout reads them
     load_random_config(16, 4, 64);
@@ -728,6 +729,71 @@
       settle(2, "readback at a pulse start, ground");
     end
     if (!met) fail("bench: no pulse of qubit 2 started in the first idle cycle of line 1");
+    csr_write(ADDR_RESET_ENABLE, 32'h1);
+  endtask
+
+  // the chip sequencer answers every re-measurement request at once
+  bit meas_answer = 1'b0;
+
+  task automatic answer_meas(input logic [1:0] set, input logic [2*TONES-1:0] labels);
+    while (meas_answer) begin
+      @(posedge rx_clk);
+      #0.5;
+      if (meas_answer && seq_meas_valid === 1'b1) trigger(set, 1'b0, labels);
+    end
+  endtask
+
+  // Every qubit asks a 1-2 and pi pulse of 512 pairs, and each re-measurement reads excited and asks a pi pulse
+  // of 256 pairs, which reaches the line while the other qubit plays. For about 80 us no line is left without
+  // a request, and a readback of line 1's memory must still be answered within 1,024 tx_clk cycles, with the
+  // pulse entries served as usual after it and every held request played
+  task automatic readback_behind_requests();
+    localparam int LINE = 1;
+    phase("readback while requests keep its line busy");
+    for (int q = 0; q < TONES; q++) begin
+      csr_write(ADDR_PULSE + 16'(2 * q), {16'd0, 8'd255, 8'(128 * (q % 2))});
+      csr_write(ADDR_PULSE + 16'(2 * q + 1), {16'd0, 8'd255, 8'(128 * (q % 2) + 64)});
+    end
+    for (int l = 0; l < LINES; l++)
+      for (int pair = 0; pair < 256; pair += 64) begin
+        load_pair(l, pair);
+        load_pair(l, (pair + 255) % 256);
+      end
+
+    // set 2 labels every qubit leaked and set 0 every qubit excited, whatever the point
+    for (int q = 0; q < TONES; q++) begin
+      for (int w = 0; w < 3; w++) csr_write(ADDR_BOUNDARY + 16'(64 + 3 * q + w), 32'h0);
+      csr_write(ADDR_BOUNDARY + 16'(3 * q), 32'h0);
+      csr_write(ADDR_BOUNDARY + 16'(3 * q + 1), 32'h0000_0001);
+      csr_write(ADDR_BOUNDARY + 16'(3 * q + 2), 32'hffff_0000);
+    end
+    csr_write(ADDR_RESET_ENABLE, 32'(1 << TONES) - 32'd1);
+    csr_write(ADDR_RETRY_LIMIT, 32'd15);
+
+    mark_counts();
+    meas_answer = 1'b1;
+    fork
+      answer_meas(2'd0, labels_all(EXCITED));
+    join_none
+    trigger(2'd2, 1'b1, labels_all(LEAKED), 1'b1);
+    wait_pulse(LINE, 2 * LINE, 300, "1-2 and pi pulse ahead of the readback");
+    longest_readback = 0.0;
+    csr_check(ADDR_PULSE_MEMORY + 16'(512 * LINE + 2 * 64));
+    note($sformatf("readback behind the busy line answered after %0.0f ns", longest_readback));
+    repeat (4) csr_check(ADDR_PULSE + 16'(4 * LINE));
+    wait_quiet(150000.0, "readback while requests keep its line busy");
+    meas_answer = 1'b0;
+    for (int q = 0; q < TONES; q++) expect_pulses(q, 15, 15, "fifteen rounds behind a readback");
+    check_reset_status();
+    csr_write(ADDR_RESET_STATUS, ((32'd1 << TONES) - 32'd1) << 16);
+    check_reset_status();
+
+    for (int q = 0; q < TONES; q++) begin
+      csr_write(ADDR_BOUNDARY + 16'(3 * q), {16'sd0, 16'sd64});
+      csr_write(ADDR_BOUNDARY + 16'(3 * q + 1), {16'sd32, -16'sd1});
+      csr_write(ADDR_BOUNDARY + 16'(3 * q + 2), {-16'sd1, 16'sd0});
+    end
+    csr_write(ADDR_RETRY_LIMIT, 32'd3);
     csr_write(ADDR_RESET_ENABLE, 32'h1);
   endtask
 
@@ -1429,7 +1495,89 @@
         fail($sformatf("%0d records, %0d of them aborts, for the trigger taken at the first edge after a reported rx stop, expected one abort",
                        records_taken - records_before, aborts_taken - aborts_before));
     end
+
+    labels_across_rx_stops();
     finish_run(20000.0);
+  endtask
+
+  // returns the stop's last edge
+  task automatic stop_rx_after(input longint target, input real pause, output longint last_edge);
+    wait_edge_at(target);
+    rx_hold = 1'b1;
+    last_edge = rx_edge;
+    snapshot_rx();
+    #(pause + rx_period - 1.0);
+    check_rx_stopped();
+    #1;
+    rx_hold = 1'b0;
+  endtask
+
+  function automatic string record_name(input readout_entry r);
+    if (r.record_kind == 0) return "a result record";
+    if (r.record_kind == 1) return "an abort record";
+    return "no record";
+  endfunction
+
+  // A readout that labels every qubit excited, with rx_clk stopped for 1 us from an edge 0 to 30 edges after its
+  // holding edge, which spans its labels and its record. Either it gets a result record and its labels act, or
+  // an abort record and they leave no pulse and no failed bit. The first sweep is the re-measurement at a retry
+  // limit of 1, the second starts the reset
+  task automatic labels_across_rx_stops();
+    readout_entry r;
+    int first;
+    longint stop_edge;
+    logic [31:0] status;
+    logic [31:0] expected;
+    int results;
+    string what;
+    csr_write(ADDR_RESET_ENABLE, (32'd1 << TONES) - 32'd1);
+    csr_write(ADDR_RETRY_LIMIT, 32'd1);
+
+    phase("re-measurement at the retry limit across rx stops after the holding edge");
+    results = 0;
+    for (int k = 0; k <= 30; k++) begin
+      mark_counts();
+      trigger(2'd0, 1'b1, labels_all(EXCITED));
+      wait_quiet(20000.0, "pulses ahead of the re-measurement");
+      first = accepted_count;
+      trigger(2'd0, 1'b0, labels_all(EXCITED));
+      wait_accepted(first + 1, 5000.0);
+      r = unrecorded[$];
+      stop_rx_after(r.last_edge + HOLD_EDGES + k, 1000.0, stop_edge);
+      wait_quiet(20000.0, "re-measurement across an rx stop");
+      what = $sformatf("re-measurement trigger %0d with rx_clk stopped %0d edges after its holding edge, %s", r.index,
+                       stop_edge - r.last_edge - HOLD_EDGES, record_name(r));
+      if (r.record_kind == 0) results++;
+      for (int q = 0; q < TONES; q++) expect_pulses(q, 1, 1, what);
+      csr_read(ADDR_RESET_STATUS, status);
+      expected = r.record_kind == 0 ? ((32'd1 << TONES) - 32'd1) << 16 : 32'h0;
+      if (status !== expected) fail($sformatf("%s: RESET_STATUS 0x%08h, expected 0x%08h", what, status, expected));
+      check_reset_status();
+      csr_write(ADDR_RESET_STATUS, ((32'd1 << TONES) - 32'd1) << 16);
+    end
+    note($sformatf("%0d of 31 re-measurements across an rx stop got a result record", results));
+    if (results == 0 || results == 31) fail("bench: the rx stops do not span the re-measurement's record");
+
+    phase("reset start across rx stops after the holding edge");
+    results = 0;
+    for (int k = 0; k <= 30; k++) begin
+      mark_counts();
+      first = accepted_count;
+      trigger(2'd0, 1'b1, labels_all(EXCITED));
+      wait_accepted(first + 1, 5000.0);
+      r = unrecorded[$];
+      stop_rx_after(r.last_edge + HOLD_EDGES + k, 1000.0, stop_edge);
+      wait_quiet(20000.0, "reset start across an rx stop");
+      what = $sformatf("trigger %0d with rx_clk stopped %0d edges after its holding edge, %s", r.index,
+                       stop_edge - r.last_edge - HOLD_EDGES, record_name(r));
+      if (r.record_kind == 0) results++;
+      for (int q = 0; q < TONES; q++) expect_pulses(q, r.record_kind == 0 ? 1 : 0, r.record_kind == 0 ? -1 : 0, what);
+      csr_read(ADDR_RESET_STATUS, status);
+      if (status !== 32'h0) fail($sformatf("%s: RESET_STATUS 0x%08h, expected 0", what, status));
+    end
+    note($sformatf("%0d of 31 reset starts across an rx stop got a result record", results));
+    if (results == 0 || results == 31) fail("bench: the rx stops do not span the reset start's record");
+    csr_write(ADDR_RETRY_LIMIT, 32'd3);
   endtask
 
   // stops between the own-stop threshold and the monitor threshold, with a pulse request pending
