@@ -36,28 +36,34 @@ foreach domain {tx reg} {
 
 detailed_placement
 
-# rx trunk
-# rx_clk enters at the west end, but its sinks spread along the band. One
-# buffer at the centre of the gated sinks takes the clock there, and the tree
-# is built below it.
-set gated [[[root_gate rx] findITerm GCLK] getNet]
-set count 0
-set sum_x 0.0
-set sum_y 0.0
-foreach iterm [$gated getITerms] {
-    if {[$iterm isOutputSignal]} {
-        continue
+# trunks
+# rx_clk enters at the west end and tx_clk at the east end, but the sinks of
+# each spread along the band, and P1 and P2 stand 1.6 to 2.3 mm west of the tx
+# pin. One buffer at the centre of each domain's gated sinks takes the clock
+# there, and the tree is built below it.
+proc trunk {domain} {
+    set gated [[[root_gate $domain] findITerm GCLK] getNet]
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
     }
-    set box [[$iterm getInst] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
+    set centre [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
+    puts "clock tree: $domain trunk to [format {%.1f %.1f} {*}$centre] for $count sinks"
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$gated getName] \
+        -location $centre -buffer_name ${domain}_clock_trunk -net_name ${domain}_clock_trunk]
+    set_dont_touch $buffer
 }
-set centre [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-puts "clock tree: rx trunk to [format {%.1f %.1f} {*}$centre] for $count sinks"
-set trunk [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$gated getName] \
-    -location $centre -buffer_name rx_clock_trunk -net_name rx_clock_trunk]
-set_dont_touch $trunk
+
+trunk rx
+trunk tx
 detailed_placement
 
 # trees
@@ -67,9 +73,94 @@ detailed_placement
 # rx tree from 16 levels to 12 and its latency from 4.1 to 3.5 ns, where the
 # routed tree had read 4.79 ns against the 4.5 ns limit. The skew aim of
 # 0.4 ns leaves the rest of the 0.6 ns limit for routing.
+# The estimates foretell the slow corner's extraction, whose met3 and met4
+# are a third more resistive than the platform's values, so that the tree is
+# balanced on the wires that sign-off reads.
+foretell_extraction $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set_cts_config -apply_ndr half
 clock_tree_synthesis -max_skew 0.4 -sink_clustering_size 30 -sink_clustering_max_diameter 100
 detailed_placement
+
+# ungated branches
+# The monitors, the Gray counts and the root gate's enable run on the clock
+# ahead of the gate and stand beside the pin or the trunk's source, so their
+# tree is short and they take the clock before every gated sink (0.18 and
+# 0.16 ns before the first on the slow extraction of release 1.3). Delay
+# cells ahead of that tree bring their mean arrival to the middle of the
+# gated arrivals.
+proc ungated_sinks {port domain} {
+    set pins {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || $inst eq [root_gate $domain]} {
+                continue
+            }
+            set cell [get_lib_cells */[[$inst getMaster] getName]]
+            if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } else {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+foreach domain {rx tx} port {rx_clk tx_clk} {
+    set delays 0
+    while {1} {
+        estimate_parasitics -placement
+        set ungated [ungated_sinks $port $domain]
+        set earliest ""
+        set latest ""
+        foreach pin [all_registers -clock $port -clock_pins] {
+            set name [get_full_name $pin]
+            if {$name in $ungated || [string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            if {$earliest eq "" || $arrival < $earliest} {
+                set earliest $arrival
+            }
+            if {$latest eq "" || $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+        set middle [expr {($earliest + $latest) / 2.0}]
+        set mean [mean_arrival $ungated]
+        puts [format "clock tree: %s ungated sinks %d at %.3f ns, gated %.3f to %.3f ns, %d delay cells" \
+            $domain [llength $ungated] $mean $earliest $latest $delays]
+        if {$mean > $middle - 0.17 || $delays == 8} {
+            break
+        }
+        set net [[[ord::get_db_block] findBTerm $port] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne [root_gate $domain]} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        set box [[[[ord::get_db_block] findInst [lindex [split [lindex $loads 0] /] 0]] getBBox]]
+        set location [list [expr {[$box xMin] / $::dbu}] [expr {[$box yMin] / $::dbu}]]
+        incr delays
+        set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s18_1 -net [$net getName] -load_pins $loads \
+            -location $location -buffer_name ${domain}_ungated_delay_$delays -net_name ${domain}_ungated_delay_$delays]
+        set_dont_touch $cell
+        detailed_placement
+    }
+}
 
 # timing repair on the built tree
 read_constraints 1
