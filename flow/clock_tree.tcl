@@ -89,7 +89,7 @@ detailed_placement
 # cells ahead of that tree bring their mean arrival to the middle of the
 # gated arrivals.
 proc ungated_sinks {port domain} {
-    set pins {}
+    set sinks [dict create]
     set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -99,23 +99,19 @@ proc ungated_sinks {port domain} {
             if {![$iterm isInputSignal] || $inst eq [root_gate $domain]} {
                 continue
             }
-            set cell [get_lib_cells */[[$inst getMaster] getName]]
+            set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
             if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-                lappend nets [[$inst findITerm X] getNet]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
             } else {
-                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                dict set sinks [$inst getName] 1
             }
         }
     }
-    return $pins
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
+    return $sinks
 }
 
 foreach domain {rx tx} port {rx_clk tx_clk} {
@@ -125,38 +121,48 @@ foreach domain {rx tx} port {rx_clk tx_clk} {
         set ungated [ungated_sinks $port $domain]
         set earliest ""
         set latest ""
+        set sum 0.0
+        set count 0
         foreach pin [all_registers -clock $port -clock_pins] {
-            set name [get_full_name $pin]
-            if {$name in $ungated || [string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set cell [get_cells -of_objects $pin]
+            if {[string match *dlclkp* [get_property $cell ref_name]]} {
                 continue
             }
             set arrival [get_property $pin arrival_max_rise]
-            if {$earliest eq "" || $arrival < $earliest} {
-                set earliest $arrival
-            }
-            if {$latest eq "" || $arrival > $latest} {
-                set latest $arrival
+            if {[dict exists $ungated [get_full_name $cell]]} {
+                set sum [expr {$sum + $arrival}]
+                incr count
+            } else {
+                if {$earliest eq "" || $arrival < $earliest} {
+                    set earliest $arrival
+                }
+                if {$latest eq "" || $arrival > $latest} {
+                    set latest $arrival
+                }
             }
         }
         set middle [expr {($earliest + $latest) / 2.0}]
-        set mean [mean_arrival $ungated]
+        set mean [expr {$sum / $count}]
         puts [format "clock tree: %s ungated sinks %d at %.3f ns, gated %.3f to %.3f ns, %d delay cells" \
-            $domain [llength $ungated] $mean $earliest $latest $delays]
+            $domain $count $mean $earliest $latest $delays]
         if {$mean > $middle - 0.17 || $delays == 8} {
             break
         }
-        set net [[[ord::get_db_block] findBTerm $port] getNet]
+
+        # one more delay cell between the pin and the ungated tree
+        set gate [[root_gate $domain] getName]
         set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getInst] ne [root_gate $domain]} {
-                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        foreach pin [get_pins -of_objects [get_nets $port]] {
+            if {[get_property $pin direction] eq "input" && [get_full_name [get_cells -of_objects $pin]] ne $gate} {
+                lappend loads $pin
             }
         }
-        set box [[[[ord::get_db_block] findInst [lindex [split [lindex $loads 0] /] 0]] getBBox]]
-        set location [list [expr {[$box xMin] / $::dbu}] [expr {[$box yMin] / $::dbu}]]
+        set anchor [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $loads 0]]]]
+        lassign [$anchor getLocation] x y
         incr delays
-        set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s18_1 -net [$net getName] -load_pins $loads \
-            -location $location -buffer_name ${domain}_ungated_delay_$delays -net_name ${domain}_ungated_delay_$delays]
+        set cell [insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s18_1 -net $port -load_pins $loads \
+            -location [list [expr {$x / $::dbu}] [expr {$y / $::dbu}]] \
+            -buffer_name ${domain}_ungated_delay_$delays -net_name ${domain}_ungated_delay_$delays]
         set_dont_touch $cell
         detailed_placement
     }
