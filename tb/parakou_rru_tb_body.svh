@@ -27,6 +27,10 @@
   // rx edges from a readout's last sample past its decision, with margin
   localparam int DECISION_EDGES = 40;
   localparam int HOLD_EDGES = 13;
+  // edges after the holding edge at which rec_valid rises and the requests of the labels are raised to the
+  // channel toward tx, without a credit stall
+  localparam int RECORD_EDGES = TONES + 8;
+  localparam int REQUEST_EDGES = TONES + 11;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
@@ -558,6 +562,10 @@
   longint rx_stop_edge = -100000;
   bit rx_reset_due = 1'b0;
   bit rx_reset_certain = 1'b0;
+  // edges back that may still run before the rx domain reset asserts. A reset that is not in place at the
+  // return can come after the third edge back, whose steps the reset clears from the outputs but not from
+  // the kept registers (the result FIFO and the request to tx)
+  int rx_reset_late = 0;
   longint rx_release_edge = -100000;
   longint tx_return_edge = -100000;
   realtime tx_cut_until = -1.0e9;
@@ -839,6 +847,8 @@
   trigger_item trigger_queue [$];
   readout_entry integrating [$];
   readout_entry unrecorded [$];
+  // last sample edge by trigger index
+  longint readout_last_edges [int];
   // readouts past their last sample, and the last one that reached the holding registers
   readout_entry holding [$];
   readout_entry held_readout;
@@ -994,6 +1004,7 @@
     r.reset_flag = seq_trig_reset;
     r.length = readout_len;
     r.last_edge = rx_edge + readout_len - 1;
+    readout_last_edges[r.index] = r.last_edge;
     r.freq = freq_shadow;
     r.kernels = kernel_shadow;
     r.integrator = new(TONES, r.freq, r.kernels, r.length);
@@ -1081,20 +1092,32 @@
     end
   endfunction
 
-  // reference is the last edge before the stop
-  function automatic void rx_reset_model(input bit certain, input bit aborts, input longint reference);
+  // reference is the last edge before the stop, and the reset asserts before edge reference + late + 1. With
+  // late below 0 the edge is not known, and the model allows what DECISION_EDGES spans
+  function automatic void rx_reset_model(input bit certain, input bit aborts, input longint reference,
+                                         input int late = -1);
     id_queue_t removed;
     pulse_request request;
+    readout_entry r;
+    bit exact;
+    longint decision;
+    exact = certain && late >= 0;
     // the rx domain reset clears the holding registers, so the points read 0 until the next readout's sums
     // are taken. A reset that may not have come leaves them unknown
     for (int index = holding.size() - 1; index >= 0; index--)
       if (holding[index].last_edge + HOLD_EDGES > reference) holding.delete(index);
     held_readout = null;
     points_known = certain;
+    // a reset before the edge at which rec_valid rises gives the readout an abort record, and one after it
+    // leaves the result record to enter the FIFO
     foreach (unrecorded[index]) begin
-      if (!unrecorded[index].complete || unrecorded[index].last_edge + DECISION_EDGES >= reference) begin
-        if (aborts) unrecorded[index].abort_allowed = 1'b1;
-        if (certain && !unrecorded[index].complete) unrecorded[index].result_forbidden = 1'b1;
+      r = unrecorded[index];
+      decision = r.last_edge + HOLD_EDGES + RECORD_EDGES;
+      if (!r.complete || (exact && reference + late + 1 <= decision)) begin
+        if (aborts) r.abort_allowed = 1'b1;
+        if (certain) r.result_forbidden = 1'b1;
+      end else if (exact ? reference < decision : r.last_edge + DECISION_EDGES >= reference) begin
+        if (aborts) r.abort_allowed = 1'b1;
       end
     end
     if (certain)
@@ -1121,6 +1144,7 @@
         continue;
       end
       if (loose[q]) begin
+        if (exact && allowance[q] && requests_dropped(allowance_sources[q], reference + late)) withdraw_allowance(q);
         if (!allowance[q] && !answer_open(q)) make_exact_idle(q);
         else loose_measuring[q] = 1'b0;
         continue;
@@ -1133,8 +1157,14 @@
         void'(seq.pulse_done(q, request.cut));
         qubit_request[q] = null;
         if (request.cut && answer_open(q)) make_loose(q, 1'b0);
+      end else if (!request.started && exact && reference + late + 1 <= request.hold_edge + REQUEST_EDGES) begin
+        // the reset asserts before the request is raised to the channel, so it is dropped and no pulse plays
+        drop_from_line(request);
+        qubit_request[q] = null;
+        make_exact_idle(q);
       end else if (!request.started
-                   && (request.droppable || reference - (request.hold_edge - HOLD_EDGES) <= DECISION_EDGES)) begin
+                   && (request.droppable || (exact ? reference < request.hold_edge + REQUEST_EDGES
+                                                   : reference - (request.hold_edge - HOLD_EDGES) <= DECISION_EDGES))) begin
         drop_from_line(request);
         qubit_request[q] = null;
         make_exact_idle(q);
@@ -1163,6 +1193,7 @@
     rx_return_edge = rx_edge + 1;
     rx_reset_due = chip_reset_time < rx_last_time;
     rx_reset_certain = reset_required[0];
+    rx_reset_late = reset_deadline[0] > $realtime ? STEPS_BACK + 1 : 0;
   endfunction
 
   function automatic void tx_gap(input real gap);
@@ -1424,6 +1455,15 @@
   owed_pulse owed_pulses [$];
   // 0 result, 1 abort, by trigger index
   int record_kinds [int];
+
+  // every source's requests are raised after edge last, so a reset that asserts before the next edge drops them
+  function automatic bit requests_dropped(input int sources [$], input longint last);
+    if (sources.size() == 0) return 1'b0;
+    foreach (sources[index])
+      if (sources[index] < 0 || !readout_last_edges.exists(sources[index])
+          || readout_last_edges[sources[index]] + HOLD_EDGES + REQUEST_EDGES <= last) return 1'b0;
+    return 1'b1;
+  endfunction
 
   function automatic string trigger_names(input int sources [$]);
     string text;
@@ -1745,7 +1785,7 @@
       fail("seq_trig_ready high while STATUS shows rx stopped on request", "port_in_reset");
     if (rx_reset_due && now >= reset_deadline[0]) begin
       rx_reset_due = 1'b0;
-      rx_reset_model(rx_reset_certain, 1'b1, rx_stop_edge);
+      rx_reset_model(rx_reset_certain, 1'b1, rx_stop_edge, rx_reset_late);
     end
     rx_monitor();
     while (holding.size() > 0 && holding[0].last_edge + HOLD_EDGES <= rx_edge) begin
@@ -1845,6 +1885,7 @@
     seq.chip_reset();
     owed_pulses.delete();
     record_kinds.delete();
+    readout_last_edges.delete();
     for (int q = 0; q < TONES; q++) begin
       loose[q] = 1'b0;
       withdraw_allowance(q);
@@ -2338,6 +2379,7 @@
     end
     owed_pulses.delete();
     record_kinds.delete();
+    readout_last_edges.delete();
     for (int q = 0; q < TONES; q++) begin
       loose[q] = 1'b0;
       withdraw_allowance(q);

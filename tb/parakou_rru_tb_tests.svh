@@ -1413,7 +1413,7 @@
     int aborts_before;
     int records_before;
     longint stop_edge;
-    watchdog_ns = 600000.0;
+    watchdog_ns = 900000.0;
     start_block();
     load_controlled(32);
     load_pulses(3, 2);
@@ -1518,45 +1518,64 @@
     return "no record";
   endfunction
 
-  // A readout that labels every qubit excited, with rx_clk stopped for 1 us from an edge 0 to 30 edges after its
-  // holding edge, which spans its labels and its record. Either it gets a result record and its labels act, or
-  // an abort record and they leave no pulse and no failed bit. The first sweep is the re-measurement at a retry
-  // limit of 1, the second starts the reset
+  function automatic void expect_record(input readout_entry r, input int offset, input string what);
+    int kind;
+    kind = offset >= RECORD_EDGES ? 0 : 1;
+    if (r.record_kind != kind) fail($sformatf("%s, expected %s", what, kind == 0 ? "a result record" : "an abort record"));
+  endfunction
+
+  // A readout that labels every qubit excited, and a 1 us stop of rx_clk whose last edge steps through 31
+  // successive edges after its holding edge H, each offset read from the stop itself. rec_valid rises at
+  // H + RECORD_EDGES and the requests are raised to the channel at H + REQUEST_EDGES, so a stop whose last edge
+  // comes before the first gives an abort record and no effect, one before the second a result record whose
+  // failed bits are set and whose requests the reset drops, and a later one a result record whose pulses play.
+  // The sweeps are the re-measurement at a retry limit of 1, which gives up, at a limit of 2, which asks a
+  // second pulse, and the start of the reset
   task automatic labels_across_rx_stops();
     readout_entry r;
     int first;
+    int offset;
     longint stop_edge;
     logic [31:0] status;
     logic [31:0] expected;
+    logic [31:0] all_failed;
     int results;
     string what;
+    all_failed = ((32'd1 << TONES) - 32'd1) << 16;
     csr_write(ADDR_RESET_ENABLE, (32'd1 << TONES) - 32'd1);
-    csr_write(ADDR_RETRY_LIMIT, 32'd1);
 
-    phase("re-measurement at the retry limit across rx stops after the holding edge");
-    results = 0;
-    for (int k = 0; k <= 30; k++) begin
-      mark_counts();
-      trigger(2'd0, 1'b1, labels_all(EXCITED));
-      wait_quiet(20000.0, "pulses ahead of the re-measurement");
-      first = accepted_count;
-      trigger(2'd0, 1'b0, labels_all(EXCITED));
-      wait_accepted(first + 1, 5000.0);
-      r = unrecorded[$];
-      stop_rx_after(r.last_edge + HOLD_EDGES + k, 1000.0, stop_edge);
-      wait_quiet(20000.0, "re-measurement across an rx stop");
-      what = $sformatf("re-measurement trigger %0d with rx_clk stopped %0d edges after its holding edge, %s", r.index,
-                       stop_edge - r.last_edge - HOLD_EDGES, record_name(r));
-      if (r.record_kind == 0) results++;
-      for (int q = 0; q < TONES; q++) expect_pulses(q, 1, 1, what);
-      csr_read(ADDR_RESET_STATUS, status);
-      expected = r.record_kind == 0 ? ((32'd1 << TONES) - 32'd1) << 16 : 32'h0;
-      if (status !== expected) fail($sformatf("%s: RESET_STATUS 0x%08h, expected 0x%08h", what, status, expected));
-      check_reset_status();
-      csr_write(ADDR_RESET_STATUS, ((32'd1 << TONES) - 32'd1) << 16);
+    for (int limit = 1; limit <= 2; limit++) begin
+      csr_write(ADDR_RETRY_LIMIT, 32'(limit));
+      phase($sformatf("re-measurement at a retry limit of %0d across rx stops after the holding edge", limit));
+      results = 0;
+      for (int k = 0; k <= 30; k++) begin
+        mark_counts();
+        trigger(2'd0, 1'b1, labels_all(EXCITED));
+        wait_quiet(20000.0, "pulses ahead of the re-measurement");
+        first = accepted_count;
+        trigger(2'd0, 1'b0, labels_all(EXCITED));
+        wait_accepted(first + 1, 5000.0);
+        r = unrecorded[$];
+        stop_rx_after(r.last_edge + HOLD_EDGES + k, 1000.0, stop_edge);
+        wait_quiet(20000.0, "re-measurement across an rx stop");
+        offset = int'(stop_edge - r.last_edge - HOLD_EDGES);
+        what = $sformatf("re-measurement trigger %0d at a retry limit of %0d with rx_clk stopped %0d edges after its holding edge, %s",
+                         r.index, limit, offset, record_name(r));
+        if (r.record_kind == 0) results++;
+        expect_record(r, offset, what);
+        for (int q = 0; q < TONES; q++)
+          if (limit == 1 || offset < REQUEST_EDGES) expect_pulses(q, 1, 1, what);
+          else expect_pulses(q, 2, -1, what);
+        csr_read(ADDR_RESET_STATUS, status);
+        expected = limit == 1 && offset >= RECORD_EDGES ? all_failed : 32'h0;
+        if (status !== expected) fail($sformatf("%s: RESET_STATUS 0x%08h, expected 0x%08h", what, status, expected));
+        check_reset_status();
+        csr_write(ADDR_RESET_STATUS, all_failed);
+      end
+      note($sformatf("%0d of 31 re-measurements at a retry limit of %0d across an rx stop got a result record", results,
+                     limit));
+      if (results == 0 || results == 31) fail("bench: the rx stops do not span the re-measurement's record");
     end
-    note($sformatf("%0d of 31 re-measurements across an rx stop got a result record", results));
-    if (results == 0 || results == 31) fail("bench: the rx stops do not span the re-measurement's record");
 
     phase("reset start across rx stops after the holding edge");
     results = 0;
@@ -1568,10 +1587,14 @@
       r = unrecorded[$];
       stop_rx_after(r.last_edge + HOLD_EDGES + k, 1000.0, stop_edge);
       wait_quiet(20000.0, "reset start across an rx stop");
-      what = $sformatf("trigger %0d with rx_clk stopped %0d edges after its holding edge, %s", r.index,
-                       stop_edge - r.last_edge - HOLD_EDGES, record_name(r));
+      offset = int'(stop_edge - r.last_edge - HOLD_EDGES);
+      what = $sformatf("trigger %0d with rx_clk stopped %0d edges after its holding edge, %s", r.index, offset,
+                       record_name(r));
       if (r.record_kind == 0) results++;
-      for (int q = 0; q < TONES; q++) expect_pulses(q, r.record_kind == 0 ? 1 : 0, r.record_kind == 0 ? -1 : 0, what);
+      expect_record(r, offset, what);
+      for (int q = 0; q < TONES; q++)
+        if (offset < REQUEST_EDGES) expect_pulses(q, 0, 0, what);
+        else expect_pulses(q, 1, -1, what);
       csr_read(ADDR_RESET_STATUS, status);
       if (status !== 32'h0) fail($sformatf("%s: RESET_STATUS 0x%08h, expected 0", what, status));
     end
