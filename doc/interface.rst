@@ -275,7 +275,7 @@ Register port
 
 An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block starts an access at the second edge that samples ``csr_req`` high. It raises ``csr_ack`` one edge after the access is done, and only at an edge that samples ``csr_req`` high. ``csr_rdata`` and ``csr_err`` are valid while ``csr_ack`` is high. They are set when the answer is ready, at least one edge before ``csr_ack`` rises, are held while it is high, and are cleared at the edge after it falls. While test mode holds the domain's release low, an answer waits set with ``csr_ack`` low. It holds them until it sees ``csr_req`` low, then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn at the first edge that samples it low: ``csr_ack`` never rises for it, and a remote access that has not yet been sent to its domain is not sent. A withdrawn write that was already sent, or a local write, can take effect. After a withdrawn request the host keeps ``csr_req`` low for at least one rising edge of ``reg_clk`` before it raises the next one.
 
-``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits until its line is idle, at most 1,024 ``tx_clk`` cycles (about 512 ``reg_clk`` cycles).
+``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits for the pulse sequence that plays on its line when tx takes the request, which is one request of at most a 1-2 pulse and a pi pulse of 256 pairs each. While it waits and tx is released, no new pulse starts on that line. The read is issued as soon as the line no longer plays and a posted write that waits in its slot has been written, tx answers it at most 515 ``tx_clk`` cycles (about 258 ``reg_clk`` cycles) after taking the request, and the pulse requests held meanwhile start in the cycle after the answer. The other tx registers are then served as usual.
 
 In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary memory are served where the register crossing enters the domain, east of the tones, and each tone's FREQ, POINT_I, POINT_Q and kernel memory by the tone's own channel. An access to a tone travels from tone ``TONES-1`` towards tone 0 through one register per tone, and its reply comes back the same way, so its service time grows with the tone's distance from the crossing. The table gives the time from the ``rx_clk`` edge at which rx takes the request to the edge of its reply. The synchronizers of the crossing add to it, and the crossing's receiver raises its acknowledge one cycle of the serving domain after the reply. Writes of READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and FREQ take effect one ``rx_clk`` cycle after the reply, and pulse-entry writes and posted pulse-memory loads one ``tx_clk`` cycle after it, always before ``csr_ack`` rises.
 
@@ -433,7 +433,7 @@ Where requests meet
    * - a pulse-memory word is written while its line plays
      - the word is posted into the line's write slot and acknowledged at once, and written in the first cycle in which the line leaves its port 0 idle. The playing pulse uses the old word. A pulse that waits behind the playing one uses the old or the new word, and the order is free. A second write while the slot is full waits until the slot is written.
    * - a pulse memory is read while its line plays or has requests waiting
-     - the read waits until the line is idle, and returns the word as last written
+     - the read waits only for the pulse sequence in progress, and the line's requests that wait or arrive meanwhile start after its answer (Register port). It returns the word as last written.
    * - both qubits of a line request a pulse
      - served one after the other, as under Drive lines
    * - a pulse entry is written while its pulse plays

@@ -109,7 +109,7 @@ Both ports of a memory run on its domain's clock. Read data leaves the macro aft
 
 A kernel's port 1 word passes a second register in its tone channel, placed with the kernel multiply, so that the tone can stand up to one band segment away from its kernel. The mixer output waits one cycle to meet it, and the holding registers take the sums 13 ``rx_clk`` cycles after the last sample was at the pins, one cycle later than with the capture register alone.
 
-A playing pulse owns both ports of its memory. A load into a pulse memory is posted into the player's write slot, acknowledged, and written in the first cycle in which port 0 is idle. A readback waits until the line is idle, at most the line's longest sequence of four pulses of 256 cycles each, 1,024 ``tx_clk`` cycles or about 512 ``reg_clk`` cycles. The register port's timeout of 1,024 ``reg_clk`` cycles lies above that wait.
+A playing pulse owns both ports of its memory. A load into a pulse memory is posted into the player's write slot, acknowledged, and written in the first cycle in which port 0 is idle. A readback holds new pulse starts on its line while tx is released, and is issued in the first cycle in which port 0 is free, after a posted write that waits in the slot, so it waits only for the sequence in progress. That is one request, at most a 1-2 pulse and a pi pulse of 256 pairs each, 512 ``tx_clk`` cycles. With the read itself tx answers within 515 ``tx_clk`` cycles of taking the request, about 258 ``reg_clk`` cycles, far inside the register port's timeout of 1,024 ``reg_clk`` cycles.
 
 Clocks
 ------
