@@ -166,7 +166,7 @@ Triggers
 
 A trigger is accepted at a rising edge of ``rx_clk`` at which ``seq_trig_valid`` and ``seq_trig_ready`` are both high at the pins. Tag, set and reset flag are taken with it. Sample 0 of the readout is the ADC sample at the pins at the same edge, and the readout integrates ``LEN`` consecutive samples, where ``LEN`` is the value of READOUT_LEN at the accepting edge.
 
-``seq_trig_ready`` is high exactly when all of the following hold: the rx domain is out of reset and not draining, no abort record is left to be written, the result FIFO's free entries exceed the readouts in flight, the descriptor queue has a free entry, and no readout integrates a sample at the accepting edge. A readout accepted at edge ``t`` integrates the samples at edges ``t`` to ``t+LEN-1``, so the next trigger can be accepted at edge ``t+LEN`` and back-to-back readouts take exactly ``LEN`` cycles each.
+``seq_trig_ready`` is high exactly when all of the following hold: the rx domain is out of reset and not draining, no abort record is left to be written, the result FIFO's free entries exceed the readouts in flight, the descriptor queue has a free entry, and no readout integrates a sample at the accepting edge. A readout accepted at edge ``t`` integrates the samples at edges ``t`` to ``t+LEN-1``, so the next trigger can be accepted at edge ``t+LEN``. The descriptor queue holds two readouts and frees a readout's entry when its labels act (Active reset), so the trigger after next is accepted at edge ``t+LEN+TONES+23`` at the earliest. Back-to-back readouts therefore take exactly ``LEN`` cycles each when ``LEN`` is at least ``TONES + 23``, which every length meets at 8 tones and fewer. At ``TONES = 10``, readouts of 32 samples are accepted 32 and 33 cycles apart in turn.
 
 Each accepted trigger yields exactly one record, in the order of acceptance: a result record, or an abort record if an rx domain reset cut the readout off. The holding registers take a readout's sums at the 13th rising edge after the edge at which its last sample was at the pins. This edge is the start of the feedback latency.
 
@@ -220,14 +220,14 @@ Sets 0 to 2 are the calibration sets. Set 3 uses words 96 to 127 in the same way
 Active reset
 ------------
 
-The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) and a count of pulse rounds. RESET_ENABLE and RETRY_LIMIT are read when a readout's labels are decided.
+The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) and a count of pulse rounds. RESET_ENABLE and RETRY_LIMIT are read when a readout's labels act.
 
 * A readout accepted with ``seq_trig_reset`` high starts active reset of each qubit that is enabled in RESET_ENABLE and idle. Ground leaves it idle. Excited requests a pi pulse, and leaked requests a 1-2 pulse followed by a pi pulse. Either request sets the count to 1 and the state to pulsing.
-* When the requested pulse has been played to its end, or has been cut off by a tx domain reset, the qubit moves to measuring and ``seq_meas_valid`` names it.
+* When the requested pulse has been played to its end, or has been cut off by a tx domain reset, the qubit moves to measuring and ``seq_meas_valid`` names it. While both clocks run, ``seq_meas_valid`` rises within five ``rx_clk`` cycles after the ``tx_clk`` edge at which ``drv_valid`` falls at the pulse's end.
 * A readout marks the qubits that are measuring just before its accepting edge. The qubit becomes measuring at the edge that drives ``seq_meas_valid`` high, so the first readout marked for it is one accepted at the next edge or later, at which the strobe is sampled high. Only a marked readout advances a qubit that is measuring. Ground ends the reset (idle). Excited or leaked requests the pulse as above, if the count is below RETRY_LIMIT, and increments the count. At the limit the qubit returns to idle and its failed bit in RESET_STATUS is set.
 * When a pulse is requested for a qubit, that qubit's mark is cleared in every readout accepted so far, including one accepted in the same cycle. A readout that integrated while the pulse played can therefore never be taken as its re-measurement.
 * Other readouts leave the qubit's state alone. A marked readout of a qubit that is no longer measuring acts only through its reset flag, as an unmarked one.
-* A readout's labels take effect in the sequencer in the cycle in which its result record enters the result FIFO. A readout counts as recorded from that cycle on.
+* A readout's labels act together in the sequencer at the edge at which its result record enters the result FIFO, ``TONES + 9`` ``rx_clk`` edges after the edge at which the holding registers took its sums (17 at ``TONES = 8``), or later while test mode holds ``released`` low. The descriptor queue frees the readout's entry at the same edge, and the readout counts as recorded from then on. The labels of a readout that gets an abort record never act.
 * RESET_ENABLE only gates the start of a reset. A qubit that ends at the retry limit is not restarted by the same readout.
 * A leaked label makes one request, the 1-2 pulse followed by the pi pulse, with one completion and one count.
 
@@ -240,7 +240,7 @@ Each qubit has two pulse entries in the tx configuration, pi and 1-2, each givin
 
 A pulse request that reaches tx while a stop of tx_clk is requested waits, and ends as cut off if tx is then reset. A line serves one request at a time, in the order in which the requests reach it. Requests of both qubits that reach an idle line in the same cycle are served even qubit first. A request that reaches a busy line waits. Between two pulses the line is idle for at least one cycle.
 
-The first sample of a pulse appears at the drive port at most 17 ``rx_clk`` plus 7 ``tx_clk`` cycles after the edge at which the holding registers took the readout that requested it, when the line is idle.
+The first sample of a pulse appears at the drive port at most ``TONES + 11`` ``rx_clk`` plus 7 ``tx_clk`` cycles (19 and 7 at ``TONES = 8``) after the edge at which the holding registers took the readout that requested it, when the line is idle.
 
 Results
 -------
