@@ -350,7 +350,7 @@ Registers
      - STATUS
      - R
      - 
-     - bit 0: rx clock running; 1: tx clock running; 2: rx serves accesses; 3: tx serves accesses; 4: rx stopped on request; 5: tx stopped on request; 12 to 8: records in the result FIFO as seen from reg
+     - bit 0: rx clock running; 1: tx clock running; 2: rx serves accesses; 3: tx serves accesses; 4: rx stopped on request; 5: tx stopped on request; 12 to 8: records in the result FIFO as seen from reg. Bits 0 to 3 are reg's view. Bits 0 and 1 fall when reg's own monitor finds the clock stopped, 280 to 300 ns after its last edge. Bit 2 is bit 0 AND rx's ``released`` seen through a two-flop synchronizer on ``reg_clk``, and bit 3 the same for tx, so they can read 1 while the domain is already in reset, and an access made then ends with ``csr_err``.
    * - 0x0002
      - CLOCK_CONTROL
      - RW
@@ -360,7 +360,7 @@ Registers
      - RESET_COUNT
      - R
      - 0
-     - bits 7 to 0: rx domain resets; 15 to 8: tx domain resets; 23 to 16: reg domain resets after its own stop. Each counts modulo 256, and the release from ``rst_n`` is not counted
+     - bits 7 to 0: rx domain resets; 15 to 8: tx domain resets; 23 to 16: reg domain resets after its own stop. Each counts modulo 256, and the release from ``rst_n`` is not counted. A stop while the domain is still in reset, or while it is stopped on request, extends that reset and is not counted again. In test mode, where no domain reset is asserted, each hold of ``released`` after a stop or a requested stop is counted.
    * - 0x0004
      - SCRATCH
      - RW
