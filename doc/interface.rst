@@ -8,7 +8,7 @@ Qubit ``q`` is read on tone ``q`` and driven on line ``q/2`` (rounded down). The
 Ports
 -----
 
-Every port has a register next to its pin. Inputs are sampled on the rising edge of their clock, and outputs change only after a rising edge.
+Every port has a register next to its pin. Inputs are sampled on the rising edge of their clock, and outputs change only after a rising edge or at ``rst_n``, except ``seq_meas_valid`` and ``seq_meas_qubits``, which also fall as soon as an rx domain reset asserts.
 
 .. list-table::
    :header-rows: 1
@@ -495,4 +495,4 @@ After an rx reset, rx writes one abort record for each readout that it had accep
 
 In the ``shift`` mode (``test_mode`` and ``scan_en`` high) every clock gate is open and every asynchronous reset follows ``rst_n``. While ``scan_en`` is high no memory is read or written, so the kernel, boundary and pulse memories keep their contents through a shift. A capture (``scan_en`` low with ``test_mode`` high) can still access them.
 
-With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. After a stop, own-stop detection or a partner's finding holds the domain's ``released`` low for at least 16 cycles while its logic runs on. In that time ``seq_trig_ready`` is low, a record offered at the result port is withdrawn and offered again later, ``csr_ack`` does not rise, no access, pulse request or record is started or completed, and work that meets the window waits for it to end. STATUS still shows a stopped clock and a domain stopped on request. A pulse request that reaches tx while a stop of tx_clk is requested waits until the run request and then plays.
+With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. After a stop, own-stop detection or a partner's finding lowers the domain's ``released`` at the third edge back and holds it low for at least 17 cycles while its logic runs on. ``seq_trig_ready`` can still be high at the first three edges back, and a trigger accepted there is served as any other. While ``released`` is low, ``seq_trig_ready`` is low, a record offered at the result port is withdrawn and offered again later, ``csr_ack`` does not rise, no access, pulse request or record is started or completed, and work that meets the window waits for it to end. STATUS still shows a stopped clock and a domain stopped on request. A pulse request that reaches tx while a stop of tx_clk is requested waits until the run request and then plays.

@@ -320,7 +320,7 @@ A domain reset clears all operating state. It keeps the configuration registers,
 
 Each domain's reset synchronizer sits at the centre of its sinks, and its reset tree reaches every asynchronous reset pin within one cycle.
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 the root gates stay open and every asynchronous reset follows ``rst_n``, as in ``shift``. A clock stop or a requested stop then asserts no domain reset and closes no gate. The monitors still find stopped clocks and report them in STATUS, and a requested stop still drains its domain and is reported there. Own-stop detection and a partner's finding still hold ``released`` low for at least 19 cycles while the domain runs on, and RESET_COUNT counts each such hold. In that time the kept state takes no step, no trigger is taken (``seq_trig_ready`` follows ``released``), no access or pulse request is started or answered, and no record is written. Work that meets this window waits for it to end, and the domain-reset logic refuses the same steps, so nothing is counted on one side only.
+With ``test_mode`` at 1 and ``scan_en`` at 0 the root gates stay open and every asynchronous reset follows ``rst_n``, as in ``shift``. A clock stop or a requested stop then asserts no domain reset and closes no gate. The monitors still find stopped clocks and report them in STATUS, and a requested stop still drains its domain and is reported there. Own-stop detection and a partner's finding still lower ``released`` at the third edge after the clock returns and hold it low for at least 17 cycles while the domain runs on, and RESET_COUNT counts each such hold. In that time the kept state takes no step, no trigger is taken (``seq_trig_ready`` follows ``released``), no access or pulse request is started or answered, and no record is written. Work that meets this window waits for it to end, and the domain-reset logic refuses the same steps, so nothing is counted on one side only.
 
 Requested stops
 ~~~~~~~~~~~~~~~
