@@ -236,9 +236,9 @@ A qubit has at most one request in flight. After an rx domain reset, a qubit who
 Drive lines
 -----------
 
-Each qubit has two pulse entries in the tx configuration, pi and 1-2, each giving a start pair ``S`` (0 to 255) and a length of ``L`` pairs (1 to 256). A pulse plays pairs ``S`` to ``S+L-1`` modulo 256, one pair per ``tx_clk`` cycle, and pair ``j`` is made of words ``2j`` (even sample) and ``2j+1`` (odd sample) of the line's pulse memory. A pulse starts at the ``tx_clk`` edge at which its line takes the request, and is in flight from that edge until its last pair has been driven. Its first pair is driven at the third edge after the start, and ``drv_valid[l]`` is then high for exactly the ``L`` cycles of the pulse. A 1-2 pulse and the pi pulse that follows it are played back to back, with no idle cycle between them. The entries are read when the pulse starts.
+Each qubit has two pulse entries in the tx configuration, pi and 1-2, each giving a start pair ``S`` (0 to 255) and a length of ``L`` pairs (1 to 256). A pulse plays pairs ``S`` to ``S+L-1`` modulo 256, one pair per ``tx_clk`` cycle, and pair ``j`` is made of words ``2j`` (even sample) and ``2j+1`` (odd sample) of the line's pulse memory. A pulse starts at the ``tx_clk`` edge at which its line takes the request, and is in flight from that edge until its last pair has been driven. Its first pair is driven at the third edge after the start, and ``drv_valid[l]`` is then high for exactly the ``L`` cycles of the pulse. A 1-2 pulse and the pi pulse that follows it are played back to back, with no idle cycle between them. The entries are read when the line takes the request, both entries of a 1-2 then pi request included.
 
-A pulse request that reaches tx while a stop of tx_clk is requested waits, and ends as cut off if tx is then reset. A line serves one request at a time, in the order in which the requests reach it. Requests of both qubits that reach an idle line in the same cycle are served even qubit first. A request that reaches a busy line waits. Between two pulses the line is idle for at least one cycle.
+A pulse request that reaches tx while a stop of tx_clk is requested waits, and ends as cut off if tx is then reset. In test mode, where tx is not reset, the requests that waited play after the run request. They are let go together, and those of one line are served even qubit first. A request that reached its line before tx saw the stop request, including one that waits behind the playing pulse, is played before the gate closes. A line serves one request at a time, in the order in which the requests reach it. Requests of both qubits that reach an idle line in the same cycle are served even qubit first. A request that reaches a busy line waits. Between two pulses the line is idle for at least one cycle.
 
 The first sample of a pulse appears at the drive port at most ``TONES + 11`` ``rx_clk`` plus 7 ``tx_clk`` cycles (19 and 7 at ``TONES = 8``) after the edge at which the holding registers took the readout that requested it, when the line is idle.
 
@@ -437,7 +437,7 @@ Where requests meet
    * - both qubits of a line request a pulse
      - served one after the other, as under Drive lines
    * - a pulse entry is written while its pulse plays
-     - the playing pulse keeps the entry that it started with
+     - the request that the line has taken keeps the entries read then, so the pi pulse of a 1-2 then pi request keeps its entry too
    * - an access reaches a domain that stops or resets before replying
      - ``csr_err``. Whether a write in flight took effect is not defined.
    * - a trigger meets a stop request for rx_clk
@@ -446,7 +446,7 @@ Where requests meet
 Clock stops and domain resets
 -----------------------------
 
-Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. STATUS shows the stop. Writing 0 opens the gate again.
+Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. Its registers are served while it drains. STATUS shows the stop. Writing 0 opens the gate again.
 
 A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for 133 ns (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), it asserts that domain's reset. This happens at most 250 ns after the last edge. ``seq_meas_valid`` falls with the reset. The handshake outputs ``seq_trig_ready``, ``res_valid``, ``csr_ack`` and ``drv_valid`` change only at edges of their own clock, so that the neighbour and the block always count the same transfers. They fall at the first edge of the domain's clock after the finding, or at the second when the finding lands just before an edge, and the data outputs are 0 from the edge after (``drv_data`` and ``res_data``) or are valid only with their acknowledge (``csr_rdata``, ``csr_err``). During a stop the neighbour's clock is the stopped clock, so these outputs keep their values through the stop and fall at the first edge back. A transfer at that edge counts on both sides: a trigger taken there is queued and gets an abort record, a record taken there is not offered again, and an access acknowledged there is complete. The domain's root gate closes at the third or fourth edge of its own clock after the finding, counted from the return when the clock was stopped. A finding that comes while the domain is still held after an earlier reset, before it was released, leaves the gate as it is, open or closed, and the domain stays in reset. A stop of 145 ns or more always resets the domain when a partner runs through it, and one between 100 and 145 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain stopped on request keeps its clock, and its monitors report a partner's stop as a running domain's do. The first clock to return after all three have stopped runs on alone.
 
@@ -495,4 +495,4 @@ After an rx reset, rx writes one abort record for each readout that it had accep
 
 In the ``shift`` mode (``test_mode`` and ``scan_en`` high) every clock gate is open and every asynchronous reset follows ``rst_n``. While ``scan_en`` is high no memory is read or written, so the kernel, boundary and pulse memories keep their contents through a shift. A capture (``scan_en`` low with ``test_mode`` high) can still access them.
 
-With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. After a stop, own-stop detection or a partner's finding lowers the domain's ``released`` at the third edge back and holds it low for at least 17 cycles while its logic runs on. ``seq_trig_ready`` can still be high at the first three edges back, and a trigger accepted there is served as any other. While ``released`` is low, ``seq_trig_ready`` is low, a record offered at the result port is withdrawn and offered again later, ``csr_ack`` does not rise, no access, pulse request or record is started or completed, and work that meets the window waits for it to end. STATUS still shows a stopped clock and a domain stopped on request. A pulse request that reaches tx while a stop of tx_clk is requested waits until the run request and then plays.
+With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. After a stop, own-stop detection or a partner's finding lowers the domain's ``released`` at the third edge back and holds it low for at least 17 cycles while its logic runs on. ``seq_trig_ready`` can still be high at the first three edges back, and a trigger accepted there is served as any other. While ``released`` is low, ``seq_trig_ready`` is low, a record offered at the result port is withdrawn and offered again later, ``csr_ack`` does not rise, no access, pulse request or record is started or completed, and work that meets the window waits for it to end. STATUS still shows a stopped clock and a domain stopped on request.
