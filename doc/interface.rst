@@ -275,9 +275,9 @@ Register port
 
 An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block starts an access at the second edge that samples ``csr_req`` high. It raises ``csr_ack`` one edge after the access is done, and only at an edge that samples ``csr_req`` high. ``csr_rdata`` and ``csr_err`` are valid while ``csr_ack`` is high. They are set when the answer is ready, at least one edge before ``csr_ack`` rises, are held while it is high, and are cleared at the edge after it falls. While test mode holds the domain's release low, an answer waits set with ``csr_ack`` low. It holds them until it sees ``csr_req`` low, then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn at the first edge that samples it low: ``csr_ack`` never rises for it, and a remote access that has not yet been sent to its domain is not sent. A withdrawn write that was already sent, or a local write, can take effect. After a withdrawn request the host keeps ``csr_req`` low for at least one rising edge of ``reg_clk`` before it raises the next one.
 
-``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits for the pulse sequence that plays on its line when tx takes the request, which is one request of at most a 1-2 pulse and a pi pulse of 256 pairs each. While it waits and tx is released, no new pulse starts on that line. The read is issued as soon as the line no longer plays and a posted write that waits in its slot has been written, tx answers it at most 515 ``tx_clk`` cycles (about 258 ``reg_clk`` cycles) after taking the request, and the pulse requests held meanwhile start in the cycle after the answer. The other tx registers are then served as usual.
+``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A request raised while the reg domain is in reset is started after its release.
 
-In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary memory are served where the register crossing enters the domain, east of the tones, and each tone's FREQ, POINT_I, POINT_Q and kernel memory by the tone's own channel. An access to a tone travels from tone ``TONES-1`` towards tone 0 through one register per tone, and its reply comes back the same way, so its service time grows with the tone's distance from the crossing. The table gives the time from the ``rx_clk`` edge at which rx takes the request to the edge of its reply. The synchronizers of the crossing add to it, and the crossing's receiver raises its acknowledge one cycle of the serving domain after the reply. Writes of READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and FREQ take effect one ``rx_clk`` cycle after the reply, and pulse-entry writes and posted pulse-memory loads one ``tx_clk`` cycle after it, always before ``csr_ack`` rises.
+In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary memory are served where the register crossing enters the domain, east of the tones, and each tone's FREQ, POINT_I, POINT_Q and kernel memory by the tone's own channel. An access to a tone travels from tone ``TONES-1`` towards tone 0 through one register per tone, and its reply comes back the same way, so its service time grows with the tone's distance from the crossing. The table gives the time from the ``rx_clk`` edge at which rx takes the request to the edge of its reply. Writes of READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and FREQ take effect one ``rx_clk`` cycle after the reply, before ``csr_ack`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,11 @@ In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary mem
      - ``2*(TONES-t) + 6``, and one more for a write that meets a readout's read of the same word
      - 8 to 22, or 23 with the wait
 
-The longest, ``2*TONES + 7`` cycles (240 ns at 10 tones), lies far inside the 1,024-cycle timeout.
+The longest in rx, ``2*TONES + 7`` cycles (240 ns at 10 tones), lies far inside the 1,024-cycle timeout.
+
+In tx, the reply to a pulse-entry access, to a pulse-memory write whose slot is free and to every access that fails in tx comes one ``tx_clk`` cycle after tx takes the request, and to a pulse-memory read of a line that does not play four cycles after. Pulse-entry writes and posted pulse-memory loads take effect one ``tx_clk`` cycle after the reply, before ``csr_ack`` rises. A pulse-memory readback waits for the pulse sequence that plays on its line when tx takes the request, which is one request of at most a 1-2 pulse and a pi pulse of 256 pairs each. While it waits and tx is released, no new pulse starts on that line. The read is issued as soon as the line no longer plays and a posted write that waits in its slot has been written, tx answers it at most 515 ``tx_clk`` cycles (about 258 ``reg_clk`` cycles) after taking the request, and the pulse requests held meanwhile start in the cycle after the answer. The other tx registers are then served as usual.
+
+From the edge at which the block starts an access to a running domain to the edge at which ``csr_ack`` rises, the register crossing adds 5 ``reg_clk`` cycles and 5 cycles of the serving domain to these service times, and the wait for the first edge of each clock at its two synchronizers. The block sends an access at the edge after the one at which it starts it. rx or tx takes the request at its fourth edge after that and raises the crossing's acknowledge at its second edge after the reply, and ``csr_ack`` rises at the fifth ``reg_clk`` edge after the acknowledge. A synchronizer whose first stage misses the change adds one cycle of its clock.
 
 Address map
 ~~~~~~~~~~~
