@@ -300,7 +300,7 @@ In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary mem
 
 The longest in rx, ``2*TONES + 7`` cycles (240 ns at 10 tones), lies far inside the 1,024-cycle timeout.
 
-In tx, the reply to a pulse-entry access, to a pulse-memory write whose slot is free and to every access that fails in tx comes one ``tx_clk`` cycle after tx takes the request, and to a pulse-memory read of a line that does not play four cycles after. Pulse-entry writes and posted pulse-memory loads take effect one ``tx_clk`` cycle after the reply, before ``csr_ack`` rises. A pulse-memory readback waits for the pulse sequence that plays on its line when tx takes the request, which is one request of at most a 1-2 pulse and a pi pulse of 256 pairs each. While it waits and tx is released, no new pulse starts on that line. The read is issued as soon as the line no longer plays and a posted write that waits in its slot has been written, tx answers it at most 515 ``tx_clk`` cycles (about 258 ``reg_clk`` cycles) after taking the request, and the pulse requests held meanwhile start in the cycle after the answer. The other tx registers are then served as usual.
+In tx, the reply to a pulse-entry access, to a pulse-memory write whose slot is free and to every access that fails in tx comes one ``tx_clk`` cycle after tx takes the request, and to a pulse-memory read of a line that does not play four cycles after. Pulse-entry writes and posted pulse-memory loads take effect one ``tx_clk`` cycle after the reply, before ``csr_ack`` rises. A pulse-memory readback waits for the pulse sequence that plays on its line when tx takes the request, which is one request of at most a 1-2 pulse and a pi pulse of 256 pairs each. While it waits and tx is released, no new pulse starts on that line. The read is issued as soon as the line no longer plays and a posted write that waits in its slot has been written, tx answers it at most 515 ``tx_clk`` cycles (about 258 ``reg_clk`` cycles) after taking the request, and the pulse requests held meanwhile start at the edge after the answer. The other tx registers are then served as usual.
 
 From the edge at which the block starts an access to a running domain to the edge at which ``csr_ack`` rises, the register crossing adds 5 ``reg_clk`` cycles and 5 cycles of the serving domain to these service times, and the wait for the first edge of each clock at its two synchronizers. The block sends an access at the edge after the one at which it starts it. rx or tx takes the request at its fourth edge after that and raises the crossing's acknowledge at its second edge after the reply, and ``csr_ack`` rises at the fifth ``reg_clk`` edge after the acknowledge. A synchronizer whose first stage misses the change adds one cycle of its clock.
 

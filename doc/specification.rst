@@ -70,7 +70,7 @@ Every multiplier and adder chain is pipelined for the rx period at the slow corn
 Data flow
 ---------
 
-Two readouts can be in flight at once, one integrating and one being classified and recorded. All that belongs to a readout travels with it in its descriptor: tag, calibration set, reset flag and the qubits that awaited re-measurement when it was accepted. The descriptor queue holds two entries and is kept through an rx domain reset, so a readout that was cut off still gets its abort record. The record writer stages a readout's record in the cycle of its last label. The reset sequencer acts on all labels of the record at the edge at which ``rec_valid`` writes it into the result FIFO, where the queue also frees the descriptor, so a readout that gets an abort record never acts on a qubit.
+Two readouts can be in flight at once, one integrating and one being classified and recorded. All that belongs to a readout travels with it in its descriptor: tag, calibration set, reset flag and the qubits that awaited re-measurement when it was accepted. The descriptor queue holds two entries and is kept through an rx domain reset, so a readout that was cut off still gets its abort record. The record writer stages a readout's record in the cycle of its last label. The reset sequencer acts on all labels of the record at the edge at which ``rec_valid`` writes it into the result FIFO and the queue frees the descriptor, so a readout that gets an abort record never acts on a qubit.
 
 The holding registers take each accumulator's sum in the cycle after the readout's last sample has been integrated, so the next trigger is accepted without a gap. Each tone copies its frequency register when sample 0 reaches it, and no other copy of the frequency is taken. The classifier prefetches the next readout's coefficients into its idle bank from the trigger onward and swaps banks when the previous readout's last point has entered. Two coefficients share a word, so the set of eight qubits takes 24 words and the prefetch takes under 32 cycles, which is the shortest readout.
 
