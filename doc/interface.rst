@@ -8,7 +8,7 @@ Qubit ``q`` is read on tone ``q`` and driven on line ``q/2`` (rounded down). The
 Ports
 -----
 
-Every port has a register next to its pin. Inputs are sampled on the rising edge of their clock, and outputs change only after a rising edge.
+Every port has a register next to its pin. Inputs are sampled on the rising edge of their clock, and outputs change only after a rising edge or at ``rst_n``, except ``seq_meas_valid`` and ``seq_meas_qubits``, which also fall as soon as an rx domain reset asserts.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +166,7 @@ Triggers
 
 A trigger is accepted at a rising edge of ``rx_clk`` at which ``seq_trig_valid`` and ``seq_trig_ready`` are both high at the pins. Tag, set and reset flag are taken with it. Sample 0 of the readout is the ADC sample at the pins at the same edge, and the readout integrates ``LEN`` consecutive samples, where ``LEN`` is the value of READOUT_LEN at the accepting edge.
 
-``seq_trig_ready`` is high exactly when all of the following hold: the rx domain is out of reset and not draining, no abort record is left to be written, the result FIFO's free entries exceed the readouts in flight, the descriptor queue has a free entry, and no readout integrates a sample at the accepting edge. A readout accepted at edge ``t`` integrates the samples at edges ``t`` to ``t+LEN-1``, so the next trigger can be accepted at edge ``t+LEN`` and back-to-back readouts take exactly ``LEN`` cycles each.
+``seq_trig_ready`` is high exactly when all of the following hold: the rx domain is out of reset and not draining, no abort record is left to be written, the result FIFO's free entries exceed the readouts in flight, the descriptor queue has a free entry, and no readout integrates a sample at the accepting edge. A readout accepted at edge ``t`` integrates the samples at edges ``t`` to ``t+LEN-1``, so the next trigger can be accepted at edge ``t+LEN``. The descriptor queue holds two readouts and frees a readout's entry when its labels act (Active reset), so the trigger after next is accepted at edge ``t+LEN+TONES+23`` at the earliest. Back-to-back readouts therefore take exactly ``LEN`` cycles each when ``LEN`` is at least ``TONES + 23``, which every length meets at 8 tones and fewer. At ``TONES = 10``, readouts of 32 samples are accepted 32 and 33 cycles apart in turn.
 
 Each accepted trigger yields exactly one record, in the order of acceptance: a result record, or an abort record if an rx domain reset cut the readout off. The holding registers take a readout's sums at the 13th rising edge after the edge at which its last sample was at the pins. This edge is the start of the feedback latency.
 
@@ -220,14 +220,14 @@ Sets 0 to 2 are the calibration sets. Set 3 uses words 96 to 127 in the same way
 Active reset
 ------------
 
-The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) and a count of pulse rounds. RESET_ENABLE and RETRY_LIMIT are read when a readout's labels are decided.
+The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) and a count of pulse rounds. RESET_ENABLE and RETRY_LIMIT are read when a readout's labels act.
 
 * A readout accepted with ``seq_trig_reset`` high starts active reset of each qubit that is enabled in RESET_ENABLE and idle. Ground leaves it idle. Excited requests a pi pulse, and leaked requests a 1-2 pulse followed by a pi pulse. Either request sets the count to 1 and the state to pulsing.
-* When the requested pulse has been played to its end, or has been cut off by a tx domain reset, the qubit moves to measuring and ``seq_meas_valid`` names it.
+* When the requested pulse has been played to its end, or has been cut off by a tx domain reset, the qubit moves to measuring and ``seq_meas_valid`` names it. While both clocks run, ``seq_meas_valid`` rises within five ``rx_clk`` cycles after the ``tx_clk`` edge at which ``drv_valid`` falls at the pulse's end.
 * A readout marks the qubits that are measuring just before its accepting edge. The qubit becomes measuring at the edge that drives ``seq_meas_valid`` high, so the first readout marked for it is one accepted at the next edge or later, at which the strobe is sampled high. Only a marked readout advances a qubit that is measuring. Ground ends the reset (idle). Excited or leaked requests the pulse as above, if the count is below RETRY_LIMIT, and increments the count. At the limit the qubit returns to idle and its failed bit in RESET_STATUS is set.
 * When a pulse is requested for a qubit, that qubit's mark is cleared in every readout accepted so far, including one accepted in the same cycle. A readout that integrated while the pulse played can therefore never be taken as its re-measurement.
 * Other readouts leave the qubit's state alone. A marked readout of a qubit that is no longer measuring acts only through its reset flag, as an unmarked one.
-* A readout's labels take effect in the sequencer in the cycle in which its result record enters the result FIFO. A readout counts as recorded from that cycle on.
+* A readout's labels act together in the sequencer at the edge at which its result record enters the result FIFO, ``TONES + 9`` ``rx_clk`` edges after the edge at which the holding registers took its sums (17 at ``TONES = 8``), or later while test mode holds ``released`` low. The descriptor queue frees the readout's entry at the same edge, and the readout counts as recorded from then on. The labels of a readout that gets an abort record never act.
 * RESET_ENABLE only gates the start of a reset. A qubit that ends at the retry limit is not restarted by the same readout.
 * A leaked label makes one request, the 1-2 pulse followed by the pi pulse, with one completion and one count.
 
@@ -236,11 +236,11 @@ A qubit has at most one request in flight. After an rx domain reset, a qubit who
 Drive lines
 -----------
 
-Each qubit has two pulse entries in the tx configuration, pi and 1-2, each giving a start pair ``S`` (0 to 255) and a length of ``L`` pairs (1 to 256). A pulse plays pairs ``S`` to ``S+L-1`` modulo 256, one pair per ``tx_clk`` cycle, and pair ``j`` is made of words ``2j`` (even sample) and ``2j+1`` (odd sample) of the line's pulse memory. A pulse starts at the ``tx_clk`` edge at which its line takes the request, and is in flight from that edge until its last pair has been driven. Its first pair is driven at the third edge after the start, and ``drv_valid[l]`` is then high for exactly the ``L`` cycles of the pulse. A 1-2 pulse and the pi pulse that follows it are played back to back, with no idle cycle between them. The entries are read when the pulse starts.
+Each qubit has two pulse entries in the tx configuration, pi and 1-2, each giving a start pair ``S`` (0 to 255) and a length of ``L`` pairs (1 to 256). A pulse plays pairs ``S`` to ``S+L-1`` modulo 256, one pair per ``tx_clk`` cycle, and pair ``j`` is made of words ``2j`` (even sample) and ``2j+1`` (odd sample) of the line's pulse memory. A pulse starts at the ``tx_clk`` edge at which its line takes the request, and is in flight from that edge until its last pair has been driven. Its first pair is driven at the third edge after the start, and ``drv_valid[l]`` is then high for exactly the ``L`` cycles of the pulse. A 1-2 pulse and the pi pulse that follows it are played back to back, with no idle cycle between them. The entries are read when the line takes the request, both entries of a 1-2 then pi request included.
 
-A pulse request that reaches tx while a stop of tx_clk is requested waits, and ends as cut off if tx is then reset. A line serves one request at a time, in the order in which the requests reach it. Requests of both qubits that reach an idle line in the same cycle are served even qubit first. A request that reaches a busy line waits. Between two pulses the line is idle for at least one cycle.
+A pulse request that reaches tx while a stop of tx_clk is requested waits, and ends as cut off if tx is then reset. In test mode, where tx is not reset, the requests that waited play after the run request. They are let go together, and those of one line are served even qubit first. A request that reached its line before tx saw the stop request, including one that waits behind the playing pulse, is played before the gate closes. A line serves one request at a time, in the order in which the requests reach it. Requests of both qubits that reach an idle line in the same cycle are served even qubit first. A request that reaches a busy line waits. Between two pulses the line is idle for at least one cycle.
 
-The first sample of a pulse appears at the drive port at most 17 ``rx_clk`` plus 7 ``tx_clk`` cycles after the edge at which the holding registers took the readout that requested it, when the line is idle.
+The first sample of a pulse appears at the drive port at most ``TONES + 11`` ``rx_clk`` plus 7 ``tx_clk`` cycles (19 and 7 at ``TONES = 8``) after the edge at which the holding registers took the readout that requested it, when the line is idle.
 
 Results
 -------
@@ -275,9 +275,9 @@ Register port
 
 An access is a four-phase handshake on ``reg_clk``. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` and holds them stable. The block starts an access at the second edge that samples ``csr_req`` high. It raises ``csr_ack`` one edge after the access is done, and only at an edge that samples ``csr_req`` high. ``csr_rdata`` and ``csr_err`` are valid while ``csr_ack`` is high. They are set when the answer is ready, at least one edge before ``csr_ack`` rises, are held while it is high, and are cleared at the edge after it falls. While test mode holds the domain's release low, an answer waits set with ``csr_ack`` low. It holds them until it sees ``csr_req`` low, then lowers ``csr_ack``, and the host may raise the next request when it sees ``csr_ack`` low. ``csr_rdata`` is 0 after a write or an error. A request that falls before ``csr_ack`` rises is withdrawn at the first edge that samples it low: ``csr_ack`` never rises for it, and a remote access that has not yet been sent to its domain is not sent. A withdrawn write that was already sent, or a local write, can take effect. After a withdrawn request the host keeps ``csr_req`` low for at least one rising edge of ``reg_clk`` before it raises the next one.
 
-``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A pulse-memory readback waits until its line is idle, at most 1,024 ``tx_clk`` cycles (about 512 ``reg_clk`` cycles).
+``csr_err`` is 1 when the address is not mapped, the register is read-only and was written, the domain that holds the address is stopped, in reset or stopped on request, the domain reset while it served the access, or the access could not be sent to its domain, or got no reply, within 1024 ``reg_clk`` cycles. The reply is timed from the edge at which the access is sent. An access to a stopped or resetting domain ends within 64 ``reg_clk`` cycles of the edge at which ``csr_req`` was seen. An access to a running domain waits for its reply. A request raised while the reg domain is in reset is started after its release.
 
-In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary memory are served where the register crossing enters the domain, east of the tones, and each tone's FREQ, POINT_I, POINT_Q and kernel memory by the tone's own channel. An access to a tone travels from tone ``TONES-1`` towards tone 0 through one register per tone, and its reply comes back the same way, so its service time grows with the tone's distance from the crossing. The table gives the time from the ``rx_clk`` edge at which rx takes the request to the edge of its reply. The synchronizers of the crossing add to it, and the crossing's receiver raises its acknowledge one cycle of the serving domain after the reply. Writes of READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and FREQ take effect one ``rx_clk`` cycle after the reply, and pulse-entry writes and posted pulse-memory loads one ``tx_clk`` cycle after it, always before ``csr_ack`` rises.
+In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary memory are served where the register crossing enters the domain, east of the tones, and each tone's FREQ, POINT_I, POINT_Q and kernel memory by the tone's own channel. An access to a tone travels from tone ``TONES-1`` towards tone 0 through one register per tone, and its reply comes back the same way, so its service time grows with the tone's distance from the crossing. The table gives the time from the ``rx_clk`` edge at which rx takes the request to the edge of its reply. Writes of READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and FREQ take effect one ``rx_clk`` cycle after the reply, before ``csr_ack`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,11 @@ In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary mem
      - ``2*(TONES-t) + 6``, and one more for a write that meets a readout's read of the same word
      - 8 to 22, or 23 with the wait
 
-The longest, ``2*TONES + 7`` cycles (240 ns at 10 tones), lies far inside the 1,024-cycle timeout.
+The longest in rx, ``2*TONES + 7`` cycles (240 ns at 10 tones), lies far inside the 1,024-cycle timeout.
+
+In tx, the reply to a pulse-entry access, to a pulse-memory write whose slot is free and to every access that fails in tx comes one ``tx_clk`` cycle after tx takes the request, and to a pulse-memory read of a line that does not play four cycles after. Pulse-entry writes and posted pulse-memory loads take effect one ``tx_clk`` cycle after the reply, before ``csr_ack`` rises. A pulse-memory readback waits for the pulse sequence that plays on its line when tx takes the request, which is one request of at most a 1-2 pulse and a pi pulse of 256 pairs each. While it waits and tx is released, no new pulse starts on that line. The read is issued as soon as the line no longer plays and a posted write that waits in its slot has been written, tx answers it at most 515 ``tx_clk`` cycles (about 258 ``reg_clk`` cycles) after taking the request, and the pulse requests held meanwhile start at the edge after the answer. The other tx registers are then served as usual.
+
+From the edge at which the block starts an access to a running domain to the edge at which ``csr_ack`` rises, the register crossing adds 5 ``reg_clk`` cycles and 5 cycles of the serving domain to these service times, and the wait for the first edge of each clock at its two synchronizers. The block sends an access at the edge after the one at which it starts it. rx or tx takes the request at its fourth edge after that and raises the crossing's acknowledge at its second edge after the reply, and ``csr_ack`` rises at the fifth ``reg_clk`` edge after the acknowledge. A synchronizer whose first stage misses the change adds one cycle of its clock.
 
 Address map
 ~~~~~~~~~~~
@@ -350,7 +354,7 @@ Registers
      - STATUS
      - R
      - 
-     - bit 0: rx clock running; 1: tx clock running; 2: rx serves accesses; 3: tx serves accesses; 4: rx stopped on request; 5: tx stopped on request; 12 to 8: records in the result FIFO as seen from reg
+     - bit 0: rx clock running; 1: tx clock running; 2: rx serves accesses; 3: tx serves accesses; 4: rx stopped on request; 5: tx stopped on request; 12 to 8: records in the result FIFO as seen from reg. Bits 0 to 3 are reg's view. Bits 0 and 1 fall when reg's own monitor finds the clock stopped, 280 to 300 ns after its last edge. Bit 2 is bit 0 AND rx's ``released`` seen through a two-flop synchronizer on ``reg_clk``, and bit 3 the same for tx, so they can read 1 while the domain is already in reset, and an access made then ends with ``csr_err``.
    * - 0x0002
      - CLOCK_CONTROL
      - RW
@@ -360,7 +364,7 @@ Registers
      - RESET_COUNT
      - R
      - 0
-     - bits 7 to 0: rx domain resets; 15 to 8: tx domain resets; 23 to 16: reg domain resets after its own stop. Each counts modulo 256, and the release from ``rst_n`` is not counted
+     - bits 7 to 0: rx domain resets; 15 to 8: tx domain resets; 23 to 16: reg domain resets after its own stop. Each counts modulo 256, and the release from ``rst_n`` is not counted. A stop while the domain is still in reset, or while it is stopped on request, extends that reset and is not counted again. In test mode, where no domain reset is asserted, each hold of ``released`` after a stop or a requested stop is counted.
    * - 0x0004
      - SCRATCH
      - RW
@@ -433,11 +437,11 @@ Where requests meet
    * - a pulse-memory word is written while its line plays
      - the word is posted into the line's write slot and acknowledged at once, and written in the first cycle in which the line leaves its port 0 idle. The playing pulse uses the old word. A pulse that waits behind the playing one uses the old or the new word, and the order is free. A second write while the slot is full waits until the slot is written.
    * - a pulse memory is read while its line plays or has requests waiting
-     - the read waits until the line is idle, and returns the word as last written
+     - the read waits only for the pulse sequence in progress, and the line's requests that wait or arrive meanwhile start after its answer (Register port). It returns the word as last written.
    * - both qubits of a line request a pulse
      - served one after the other, as under Drive lines
    * - a pulse entry is written while its pulse plays
-     - the playing pulse keeps the entry that it started with
+     - the request that the line has taken keeps the entries read then, so the pi pulse of a 1-2 then pi request keeps its entry too
    * - an access reaches a domain that stops or resets before replying
      - ``csr_err``. Whether a write in flight took effect is not defined.
    * - a trigger meets a stop request for rx_clk
@@ -446,7 +450,7 @@ Where requests meet
 Clock stops and domain resets
 -----------------------------
 
-Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. STATUS shows the stop. Writing 0 opens the gate again.
+Each of the three domains can stop at any time, unannounced, while the others run. rx_clk and tx_clk can also be stopped on request through CLOCK_CONTROL: the domain then refuses new work, finishes the readouts and records or the pulses and posted writes that it holds, and only then closes its clock gate. Its registers are served while it drains. STATUS shows the stop. Writing 0 opens the gate again.
 
 A pause of a clock under 100 ns is not a stop, and its domain carries on. When a running partner has seen no edge of a clock for 133 ns (a monitor in rx), 130 ns (in tx) or 160 ns (in reg), it asserts that domain's reset. This happens at most 250 ns after the last edge. ``seq_meas_valid`` falls with the reset. The handshake outputs ``seq_trig_ready``, ``res_valid``, ``csr_ack`` and ``drv_valid`` change only at edges of their own clock, so that the neighbour and the block always count the same transfers. They fall at the first edge of the domain's clock after the finding, or at the second when the finding lands just before an edge, and the data outputs are 0 from the edge after (``drv_data`` and ``res_data``) or are valid only with their acknowledge (``csr_rdata``, ``csr_err``). During a stop the neighbour's clock is the stopped clock, so these outputs keep their values through the stop and fall at the first edge back. A transfer at that edge counts on both sides: a trigger taken there is queued and gets an abort record, a record taken there is not offered again, and an access acknowledged there is complete. The domain's root gate closes at the third or fourth edge of its own clock after the finding, counted from the return when the clock was stopped. A finding that comes while the domain is still held after an earlier reset, before it was released, leaves the gate as it is, open or closed, and the domain stays in reset. A stop of 145 ns or more always resets the domain when a partner runs through it, and one between 100 and 145 ns may. When the clock returns, the domain is released once every running partner has seen it run, and it then serves as after any domain reset. A domain stopped on request keeps its clock, and its monitors report a partner's stop as a running domain's do. The first clock to return after all three have stopped runs on alone.
 
@@ -495,4 +499,4 @@ After an rx reset, rx writes one abort record for each readout that it had accep
 
 In the ``shift`` mode (``test_mode`` and ``scan_en`` high) every clock gate is open and every asynchronous reset follows ``rst_n``. While ``scan_en`` is high no memory is read or written, so the kernel, boundary and pulse memories keep their contents through a shift. A capture (``scan_en`` low with ``test_mode`` high) can still access them.
 
-With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. After a stop, own-stop detection or a partner's finding holds the domain's ``released`` low for at least 16 cycles while its logic runs on. In that time ``seq_trig_ready`` is low, a record offered at the result port is withdrawn and offered again later, ``csr_ack`` does not rise, no access, pulse request or record is started or completed, and work that meets the window waits for it to end. STATUS still shows a stopped clock and a domain stopped on request. A pulse request that reaches tx while a stop of tx_clk is requested waits until the run request and then plays.
+With ``test_mode`` high and ``scan_en`` low the clock gates also stay open and every reset follows ``rst_n``, so a clock stop or a requested stop resets no domain. The outputs of a stopped domain hold their values until its clock returns, and a pulse in flight when tx_clk stops plays to its end. After a stop, own-stop detection or a partner's finding lowers the domain's ``released`` at the third edge back and holds it low for at least 17 cycles while its logic runs on. ``seq_trig_ready`` can still be high at the first three edges back, and a trigger accepted there is served as any other. While ``released`` is low, ``seq_trig_ready`` is low, a record offered at the result port is withdrawn and offered again later, ``csr_ack`` does not rise, no access, pulse request or record is started or completed, and work that meets the window waits for it to end. STATUS still shows a stopped clock and a domain stopped on request.

@@ -70,7 +70,7 @@ Every multiplier and adder chain is pipelined for the rx period at the slow corn
 Data flow
 ---------
 
-Two readouts can be in flight at once, one integrating and one being classified and recorded. All that belongs to a readout travels with it in its descriptor: tag, calibration set, reset flag and the qubits that awaited re-measurement when it was accepted. The descriptor queue holds two entries and is kept through an rx domain reset, so a readout that was cut off still gets its abort record.
+Two readouts can be in flight at once, one integrating and one being classified and recorded. All that belongs to a readout travels with it in its descriptor: tag, calibration set, reset flag and the qubits that awaited re-measurement when it was accepted. The descriptor queue holds two entries and is kept through an rx domain reset, so a readout that was cut off still gets its abort record. The record writer stages a readout's record in the cycle of its last label. The reset sequencer acts on all labels of the record at the edge at which ``rec_valid`` writes it into the result FIFO and the queue frees the descriptor, so a readout that gets an abort record never acts on a qubit.
 
 The holding registers take each accumulator's sum in the cycle after the readout's last sample has been integrated, so the next trigger is accepted without a gap. Each tone copies its frequency register when sample 0 reaches it, and no other copy of the frequency is taken. The classifier prefetches the next readout's coefficients into its idle bank from the trigger onward and swaps banks when the previous readout's last point has entered. Two coefficients share a word, so the set of eight qubits takes 24 words and the prefetch takes under 32 cycles, which is the shortest readout.
 
@@ -109,7 +109,7 @@ Both ports of a memory run on its domain's clock. Read data leaves the macro aft
 
 A kernel's port 1 word passes a second register in its tone channel, placed with the kernel multiply, so that the tone can stand up to one band segment away from its kernel. The mixer output waits one cycle to meet it, and the holding registers take the sums 13 ``rx_clk`` cycles after the last sample was at the pins, one cycle later than with the capture register alone.
 
-A playing pulse owns both ports of its memory. A load into a pulse memory is posted into the player's write slot, acknowledged, and written in the first cycle in which port 0 is idle. A readback waits until the line is idle, at most the line's longest sequence of four pulses of 256 cycles each, 1,024 ``tx_clk`` cycles or about 512 ``reg_clk`` cycles. The register port's timeout of 1,024 ``reg_clk`` cycles lies above that wait.
+A playing pulse owns both ports of its memory. A load into a pulse memory is posted into the player's write slot, acknowledged, and written in the first cycle in which port 0 is idle. A readback holds new pulse starts on its line while tx is released, and is issued in the first cycle in which port 0 is free, after a posted write that waits in the slot, so it waits only for the sequence in progress. That is one request, at most a 1-2 pulse and a pi pulse of 256 pairs each, 512 ``tx_clk`` cycles. With the read itself tx answers within 515 ``tx_clk`` cycles of taking the request, about 258 ``reg_clk`` cycles, far inside the register port's timeout of 1,024 ``reg_clk`` cycles.
 
 Clocks
 ------
@@ -320,7 +320,7 @@ A domain reset clears all operating state. It keeps the configuration registers,
 
 Each domain's reset synchronizer sits at the centre of its sinks, and its reset tree reaches every asynchronous reset pin within one cycle.
 
-With ``test_mode`` at 1 and ``scan_en`` at 0 the root gates stay open and every asynchronous reset follows ``rst_n``, as in ``shift``. A clock stop or a requested stop then asserts no domain reset and closes no gate. The monitors still find stopped clocks and report them in STATUS, and a requested stop still drains its domain and is reported there. Own-stop detection and a partner's finding still hold ``released`` low for at least 19 cycles while the domain runs on. In that time the kept state takes no step, no trigger is taken (``seq_trig_ready`` follows ``released``), no access or pulse request is started or answered, and no record is written. Work that meets this window waits for it to end, and the domain-reset logic refuses the same steps, so nothing is counted on one side only.
+With ``test_mode`` at 1 and ``scan_en`` at 0 the root gates stay open and every asynchronous reset follows ``rst_n``, as in ``shift``. A clock stop or a requested stop then asserts no domain reset and closes no gate. The monitors still find stopped clocks and report them in STATUS, and a requested stop still drains its domain and is reported there. Own-stop detection and a partner's finding still lower ``released`` at the third edge after the clock returns and hold it low for at least 17 cycles while the domain runs on, and RESET_COUNT counts each such hold. In that time the kept state takes no step, no trigger is taken (``seq_trig_ready`` follows ``released``), no access or pulse request is started or answered, and no record is written. Work that meets this window waits for it to end, and the domain-reset logic refuses the same steps, so nothing is counted on one side only.
 
 Requested stops
 ~~~~~~~~~~~~~~~
@@ -393,7 +393,7 @@ Classify-to-pulse feedback runs the length of the strip and through the rx to tx
    * - total
      - 19 rx + 7 tx = 238.9 ns
 
-The margin is 1 rx and 1 tx cycle, 18.9 ns. With ``TONES`` tones the classifier takes ``TONES`` + 4 cycles, so the bound is ``TONES`` + 11 ``rx_clk`` plus 7 ``tx_clk`` cycles. The budget starts at the holding registers, so the second kernel register, which lies before them, does not enter it.
+The margin is 1 rx and 1 tx cycle, 18.9 ns. With ``TONES`` tones the classifier takes ``TONES`` + 4 cycles, so the bound is ``TONES`` + 11 ``rx_clk`` plus 7 ``tx_clk`` cycles. At ``TONES = 10`` that is 21 ``rx_clk`` plus 7 ``tx_clk`` cycles, 256.6 ns, inside the limit's 257.76 ns but one ``rx_clk`` cycle over its 20 ``rx_clk`` cycles. The budget starts at the holding registers, so the second kernel register, which lies before them, does not enter it.
 
 Floorplan
 ---------
