@@ -24,6 +24,7 @@ export SRAM_LEFS := $(SRAMS:%=$(KIT)/%.lef)
 export CELL_LEF := $(KIT)/sky130_fd_sc_hd.lef
 
 .PHONY: synth floorplan place clock-tree route gds early check-floorplan check-floorplan-case check-clocks check-clocks-case \
+	check-sram-derate check-sram-derate-case decision-paths decision-paths-case \
 	check-utilization check-utilization-case signoff power-sources placement-image congestion-image layout-image clean \
 	handoff handoff-check handoff-check-case pin-orders area-budget area-budget-case
 
@@ -148,6 +149,43 @@ check-clocks-case: $(BUILD)/final.def
 	    $(PNR) -log $(BUILD)/check_clocks_case.log scripts/check_clocks.tcl > /dev/null 2>&1
 	grep "^FAIL func slow rx_clk insertion" $(BUILD)/check_clocks_case.log
 
+# setup of the half-cycle SRAM read captures with the macros' typical view
+# scaled by 2.10 at ss, the ratio of the kit's sky130_fd_sc_hd__dfxtp_1
+# clock-to-output in ss_100C_1v60 and tt_025C_1v80 (0.566 and 0.269 ns, at
+# its smallest slew and load), in place of the SDC's 1.10
+SRAM_DERATE := 2.10
+
+check-sram-derate: $(BUILD)/final.def
+	SRAM_DEF=$< SRAM_SPEF=$(BUILD)/final.slow.spef SRAM_SDC=$(FUNC_SDC) SRAM_DERATE=$(SRAM_DERATE) \
+	    $(PNR) -log $(BUILD)/check_sram_derate.log scripts/sram_derate.tcl > /dev/null 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL|rx_clk|tx_clk|reg_clk|sram)" $(BUILD)/check_sram_derate.log; exit $$status
+
+# the check must fail at a derate of 4
+check-sram-derate-case: $(BUILD)/final.def
+	! SRAM_DEF=$< SRAM_SPEF=$(BUILD)/final.slow.spef SRAM_SDC=$(FUNC_SDC) SRAM_DERATE=4 \
+	    $(PNR) -log $(BUILD)/check_sram_derate_case.log scripts/sram_derate.tcl > /dev/null 2>&1
+	grep "^FAIL tx_clk read captures" $(BUILD)/check_sram_derate_case.log
+
+# resolution time and mean time between failures of the decision flip-flops on
+# the routed layout at ss, with tau and T0 of make metastability
+# (runs/metastability.rst) and one late report per second
+DECISION_TAU := 103.76e-12
+DECISION_WINDOW := 2.05e-9
+DECISION_EVENTS := 1
+
+decision-paths: $(BUILD)/final.def
+	DECISION_DEF=$< DECISION_SPEF=$(BUILD)/final.slow.spef DECISION_SDC=$(FUNC_SDC) DECISION_TAU=$(DECISION_TAU) \
+	    DECISION_WINDOW=$(DECISION_WINDOW) DECISION_EVENTS=$(DECISION_EVENTS) \
+	    $(PNR) -log $(BUILD)/decision_paths.log scripts/decision_paths.tcl > /dev/null 2>&1; \
+	status=$$?; grep -E "^(FAIL|rx_clk|tx_clk|reg_clk|    worst|decision)" $(BUILD)/decision_paths.log; exit $$status
+
+# the figures must not be given without the slow corner's parasitics
+decision-paths-case: $(BUILD)/final.def
+	! DECISION_DEF=$< DECISION_SPEF=$(BUILD)/final.missing.spef DECISION_SDC=$(FUNC_SDC) DECISION_TAU=$(DECISION_TAU) \
+	    DECISION_WINDOW=$(DECISION_WINDOW) DECISION_EVENTS=$(DECISION_EVENTS) \
+	    $(PNR) -log $(BUILD)/decision_paths_case.log scripts/decision_paths.tcl > /dev/null 2>&1
+	grep "^FAIL no parasitics" $(BUILD)/decision_paths_case.log
+
 check-utilization: $(BUILD)/final.def
 	PNR="$(PNR)" scripts/check_utilization $<
 
@@ -185,6 +223,8 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-sram-derate || status=1; \
+	$(MAKE) decision-paths || status=1; \
 	$(MAKE) check-utilization || status=1; \
 	$(MAKE) scan-sim SCAN_NETLIST=build/scan/final.v || status=1; \
 	$(MAKE) xcheck-sim XCHECK_NETLIST=build/scan/final.v || status=1; \
@@ -535,6 +575,7 @@ ci-place: $(BUILD)/placed.def
 ci-route: $(BUILD)/final.def
 	signoff run signoff/$(TOP).toml --only sdc,constrained,slack,macros,grid,routing -j $(CI_ROUTE_CORES) \
 	    --out build/signoff_ci
+	$(MAKE) check-clocks check-clocks-case check-sram-derate check-sram-derate-case decision-paths decision-paths-case
 
 # the routed netlist proved equal to the RTL
 ci-equivalence: $(BUILD)/final.def

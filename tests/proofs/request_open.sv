@@ -111,8 +111,9 @@ module request_open_proof (
 
   reset_sequencer_mutant u_mutant (
     .clk (gclk), .rst_n (domain_rst_n), .keep_rst_n (keep_rst_n), .released (released),
-    .release_next (release_next), .label_valid (u_rx_core.label_valid), .label_qubit (u_rx_core.label_qubit),
-    .label (u_rx_core.label), .head_reset (u_rx_core.head_reset), .head_marks (u_rx_core.head_marks),
+    .release_next (release_next), .record_stage (u_rx_core.record_stage),
+    .record_result (u_rx_core.record_result), .record_labels (u_rx_core.record_labels),
+    .rec_valid (u_rx_core.rec_valid), .head_reset (u_rx_core.head_reset), .head_marks (u_rx_core.head_marks),
     .reset_enable (u_rx_core.reset_enable), .retry_limit (u_rx_core.retry_limit),
     .failed_clear (u_rx_core.failed_clear), .not_idle (not_idle), .failed (failed), .pulse_req (mutant_pulse_req),
     .pulse_kind (mutant_pulse_kind), .pulse_busy (pulse_busy), .pulse_waiting (pulse_waiting),
