@@ -63,19 +63,21 @@ module pulse_player (
   logic        read_issue;
   logic        read_wait;
   logic        read_hold;
+  logic        read_waited;
   logic [8:0]  slot_address;
   logic [31:0] slot_data;
 
   // arbitration
   // Requests that arrive together go even first. No other order is kept, because a
   // request waits only while the other qubit plays and starts before its finish.
-  // A readback of the memory holds new starts while it waits, so requests that
-  // keep arriving cannot starve it. It waits only for the sequence in progress.
+  // A readback that has met the line playing holds new starts until it is
+  // answered, so requests that keep arriving cannot starve it, and it waits
+  // for one sequence at most. A pulse on an idle line still starts at once.
   // With released low the readback cannot be answered, and starts go on.
   assign request = pending | pulse_start;
   assign request_kind = (pulse_start & pulse_kind) | (~pulse_start & pending_kind);
   assign grant_odd = request[1] & ~request[0];
-  assign read_hold = read_request & released;
+  assign read_hold = read_request & released & read_waited;
   assign start = ~active & (|request) & ~read_hold;
   assign start_kind = grant_odd ? request_kind[1] : request_kind[0];
   assign start_entry = start_kind ? ef_entry[grant_odd] : pi_entry[grant_odd];
@@ -194,7 +196,9 @@ module pulse_player (
       read_issue <= 1'b0;
       read_wait <= 1'b0;
       read_done <= 1'b0;
+      read_waited <= 1'b0;
     end else begin
+      read_waited <= read_request & (read_waited | active);
       read_issue <= read_request & ~active_next & ~slot_busy & ~read_issue & ~read_wait & ~read_done;
       read_wait <= read_issue;
       read_done <= read_wait;

@@ -158,9 +158,8 @@ module reset_sequencer #(
   end
 
   // failed bits are status for the host and outlive a domain reset
-  // each bit is a flip-flop of its own and give_up is cleared by the domain
-  // reset, so the set needs no qualifier. the clear is decided in the rx bridge
-  // and settled at this edge.
+  // each bit is a flip-flop of its own and is set on rec_valid from its staged
+  // give-up. the clear is decided in the rx bridge and settled at this edge.
   always_ff @(posedge clk or negedge keep_rst_n) begin
     if (!keep_rst_n) begin
       failed <= '0;
