@@ -30,6 +30,11 @@
 `KEPT(0, u_rx_core.u_reset_sequencer.request_open, 8)
 `KEPT(0, u_rx_core.u_reset_sequencer.pulse_req, 8)
 `KEPT(0, u_rx_core.u_reset_sequencer.pulse_kind, 8)
+`KEPT(0, u_rx_core.u_reset_sequencer.staged_start, 8)
+`KEPT(0, u_rx_core.u_reset_sequencer.staged_advance, 8)
+`KEPT(0, u_rx_core.u_reset_sequencer.staged_retry, 8)
+`KEPT(0, u_rx_core.u_reset_sequencer.staged_give_up, 8)
+`KEPT(0, u_rx_core.u_reset_sequencer.staged_leaked, 8)
 
 // rx configuration and the bridge's tone and boundary requests
 `KEPT(0, u_rx_core.u_rx_bridge.config_write, 1)
@@ -319,6 +324,7 @@
 `SOURCE(0, u_rx_core.u_classifier.label_valid, 1)
 `SOURCE(0, u_rx_core.u_classifier.label_qubit, 4)
 `SOURCE(0, u_rx_core.u_classifier.label, 2)
+`SOURCE(0, u_rx_core.u_classifier.label_last, 1)
 `SOURCE(0, u_rx_core.u_classifier.access_pending, 1)
 `SOURCE(0, u_rx_core.u_classifier.access_we, 1)
 `SOURCE(0, u_rx_core.u_classifier.fetch_active, 1)
