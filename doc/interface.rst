@@ -300,7 +300,7 @@ In rx, READOUT_LEN, RESET_ENABLE, RETRY_LIMIT, RESET_STATUS and the boundary mem
 
 The longest in rx, ``2*TONES + 7`` cycles (240 ns at 10 tones), lies far inside the 1,024-cycle timeout.
 
-In tx, the reply to a pulse-entry access, to a pulse-memory write whose slot is free and to every access that fails in tx comes one ``tx_clk`` cycle after tx takes the request, and to a pulse-memory read of a line that does not play four cycles after. Pulse-entry writes and posted pulse-memory loads take effect one ``tx_clk`` cycle after the reply, before ``csr_ack`` rises. A pulse-memory readback waits for the pulse sequence that plays on its line when tx takes the request, which is one request of at most a 1-2 pulse and a pi pulse of 256 pairs each. While it waits and tx is released, no new pulse starts on that line. The read is issued as soon as the line no longer plays and a posted write that waits in its slot has been written, tx answers it at most 515 ``tx_clk`` cycles (about 258 ``reg_clk`` cycles) after taking the request, and the pulse requests held meanwhile start at the edge after the answer. The other tx registers are then served as usual.
+In tx, the reply to a pulse-entry access, to a pulse-memory write whose slot is free and to every access that fails in tx comes one ``tx_clk`` cycle after tx takes the request, and to a pulse-memory read of a line that does not play four cycles after. Pulse-entry writes and posted pulse-memory loads take effect one ``tx_clk`` cycle after the reply, before ``csr_ack`` rises. A pulse-memory readback waits for one pulse sequence on its line at most, which is one request of at most a 1-2 pulse and a pi pulse of 256 pairs each: the sequence that plays when tx takes the request, or one that a request reaching the idle line before the read is issued starts. Once the readback has met its line playing, and while tx is released, no new pulse starts on that line. The read is issued as soon as the line no longer plays and a posted write that waits in its slot has been written, tx answers it at most 515 ``tx_clk`` cycles (about 258 ``reg_clk`` cycles) after taking the request, and the pulse requests held meanwhile start at the edge after the answer. The other tx registers are then served as usual.
 
 From the edge at which the block starts an access to a running domain to the edge at which ``csr_ack`` rises, the register crossing adds 5 ``reg_clk`` cycles and 5 cycles of the serving domain to these service times, and the wait for the first edge of each clock at its two synchronizers. The block sends an access at the edge after the one at which it starts it. rx or tx takes the request at its fourth edge after that and raises the crossing's acknowledge at its second edge after the reply, and ``csr_ack`` rises at the fifth ``reg_clk`` edge after the acknowledge. A synchronizer whose first stage misses the change adds one cycle of its clock.
 
@@ -436,8 +436,8 @@ Where requests meet
      - the readout keeps the value that it took when its sample 0 reached the tone
    * - a pulse-memory word is written while its line plays
      - the word is posted into the line's write slot and acknowledged at once, and written in the first cycle in which the line leaves its port 0 idle. The playing pulse uses the old word. A pulse that waits behind the playing one uses the old or the new word, and the order is free. A second write while the slot is full waits until the slot is written.
-   * - a pulse memory is read while its line plays or has requests waiting
-     - the read waits only for the pulse sequence in progress, and the line's requests that wait or arrive meanwhile start after its answer (Register port). It returns the word as last written.
+   * - a pulse memory is read while its line plays or has requests waiting, or a request reaches the idle line while a read waits to be issued
+     - the pulse goes first, and the read waits for that one sequence at most. The line's requests that wait or arrive meanwhile start after its answer (Register port). It returns the word as last written.
    * - both qubits of a line request a pulse
      - served one after the other, as under Drive lines
    * - a pulse entry is written while its pulse plays

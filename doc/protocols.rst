@@ -54,7 +54,7 @@ Result records
 Reset sequencer pipeline
 ------------------------
 
-The pipeline model follows the readout controller and the reset sequencer edge by edge, with the inputs of each ``rx_clk`` edge chosen freely: a trigger with its reset flag, the last sample of the integrating readout, the labels of the oldest readout, a pulse completion per qubit and an rx domain reset. A readout marks the qubits that are measuring before its accepting edge. Only a marked readout advances a measuring qubit. When a pulse is requested for a qubit, its mark is cleared in every readout in the queue and in a readout accepted at the same edge. This same-edge clearing is the only bypass. The classifier takes 15 cycles and the shortest readout 32, so the labels of one readout are decided before the next readout's last sample, and the model assumes this.
+The pipeline model follows the readout controller and the reset sequencer edge by edge, with the inputs of each ``rx_clk`` edge chosen freely: a trigger with its reset flag, the last sample of the integrating readout, the labels of the oldest readout, a pulse completion per qubit and an rx domain reset. A readout marks the qubits that are measuring before its accepting edge. Only a marked readout advances a measuring qubit. When a pulse is requested for a qubit, its mark is cleared in every readout in the queue and in a readout accepted at the same edge. This same-edge clearing is the only bypass. A readout's labels act with its record, TONES + 9 cycles after its holding edge (17 at 8 tones, 19 at 10), and the shortest readout is 32, so the labels of one readout act before the next readout's last sample, and the model assumes this. The model takes the labels and the record in one step, as the design does.
 
 Model checks
 ------------

@@ -109,7 +109,7 @@ Both ports of a memory run on its domain's clock. Read data leaves the macro aft
 
 A kernel's port 1 word passes a second register in its tone channel, placed with the kernel multiply, so that the tone can stand up to one band segment away from its kernel. The mixer output waits one cycle to meet it, and the holding registers take the sums 13 ``rx_clk`` cycles after the last sample was at the pins, one cycle later than with the capture register alone.
 
-A playing pulse owns both ports of its memory. A load into a pulse memory is posted into the player's write slot, acknowledged, and written in the first cycle in which port 0 is idle. A readback holds new pulse starts on its line while tx is released, and is issued in the first cycle in which port 0 is free, after a posted write that waits in the slot, so it waits only for the sequence in progress. That is one request, at most a 1-2 pulse and a pi pulse of 256 pairs each, 512 ``tx_clk`` cycles. With the read itself tx answers within 515 ``tx_clk`` cycles of taking the request, about 258 ``reg_clk`` cycles, far inside the register port's timeout of 1,024 ``reg_clk`` cycles.
+A playing pulse owns both ports of its memory. A load into a pulse memory is posted into the player's write slot, acknowledged, and written in the first cycle in which port 0 is idle. A readback that has met its line playing holds new pulse starts on that line while tx is released, and is issued in the first cycle in which port 0 is free, after a posted write that waits in the slot, so it waits for one sequence at most, and a pulse that reaches an idle line is never delayed by it. That is one request, at most a 1-2 pulse and a pi pulse of 256 pairs each, 512 ``tx_clk`` cycles. With the read itself tx answers within 515 ``tx_clk`` cycles of taking the request, about 258 ``reg_clk`` cycles, far inside the register port's timeout of 1,024 ``reg_clk`` cycles.
 
 Clocks
 ------
@@ -221,7 +221,7 @@ The table gives each kept register at ``TONES = 8``, its decision flip-flop and 
      - ``trigger_accepted``, one edge later
      - whole. The pointer counts in Gray code.
    * - descriptor marks (``entry_marks``)
-     - none
+     - none. They are cleared on ``rec_valid`` from the staged requests.
      - each bit old or new. A descriptor queued at a reset ends in an abort record, which reads no mark.
    * - descriptor read pointer (``read_pointer``)
      - ``rec_valid``
@@ -232,12 +232,15 @@ The table gives each kept register at ``TONES = 8``, its decision flip-flop and 
    * - ``rec_valid``
      - itself, from the qualifier AND ``record_staged``
      - old or new. A record enters the FIFO whole or not at all. A record that is dropped leaves its descriptor at the head, which gets an abort record after the release.
+   * - staged decisions (``reset_sequencer``: ``staged_start``, ``staged_advance``, ``staged_retry``, ``staged_give_up``, ``staged_leaked``)
+     - none, a stage loaded at the record's pop with ``rec_data``
+     - can tear, and is then never taken, since ``rec_valid`` sees the qualifier low one edge later
    * - failed bits (``reset_sequencer``: ``failed``)
-     - set: none. Clear: ``config_write``.
-     - set: each bit old or new. Clear: all addressed bits or none.
+     - set: ``rec_valid``, from the staged give-ups. Clear: ``config_write``.
+     - set: all of the record's bits or none, with the record. Clear: all addressed bits or none.
    * - pulse requests and kinds (``pulse_req``, ``pulse_kind``)
-     - ``pulse_req``, from the qualifier AND ``send``
-     - old or new. ``pulse_kind`` is loaded with the request decision and holds, so it is whole.
+     - ``pulse_req``, from the qualifier AND ``send``. ``pulse_kind``: ``rec_valid``, from the staged kinds.
+     - old or new. ``pulse_kind`` is loaded with the record and holds until the request, so it is whole.
    * - open requests (``request_open``)
      - none
      - each bit old or new, and in agreement with the sender, which reads the same settled ``pulse_req``

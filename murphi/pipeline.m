@@ -41,8 +41,9 @@ begin
   return exists i : Slot do i < queued & queue[i].stage = INTEGRATING endexists;
 end;
 
--- the classifier takes 15 cycles and the shortest readout 32, so the previous
--- readout's labels are always decided before the next readout's last sample
+-- labels act with their record 17 cycles after the holding edge and the
+-- shortest readout is 32, so the previous readout's labels always act before
+-- the next readout's last sample
 function classifying() : boolean;
 begin
   return exists i : Slot do i < queued & queue[i].stage = CLASSIFYING endexists;
