@@ -73,10 +73,6 @@ detailed_placement
 # rx tree from 16 levels to 12 and its latency from 4.1 to 3.5 ns, where the
 # routed tree had read 4.79 ns against the 4.5 ns limit. The skew aim of
 # 0.4 ns leaves the rest of the 0.6 ns limit for routing.
-# The estimates foretell the slow corner's extraction, whose met3 and met4
-# are a third more resistive than the platform's values, so that the tree is
-# balanced on the wires that sign-off reads.
-foretell_extraction $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set_cts_config -apply_ndr half
 clock_tree_synthesis -max_skew 0.4 -sink_clustering_size 30 -sink_clustering_max_diameter 100
 detailed_placement
