@@ -29,8 +29,3 @@ proc bound_net_length {nets length} {
 proc clear_net_length {nets} {
     set_net_routing -reset $nets
 }
-
-# estimates of wire parasitics that foretell extraction with these rules
-proc foretell_extraction {rules} {
-    set_extraction_rules_file $rules
-}
