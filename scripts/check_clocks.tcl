@@ -56,6 +56,7 @@ foreach {clock limit} $insertion_limits {
     set macros 0
     set unclocked {}
     set count 0
+    set flops {}
     foreach pin $sinks {
         if {[string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
             continue
@@ -68,6 +69,8 @@ foreach {clock limit} $insertion_limits {
         }
         if {[string match */clk0 [get_full_name $pin]] || [string match */clk1 [get_full_name $pin]]} {
             incr macros
+        } else {
+            lappend flops $arrival
         }
         if {$latest eq "" || $arrival > [lindex $latest 0]} {
             set latest [list $arrival [get_full_name $pin]]
@@ -80,6 +83,10 @@ foreach {clock limit} $insertion_limits {
     puts [format "%s %s %s: %d clock pins (%d of macros), insertion %.3f to %.3f ns, skew %.3f ns" \
         $mode $corner $clock $count $macros [lindex $earliest 0] [lindex $latest 0] $skew]
     puts "    latest [lindex $latest 1], earliest [lindex $earliest 1]"
+    if {[llength $flops]} {
+        puts [format "    flip-flops %.3f to %.3f ns, mean %.3f ns" [tcl::mathfunc::min {*}$flops] \
+            [tcl::mathfunc::max {*}$flops] [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]]
+    }
     set problems {}
     foreach name $unclocked {
         lappend problems "$name has no arrival of $clock"
