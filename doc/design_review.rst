@@ -40,7 +40,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R6
      - A load into a pulse memory during a 256-cycle pulse corrupts even samples or times out as an error from a running domain.
      - medium
-     - The player owns both ports while it plays. Loads are posted, readback waits for the line to be idle, and the stopped-domain error comes from the monitor status, not the timeout.
+     - The player owns both ports while it plays. Loads are posted, readback waits for the sequence in progress (G1), and the stopped-domain error comes from the monitor status, not the timeout.
      - ``memories``: load and readback during a full-length pulse, with the wait measured
    * - R7
      - A readout already integrating while the pi pulse played is taken as the re-measurement, and a second pi pulse re-excites the qubit.
@@ -255,8 +255,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - N6
      - Same proposal: the port-facing decision flip-flops sample a falling level and drive a neighbour, so their resolution time is the period less the port budget, not a whole period.
      - low
-     - The specification's estimate counts them with that time: 3.5 ns for ``seq_trig_ready``, 10^7.7 years at one late report a second at the slow corner.
-     - run record Metastability; specification, Kept state at a domain reset
+     - The specification's estimate reads each decision flip-flop's resolution time from its worst setup path on the routed layout at the slow corner, port paths included.
+     - ``make decision-paths``; run record Metastability; specification, Kept state at a domain reset
    * - D1
      - A stop of rx_clk is requested while a trigger is offered with ``seq_trig_ready`` high. At the first edge that sees the request, the trigger is accepted and ``drained`` is set from the state before that edge, so the gate closes with the readout queued. It gets an abort record after the run request instead of finishing.
      - low
@@ -272,3 +272,23 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - Accepted. The pins keep the places that the pin orders give, and the port registers were placed in the gap. The specification's floorplan text gives the gap and the pins beside P1.
      - the layout run of the outline with 136 um of rows east of P3
+   * - G1
+     - Both qubits of a line are in active reset at a retry limit of 15, and each re-measurement asks for a pi pulse that reaches the line while the other qubit's pulse plays. A readback of the line's memory waits for an idle line, which never comes, and ends with ``csr_err`` after 20.6 us. The reads behind it in the tx register channel fail or wait too.
+     - high
+     - Fixed. A readback that has met its line playing holds new starts on that line until it is answered, so it waits for one sequence at most.
+     - ``memories``: that traffic with a readback and four PI_PULSE reads, and a bound on every pulse-memory read and pulse-entry access
+   * - G2
+     - rx_clk stops 10 to 16 edges after a readout's holding edge. The sequencer has already acted on the labels that it received, and the readout gets an abort record after the reset, while its pi pulses play and its give-ups have set failed bits.
+     - high
+     - Fixed. The sequencer stages its decisions at the record's pop and takes them on ``rec_valid``, with the record's entry into the result FIFO, and never for an abort record.
+     - ``rx_stop_window``: stops swept over 31 edges after the holding edge for a start, a give-up and a retry; the rule in every run that ties each pulse and failed bit to a result record; the stop soak
+   * - G3
+     - Review of G1's first fix, which held the starts for every waiting readback: a pulse request that reaches an idle line in the cycles before a waiting read is issued waits up to 4 ``tx_clk`` cycles, and its first sample comes 258.0 ns after the holding edge, over the feedback limit.
+     - medium
+     - Fixed. The hold starts only once the readback has seen its line play, so a pulse on an idle line starts as without the read.
+     - ``readback_at_pulse_start``: the read swept across the request's arrival
+   * - G4
+     - Review of G2's fix: the sequencer's staged decisions are kept registers, but the specification's table of kept state and the late-report bench's list of registers to tear leave them out, so a tear there goes unchecked.
+     - low
+     - Fixed. The table gives them as a stage that can tear and is then never taken, and the late-report bench tears them and reads the classifier's last-label flag as a source.
+     - ``make late-report`` and the soak's late-report sweep
