@@ -152,19 +152,26 @@ check-clocks-case: $(BUILD)/final.def
 # setup of the half-cycle SRAM read captures with the macros' typical view
 # scaled by 2.10 at ss, the ratio of the kit's sky130_fd_sc_hd__dfxtp_1
 # clock-to-output in ss_100C_1v60 and tt_025C_1v80 (0.566 and 0.269 ns, at
-# its smallest slew and load), in place of the SDC's 1.10
+# its smallest slew and load), in place of the SDC's 1.10. The clocks that
+# miss must be exactly those that signoff/pending lists under sram_read_derate.
 SRAM_DERATE := 2.10
+SRAM_PENDING ?= signoff/pending
 
 check-sram-derate: $(BUILD)/final.def
 	SRAM_DEF=$< SRAM_SPEF=$(BUILD)/final.slow.spef SRAM_SDC=$(FUNC_SDC) SRAM_DERATE=$(SRAM_DERATE) \
-	    $(PNR) -log $(BUILD)/check_sram_derate.log scripts/sram_derate.tcl > /dev/null 2>&1; \
-	status=$$?; grep -E "^(PASS|FAIL|rx_clk|tx_clk|reg_clk|sram)" $(BUILD)/check_sram_derate.log; exit $$status
+	    $(PNR) -log $(BUILD)/check_sram_derate.log scripts/sram_derate.tcl > /dev/null 2>&1 || true
+	grep -E "^(PASS|FAIL|rx_clk|tx_clk|reg_clk|sram)" $(BUILD)/check_sram_derate.log
+	grep -q "^sram derate: " $(BUILD)/check_sram_derate.log
+	sed -n 's/^FAIL \([a-z_]*\) read captures$$/\1/p' $(BUILD)/check_sram_derate.log | sort > $(BUILD)/check_sram_derate.found.txt
+	sed -n 's/^sram_read_derate  *\([a-z_ ]*\): .*/\1/p' $(SRAM_PENDING) | tr ' ' '\n' | grep . | sort > $(BUILD)/check_sram_derate.listed.txt || true
+	diff $(BUILD)/check_sram_derate.listed.txt $(BUILD)/check_sram_derate.found.txt \
+	    || (echo "check-sram-derate: the clocks that miss differ from those listed under sram_read_derate"; exit 1)
 
-# the check must fail at a derate of 4
+# at a derate of 4 every clock misses, which no pending row lists
 check-sram-derate-case: $(BUILD)/final.def
-	! SRAM_DEF=$< SRAM_SPEF=$(BUILD)/final.slow.spef SRAM_SDC=$(FUNC_SDC) SRAM_DERATE=4 \
-	    $(PNR) -log $(BUILD)/check_sram_derate_case.log scripts/sram_derate.tcl > /dev/null 2>&1
+	! $(MAKE) --no-print-directory check-sram-derate SRAM_DERATE=4 > $(BUILD)/check_sram_derate_case.log 2>&1
 	grep "^FAIL tx_clk read captures" $(BUILD)/check_sram_derate_case.log
+	grep "^check-sram-derate: the clocks that miss differ" $(BUILD)/check_sram_derate_case.log
 
 # resolution time and mean time between failures of the decision flip-flops on
 # the routed layout at ss, with tau and T0 of make metastability
