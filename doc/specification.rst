@@ -288,29 +288,29 @@ The holding registers (``point_i``, ``point_q``) are cleared by the rx domain re
 
 The rule relies on the qualifier and the open level reaching every decision flip-flop within one cycle of the report. Both come from flip-flops on the ungated clock beside the root gate, and their paths to the decision flip-flops are timed as data paths within one cycle. The asynchronous clear adds the difference between the flip-flop's clear-to-output and clock-to-output delays, a few tens of picoseconds. The reset tree's own spread does not matter, because no decision depends on when a domain-reset register clears.
 
-What remains is the metastability of the decision flip-flops, which sample a level that falls asynchronously. The kit's ``sky130_fd_sc_hd__sdfrtp_1`` has a resolution time constant of 104 ps and a window of 2.05 ns (slow corner, the worse data edge, run record Metastability). With one late report per second, each flip-flop counted as sampling it, and 3 ns of each period taken by the logic after an internal decision flip-flop, the estimated mean time between failures at the slow corner is as follows.
+What remains is the metastability of the decision flip-flops, which sample a level that falls asynchronously. The kit's ``sky130_fd_sc_hd__sdfrtp_1`` has a resolution time constant of 104 ps and a window of 2.05 ns (slow corner, the worse data edge, run record Metastability). A decision flip-flop's resolution time is the setup slack of the worst path that it starts on the routed layout at the slow corner, port paths with their budgets included, plus its own clock-to-output delay, which the window holds. ``make decision-paths`` reads it for each flip-flop of the table above and sums the failure rates of a domain at one late report per second, each flip-flop counted as sampling it. On the layout of release 1.4 the figures are as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - decision flip-flops
-     - resolution time
+   * - domain
+     - decision flip-flops
+     - shortest resolution time
      - mean time between failures
-   * - rx internal, 40 counted
-     - 5.9 ns
-     - 10^16 years
-   * - ``seq_trig_ready``, settled before the sequencer's input budget
-     - 8.888 - 4.4 - 1.0 = 3.5 ns
-     - 10^7.7 years
-   * - tx internal, 40 counted
-     - 7.0 ns
-     - 10^21 years
-   * - ``drv_valid`` and ``capture_valid``, 8 counted
-     - 10 - 4.5 - 1.0 = 4.5 ns
-     - 10^11 years
-   * - reg, internal and ports
-     - 10 ns or more
-     - over 10^34 years
+   * - rx
+     - 40
+     - 1.92 ns, ``trigger_accepted``
+     - 10^1.0 years
+   * - tx
+     - 44
+     - 3.72 ns, ``staged`` of a pulse channel's receiver
+     - 10^8.1 years
+   * - reg
+     - 5
+     - 5.73 ns, ``req`` of the tx register crossing's sender
+     - 10^17.5 years
+
+Each nanosecond of resolution time is worth 4.2 decades. The worst path of ``trigger_accepted`` loads the sample window (``remaining``), which the domain reset that follows a late report clears anyway. Every path counts here, so the figures are lower bounds. No constraint bounds these paths, and the figures follow the layout.
 
 The estimate leaves out noise, supply droop, ageing, the accuracy of the device models near the balance point, and correlation between decision flip-flops that sample the same level. It assumes that every stop is late, which overstates the rate. A late report needs a stop between the absent time and about 25 ns more, so most stops are reported during the stop or found by own-stop detection, where no decision races.
 
