@@ -141,12 +141,49 @@ flip-flops. Each nanosecond of t_r is worth 4.2 decades at ss, so rx keeps
 more than 10^10 years at 10^6 events per second, or with 1.7 ns more logic
 after the flip-flop than assumed.
 
-A port's handshake flip-flop must settle before the neighbour samples it, so
-its resolution time is the period less the port's output budget and about
-1 ns of clock-to-output and wire. For ``seq_trig_ready`` that is
-8.888 - 4.4 - 1.0 = 3.5 ns, which gives 10^7.7 years at one late report a
-second, and for the drive port's valid 10 - 4.5 - 1.0 = 4.5 ns, 10^11 years
-over 8 flip-flops. These are the shortest.
+The paragraphs above assume 3 ns of logic after each flip-flop. The
+decision flip-flops' own paths were read later on the routed layout, as the
+next section gives, and are longer.
+
+Resolution times on the routed layout
+-------------------------------------
+
+``make decision-paths`` reads, on the routed layout at ss with the slow
+corner's extraction and the functional SDC, the worst setup path that each
+decision flip-flop of the specification's kept-state table starts, port
+paths with their budgets included. The resolution time is that slack plus
+the flip-flop's own clock-to-output delay, since T0 holds the normal delay.
+The failure rates of a domain's flip-flops are summed at one late report per
+second. Every path counts, also those into registers that the domain reset
+after a late report clears anyway, so the figures are lower bounds.
+
+.. list-table:: layout of release 1.3 (rebuilt from commit 2fe3aa1) and of release 1.4
+   :header-rows: 1
+
+   * - domain
+     - decision flip-flops
+     - release 1.3: shortest resolution time, MTBF
+     - release 1.4: shortest resolution time, MTBF
+   * - rx
+     - 40
+     - 1.624 ns (``trigger_accepted``, slack 0.721 ns), 10^-0.1 years
+     - 1.923 ns (``trigger_accepted``, slack 1.121 ns), 10^1.0 years
+   * - tx
+     - 44
+     - 2.670 ns (``slot_load`` of line 2), 10^4.2 years
+     - 3.716 ns (``staged`` of a pulse channel's receiver), 10^8.1 years
+   * - reg
+     - 5
+     - 5.813 ns (``req`` of the tx register crossing's sender), 10^17.8 years
+     - 5.734 ns (the same), 10^17.5 years
+
+The worst path of ``trigger_accepted`` loads the sample window counter
+``remaining``. The port flip-flops were estimated before at 3.5 ns
+(``seq_trig_ready``) and 4.5 ns (``drv_valid``) with 1 ns taken for
+clock-to-output and wire. The routed paths set shorter times in rx and tx,
+so the earlier figures of 10^17.8 years for rx and 10^7.7 years for
+``seq_trig_ready`` did not hold. No constraint bounds the paths that start
+at a decision flip-flop, and the figures move with each layout.
 
 What the estimate leaves out
 ----------------------------
