@@ -121,17 +121,17 @@ Clocks
 
 The three clocks are asynchronous to each other and to the other instances. Each root gate is a clock gate cell (``sky130_fd_sc_hd__sdlclkp_2`` for ``rx_clk``, ``sky130_fd_sc_hd__sdlclkp_4`` for the others in the routed layout) whose enable register runs on the ungated clock, so the pin keeps its load while the gate is closed. The Gray counts and clock monitors also run on the ungated clock.
 
-The block's trees are built inside it, so the chip balances its neighbors against the block's insertion delay. Every port budget except the ADC's counts from the mean clock arrival at the block's port registers, and the neighbor's registers on that interface should see their clock at that time. The table gives the sign-off run's arrivals at the block's 16,730 flip-flop clock pins in the functional mode and their mean over the port registers.
+The block's trees are built inside it, so the chip balances its neighbors against the block's insertion delay. Every port budget except the ADC's counts from the mean clock arrival at the block's registers, the reference that the constraints take, and the neighbor's registers on that interface should see their clock at that time. The table gives the arrivals at the flip-flop clock pins of release 1.4 in the functional mode, read by ``make check-clocks`` on the final stage's extraction of each corner (the kit's maximum RC rules at ss and minimum rules at ff, as sign-off extracts them).
 
 =========  ====================  ==========  ====================  ==========
 clock      ss, flip-flops (ns)   ss, mean    ff, flip-flops (ns)   ff, mean
 =========  ====================  ==========  ====================  ==========
-rx_clk     4.301 to 4.698        4.473       1.503 to 1.679        1.637
-tx_clk     3.770 to 4.131        3.956       1.365 to 1.498        1.430
-reg_clk    2.459 to 2.559        2.495       0.914 to 0.962        0.933
+rx_clk     3.953 to 4.299        4.138       1.424 to 1.594        1.545
+tx_clk     3.415 to 3.772        3.627       1.233 to 1.341        1.317
+reg_clk    1.645 to 1.728        1.683       0.607 to 0.650        0.623
 =========  ====================  ==========  ====================  ==========
 
-At ss the port registers lie within 0.064, 0.161 and 0.055 ns of their mean (sign-off run). The clock check, which adds the 26 macro clock pins and uses the flow's own extraction, reads rx_clk 4.235 to 4.543 ns, tx_clk 3.704 to 4.097 ns and reg_clk 2.421 to 2.553 ns at ss, and 1.628 to 1.827, 1.426 to 1.594 and 0.945 to 1.012 ns at ff. The arrivals are the same in the shift mode.
+With the 26 macro clock pins the insertion delay at ss is 3.920 to 4.299 ns for ``rx_clk``, 3.415 to 3.772 ns for ``tx_clk`` and 1.645 to 1.728 ns for ``reg_clk``, with skews of 0.379, 0.357 and 0.084 ns, and at ff 1.424 to 1.594, 1.233 to 1.341 and 0.607 to 0.650 ns. The arrivals are the same in the shift mode.
 
 ``rx_clk`` is source-synchronous with ``adc_i`` and ``adc_q``. Their budget counts from the rising edge of ``rx_clk`` at its pin. The samples must be valid at the pins within 4.0 ns of that edge and stay valid until the next one. The chip routes ``rx_clk`` and the 24 data bits from the ADC capture block as one matched group to hold that relation at the block's pins. Inside, the capture registers' hold is met against the tree's own insertion delay.
 
@@ -259,7 +259,7 @@ Known limits
 ------------
 
 * In release 1.3 setup at ss in the functional mode is met with +0.199 ns on rx, +0.169 ns on tx and +4.266 ns on reg, hold at ff with +0.102 ns, and no pin is over a slew, capacitance or fanout limit at ss, tt or ff (sign-off run of release 1.3). Release 1.2 had +0.110, +1.000 and +3.361 ns, and release 1.1 missed setup on the tx bridge's readback by 0.536 ns.
-* In release 1.3 the clock check finds every tree within its limits: at ss ``rx_clk`` 3.649 to 4.005 ns, ``tx_clk`` 2.406 to 2.982 ns and ``reg_clk`` 1.628 to 1.735 ns, with skews of 0.356, 0.576 and 0.107 ns (release 1.2: 3.603 to 3.937, 2.270 to 2.690 and 1.491 to 1.623 ns). The tx and reg root gates stand beside their pins. The chip should balance against the release that it takes.
+* Release 1.3's clock check read its wires on the flow platform's generic RC rules. Read on the kit's maximum rules, as sign-off extracts the slow corner, that layout had 0.736 ns of ``tx_clk`` skew, over the 0.6 ns limit (run record Clock trees on the slow corner's extraction). Release 1.4 gives ``tx_clk`` a trunk buffer at the centre of its gated sinks and checks on the final extraction of each corner, and every tree is within its limits (table above). The chip should balance against the release that it takes.
 * The ADC capture registers stay on the full ``rx_clk`` tree. The ADC budget counts from ``rx_clk`` at its pin, so their hold is met against the tree's whole insertion delay with delay cells on each bit, and setup at ss keeps only 0.125 ns (sign-off run). Clocking them from an early tap near the west pin needs an RTL stage and was not made (ADC capture paths, Decision).
 * The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
 * A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. Since release 1.3 no kept register is torn by it: each steps whole or not at all on a single decision flip-flop, and the port handshake outputs change only at clock edges (parakou_rru specification, Kept state at a domain reset). Against release 1.2, the ports change as follows: ``seq_trig_ready``, ``res_valid``, ``csr_ack`` and ``drv_valid`` fall at clock edges rather than at the report, keep their values during a stop and fall at the first edge back, ``drv_data`` can hold for one cycle after ``drv_valid`` falls at a tx reset, ``csr_rdata`` and ``csr_err`` are valid only with ``csr_ack``, POINT_I and POINT_Q read 0 after an rx reset, records reach the result FIFO one ``rx_clk`` cycle later, and register accesses served in rx or tx take one more cycle of that domain. What remains is the metastability of the decision flip-flops. The specification gives its mean time between failures from their resolution times on the routed layout: at one late report per second at ss, 10^1.0 years in rx, 10^8.1 in tx and 10^17.5 in reg, lower bounds since every path counts. The rate of late reports at the chip sets the real figure.
