@@ -486,3 +486,30 @@ paths, the causes and the figures before and after.
      - 0 router violations, DRC and LVS pass
      - 57.2%
      - ``release.rst``
+   * - release 1.3's layout rebuilt from 2fe3aa1, clock check on the final extraction of each corner
+     - GDS, ``make check-clocks``
+     - not timed again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_trees.rst``: tx skew 0.736 ns at ss, over 0.6
+   * - tx trunk, tree estimates foretelling the slow extraction, RTL of 04ff9d1's parent
+     - detailed route
+     - not timed by sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``clock_trees.rst``: rx insertion 4.707 ns, over 4.5
+   * - tx trunk on the platform's estimates, RTL of release 1.4 (layout of release 1.4)
+     - GDS, sign-off slack, electrical and clocks, own checks
+     - rx +0.298, tx +0.725, reg +4.002
+     - 0
+     - +0.111 (ff, shift)
+     - 0 after detailed routing
+     - 0 router violations
+     - 57.7%
+     - ``clock_trees.rst``, ``readback_and_labels.rst``
