@@ -318,6 +318,7 @@
   bit csr_abandon = 1'b0;
   bit csr_random_idle = 1'b0;
   int csr_accesses = 0;
+  realtime csr_request_time;
   realtime csr_ack_time;
 
   // one process drives the port, so the handshake is compiled once
@@ -395,12 +396,12 @@
     endcase
   endfunction
 
-  // A pulse-memory read waits until its line is idle, at most 1,024 tx_clk cycles (interface document,
+  // A pulse-memory read is answered at most 515 tx_clk cycles after tx takes it (interface document,
   // Register port), and a pulse entry is served in the time of any other access to tx, about 240 ns. The 32
   // reg_clk cycles allowed for the crossing leave room for its phases. Both are judged where every clock ran
   // from a microsecond before the request to the acknowledge
   localparam real TX_CROSSING_NS = 32.0 * REG_PERIOD;
-  localparam real READBACK_LIMIT_NS = 1024.0 * TX_PERIOD + TX_CROSSING_NS;
+  localparam real READBACK_LIMIT_NS = 515.0 * TX_PERIOD + TX_CROSSING_NS;
   realtime longest_readback = 0.0;
 
   function automatic void tx_access_check(input csr_operation operation, input realtime request_time);
@@ -449,6 +450,7 @@
     csr_wdata = operation.data;
     csr_req = 1'b1;
     request_time = $realtime;
+    csr_request_time = request_time;
     if (csr_abandon) begin
       csr_req = 1'b0;
       return;

@@ -696,40 +696,98 @@
     end
   endtask
 
-  // a readback waits behind a long pulse of qubit 3, and the pulse of qubit 2 is to reach the line in the
-  // first cycle in which it is idle again. a start in that cycle shows as 4 idle cycles at the drive port,
-  // so the first pulse is lengthened or shortened until the gap reads 4
+  // A read of line 0's memory is sent from SEND_FIRST_NS after the holding edge of an excited readout of
+  // qubit 0 on, in steps of a ninth of the reg_clk period, so that tx takes it before, while and after the
+  // pulse request reaches the idle line. The host raises csr_req just after a reg_clk edge, so each step is
+  // made by accepting the trigger at the rx_clk edge that puts the holding edge at the right phase. The pulse
+  // must start within the feedback bound, as without the read, and the read must still return its word
+  // within the bound of the register port
+  localparam real SEND_FIRST_NS = 50.0;
+  localparam int SEND_POINTS = 23;
+  localparam real SEND_STEP_NS = REG_PERIOD / 9.0;
+  // from the call of trigger to the accepting edge while seq_trig_ready is high
+  localparam int ACCEPT_EDGES = 2;
+
+  // signed distance of a send time from the nearest csr_req rise, 1 ns after a reg_clk edge
+  function automatic real send_miss(input realtime send);
+    real since;
+    since = send - 1.0 - reg_last_time;
+    return since - REG_PERIOD * $floor(since / REG_PERIOD + 0.5);
+  endfunction
+
   task automatic readback_at_pulse_start();
-    int length;
-    int first;
-    bit met;
     logic [15:0] address;
-    phase("readback at a pulse start");
-    address = ADDR_PULSE_MEMORY + 16'(512 + 2 * 200);
+    logic [31:0] rdata;
+    bit err;
+    int cycles;
+    bit done;
+    int first;
+    longint base;
+    realtime base_time;
+    int ahead;
+    real target;
+    real miss;
+    realtime predicted;
+    longint hold;
+    realtime hold_time;
+    realtime send_time;
+    real offset;
+    real took;
+    phase("readback meeting a pulse request on an idle line");
+    address = ADDR_PULSE_MEMORY + 16'd2;
     csr_write(address, 32'h5a5a_0f0f);
-    set_pulse(2, 8, 2, 40, 1);
-    set_pulse(3, 72, 48, 160, 1);
-    csr_write(ADDR_RESET_ENABLE, 32'h0c);
-    length = 46;
-    met = 1'b0;
-    for (int attempt = 0; attempt < 16 && !met; attempt++) begin
-      csr_write(ADDR_PULSE + 16'd6, {16'd0, 8'(length - 1), 8'd72});
-      first = accepted_count;
-      trigger(2'd0, 1'b1, labels_with(3, EXCITED));
-      wait_accepted(first + 1, 5000.0);
-      wait_edge_at(unrecorded[$].accept_edge + 56);
-      trigger(2'd0, 1'b1, labels_with(2, EXCITED));
-      wait_pulse(1, 3, 0, "pulse ahead of the readback");
-      csr_check(address);
-      wait_quiet(20000.0, "readback at a pulse start");
-      note($sformatf("pulse of %0d pairs, next pulse after %0d idle cycles", length, line_gap[1]));
-      met = line_gap[1] == 4;
-      if (line_gap[1] == 1) length -= 3;
-      else length += line_gap[1] - 4;
-      settle(2, "readback at a pulse start, ground");
-    end
-    if (!met) fail("bench: no pulse of qubit 2 started in the first idle cycle of line 1");
+    set_pulse(0, 8, 16, 40, 1);
     csr_write(ADDR_RESET_ENABLE, 32'h1);
+    for (int point = 0; point < SEND_POINTS; point++) begin
+      target = SEND_FIRST_NS + SEND_STEP_NS * point;
+
+      // of nine rx_clk edges, the one whose holding edge lies closest to a send time at the target
+      base = rx_edge;
+      base_time = rx_last_time;
+      ahead = 20;
+      miss = REG_PERIOD;
+      for (int n = 20; n < 29; n++) begin
+        predicted = base_time + rx_period * real'(n + ACCEPT_EDGES + readout_len - 1 + HOLD_EDGES);
+        if (send_miss(predicted + target) * send_miss(predicted + target) < miss * miss) begin
+          miss = send_miss(predicted + target);
+          ahead = n;
+        end
+      end
+
+      mark_counts();
+      feedback_count = 0;
+      feedback_figure_window = 1'b1;
+      first = accepted_count;
+      wait_edge_at(base + ahead);
+      trigger(2'd0, 1'b1, labels_with(0, EXCITED));
+      wait_accepted(first + 1, 5000.0);
+      hold = unrecorded[$].last_edge + HOLD_EDGES;
+      wait_edge_at(hold);
+      hold_time = rx_time_of(hold);
+      send_time = hold_time + target - send_miss(hold_time + target);
+      #(send_time - 6.0 - $realtime);
+      csr_access(1'b0, address, '0, rdata, err, cycles, done);
+      offset = csr_request_time - hold_time;
+      took = csr_ack_time - csr_request_time;
+      if (offset < target - SEND_STEP_NS / 2.0 - 0.1 || offset > target + SEND_STEP_NS / 2.0 + 0.1)
+        fail($sformatf("bench: read sent %0.1f ns after the holding edge, aimed at %0.1f ns", offset, target));
+      if (!done || err) fail($sformatf("read of line 0's memory sent %0.1f ns after the holding edge failed", offset));
+      else if (rdata !== pulse_shadow[0][2])
+        fail($sformatf("read of line 0's memory sent %0.1f ns after the holding edge gave 0x%08h, expected 0x%08h",
+                       offset, rdata, pulse_shadow[0][2]));
+      else if (took > READBACK_LIMIT_NS)
+        fail($sformatf("read of line 0's memory sent %0.1f ns after the holding edge answered after %0.0f ns",
+                       offset, took));
+
+      wait_quiet(20000.0, "readback at a pulse start");
+      expect_pulses(0, 1, 1, "readback at a pulse start");
+      if (feedback_count != 1)
+        fail($sformatf("bench: the pulse of the read sent %0.1f ns after the holding edge was not timed", offset));
+      note($sformatf("read sent %0.1f ns after the holding edge and answered after %0.0f ns, first sample after %0.1f ns",
+                     offset, took, run_start_time[0] - hold_time));
+      feedback_figure_window = 1'b0;
+      settle(0, "readback at a pulse start, ground");
+    end
   endtask
 
   // the chip sequencer answers every re-measurement request at once
@@ -745,7 +803,7 @@
 
   // Every qubit asks a 1-2 and pi pulse of 512 pairs, and each re-measurement reads excited and asks a pi pulse
   // of 256 pairs, which reaches the line while the other qubit plays. For about 80 us no line is left without
-  // a request, and a readback of line 1's memory must still be answered within 1,024 tx_clk cycles, with the
+  // a request, and a readback of line 1's memory must still be answered within 515 tx_clk cycles, with the
   // pulse entries served as usual after it and every held request played
   task automatic readback_behind_requests();
     localparam int LINE = 1;
