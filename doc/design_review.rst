@@ -286,7 +286,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Review of G1's first fix, which held the starts for every waiting readback: a pulse request that reaches an idle line in the cycles before a waiting read is issued waits up to 4 ``tx_clk`` cycles, and its first sample comes 258.0 ns after the holding edge, over the feedback limit.
      - medium
      - Fixed. The hold starts only once the readback has seen its line play, so a pulse on an idle line starts as without the read.
-     - ``readback_at_pulse_start``: the read swept across the request's arrival
+     - ``memories``: a readback swept in 23 steps across a pulse request's arrival at the idle line, each pulse held to the feedback bound
    * - G4
      - Review of G2's fix: the sequencer's staged decisions are kept registers, but the specification's table of kept state and the late-report bench's list of registers to tear leave them out, so a tear there goes unchecked.
      - low

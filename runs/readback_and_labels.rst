@@ -35,7 +35,12 @@ change held the starts for every waiting readback. An independent review of
 it found that a pulse request reaching an idle line in the few cycles before
 the read was issued then waited up to 4 ``tx_clk`` cycles, which put first
 samples up to 258.0 ns after the holding edge. The hold now starts only once
-the read has seen the line play. On the RTL of release 1.4 the read of
+the read has seen the line play. The ``memories`` run now sweeps a read of
+line 0's memory in 23 steps of about 2.2 ns across the arrival of a pulse
+request at the idle line (18 of them with the request meeting the waiting
+read), and holds each pulse to the feedback bound. On the first form of the
+change it failed 14 times, with first samples up to 267.6 ns after the
+holding edge, and it passes on this RTL (218.9 to 228.4 ns). On the RTL of release 1.4 the read of
 that phase is answered after 2,219 ns, without ``csr_err``, and the run passes
 (sign-off's bench check, Verilator).
 
