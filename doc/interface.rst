@@ -220,7 +220,7 @@ Sets 0 to 2 are the calibration sets. Set 3 uses words 96 to 127 in the same way
 Active reset
 ------------
 
-The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) and a count of pulse rounds. RESET_ENABLE and RETRY_LIMIT are read when a readout's labels act.
+The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) and a count of pulse rounds. RESET_ENABLE and RETRY_LIMIT are read when a readout's record is staged, two ``rx_clk`` cycles before its labels act.
 
 * A readout accepted with ``seq_trig_reset`` high starts active reset of each qubit that is enabled in RESET_ENABLE and idle. Ground leaves it idle. Excited requests a pi pulse, and leaked requests a 1-2 pulse followed by a pi pulse. Either request sets the count to 1 and the state to pulsing.
 * When the requested pulse has been played to its end, or has been cut off by a tx domain reset, the qubit moves to measuring and ``seq_meas_valid`` names it. While both clocks run, ``seq_meas_valid`` rises within five ``rx_clk`` cycles after the ``tx_clk`` edge at which ``drv_valid`` falls at the pulse's end.
@@ -228,6 +228,7 @@ The reset sequencer keeps, for each qubit, a state (idle, pulsing or measuring) 
 * When a pulse is requested for a qubit, that qubit's mark is cleared in every readout accepted so far, including one accepted in the same cycle. A readout that integrated while the pulse played can therefore never be taken as its re-measurement.
 * Other readouts leave the qubit's state alone. A marked readout of a qubit that is no longer measuring acts only through its reset flag, as an unmarked one.
 * A readout's labels act together in the sequencer at the edge at which its result record enters the result FIFO, ``TONES + 9`` ``rx_clk`` edges after the edge at which the holding registers took its sums (17 at ``TONES = 8``), or later while test mode holds ``released`` low. The descriptor queue frees the readout's entry at the same edge, and the readout counts as recorded from then on. The labels of a readout that gets an abort record never act.
+* An rx domain reset clears the qubit states but not the failed bits or the marks. A request that a readout's labels made is dropped if the reset asserts before the request reaches the channel toward tx, two ``rx_clk`` edges after the labels act, and its qubit is left idle. If ``rx_clk`` stops after the edge at which the record was decided, ``TONES + 8`` edges after the holding edge, the record enters at the first edge back, inside the reset, with the failed bits and marks that its labels set and without pulses.
 * RESET_ENABLE only gates the start of a reset. A qubit that ends at the retry limit is not restarted by the same readout.
 * A leaked label makes one request, the 1-2 pulse followed by the pi pulse, with one completion and one count.
 
