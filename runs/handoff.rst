@@ -1,20 +1,21 @@
 Hand-off views of the routed layout
 ===================================
 
-The views were written again from the routed layout of release 1.3,
-commit 0f17e04, in the clone of its release run while its sign-off checks
+The views were written again from the routed layout of release 1.4,
+commit 9566c13, in the clone of its release run while its sign-off checks
 went on, by ``make handoff``, ``make handoff-check``, ``make
-handoff-check-case`` and ``make pin-orders`` (2 min 51 s in all). Every
-read-back check passed, and the case target failed as it must on its
-abstract with a pin moved to met2. The GDS holds the 464 pins of the
-abstract as labels, the netlist read with its SPEF gives worst setup
-+0.199 ns and hold +0.496 ns at ss (+2.839 and +0.112 ns at ff), and the
+handoff-check-case`` and ``make pin-orders`` (7 min 18 s in all, beside the
+sign-off run). Every read-back check passed, and the case target failed as
+it must on its abstract with a pin moved to met2. The GDS holds the 464 pins
+of the abstract as labels, the netlist read with its SPEF gives worst setup
++0.203 ns and hold +0.408 ns at ss (+2.600 and +0.115 ns at ff), and the
 models' port slack lies within 7.2 ps of the flat design's at every
-functional port against the 20 ps limit. The pin orders regenerated from
-the layout equal the committed ones, so the ports keep their places and
-layers. Release 1.2's views (commit c15d810) read +0.089 ns at ss and lay
-within 7.4 ps, and release 1.1's (commit 5761288) -0.463 ns and 7.1 ps. The
-rest of this record describes the views of release 1.0.
+functional port against the 20 ps limit. The pin orders regenerated from the
+layout equal the committed ones, so the ports keep their places and layers.
+Release 1.3's views (commit 0f17e04) read +0.199 ns at ss and lay within
+7.2 ps, release 1.2's (commit c15d810) +0.089 ns and 7.4 ps, and release
+1.1's (commit 5761288) -0.463 ns and 7.1 ps. The rest of this record
+describes the views of release 1.0.
 
 The views for chip integration were written by ``make handoff`` from the
 routed layout of the release, commit 2e61990, and read back by ``make
