@@ -1391,6 +1391,8 @@
         fail($sformatf("%0d of 3 triggers offered across an rx stop in test mode accepted", accepted_count - first));
     end
 
+    records_held_by_release();
+
     // an rx stop request drains rx and shows in STATUS, and rx serves again after the run request
     phase("rx stop requested in test mode");
     request_rx_stop();
@@ -1412,6 +1414,33 @@
     trigger(2'd0, 1'b1, labels_with(5, EXCITED));
     wait_quiet(20000.0, "functional mode after test mode");
     settle(5, "functional mode after test mode, ground");
+  endtask
+
+  // In test mode a readout whose last label comes while released is low after an rx_clk stop has its record
+  // written after the hold, and that record must still carry the readout's own labels. Set 1 is changed so
+  // that the ground point of qubit 0 reads excited, while every other point reads as in set 0. Each pair is a
+  // readout in set 1 and a readout in set 0 with qubit 0 at ground, so a label of qubit 0 classified with the
+  // previous readout's coefficients differs from the true one. The stops put the second readout's last label
+  // 4, 8 and 12 edges after the third edge back
+  task automatic records_held_by_release();
+    readout_entry r;
+    int first;
+    longint stop_edge;
+    phase("records held by the release after rx stops in test mode");
+    csr_write(ADDR_BOUNDARY + 16'd33, {16'sd32, 16'sd1});
+    for (int k = 0; k < 3; k++) begin
+      first = accepted_count;
+      trigger(2'd1, 1'b0, labels_with(0, EXCITED));
+      trigger(2'd0, 1'b0, labels_with(3, LEAKED));
+      wait_accepted(first + 2, 5000.0);
+      r = unrecorded[$];
+      stop_rx_after(r.last_edge + HOLD_EDGES + 7 - 4 * k, 400.0, stop_edge);
+      wait_quiet(20000.0, "record held by the release after an rx stop in test mode");
+      if (r.record_kind != 0)
+        fail($sformatf("trigger %0d, last label %0d edges after an rx stop in test mode, has %s", r.index,
+                       r.last_edge + HOLD_EDGES + 14 - stop_edge, record_name(r)));
+    end
+    csr_write(ADDR_BOUNDARY + 16'd33, {16'sd32, -16'sd1});
   endtask
 
   // In test mode an rx_clk stop holds released low while rx runs on, and reg answers an access in flight with
