@@ -567,10 +567,11 @@ ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) \
 	    --out build/signoff_function
 
+# The request-open proof took 51 min and its case 9 min on the RTL of release 1.4,
+# so they run outside CI (make proof-request-open proof-request-open-case).
 ci-proofs:
 	$(MAKE) proof-label-valid proof-label-valid-case proof-settle-count proof-settle-count-case proof-request-sync \
-	    proof-request-sync-case proof-trigger-ready proof-trigger-ready-case proof-boundary-data proof-boundary-data-case \
-	    proof-request-open proof-request-open-case
+	    proof-request-sync-case proof-trigger-ready proof-trigger-ready-case proof-boundary-data proof-boundary-data-case
 
 # early sign-off checks, the floorplan check and the gate-level simulations,
 # while the routing stages run
