@@ -3,7 +3,7 @@ Chip integration of parakou_rru
 
 parakou_rru is delivered as a hard block of 4,002.0 by 1,335.5 um in sky130hd with its 13 SRAM macros inside. The chip holds four identical instances, one per readout feedline. Each instance takes its feedline's ADC samples at the west edge, drives its four drive lines at the east edge, exchanges triggers with the chip sequencer at the north edge and is served by the host interface at the south edge. No input, strap or view differs between instances, so the host tells them apart by its own address decoding (ID reads 0x7272_0408 in each).
 
-Release 1.3 (commit 0f17e04) is signed off: its ``make signoff`` from a clean clone ended SIGNOFF PASS in both modes at ss and ff, with every own check passing (run record Release run). Against release 1.2 it keeps the outline, the pin placement and orders, the constraints and the macro placement, and changes the RTL so that a late absent report leaves no kept register torn. What that changes at the ports is given under Known limits. Unless the known limits below say otherwise, the figures of this document still come from runs on the routed layout of release 1.0, commit 2e61990, built from a clean clone by ``make signoff``, and are named as follows.
+Release 1.4 (commit 9566c13) is signed off: its ``make signoff`` from a clean clone ended SIGNOFF PASS in both modes at ss and ff, with every own check passing and one own check's miss listed (run record Release run). Against release 1.3 it keeps the outline, the pin placement and orders, the constraints and the macro placement. Its RTL bounds a pulse-memory readback by one pulse sequence and lets a readout's labels act only with its result record, and its tx_clk tree starts from a trunk at the centre of its sinks. Release 1.3 changed the RTL so that a late absent report leaves no kept register torn, and what that changes at the ports is given under Known limits. Unless the known limits below say otherwise, the figures of this document still come from runs on the routed layout of release 1.0, commit 2e61990, built from a clean clone by ``make signoff``, and are named as follows.
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +258,17 @@ The sign-off run's testbench stopped and restarted each clock at least 23 times 
 Known limits
 ------------
 
-* In release 1.3 setup at ss in the functional mode is met with +0.199 ns on rx, +0.169 ns on tx and +4.266 ns on reg, hold at ff with +0.102 ns, and no pin is over a slew, capacitance or fanout limit at ss, tt or ff (sign-off run of release 1.3). Release 1.2 had +0.110, +1.000 and +3.361 ns, and release 1.1 missed setup on the tx bridge's readback by 0.536 ns.
+* In release 1.4 setup at ss in the functional mode is met with +0.298 ns on rx, +0.725 ns on tx and +4.002 ns on reg, hold at ff with +0.111 ns, and no pin is over a slew, capacitance or fanout limit at ss, tt or ff (sign-off run of release 1.4). The worst rx and tx paths end at SRAM read captures, so those two figures are estimates. Release 1.3 had +0.199, +0.169 and +4.266 ns, and release 1.2 +0.110, +1.000 and +3.361 ns.
 * Release 1.3's clock check read its wires on the flow platform's generic RC rules. Read on the kit's maximum rules, as sign-off extracts the slow corner, that layout had 0.736 ns of ``tx_clk`` skew, over the 0.6 ns limit (run record Clock trees on the slow corner's extraction). Release 1.4 gives ``tx_clk`` a trunk buffer at the centre of its gated sinks and checks on the final extraction of each corner, and every tree is within its limits (table above). The chip should balance against the release that it takes.
 * The ADC capture registers stay on the full ``rx_clk`` tree. The ADC budget counts from ``rx_clk`` at its pin, so their hold is met against the tree's whole insertion delay with delay cells on each bit, and setup at ss keeps only 0.125 ns (sign-off run). Clocking them from an early tap near the west pin needs an RTL stage and was not made (ADC capture paths, Decision).
-* The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power.
+* The SRAMs have a typical view only. Their timing at ss and ff is that view derated by 10%, so the hand-off models are estimates wherever a path meets a macro, and power and IR drop are estimates as given under Power. Scaled by 2.10 at ss instead, the slow-to-typical clock-to-output ratio of the kit's own flip-flop, the tx read captures still meet (+0.312 ns) and K6's port 0 readback capture misses by 0.074 ns, a listed miss of ``make check-sram-derate``.
 * A stop that a partner reports only after the clock has returned asserts the domain reset at once, at an arbitrary point of the cycle, while the gated clock still runs. Since release 1.3 no kept register is torn by it: each steps whole or not at all on a single decision flip-flop, and the port handshake outputs change only at clock edges (parakou_rru specification, Kept state at a domain reset). Against release 1.2, the ports change as follows: ``seq_trig_ready``, ``res_valid``, ``csr_ack`` and ``drv_valid`` fall at clock edges rather than at the report, keep their values during a stop and fall at the first edge back, ``drv_data`` can hold for one cycle after ``drv_valid`` falls at a tx reset, ``csr_rdata`` and ``csr_err`` are valid only with ``csr_ack``, POINT_I and POINT_Q read 0 after an rx reset, records reach the result FIFO one ``rx_clk`` cycle later, and register accesses served in rx or tx take one more cycle of that domain. What remains is the metastability of the decision flip-flops. The specification gives its mean time between failures from their resolution times on the routed layout: at one late report per second at ss, 10^1.0 years in rx, 10^8.1 in tx and 10^17.5 in reg, lower bounds since every path counts. The rate of late reports at the chip sets the real figure.
 * When the reset of a stopped domain comes after its return, because the report came late or no partner watched the domain during its stop, the first and second edges back can be steps, with the outcomes that the interface document gives (Interface of parakou_rru, Clock stops and domain resets). A domain that stops while its partners are stopped is reset at its third edge back.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed layout under ``build/handoff/``, and ``make gds`` writes the layout itself. The views of release 1.3 were written from the layout of commit 0f17e04 in the clone of its release run and read back without a failure, and the pin orders regenerated from that layout equal the committed ones (Hand-off views of the routed layout). The pin order files are generated from the routed layout and kept in ``doc/pins/``, one per edge, giving each pin's name, layer and centre in the order of the edge.
+``make handoff`` writes the views of the routed layout under ``build/handoff/``, and ``make gds`` writes the layout itself. The views of release 1.4 were written from the layout of commit 9566c13 and read back without a failure, and the pin orders regenerated from that layout equal the committed ones (Hand-off views of the routed layout). The pin order files are generated from the routed layout and kept in ``doc/pins/``, one per edge, giving each pin's name, layer and centre in the order of the edge.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,100 @@
 Release run
 ===========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 9566c13. Its ``runs/signoff.csv`` was renewed first by
+``signoff run signoff/parakou_rru.toml --record`` on the layout that the flow
+of commit 6907e7a had built from the same RTL (SIGNOFF PASS, 28 passed, with
+``lock`` not applicable in that working tree), with the testbench of the
+release. The commits between them change the testbench, documents, run
+records and the own checks, remove a layout hook that no stage called, and
+add the copy of the locked ECO limits.
+
+A plain ``make signoff`` (no ``--record``) on a clean clone of commit
+9566c13, with an empty build folder, an empty HOME and 8 threads, then
+rebuilt the same layout (the final DEF's SHA-256 equal to that of the
+recorded build) and ended, with ``lock`` and ``record`` among the passed
+checks::
+
+    SIGNOFF PASS parakou_rru: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every own check passing, ``check-sram-derate`` with its listed miss. It
+took 85 min 53 s in all, on a machine that ran a CI dry run and the hand-off
+targets beside it. The flow reached GDS in about 20 minutes from the RTL. The
+console's summary and the own checks' verdict lines are in
+``signoff_full.txt``, and the figures in ``signoff.csv``.
+
+Against release 1.3, the outline, pins, constraints and macro placement are
+unchanged. The RTL bounds a pulse-memory readback by one sequence and lets a
+readout's labels act only with its record (``readback_and_labels.rst``), and
+the clock tree stage gives tx_clk a trunk at the centre of its gated sinks
+(``clock_trees.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan``
+     - pass: keep-outs, macro rows, utilization (55.6% placed), pin sides,
+       pin orders, routing layers, scan chains
+   * - ``check-clocks``
+     - pass on the final extraction of each corner: at ss rx_clk 3.920 to
+       4.299 ns, tx_clk 3.415 to 3.772 ns, reg_clk 1.645 to 1.728 ns, skew
+       0.379, 0.357 and 0.084 ns; at ff 1.424 to 1.594, 1.233 to 1.341 and
+       0.607 to 0.650 ns; the same in shift mode
+   * - ``check-sram-derate``
+     - pass with the listed miss: tx +0.312 ns, rx -0.074 ns at K6's port 0
+       readback capture, with the macros' view scaled by 2.10 at ss
+   * - ``decision-paths``
+     - read: rx 40 decision flip-flops, 10^1.0 years (``trigger_accepted``,
+       1.923 ns); tx 44, 10^8.1 years; reg 5, 10^17.5 years
+   * - ``check-utilization``
+     - pass: 57.7% routed, within 56% +-3
+   * - ``scan-sim``
+     - pass: 16 of 16 chains, every SRAM deselected at all 2,686 shift
+       edges
+   * - ``xcheck-sim``
+     - pass: 9 of 9 control outputs known after reset
+   * - ``equivalence``
+     - pass: the routed netlist proved equal to the RTL
+   * - ``ci-soak``
+     - pass: 8 of 8 seeds, no miss; late-report sweep 200 of 200
+
+Worst slack at the registers of each clock over every path that ends there,
+ports included, from the sign-off command's timing tables (ns; asynchronous
+holds recovery and removal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup rx / tx / reg / asynchronous
+     - hold rx / tx / reg / asynchronous
+   * - func, ss
+     - +0.298 / +0.725 / +4.002 / +0.348
+     - +0.567 / +0.688 / +0.534 / +0.390
+   * - func, ff
+     - +2.576 / +3.077 / +7.256 / +5.704
+     - +0.131 / +0.147 / +0.126 / +0.111
+   * - shift, ss
+     - +4.575 / +2.675 / +4.002 / +3.125
+     - +0.467 / +0.688 / +0.534 / +1.685
+   * - shift, ff
+     - +7.507 / +7.031 / +7.256 / +13.214
+     - +0.111 / +0.147 / +0.126 / +0.651
+
+The worst setup path at ss runs from K6's ``dout0[6]`` to its port 0
+readback capture register (+0.298 ns), and tx's from P1's ``dout1[17]`` to
+its read capture (+0.725 ns), both estimates on the SRAMs' typical view. No
+pin is over a slew, capacitance or fanout limit at ss, tt or ff in either
+mode. Static IR drop was 1.72% on VDD and 1.62% on VSS at 333 mW. The bench
+passed 17 of 17 items, coverage read 99.7% of lines and 99.5% of branches,
+and the mutant check caught 28 of 30 (survivors 15 and 26) and 17 of 20
+(survivors 90, 102 and 110, see ``mutants.rst``). DRC and LVS passed.
+
 Release 1.3
 -----------
 

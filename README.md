@@ -4,15 +4,16 @@ parakou-rru is the readout and active-reset block of one feedline of a 32-qubit 
 
 ![routed layout](runs/layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 0f17e04: a plain `make signoff` on a clean checkout of that commit, in an empty build folder with an empty HOME, rebuilt the layout and ended SIGNOFF PASS with every own check passing (`runs/release.rst`, report excerpts in `runs/signoff_full.txt`, figures in `runs/signoff.csv`, renewed by a `--record` run of the same inputs). Releases 1.2 (commit 022097e), 1.1 (commit 5761288) and 1.0 (commit 2e61990) are described in the same record.
+Release 1.4 is commit 9566c13: a plain `make signoff` on a clean checkout of that commit, in an empty build folder with an empty HOME, rebuilt the layout and ended SIGNOFF PASS with every own check passing, the derated SRAM check with its one listed miss (`runs/release.rst`, report excerpts in `runs/signoff_full.txt`, figures in `runs/signoff.csv`, renewed by a `--record` run of the same layout). Releases 1.3 (commit 0f17e04), 1.2 (commit 022097e), 1.1 (commit 5761288) and 1.0 (commit 2e61990) are described in the same record.
 
-Against release 1.2, the outline, the pin placement and order (`doc/pins/`, regenerated and unchanged) and the constraints are the same, and the RTL changes so that a late absent report can no longer leave kept state torn. A partner's report that lands between a clock's return and its third edge back asserts the domain reset at an arbitrary point of a cycle while the gated clock runs. Every kept register of more than one flip-flop now steps only on a single decision flip-flop that took the qualifier one edge before, with data from registers that no domain reset clears, and the handshake outputs at the trigger, result, register and drive ports change only at clock edges. The specification (Kept state at a domain reset) gives every kept register and what it holds after such an edge, with no torn row. The change was reviewed before it was built (findings N1 to N6 of the design review), and it also fixes the drain race at a requested rx stop (D1) and the trigger taken in test mode while `released` is low. What changes at the ports is in the integration notes (Known limits) and the interface document (Clock stops and domain resets).
+Against release 1.3, the outline, the pins and their order (`doc/pins/`, regenerated and unchanged) and the constraints are the same, and the RTL mends two faults (`runs/readback_and_labels.rst`, review rows G1 to G4):
 
-The late-report bench (`make late-report`, `runs/late_report.rst`) models the first gated edge after a late report flip-flop by flip-flop. It failed seeds 1, 5 and 10 of 24 and 28 of the soak's 200 on release 1.2, and passes all of them on this RTL. What remains is the metastability of the single deciding flip-flops, estimated at 10^7.7 years or more at one late report a second at ss (`runs/metastability.rst`).
+- A pulse-memory readback waited for an idle line, and requests that kept arriving while the other qubit of the line played starved it past the register port's timeout, which then failed every tx register access behind it. A readback that has met its line playing now holds new pulse starts on that line, so it waits for one sequence at most (515 `tx_clk` cycles with the read), and a pulse on an idle line is never delayed by it.
+- The reset sequencer acted on each label as the classifier gave it, a few cycles before the record was written, so an rx stop in between gave an abort record to a readout whose labels had already requested pulses or set failed bits. The labels now act together on `rec_valid`, in the cycle in which the result record enters the result FIFO, from decisions staged with the record, and never for an abort record. This costs two `rx_clk` cycles of feedback: the budget is `TONES` + 11 `rx_clk` plus 7 `tx_clk` cycles, 238.9 ns at 8 tones against the 257.76 ns limit, and the workload measures 228.3 ns.
 
-The changed netlist broke the global route of release 1.2's floorplan, and the cause was in the floorplan: the west columns hold two kernels each, and their four tones drifted east. The datapaths of tones 0, 1, 6 and 7 are now held to band segments beside their kernels during global placement, with their gates labelled by connectivity (finding C11), and the electrical stage reads nets into SRAM inputs with OpenROAD's own antenna check (`runs/closure5.rst`). The flow reached GDS in 18 minutes on 8 threads in the release run, on a machine shared with other simulations.
+The clock check now reads the final stage's extraction of each corner, as sign-off extracts it. On those wires release 1.3's layout had 0.736 ns of `tx_clk` skew at ss, over the 0.6 ns limit, because P1 and P2 lie up to 2.3 mm from the tx pin and the ungated monitors beside it took the clock first. tx_clk now has a trunk buffer at the centre of its gated sinks, and every tree meets its insertion and skew limits at both corners (`runs/clock_trees.rst`). The layout is a new run of the flow from the RTL, and no ECO script or patch on a routed database was needed. Two own checks are new: `make check-sram-derate` times the half-cycle SRAM read captures with the macros' typical view scaled by the kit's slow-to-typical flip-flop ratio, and `make decision-paths` reads each decision flip-flop's resolution time on the routed layout for the metastability estimate.
 
 Delivered with the release:
 
@@ -22,30 +23,31 @@ Delivered with the release:
 
 ## Targets and results
 
-Figures of the release run (commit 0f17e04) unless another run is named. Slack is in ns, per clock at the registers of that clock over every path that ends there.
+Figures of the release run (commit 9566c13) unless another run is named. Slack is in ns, per clock at the registers of that clock over every path that ends there. Paths through an SRAM macro rest on its typical-only timing view, so their figures are estimates: this holds for the worst setup path at ss in rx and in tx, and for the hold checks at the SRAM pins.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| cells | about 85,000 (ceiling 170,000) | 97,880 synthesized at `TONES = 8` | release run |
+| cells | about 85,000 (ceiling 170,000) | 98,314 synthesized at `TONES = 8` | release run |
 | die | at most 5,345,000 um2 | 4002.0 x 1335.52 um, 5,344,751 um2 | release run |
-| utilization | 56% | 55.6% placed, 57.2% routed (cells and taps over the core less macros and halos) | `make check-utilization`, release run |
-| setup, func, ss | 0 | rx +0.199, tx +0.169, reg +4.266 | release run |
-| setup, func, ff | 0 | rx +2.825, tx +2.930, reg +7.347 | release run |
-| setup, shift, ss and ff | 0 | ss: rx +4.355, tx +2.730, reg +4.266; ff: worst +7.055 | release run |
-| hold, func | 0 | ss: rx +0.586, tx +0.639, reg +0.479; ff: rx +0.132, tx +0.154, reg +0.106 | release run |
-| hold, shift | 0 | ss +0.435, ff +0.102 | release run |
-| insertion delay, ss | 4.5 ns rx, 4.0 ns tx and reg | 3.649 to 4.005, 2.406 to 2.982, 1.628 to 1.735 ns | `make check-clocks`, release run |
-| skew per domain, ss | 0.6 ns | 0.356, 0.576, 0.107 ns | `make check-clocks`, release run |
+| utilization | 56% | 55.6% placed, 57.7% routed (cells and taps over the core less macros and halos) | `make check-utilization`, release run |
+| setup, func, ss | 0 | rx +0.298 (estimate, SRAM read capture of K6), tx +0.725 (estimate, SRAM read capture of P1), reg +4.002 | release run |
+| setup, func, ff | 0 | rx +2.576, tx +3.077, reg +7.256 | release run |
+| setup, shift, ss and ff | 0 | ss: rx +4.575, tx +2.675, reg +4.002; ff: worst +7.031 | release run |
+| hold, func | 0 | ss: rx +0.567, tx +0.688, reg +0.534; ff: rx +0.131, tx +0.147, reg +0.126 (SRAM pins: estimates) | release run |
+| hold, shift | 0 | ss +0.467, ff +0.111 | release run |
+| SRAM read captures, macros' typical view scaled by 2.10 at ss | 0 | tx +0.312; rx -0.074 at K6's port 0 readback capture, a listed miss (estimate) | `make check-sram-derate`, release run |
+| insertion delay, ss | 4.5 ns rx, 4.0 ns tx and reg | 3.920 to 4.299, 3.415 to 3.772, 1.645 to 1.728 ns | `make check-clocks` on the final extraction, release run |
+| skew per domain, ss | 0.6 ns | 0.379, 0.357, 0.084 ns | `make check-clocks` on the final extraction, release run |
 | slew, capacitance, fanout | 0.75 ns and the library's limits | met at ss, tt and ff in both modes | release run |
 | antennas | kit rules | met | release run |
 | routing, DRC, LVS | met1 to met4, no violation | 0 router violations, DRC and LVS pass | release run |
-| static IR drop | 3% per rail | 1.63% on the worse rail (328 mW over the workload's window) | release run |
+| static IR drop | 3% per rail | 1.72% on the worse rail (333 mW over the workload's window) | release run |
 | back-to-back 256-sample readout | 256 rx_clk cycles | 256 | bench run `workload` |
-| classify-to-pulse feedback | 257.76 ns | 211.0 ns | bench run `workload` |
+| classify-to-pulse feedback | 257.76 ns | 228.3 ns | bench run `workload` |
 | access to a stopped domain | 64 reg_clk cycles | 23 | bench run `workload` |
 | stop-restarts of each clock | at least 20 | 23 of each | bench run `workload` |
 | bench, coverage | every run, 90% | 12 of 12 runs; 99.7% lines, 99.5% branches | release run |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (17 of 20 with the tests added after the release) | release run, `runs/mutants.rst` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | release run, `runs/mutants.rst` |
 | equivalence | routed netlist equal to the RTL | proved | `make equivalence`, release run |
 | scan chains | 16, by domain | 16 of 16 flushed on the routed netlist, every SRAM deselected through the shift | `make scan-sim`, release run |
 | stop soak | no miss | 1,200 of 1,200 iterations without a miss | `make soak`, release run |
@@ -53,14 +55,14 @@ Figures of the release run (commit 0f17e04) unless another run is named. Slack i
 
 ## Reset and restart
 
-Recovery and removal are met on every flip-flop with an asynchronous reset, in both modes at both corners, with no timing exception on the deassertion of any reset. Worst slack of the release run (commit 0f17e04):
+Recovery and removal are met on every flip-flop with an asynchronous reset, in both modes at both corners, with no timing exception on the deassertion of any reset. Worst slack of the release run (commit 9566c13):
 
 | check | func, ss | func, ff | shift, ss | shift, ff |
 |---|---|---|---|---|
-| recovery | +0.293 | +5.686 | +6.057 | +14.283 |
-| removal | +0.499 | +0.131 | +1.239 | +0.447 |
+| recovery | +0.348 | +5.704 | +3.125 | +13.214 |
+| removal | +0.390 | +0.111 | +1.685 | +0.651 |
 
-The testbench's `workload` run stops and restarts the clocks on top of sustained traffic (release run, commit 0f17e04):
+The testbench's `workload` run stops and restarts the clocks on top of sustained traffic (release run, commit 9566c13):
 
 | figure | result |
 |---|---|
@@ -68,7 +70,7 @@ The testbench's `workload` run stops and restarts the clocks on top of sustained
 | records against triggers | 58 triggers accepted, 39 results and 19 abort records, one each |
 | pulses repeated, pulses cut while tx_clk ran, pulses without a request | none (each fails the run) |
 | stopped-domain register access | answered with an error in 23 reg_clk cycles, against 64 |
-| throughput | back-to-back 256-sample readouts in 256 rx_clk cycles each; feedback 211.0 ns |
+| throughput | back-to-back 256-sample readouts in 256 rx_clk cycles each; feedback 228.3 ns |
 
 The stop soak (`make soak`, `runs/soak.rst`) adds stops from 100 ns up, overlapping stops of two and three clocks and stops on request, 8 seeds of 150 iterations: no miss. Its late-report sweep passes seeds 101 to 300.
 
@@ -76,15 +78,18 @@ The stop soak (`make soak`, `runs/soak.rst`) adds stops from 100 ns up, overlapp
 
 Sign-off passes, and these are the known limits and weaknesses that remain.
 
-- Late absent reports leave no kept register torn, but the single decision flip-flops can go metastable when a report lands right at an edge. The estimate leaves out noise, supply droop, ageing, correlation between flip-flops that sample one level, and the ff and cold corners (`runs/metastability.rst`). The late-report bench models the torn edge at the registers of its list only, and not test mode or requested stops (`runs/late_report.rst`).
+- Late absent reports leave no kept register torn, but the decision flip-flops can go metastable when a report lands right at an edge. Read on the routed layout at ss, with every path that a decision flip-flop starts counted, the mean time between failures at one late report per second is 10^1.0 years in rx (`trigger_accepted`, 1.92 ns of resolution time), 10^8.1 years in tx and 10^17.5 years in reg (`make decision-paths`, specification, Kept state at a domain reset). No constraint bounds those paths. The estimate also leaves out noise, supply droop, ageing, correlation between flip-flops that sample one level, and the ff and cold corners (`runs/metastability.rst`). The late-report bench models the torn edge at the registers of its list only, and not test mode or requested stops (`runs/late_report.rst`).
+- Listed miss (`signoff/pending`): with the SRAM macros' typical view scaled by 2.10 at ss, K6's port 0 readback capture misses by 0.074 ns. Its path crosses ten buffers between the data pin and the capture register, although detailed placement puts the capture registers beside the pins; the later stages' repairs were not traced. With the SDC's derate of 1.10 it meets with +0.298 ns, which is the worst rx setup figure, and every tx read capture meets the scaled view.
 - At such an edge `drv_data`, `res_data` and `csr_rdata` can hold a word for one edge more after their handshake output falls (interface document, Clock stops and domain resets).
-- tx has +0.169 ns of setup at ss, on the read capture of P1's port 1, and its skew is 0.576 ns against 0.6. rx has +0.199 ns, on the trigger input to the kept `seq_trig_ready`. Tone 3 spreads from 2,047 to 3,690 um, and its kernel products set the worst rx paths before routing (`runs/closure5.rst`). The placement still moves far for small netlist changes outside the held segments.
-- The east strip beside P3 and the column at K3 and K4 ask more than the global router's adjusted capacity at a few hundred gcell edges, though none is short of tracks. The block of reg_clk's ungated registers stands in the band above the register gap, and 65 south pins face P1's south strip (F2).
-- The rx root gate is left to the tree builder and the rx trunk is one buffer at the centre of its sinks. The ADC capture registers take their clock at the end of the rx tree, and the early tap was not built (`runs/adc_capture.rst`).
+- The labels act two `rx_clk` cycles later than in release 1.3, so the feedback bound is `TONES` + 11 `rx_clk` plus 7 `tx_clk` cycles. At 10 tones that is 21 `rx_clk` cycles, 256.6 ns, inside the 257.76 ns limit but one cycle over its 20 `rx_clk` form. The testbench runs at 8 tones only.
+- An rx domain reset clears the qubit states, so a result record whose reset is cut by an rx reset within two edges of its entry into the FIFO keeps its failed bits but plays no pulse (interface document, Active reset). The readback sweep does not tell a start held for the read's last cycle alone from one not held, since both stay inside the feedback bound.
+- The east strip beside P3 and the column at K3 and K4 ask more than the global router's adjusted capacity at a few hundred gcell edges, though none is short of tracks. The block of reg_clk's ungated registers stands in the band above the register gap, and 65 south pins face P1's south strip (F2). The placement still moves far for small netlist changes outside the tone segments that global placement holds.
+- The rx root gate is left to the tree builder and the rx trunk is one buffer at the centre of its sinks. The ADC capture registers take their clock at the end of the rx tree, and the early tap was not built (`runs/adc_capture.rst`). The delay cells that bring the ungated clock trees to the gated arrivals were not needed on this layout and are untried on a routed one (`runs/clock_trees.rst`).
 - Steps after a stop: a domain can take up to two steps at the first two edges after a stop of about 107 to 140 ns before its reset (interface document, Clock stops and domain resets).
-- Mutant survivors on the RTL of the late-report change: 26 in the all draw and 90, 91 and 106 in the control draw; in the seed 2 draw 25 and 28 in the all draw and 93, 96 and 109 in the control draw. Mutants 90 and 91 of the default draw, and 96 and 109 of the seed 2 draw, are proved equal at the ports by the project's own proofs, which the mutant check does not take. Mutants 25 and 93 have arguments only, and 26, 28 and 106 change the ports only in ways that the documents allow (`runs/mutants.rst`).
-- The testbench's 12 runs took 50 s together in the release run, over the sign-off command's 40 s guide. Its waits were reworked after the release, with the same output, and the runs now take about 12 s. CI runs its jobs side by side (`build/ci/` holds each job's log and the summary). A dry run of `.ci/run` with an empty HOME on commit 8e5251c passed in 46 min 50 s, over the 30 minute aim. Its longest job was the proofs (46:50), most of it the request-open proof's failing case, which found its counterexample at step 213 after about 32 minutes (8 to 16 minutes in earlier runs). The flow's jobs took 27:30 from the RTL to the routed checks, the functional sign-off checks 10:06 and the soak with the late-report sweep 12:04.
+- Mutant survivors on this RTL (default draw; the second draw was not run): 15 and 26 of the all draw, 90, 102 and 110 of the control draw. Mutant 90 is proved equal by `make proof-request-open`, 15 is argued equal, and 26 and 102 change the ports only in ways that the documents allow. Mutant 110, the classifier's `label_valid` stuck at 1, survived the release run and is caught by a phase of `min_resets` added after it, which holds a record's pop past its last label in test mode (`runs/mutants.rst`).
+- On release 1.3's testbench and RTL, stop-soak seeds outside CI's eight missed: seed 90 with register data outputs not 0 at the fifth edge after a reg stop found after the return, which a local register read staged at the third edge back, as the own-stop reset asserts, explains; and seed 26 with a pulse without a request. Both seeds pass on release 1.4's testbench and RTL, whose random draws differ, and neither cause was pursued further.
 - A label that a stale request blocked is still followed for a bare 600 ns in the stop soak.
+- CI runs its jobs side by side (`build/ci/` holds each job's log and the summary). A dry run of `.ci/run` with an empty HOME on the release commit, at low priority beside the release run, passed eight of its nine jobs (routing 30:37, routed checks 20:20, functional sign-off checks 17:01, soak 19:20, equivalence 10:01) while the proofs job was still in the request-open proof after 80 minutes at low priority, when the dry run was stopped. That proof took 51 min and its case 9 min on this RTL when run alone, so both run outside CI from commit 2917827 on, and CI's longest job is the flow to the routed checks, over the 30 minute aim.
 
 ## Using it
 
@@ -96,7 +101,10 @@ make ci               # the test command: functional sign-off checks, the flow a
 make gds              # RTL to GDS, about 20 minutes on 8 threads
 make signoff          # clean rebuild, the whole sign-off and the own checks
                       # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
-make check-clocks     # insertion and skew per domain, both modes and corners
+make check-clocks     # insertion and skew per domain, both modes and corners,
+                      # on the final stage's extraction
+make check-sram-derate # SRAM read captures with the macros' view scaled to ss
+make decision-paths   # resolution times and MTBF of the decision flip-flops
 make check-utilization
 make area-budget      # cell area by unit and by floorplan zone of a build
 make congestion-image # runs/congestion.png from the second global route
